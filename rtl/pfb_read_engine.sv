@@ -400,13 +400,24 @@ module pfb_read_engine
   end
 
   // select register: one OR chain per channel, then one OR
-  logic [511:0] channel0;
-  logic [511:0] channel1;
+  // Each channel merges from the west along its half of the die (NP, then P, then CPL). The kept wires stop
+  // synthesis from balancing the six inputs into one tree, which the placer puts midway and which then draws
+  // every queue's read data across the middle of the die.
+  (* keep *) logic [511:0] chain_np0;
+  (* keep *) logic [511:0] chain_np1;
+  (* keep *) logic [511:0] chain_p0;
+  (* keep *) logic [511:0] chain_p1;
+  (* keep *) logic [511:0] channel0;
+  (* keep *) logic [511:0] channel1;
   logic select_clk;
   stream_t select_next;
 
-  assign channel0 = rd_data[0] | rd_data[1] | rd_data[2];
-  assign channel1 = rd_data[3] | rd_data[4] | rd_data[5];
+  assign chain_np0 = rd_data[Q_NP0];
+  assign chain_np1 = rd_data[Q_NP1];
+  assign chain_p0 = chain_np0 | rd_data[Q_P0];
+  assign chain_p1 = chain_np1 | rd_data[Q_P1];
+  assign channel0 = chain_p0 | rd_data[Q_CPL0];
+  assign channel1 = chain_p1 | rd_data[Q_CPL1];
 
   always_comb begin
     select_next.valid = delivered & ~a_dropped;
