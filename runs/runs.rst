@@ -137,3 +137,13 @@ in once the clock tree and routing exist.
      - not run
      - 50,444
      - place_fixes
+   * - coverage of the twelve bench runs
+     - b5379b2
+     - RTL coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - coverage

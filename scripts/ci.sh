@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# bench and mutants beside the flow to placement, then the early sign-off and the own checks
+# bench, coverage and mutants beside the flow to placement, then the early sign-off and the own checks
 set -uo pipefail
 
 logs=build/ci
@@ -21,8 +21,8 @@ verdict() {
   tail -1 "$1" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# function checks and mutants run on their own cores while the flow places
-signoff run signoff/pfb.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j 6 \
+# function checks, coverage and mutants run on their own cores while the flow places
+signoff run signoff/pfb.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 6 \
   --out build/signoff/ci-function > "$logs/function.log" 2>&1 &
 function_pid=$!
 
@@ -38,7 +38,7 @@ record "four-state reset check, and its failure on an unreset output" $? "$logs/
 wait $function_pid
 status=$?
 if [ $status -eq 0 ] && ! verdict "$logs/function.log"; then status=1; fi
-record "lock, design, bench and mutants" $status "$logs/function.log"
+record "lock, design, bench, coverage and mutants" $status "$logs/function.log"
 
 for log in "$logs"/*.log; do
   echo "--- $log"

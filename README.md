@@ -25,6 +25,7 @@ flow of the commit that adds this text are the same.
 | Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 0d6e3f9 |
 | Every bench run passes | 12 of 12 | 12 of 12 | `signoff --only lock,design,bench` | 0d6e3f9 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` | 0d6e3f9 |
+| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.61%, 99.06% | `signoff --only coverage` | b5379b2 |
 | Setup at SS, `func`, after placement (trial target) | WNS no worse than -59 ps | -14.9 ps (TNS -0.06 ns, 5 endpoints) | 5_place | 0d6e3f9 |
 | Placed cells (planned size) | about 51,000 | 130,952 | 5_place | 0d6e3f9 |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 111,273 | 1_synth | 0d6e3f9 |
@@ -47,8 +48,8 @@ Closed in this stage:
   the models;
 - the full RTL of every unit, with `DESC_DEPTH` 6, reset assertion synchronized as well as release, and the
   second review's fixes;
-- the self-checking bench with twelve runs, all passing, built in about 20 s; mutants pass both bars and run in
-  CI;
+- the self-checking bench with twelve runs, all passing, built in about 20 s; mutants pass both bars, coverage
+  reaches 99.61% of the lines and 99.06% of the branches (runs/coverage.rst), and both run in CI;
 - the SLVT-free run-time platform, the constraints for `func` and `shift`, and the flow through detailed placement
   with scan chains stitched by location, placed at SS within the trial target (WNS -14.9 ps, 5 endpoints), with
   `DESC_DEPTH` chosen from the measured counts;
@@ -65,7 +66,7 @@ Open (each miss with a figure also stands in signoff/pending):
 - three mutants survive that no run reaches (listed with their places in signoff/pending);
 - the `tlp_room` margin covers well-formed TLPs only: a padded TLP that ended early, followed at once by a
   largest TLP into the same queue, can wait with `tlp_ready` low (doc/interface.rst, Room and admission);
-- routing, GDS, the full sign-off, coverage in CI, gate-level simulation and the power figures are not run yet.
+- routing, GDS, the full sign-off, gate-level simulation and the power figures are not run yet.
 
 ## Use
 
@@ -75,7 +76,7 @@ measure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench and mutants beside the flow through global placement, the early sign-off and the own checks |
+| `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, the early sign-off and the own checks |
 | `make place` | run-time platform, synthesis, floorplan, power grid, global and detailed placement, scan, under build/pfb |
 | `make cts`, `make groute` | trial clock tree with hold repair, and global route with its congestion report |
 | `make check-slvt`, `make check-gating`, `make check-floorplan` | own checks on the synthesized and placed design |
@@ -90,7 +91,8 @@ are those installed on the machine (OpenROAD, Yosys with read_slang, Verilator, 
 of the flow scripts); .ci/run installs nothing else. A run of .ci/run from a clean checkout of commit
 8111b17 passed in 17.0 minutes: synthesis 3.1, floorplan and power grid 0.9, global placement 6.5, then the
 floorplan rules, the early sign-off (about 2.7) and the bad-input tests. The bench and the mutants (5.3 minutes)
-run beside the flow and end well before it, so the serial path is the flow.
+run beside the flow and end well before it, so the serial path is the flow. Coverage joined the same run later
+and adds no time to it, because it runs while the mutants do (runs/coverage.rst).
 
 ## Layout of the repository
 
