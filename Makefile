@@ -37,7 +37,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform synth floorplan pdn gpl place cts groute check-grid check-slvt check-gating check-floorplan early ci-flow test-checks clean FORCE
+.PHONY: all platform synth floorplan pdn gpl place cts groute route eco final check-grid check-slvt check-gating check-floorplan early ci-flow test-checks clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -98,6 +98,40 @@ $(STAMPS)/grt.sha: $(BUILD)/6_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC
 $(BUILD)/7_grt.odb: $(STAMPS)/grt.sha
 	$(call run,grt,$(OPENROAD) flow/global_route.tcl)
 groute: $(BUILD)/7_grt.odb
+
+# detailed route on M2 to M7, with antenna repair
+$(STAMPS)/route.sha: $(BUILD)/7_grt.odb flow/setup.tcl flow/route.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(BUILD)/8_route.odb: $(STAMPS)/route.sha
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+route: $(BUILD)/8_route.odb
+
+# engineering change on the routed database, empty while flow/eco_fixes.tcl lists no edit
+$(STAMPS)/eco.sha: $(BUILD)/8_route.odb flow/setup.tcl flow/eco.tcl flow/eco_fixes.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+eco: $(BUILD)/9_eco.odb
+
+# filler cells, then the final database, DEF and netlist
+$(STAMPS)/final.sha: $(BUILD)/9_eco.odb flow/setup.tcl flow/final.tcl $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(BUILD)/10_final.odb: $(STAMPS)/final.sha
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+# GDS streamed by the flow's merge script, with a run-time technology file whose LEF paths start at the DEF
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+$(BUILD)/10_final.gds: $(BUILD)/10_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
+	cp $(KIT)/KLayout/asap7.lyp $(BUILD)/asap7.lyp
+	$(call run,stream,env GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=pfb \
+	  -rd in_def=$(BUILD)/10_final.def -rd in_files='$(wildcard $(PLATFORM_DIR)/gds/*.gds)' -rd seal_file= \
+	  -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	@if grep -q '^\[ERROR\]' $(LOGS)/stream.log; then grep '^\[ERROR\]' $(LOGS)/stream.log | head; exit 1; fi
+	mv $@.tmp $@
+final: $(BUILD)/10_final.gds
 
 # full supply connectivity, one net a session; slow, so it can run beside placement
 $(STAMPS)/grid.sha: $(BUILD)/3_pdn.odb flow/setup.tcl flow/check_grid.tcl FORCE
@@ -208,3 +242,8 @@ test-own: test-four-state $(if $(filter $(BUILD)/5_place.v,$(NETLIST)),$(BUILD)/
 congestion: $(BUILD)/7_grt.odb
 	ODB=$(BUILD)/5_place.odb $(OPENROAD) scripts/region_density.tcl | tee $(BUILD)/reports/region_density.txt
 	ODB=$< $(OPENROAD) scripts/route_usage.tcl | tee $(BUILD)/reports/route_usage.txt
+
+# the whole sign-off: layout to GDS, every check of signoff in both modes, and the own scripts
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

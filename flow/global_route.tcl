@@ -5,14 +5,32 @@ set_propagated_clock [all_clocks]
 
 # routing resources
 # Signals stay on M2 to M7 as in placement: M1 holds the cell pins and rails, M8 and M9 the supply mesh.
+# Over the memories only M5 to M7 are free, and M6 is the one horizontal layer there, so the upper layers, which
+# carry few pin vias, keep more of their tracks than the kit's 0.25 that M2 and M3 keep for pin access.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.10
 
 # global route
 # The route is kept when it overflows, so that the map can be read; the overflow is reported by layer.
-global_route -congestion_iterations 5 -congestion_report_file $design(reports)/7_grt_congestion.rpt \
+global_route -congestion_iterations 10 -congestion_report_file $design(reports)/7_grt_congestion.rpt \
     -allow_congestion -verbose
 
+estimate_parasitics -global_routing
+
+# slew and load repair on the routed lengths
+# The clock tree stage moves cells for its buffers and the hold repair, and repairs no slew after that, so some
+# long nets come here with a small driver (an INVx1 at 390 ps of slew at SS in the first tree).
+set before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+repair_design
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $design(reports)/7_grt_congestion.rpt
+puts "grt: repair_design added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
 estimate_parasitics -global_routing
 save_stage 7_grt
 report_stage 7_grt

@@ -6,8 +6,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/pfb/1_synth.v"
-odb = "build/pfb/6_final.odb"
-gds = "build/pfb/6_final.gds"
+odb = "build/pfb/10_final.odb"
+gds = "build/pfb/10_final.gds"
 
 [[mode]]
 name = "func"

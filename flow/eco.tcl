@@ -1,0 +1,37 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage 8_route
+set_propagated_clock [all_clocks]
+
+# parasitics from the routed wires, with the kit's extraction rules
+proc extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+}
+extract
+report_stage 9_eco_before
+
+# fixes
+# flow/eco_fixes.tcl holds the edits of this round, each with the report line that calls for it. It returns the
+# nets whose pins it changed; with none, the database passes on unchanged.
+set block [ord::get_db_block]
+set touched [source flow/eco_fixes.tcl]
+puts "eco: [llength $touched] nets touched"
+if {[llength $touched]} {
+    detailed_placement
+    check_placement -verbose
+    global_route -start_incremental
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: no net $name" }
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -congestion_report_file $design(reports)/9_eco_congestion.rpt
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc $design(reports)/9_eco_drc.rpt -verbose 1
+    global_connect
+    extract
+}
+
+save_stage 9_eco
+report_stage 9_eco

@@ -1,0 +1,14 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage 9_eco
+set_propagated_clock [all_clocks]
+
+# fill every row
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+save_stage 10_final
+
+# views for the stream and the own checks
+write_def $design(dir)/10_final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $design(dir)/10_final.v

@@ -1,0 +1,24 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage 7_grt
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} { error "route: 7_grt holds no global route" }
+
+# antennas
+# The kit's technology LEF has no antenna rules, so both commands find nothing on ASAP7 today; they stay so that
+# rules added to a run-time copy of the LEF take effect.
+repair_antennas
+check_antennas -report_file $design(reports)/8_route_antenna_before.txt
+
+# detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $design(reports)/8_route_drc.rpt -output_maze $design(dir)/8_route_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+
+check_antennas -report_file $design(reports)/8_route_antenna.txt
+global_connect
+save_stage 8_route
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage 8_route
