@@ -1,6 +1,7 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage 8_route
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_propagated_clock [all_clocks]
 
 # parasitics from the routed wires, with the kit's extraction rules

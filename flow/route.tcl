@@ -1,6 +1,7 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage 7_grt
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_propagated_clock [all_clocks]
 if {![grt::have_routes]} { error "route: 7_grt holds no global route" }
 
