@@ -147,3 +147,23 @@ in once the clock tree and routing exist.
      -
      -
      - coverage
+   * - gate-level simulation of the synthesized and placed netlists
+     - b5379b2
+     - 4_gpl
+     -
+     -
+     -
+     -
+     -
+     -
+     - gatesim_probe
+   * - gate-level simulation of the clock-tree netlist, with the net names fixed
+     - b5379b2
+     - 6_cts
+     - -541.8
+     - -1,110
+     - -36.8 ps at the memory inputs (FF)
+     - not run
+     - not run
+     - 52,846
+     - gatesim_probe
