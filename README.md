@@ -26,7 +26,7 @@ flow of the commit that adds this text are the same.
 | Every bench run passes | 12 of 12 | 12 of 12 | `signoff --only lock,design,bench` | 0d6e3f9 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` | 0d6e3f9 |
 | RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.61%, 99.06% | `signoff --only coverage` | b5379b2 |
-| Bench runs on netlists, 4 starts each (synthesized, placed, clock tree) | 48 of 48 each | 48 of 48 each | `signoff --only gatesim`, final netlist from an earlier stage | b5379b2 |
+| Bench runs on netlists, 4 starts each (synthesized, placed, clock tree) | 48 of 48 each | 48 of 48 each | `signoff --only gatesim`, final netlist from an earlier stage | b5379b2, clock tree c202dd3 |
 | Setup at SS, `func`, after placement (trial target) | WNS no worse than -59 ps | -14.9 ps (TNS -0.06 ns, 5 endpoints) | 5_place | 0d6e3f9 |
 | Placed cells (planned size) | about 51,000 | 130,952 | 5_place | 0d6e3f9 |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 111,273 | 1_synth | 0d6e3f9 |
