@@ -3,6 +3,15 @@ set ::clock_tree_built 1
 load_stage 9_eco
 set_propagated_clock [all_clocks]
 
+# nets named like an instance
+# The clock tree stage named the output nets of its memory and aclk buffers after the buffers, which a Verilog
+# netlist cannot hold, so those nets take a suffix here.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} { $net rename ${name}_out }
+}
+
 # fill every row
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose

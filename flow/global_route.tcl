@@ -14,6 +14,13 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
 
+# The tree's upper nets carry the tree builder's double-spacing rule. Where the route overflows, the router
+# drops that rule one net at a time and starts its iterations again (GRT-0273), about ten minutes a net here,
+# so the clock nets route at the default rule from the start.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # global route
 # The route is kept when it overflows, so that the map can be read; the overflow is reported by layer.
 global_route -congestion_iterations 10 -congestion_report_file $design(reports)/7_grt_congestion.rpt \
