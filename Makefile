@@ -37,7 +37,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform synth floorplan pdn gpl place cts groute check-grid check-slvt check-gating check-floorplan early ci-flow test-checks clean FORCE
+.PHONY: all platform synth floorplan pdn gpl place cts groute check-grid check-slvt check-gating check-slvt-layout check-floorplan early ci-flow test-checks clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -114,6 +114,11 @@ check-slvt: $(BUILD)/1_synth.v $(BUILD)/5_place.odb
 check-gating: $(BUILD)/1_synth.v
 	$(PYTHON) scripts/gated_share.py $(BUILD)/1_synth.v
 
+# the streamed layout, as signoff/pfb.toml names it
+GDS ?= $(BUILD)/6_final.gds
+check-slvt-layout: $(GDS)
+	$(PYTHON) scripts/check_slvt.py $(GDS)
+
 # the placed stage to judge: 5_place by default, 4_gpl in continuous integration
 JUDGED ?= 5_place
 
@@ -142,6 +147,12 @@ MUTATIONS := pin_edges clk_pin routing_layers macro_orientation macro_keepout np
 
 test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	$(call expect_failure,slvt_netlist,$(PYTHON) scripts/check_slvt.py tests/cases/slvt_one.v,1 SLVT instances)
+	$(PYTHON) tests/cases/slvt_layout.py $(TESTS)/layout
+	$(call expect_failure,slvt_layout,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/slvt_placed.gds,2 SLVT instances)
+	$(call expect_failure,slvt_implant,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/slvt_renamed.gds,SLVT implant layer)
+	$(call expect_failure,layout_no_cells,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/no_cells.gds,no standard cell)
+	$(call expect_failure,layout_truncated,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/truncated.gds,cannot read)
+	$(call expect_failure,layout_missing,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/absent.gds,cannot read)
 	$(call expect_failure,ungated_flops,$(PYTHON) scripts/gated_share.py tests/cases/ungated_flops.v,50.0%)
 	$(call expect_failure,unmatched_sdc,SDC=tests/cases/unmatched.sdc $(OPENROAD) tests/cases/constraints_case.tcl,match nothing)
 	$(call expect_failure,unconstrained_endpoint,SDC=tests/cases/unconstrained.sdc $(OPENROAD) tests/cases/constraints_case.tcl,constraints are incomplete)
