@@ -111,8 +111,9 @@ check-grid: $(BUILD)/grid_VDD.ok $(BUILD)/grid_VSS.ok
 check-slvt: $(BUILD)/1_synth.v $(BUILD)/5_place.odb
 	$(PYTHON) scripts/check_slvt.py $(BUILD)/1_synth.v $(BUILD)/5_place.v
 
-check-gating: $(BUILD)/1_synth.v
+check-gating: $(BUILD)/1_synth.v $(BUILD)/5_place.odb
 	$(PYTHON) scripts/gated_share.py $(BUILD)/1_synth.v
+	$(PYTHON) scripts/gated_share.py $(BUILD)/5_place.v
 
 # the streamed layout, as signoff/pfb.toml names it
 GDS ?= $(BUILD)/6_final.gds
@@ -154,6 +155,7 @@ test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	$(call expect_failure,layout_truncated,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/truncated.gds,cannot read)
 	$(call expect_failure,layout_missing,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/absent.gds,cannot read)
 	$(call expect_failure,ungated_flops,$(PYTHON) scripts/gated_share.py tests/cases/ungated_flops.v,50.0%)
+	$(call expect_failure,unparsed_netlist,$(PYTHON) scripts/gated_share.py tests/cases/unparsed_netlist.v,cannot parse)
 	$(call expect_failure,unmatched_sdc,SDC=tests/cases/unmatched.sdc $(OPENROAD) tests/cases/constraints_case.tcl,match nothing)
 	$(call expect_failure,unconstrained_endpoint,SDC=tests/cases/unconstrained.sdc $(OPENROAD) tests/cases/constraints_case.tcl,constraints are incomplete)
 	$(call expect_failure,macro_overlap,ODB=$(BUILD)/2_floorplan.odb $(OPENROAD) tests/cases/macro_overlap.tcl,overlap)
