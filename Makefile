@@ -37,7 +37,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform synth floorplan pdn gpl place cts groute check-grid check-slvt check-gating check-slvt-layout check-floorplan early ci-flow test-checks clean FORCE
+.PHONY: all platform synth floorplan pdn gpl place cts groute check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -120,6 +120,16 @@ GDS ?= $(BUILD)/6_final.gds
 check-slvt-layout: $(GDS)
 	$(PYTHON) scripts/check_slvt.py $(GDS)
 
+# idle power against full load, standard cells only. The whole sign-off run measures the full-load window;
+# the idle window takes a second power run.
+SIGNOFF_OUT ?= build/signoff
+POWER_FULL ?= $(SIGNOFF_OUT)/pfb/report.json
+power-idle:
+	signoff run signoff/pfb.toml --only power -D window=idle --out $(SIGNOFF_OUT)/pfb-idle -j $(THREADS)
+
+check-power: power-idle
+	$(PYTHON) scripts/power_ratio.py $(POWER_FULL) $(SIGNOFF_OUT)/pfb-idle/report.json
+
 # the placed stage to judge: 5_place by default, 4_gpl in continuous integration
 JUDGED ?= 5_place
 
@@ -156,6 +166,9 @@ test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	$(call expect_failure,layout_missing,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/absent.gds,cannot read)
 	$(call expect_failure,ungated_flops,$(PYTHON) scripts/gated_share.py tests/cases/ungated_flops.v,50.0%)
 	$(call expect_failure,unparsed_netlist,$(PYTHON) scripts/gated_share.py tests/cases/unparsed_netlist.v,cannot parse)
+	$(call expect_failure,idle_power_high,$(PYTHON) scripts/power_ratio.py tests/cases/power_full.json tests/cases/power_idle_high.json,19.6% of full load)
+	$(call expect_failure,idle_power_missing,$(PYTHON) scripts/power_ratio.py tests/cases/power_full.json tests/cases/power_idle_missing.json,pad_power_mw missing)
+	$(call expect_failure,power_same_window,$(PYTHON) scripts/power_ratio.py tests/cases/power_full.json tests/cases/power_full.json,both reports cover)
 	$(call expect_failure,unmatched_sdc,SDC=tests/cases/unmatched.sdc $(OPENROAD) tests/cases/constraints_case.tcl,match nothing)
 	$(call expect_failure,unconstrained_endpoint,SDC=tests/cases/unconstrained.sdc $(OPENROAD) tests/cases/constraints_case.tcl,constraints are incomplete)
 	$(call expect_failure,macro_overlap,ODB=$(BUILD)/2_floorplan.odb $(OPENROAD) tests/cases/macro_overlap.tcl,overlap)

@@ -9,6 +9,15 @@ synth = "build/pfb/1_synth.v"
 odb = "build/pfb/6_final.odb"
 gds = "build/pfb/6_final.gds"
 
+# power windows that the workload run prints; the idle window is a second run with -D window=idle
+[vars]
+window = "full"
+
+[power]
+workload = "test=workload"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/pfb.sdc"]
