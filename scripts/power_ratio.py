@@ -25,8 +25,10 @@ def window_power(path):
     if power.get("status") != "pass":
         raise ReportError(f"{path}: the power check ended with status {power.get('status')!r}")
 
+    # the check's figures carry their value in a table, the run's are plain numbers
     figures = dict(report.get("figures") or {})
-    figures.update(power.get("figures") or {})
+    for name, entry in (power.get("figures") or {}).items():
+        figures[name] = entry.get("value") if isinstance(entry, dict) else entry
     values = {}
     for name in FIGURES:
         value = figures.get(name)
