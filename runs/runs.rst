@@ -137,3 +137,13 @@ in once the clock tree and routing exist.
      - not run
      - 50,444
      - place_fixes
+   * - trial power windows on the clock-tree database
+     - 65e33a2
+     - 6_cts
+     - -541.8
+     - -1,110
+     - -36.8 ps left at the memories (FF)
+     - not run
+     - not run
+     - 52,846
+     - trial_power
