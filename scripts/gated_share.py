@@ -13,6 +13,7 @@ TOKEN = re.compile(r"""
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "supply0", "supply1", "tri"}
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 CONSTANT_ONE = {"1'b1", "1'h1"}
+SUPPLIES = {"VDD", "VSS"}
 
 
 class ParseError(Exception):
@@ -114,7 +115,7 @@ def share(path):
     drivers = dict((net, ("assign", source)) for net, source in aliases.items())
     tied_high = set()
     for cell, name, pins in cells:
-        if set(pins) == {"A", "Y"}:
+        if set(pins) - SUPPLIES == {"A", "Y"}:
             drivers[pins["Y"]] = ("buffer", pins["A"])
         elif cell.startswith("ICG"):
             if "GCLK" not in pins or "ENA" not in pins:

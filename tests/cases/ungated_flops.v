@@ -7,6 +7,8 @@ module ungated (clk, en, d, q);
   wire \gclk_buffered ;
   wire always_on;
   wire one;
+  supply1 VDD;
+  supply0 VSS;
 
   // gated, directly and through a clock buffer
   ICGx1_ASAP7_75t_R u_gate (.CLK(clk),
@@ -14,6 +16,8 @@ module ungated (clk, en, d, q);
     .SE(1'b0),
     .GCLK(gclk));
   BUFx4_ASAP7_75t_R clkbuf_0_gclk (.A(gclk),
+    .VDD(VDD),
+    .VSS(VSS),
     .Y(\gclk_buffered ));
   DFFHQNx1_ASAP7_75t_R \u_gated.q_reg[0]$_DFF_P_  (.CLK(gclk),
     .D(d),
