@@ -50,13 +50,14 @@ make four-state > "$logs/four_state.log" 2>&1
 record four_state $? "$logs/four_state.log"
 
 "$python" scripts/check_slvt.py "$build/1_synth.v" "$build/10_final.v" "$build/10_final.gds" > "$logs/slvt.log" 2>&1
-record slvt $? "$logs/slvt.log"
+record slvt_layout $? "$logs/slvt.log"
 
 "$python" scripts/gated_share.py "$build/10_final.v" > "$logs/gated_share.log" 2>&1
 record gated_share $? "$logs/gated_share.log"
 
-"$python" scripts/power_ratio.py build/signoff/pfb/report.json > "$logs/power_ratio.log" 2>&1
-record power_ratio $? "$logs/power_ratio.log"
+# idle window in a power run of its own, against the full-load window of the whole run
+make check-power THREADS="$threads" > "$logs/power_ratio.log" 2>&1
+record idle_power_ratio $? "$logs/power_ratio.log"
 
 make check-floorplan JUDGED=10_final > "$logs/floorplan.log" 2>&1
 record floorplan $? "$logs/floorplan.log"
