@@ -27,18 +27,5 @@ global_route -congestion_iterations 10 -congestion_report_file $design(reports)/
     -allow_congestion -verbose
 
 estimate_parasitics -global_routing
-
-# slew and load repair on the routed lengths
-# The clock tree stage moves cells for its buffers and the hold repair, and repairs no slew after that, so some
-# long nets come here with a small driver (an INVx1 at 390 ps of slew at SS in the first tree).
-# Repair runs before the incremental mode opens, since in it every inserted buffer reroutes its nets at once.
-set before [llength [[ord::get_db_block] getInsts]]
-repair_design
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $design(reports)/7_grt_congestion.rpt
-puts "grt: repair_design added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
-estimate_parasitics -global_routing
 save_stage 7_grt
 report_stage 7_grt
