@@ -1,6 +1,9 @@
 include = "signoff/pfb.limits.toml"
 design = "design.json"
 
+# about 170,000 cells at the routed stage
+patience = 4
+
 # aclk is clk divided by two outside the block, rising with every other clk edge
 related_clocks = [["clk", "aclk"]]
 
