@@ -28,7 +28,7 @@ if {[llength $touched]} {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental -congestion_report_file $design(reports)/9_eco_congestion.rpt
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route \
         -output_drc $design(reports)/9_eco_drc.rpt -verbose 1
     global_connect
     extract

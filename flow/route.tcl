@@ -14,7 +14,7 @@ check_antennas -report_file $design(reports)/8_route_antenna_before.txt
 # detailed route
 # The router stops after 25 iterations rather than 64: a route that has not converged by then is judged by its
 # markers and mended by the ECO stage or a new global route, not by more iterations.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
     -output_drc $design(reports)/8_route_drc.rpt -output_maze $design(dir)/8_route_maze.log \
     -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
 
