@@ -9,12 +9,15 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/pfb/1_synth.v"
-odb = "build/pfb/10_final.odb"
-gds = "build/pfb/10_final.gds"
+odb = "build/pfb/${stage}.odb"
+gds = "build/pfb/${stage}.gds"
 
 # power windows that the workload run prints; the idle window is a second run with -D window=idle
 [vars]
 window = "full"
+
+# the database judged: the final one, or an earlier stage with -D stage=NAME while the layout is unfinished
+stage = "10_final"
 
 [power]
 workload = "test=workload"
