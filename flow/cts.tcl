@@ -106,7 +106,8 @@ proc buffer_loads {net loads name location} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    # the net must not share the buffer's name, because Verilog keeps nets and instances in one name space
+    set output [odb::dbNet_create $block ${name}_out]
     foreach load $loads {
         $load disconnect
         $load connect $output
