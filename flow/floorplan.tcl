@@ -18,11 +18,14 @@ proc dbu {microns} { return [expr {round($microns * $::dbu)}] }
 # every long path, and neither die routes, so the smaller one stays until the spine carries fewer nets.
 set die_width 390.0
 set die_height 260.0
-# The margin and the memory rows are multiples of 2.16 um, eight rows and 45 M4 tracks, so that the memories'
-# M4 pins lie on the M4 tracks. Half a track off, the router found no legal path to some of them (DRT-0255).
+# The core's bottom and top edges, against which the memories stand, lie on multiples of 2.16 um (eight rows,
+# 45 M4 tracks), so that the memories' M4 pins lie on the M4 tracks. Half a track off, the router found no legal
+# path to some of them (DRT-0255).
 set margin 2.16
+set memory_step 2.16
+set core_height [expr {floor(($die_height - 2 * $margin) / $memory_step) * $memory_step}]
 initialize_floorplan -site $platform(site) -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$margin + $core_height}]]
 source $platform(tracks)
 
 set core [$block getCoreArea]
@@ -51,8 +54,7 @@ if {$block_gap < 14.0} { error "floorplan: $block_gap um between queue blocks le
 # and control. Nothing in the flow forces this yet; the global router's M6 capacity over the macros has to show it.
 
 # rows
-set memory_step 2.16
-set north_lower [expr {$core_bottom + floor(($core_top - 2 * $macro_height - $core_bottom) / $memory_step) * $memory_step}]
+set north_lower [expr {$core_top - 2 * $macro_height}]
 set north_upper [expr {$north_lower + $macro_height}]
 set south_lower $core_bottom
 set south_upper [expr {$core_bottom + $macro_height}]
