@@ -7,9 +7,9 @@ second one. The Esashi-PFB transmit bridge specification carries every fix,
 and no requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
 At commit 0d6e3f9 every run of the bench passes, so each serious finding from
-DR-01 to DR-10 and DR-23 to DR-28 is shown by a passing case. DR-11, DR-12 and
-DR-20 are judged from the trial global route and clock tree and stay open
-where those records say so.
+DR-01 to DR-10 and DR-23 to DR-28 is shown by a passing case. DR-11, DR-12,
+DR-20 and DR-21 are judged from the global routes and clock trees of the run
+records and stay open where those records say so.
 
 .. list-table::
    :header-rows: 1
@@ -126,10 +126,15 @@ where those records say so.
      - The write bus splits at the ingress into a north and a south branch,
        registered for each half and routed on M6 over that half's macros into
        the channels. The spine keeps the read chains and control (84%).
-     - run record Trial global route: at the spine cut the route is full
-       but hardly overflows, while the band over and beside the P blocks,
-       where only M6 runs east-west over the memories, carries about 5,000
-       nets and overflows by 69,717. Open.
+     - run records Trial global route and Read chains and layer
+       adjustments: the band over and beside the P blocks overflowed by
+       69,717 while synthesis balanced the six queues' read data into one
+       tree in the middle of the die. With each channel merged from the west
+       along its own half, 4,283 nets cross the P channel and the overflow
+       is 15,402, and 1,202 with the upper layers' adjustments. With the
+       clock tree the route overflows by 699 at the channel edges of the P
+       blocks, where the memories' pins sit (run record First full pass).
+       Open until the route has no overflow.
    * - DR-12
      - An early SRAM clock of 50 ps built from tree cells shrinks to about
        27 ps at FF, which leaves about -5 ps of hold at the macro inputs after
@@ -138,9 +143,14 @@ where those records say so.
      - The SRAM clock leads its driving registers by at least 60 ps at FF
        (about 110 ps at SS), and hold at the macro pins is checked at every
        corner.
-     - run record Trial clock tree: hold at the memory pins is met at SS and
-       FF with no delay cell on a memory input, but the lead is 37 to 294 ps
-       at FF and not yet controlled. Open.
+     - run record First full pass, clock tree: every memory hangs on the
+       ungated tree through its own buffer, fed from the tree net that gives
+       it the lead. The leads are 56.8 to 91.1 ps at FF (110 to 182 ps at
+       SS), hold at the 5,280 memory inputs is +8.8 ps at FF and +44.7 ps at
+       SS with no delay cell on a memory input, and the memory clock skew is
+       34 ps at FF. The least lead is 3.2 ps under the 60 ps floor, and the
+       taps on upper tree nets raised the register skew from 182 to 256 ps
+       at SS. Open.
    * - DR-13
      - One NPH credit and two reads at the NP head. A debit taken from the
        registered grant lets both be picked.
@@ -212,7 +222,13 @@ where those records say so.
      - minor
      - ``clk`` enters at the mouth of the P VC1 channel, with rows kept there
        for the bank gates.
-     - floorplan rules script
+     - floorplan rules script (``clk_pin``: x 148.03 um, channel 138.06 to
+       158.06 um), and run record First full pass, clock tree. The bank
+       gates stay beside their banks (runs/trial_cts.rst), and the tree
+       builder clocks them early: the hold gate of P VC1 sees the clock
+       485 ps before the register that launches its enable, so its enable
+       fails setup by 396 ps. Closed for the pin; the gate enables are
+       open.
    * - DR-22
      - The flow to global placement takes about 20 minutes and the early
        sign-off follows it, so with the testbench and mutants behind them CI

@@ -32,7 +32,8 @@ if [ "$status" -ne 0 ]; then
 fi
 
 # the installed sign-off, every check, both modes, both corners
-signoff run signoff/pfb.toml -j "$threads" > "$logs/signoff.log" 2>&1
+# RECORD=1 renews runs/signoff.csv after a change that moves the main figures
+signoff run signoff/pfb.toml -j "$threads" ${RECORD:+--record} > "$logs/signoff.log" 2>&1
 status=$?
 verdict=$(tail -1 "$logs/signoff.log")
 echo "signoff: $verdict"

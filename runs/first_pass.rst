@@ -1,0 +1,112 @@
+First full pass
+===============
+
+Runs: ``make cts``, ``make groute`` and ``make final`` on commit 396c02a's placement (the read chains of
+runs/groute_chain.rst; WNS +2.2 ps at 5_place, 134,623 cells), with the flow of the commit that adds this record.
+The clock tree ran at 8 threads, the global route at 8, and detailed routing, the ECO stage and the final views at
+12. Each stage saves its database under build/pfb and starts from the one before.
+
+Clock tree
+----------
+
+``make cts`` at 8 threads, 1,174 s, on the placement of commit 396c02a (WNS +2.2 ps at 5_place). The stage is
+the trial's (runs/trial_cts.rst): the memories' clock pins are taken off ``clk`` for the tree builder and hung
+afterwards on the ungated tree through a buffer each, ``aclk`` gets a buffer chain at its root to meet the
+``clk`` register mean, and hold is repaired at both corners with a 5 ps margin. ``reports/6_cts_clock.txt``
+after hold repair::
+
+   slow  clk  register  21403 pins, latency min  595.6 mean  712.6 max  851.9, skew  256.3 ps
+   slow  clk  memory       20 pins, latency min  531.1 mean  575.3 max  602.2, skew   71.1 ps
+   slow  memory lead on the clk register mean: 110.4 to 181.5 ps
+   slow  aclk register mean less clk register mean: 10.3 ps
+   fast  clk  register  21403 pins, latency min  316.0 mean  386.7 max  463.9, skew  147.9 ps
+   fast  clk  memory       20 pins, latency min  295.6 mean  317.3 max  329.9, skew   34.3 ps
+   fast  memory lead on the clk register mean: 56.8 to 91.1 ps
+   fast  aclk register mean less clk register mean: -2.5 ps
+   slow  worst hold slack at the memory inputs 44.7 ps
+   fast  worst hold slack at the memory inputs 8.8 ps
+   hold repair: 16098 cells added, 0 of them driving memory inputs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - clk register latency, mean (min to max)
+     - 713 ps (596 to 852)
+     - 387 ps (316 to 464)
+   * - clk register skew, before the memories were hung on the tree
+     - 182 ps
+     - 122 ps
+   * - clk register skew, final
+     - 256 ps
+     - 148 ps
+   * - memory clock latency (skew)
+     - 531 to 602 ps (71 ps)
+     - 296 to 330 ps (34 ps)
+   * - memory lead on the register mean
+     - 110 to 182 ps
+     - 57 to 91 ps
+   * - worst hold slack at the 5,280 memory inputs
+     - +44.7 ps
+     - +8.8 ps
+   * - hold buffers on memory inputs
+     - 0
+     - 0
+   * - aclk register mean less clk register mean (15 buffers)
+     - +10.3 ps
+     - -2.5 ps
+
+The memory leads are far narrower than the trial's (37 to 294 ps at FF), but the least is 56.8 ps, under the
+60 ps floor, and hanging the memories on upper tree nets raised the register skew from 182 to 256 ps at SS.
+Hold repair found 6,077 failing endpoints and added 16,098 buffers, none on a memory input. The database then
+holds 157,258 cells (21,496 flops, 51,560 buffers, 156 clock gates) and 11,925 taps.
+
+Setup at SS went from +2.2 ps at placement to -432.6 ps (TNS -566 ns). The worst endpoints, from a script
+that groups the failing endpoints by start and end (5,702 in all)::
+
+   -396 ps     1  u_q_cpl1.wr_ready -> u_q_p1.u_hold_gate.u_icg/ENA
+   -259 ps     1  u_read_engine.room -> u_q_p0.u_hdr_gate.u_icg/ENA
+   -258 ps     1  u_read_engine.room -> u_q_np1.u_bank0_hi.u_ram/ce_in
+   -236 ps     1  fdi_pl_trdy -> (clock gate of the FDI output FIFO)/ENA
+   -195 ps     9  u_ingress.data_slot -> u_ingress.desc_in/D
+   -183 ps  2762  u_packer.fill -> u_fdi_tx.fifo_data/D
+   -178 ps   298  u_q_cpl1.wr_ready -> u_ingress.wr_data_vc0/D
+   -169 ps   323  u_packer.fill -> u_fdi_tx.fdi_lp_data/D
+
+The tree builder balances each clock gate's clock pin as a sink and hangs the gated subtree below it, and it
+pads the ungated registers with a chain of thirteen delay buffers at the root to meet the deep gated subtrees.
+The hold gate of P VC1 then sees the clock at 386 ps at SS against 871 ps at the register that launches its
+enable, so that enable loses 485 ps of the cycle to skew. The plan has each bank gate take its enable
+straight from a flop a cycle early for this reason; the RTL of the queue holding and head-data gates still
+forms the enable from the write handshake and the read engine's ``room`` in the same cycle. The other groups
+are long single-cycle paths that placement met with ideal clocks and that lose the register skew.
+
+Global route
+------------
+
+``make groute`` at 8 threads, 886 s. The route uses the layer adjustments of runs/groute_chain.rst (0.25 on M2
+and M3, 0.10 on M4, M5 and M7, 0.05 on M6) and ten congestion iterations, and it drops the tree builder's
+double-spacing rule on the clock nets first. Two earlier starts of the stage were stopped, and their lessons are
+in the script. With thirty iterations the router, once its iterations had not cleared the overflow, dropped the
+spacing rule of one clock net at a time and began the iterations again (``GRT-0273``), at about ten minutes a
+net. ``repair_design`` on global-route parasitics then made no progress in fifteen minutes at 163,031 nets,
+inside the incremental mode and outside it, so slew repair is left to a later stage::
+
+   M2             1821089        700713           38.48%             1 /  0 / 42
+   M3             2427624       1023260           42.15%             0 /  2 /  6
+   M4             2100793        699208           33.28%             3 /  0 / 197
+   M5             2432841        764804           31.44%             0 /  1 /  1
+   M6             2138270        649684           30.38%             3 /  0 / 448
+   M7             2314361        292746           12.65%             0 /  1 /  5
+   Total         13234978       4130415           31.21%             7 /  4 / 699
+   [INFO GRT-0018] Total wirelength: 2705565 um
+   7_grt: slow corner wns -654.8 ps, tns -974403.1 ps; 157258 cells
+
+The picture is runs/img/first_pass_groute.png. The overflow of 699 lies along the channel edges of the P
+blocks, where the memories' M4 pins face the channel, in the south block more than the north, and in a column at
+x 105 um, the east edge of the ingress placement region. It is not zero, so the route did not meet the rule that
+detailed routing starts from a route without overflow. Detailed routing was started on it all the same, so that
+every later stage and check of the first pass ran. Setup with global-route parasitics is -654.8 ps, against
+-432.6 ps with the placement estimates after the tree.

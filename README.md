@@ -14,61 +14,72 @@ output. Registers, which keep their unit in their names, are coloured by unit; o
 
 ## Status
 
-Not signed off. The design is in its trial-netlist stage: RTL, bench, models, constraints and the flow through
-detailed placement are complete, and first clock-tree and global-route stages exist. Routing, GDS and the full
-sign-off run are not built yet. Figures below come from commit 0d6e3f9 unless the row says otherwise, and the RTL and
-flow of the commit that adds this text are the same.
+Not signed off. The first full pass of the layout is under way: the clock tree and the global route exist for
+the read-chain RTL of commit 396c02a, the first detailed route stopped on memory pins that lay off the M4 tracks,
+and the floorplan now puts every memory row on the track grid (runs/first_pass.rst). The sign-off has run every
+check on the global-route database of that pass (runs/signoff_groute.rst); the checks of the routed layout
+(timing with extracted parasitics, routing, power, drop, DRC and LVS) wait for the route. Each figure names the
+commit it comes from.
+
+RTL freeze is not declared yet: the clock tree calls for clock-gate enables taken straight from flops, as the plan has them (runs/first_pass.rst).
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 0d6e3f9 |
-| Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 0d6e3f9 |
-| Every bench run passes | 12 of 12 | 12 of 12 | `signoff --only lock,design,bench` | 0d6e3f9 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` | 0d6e3f9 |
+| FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 396c02a |
+| Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 396c02a |
+| Every bench run passes | 12 of 12 | 12 of 12 | `signoff --only lock,design,bench` | 396c02a |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off on the global route | f1503b7 |
 | RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.61%, 99.06% | `signoff --only coverage` | b5379b2 |
-| Bench runs on netlists, 4 starts each (synthesized, placed, clock tree) | 48 of 48 each | 48 of 48 each | `signoff --only gatesim`, final netlist from an earlier stage | b5379b2, clock tree c202dd3 |
-| Setup at SS, `func`, after placement (trial target) | WNS no worse than -59 ps | -14.9 ps (TNS -0.06 ns, 5 endpoints) | 5_place | 0d6e3f9 |
-| Placed cells (planned size) | about 51,000 | 130,952 | 5_place | 0d6e3f9 |
-| Synthesized cells | at most 153,000 (1.5 x 102,000) | 111,273 | 1_synth | 0d6e3f9 |
-| SLVT instances in the netlist | 0 | 0 (synthesized and placed) | check-slvt | 0d6e3f9 |
-| Utilization at the floorplan | 46% starting figure | 48% (50% placed) | 2_floorplan | 0d6e3f9 |
-| Flops behind clock gates (synthesized netlist, own count) | at least 90% | 92.4% (19,866 of 21,496) | check-gating on 1_synth | 0d6e3f9 |
-| Global route overflow | 0 | 69,717 (trial placement) | 7_grt | ba593d7 |
+| Bench runs on the synthesized and global-route netlists, 4 starts each | 48 of 48 each | 48 of 48 each | sign-off on the global route | f1503b7 |
+| Final netlist equal to the synthesized one | proved | proved (scan_en 0) | sign-off on the global route | f1503b7 |
+| Setup at SS, `func`, after placement | met | -5.9 ps (1 endpoint) | 5_place | f75d43f |
+| Setup at SS, `func`, after the clock tree | met | -432.6 ps (TNS -566 ns) | 6_cts | f1503b7 |
+| Hold at the 5,280 memory inputs, after the clock tree (SS, FF) | met | +44.7 ps, +8.8 ps, no delay cell | 6_cts | f1503b7 |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 56.8 to 91.1 ps | 6_cts | f1503b7 |
+| Placed cells (planned size) | about 51,000 | 134,447 placed, 157,258 after the clock tree | 5_place, 6_cts | f75d43f, f1503b7 |
+| Synthesized cells | at most 153,000 (1.5 x 102,000) | 115,683 | 1_synth | 396c02a |
+| SLVT instances in the netlist | 0 | 0 (synthesized and placed) | check-slvt | 396c02a |
+| Utilization, placed | 46% starting figure, 40 to 52% by the floorplan rules | 51.5% | check-floorplan on 5_place | f75d43f |
+| Flops behind clock gates (own count) | at least 90% | 92.4% (19,866 of 21,496) | check-gating on 1_synth | 396c02a |
+| Global route overflow | 0 | 699 | 7_grt | f1503b7 |
+| Idle-to-full-load power, standard cells | at most 15% | 15.4% (estimate without wire parasitics) | runs/trial_power.rst | 65e33a2 |
 | Setup and hold at SS and FF, routed | met | not run | | |
-| Idle-to-full-load power | at most 15% | not run | | |
 | Static IR drop | 3% per rail | not run | | |
 | DRC and LVS | clean | not run | | |
 
 ## What is closed and what is open
 
-Closed in this stage:
+Closed:
 - the specification (doc/plan.rst), interface and integration notes, and the review table (doc/design_review.rst)
   with the cases of both reviews, DR-01 to DR-28;
 - Murphi models of the message rules and the pick pipeline, with their findings (doc/model_findings.rst); the
   data-pool reserves, the credits kept through Retrain and the link-error hold were added later and are not in
   the models;
-- the full RTL of every unit, with `DESC_DEPTH` 6, reset assertion synchronized as well as release, and the
-  second review's fixes;
-- the self-checking bench with twelve runs, all passing, built in about 20 s; mutants pass both bars, coverage
-  reaches 99.61% of the lines and 99.06% of the branches (runs/coverage.rst), and both run in CI;
-- the SLVT-free run-time platform, the constraints for `func` and `shift`, and the flow through detailed placement
-  with scan chains stitched by location, placed at SS within the trial target (WNS -14.9 ps, 5 endpoints), with
-  `DESC_DEPTH` chosen from the measured counts;
-- the own checks (SLVT count, share of gated flops, floorplan and scan rules, four-state reset check, scan shift
-  simulation), each seen to fail on a bad input (`make test-checks`, `make test-own`).
+- the full RTL of every unit, with `DESC_DEPTH` 6, reset assertion synchronized as well as release, the second
+  review's fixes, and each VC's read data merged along its half of the die (runs/groute_chain.rst);
+- the self-checking bench with twelve runs, all passing; mutants pass both bars, coverage reaches 99.61% of the
+  lines and 99.06% of the branches (runs/coverage.rst), and all three run in CI;
+- the SLVT-free run-time platform, the constraints for `func` and `shift`, and the flow through detailed
+  placement with scan chains stitched by location;
+- the stages after placement as scripts: clock tree with memory taps and the `aclk` chain, global route, detailed
+  route, an ECO stage driven by flow/eco_fixes.tcl (empty so far), fill and final views, and the GDS, with
+  `make signoff` running the whole sign-off and the own scripts;
+- the own checks (SLVT count in netlists and GDS, share of gated flops, idle-to-full power ratio, floorplan and
+  scan rules, four-state reset check, scan shift simulation), each seen to fail on a bad input (`make
+  test-checks`, `make test-own`).
 
 Open (each miss with a figure also stands in signoff/pending):
-- the placed cell count is over twice the planned 51,000 at the least descriptor depth, so the planned size is to
-  be corrected from the count after the clock tree;
-- the trial global route overflows in the band over and beside the P blocks (DR-11), and the route of the current
-  RTL has not been run; a taller die took the overflow from 69,717 to 30,723 but cost about 180 ps on every long
-  path, so the die stays at 390 by 260 um;
-- the memory clock lead of the trial clock tree is not controlled (DR-12);
+- no routed layout yet, so timing with extracted parasitics, routing, power, drop, DRC and LVS have no verdict,
+  and the scan shift simulation has not run on a final netlist;
+- the global route overflows by 699 at the P blocks' channel edges (DR-11);
+- setup after the clock tree misses by 432.6 ps, mostly by register skew (256 ps at SS) and clock gates clocked
+  about 485 ps before the flops that launch their enables (runs/first_pass.rst);
+- the memory clock lead is 56.8 ps at its least, under the 60 ps floor (DR-12);
+- the idle-to-full power ratio estimate is 15.4%, over the 15% limit;
+- the cell count after the clock tree (157,258) is three times the planned 51,000;
 - three mutants survive that no run reaches (listed with their places in signoff/pending);
 - the `tlp_room` margin covers well-formed TLPs only: a padded TLP that ended early, followed at once by a
-  largest TLP into the same queue, can wait with `tlp_ready` low (doc/interface.rst, Room and admission);
-- routing, GDS, the full sign-off and the power figures are not run yet; gate-level simulation has passed on the
-  synthesized, placed and clock-tree netlists (runs/gatesim_probe.rst), not yet on the routed one.
+  largest TLP into the same queue, can wait with `tlp_ready` low (doc/interface.rst, Room and admission).
 
 ## Use
 
