@@ -110,3 +110,49 @@ x 105 um, the east edge of the ingress placement region. It is not zero, so the 
 detailed routing starts from a route without overflow. Detailed routing was started on it all the same, so that
 every later stage and check of the first pass ran. Setup with global-route parasitics is -654.8 ps, against
 -432.6 ps with the placement estimates after the tree.
+
+First detailed route
+--------------------
+
+``make final`` at 12 threads started detailed routing on this route and stopped after 8 minutes, in the first
+iteration, with 39 errors of one kind::
+
+   [WARNING DRT-0419] No routing tracks pass through the center of Term u_q_cpl0.g_bank1.u_bank1_lo.u_ram/wd_in[9]
+   [ERROR DRT-0255] Maze Route cannot find path of net u_q_cpl0.g_bank1.u_bank1_lo.wdata\[22\] in worker of
+   routeBox ( 239400 231420 ) ( 243390 235410 ).
+   Error: route.tcl, 19 DRT-0255
+
+The nets are those of the CPL memories' pins (``wd_in``, ``rd_out``, ``addr_in``, ``clk``) in both halves.
+The memory's pins are 24 nm tall M4 shapes on a 48 nm pitch whose centres lie 12 nm above multiples of 48 nm in
+the macro, the same as the platform's M4 tracks from the die origin, so a memory's pins lie on the tracks only
+when its lower edge is a multiple of 48 nm. The floorplan put the south memories on the core edge at 1.08 um
+(24 nm off the tracks, half a pitch) and the north ones on a row boundary at 164.97 um (42 nm off). The router
+warned about 1,000 such pins before its message limit, and could not reach some of them without breaking the
+spacing to the next pin.
+
+The core margin is now 2.16 um (eight rows, 45 tracks) and the core height a multiple of 2.16 um, with the north
+memories flush under the core's top edge, so that every memory edge lies on the M4 grid: south rows at 2.16 and
+48.96 um, north rows at 163.44 and 210.24 um. Utilization at placement rose from 50.5% to 51.5%, within the
+floorplan rules' 52%. Everything from the floorplan onwards was built again.
+
+Second build
+------------
+
+Commit 982cacf, the same RTL, flow as above with the clock tree stage naming its buffers' nets apart (the
+gate-level simulation had found that a buffer and its net shared a name). Placement at 10 threads: global
+placement 507 s, placement 178 s, WNS -5.9 ps (1 endpoint), 134,447 cells. Clock tree at 10 threads, 1,035 s::
+
+   slow  clk  register  21403 pins, latency min  614.8 mean  730.6 max  855.8, skew  241.0 ps
+   slow  clk  memory       20 pins, latency min  558.8 mean  588.3 max  608.6, skew   49.7 ps
+   slow  memory lead on the clk register mean: 122.0 to 171.7 ps
+   fast  clk  register  21403 pins, latency min  324.9 mean  395.6 max  467.9, skew  143.0 ps
+   fast  clk  memory       20 pins, latency min  305.0 mean  323.3 max  338.7, skew   33.7 ps
+   fast  memory lead on the clk register mean: 56.9 to 90.5 ps
+   fast  aclk register mean less clk register mean: -6.8 ps
+   slow  worst hold slack at the memory inputs 100.7 ps
+   fast  worst hold slack at the memory inputs 7.7 ps
+   hold repair: 14320 cells added, 0 of them driving memory inputs
+   6_cts: slow corner wns -342.0 ps, tns -376360.9 ps; 155341 cells (21496 flops, 49628 buffers, 156 clock gates)
+
+The tree is much as in the first build: the least memory lead is still 56.9 ps at FF, and the register skew
+241 ps at SS.

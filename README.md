@@ -32,14 +32,14 @@ RTL freeze is not declared yet: the clock tree calls for clock-gate enables take
 | RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.61%, 99.06% | `signoff --only coverage` | b5379b2 |
 | Bench runs on the synthesized and global-route netlists, 4 starts each | 48 of 48 each | 48 of 48 each | sign-off on the global route | f1503b7 |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0) | sign-off on the global route | f1503b7 |
-| Setup at SS, `func`, after placement | met | -5.9 ps (1 endpoint) | 5_place | f75d43f |
+| Setup at SS, `func`, after placement | met | -5.9 ps (1 endpoint) | 5_place | 982cacf |
 | Setup at SS, `func`, after the clock tree | met | -432.6 ps (TNS -566 ns) | 6_cts | f1503b7 |
 | Hold at the 5,280 memory inputs, after the clock tree (SS, FF) | met | +44.7 ps, +8.8 ps, no delay cell | 6_cts | f1503b7 |
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 56.8 to 91.1 ps | 6_cts | f1503b7 |
-| Placed cells (planned size) | about 51,000 | 134,447 placed, 157,258 after the clock tree | 5_place, 6_cts | f75d43f, f1503b7 |
+| Placed cells (planned size) | about 51,000 | 134,447 placed, 157,258 after the clock tree | 5_place, 6_cts | 982cacf, f1503b7 |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 115,683 | 1_synth | 396c02a |
 | SLVT instances in the netlist | 0 | 0 (synthesized and placed) | check-slvt | 396c02a |
-| Utilization, placed | 46% starting figure, 40 to 52% by the floorplan rules | 51.5% | check-floorplan on 5_place | f75d43f |
+| Utilization, placed | 46% starting figure, 40 to 52% by the floorplan rules | 51.5% | check-floorplan on 5_place | 982cacf |
 | Flops behind clock gates (own count) | at least 90% | 92.4% (19,866 of 21,496) | check-gating on 1_synth | 396c02a |
 | Global route overflow | 0 | 699 | 7_grt | f1503b7 |
 | Idle-to-full-load power, standard cells | at most 15% | 15.4% (estimate without wire parasitics) | runs/trial_power.rst | 65e33a2 |
