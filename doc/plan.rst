@@ -436,7 +436,10 @@ FDI transmit and link states
 ``fdi_pl_trdy`` arrives 590 ps into the cycle, so only the output register and
 its skid entry depend on it in that cycle. They hold by multiplexer, not by a
 clock gate, because a gate sees the clock 150 to 250 ps before its registers.
-The pipeline behind them stops one cycle later from a registered copy, and the
+Their common gate opens while a beat is in the FIFO, the skid, the packer or
+the shaping register, and the skid takes every beat while it is empty, so
+``fdi_pl_trdy`` reaches the multiplexers of the output register alone. The
+pipeline behind them stops one cycle later from a registered copy, and the
 read engine issues a beat only while the output path reports room for every
 beat already in flight.
 
@@ -571,10 +574,57 @@ register, the shaping and packer stages, the output register, each descriptor
 entry, and the counters and registers. Each bank gate takes its enable straight
 from a flop, computed a cycle early, because the gate sees the clock 150 to
 250 ps before the registers that launch its enable. Synthesis gates the
-remaining enabled flops with the same ICG cell. At least 90% of the flops are
-behind gates. The idle target (standard-cell power with clocks running and no
-traffic at most 15% of full load) is measured on two windows of the workload
-run, and because the SRAMs are abstract the ratio is an estimate.
+remaining enabled flops with the same ICG cell, but not the flops behind a bank
+gate, whose enables stay multiplexers. At least 90% of the flops are behind
+gates. The idle target (standard-cell power with clocks running and no traffic
+at most 15% of full load) is measured on two windows of the workload run, and
+because the SRAMs are abstract the ratio is an estimate.
+
+Where the exact load of a bank is decided late in its cycle, its gate flop
+holds a condition that covers every load, and the bank either holds by
+multiplexer or takes a value that nothing reads. The gate flops are low
+without traffic, so idle clocking is as before, and only busy cycles clock
+banks that do not load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Bank
+     - Gate flop
+     - Not loaded while open
+   * - Queue holding register
+     - write valid of the queue, a copy in the ingress
+     - holds by multiplexer
+   * - Queue head data register
+     - the same copy, and in a non-posted queue a flop that also covers a
+       full holding register
+     - holds by multiplexer
+   * - Header copy of a completion queue
+     - capture of the queue, in the read engine
+     - holds by multiplexer
+   * - Descriptor entry
+     - pop from the scheduler, or start beat in the write register from the
+       ingress while the entry is empty
+     - an empty entry takes the pushed descriptor
+   * - Descriptor needs
+     - pop, or start beat while the entry behind the head is empty
+     - holds by multiplexer
+   * - Select register
+     - job valid or core reset of the next cycle
+     - never, the flop equals the load
+   * - Output register and skid
+     - beat in the FIFO, skid, packer or shaping register
+     - output register holds by multiplexer, an empty skid takes the beat
+   * - Output FIFO entry (inferred gate)
+     - one of the two free entries at the write pointer while the packer or
+       shaping register holds data
+     - a free entry takes the beat
+
+A descriptor gate alone takes logic: its pop comes from the scheduler in the
+east and the start flag from the ingress in the west, so one cell combines the
+two flops with the entry's own valid. Every other gate takes its flop through
+at most the inverter after the ``QN`` output.
 
 Flops and clock buffers are RVT, and logic is RVT or LVT as timing needs. No
 SLVT cell is in any library list of the flow.
@@ -936,8 +986,9 @@ the buffers and the wire to the pin, under the 5% derates at SS.
    * - ``fdi_`` inputs
      - 590
      - 551
-     - ``fdi_pl_trdy`` to the hold multiplexers of about 1,100 output and skid
-       flops, the other inputs to their pin registers
+     - ``fdi_pl_trdy`` to the hold multiplexers of the 515 output flops and to
+       the valid flops of the output register and skid, the other inputs to
+       their pin registers
    * - ``crd_`` inputs
      - 640
      - 501

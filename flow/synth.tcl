@@ -35,7 +35,9 @@ delete t:\$print
 opt -purge
 
 # clock gates over the remaining enabled registers
-# SE is tied low here and moved onto scan_en when the flops get their scan twins.
+# Registers behind a gate of the RTL keep their enables as multiplexers, because a second gate would take its
+# enable from logic again. SE is tied low here and moved onto scan_en when the flops get their scan twins.
+dffunmap -ce-only t:$platform(clock_gate) {%co:+[GCLK]} {%co:+[C]}
 clockgate -pos $platform(clock_gate) ENA:CLK:GCLK -tie_lo SE
 
 # registers on plain DFFHQN, which have SDFH twins

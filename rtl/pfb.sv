@@ -118,7 +118,10 @@ module pfb
   logic [6:0] wr_addr_vc1;
   logic [5:0] wr_valid;
   logic [5:0] wr_ready;
+  logic [5:0] hold_open;
+  logic [5:0] hdr_open;
   logic [5:0] desc_push;
+  logic [5:0] push_open;
   desc_t desc_in;
   logic [1:0][DESC_DEPTH-1:0] p_entry_valid;
   logic [1:0][DESC_DEPTH-1:0][15:0] p_entry_src;
@@ -160,7 +163,10 @@ module pfb
     .wr_addr_vc1(wr_addr_vc1),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
+    .hold_open(hold_open),
+    .hdr_open(hdr_open),
     .desc_push(desc_push),
+    .push_open(push_open),
     .desc_in(desc_in),
     .p_entry_valid(p_entry_valid),
     .p_entry_src(p_entry_src),
@@ -180,7 +186,7 @@ module pfb
   logic go;
   logic adv;
   logic copy;
-  logic capture;
+  logic [5:0] capture;
   logic keep;
   logic [5:0][7:0] head_ptr;
   logic [5:0][7:0] write_ptr;
@@ -193,6 +199,8 @@ module pfb
     .rst_sync_n(rst_core_n),
     .scan_en(scan_en),
     .wr_valid(wr_valid[Q_P0]),
+    .hold_open(hold_open[Q_P0]),
+    .hdr_open(hdr_open[Q_P0]),
     .wr_addr(wr_addr_vc0),
     .wr_data(wr_data_vc0),
     .wr_ready(wr_ready[Q_P0]),
@@ -201,7 +209,7 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
+    .capture(capture[Q_P0]),
     .keep(keep),
     .rd_data(rd_data[Q_P0]),
     .avail(avail[Q_P0]),
@@ -217,6 +225,8 @@ module pfb
     .rst_sync_n(rst_core_n),
     .scan_en(scan_en),
     .wr_valid(wr_valid[Q_NP0]),
+    .hold_open(hold_open[Q_NP0]),
+    .hdr_open(hdr_open[Q_NP0]),
     .wr_addr(wr_addr_vc0[5:0]),
     .wr_data(wr_data_vc0),
     .wr_ready(wr_ready[Q_NP0]),
@@ -225,7 +235,7 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
+    .capture(capture[Q_NP0]),
     .keep(keep),
     .rd_data(rd_data[Q_NP0]),
     .avail(avail[Q_NP0]),
@@ -241,6 +251,8 @@ module pfb
     .rst_sync_n(rst_core_n),
     .scan_en(scan_en),
     .wr_valid(wr_valid[Q_CPL0]),
+    .hold_open(hold_open[Q_CPL0]),
+    .hdr_open(hdr_open[Q_CPL0]),
     .wr_addr(wr_addr_vc0),
     .wr_data(wr_data_vc0),
     .wr_ready(wr_ready[Q_CPL0]),
@@ -249,7 +261,7 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
+    .capture(capture[Q_CPL0]),
     .keep(keep),
     .rd_data(rd_data[Q_CPL0]),
     .avail(avail[Q_CPL0]),
@@ -265,6 +277,8 @@ module pfb
     .rst_sync_n(rst_core_n),
     .scan_en(scan_en),
     .wr_valid(wr_valid[Q_P1]),
+    .hold_open(hold_open[Q_P1]),
+    .hdr_open(hdr_open[Q_P1]),
     .wr_addr(wr_addr_vc1),
     .wr_data(wr_data_vc1),
     .wr_ready(wr_ready[Q_P1]),
@@ -273,7 +287,7 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
+    .capture(capture[Q_P1]),
     .keep(keep),
     .rd_data(rd_data[Q_P1]),
     .avail(avail[Q_P1]),
@@ -289,6 +303,8 @@ module pfb
     .rst_sync_n(rst_core_n),
     .scan_en(scan_en),
     .wr_valid(wr_valid[Q_NP1]),
+    .hold_open(hold_open[Q_NP1]),
+    .hdr_open(hdr_open[Q_NP1]),
     .wr_addr(wr_addr_vc1[5:0]),
     .wr_data(wr_data_vc1),
     .wr_ready(wr_ready[Q_NP1]),
@@ -297,7 +313,7 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
+    .capture(capture[Q_NP1]),
     .keep(keep),
     .rd_data(rd_data[Q_NP1]),
     .avail(avail[Q_NP1]),
@@ -313,6 +329,8 @@ module pfb
     .rst_sync_n(rst_core_n),
     .scan_en(scan_en),
     .wr_valid(wr_valid[Q_CPL1]),
+    .hold_open(hold_open[Q_CPL1]),
+    .hdr_open(hdr_open[Q_CPL1]),
     .wr_addr(wr_addr_vc1),
     .wr_data(wr_data_vc1),
     .wr_ready(wr_ready[Q_CPL1]),
@@ -321,7 +339,7 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
+    .capture(capture[Q_CPL1]),
     .keep(keep),
     .rd_data(rd_data[Q_CPL1]),
     .avail(avail[Q_CPL1]),
@@ -358,6 +376,7 @@ module pfb
       .rst_sync_n(rst_core_n),
       .scan_en(scan_en),
       .push(desc_push[q]),
+      .push_open(push_open[q]),
       .push_desc(desc_in),
       .grant_pop(grant_pop[q]),
       .grant_pop_two(grant_pop_two[q]),
@@ -485,6 +504,7 @@ module pfb
   pfb_read_engine u_read_engine (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
     .scan_en(scan_en),
     .grant(grant),
     .grant_beats(grant_beats),
@@ -523,6 +543,7 @@ module pfb
   logic [511:0] pack_second_data;
   logic [2:0] pack_second_ends;
   logic pack_empty;
+  logic pack_busy;
   logic [2:0] ev_tlp_out;
   logic ev_flit;
   logic [7:0] ev_drop;
@@ -557,12 +578,14 @@ module pfb
     .pack_second(pack_second),
     .pack_second_data(pack_second_data),
     .pack_second_ends(pack_second_ends),
-    .pack_empty(pack_empty)
+    .pack_empty(pack_empty),
+    .pack_busy(pack_busy)
   );
 
   pfb_fdi_tx u_fdi_tx (
     .clk(clk),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
     .east_open(east_open),
     .pack_valid(pack_valid),
     .pack_data(pack_data),
@@ -571,6 +594,7 @@ module pfb
     .pack_second_data(pack_second_data),
     .pack_second_ends(pack_second_ends),
     .pack_empty(pack_empty),
+    .pack_busy(pack_busy),
     .shape_valid(shape_valid),
     .stream_valid(stream.valid),
     .out_hungry(out_hungry),

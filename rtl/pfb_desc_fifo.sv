@@ -9,6 +9,7 @@ module pfb_desc_fifo
   input  logic scan_en,
 
   input  logic push,
+  input  logic push_open,
   input  desc_t push_desc,
   input  logic grant_pop,
   input  logic grant_pop_two,
@@ -153,13 +154,19 @@ module pfb_desc_fifo
     end
   end
 
-  // entries, each behind its own gate
+  // A pop moves every entry and a push fills an empty one, so each entry's gate opens on the registered pop, or
+  // on the ingress flag of a start beat in the write register while the entry is empty. The pop and the flag
+  // come from flops at opposite ends of the die and meet in one gate with the entry's valid. An empty entry that
+  // opens without a push takes the pushed descriptor and stays empty.
   for (genvar i = 0; i < DESC_DEPTH; i++) begin : g_entry_store
+    logic entry_open;
     logic entry_clk;
+
+    assign entry_open = pop | (push_open & ~valid[i]);
 
     pfb_clock_gate u_gate (
       .clk(clk),
-      .enable(pop | slot[i]),
+      .enable(entry_open),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -167,7 +174,7 @@ module pfb_desc_fifo
     desc_t stored;
 
     always_ff @(posedge entry_clk) begin
-      stored <= kept[i] ? kept_entry[i] : push_desc;
+      stored <= (pop & kept[i]) ? kept_entry[i] : push_desc;
     end
 
     assign entry[i] = stored;
@@ -276,8 +283,25 @@ module pfb_desc_fifo
     assign head_coming = kept[0] ? kept_entry[0] : push_desc;
     assign next_coming = kept[1] ? kept_entry[1] : push_desc;
 
-    always_ff @(posedge clk) begin
-      if (pop | slot[0] | slot[1]) begin
+    // the needs change only when head or next moves, and they hold by multiplexer otherwise, because the
+    // reserve follows the configuration
+    logic need_open;
+    logic need_clk;
+    logic need_load;
+
+    assign need_open = pop | (push_open & ~valid[1]);
+
+    pfb_clock_gate u_need_gate (
+      .clk(clk),
+      .enable(need_open),
+      .scan_en(scan_en),
+      .gated_clk(need_clk)
+    );
+
+    assign need_load = pop | slot[0] | slot[1];
+
+    always_ff @(posedge need_clk) begin
+      if (need_load) begin
         head_first_need <= reserved({1'b0, head_coming.need_first}, reserve);
         next_first_need <= reserved({1'b0, next_coming.need_first}, reserve);
       end
@@ -285,8 +309,8 @@ module pfb_desc_fifo
 
     // a non-posted head that holds the pool reservation keeps only the posted reserve
     if (KIND == 1) begin : g_reserving
-      always_ff @(posedge clk) begin
-        if (pop | slot[0] | slot[1]) begin
+      always_ff @(posedge need_clk) begin
+        if (need_load) begin
           head_first_need_reserving <= reserved({1'b0, head_coming.need_first}, posted_reserve);
           next_first_need_reserving <= reserved({1'b0, next_coming.need_first}, posted_reserve);
         end
@@ -297,8 +321,8 @@ module pfb_desc_fifo
     end
 
     if (KIND == 2) begin : g_pieces
-      always_ff @(posedge clk) begin
-        if (pop | slot[0] | slot[1]) begin
+      always_ff @(posedge need_clk) begin
+        if (need_load) begin
           head_mid_need <= reserved({4'd0, head_coming.need_mid}, reserve);
           head_last_need <= reserved({4'd0, head_coming.need_last}, reserve);
           head_merged_need <= reserved({1'b0, head_coming.need_first} + {4'd0, next_coming.merge_incr}, reserve);

@@ -3,6 +3,7 @@ module pfb_fdi_tx #(
 ) (
   input  logic clk,
   input  logic rst_core_n,
+  input  logic scan_en,
   input  logic east_open,
   input  logic pack_valid,
   input  logic [511:0] pack_data,
@@ -11,6 +12,7 @@ module pfb_fdi_tx #(
   input  logic [511:0] pack_second_data,
   input  logic [2:0] pack_second_ends,
   input  logic pack_empty,
+  input  logic pack_busy,
   input  logic shape_valid,
   input  logic stream_valid,
   output logic out_hungry,
@@ -81,7 +83,7 @@ module pfb_fdi_tx #(
   logic [2:0] push_ends;
   logic write_first;
   logic write_second;
-  logic [POINTER_BITS-1:0] write_pointer_second;
+  logic [POINTER_BITS-1:0] write_pointer_next;
   logic [COUNT_BITS-1:0] fifo_count_next;
   logic skid_valid_next;
   logic out_valid_next;
@@ -124,7 +126,7 @@ module pfb_fdi_tx #(
 
   assign write_second = !bypass && pack_second;
 
-  assign write_pointer_second = write_pointer + POINTER_BITS'(1);
+  assign write_pointer_next = write_pointer + POINTER_BITS'(write_first) + POINTER_BITS'(write_second);
 
   assign fifo_count_next = fifo_count + COUNT_BITS'(write_first) + COUNT_BITS'(write_second) - COUNT_BITS'(push_from_fifo);
 
@@ -135,10 +137,47 @@ module pfb_fdi_tx #(
       fifo_count <= '0;
     end else begin
       read_pointer <= read_pointer + POINTER_BITS'(push_from_fifo);
-      write_pointer <= write_pointer + POINTER_BITS'(write_first) + POINTER_BITS'(write_second);
+      write_pointer <= write_pointer_next;
       fifo_count <= fifo_count_next;
     end
   end
+
+  // a beat can reach the output path in the next cycle only from the FIFO, the skid or the stages behind them
+  logic upstream;
+
+  assign upstream = shape_valid || pack_busy;
+
+  // The packer's beats settle too late for a clock gate, so each entry's gate opens a cycle ahead when the entry
+  // will be one of the two free ones at the write pointer while the packer holds data. An entry that opens but
+  // is not written stays free, so the beat it takes is never read.
+  logic [FIFO_DEPTH-1:0] fifo_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || flush) begin
+      fifo_open <= '0;
+    end else begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        fifo_open[i] <= upstream
+                        && (((write_pointer_next == POINTER_BITS'(i)) && (fifo_count_next < COUNT_BITS'(FIFO_DEPTH)))
+                            || ((write_pointer_next + POINTER_BITS'(1) == POINTER_BITS'(i))
+                                && (fifo_count_next < COUNT_BITS'(FIFO_DEPTH - 1))));
+      end
+    end
+  end
+
+  // checks start after the first reset, since flops come up in any state; the start value only serves
+  // simulation, and the flop has no load once assertions are dropped
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the entry gates count on the room check, which never lets the FIFO overflow
+  fifo_in_bounds: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
+                                   fifo_count_next <= COUNT_BITS'(FIFO_DEPTH));
 
   // the packer's beats settle late, so each entry selects its data with flops alone: the entry at the write
   // pointer takes the first beat unless that one bypasses, every other written entry takes the second beat, and
@@ -151,14 +190,15 @@ module pfb_fdi_tx #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if ((write_first && (write_pointer == POINTER_BITS'(i))) || (write_second && (write_pointer_second == POINTER_BITS'(i)))) begin
+      if (fifo_open[i]) begin
         fifo_data[i] <= takes_first[i] ? pack_data : pack_second_data;
         fifo_ends[i] <= takes_first[i] ? pack_ends : pack_second_ends;
       end
     end
   end
 
-  // output register and skid: only these see fdi_pl_trdy
+  // output register and skid: only these see fdi_pl_trdy, and they hold by multiplexer behind a gate that opens
+  // while a beat is anywhere behind them
   assign skid_valid_next = skid_valid ? !out_free : (push && !out_free);
 
   assign out_valid_next = out_free ? (skid_valid || push) : 1'b1;
@@ -173,15 +213,34 @@ module pfb_fdi_tx #(
     end
   end
 
+  logic out_open;
+  logic out_clk;
+
   always_ff @(posedge clk) begin
-    if (push && !out_free) begin
+    if (!rst_core_n || flush) begin
+      out_open <= 1'b0;
+    end else begin
+      out_open <= skid_valid || !fifo_empty || upstream;
+    end
+  end
+
+  pfb_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_open),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  // an empty skid takes every beat, and holds it only when it was pushed
+  always_ff @(posedge out_clk) begin
+    if (!skid_valid) begin
       skid_data <= push_data;
       skid_ends <= push_ends;
     end
   end
 
   // the packer's beat takes the last select, from flops, since it settles late
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (out_free && (skid_valid || push)) begin
       fdi_lp_data <= bypass_open ? pack_data : (skid_valid ? skid_data : fifo_data[read_pointer]);
       out_ends <= bypass_open ? pack_ends : (skid_valid ? skid_ends : fifo_ends[read_pointer]);

@@ -28,8 +28,11 @@ module pfb_ingress
   output logic [6:0] wr_addr_vc1,
   output logic [NUM_QUEUES-1:0] wr_valid,
   input  logic [NUM_QUEUES-1:0] wr_ready,
+  output logic [NUM_QUEUES-1:0] hold_open,
+  output logic [NUM_QUEUES-1:0] hdr_open,
 
   output logic [NUM_QUEUES-1:0] desc_push,
+  output logic [NUM_QUEUES-1:0] push_open,
   output desc_t desc_in,
 
   input  logic [1:0][DESC_DEPTH-1:0] p_entry_valid,
@@ -620,6 +623,19 @@ module pfb_ingress
 
   assign write_moves = |(wr_valid & wr_ready);
 
+  logic [NUM_QUEUES-1:0] wr_valid_next;
+
+  always_comb begin
+    wr_valid_next = wr_valid;
+    if (emit) begin
+      wr_valid_next = beat_onehot;
+    end else if (write_moves) begin
+      wr_valid_next = '0;
+    end
+  end
+
+  // keep: hold_open below equals wr_valid in every cycle, and synthesis would otherwise merge the two
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       wr_valid <= '0;
@@ -630,6 +646,35 @@ module pfb_ingress
     end else if (write_moves) begin
       wr_valid <= '0;
       write_valid <= 1'b0;
+    end
+  end
+
+  // clock gate enables of the queues and descriptor FIFOs, one flop each, so that no logic lies between
+  // them and the gates
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      hold_open <= '0;
+      push_open <= '0;
+    end else begin
+      hold_open <= wr_valid_next;
+      push_open <= emit ? beat_onehot & {NUM_QUEUES{admit}} : (write_moves ? '0 : push_open);
+    end
+  end
+
+  // a one-bank queue also loads its head data register from its holding register, which can be full only
+  // after a write and until its ready returns
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_hdr_open
+    if (q % 3 == 1) begin : g_one_bank
+      always_ff @(posedge clk) begin
+        if (!rst_core_n) begin
+          hdr_open[q] <= 1'b0;
+        end else begin
+          hdr_open[q] <= wr_valid_next[q] | wr_valid[q] | ~wr_ready[q];
+        end
+      end
+    end else begin : g_two_banks
+      assign hdr_open[q] = hold_open[q];
     end
   end
 

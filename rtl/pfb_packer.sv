@@ -14,7 +14,8 @@ module pfb_packer (
   output logic pack_second,
   output logic [511:0] pack_second_data,
   output logic [2:0] pack_second_ends,
-  output logic pack_empty
+  output logic pack_empty,
+  output logic pack_busy
 );
 
   localparam int LAST_BEAT_DW = 11;
@@ -313,5 +314,8 @@ module pfb_packer (
   end
 
   assign pack_empty = !shape_valid && !align_valid && (fill == 4'd0);
+
+  // a beat can leave only while a chunk, a residue or a started flit is here
+  assign pack_busy = align_valid || (fill != 4'd0) || (beat != 2'd0);
 
 endmodule

@@ -8,6 +8,8 @@ module pfb_queue #(
   input  logic scan_en,
 
   input  logic wr_valid,
+  input  logic hold_open,
+  input  logic hdr_open,
   input  logic [AW-1:0] wr_addr,
   input  logic [511:0] wr_data,
   output logic wr_ready,
@@ -312,19 +314,25 @@ module pfb_queue #(
     end
   end
 
+  // The holding and head data gates open on flops of the ingress that cover every load, because the loads
+  // themselves wait for the read engine and would reach a gate too late. Each register holds by multiplexer
+  // when its gate is open and its load is not taken.
+
   // holding register
   logic hold_clk;
 
   pfb_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(write_to_hold),
+    .enable(hold_open),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_addr <= wr_addr;
-    hold_data <= wr_data;
+    if (write_to_hold) begin
+      hold_addr <= wr_addr;
+      hold_data <= wr_data;
+    end
   end
 
   // head data register, loaded from the write stream
@@ -332,13 +340,15 @@ module pfb_queue #(
 
   pfb_clock_gate u_hdr_gate (
     .clk(clk),
-    .enable(load_hdr),
+    .enable(hdr_open),
     .scan_en(scan_en),
     .gated_clk(hdr_clk)
   );
 
   always_ff @(posedge hdr_clk) begin
-    hdr_data <= hdr_wdata;
+    if (load_hdr) begin
+      hdr_data <= hdr_wdata;
+    end
   end
 
   // read output, zero unless this queue's job reads it; the selects are registered from the next head state,
@@ -381,15 +391,18 @@ module pfb_queue #(
     logic copy_clk;
     logic [255:0] copy_data;
 
+    // the gate opens on this queue's own capture flop, and the register loads only the beat that is taken
     pfb_clock_gate u_copy_gate (
       .clk(clk),
-      .enable(take_head & capture),
+      .enable(capture),
       .scan_en(scan_en),
       .gated_clk(copy_clk)
     );
 
     always_ff @(posedge copy_clk) begin
-      copy_data <= head_data[255:0];
+      if (take_head) begin
+        copy_data <= head_data[255:0];
+      end
     end
 
     assign rd_data = head_data | {256'd0, {256{active & copy}} & copy_data};

@@ -3,6 +3,7 @@ module pfb_read_engine
 (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic rst_next_n,
   input  logic scan_en,
 
   input  grant_t grant,
@@ -21,7 +22,7 @@ module pfb_read_engine
   output logic go,
   output logic adv,
   output logic copy,
-  output logic capture,
+  output logic [5:0] capture,
   output logic keep,
 
   output logic [5:0] release_valid,
@@ -292,7 +293,6 @@ module pfb_read_engine
   typedef struct packed {
     logic copy;
     logic adv;
-    logic capture;
     logic keep;
   } controls_t;
 
@@ -304,18 +304,23 @@ module pfb_read_engine
     job_end = seg_end & ((state.phase == PHASE_MERGE) | ((state.phase == PHASE_OWN) & ~job.merged));
     result.copy = state.phase == PHASE_COPY;
     result.adv = ~seg_end | (state.phase == PHASE_MERGE) | job.seg_adv;
-    result.capture = (state.phase == PHASE_OWN) & state.seg_first & job.capture;
     result.keep = ~job_end;
     return result;
   endfunction
 
   controls_t queue_controls;
+  logic [5:0] active_next;
+  logic capture_next;
+
+  assign capture_next = (progress_next.phase == PHASE_OWN) & progress_next.seg_first & current_next.capture;
+
+  assign active_next = current_next.queue_onehot & {6{current_valid_next}};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       active <= '0;
     end else begin
-      active <= current_next.queue_onehot & {6{current_valid_next}};
+      active <= active_next;
     end
   end
 
@@ -323,9 +328,17 @@ module pfb_read_engine
     queue_controls <= controls(current_next, progress_next);
   end
 
+  // capture goes to the active queue alone, because it also opens that queue's header copy gate
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      capture <= '0;
+    end else begin
+      capture <= active_next & {6{capture_next}};
+    end
+  end
+
   assign copy = queue_controls.copy;
   assign adv = queue_controls.adv;
-  assign capture = queue_controls.capture;
   assign keep = queue_controls.keep;
 
   // a queue's data is let onto the spine while its job reads its own DWs, whether or not the beat moves in
@@ -437,10 +450,17 @@ module pfb_read_engine
     select_next.merge_len_dw = a_job.merge_len_dw;
   end
 
-  // the beat fields reset with the gate open, the data is held by valid alone
+  // the beat fields reset with the gate open, the data is held by valid alone; the gate flop loads the next
+  // cycle's job valid and core reset, so it equals the job valid or the reset of its own cycle
+  logic select_open;
+
+  always_ff @(posedge clk) begin
+    select_open <= (rst_sync_n & current_valid_next) | ~rst_next_n;
+  end
+
   pfb_clock_gate u_select_gate (
     .clk(clk),
-    .enable(a_valid | ~rst_sync_n),
+    .enable(select_open),
     .scan_en(scan_en),
     .gated_clk(select_clk)
   );
