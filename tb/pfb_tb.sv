@@ -1497,6 +1497,34 @@ module pfb_tb;
     if (model.job_done.exists(later[later.size() - 1]))
       fail("DR-18: the reserving NP write waited until the completions ran out");
     wait_idle();
+
+    // the same in VC1 at the exact need: a 24-DW NP write needs 6 plus RP and RC (22), or 14 once it holds the
+    // reservation; 17 of 37 credits are left when it arrives, two completions take the pool to 13 and give it
+    // the reservation, and one credit returned by hand sends it
+    case_name("DR-18 (reserving need at the counter)");
+    set_limits(1, 64, 64, 64, 37);
+    link_reload();
+    hold_credit(1, CRD_DATA, 1);
+    view.watched.delete();
+    for (int i = 0; i < 10; i++)
+      view.watched.push_back(send(tlps.completion(4, 8, 32, 0, 16'h0200, 16'h0100, 'hB0 + i, 1, 1)));
+    wait_for(UNTIL_JOBS_OUT, 10, 500, "DR-18 first completions in VC1");
+    big = send(tlps.request(8'h7B, 4, 24, 16'h0100));
+    view.watched.delete();
+    for (int i = 0; i < 6; i++)
+      view.watched.push_back(send(tlps.completion(4, 8, 32, 0, 16'h0200, 16'h0100, 'hC0 + i, 1, 1)));
+    cycles(100);
+    expect_not_sent(big, "DR-18 reserving NP write one credit short");
+    if (view.jobs_out() != 2)
+      fail($sformatf("DR-18: %0d completions passed the NP write in VC1, expected 2", view.jobs_out()));
+    send_manual_credit(1, 0, 0, 0, 1);
+    cycles(40);
+    if (!model.job_done.exists(big))
+      fail("DR-18: the reserving NP write was not picked with its need exactly available");
+    hold_credit(1, CRD_DATA, 0);
+    wait_idle();
+    check_credit_registers("DR-18 in VC1 after the returns");
+    set_limits(1, 4, 1, 4, 64);
     axi_write(REG_LOSS_LIMIT, 32'h4);
 
     // a split completion in CPL VC1 whose last piece waits for a CPLH credit while descriptors are built
