@@ -240,10 +240,46 @@ module pfb_fdi_tx #(
   end
 
   // the packer's beat takes the last select, from flops, since it settles late
+  logic beat_ready;
+  logic [511:0] out_data_next;
+
+  assign beat_ready = skid_valid || push;
+
+  assign out_data_next = bypass_open ? pack_data : (skid_valid ? skid_data : fifo_data[read_pointer]);
+
   always_ff @(posedge out_clk) begin
-    if (out_free && (skid_valid || push)) begin
-      fdi_lp_data <= bypass_open ? pack_data : (skid_valid ? skid_data : fifo_data[read_pointer]);
+    if (out_free && beat_ready) begin
       out_ends <= bypass_open ? pack_ends : (skid_valid ? skid_ends : fifo_ends[read_pointer]);
+    end
+  end
+
+  // Each DW of the output register loads from its own copies of the output valid and present flops, so that
+  // fdi_pl_trdy drives 16 selects placed beside their flops rather than one select spread over the east edge.
+  // keep: the copies equal out_valid and present in every cycle, and synthesis would otherwise merge them.
+  localparam int OUT_SLICES = 16;
+
+  for (genvar s = 0; s < OUT_SLICES; s++) begin : g_out_slice
+    logic slice_empty;
+    logic slice_present;
+    logic load;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_core_n || flush) begin
+        slice_empty <= 1'b1;
+        slice_present <= 1'b0;
+      end else begin
+        slice_empty <= !out_valid_next;
+        slice_present <= present_next;
+      end
+    end
+
+    assign load = (slice_empty || (slice_present && fdi_pl_trdy)) && beat_ready;
+
+    always_ff @(posedge out_clk) begin
+      if (load) begin
+        fdi_lp_data[32 * s +: 32] <= out_data_next[32 * s +: 32];
+      end
     end
   end
 
