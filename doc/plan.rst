@@ -438,7 +438,10 @@ its skid entry depend on it in that cycle. They hold by multiplexer, not by a
 clock gate, because a gate sees the clock 150 to 250 ps before its registers.
 Their common gate opens while a beat is in the FIFO, the skid, the packer or
 the shaping register, and the skid takes every beat while it is empty, so
-``fdi_pl_trdy`` reaches the multiplexers of the output register alone. The
+``fdi_pl_trdy`` reaches the multiplexers of the output register alone. Each DW
+of the output register has its own load select and its own copies of the
+output valid and present flops, so the pin drives 16 selects placed beside
+their flops rather than one select spread along the east edge. The
 pipeline behind them stops one cycle later from a registered copy, and the
 read engine issues a beat only while the output path reports room for every
 beat already in flight.
@@ -986,7 +989,7 @@ the buffers and the wire to the pin, under the 5% derates at SS.
    * - ``fdi_`` inputs
      - 590
      - 551
-     - ``fdi_pl_trdy`` to the hold multiplexers of the 515 output flops and to
+     - ``fdi_pl_trdy`` to the 16 load selects of the output register and to
        the valid flops of the output register and skid, the other inputs to
        their pin registers
    * - ``crd_`` inputs

@@ -147,3 +147,23 @@ in once the clock tree and routing exist.
      -
      -
      - coverage
+   * - clock gate enables from flops
+     - c43ad1a
+     - 5_place
+     - -104.7
+     - -51.3
+     - not run
+     - not run
+     - not run
+     - not read
+     - gate_enables
+   * - the same with one ``fdi_pl_trdy`` select for each output DW
+     - 343352e
+     - 5_place
+     - +0.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53,029
+     - gate_enables
