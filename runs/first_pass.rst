@@ -156,3 +156,14 @@ placement 507 s, placement 178 s, WNS -5.9 ps (1 endpoint), 134,447 cells. Clock
 
 The tree is much as in the first build: the least memory lead is still 56.9 ps at FF, and the register skew
 241 ps at SS.
+
+Global route of the second build at 10 threads, 1,024 s, same settings::
+
+   M2             1829032        711799           38.92%             1 /  0 / 16
+   M4             2100306        700452           33.35%             4 /  0 / 198
+   M6             2136251        634855           29.72%             3 /  0 / 295
+   Total         13242537       4129547           31.18%             8 /  3 / 516
+   7_grt: slow corner wns -413.8 ps, tns -808496.8 ps; 155341 cells
+
+The overflow fell from 699 to 516 and lies where it did (runs/img/first_pass_groute2.png). Detailed routing was
+started on it.
