@@ -145,12 +145,12 @@ records and stay open where those records say so.
        corner.
      - run record First full pass, clock tree: every memory hangs on the
        ungated tree through its own buffer, fed from the tree net that gives
-       it the lead. The leads are 56.8 to 91.1 ps at FF (110 to 182 ps at
-       SS), hold at the 5,280 memory inputs is +8.8 ps at FF and +44.7 ps at
-       SS with no delay cell on a memory input, and the memory clock skew is
-       34 ps at FF. The least lead is 3.2 ps under the 60 ps floor, and the
-       taps on upper tree nets raised the register skew from 182 to 256 ps
-       at SS. Open.
+       it the lead. In the second build the leads are 56.9 to 90.5 ps at FF
+       (122 to 172 ps at SS), hold at the 5,280 memory inputs is +7.7 ps at
+       FF and +100.7 ps at SS with no delay cell on a memory input, and the
+       memory clock skew is 34 ps at FF. The least lead is 3.1 ps under the
+       60 ps floor, and in the first build the taps on upper tree nets
+       raised the register skew from 182 to 256 ps at SS. Open.
    * - DR-13
      - One NPH credit and two reads at the NP head. A debit taken from the
        registered grant lets both be picked.

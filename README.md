@@ -33,15 +33,15 @@ RTL freeze is not declared yet: the clock tree calls for clock-gate enables take
 | Bench runs on the synthesized and global-route netlists, 4 starts each | 48 of 48 each | 48 of 48 each | sign-off on the global route | f1503b7 |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0) | sign-off on the global route | f1503b7 |
 | Setup at SS, `func`, after placement | met | -5.9 ps (1 endpoint) | 5_place | 982cacf |
-| Setup at SS, `func`, after the clock tree | met | -432.6 ps (TNS -566 ns) | 6_cts | f1503b7 |
-| Hold at the 5,280 memory inputs, after the clock tree (SS, FF) | met | +44.7 ps, +8.8 ps, no delay cell | 6_cts | f1503b7 |
-| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 56.8 to 91.1 ps | 6_cts | f1503b7 |
-| Placed cells (planned size) | about 51,000 | 134,447 placed, 157,258 after the clock tree | 5_place, 6_cts | 982cacf, f1503b7 |
+| Setup at SS, `func`, after the clock tree | met | -342.0 ps (TNS -376 ns) | 6_cts | 982cacf |
+| Hold at the 5,280 memory inputs, after the clock tree (SS, FF) | met | +100.7 ps, +7.7 ps, no delay cell | 6_cts | 982cacf |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 56.9 to 90.5 ps | 6_cts | 982cacf |
+| Placed cells (planned size) | about 51,000 | 134,447 placed, 155,341 after the clock tree | 5_place, 6_cts | 982cacf |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 115,683 | 1_synth | 396c02a |
 | SLVT instances in the netlist | 0 | 0 (synthesized and placed) | check-slvt | 396c02a |
 | Utilization, placed | 46% starting figure, 40 to 52% by the floorplan rules | 51.5% | check-floorplan on 5_place | 982cacf |
 | Flops behind clock gates (own count) | at least 90% | 92.4% (19,866 of 21,496) | check-gating on 1_synth | 396c02a |
-| Global route overflow | 0 | 699 | 7_grt | f1503b7 |
+| Global route overflow | 0 | 516 | 7_grt | 982cacf |
 | Idle-to-full-load power, standard cells | at most 15% | 15.4% (estimate without wire parasitics) | runs/trial_power.rst | 65e33a2 |
 | Setup and hold at SS and FF, routed | met | not run | | |
 | Static IR drop | 3% per rail | not run | | |
@@ -71,12 +71,13 @@ Closed:
 Open (each miss with a figure also stands in signoff/pending):
 - no routed layout yet, so timing with extracted parasitics, routing, power, drop, DRC and LVS have no verdict,
   and the scan shift simulation has not run on a final netlist;
-- the global route overflows by 699 at the P blocks' channel edges (DR-11);
-- setup after the clock tree misses by 432.6 ps, mostly by register skew (256 ps at SS) and clock gates clocked
-  about 485 ps before the flops that launch their enables (runs/first_pass.rst);
-- the memory clock lead is 56.8 ps at its least, under the 60 ps floor (DR-12);
+- the global route overflows by 516 at the P blocks' channel edges (DR-11);
+- setup after the clock tree misses by 342.0 ps, mostly by register skew (241 ps at SS) and clock gates clocked
+  about 485 ps before the flops that launch their enables (runs/first_pass.rst); registered gate enables pass
+  every function check but cost 25,000 cells and are not taken yet (runs/gate_enables.rst);
+- the memory clock lead is 56.9 ps at its least, under the 60 ps floor (DR-12);
 - the idle-to-full power ratio estimate is 15.4%, over the 15% limit;
-- the cell count after the clock tree (157,258) is three times the planned 51,000;
+- the cell count after the clock tree (155,341) is three times the planned 51,000;
 - three mutants survive that no run reaches (listed with their places in signoff/pending);
 - the `tlp_room` margin covers well-formed TLPs only: a padded TLP that ended early, followed at once by a
   largest TLP into the same queue, can wait with `tlp_ready` low (doc/interface.rst, Room and admission).
