@@ -100,8 +100,13 @@ $(BUILD)/7_grt.odb: $(STAMPS)/grt.sha
 groute: $(BUILD)/7_grt.odb
 
 # detailed route on M2 to M7, with antenna repair
+# ROUTE_ITERATIONS, when given, caps the router's iterations and is part of the stage's inputs
+ROUTE_ITERATIONS ?=
+export ROUTE_ITERATIONS
 $(STAMPS)/route.sha: $(BUILD)/7_grt.odb flow/setup.tcl flow/route.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
-	$(stamp)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } | cmp -s - $@ \
+	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 route: $(BUILD)/8_route.odb

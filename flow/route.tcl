@@ -13,10 +13,13 @@ check_antennas -report_file $design(reports)/8_route_antenna_before.txt
 
 # detailed route
 # The router stops after 25 iterations rather than 64: a route that has not converged by then is judged by its
-# markers and mended by the ECO stage or a new global route, not by more iterations.
+# markers and mended by the ECO stage or a new global route, not by more iterations. ROUTE_ITERATIONS sets fewer
+# for a route that only has to reach the later stages.
+set iterations 25
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} { set iterations $::env(ROUTE_ITERATIONS) }
 detailed_route \
     -output_drc $design(reports)/8_route_drc.rpt -output_maze $design(dir)/8_route_maze.log \
-    -drc_report_iter_step 5 -droute_end_iter 25 -verbose 1
+    -drc_report_iter_step 5 -droute_end_iter $iterations -verbose 1
 
 check_antennas -report_file $design(reports)/8_route_antenna.txt
 global_connect
