@@ -92,8 +92,11 @@ measure.
 |---|---|
 | `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, the early sign-off and the own checks |
 | `make place` | run-time platform, synthesis, floorplan, power grid, global and detailed placement, scan, under build/pfb |
-| `make cts`, `make groute` | trial clock tree with hold repair, and global route with its congestion report |
-| `make check-slvt`, `make check-gating`, `make check-floorplan` | own checks on the synthesized and placed design |
+| `make cts`, `make groute` | clock tree with memory taps, the `aclk` chain and hold repair; global route with its congestion report |
+| `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), the ECO stage of flow/eco_fixes.tcl, fill and the final database, netlist, DEF and GDS |
+| `make signoff` | the layout to GDS, then `signoff run signoff/pfb.toml` with every check in both modes and the own scripts, each to a verdict (`RECORD=1` renews runs/signoff.csv) |
+| `make check-slvt-layout`, `make check-power` | SLVT count in the GDS; the idle-window power run and the idle-to-full ratio |
+| `make check-slvt`, `make check-gating`, `make check-floorplan` | own checks on the synthesized and placed design (`JUDGED=10_final` for the final one) |
 | `make four-state`, `make scan-sim` | four-state reset check of the RTL in Icarus, and scan shift simulation of the placed netlist |
 | `make test-checks`, `make test-own` | each own check and each stop of the flow seen to fail on a bad input |
 | `make early` | `signoff run signoff/pfb.toml --early` on the placed database |
@@ -103,10 +106,8 @@ measure.
 `signoff run signoff/pfb.toml --only lock,design,bench` runs the bench alone (about 40 s with its build). The tools
 are those installed on the machine (OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, the ASAP7 platform
 of the flow scripts); .ci/run installs nothing else. A run of .ci/run from a clean checkout of commit
-8111b17 passed in 17.0 minutes: synthesis 3.1, floorplan and power grid 0.9, global placement 6.5, then the
-floorplan rules, the early sign-off (about 2.7) and the bad-input tests. The bench and the mutants (5.3 minutes)
-run beside the flow and end well before it, so the serial path is the flow. Coverage joined the same run later
-and adds no time to it, because it runs while the mutants do (runs/coverage.rst).
+f75d43f passed in 17.5 minutes (4 passed, 0 failed), with the flow through global placement, the floorplan rules
+and the early sign-off on the serial path, and the bench, coverage and mutants (about 5 minutes) beside it.
 
 ## Layout of the repository
 
