@@ -35,4 +35,4 @@ if {[llength $touched]} {
 }
 
 save_stage 9_eco
-report_stage 9_eco
+if {[llength $touched]} { report_stage 9_eco }
