@@ -167,3 +167,28 @@ Global route of the second build at 10 threads, 1,024 s, same settings::
 
 The overflow fell from 699 to 516 and lies where it did (runs/img/first_pass_groute2.png). Detailed routing was
 started on it.
+
+Second detailed route
+---------------------
+
+``make final THREADS=12 ROUTE_ITERATIONS=1``. A route with the full 25 iterations was started first and stopped
+by hand in its first iteration, since at about 30 minutes an iteration it could not reach the later stages in the
+time left; the capped route is meant only to carry the pass through the ECO stage, the final views and the GDS.
+With the memories on the M4 grid the router gave no DRT-0419 warning and no DRT-0255 error. Its first iteration
+took 27 minutes at 12 threads and peaked at 42 GB::
+
+   [INFO DRT-0199]   Number of violations = 73265.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    839      0    823      0    255      0     53      0
+   EOL                  0   3990      0   1281      0    792      0    159      0     39      0      9
+   Metal Spacing      203   1744      0   4012      0   1395      0    178      0    134      0      9
+   Recheck             30   7358      0   5272      0   2001      0    707      0    167      0     15
+   Short                0   6984    323   2177     52   1984     76   1111     55    755      9     43
+   eolKeepOut           0  19026      0   4084      0   3920      0    918      0    255      0     27
+   Total wire length = 2396742 um.
+   Total number of vias = 2039792.
+
+Most markers are on M2 and M3, where the cells' pins are reached, and their count after one iteration says
+little about where the route converges. The router's ``-droute_end_iter 1`` runs a second iteration as well.
+The next route runs the 25 iterations at 8 threads, which also keeps the peak memory further from the machine's
+47 GB.

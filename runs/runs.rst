@@ -177,3 +177,73 @@ in once the clock tree and routing exist.
      - not run
      - 52,846
      - trial_power
+   * - trial global route of the balanced read tree, rebuilt from synthesis
+     - b5379b2
+     - 5_place, global route without clk
+     - -14.9
+     - -0.06
+     -
+     - 71,204
+     - not run
+     -
+     - groute_chain
+   * - read data merged along each half from the west
+     - 396c02a
+     - 5_place, global route without clk
+     - +2.2
+     - 0
+     -
+     - 15,402
+     - not run
+     -
+     - groute_chain
+   * - same, upper layers' adjustments lowered
+     - 396c02a
+     - 5_place, global route without clk
+     - +2.2
+     - 0
+     -
+     - 1,202
+     - not run
+     -
+     - groute_chain
+   * - first full pass, first build
+     - f1503b7
+     - 6_cts, 7_grt, detailed route stopped (DRT-0255)
+     - -432.6 (6_cts), -654.8 (7_grt)
+     - -566 (6_cts)
+     - +8.8 ps at the memory inputs (FF)
+     - 699
+     - not reached
+     - 52,958
+     - first_pass
+   * - sign-off on the first build's global route
+     - 6b4a6b0
+     - 7_grt
+     - no verdict
+     - no verdict
+     - no verdict
+     - 699
+     - no GDS
+     -
+     - signoff_groute
+   * - registered clock-gate enables
+     - 343352e
+     - 5_place
+     - +0.9
+     - 0
+     -
+     - not run
+     - not run
+     - 53,029
+     - gate_enables
+   * - first full pass, second build (memories on the M4 tracks)
+     - 982cacf
+     - 6_cts, 7_grt, detailed route iteration 0
+     - -342.0 (6_cts), -413.8 (7_grt)
+     - -376 (6_cts)
+     - +7.7 ps at the memory inputs (FF)
+     - 516
+     - 73,265 router markers after iteration 0
+     -
+     - first_pass
