@@ -6,32 +6,37 @@ channels), picks the next TLP under PCIe ordering rules and flit-mode credits, s
 packs the TLPs into 256-byte flits that leave on a UCIe FDI at 64 bytes a cycle. The block is one flat level, `pfb`,
 on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 20 `fakeram7_64x256` macros.
 
-![placed pfb](runs/img/place_fixes.png)
+![global route of pfb](runs/img/first_pass_groute2.png)
 
-The picture is the detailed placement of commit 0d6e3f9 (runs/place_fixes.rst): queue macros in grey, NP pairs at
-the west corners, P and CPL blocks in the middle of each half, the east region with the scheduler, packer and FDI
-output. Registers, which keep their unit in their names, are coloured by unit; other cells are grey.
+The picture is the global route of the first full pass on commit 982cacf (runs/first_pass.rst): queue macros
+framed, NP pairs at the west corners, P and CPL blocks in the middle of each half, the east region with the
+scheduler, packer and FDI output. Cells are faded by unit, and the route's overflow is summed over 5 um tiles
+from yellow to dark red; what remains lies along the P blocks' channel edges.
 
 ## Status
 
-Not signed off. The first full pass of the layout is under way: the clock tree and the global route exist for
-the read-chain RTL of commit 396c02a, the first detailed route stopped on memory pins that lay off the M4 tracks,
-and the floorplan now puts every memory row on the track grid (runs/first_pass.rst). The sign-off has run every
-check on the global-route database of that pass (runs/signoff_groute.rst); the checks of the routed layout
-(timing with extracted parasitics, routing, power, drop, DRC and LVS) wait for the route. Each figure names the
-commit it comes from.
+Not signed off. The first full pass of the layout is under way on the read-chain RTL of commit 396c02a. The clock
+tree and global route exist; the first detailed route stopped on memory pins that lay off the M4 tracks, and the
+floorplan now puts every memory row on the track grid (commit 982cacf). On that floorplan the detailed router
+finished its first iteration with 73,265 markers and no pin-access error, in a route capped at a few iterations
+only to reach the later stages (runs/first_pass.rst). The ECO stage, the final views, the GDS and a sign-off run
+on a routed layout have not run yet. The sign-off has run every check on the global-route database of the first
+build (runs/signoff_groute.rst): 13 checks pass, and the rtl check fails. Each figure names the commit it comes
+from.
 
-RTL freeze is not declared yet: the clock tree calls for clock-gate enables taken straight from flops, as the plan has them (runs/first_pass.rst).
+RTL freeze is not declared. The clock tree calls for clock-gate enables taken straight from flops, as the plan has
+them; the change that does so passes every function check but adds 25,000 cells and is not taken yet
+(runs/gate_enables.rst), and the rtl check's failure on the global-route netlist is not explained.
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 396c02a |
 | Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 396c02a |
 | Every bench run passes | 12 of 12 | 12 of 12 | `signoff --only lock,design,bench` | 396c02a |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off on the global route | f1503b7 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off on the global route | 6b4a6b0 |
 | RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.61%, 99.06% | `signoff --only coverage` | b5379b2 |
-| Bench runs on the synthesized and global-route netlists, 4 starts each | 48 of 48 each | 48 of 48 each | sign-off on the global route | f1503b7 |
-| Final netlist equal to the synthesized one | proved | proved (scan_en 0) | sign-off on the global route | f1503b7 |
+| Bench runs on the synthesized and global-route netlists, 4 starts each | 48 of 48 each | 48 of 48 each | sign-off on the global route | 6b4a6b0 |
+| Final netlist equal to the synthesized one | proved | proved (scan_en 0) | sign-off on the global route | 6b4a6b0 |
 | Setup at SS, `func`, after placement | met | -5.9 ps (1 endpoint) | 5_place | 982cacf |
 | Setup at SS, `func`, after the clock tree | met | -342.0 ps (TNS -376 ns) | 6_cts | 982cacf |
 | Hold at the 5,280 memory inputs, after the clock tree (SS, FF) | met | +100.7 ps, +7.7 ps, no delay cell | 6_cts | 982cacf |
