@@ -188,7 +188,20 @@ took 27 minutes at 12 threads and peaked at 42 GB::
    Total wire length = 2396742 um.
    Total number of vias = 2039792.
 
-Most markers are on M2 and M3, where the cells' pins are reached, and their count after one iteration says
-little about where the route converges. The router's ``-droute_end_iter 1`` runs a second iteration as well.
-The next route runs the 25 iterations at 8 threads, which also keeps the peak memory further from the machine's
-47 GB.
+The router's ``-droute_end_iter 1`` ran a second iteration as well, of 30 minutes, and the stage ended after
+3,885 s (route 57 minutes, peak 43 GB)::
+
+   [INFO DRT-0199]   Number of violations = 20390.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    488      0    325      0    100      0     39      0
+   EOL                  0   1168      0    432      0    500      0     93      0     38      0      8
+   Metal Spacing      110    395      0   2224      0    564      0     70      0     63      0      8
+   Recheck             10    637      0    463      0     55      0      0      0      0      0      0
+   Short                0   1211     45    776     11    744      9    159      9    381      2      6
+   eolKeepOut           0   4806      0   1426      0   2196      0    524      0    270      0     24
+   Total wire length = 2394306 um.
+   Total number of vias = 2057147.
+
+The markers fell from 73,265 to 20,390 in one iteration, most of them still on M2 to M4 where the cells' pins
+are reached, so the route is far from clean and says nothing yet about where it converges. The next route runs
+the 25 iterations at 8 threads, which also keeps the peak memory further from the machine's 47 GB.

@@ -239,11 +239,11 @@ in once the clock tree and routing exist.
      - gate_enables
    * - first full pass, second build (memories on the M4 tracks)
      - 982cacf
-     - 6_cts, 7_grt, detailed route iteration 0
+     - 6_cts, 7_grt, 8_route (two router iterations)
      - -342.0 (6_cts), -413.8 (7_grt)
      - -376 (6_cts)
      - +7.7 ps at the memory inputs (FF)
      - 516
-     - 73,265 router markers after iteration 0
+     - 20,390 router markers after two iterations
      -
      - first_pass

@@ -17,9 +17,9 @@ from yellow to dark red; what remains lies along the P blocks' channel edges.
 
 Not signed off. The first full pass of the layout is under way on the read-chain RTL of commit 396c02a. The clock
 tree and global route exist; the first detailed route stopped on memory pins that lay off the M4 tracks, and the
-floorplan now puts every memory row on the track grid (commit 982cacf). On that floorplan the detailed router
-finished its first iteration with 73,265 markers and no pin-access error, in a route capped at a few iterations
-only to reach the later stages (runs/first_pass.rst). The ECO stage, the final views, the GDS and a sign-off run
+floorplan now puts every memory row on the track grid (commit 982cacf). On that floorplan the detailed route,
+capped at two iterations only to reach the later stages, ran with no pin-access error and left 20,390 router
+markers (runs/first_pass.rst). The ECO stage, the final views, the GDS and a sign-off run
 on a routed layout have not run yet. The sign-off has run every check on the global-route database of the first
 build (runs/signoff_groute.rst): 13 checks pass, and the rtl check fails. Each figure names the commit it comes
 from.
@@ -47,6 +47,7 @@ them; the change that does so passes every function check but adds 25,000 cells 
 | Utilization, placed | 46% starting figure, 40 to 52% by the floorplan rules | 51.5% | check-floorplan on 5_place | 982cacf |
 | Flops behind clock gates (own count) | at least 90% | 92.4% (19,866 of 21,496) | check-gating on 1_synth | 396c02a |
 | Global route overflow | 0 | 516 | 7_grt | 982cacf |
+| Detailed route markers | 0 | 20,390 after two router iterations (capped) | 8_route | 982cacf |
 | Idle-to-full-load power, standard cells | at most 15% | 15.4% (estimate without wire parasitics) | runs/trial_power.rst | 65e33a2 |
 | Setup and hold at SS and FF, routed | met | not run | | |
 | Static IR drop | 3% per rail | not run | | |
