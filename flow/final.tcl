@@ -13,11 +13,12 @@ foreach net [$block getNets] {
 }
 
 # fill every row
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# LVT cells need LVT fillers beside them (DPL-0050), so both flavours are offered
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 save_stage 10_final
 
 # views for the stream and the own checks
 write_def $design(dir)/10_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $design(dir)/10_final.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $design(dir)/10_final.v
