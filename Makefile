@@ -133,9 +133,9 @@ $(BUILD)/10_final.gds: $(BUILD)/10_final.odb
 	cp $(KIT)/KLayout/asap7.lyp $(BUILD)/asap7.lyp
 	$(call run,stream,env GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=pfb \
 	  -rd in_def=$(BUILD)/10_final.def -rd in_files='$(wildcard $(PLATFORM_DIR)/gds/*.gds)' -rd seal_file= \
-	  -rd out_file=$@.tmp -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	  -rd out_file=$(BUILD)/10_final.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@if grep -q '^\[ERROR\]' $(LOGS)/stream.log; then grep '^\[ERROR\]' $(LOGS)/stream.log | head; exit 1; fi
-	mv $@.tmp $@
+	mv $(BUILD)/10_final.tmp.gds $@
 final: $(BUILD)/10_final.gds
 
 # full supply connectivity, one net a session; slow, so it can run beside placement
