@@ -205,3 +205,43 @@ The router's ``-droute_end_iter 1`` ran a second iteration as well, of 30 minute
 The markers fell from 73,265 to 20,390 in one iteration, most of them still on M2 to M4 where the cells' pins
 are reached, so the route is far from clean and says nothing yet about where it converges. The next route runs
 the 25 iterations at 8 threads, which also keeps the peak memory further from the machine's 47 GB.
+
+ECO stage, final views and GDS
+------------------------------
+
+The ECO stage (142 s) extracted the routed wires with the kit's extraction rules and found no edit in
+flow/eco_fixes.tcl, so the database passed through unchanged::
+
+   [INFO RCX-0045] Extract 158549 nets, 1880617 rsegs, 1880617 caps, 3121335 ccs
+   9_eco_before: slow corner wns -16.5 ps, tns -37.7 ps; 155341 cells
+
+That figure comes from the flow's own timing with one extraction corner on a route that still holds 20,390
+markers, shorts among them; it is far better than the -413.8 ps of the global-route estimates and is not a
+sign-off figure. The final stage first stopped on ``DPL-0050`` (no fillers for the LVT cells) and now fills with
+RVT and LVT fillers (67 s); the stream first stopped because KLayout takes the format from the file name, and then
+wrote build/pfb/10_final.gds (330 MB, 38 s).
+
+Own scripts on the final views, run by hand as ``make signoff`` would run them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scan shift simulation of 10_final.v
+     - pass, 16 chains, 128 s
+   * - four-state reset check (RTL)
+     - pass, 16 control output bits known 110 cycles after reset
+   * - SLVT count
+     - pass, 0 among 115,663 synthesized, 155,341 final and 1,598,719 cells in the GDS
+   * - flops behind clock gates, 10_final.v
+     - pass, 92.4% (19,866 of 21,496)
+   * - floorplan rules on 10_final
+     - fail, utilization 53.7% against the rules' 40 to 52%, which were set for placement; the clock tree and
+       hold repair added 21,000 cells
+   * - idle-to-full power ratio
+     - not run on the routed layout (it needs the sign-off power runs)
+
+The whole sign-off run on the routed layout was not started: the route reached its GDS 5 hours 45 minutes into
+the working session, and ``signoff run`` takes about 30 minutes at this size, its rtl check alone 24 minutes in
+the run on the global route.

@@ -19,8 +19,8 @@ Not signed off. The first full pass of the layout is under way on the read-chain
 tree and global route exist; the first detailed route stopped on memory pins that lay off the M4 tracks, and the
 floorplan now puts every memory row on the track grid (commit 982cacf). On that floorplan the detailed route,
 capped at two iterations only to reach the later stages, ran with no pin-access error and left 20,390 router
-markers (runs/first_pass.rst). The ECO stage, the final views, the GDS and a sign-off run
-on a routed layout have not run yet. The sign-off has run every check on the global-route database of the first
+markers; the ECO stage (empty), the final views and the GDS followed, and the own scripts ran on them
+(runs/first_pass.rst). The whole sign-off run on the routed layout has not run yet. The sign-off has run every check on the global-route database of the first
 build (runs/signoff_groute.rst): 13 checks pass, and the rtl check fails. Each figure names the commit it comes
 from.
 
@@ -43,13 +43,16 @@ them; the change that does so passes every function check but adds 25,000 cells 
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 56.9 to 90.5 ps | 6_cts | 982cacf |
 | Placed cells (planned size) | about 51,000 | 134,447 placed, 155,341 after the clock tree | 5_place, 6_cts | 982cacf |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 115,683 | 1_synth | 396c02a |
-| SLVT instances in the netlist | 0 | 0 (synthesized and placed) | check-slvt | 396c02a |
+| SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 982cacf |
 | Utilization, placed | 46% starting figure, 40 to 52% by the floorplan rules | 51.5% | check-floorplan on 5_place | 982cacf |
 | Flops behind clock gates (own count) | at least 90% | 92.4% (19,866 of 21,496) | check-gating on 1_synth | 396c02a |
 | Global route overflow | 0 | 516 | 7_grt | 982cacf |
 | Detailed route markers | 0 | 20,390 after two router iterations (capped) | 8_route | 982cacf |
 | Idle-to-full-load power, standard cells | at most 15% | 15.4% (estimate without wire parasitics) | runs/trial_power.rst | 65e33a2 |
-| Setup and hold at SS and FF, routed | met | not run | | |
+| Setup at SS, `func`, routed, flow's own extraction (not a sign-off figure) | met | -16.5 ps (TNS -0.04 ns) | 9_eco | 982cacf |
+| Setup and hold at SS and FF, routed, sign-off | met | not run | | |
+| Scan shift through the 16 chains of the final netlist | every chain | 16 of 16 | scan_shift.py on 10_final.v | 982cacf |
+| Utilization of the final database (floorplan rules) | 40 to 52% | 53.7% | check-floorplan on 10_final | 982cacf |
 | Static IR drop | 3% per rail | not run | | |
 | DRC and LVS | clean | not run | | |
 
@@ -75,8 +78,9 @@ Closed:
   test-checks`, `make test-own`).
 
 Open (each miss with a figure also stands in signoff/pending):
-- no routed layout yet, so timing with extracted parasitics, routing, power, drop, DRC and LVS have no verdict,
-  and the scan shift simulation has not run on a final netlist;
+- the route is not clean (20,390 router markers after a capped route), and the sign-off has not judged the
+  routed layout, so timing with extracted parasitics, routing, power, drop, DRC and LVS have no verdict;
+- utilization of the final database is 53.7%, over the floorplan rules' 52%;
 - the global route overflows by 516 at the P blocks' channel edges (DR-11);
 - setup after the clock tree misses by 342.0 ps, mostly by register skew (241 ps at SS) and clock gates clocked
   about 485 ps before the flops that launch their enables (runs/first_pass.rst); registered gate enables pass
