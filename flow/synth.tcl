@@ -21,10 +21,38 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# coarse and fine mapping per module, so that each register is named inside its own module before flattening
+# coarse and fine mapping, the steps of synth -run :check -noabc
+# Every opt and wreduce runs with -keepdc, so that no register is merged with another that loads the same
+# value or tied to the constant that it loads. Both hold only after the first load, while the RTL comparison
+# pairs registers from any matching start state.
+yosys proc
+check
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+
+# -nowiden keeps one word per element of a register array: a widened word k holds elements 2k and 2k + 1
+# under the name of element k, which the RTL comparison then pairs with the wrong element
+memory -nomap -nowiden
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -run :fine -extra-map $kogge_stone
-synth -top $top -run fine:check -noabc -extra-map $kogge_stone
+techmap -map +/techmap.v -map $kogge_stone
+opt -fast -keepdc
+hierarchy -check -top $top
+check
 splitnets
 yosys rename -wire t:*DFF*
 
@@ -32,7 +60,7 @@ yosys rename -wire t:*DFF*
 flatten
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 
 # clock gates over the remaining enabled registers
 # SE is tied low here and moved onto scan_en when the flops get their scan twins.
