@@ -247,3 +247,13 @@ in once the clock tree and routing exist.
      - 20,390 router markers after two iterations
      -
      - first_pass
+   * - synthesis keeps every register of the RTL
+     - 21e1464
+     - 5_place
+     - +1.2
+     - 0
+     -
+     - not run
+     - not run
+     -
+     - rtl_register_pairing

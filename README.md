@@ -26,7 +26,10 @@ from.
 
 RTL freeze is not declared. The clock tree calls for clock-gate enables taken straight from flops, as the plan has
 them; the change that does so passes every function check but adds 25,000 cells and is not taken yet
-(runs/gate_enables.rst), and the rtl check's failure on the global-route netlist is not explained.
+(runs/gate_enables.rst). The rtl check failed because Yosys merged registers that load the same value and widened
+register arrays. Synthesis now keeps every register of the RTL, and on the placed design of 21e1464 the check
+proves every register and memory input (runs/rtl_register_pairing.rst). No routed layout has been built from
+that synthesis yet.
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
