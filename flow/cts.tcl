@@ -20,10 +20,152 @@ foreach inst [$block getInsts] {
     lappend memory_clocks $pin
 }
 
+# a buffer in front of some loads of a net, on a net of its own
+proc buffer_loads {net loads name location} {
+    global block
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    # the net must not share the buffer's name, because Verilog keeps nets and instances in one name space
+    set output [odb::dbNet_create $block ${name}_out]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+
+# clock gates split by place
+# A clock gate that drives a whole bank spreads its registers over tens of microns, and the tree builder hangs a
+# subtree of four or five levels below it, which it then balances against the ungated registers by a chain of
+# delay buffers at their root: the gate's clock pin comes some 300 ps before its registers' (the enable loses
+# that much of the cycle) and the register skew reached 241 ps at SS. Each gate with more than
+# $gate_cluster registers is copied, one copy for each group of at most that many registers, split by place and
+# each copy set at its group's centre. The copies share the gate's clock, enable and test enable, so that every
+# register keeps its enable (the clock gates are proved as enables).
+set gate_cluster 24
+proc split_by_place {pins limit} {
+    if {[llength $pins] <= $limit} { return [list $pins] }
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lmap pin $pins { list [lindex [[$pin getInst] getLocation] $axis] $pin }]
+    set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_place [lrange $sorted $half end] $limit]]
+}
+# A gate whose enable comes late keeps its one cell: its copies would wait on the enable's wire to each of them.
+set late_enable 150.0
+set gates_split 0
+set gate_copies 0
+set gates_kept {}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set enable_slack [get_property [sta::find_pin "[$gate getName]/ENA"] slack_max]
+    if {$enable_slack < $late_enable} {
+        lappend gates_kept "[$gate getName] [format %.0f $enable_slack]"
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks [lmap pin [$output getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+    set groups [split_by_place $sinks $gate_cluster]
+    if {[llength $groups] < 2} continue
+    incr gates_split
+    set index 0
+    foreach group $groups {
+        set xs [lmap pin $group { lindex [[$pin getInst] getLocation] 0 }]
+        set ys [lmap pin $group { lindex [[$pin getInst] getLocation] 1 }]
+        set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+        if {$index == 0} {
+            $gate setLocation {*}$centre
+            incr index
+            continue
+        }
+        set name "[$gate getName]_copy$index"
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach term {CLK ENA SE} { [$copy findITerm $term] connect [[$gate findITerm $term] getNet] }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        [$copy findITerm GCLK] connect $net
+        foreach pin $group {
+            $pin disconnect
+            $pin connect $net
+        }
+        $copy setLocation {*}$centre
+        $copy setPlacementStatus PLACED
+        incr index
+        incr gate_copies
+    }
+}
+puts "cts: $gates_split clock gates split into groups of at most $gate_cluster registers, $gate_copies copies added"
+puts "cts: [llength $gates_kept] gates kept whole for an enable with less than $late_enable ps of slack: $gates_kept"
+
+# ungated registers in groups behind a buffer each
+# The tree builder puts the registers that hang on clk itself on one net of their own, whose tree spans the die,
+# and pads every gated branch with a chain of delay buffers up to that tree's insertion delay. With the ungated
+# registers in groups of the same size as the gates', behind a buffer each, every sink of a clock, and of a
+# gate that drives other gates, is a gate or a group buffer with a subtree of the same depth, and the tree is
+# built without that padding (-no_insertion_delay).
+set ungated [dict create]
+set nets [list [$block findNet clk] [$block findNet aclk]]
+# and the registers beside the gates under an outer gate
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+            lappend nets $net
+            break
+        }
+    }
+}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set master [[$pin getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            lappend nets [[[$pin getInst] findITerm Y] getNet]
+        } elseif {![string match ICG* [$master getName]] && ![$master isBlock]} {
+            dict lappend ungated $net $pin
+        }
+    }
+}
+set index 0
+set sinks 0
+dict for {net pins} $ungated {
+    incr sinks [llength $pins]
+    foreach group [split_by_place $pins $gate_cluster] {
+        set xs [lmap pin $group { lindex [[$pin getInst] getLocation] 0 }]
+        set ys [lmap pin $group { lindex [[$pin getInst] getLocation] 1 }]
+        set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+        buffer_loads $net $group clk_group_$index $centre
+        incr index
+    }
+}
+puts "cts: $sinks registers beside gates in $index groups behind a buffer each"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+# the enables now drive the copies too
+repair_design
+detailed_placement
+
 # clock tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 set_propagated_clock [all_clocks]
 
 # Clock net repair buffers long wires with whatever buffer is fastest, LVT included; flops and clock buffers are RVT.
@@ -100,23 +242,6 @@ save_stage 6_cts
 file delete $design(reports)/6_cts_clock.txt
 report_clock_tree "after clock tree synthesis, memories off the tree"
 
-# a buffer in front of some loads of a net, on a net of its own
-proc buffer_loads {net loads name location} {
-    global block
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    # the net must not share the buffer's name, because Verilog keeps nets and instances in one name space
-    set output [odb::dbNet_create $block ${name}_out]
-    foreach load $loads {
-        $load disconnect
-        $load connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    return $buffer
-}
-
 # memories on the tree
 # Each memory gets a buffer of its own beside its clock pin, fed from the ungated tree: from its nearest clock
 # buffer, up that buffer's path to the first net that arrives at least 95 ps ahead of the mean register latency
@@ -151,6 +276,7 @@ foreach inst [$block getInsts] {
     if {$ungated && [llength $ports] && [[lindex $ports 0] getName] eq "clk"} { dict set tree $inst $path }
 }
 if {![dict size $tree]} { error "cts: no buffer of the ungated clk tree found" }
+
 
 set register_latency [mean [dict get [clock_latencies] "clk register fast"]]
 set memory_taps {}
@@ -235,6 +361,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree "aclk matched with $stages buffers at its root"
+
+# setup, on the tree's latencies
+repair_timing -setup -skip_buffer_removal -repair_tns 10
+detailed_placement
+estimate_parasitics -placement
 
 # hold
 set before [dict create]

@@ -1,0 +1,132 @@
+Clock tree structure
+====================
+
+Runs of the clock-tree stage alone, from the placed database of commit 982cacf (134,447 cells, placed WNS
+-5.9 ps), each at 3 or 4 threads under a build folder of its own, to find why the first full pass had 730 ps of
+mean insertion delay at SS, 241 ps of register skew and 14,320 hold cells. The stage script changed between
+runs as listed; figures are the stage's own (``reports/6_cts_clock.txt`` and the ``6_cts`` line of
+``reports/6_cts.txt``, placement parasitics, SS for setup). The variant kept is the last one, now in
+flow/cts.tcl.
+
+Diagnosis
+---------
+
+Clock paths of the first pass, read from ``report_checks -format full_clock_expanded`` on its 6_cts database,
+and a count of the buffers on each register's clock path:
+
+- every register's clock crossed 12 to 25 buffers, the ungated ones 25;
+- the tree builder hangs the 1,617 ungated ``clk`` registers on a net of their own (``clk_regs``) whose tree
+  spans the die, and the 156 clock gates, each with a subtree of four or five levels, on the root net; it then
+  pads the gated branches and the register tree to each other with chains of ``delaybuf`` cells, 13 in a row at
+  the root of the register tree (about 22 ps each at SS) and up to 14 more inside the gated branches;
+- a gate's clock pin therefore arrives 170 to 485 ps before its registers, which is what the gate enables lose.
+
+The padding is the tree builder's latency balancing of gates against registers, which runs only with its
+insertion-delay handling on; ``-delay_buffer_derate 0`` leaves it unchanged (450 delay buffers either way),
+``-no_insertion_delay`` turns it off.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage script
+     - Mean latency SS (ps)
+     - Register skew SS, FF (ps)
+     - Delay buffers
+     - Hold cells
+     - WNS, TNS after the stage
+   * - first pass (982cacf)
+     - tree builder as stock, memory taps, ``aclk`` chain, hold repair
+     - 730.6
+     - 241.0, 143.0
+     - about 290
+     - 14,320
+     - -342.0 ps, -376.4 ns
+   * - x1
+     - gates copied for each group of at most 24 registers by place, enables repaired with a 60 um wire limit
+     - 817.2
+     - 223.8, 149.4
+     - 398
+     - 13,712
+     - -655.4 ps; the wire limit alone added 6,315 buffers
+   * - x3
+     - x1 without the wire limit, ungated registers in groups of 24 behind a buffer each
+     - 817.6
+     - 167.5, 101.0
+     - 459
+     - not run
+     - not run
+   * - x4
+     - x3 with ``-delay_buffer_derate 0``
+     - same as x3
+     - same as x3
+     - 459
+     - not run
+     - not run
+   * - x5
+     - x3 with ``-no_insertion_delay``
+     - 568.3
+     - 224.3, 129.5
+     - 0
+     - 6,547
+     - -631.9 ps, -145.6 ns (149,131 cells)
+   * - x5 and a setup repair
+     - ``repair_timing -setup`` on x5's result (897 s), then hold again (35 s)
+     - 
+     - 
+     - 
+     - 
+     - -398.2 ps, -18.3 ns
+   * - x10
+     - x5 with groups of 128
+     - 579.0
+     - 268.7, 149.6
+     - 0
+     - not kept
+     - the memory taps then reached up to seven levels (lead up to 263 ps at FF)
+   * - x11
+     - x5, ``aclk`` registers grouped too, gates with less than 150 ps of enable slack kept whole, setup repair
+       before hold
+     - 570.5
+     - 216.6, 125.4
+     - 0
+     - 12,687
+     - -90.2 ps, -0.59 ns (155,340 cells)
+
+x5's register paths are 10 to 13 buffers deep. What it leaves late are the 2,230 descriptor-entry registers,
+which sit behind two gates (the entry's gate and the one synthesis put on each field's enable), 100 to 200 ps
+after the rest. Feeding the outer gates from taps higher up the tree (x7) overshot, because those gates also
+drive registers directly; grouping those registers behind buffers too was not carried through a whole run.
+
+Splitting a gate puts its enable on a wire to each copy. On x5 the worst setup paths became the enables of the
+FDI output FIFO's gates, from the ``fdi_pl_trdy`` port (-631.9 ps, against -236 ps on one gate in the first
+pass); the setup repair brought them to -398 ps but no further, since the port leaves 590 ps of the cycle. x11
+keeps the four gates whose enables have less than 150 ps of slack at placement whole (``_193405_`` 124 ps,
+``_193406_`` 65, ``_193415_`` 111, ``_193416_`` 102).
+
+x11
+---
+
+Stage time 2,304 s at 4 threads, of which the setup repair took about 15 minutes. After the hold repair::
+
+   slow  clk  register  21403 pins, latency min  496.9 mean  594.8 max  736.7, skew  239.7 ps
+   slow  memory lead on the clk register mean: 123.0 to 183.8 ps
+   fast  clk  register  21403 pins, latency min  283.9 mean  340.4 max  421.0, skew  137.1 ps
+   fast  memory lead on the clk register mean: 67.5 to 102.7 ps
+   fast  aclk register mean less clk register mean: -16.0 ps
+   fast  worst hold slack at the memory inputs 25.5 ps
+   hold repair: 12687 cells added, 0 of them driving memory inputs
+   6_cts: slow corner wns -90.2 ps, tns -590.2 ps; 155340 cells (21496 flops, 49268 buffers, 1201 clock gates)
+
+Against the first pass: setup after the tree from -342.0 ps and -376.4 ns to -90.2 ps and -0.59 ns, the least
+memory lead from 56.9 to 67.5 ps (over the 60 ps floor of DR-12), ``aclk`` registers within 46.9 ps of each
+other. The setup repair started at -498.3 ps (``_193408_/ENA``, a split gate with 264 ps of enable slack at
+placement) and -132.8 ns of end-point TNS. Still open: the register skew (239.7 ps at SS, made mostly by the
+descriptor entries behind two gates), and the hold repair, which added 12,687 cells against x5's 6,547, once
+the setup repair had sped the paths up; the cell count is therefore the first pass's.
+
+Decision: flow/cts.tcl takes x11 (commit of this record). It is judged here at the clock tree; its global route
+on the fixed synthesis is recorded below once run.
