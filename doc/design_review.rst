@@ -150,7 +150,11 @@ records and stay open where those records say so.
        FF and +100.7 ps at SS with no delay cell on a memory input, and the
        memory clock skew is 34 ps at FF. The least lead is 3.1 ps under the
        60 ps floor, and in the first build the taps on upper tree nets
-       raised the register skew from 182 to 256 ps at SS. Open.
+       raised the register skew from 182 to 256 ps at SS. With the tree
+       built without the tree builder's latency padding (run record Clock
+       tree structure, x11), the same placement gives leads of 67.5 to
+       102.7 ps at FF and +25.5 ps of hold at the memory inputs at FF, with
+       no delay cell. Open until a routed layout shows it.
    * - DR-13
      - One NPH credit and two reads at the NP head. A debit taken from the
        registered grant lets both be picked.
@@ -227,8 +231,14 @@ records and stay open where those records say so.
        gates stay beside their banks (runs/trial_cts.rst), and the tree
        builder clocks them early: the hold gate of P VC1 sees the clock
        485 ps before the register that launches its enable, so its enable
-       fails setup by 396 ps. Closed for the pin; the gate enables are
-       open.
+       fails setup by 396 ps. Closed for the pin. With each large gate
+       copied beside each group of 24 of its registers and no latency
+       padding (run record Clock tree structure, x11), setup after the tree
+       is -90.2 ps (TNS -0.59 ns) instead of -342.0 ps (TNS -376 ns), and
+       the worst paths are still gate enables; the four gates whose enables
+       come from late logic (the FDI output FIFO's, fed from
+       ``fdi_pl_trdy``) stay whole. The gate enables are open until a
+       routed layout meets them.
    * - DR-22
      - The flow to global placement takes about 20 minutes and the early
        sign-off follows it, so with the testbench and mutants behind them CI

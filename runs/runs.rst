@@ -257,3 +257,33 @@ in once the clock tree and routing exist.
      - not run
      -
      - rtl_register_pairing
+   * - whole sign-off on the routed layout of the first full pass
+     - c16078c (build of 982cacf)
+     - 10_final
+     - -557.2 (sign-off, SS)
+     - -984.7 (sign-off, SS)
+     - -457.0 ps at SS, -279.2 ps at FF (sign-off)
+     - 516
+     - DRC 2 of 21 items, 1,393 shorts in LVS
+     -
+     - signoff_routed
+   * - clock tree without latency padding, run x5
+     - clock-tree script of x5 on 982cacf's placement
+     - 6_cts, 7_grt
+     - -631.9 (6_cts), -673.1 (7_grt)
+     - -145.6 (6_cts)
+     - 6,547 hold cells
+     - 613
+     - not run
+     -
+     - cts_structure
+   * - clock tree of d3cd200, run x11
+     - d3cd200 on 982cacf's placement
+     - 6_cts
+     - -90.2
+     - -0.59
+     - +25.5 ps at the memory inputs (FF), 12,687 hold cells
+     - not run
+     - not run
+     -
+     - cts_structure
