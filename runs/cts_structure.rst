@@ -130,3 +130,20 @@ the setup repair had sped the paths up; the cell count is therefore the first pa
 
 Decision: flow/cts.tcl takes x11 (commit of this record). It is judged here at the clock tree; its global route
 on the fixed synthesis is recorded below once run.
+
+Global route of x5
+------------------
+
+``flow/global_route.tcl`` on x5's clock-tree database (before any setup repair), 887 s at 3 threads::
+
+   M2    3 /  0 /  44      M5    1 /  1 /  10
+   M3    0 /  1 /   1      M6    3 /  0 / 348
+   M4    3 /  0 / 203      M7    1 /  1 /   7
+   Total overflow 613 (first pass: 516); wire length 2,710,717 um (2,700,376)
+   7_grt: slow corner wns -673.1 ps, tns -275447.9 ps; 149131 cells
+
+.. image:: img/cts_x5_groute.png
+
+The overflow stays where the first pass had it, on the P blocks' channel edges at the memories' pins, most of it
+in the south P VC1 channel; the new tree neither cures nor worsens it. The setup figures are those of x5 before
+its setup repair, with global-route parasitics.
