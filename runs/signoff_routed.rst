@@ -89,8 +89,14 @@ repair_design was taken out of the global-route stage (runs/first_pass.rst).
 Power, drop, corners, parasitics and the constraint checks pass on this layout; their pending rows are removed.
 Timing, clocks, electrical, routing, DRC and LVS stay open under their rows with these figures.
 
-Idle power: a second run, ``signoff run signoff/pfb.toml --only power -D window=idle``, gives 114.72 mW in all
-over the idle window (2,708.9 to 3,884.9 ns). Standard-cell power (total less the memories) is 54.31 mW over
-the full-load window and 6.39 mW over the idle one, 11.8%, under the 15% limit. scripts/power_ratio.py refused
-both reports, since their power checks ended 'fail' on the stale pending row, so 11.8% is the script's formula
-worked by hand, not its verdict.
+Idle power: ``signoff run signoff/pfb.toml --only power -D window=idle`` gives 114.72 mW in all over the idle
+window (2,708.9 to 3,884.9 ns). scripts/power_ratio.py refused the first pair of reports, since their power
+checks ended 'fail' on the stale pending row, as it should for a check that did not pass. Once the row was gone,
+the full-load and idle power runs were repeated on the same layout (``--only power``, 616 s each, both pass) and
+the script judged them::
+
+   full load     2352.0 ns  standard cells   54.314 mW  (total 162.959, macros 108.645, pads 0.000)
+   idle          1176.0 ns  standard cells    6.391 mW  (total 114.717, macros 108.326, pads 0.000)
+   PASS idle standard-cell power is 11.8% of full load (limit 15%)
+
+The earlier 15.4% was an estimate on an unrouted database without wire parasitics (runs/trial_power.rst).
