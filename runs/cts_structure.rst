@@ -147,3 +147,25 @@ Global route of x5
 The overflow stays where the first pass had it, on the P blocks' channel edges at the memories' pins, most of it
 in the south P VC1 channel; the new tree neither cures nor worsens it. The setup figures are those of x5 before
 its setup repair, with global-route parasitics.
+
+Port registers on x11
+---------------------
+
+Sign-off holds the registers on port paths within 58.8 ps (5% of the cycle) of the ``clk`` mean at every corner
+(runs/signoff_routed.rst: 504 of 1,150 over at SS on the first pass). A probe on x11's database (registers and
+gates at the ends of paths from the inputs and to the outputs, placement parasitics) finds at SS, against a mean
+of 594.8 ps:
+
+- ``u_fdi_tx.fdi_lp_data``, the 512 FDI output registers: +102.8 to +131.1 ps (+58.8 to +80.3 at FF). They sit
+  behind the FDI output FIFO's gates that are kept whole for their late enables, whose subtrees are two levels
+  deeper than a copy's;
+- ``u_fdi_tx.fifo_data``: -97.9 to -5.7 ps; ``u_ingress.in_beat``, the TLP input registers: -82.9 to -3.0 ps;
+- descriptor fields on port paths: -108.8 to +101.9 ps.
+
+The stage has no step for port registers yet, so the clocks check would still fail on this tree. Feeding the
+kept-whole gates from higher up would bring their registers to the mean but take the same time again from
+their enables, which come from the ``fdi_pl_trdy`` port; the two budgets meet in the FDI output stage.
+
+A probe of slew on the same database: 82 pins over the flow's 150 ps target with placement parasitics, of which
+``repair_design`` mends 25 in 30 s (hold then reads -19.2 ps). The 566 pins over 320 ps in the sign-off run come
+from the routed wires of the capped route, not from the tree stage.
