@@ -1,0 +1,64 @@
+Second pass: clean checkout of d3cd200
+======================================
+
+``ROUTE_ITERATIONS=1 THREADS=8 make final`` in a fresh clone of commit d3cd200 with an empty build folder: the
+synthesis that keeps every register (runs/rtl_register_pairing.rst), the floorplan of 982cacf and the clock tree
+of runs/cts_structure.rst. The detailed route is capped at two router iterations, as in the first pass, so that
+the run reaches the final views and the GDS within a working day; a full route runs 25 iterations. After
+``make final`` the own scripts ran on the final views, and ``signoff run --only rtl,equiv,size,structure``
+judged the final netlist against the RTL.
+
+Stage times at 8 threads::
+
+   synth 133 s, floorplan 23 s, pdn 19 s, gpl 287 s, place 120 s, cts 1,201 s
+
+Placement and clock tree
+------------------------
+
+::
+
+   5_place: slow corner wns 1.2 ps, tns 0.0 ps; 133776 cells (21759 flops, 29221 buffers, 156 clock gates)
+
+   cts: 83 clock gates split into groups of at most 24 registers, 1057 copies added
+   cts: 4 gates kept whole for an enable with less than 150.0 ps of slack: {_192815_ 147} {_192816_ 85}
+        {_192822_ 100} {_192823_ 121}
+   cts: 1835 registers beside gates in 142 groups behind a buffer each
+   after hold repair
+   slow  clk  register  21666 pins, latency min  511.4 mean  583.4 max  716.6, skew  205.2 ps
+   slow  memory lead on the clk register mean: 108.3 to 206.7 ps
+   fast  clk  register  21666 pins, latency min  293.5 mean  331.9 max  411.5, skew  118.0 ps
+   fast  clk  memory       20 pins, latency min  210.9 mean  258.7 max  270.0, skew   59.2 ps
+   fast  memory lead on the clk register mean: 61.9 to 121.1 ps
+   fast  aclk register mean less clk register mean: -20.7 ps
+   fast  worst hold slack at the memory inputs 39.5 ps
+   hold repair: 9921 cells added, 0 of them driving memory inputs
+   6_cts: slow corner wns -47.0 ps, tns -187.3 ps; 151907 cells (21759 flops, 45648 buffers, 1213 clock gates)
+
+Against the first pass (982cacf): setup after the tree -47.0 ps and -0.19 ns instead of -342.0 ps and -376 ns;
+9,921 hold cells instead of 14,320; 151,907 cells instead of 155,341; the least memory lead 61.9 ps at FF
+instead of 56.9, over the 60 ps floor (DR-12). The ``aclk`` registers spread by 68 ps at FF here against 44 ps in
+x11 of runs/cts_structure.rst.
+
+Where the hold cells go: a probe follows each hold buffer of the 6_cts database to the pins its chain ends on.
+Of the 9,921 hold cells, chains ending on scan inputs (``SI``) account for 6,912 counts, data pins ``D`` for 779,
+and logic inputs for the rest. Most hold cells therefore mend the shift paths between neighbouring flops of a
+chain, which are stitched by place during global placement without regard to their clock branches. Ordering each
+chain by clock arrival after the tree, latest first, would leave a shift path a later-clocked capture flop only
+where the order jumps between groups, and is the next step for the cell count and utilization.
+
+Global route
+------------
+
+779 s at 8 threads, the first pass's settings::
+
+   M2    3 /  0 /  30      M5    1 /  1 /   4
+   M3    0 /  1 /   1      M6    3 /  0 / 378
+   M4    3 /  0 / 133      M7    1 /  0 /   1
+   Total overflow 547 (first pass 516)
+   7_grt: slow corner wns -249.9 ps, tns -81008.9 ps; 151907 cells
+
+With global-route parasitics setup reads -249.9 ps (first pass -413.8 ps). The overflow stays at the P blocks'
+channel edges, nearly all of it in the south channel of P VC1 between its two memory columns, as the picture
+shows (memories framed, cells faded by unit, overflow summed over 5 um tiles from yellow to dark red).
+
+.. image:: img/second_pass_groute.png
