@@ -211,15 +211,21 @@ foreach file [glob flow/*.tcl] {
         puts "     $file routes without set_routing_layers"
     }
 }
+# routed wires, read with the wire decoder: a dbWire has no shape list of its own
+set wire_opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+    $::odb::dbWireDecoder_VWIRE]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode ni $wire_opcodes} continue
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > 7} {
             set layers_ok 0
-            puts "     net [$net getName] is routed on [[$shape getTechLayer] getName]"
+            puts "     net [$net getName] is routed on [$layer getName]"
             break
         }
     }
