@@ -362,6 +362,99 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree "aclk matched with $stages buffers at its root"
 
+# scan chains in clock order
+# The chains are stitched by place before the tree exists, so a shift path often runs from a flop into one that
+# is clocked later, and such paths took about 7,000 of 9,900 hold cells. Each chain is reordered within windows of
+# $scan_window flops along its stitched order, latest clock first, so that a shift path can see a later capture
+# clock only where one window meets the next. A chain keeps its flops, its length and its last flop.
+set scan_window 64
+# the flops of a chain from its scan output back, through the buffers that repair put on the shift nets
+proc chain_flops {chain} {
+    global block
+    set buffer [$block findInst scan_out_buffer_$chain]
+    if {$buffer eq "NULL"} { error "cts: scan_out_buffer_$chain is missing" }
+    set flops {}
+    set link_buffers {}
+    set net [[$buffer findITerm A] getNet]
+    set head ""
+    while {1} {
+        set through {}
+        set upstream $net
+        set driver [driver_of $upstream]
+        while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend through $driver
+            set upstream [[$driver findITerm A] getNet]
+            set driver [driver_of $upstream]
+        }
+        if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} {
+            if {![llength $flops]} { error "cts: scan chain $chain holds no flop" }
+            set head $net
+            break
+        }
+        set link_buffers [concat $link_buffers $through]
+        set flops [linsert $flops 0 $driver]
+        set net [[$driver findITerm SI] getNet]
+    }
+    return [list $head $flops $link_buffers]
+}
+proc fast_latency {inst} {
+    set found [latency [sta::find_pin "[$inst getName]/CLK"]]
+    dict for {clock corners} $found { return [dict get $corners fast] }
+    return 0.0
+}
+sta::worst_slack_cmd max
+set reordered 0
+set link_buffers {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lassign [chain_flops $chain] head flops buffers
+    set link_buffers [concat $link_buffers $buffers]
+    set last [lindex $flops end]
+    set order {}
+    for {set first 0} {$first < [llength $flops] - 1} {incr first $scan_window} {
+        set window [lrange $flops $first [expr {min($first + $scan_window, [llength $flops] - 1) - 1}]]
+        set keyed [lmap inst $window { list [fast_latency $inst] $inst }]
+        set order [concat $order [lmap item [lsort -real -decreasing -index 0 $keyed] { lindex $item 1 }]]
+    }
+    lappend order $last
+    if {[llength $order] != [llength $flops]} { error "cts: chain $chain lost flops in reordering" }
+    set previous $head
+    foreach inst $order {
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        $pin connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set input [[$block findInst scan_out_buffer_$chain] findITerm A]
+    $input disconnect
+    $input connect $previous
+    incr reordered [llength $order]
+}
+# buffers that only carried shift paths now drive nothing
+set removed 0
+set link_buffers [lsort -unique $link_buffers]
+set changed 1
+while {$changed} {
+    set changed 0
+    set kept {}
+    foreach inst $link_buffers {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+            lappend kept $inst
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+        set changed 1
+    }
+    set link_buffers $kept
+}
+set scan_flops 0
+foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
+if {$reordered != $scan_flops} { error "cts: the chains hold $reordered of $scan_flops scan flops" }
+puts "cts: $reordered scan flops reordered by clock arrival within windows of $scan_window, $removed shift-path buffers removed"
+estimate_parasitics -placement
+
 # setup, on the tree's latencies
 repair_timing -setup -skip_buffer_removal -repair_tns 10
 detailed_placement

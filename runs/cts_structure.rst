@@ -169,3 +169,30 @@ their enables, which come from the ``fdi_pl_trdy`` port; the two budgets meet in
 A probe of slew on the same database: 82 pins over the flow's 150 ps target with placement parasitics, of which
 ``repair_design`` mends 25 in 30 s (hold then reads -19.2 ps). The 566 pins over 320 ps in the sign-off run come
 from the routed wires of the capped route, not from the tree stage.
+
+x14: scan chains in clock order
+-------------------------------
+
+The second pass's hold cells sit mostly on scan shift paths (runs/second_pass.rst). x14 runs the clock-tree
+stage of d3cd200 on the second pass's own placement, with one step more before the setup repair: each chain
+is walked back from its scan-out buffer through any repair buffers, and reordered within windows of 64 flops
+along its stitched order, latest clock first at FF; the last flop stays last, and buffers that only carried
+shift paths are removed. 1,402 s at 4 threads::
+
+   cts: 21755 scan flops reordered by clock arrival within windows of 64, 29 shift-path buffers removed
+   fast  clk  register  21666 pins, latency min  293.5 mean  331.9 max  411.5, skew  118.0 ps
+   fast  memory lead on the clk register mean: 61.9 to 121.1 ps
+   fast  worst hold slack at the memory inputs 38.7 ps
+   hold repair: 4351 cells added, 0 of them driving memory inputs
+   6_cts: slow corner wns -47.1 ps, tns -183.3 ps; 146308 cells (21759 flops, 40049 buffers, 1213 clock gates)
+
+Against the same stage of the second pass: 4,351 hold cells instead of 9,921 and 146,308 cells instead of
+151,907, with setup unchanged (-47.1 ps against -47.0 ps). The reordered chains were checked on x14's netlist
+(written from its 6_cts database)::
+
+   SCAN SHIFT PASS: 16 chains in 113 s
+   PASS scan_chains            16 chains of 1444, 1444, 1444, 1445, ... 1445, 91 flops
+   FAIL utilization            53.7% (40 to 52)
+
+Utilization at this stage is 53.7%: the hold cells are small, and the area lies in the logic. Decision:
+flow/cts.tcl takes the step (commit of this record); no routed layout has it yet.

@@ -287,3 +287,23 @@ in once the clock tree and routing exist.
      - not run
      -
      - cts_structure
+   * - second pass, clean checkout (new synthesis and clock tree)
+     - d3cd200
+     - 10_final (route capped at two iterations)
+     - -47.0 (6_cts), -249.9 (7_grt), +101.1 (flow's extraction, 9_eco)
+     - -0.19 (6_cts)
+     - 9,921 hold cells; +39.5 ps at the memory inputs (FF)
+     - 547
+     - 20,633 router markers after two iterations
+     -
+     - second_pass
+   * - scan chains in clock order, run x14
+     - clock-tree script after d3cd200 on the second pass's placement
+     - 6_cts
+     - -47.1
+     - -0.18
+     - 4,351 hold cells
+     - not run
+     - not run
+     -
+     - cts_structure

@@ -62,3 +62,49 @@ channel edges, nearly all of it in the south channel of P VC1 between its two me
 shows (memories framed, cells faded by unit, overflow summed over 5 um tiles from yellow to dark red).
 
 .. image:: img/second_pass_groute.png
+
+Detailed route, ECO, final views and GDS
+----------------------------------------
+
+The router at 8 threads, capped at two iterations (``ROUTE_ITERATIONS=1``), 5,570 s, peak about 40 GB::
+
+   [INFO DRT-0199]   Number of violations = 70048.     (iteration 0; first pass 73,265)
+   [INFO DRT-0199]   Number of violations = 20633.     (iteration 1; first pass 20,390)
+   [INFO ANT-0001] Found 0 pin violations.
+
+ECO stage 145 s (no fixes), final views 67 s, GDS 35 s (329 MB). The ECO stage's extraction with the kit's RC
+rules reads::
+
+   9_eco_before: slow corner wns 101.1 ps, tns 0.0 ps; 151907 cells
+
+This is the flow's own figure, not a sign-off one; on the first pass the same figure read -16.5 ps while the
+sign-off run read -557.2 ps setup and -457.0 ps hold, mostly through clock wires of the unfinished route
+(runs/signoff_routed.rst). ``make final`` took 8,382 s in all.
+
+Own scripts and the rtl check on the final views
+------------------------------------------------
+
+::
+
+   SCAN SHIFT PASS: 16 chains in 144 s                         (scan_shift.py on 10_final.v)
+   PASS build/pfb/1_synth.v: 0 SLVT instances among 115540 standard cells
+   PASS build/pfb/10_final.v: 0 SLVT instances among 151907 standard cells
+   PASS build/pfb/10_final.gds: 0 SLVT instances among 1580864 standard cells
+   PASS build/pfb/10_final.v: 20085 of 21759 flops behind clock gates, 92.3% (limit 90%)
+   FOUR STATE PASS: 16 control output bits known in 110 cycles after reset, 3 s
+   FAIL utilization            54.1% (40 to 52)                 (check_floorplan.tcl on 10_final.odb)
+   PASS routing_layers         signal pins, wires and router settings within M1 to M7
+   PASS scan_chains            16 chains of 1444 ... 1445, 91 flops
+
+The floorplan rules first stopped with an error on this database: the routing-layer rule asked a dbWire for a
+shape list it does not have, a path that no routed database had reached before. The rule now reads the wires
+through the wire decoder (commit fb6a817) and every rule runs; only utilization fails. The wire part of that
+rule has not been seen to fail on a bad input; its bad input in ``make test-checks`` moves a pin to M8.
+
+``signoff run signoff/pfb.toml --only rtl,equiv,parasitics,slack,clocks -j 10`` on the final views::
+
+   PASS  equiv        6 of 6 items passed, 70 s
+   PASS  rtl          6 of 6 items passed, 145 s
+
+The final netlist of the fixed synthesis, with the copied gates, register groups and hold cells of the new
+tree, is proved equal to the RTL register for register (compared with ``scan_en`` at 0).
