@@ -44,7 +44,8 @@ Of the 9,921 hold cells, chains ending on scan inputs (``SI``) account for 6,912
 and logic inputs for the rest. Most hold cells therefore mend the shift paths between neighbouring flops of a
 chain, which are stitched by place during global placement without regard to their clock branches. Ordering each
 chain by clock arrival after the tree, latest first, would leave a shift path a later-clocked capture flop only
-where the order jumps between groups, and is the next step for the cell count and utilization.
+where the order jumps between groups, and is the next step for the cell count and utilization (done since, run x14 of runs/cts_structure.rst: 4,351
+hold cells).
 
 Global route
 ------------
@@ -108,3 +109,47 @@ rule has not been seen to fail on a bad input; its bad input in ``make test-chec
 
 The final netlist of the fixed synthesis, with the copied gates, register groups and hold cells of the new
 tree, is proved equal to the RTL register for register (compared with ``scan_en`` at 0).
+
+Sign-off timing on the second pass
+----------------------------------
+
+The same ``--only`` run went on to extract the final views (SS, TT and FF SPEF) and time both modes at each
+corner. Its verdicts for parasitics, slack and clocks had not been printed when this record was written (the
+checks' audit step was still running); the figures below are read from the run's own STA tables
+(``timing/MODE/CORNER/sta.tsv``, one slack row per endpoint) and reports (``setup.rpt``, ``hold.rpt``,
+``max_slew.rpt``), not from a verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, worst
+     - Setup endpoints missing (sum)
+     - Hold, worst
+     - Hold endpoints missing (sum)
+     - First pass (setup, hold worst)
+   * - func, SS
+     - -312.9 ps
+     - 2,637 of 49,973 (-173.9 ns)
+     - -183.9 ps
+     - 485 (-20.9 ns), 252 on ``SI``, 233 on ``D``
+     - -557.2 ps, -457.0 ps
+   * - func, TT
+     - +54.7 ps
+     - none
+     - -191.2 ps
+     - 763 (-29.7 ns)
+     - -63.1 ps, -341.5 ps
+   * - shift, FF
+     - met
+     - 
+     - -189.4 ps
+     - not counted
+     - met, -279.2 ps
+
+The worst setup paths run from ``u_q_cpl1.select_hdr`` into the read engine's ``select_data`` and from
+``u_q_np1.hold_valid`` into an NP memory; the worst hold paths lie inside the P VC1 queue (``hold_data``,
+``hdr_data``), under the congested south channel of P VC1, about half of them shift paths, which the
+reordered chains of commit 5b3ff88 address at the tree stage. ``max_slew.rpt`` lists 548 pins over 320 ps at SS
+(first pass 566). Against the first pass, setup misses fall from 8,444 endpoints to 2,637 at SS and vanish at
+TT, and hold misses fall from 1,927 to 485 at SS.

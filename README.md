@@ -6,58 +6,83 @@ channels), picks the next TLP under PCIe ordering rules and flit-mode credits, s
 packs the TLPs into 256-byte flits that leave on a UCIe FDI at 64 bytes a cycle. The block is one flat level, `pfb`,
 on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 20 `fakeram7_64x256` macros.
 
-![global route of pfb](runs/img/first_pass_groute2.png)
+![global route of pfb](runs/img/second_pass_groute.png)
 
-The picture is the global route of the first full pass on commit 982cacf (runs/first_pass.rst): queue macros
-framed, NP pairs at the west corners, P and CPL blocks in the middle of each half, the east region with the
-scheduler, packer and FDI output. Cells are faded by unit, and the route's overflow is summed over 5 um tiles
-from yellow to dark red; what remains lies along the P blocks' channel edges.
+The picture is the global route of the second pass, built from a clean checkout of commit d3cd200
+(runs/second_pass.rst): queue macros framed, NP pairs at the west corners, P and CPL blocks in the middle of each
+half, the east region with the scheduler, packer and FDI output. Cells are faded by unit, and the route's overflow
+(547) is summed over 5 um tiles from yellow to dark red; nearly all of it lies in the south channel of P VC1.
 
 ## Status
 
-Not signed off. The first full pass of the layout is under way on the read-chain RTL of commit 396c02a. The clock
-tree and global route exist; the first detailed route stopped on memory pins that lay off the M4 tracks, and the
-floorplan now puts every memory row on the track grid (commit 982cacf). On that floorplan the detailed route,
-capped at two iterations only to reach the later stages, ran with no pin-access error and left 20,390 router
-markers; the ECO stage (empty), the final views and the GDS followed, and the own scripts ran on them
-(runs/first_pass.rst). The whole sign-off run on the routed layout has not run yet. The sign-off has run every check on the global-route database of the first
-build (runs/signoff_groute.rst): 13 checks pass, and the rtl check fails. Each figure names the commit it comes
-from.
+Not signed off. Every check of the sign-off has now run on a routed layout: the whole run on the final
+database, GDS and netlist of the first full pass (build of commit 982cacf, run at c16078c, detailed route
+capped at two router iterations) is in runs/signoff_routed.rst. Lock, size, bench, structure, design,
+coverage, equivalence, gate-level runs, mutants, goals, placement, crossings, grid, macros, parasitics,
+corners, power, drop and the constraint checks pass; timing, clocks, slew, routing, DRC and LVS are open with their
+figures in signoff/pending; rtl was open too and is fixed since (below).
 
-RTL freeze is not declared. The clock tree calls for clock-gate enables taken straight from flops, as the plan has
-them; the change that does so passes every function check but adds 25,000 cells and is not taken yet
-(runs/gate_enables.rst). The rtl check failed because Yosys merged registers that load the same value and widened
-register arrays. Synthesis now keeps every register of the RTL, and on the placed design of 21e1464 the check
-proves every register and memory input (runs/rtl_register_pairing.rst). No routed layout has been built from
-that synthesis yet.
+Changes since, each judged first at the stage it changes:
+- synthesis keeps every register of the RTL (-keepdc, no widened arrays): the rtl check had failed because Yosys
+  merged registers that load the same value; on the placed design of 21e1464 it proves all 21,759 registers and
+  5,300 memory inputs (runs/rtl_register_pairing.rst);
+- the clock tree is built without the tree builder's latency padding, large clock gates are copied beside each
+  group of 24 registers, and setup is repaired after the tree (commit d3cd200): on the placement of 982cacf,
+  setup after the tree goes from -342.0 ps (TNS -376 ns) to -90.2 ps (TNS -0.59 ns) and the least memory lead
+  from 56.9 to 67.5 ps (runs/cts_structure.rst); later (commit 5b3ff88) the scan chains are reordered by clock
+  arrival after the tree, which halves the hold cells.
+
+A build of both from a clean checkout of d3cd200 (runs/second_pass.rst) places at +1.2 ps and, after the tree,
+reads -47.0 ps and -0.19 ns of setup with 9,921 hold cells (151,907 cells) and a least memory lead of 61.9 ps at
+FF. Its route, capped at two router iterations as in the first pass, leaves 20,633 router markers; the final
+views and GDS follow, the rtl check proves the final netlist equal to the RTL, and scan shift (16 of 16 chains),
+SLVT (0), gated share (92.3%) and four-state pass on them, while utilization reads 54.1%. The sign-off's timing of this layout, read from its STA tables while
+the verdict was still pending, gives setup -312.9 ps at SS (2,637 endpoints; first pass -557.2 ps and 8,444) and
+met at TT, and hold -183.9 ps at SS (485 endpoints; first pass -457.0 ps and 1,927).
+
+`make signoff` from a clean checkout has not run to its end: the whole sign-off takes over two hours after a
+route of more than one, and this pass stops short of it. The verdicts above come from the sign-off run on the
+first pass's layout, which was built stage by stage from committed files.
+
+RTL freeze is declared at commit 396c02a, the last commit that changed rtl/. From here on an RTL change needs a
+reason from a report, a review or a failing test. Candidates that the runs show: the FDI output stage, whose
+gates take their enables from the `fdi_pl_trdy` port through logic (-63.1 ps at TT in the sign-off run, and the
+reason four gates stay whole in the clock tree) while its output registers must stand within 58.8 ps of the clock
+mean (103 to 131 ps after it on the new tree, runs/cts_structure.rst); and the registered gate enables of
+runs/gate_enables.rst, which cost 25,000 cells and are not taken.
 
 | Target (specification) | Required | Measured | Run | Commit |
 |---|---|---|---|---|
 | FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 396c02a |
 | Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 396c02a |
-| Every bench run passes | 12 of 12 | 12 of 12 | `signoff --only lock,design,bench` | 396c02a |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off on the global route | 6b4a6b0 |
-| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.61%, 99.06% | `signoff --only coverage` | b5379b2 |
-| Bench runs on the synthesized and global-route netlists, 4 starts each | 48 of 48 each | 48 of 48 each | sign-off on the global route | 6b4a6b0 |
-| Final netlist equal to the synthesized one | proved | proved (scan_en 0) | sign-off on the global route | 6b4a6b0 |
-| Setup at SS, `func`, after placement | met | -5.9 ps (1 endpoint) | 5_place | 982cacf |
-| Setup at SS, `func`, after the clock tree | met | -342.0 ps (TNS -376 ns) | 6_cts | 982cacf |
-| Hold at the 5,280 memory inputs, after the clock tree (SS, FF) | met | +100.7 ps, +7.7 ps, no delay cell | 6_cts | 982cacf |
-| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 56.9 to 90.5 ps | 6_cts | 982cacf |
-| Placed cells (planned size) | about 51,000 | 134,447 placed, 155,341 after the clock tree | 5_place, 6_cts | 982cacf |
-| Synthesized cells | at most 153,000 (1.5 x 102,000) | 115,683 | 1_synth | 396c02a |
-| SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 982cacf |
+| Every bench run passes | 12 of 12 | 12 of 12 | sign-off on the routed layout | c16078c |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off on the routed layout | c16078c |
+| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.61%, 99.06% | sign-off on the routed layout | c16078c |
+| Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | sign-off on the routed layout | c16078c |
+| Final netlist equal to the synthesized one | proved | proved (scan_en 0) | sign-off on the routed layout | c16078c |
+| Netlist equal to the RTL, register for register | proved | 16,425 of 21,417 registers differ (first pass, old synthesis); proved, 6 of 6 items, on the final netlist of the second pass | sign-off on the routed layout; `--only rtl,equiv,...` on the second pass's final views | c16078c; d3cd200 (clean checkout) |
+| Setup at SS, `func`, after placement | met | -5.9 ps (1 endpoint) first pass; +1.2 ps with the fixed synthesis | 5_place | 982cacf; 21e1464 and d3cd200 |
+| Setup at SS, `func`, after the clock tree | met | -342.0 ps (TNS -376 ns) first pass; -47.0 ps (TNS -0.19 ns) second pass | 6_cts | 982cacf; d3cd200 (clean checkout) |
+| Hold at the 5,280 memory inputs, after the clock tree (SS, FF) | met | +100.7, +7.7 ps first pass; +131.5, +39.5 ps second pass; no delay cell on a memory input | 6_cts | 982cacf; d3cd200 (clean checkout) |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 56.9 to 90.5 ps first pass; 61.9 to 121.1 ps second pass | 6_cts | 982cacf; d3cd200 (clean checkout) |
+| Placed cells (planned size) | about 51,000 | 134,447 placed and 155,341 after the clock tree (first pass); 133,776 and 151,907 (second pass) | 5_place, 6_cts | 982cacf; d3cd200 (clean checkout) |
+| Synthesized cells | at most 153,000 (1.5 x 102,000) | 115,683; 115,560 with the fixed synthesis | 1_synth | 396c02a; 21e1464 |
+| SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS, both passes) | check_slvt.py | 982cacf; d3cd200 (clean checkout) |
 | Utilization, placed | 46% starting figure, 40 to 52% by the floorplan rules | 51.5% | check-floorplan on 5_place | 982cacf |
-| Flops behind clock gates (own count) | at least 90% | 92.4% (19,866 of 21,496) | check-gating on 1_synth | 396c02a |
-| Global route overflow | 0 | 516 | 7_grt | 982cacf |
-| Detailed route markers | 0 | 20,390 after two router iterations (capped) | 8_route | 982cacf |
-| Idle-to-full-load power, standard cells | at most 15% | 15.4% (estimate without wire parasitics) | runs/trial_power.rst | 65e33a2 |
-| Setup at SS, `func`, routed, flow's own extraction (not a sign-off figure) | met | -16.5 ps (TNS -0.04 ns) | 9_eco | 982cacf |
-| Setup and hold at SS and FF, routed, sign-off | met | not run | | |
-| Scan shift through the 16 chains of the final netlist | every chain | 16 of 16 | scan_shift.py on 10_final.v | 982cacf |
-| Utilization of the final database (floorplan rules) | 40 to 52% | 53.7% | check-floorplan on 10_final | 982cacf |
-| Static IR drop | 3% per rail | not run | | |
-| DRC and LVS | clean | not run | | |
+| Flops behind clock gates (own count) | at least 90% | 92.4% (19,866 of 21,496) first pass; 92.3% (20,085 of 21,759) second pass, final netlists | gated_share.py | 982cacf; d3cd200 (clean checkout) |
+| Global route overflow | 0 | 516 first pass; 547 second pass | 7_grt | 982cacf; d3cd200 (clean checkout) |
+| Detailed route markers | 0 | 20,390 first pass, 20,633 second pass, each after two router iterations (capped) | 8_route | 982cacf; d3cd200 (clean checkout) |
+| Setup, routed, sign-off (`func`) | met | -557.2 ps at SS (8,444 endpoints, TNS -984.7 ns), -63.1 ps at TT | sign-off on the routed layout | c16078c (build 982cacf) |
+| Hold, routed, sign-off (`func`, `shift`) | met | -457.0 ps at SS, -341.5 ps at TT, -279.2 ps at FF | sign-off on the routed layout | c16078c (build 982cacf) |
+| Port registers within 5% of the cycle of the `clk` mean | every corner | 504 of 1,150 over at SS (235.7 ps at worst), 9 at FF | sign-off on the routed layout | c16078c (build 982cacf) |
+| Clock slew at register pins, TT | 60 ps | 286.2 ps at 34 pins behind the register port's gates | sign-off on the routed layout | c16078c (build 982cacf) |
+| Static IR drop | 3% per rail | 0.91% VDD, 0.90% VSS (supplies taken on the 18 M9 pin shapes of each rail) | sign-off on the routed layout | c16078c (build 982cacf) |
+| Power, standard cells and macros by Liberty | within the limits | pass, 163 mW total in the drop analysis | sign-off on the routed layout | c16078c (build 982cacf) |
+| Idle-to-full-load power, standard cells | at most 15% | 11.8% (6.39 of 54.31 mW) | power_ratio.py on two `--only power` runs of the routed layout | c16078c (build 982cacf) |
+| Scan shift through the 16 chains of the final netlist | every chain | 16 of 16, both passes | scan_shift.py on 10_final.v | 982cacf; d3cd200 (clean checkout) |
+| Utilization of the final database (floorplan rules) | 40 to 52% | 53.7% first pass; 54.1% second pass | check_floorplan.tcl on 10_final | 982cacf; d3cd200 (clean checkout) |
+| DRC | clean | 2 of 21 items pass; corner and line spacing on M2 to M7 where the route is unfinished | sign-off on the routed layout | c16078c (build 982cacf) |
+| LVS | clean | 1,393 shorts, 15 shapes missing from the GDS | sign-off on the routed layout | c16078c (build 982cacf) |
 
 ## What is closed and what is open
 
@@ -73,7 +98,12 @@ Closed:
   lines and 99.06% of the branches (runs/coverage.rst), and all three run in CI;
 - the SLVT-free run-time platform, the constraints for `func` and `shift`, and the flow through detailed
   placement with scan chains stitched by location;
-- the stages after placement as scripts: clock tree with memory taps and the `aclk` chain, global route, detailed
+- the rtl check's failure: synthesis keeps every register of the RTL and the check proves them on the placed
+  design (runs/rtl_register_pairing.rst);
+- power, drop, parasitics, corners and the constraint checks on a routed layout, and idle standard-cell power at
+  11.8% of full load (runs/signoff_routed.rst);
+- the stages after placement as scripts: clock tree (gate copies and register groups, memory taps, the `aclk`
+  chain, setup and hold repair), global route, detailed
   route, an ECO stage driven by flow/eco_fixes.tcl (empty so far), fill and final views, and the GDS, with
   `make signoff` running the whole sign-off and the own scripts;
 - the own checks (SLVT count in netlists and GDS, share of gated flops, idle-to-full power ratio, floorplan and
@@ -81,17 +111,30 @@ Closed:
   test-checks`, `make test-own`).
 
 Open (each miss with a figure also stands in signoff/pending):
-- the route is not clean (20,390 router markers after a capped route), and the sign-off has not judged the
-  routed layout, so timing with extracted parasitics, routing, power, drop, DRC and LVS have no verdict;
-- utilization of the final database is 53.7%, over the floorplan rules' 52%;
+- the route is not clean: 20,390 router markers after a capped route, and on its GDS DRC (corner and line
+  spacing on M2 to M7) and LVS (1,393 shorts) fail, and signoff's own routing check counts 2,932 shorts and
+  rule misses on every layer; slew is over the kit's 320 ps at 566 pins at SS on the routed wires (at the tree
+  stage only 82 pins exceed the flow's 150 ps);
+- timing on the routed layout: setup -557.2 ps and hold -457.0 ps at SS; the worst hold paths run through clock
+  gates whose output wires are heavy in the routed layout (runs/signoff_routed.rst);
+- the clock tree: port registers must stand within 58.8 ps of the `clk` mean and spread over 236 ps on the first
+  pass; on the new tree the 512 FDI output registers stand 103 to 131 ps after the mean at SS, behind the gates
+  kept whole for their late enables, and the stage has no step for port registers yet; clock slew of 286 ps at
+  the register port's pins; register skew of 205 ps at SS in the second pass (the descriptor entries sit behind
+  two gates);
+- the second pass's layout (new synthesis and clock tree) has been judged by the sign-off for rtl and equiv
+  (pass), and timed (setup -312.9 ps, hold -183.9 ps at SS, from the STA tables before the verdict); DRC, LVS,
+  routing, power and drop have not run on it, and the reordered scan chains (commit 5b3ff88) have no routed
+  layout yet;
+- utilization of the final database is 53.7% (first pass) and 54.1% (second pass), over the floorplan rules'
+  52%; ordering the scan chains by clock arrival (commit 5b3ff88) halves the hold cells (9,921 to 4,351 at the
+  tree stage) but leaves 53.7% there, since the area lies in the logic;
 - the global route overflows by 516 at the P blocks' channel edges (DR-11);
-- setup after the clock tree misses by 342.0 ps, mostly by register skew (241 ps at SS) and clock gates clocked
-  about 485 ps before the flops that launch their enables (runs/first_pass.rst); registered gate enables pass
-  every function check but cost 25,000 cells and are not taken yet (runs/gate_enables.rst);
-- the memory clock lead is 56.9 ps at its least, under the 60 ps floor (DR-12);
-- the idle-to-full power ratio estimate is 15.4%, over the 15% limit;
-- the cell count after the clock tree (155,341) is three times the planned 51,000;
+- the cell count after the clock tree (155,341 in the first pass, 151,907 in the second) is three times the
+  planned 51,000;
 - three mutants survive that no run reaches (listed with their places in signoff/pending);
+- the static drop is judged with each rail's supply taken on its 18 pin shapes on M9, not on the die's bumps,
+  which the integration has not given;
 - the `tlp_room` margin covers well-formed TLPs only: a padded TLP that ended early, followed at once by a
   largest TLP into the same queue, can wait with `tlp_ready` low (doc/interface.rst, Room and admission).
 
@@ -105,7 +148,7 @@ measure.
 |---|---|
 | `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, the early sign-off and the own checks |
 | `make place` | run-time platform, synthesis, floorplan, power grid, global and detailed placement, scan, under build/pfb |
-| `make cts`, `make groute` | clock tree with memory taps, the `aclk` chain and hold repair; global route with its congestion report |
+| `make cts`, `make groute` | clock tree (gates copied and registers grouped by place, memory taps, the `aclk` chain, setup and hold repair); global route with its congestion report |
 | `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), the ECO stage of flow/eco_fixes.tcl, fill and the final database, netlist, DEF and GDS |
 | `make signoff` | the layout to GDS, then `signoff run signoff/pfb.toml` with every check in both modes and the own scripts, each to a verdict (`RECORD=1` renews runs/signoff.csv) |
 | `make check-slvt-layout`, `make check-power` | SLVT count in the GDS; the idle-window power run and the idle-to-full ratio |
@@ -119,7 +162,7 @@ measure.
 `signoff run signoff/pfb.toml --only lock,design,bench` runs the bench alone (about 40 s with its build). The tools
 are those installed on the machine (OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, the ASAP7 platform
 of the flow scripts); .ci/run installs nothing else. A run of .ci/run from a clean checkout of commit
-7d5e334 passed in 17.9 minutes (4 passed, 0 failed), with the flow through global placement, the floorplan rules
+d3cd200 passed in 15.1 minutes (4 passed, 0 failed), with the flow through global placement, the floorplan rules
 and the early sign-off on the serial path, and the bench, coverage and mutants (about 5 minutes) beside it.
 
 ## Layout of the repository
