@@ -15,12 +15,12 @@ half, the east region with the scheduler, packer and FDI output. Cells are faded
 
 ## Status
 
-Not signed off. Every check of the sign-off has now run on a routed layout: the whole run on the final
-database, GDS and netlist of the first full pass (build of commit 982cacf, run at c16078c, detailed route
-capped at two router iterations) is in runs/signoff_routed.rst. Lock, size, bench, structure, design,
-coverage, equivalence, gate-level runs, mutants, goals, placement, crossings, grid, macros, parasitics,
-corners, power, drop and the constraint checks pass; timing, clocks, slew, routing, DRC and LVS are open with their
-figures in signoff/pending; rtl was open too and is fixed since (below).
+Not signed off. Every check of the sign-off has now run on a routed layout: the whole run on the final database,
+GDS and netlist of the first full pass (build of commit 982cacf, run at c16078c, detailed route capped at two
+router iterations) is in runs/signoff_routed.rst. Lock, size, bench, structure, design, coverage, equivalence,
+gate-level runs, mutants, goals, placement, crossings, grid, macros, parasitics, corners, power, drop and the
+constraint checks pass; timing, clocks, slew, routing, DRC and LVS are open with their figures in signoff/pending;
+rtl was open too and is fixed since (below).
 
 Changes since, each judged first at the stage it changes:
 - synthesis keeps every register of the RTL (-keepdc, no widened arrays): the rtl check had failed because Yosys
@@ -34,11 +34,12 @@ Changes since, each judged first at the stage it changes:
 
 A build of both from a clean checkout of d3cd200 (runs/second_pass.rst) places at +1.2 ps and, after the tree,
 reads -47.0 ps and -0.19 ns of setup with 9,921 hold cells (151,907 cells) and a least memory lead of 61.9 ps at
-FF. Its route, capped at two router iterations as in the first pass, leaves 20,633 router markers; the final
-views and GDS follow, the rtl check proves the final netlist equal to the RTL, and scan shift (16 of 16 chains),
-SLVT (0), gated share (92.3%) and four-state pass on them, while utilization reads 54.1%. The sign-off's timing of this layout, read from its STA tables while
-the verdict was still pending, gives setup -312.9 ps at SS (2,637 endpoints; first pass -557.2 ps and 8,444) and
-met at TT, and hold -183.9 ps at SS (485 endpoints; first pass -457.0 ps and 1,927).
+FF. Its route, capped at two router iterations as in the first pass, leaves 20,633 router markers; the final views
+and GDS follow, the rtl check proves the final netlist equal to the RTL, and scan shift (16 of 16 chains), SLVT
+(0), gated share (92.3%) and four-state pass on them, while utilization reads 54.1%. The sign-off's timing of this
+layout, read from its STA tables while the verdict was still pending, gives setup -312.9 ps at SS (2,637
+endpoints; first pass -557.2 ps and 8,444) and met at TT, and hold -183.9 ps at SS (485 endpoints; first pass
+-457.0 ps and 1,927).
 
 `make signoff` from a clean checkout has not run to its end: the whole sign-off takes over two hours after a
 route of more than one, and this pass stops short of it. The verdicts above come from the sign-off run on the
@@ -129,7 +130,12 @@ Open (each miss with a figure also stands in signoff/pending):
 - utilization of the final database is 53.7% (first pass) and 54.1% (second pass), over the floorplan rules'
   52%; ordering the scan chains by clock arrival (commit 5b3ff88) halves the hold cells (9,921 to 4,351 at the
   tree stage) but leaves 53.7% there, since the area lies in the logic;
-- the global route overflows by 516 at the P blocks' channel edges (DR-11);
+- the global route overflows by 516 (first pass) and 547 (second pass) at the P blocks' channel edges, nearly
+  all in the south channel of P VC1 (DR-11);
+- `make signoff` has not run to its end from a clean checkout: the second pass stopped after the rtl, equiv and
+  timing runs, and the whole sign-off has run only on the first pass's layout;
+- the floorplan rules' routing-layer check reads routed wires since commit fb6a817, and that wire part has not
+  been seen to fail on a bad input (its bad input moves a pin);
 - the cell count after the clock tree (155,341 in the first pass, 151,907 in the second) is three times the
   planned 51,000;
 - three mutants survive that no run reaches (listed with their places in signoff/pending);
