@@ -133,8 +133,10 @@ records and stay open where those records say so.
        along its own half, 4,283 nets cross the P channel and the overflow
        is 15,402, and 1,202 with the upper layers' adjustments. With the
        clock tree the route overflows by 699 at the channel edges of the P
-       blocks, where the memories' pins sit (run record First full pass).
-       Open until the route has no overflow.
+       blocks, where the memories' pins sit (run record First full pass),
+       and by 547 in the second pass, nearly all in the south channel of
+       P VC1 (run record Second pass). Open until the route has no
+       overflow.
    * - DR-12
      - An early SRAM clock of 50 ps built from tree cells shrinks to about
        27 ps at FF, which leaves about -5 ps of hold at the macro inputs after
@@ -154,7 +156,9 @@ records and stay open where those records say so.
        built without the tree builder's latency padding (run record Clock
        tree structure, x11), the same placement gives leads of 67.5 to
        102.7 ps at FF and +25.5 ps of hold at the memory inputs at FF, with
-       no delay cell. Open until a routed layout shows it.
+       no delay cell; the second pass, from a clean checkout, has 61.9 to
+       121.1 ps and +39.5 ps (run record Second pass). Open until the
+       sign-off shows the hold at the memory inputs on a routed layout.
    * - DR-13
      - One NPH credit and two reads at the NP head. A debit taken from the
        registered grant lets both be picked.
