@@ -113,11 +113,18 @@ tree, is proved equal to the RTL register for register (compared with ``scan_en`
 Sign-off timing on the second pass
 ----------------------------------
 
-The same ``--only`` run went on to extract the final views (SS, TT and FF SPEF) and time both modes at each
-corner. Its verdicts for parasitics, slack and clocks had not been printed when this record was written (the
-checks' audit step was still running); the figures below are read from the run's own STA tables
-(``timing/MODE/CORNER/sta.tsv``, one slack row per endpoint) and reports (``setup.rpt``, ``hold.rpt``,
-``max_slew.rpt``), not from a verdict:
+The same ``--only`` run went on to extract the final views (SS, TT and FF SPEF, 1,908 s) and time both modes at
+each corner. The slack verdict, from the checkout of d3cd200 with that commit's pending list::
+
+   FAIL  parasitics   3 of 4 items passed, 1908 s      (only its pending row, removed since)
+   OPEN  slack        29 of 36 items passed, 1910 s
+     setup/func/SS: -0.31292 ns, u_q_cpl1.select_hdr to u_read_engine.select_data[222]; 2637 of 49973 endpoints
+     hold/func/SS:  -0.18394 ns, u_q_p1.hold_data[264]/QN to u_q_p1.hold_data[268]/SI; 485 of 49971 endpoints
+     hold/func/TT:  -0.19118 ns, same path; 763 endpoints
+     hold/func/FF:  -0.18945 ns, same path; 1308 endpoints (shift mode alike)
+
+The clocks check had not printed its verdict at the time of this record. The table below adds what the run's STA
+tables (``timing/MODE/CORNER/sta.tsv``) and reports give:
 
 .. list-table::
    :header-rows: 1
@@ -140,11 +147,11 @@ checks' audit step was still running); the figures below are read from the run's
      - -191.2 ps
      - 763 (-29.7 ns)
      - -63.1 ps, -341.5 ps
-   * - shift, FF
+   * - func, FF
      - met
-     - 
-     - -189.4 ps
-     - not counted
+     - none
+     - -189.5 ps
+     - 1,308 (-40.3 ns)
      - met, -279.2 ps
 
 The worst setup paths run from ``u_q_cpl1.select_hdr`` into the read engine's ``select_data`` and from

@@ -36,10 +36,10 @@ A build of both from a clean checkout of d3cd200 (runs/second_pass.rst) places a
 reads -47.0 ps and -0.19 ns of setup with 9,921 hold cells (151,907 cells) and a least memory lead of 61.9 ps at
 FF. Its route, capped at two router iterations as in the first pass, leaves 20,633 router markers; the final views
 and GDS follow, the rtl check proves the final netlist equal to the RTL, and scan shift (16 of 16 chains), SLVT
-(0), gated share (92.3%) and four-state pass on them, while utilization reads 54.1%. The sign-off's timing of this
-layout, read from its STA tables while the verdict was still pending, gives setup -312.9 ps at SS (2,637
-endpoints; first pass -557.2 ps and 8,444) and met at TT, and hold -183.9 ps at SS (485 endpoints; first pass
--457.0 ps and 1,927).
+(0), gated share (92.3%) and four-state pass on them, while utilization reads 54.1%. The sign-off's slack check on this
+layout gives setup -312.9 ps at SS (2,637 endpoints; first pass -557.2 ps and 8,444) and met at TT, and hold
+-183.9 ps at SS (485 endpoints; first pass -457.0 ps and 1,927) and -189.5 ps at FF (1,308), the worst on scan
+shift paths in the P VC1 queue.
 
 `make signoff` from a clean checkout has not run to its end: the whole sign-off takes over two hours after a
 route of more than one, and this pass stops short of it. The verdicts above come from the sign-off run on the
@@ -124,7 +124,7 @@ Open (each miss with a figure also stands in signoff/pending):
   the register port's pins; register skew of 205 ps at SS in the second pass (the descriptor entries sit behind
   two gates);
 - the second pass's layout (new synthesis and clock tree) has been judged by the sign-off for rtl and equiv
-  (pass), and timed (setup -312.9 ps, hold -183.9 ps at SS, from the STA tables before the verdict); DRC, LVS,
+  (pass) and slack (setup -312.9 ps, hold -183.9 ps at SS, -189.5 ps at FF); clocks, DRC, LVS,
   routing, power and drop have not run on it, and the reordered scan chains (commit 5b3ff88) have no routed
   layout yet;
 - utilization of the final database is 53.7% (first pass) and 54.1% (second pass), over the floorplan rules'
