@@ -168,7 +168,7 @@ measure.
 `signoff run signoff/pfb.toml --only lock,design,bench` runs the bench alone (about 40 s with its build). The tools
 are those installed on the machine (OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, the ASAP7 platform
 of the flow scripts); .ci/run installs nothing else. A run of .ci/run from a clean checkout of commit
-d3cd200 passed in 15.1 minutes (4 passed, 0 failed), with the flow through global placement, the floorplan rules
+90766fc passed in 14.5 minutes (4 passed, 0 failed), with the flow through global placement, the floorplan rules
 and the early sign-off on the serial path, and the bench, coverage and mutants (about 5 minutes) beside it.
 
 ## Layout of the repository
