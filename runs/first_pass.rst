@@ -242,6 +242,5 @@ Own scripts on the final views, run by hand as ``make signoff`` would run them:
    * - idle-to-full power ratio
      - not run on the routed layout (it needs the sign-off power runs)
 
-The whole sign-off run on the routed layout was not started: the route reached its GDS 5 hours 45 minutes into
-the working session, and ``signoff run`` takes about 30 minutes at this size, its rtl check alone 24 minutes in
-the run on the global route.
+The whole sign-off run on the routed layout was not started with this record; it ran later and took 2 hours 17
+minutes (runs/signoff_routed.rst).
