@@ -193,7 +193,9 @@ define expect_failure
 	 elif grep -q "$(3)" $(TESTS)/$(1).log; then echo "PASS $(1): refused with '$(3)'"; \
 	 else tail -5 $(TESTS)/$(1).log; echo "FAIL $(1): no '$(3)' in $(TESTS)/$(1).log"; exit 1; fi
 endef
-MUTATIONS := pin_edges clk_pin routing_layers macro_orientation macro_keepout np_overflow scan_chains
+# a mutation, then the rule that alone must fail when it is not the mutation's name, then a line of its log ('.' for a space)
+MUTATIONS := pin_edges clk_pin routing_layers macro_orientation macro_keepout np_overflow scan_chains \
+  routed_wire:routing_layers:net.fdi_lp_valid.is.routed.on.M8
 
 test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	$(call expect_failure,slvt_netlist,$(PYTHON) scripts/check_slvt.py tests/cases/slvt_one.v,1 SLVT instances)
@@ -212,13 +214,19 @@ test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	$(call expect_failure,unconstrained_endpoint,SDC=tests/cases/unconstrained.sdc $(OPENROAD) tests/cases/constraints_case.tcl,constraints are incomplete)
 	$(call expect_failure,macro_overlap,ODB=$(BUILD)/2_floorplan.odb $(OPENROAD) tests/cases/macro_overlap.tcl,overlap)
 	$(call expect_failure,supply_open,ODB=$(BUILD)/3_pdn.odb $(OPENROAD) tests/cases/supply_open.tcl,supply pins are unconnected)
-	@for mutation in $(MUTATIONS); do \
+	@for entry in $(MUTATIONS); do \
+	  IFS=: read -r mutation rule expected <<< "$$entry"; rule=$${rule:-$$mutation}; log=$(TESTS)/floorplan_$$mutation.log; \
 	  ODB=$(BUILD)/$(JUDGED).odb OUTPUT=$(TESTS)/$$mutation.odb MUTATION=$$mutation $(OPENROAD) tests/cases/floorplan_mutation.tcl \
 	    > $(TESTS)/mutate_$$mutation.log 2>&1 || { echo "FAIL $$mutation: no mutated copy"; exit 1; }; \
-	  if ODB=$(TESTS)/$$mutation.odb $(OPENROAD) scripts/check_floorplan.tcl > $(TESTS)/floorplan_$$mutation.log 2>&1; then \
-	    echo "FAIL floorplan_$$mutation: passed on a bad input"; exit 1; \
-	  elif grep -q "^FAIL $$mutation " $(TESTS)/floorplan_$$mutation.log; then echo "PASS floorplan_$$mutation: refused"; \
-	  else echo "FAIL floorplan_$$mutation: rule $$mutation did not fail"; exit 1; fi; \
+	  if ODB=$(TESTS)/$$mutation.odb $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "FAIL floorplan_$$mutation: passed on a bad input"; exit 1; fi; \
+	  grep -q "^FAIL $$rule " $$log || { echo "FAIL floorplan_$$mutation: rule $$rule did not fail"; exit 1; }; \
+	  grep -q "^FAIL check_floorplan: 1 rules failed" $$log || { echo "FAIL floorplan_$$mutation: rules other than $$rule failed"; exit 1; }; \
+	  if [ -n "$$expected" ]; then \
+	    message=$$(grep -m1 "^ *$$expected$$" $$log | sed 's/^ *//'); \
+	    [ -n "$$message" ] || { echo "FAIL floorplan_$$mutation: no '$$expected' in $$log"; exit 1; }; \
+	    echo "PASS floorplan_$$mutation: refused by $$rule alone with '$$message'"; \
+	  else echo "PASS floorplan_$$mutation: refused by $$rule alone"; fi; \
 	done
 
 clean:

@@ -100,7 +100,9 @@ Own scripts and the rtl check on the final views
 The floorplan rules first stopped with an error on this database: the routing-layer rule asked a dbWire for a
 shape list it does not have, a path that no routed database had reached before. The rule now reads the wires
 through the wire decoder (commit fb6a817) and every rule runs; only utilization fails. The wire part of that
-rule has not been seen to fail on a bad input; its bad input in ``make test-checks`` moves a pin to M8.
+rule had not been seen to fail on a bad input at this run, since its bad input in ``make test-checks`` moved a
+pin to M8. The ``routed_wire`` bad input, an M8 segment on ``fdi_lp_valid``, was added later and is refused by
+that rule alone.
 
 ``signoff run signoff/pfb.toml --only rtl,equiv,parasitics,slack,clocks -j 10`` on the final views::
 

@@ -28,14 +28,33 @@ switch $::env(MUTATION) {
         move_pin clk [expr {[$die xMax] - round(20 * $dbu)}] [expr {round(0.05 * $dbu)}] M5
     }
     routing_layers {
+        # the pin keeps its shape and only changes layer, so that it stays on the east edge
         set term [$block findBTerm fdi_lp_valid]
         set box [[lindex [$term getBPins] 0] getBBox]
-        move_pin fdi_lp_valid [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] M8
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer M8] {*}$corners
+        $pin setPlacementStatus PLACED
+    }
+    routed_wire {
+        # the pin of fdi_lp_valid stays in place, so only the wire part of the rule can fail
+        set net [$block findNet fdi_lp_valid]
+        lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+        $encoder addPoint $x $y
+        $encoder addPoint [expr {$x + round(2.0 * $dbu)}] $y
+        $encoder end
     }
     macro_orientation {
+        # turned in place, on its own footprint, so that no cell comes within its keep-out
         set inst [find_inst u_q_p0.*u_bank0_lo.u_ram]
+        lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
         $inst setOrient R0
+        $inst setLocation $x $y
     }
     macro_keepout {
         set macro [find_inst u_q_cpl1.*u_bank1_hi.u_ram]
