@@ -195,7 +195,7 @@ define expect_failure
 endef
 # a mutation, then the rule that alone must fail when it is not the mutation's name, then a line of its log ('.' for a space)
 MUTATIONS := pin_edges clk_pin routing_layers macro_orientation macro_keepout np_overflow scan_chains \
-  routed_wire:routing_layers:net.fdi_lp_valid.is.routed.on.M8
+  routed_wire:routing_layers:net.fdi_lp_valid.is.routed.on.M8 routed_via:routing_layers:net.fdi_lp_valid.is.routed.on.M8
 
 test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	$(call expect_failure,slvt_netlist,$(PYTHON) scripts/check_slvt.py tests/cases/slvt_one.v,1 SLVT instances)

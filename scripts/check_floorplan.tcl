@@ -212,16 +212,15 @@ foreach file [glob flow/*.tcl] {
     }
 }
 # routed wires, read with the wire decoder: a dbWire has no shape list of its own
-set wire_opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
-    $::odb::dbWireDecoder_VWIRE]
+# The layer is read after every step and not only where a path starts, because a via moves the path to its
+# other layer and the points after it are drawn there.
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     $decoder begin $wire
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$opcode ni $wire_opcodes} continue
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
         if {[$layer getRoutingLevel] > 7} {
             set layers_ok 0

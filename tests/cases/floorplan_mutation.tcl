@@ -48,6 +48,18 @@ switch $::env(MUTATION) {
         $encoder addPoint [expr {$x + round(2.0 * $dbu)}] $y
         $encoder end
     }
+    routed_via {
+        # a path on M7 that climbs to M8 through a via and ends there
+        set net [$block findNet fdi_lp_valid]
+        lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [[ord::get_db_tech] findLayer M7] ROUTED
+        $encoder addPoint $x $y
+        $encoder addPoint $x [expr {$y + round(2.0 * $dbu)}]
+        $encoder addTechVia [[ord::get_db_tech] findVia VIA78]
+        $encoder end
+    }
     macro_orientation {
         # turned in place, on its own footprint, so that no cell comes within its keep-out
         set inst [find_inst u_q_p0.*u_bank0_lo.u_ram]
