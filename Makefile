@@ -214,6 +214,9 @@ test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	$(call expect_failure,unconstrained_endpoint,SDC=tests/cases/unconstrained.sdc $(OPENROAD) tests/cases/constraints_case.tcl,constraints are incomplete)
 	$(call expect_failure,macro_overlap,ODB=$(BUILD)/2_floorplan.odb $(OPENROAD) tests/cases/macro_overlap.tcl,overlap)
 	$(call expect_failure,supply_open,ODB=$(BUILD)/3_pdn.odb $(OPENROAD) tests/cases/supply_open.tcl,supply pins are unconnected)
+	@rm -rf $(TESTS)/flow_signal_m8 && mkdir -p $(TESTS)/flow_signal_m8 && cp flow/*.tcl $(TESTS)/flow_signal_m8/
+	sed -i 's/-signal M2-M7 -clock/-signal M2-M8 -clock/' $(TESTS)/flow_signal_m8/route.tcl
+	$(call expect_failure,routing_settings,FLOW_SCRIPTS=$(TESTS)/flow_signal_m8 ODB=$(BUILD)/$(JUDGED).odb $(OPENROAD) scripts/check_floorplan.tcl,route.tcl routes signal nets on M2-M8)
 	@for entry in $(MUTATIONS); do \
 	  IFS=: read -r mutation rule expected <<< "$$entry"; rule=$${rule:-$$mutation}; log=$(TESTS)/floorplan_$$mutation.log; \
 	  ODB=$(BUILD)/$(JUDGED).odb OUTPUT=$(TESTS)/$$mutation.odb MUTATION=$$mutation $(OPENROAD) tests/cases/floorplan_mutation.tcl \

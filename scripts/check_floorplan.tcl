@@ -1,4 +1,4 @@
-# usage: ODB=build/pfb/5_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# usage: ODB=build/pfb/5_place.odb [FLOW_SCRIPTS=flow] openroad -no_init -exit scripts/check_floorplan.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -196,14 +196,17 @@ result clk_pin $clk_ok $detail
 
 # routing layers: signals on M1 to M7, the flow's settings included
 set settings_ok 1
-foreach file [glob flow/*.tcl] {
+set flow [expr {[info exists ::env(FLOW_SCRIPTS)] ? $::env(FLOW_SCRIPTS) : "flow"}]
+foreach file [glob $flow/*.tcl] {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    foreach {all layers} [regexp -all -inline {set_routing_layers[^\n]*-(?:signal|clock)\s+(\S+)} $text] {
-        if {![regexp {^M[1-7]-M([1-7])$} $layers]} {
-            set settings_ok 0
-            puts "     $file routes on $layers"
+    foreach line [regexp -all -inline {set_routing_layers[^\n]*} $text] {
+        foreach {all kind layers} [regexp -all -inline -- {-(signal|clock)\s+(\S+)} $line] {
+            if {![regexp {^M[1-7]-M([1-7])$} $layers]} {
+                set settings_ok 0
+                puts "     $file routes $kind nets on $layers"
+            }
         }
     }
     if {[regexp {global_route|detailed_route} $text] && ![regexp {set_routing_layers} $text]} {

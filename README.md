@@ -109,9 +109,9 @@ Closed:
   `make signoff` running the whole sign-off and the own scripts;
 - the own checks (SLVT count in netlists and GDS, share of gated flops, idle-to-full power ratio, floorplan and
   scan rules, four-state reset check, scan shift simulation), each seen to fail on a bad input (`make
-  test-checks`, `make test-own`); each floorplan bad input is refused by its own rule alone, and the wire part
-  of the routing-layer rule, which follows each wire through its vias, is refused on an M8 segment and on a via
-  from M7 to M8, each added to `fdi_lp_valid` with its pin left in place.
+  test-checks`, `make test-own`). Each floorplan bad input is refused by its own rule alone. The routing-layer
+  rule is refused on a pin moved to M8, on an M8 segment and on a via from M7 to M8 added to `fdi_lp_valid`
+  with its pin in place, and on a copy of the flow scripts that routes signals on M2 to M8.
 
 Open (each miss with a figure also stands in signoff/pending):
 - the route is not clean: 20,390 router markers after a capped route, and on its GDS DRC (corner and line
@@ -136,9 +136,8 @@ Open (each miss with a figure also stands in signoff/pending):
   all in the south channel of P VC1 (DR-11);
 - `make signoff` has not run to its end from a clean checkout: the second pass stopped after the rtl, equiv and
   timing runs, and the whole sign-off has run only on the first pass's layout;
-- the router-settings part of the floorplan rules' routing-layer check reads only the last `-signal` or `-clock`
-  value of each `set_routing_layers` line, so `-signal M2-M8 -clock M4-M7` passes, and that part has no bad
-  input;
+- the routing-layer rule reads neither special wiring on signal nets nor the `-bottom_routing_layer` and
+  `-top_routing_layer` options of `detailed_route`, which the flow does not use today;
 - the cell count after the clock tree (155,341 in the first pass, 151,907 in the second) is three times the
   planned 51,000;
 - three mutants survive that no run reaches (listed with their places in signoff/pending);
