@@ -138,7 +138,10 @@ Open (each miss with a figure also stands in signoff/pending):
   been seen to fail on a bad input (its bad input moves a pin);
 - the cell count after the clock tree (155,341 in the first pass, 151,907 in the second) is three times the
   planned 51,000;
-- three mutants survive that no run reaches (listed with their places in signoff/pending);
+- three mutants survive that no test at the ports can catch (places and reasons in signoff/pending): the test pin
+  of one descriptor entry's clock gate held high, which changes only power, a first-slot bit of the CPL VC1
+  descriptor FIFO, which matters only if MPS changed while that queue held descriptors, and the top-byte constant
+  of `TLP_OUT_COUNT`, which only a run of 16,777,216 TLPs reaches (about 220 s against 40 s for all bench runs);
 - the static drop is judged with each rail's supply taken on its 18 pin shapes on M9, not on the die's bumps,
   which the integration has not given;
 - the `tlp_room` margin covers well-formed TLPs only: a padded TLP that ended early, followed at once by a
