@@ -5,9 +5,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_propagated_clock [all_clocks]
 
 # parasitics from the routed wires, with the kit's extraction rules
+# The extraction stays in the database until it is written and read back as SPEF; before, timing here saw pin
+# loads alone (a 46 um net that crosses a memory column read 0.5 fF, against 24.8 fF from the SPEF). The kit
+# has one set of rules, so both corners read the same file.
 proc extract {} {
+    global design
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $design(dir)/9_eco.spef
+    read_spef -corner slow $design(dir)/9_eco.spef
+    read_spef -corner fast $design(dir)/9_eco.spef
+    report_parasitic_annotation -report_unannotated
 }
 extract
 report_stage 9_eco_before
