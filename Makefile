@@ -37,7 +37,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform synth floorplan pdn gpl place cts groute route eco final check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks clean FORCE
+.PHONY: all platform synth floorplan pdn gpl place cts groute route eco final views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -137,6 +137,38 @@ $(BUILD)/10_final.gds: $(BUILD)/10_final.odb
 	@if grep -q '^\[ERROR\]' $(LOGS)/stream.log; then grep '^\[ERROR\]' $(LOGS)/stream.log | head; exit 1; fi
 	mv $(BUILD)/10_final.tmp.gds $@
 final: $(BUILD)/10_final.gds
+
+# hand-off views of the final database, under build/pfb/views
+# Each corner's parasitics and timing model come from a session with that corner alone, and each mode's constraints
+# are read against the SS parasitics.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+
+$(STAMPS)/abstract.sha: $(BUILD)/10_final.odb flow/abstract.tcl FORCE
+	$(stamp)
+$(VIEWS)/pfb.lef: $(STAMPS)/abstract.sha
+	$(call run,abstract,$(OPENROAD) flow/abstract.tcl)
+
+$(STAMPS)/timing_view.sha: $(BUILD)/10_final.odb flow/timing_view.tcl $(SDC) $(KIT)/rcx_patterns.rules $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(VIEWS)/pfb_%.lib $(VIEWS)/pfb_%.spef: $(STAMPS)/timing_view.sha
+	$(call run,timing_view_$*,CORNER=$* $(OPENROAD) flow/timing_view.tcl)
+
+$(STAMPS)/constraints_view.sha: $(BUILD)/10_final.odb $(VIEWS)/pfb_ss.spef flow/constraints_view.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(VIEWS)/pfb_%.sdc: $(STAMPS)/constraints_view.sha
+	$(call run,constraints_view_$*,SIGNOFF_MODE=$* $(OPENROAD) flow/constraints_view.tcl)
+
+$(VIEWS)/pfb.gds: $(BUILD)/10_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/pfb.v: $(BUILD)/10_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/10_final.v $@
+
+views: $(VIEWS)/pfb.gds $(VIEWS)/pfb.v $(VIEWS)/pfb.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pfb_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/pfb_$(mode).sdc)
 
 # full supply connectivity, one net a session; slow, so it can run beside placement
 $(STAMPS)/grid.sha: $(BUILD)/3_pdn.odb flow/setup.tcl flow/check_grid.tcl FORCE
