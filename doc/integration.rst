@@ -174,36 +174,76 @@ input and output.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database. None is committed.
+``make views`` writes every view from the final database into build/pfb/views.
+None is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 22 60
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``pfb.gds``
      - routed block merged with the cell and macro layouts, with no SLVT cell
-   * - LEF
-     - abstract with the pins on their edges, signal obstructions on M1 to M7
-       and the supply pins on the M9 straps
-   * - Liberty
-     - timing model at SS, TT and FF, each written in a session with that
-       corner alone, from an SDC without a driving cell on the clock pins, so
-       that no arc carries the delay of the chip's clock driver
    * - Netlist
+     - ``pfb.v``
      - final Verilog netlist with the scan chains stitched and the macros as
-       ``fakeram7_64x256`` instances
+       ``fakeram7_64x256`` instances, without taps and fillers
+   * - LEF
+     - ``pfb.lef``
+     - abstract with the signal pins on M4 (west and east edges) and M5
+       (north and south edges), ``VDD`` and ``VSS`` as pins on their M9
+       straps, and one obstruction over the whole block on each of M1 to M8,
+       which also covers the signal pins
+   * - Liberty
+     - ``pfb_ss.lib``, ``pfb_tt.lib``, ``pfb_ff.lib``
+     - timing model of mode ``func`` at each corner, from the extracted
+       parasitics of that corner
    * - SPEF
-     - extracted parasitics at each corner
+     - ``pfb_ss.spef``, ``pfb_tt.spef``, ``pfb_ff.spef``
+     - extracted parasitics of every signal net with a load
    * - SDC
-     - the constraints of modes ``func`` and ``shift``
+     - ``pfb_func.sdc``, ``pfb_shift.sdc``
+     - the block's constraints of each mode as read with the SS parasitics
    * - Technology set-up
+     - build/platform
      - the SLVT-free libraries and flow settings made by script from the
        installed kit
    * - Idle ratio
+     -
      - idle-to-full-load standard-cell power from the two windows of the
        workload run, an estimate since the SRAMs are abstract
+
+Each timing model is written in a session that loads its corner alone,
+because with several corners loaded a fast model can carry the slow corner's
+clock-to-output. The models are written without a driving cell on any input.
+``write_timing_model`` keeps the SDC's driving cell and would count the
+``BUFx4_ASAP7_75t_R`` delay on ``clk`` and ``aclk`` into every arc, while the
+chip's own timing has the real clock drivers. Input slews in the models are
+therefore ideal. The models leave out the SDC's 5% OCV derates, which the chip
+applies itself. ``scan_en`` is held at 0, so it has no arc, while the scan
+inputs keep the setup and hold arcs of the flops' scan pins. Clock-to-output
+and the setup and hold values include the block's own clock insertion delay,
+whose range the ``min_clock_tree_path`` and ``max_clock_tree_path`` values of
+``clk`` and ``aclk`` give. The earliest ``clk`` sinks are the memories' clock
+pins. ``VDD`` and ``VSS`` appear in the models as inputs without arcs, and the
+netlist has no such ports.
+
+The kit's extraction rules hold one RC corner, so the three SPEF files hold
+the same parasitics. The SDC files are in ps and fF, the units of the kit's
+Liberty, and each names its port-budget reference register
+(``-reference_pin``) as chosen from the SS clock arrivals, the corner at which
+setup is signed off.
+
+``fakeram7_64x256`` has a typical view only, which every corner reads. No arc
+of the models passes through a memory, because no input reaches a memory input
+and no memory output reaches an output without a register between them. The
+memories still set the earliest ``clk`` insertion delay and load the clock
+tree, so the models' clock-tree values are estimates at SS and FF, and so is
+every SS and FF figure of a path inside the block that starts or ends at a
+memory. The figures of the views are in the run record of the hand-off views.
 
 IR-drop share
 -------------

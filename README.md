@@ -107,6 +107,12 @@ Closed:
   chain, setup and hold repair), global route, detailed
   route, an ECO stage driven by flow/eco_fixes.tcl (empty so far), fill and final views, and the GDS, with
   `make signoff` running the whole sign-off and the own scripts;
+- the hand-off views (`make views`, 15 minutes at 4 threads), written from the second pass's final database and
+  read back: 1,233 signal pins in the LEF as in the netlist, on the edges and layers of the floorplan, with
+  `VDD` and `VSS` on their M9 straps; models with 638 setup and 576 clock-to-output arcs at each corner
+  (`fdi_lp_data[0]` 978.3 ps at SS, 540.0 ps at FF); SPEF of every loaded net, with which the SS cross-check
+  reads the sign-off's slack (runs/handoff_views.rst). The memories have a typical view only, so the models'
+  clock-tree values and every SS or FF figure of a path at a memory are estimates;
 - the own checks (SLVT count in netlists and GDS, share of gated flops, idle-to-full power ratio, floorplan and
   scan rules, four-state reset check, scan shift simulation), each seen to fail on a bad input (`make
   test-checks`, `make test-own`). Each floorplan bad input is refused by its own rule alone. The routing-layer
@@ -146,6 +152,9 @@ Open (each miss with a figure also stands in signoff/pending):
   of `TLP_OUT_COUNT`, which only a run of 16,777,216 TLPs reaches (about 220 s against 40 s for all bench runs);
 - the static drop is judged with each rail's supply taken on its 18 pin shapes on M9, not on the die's bumps,
   which the integration has not given;
+- the hand-off views have not been tried at a chip level: the LEF's whole-block obstructions on M4 and M5 also
+  cover the signal pins, the models list `VDD` and `VSS` as inputs without arcs, and no model of mode `shift` is
+  written;
 - the `tlp_room` margin covers well-formed TLPs only: a padded TLP that ended early, followed at once by a
   largest TLP into the same queue, can wait with `tlp_ready` low (doc/interface.rst, Room and admission).
 
@@ -161,6 +170,7 @@ measure.
 | `make place` | run-time platform, synthesis, floorplan, power grid, global and detailed placement, scan, under build/pfb |
 | `make cts`, `make groute` | clock tree (gates copied and registers grouped by place, memory taps, the `aclk` chain, setup and hold repair); global route with its congestion report |
 | `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), the ECO stage of flow/eco_fixes.tcl, fill and the final database, netlist, DEF and GDS |
+| `make views` | hand-off views of the final database under build/pfb/views: LEF abstract, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of `func` and `shift`, and copies of the GDS and netlist; outside CI |
 | `make signoff` | the layout to GDS, then `signoff run signoff/pfb.toml` with every check in both modes and the own scripts, each to a verdict (`RECORD=1` renews runs/signoff.csv) |
 | `make check-slvt-layout`, `make check-power` | SLVT count in the GDS; the idle-window power run and the idle-to-full ratio |
 | `make check-slvt`, `make check-gating`, `make check-floorplan` | own checks on the synthesized and placed design (`JUDGED=10_final` for the final one) |
