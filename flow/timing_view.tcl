@@ -29,4 +29,24 @@ proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name pfb_$corner -cell_name pfb $views/pfb_$corner.lib
+set lib $views/pfb_$corner.lib
+write_timing_model -library_name pfb_$corner -cell_name pfb $lib
+
+# supply pins and area
+# The model lists VDD and VSS as logic inputs, which the netlist does not have, and gives the area of the cells.
+# The supplies are left to the LEF, and the area becomes that of the outline, as in the LEF.
+set channel [open $lib r]
+set text [read $channel]
+close $channel
+set removed 0
+foreach supply {VDD VSS} {
+    incr removed [regsub "\n    pin\\(\"$supply\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}" $text {} text]
+}
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set area_set [regsub {\n    area : [0-9.]+ *;?\n} $text "\n    area : $outline;\n" text]
+if {$removed != 2 || !$area_set} { error "timing_view: $lib is not laid out as expected" }
+set channel [open $lib w]
+puts -nonewline $channel $text
+close $channel
