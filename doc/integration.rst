@@ -228,8 +228,8 @@ inputs keep the setup and hold arcs of the flops' scan pins. Clock-to-output
 and the setup and hold values include the block's own clock insertion delay,
 whose range the ``min_clock_tree_path`` and ``max_clock_tree_path`` values of
 ``clk`` and ``aclk`` give. The earliest ``clk`` sinks are the memories' clock
-pins. ``VDD`` and ``VSS`` appear in the models as inputs without arcs, and the
-netlist has no such ports.
+pins. The supplies are pins of the LEF only, and each model's area is that of
+the outline.
 
 The kit's extraction rules hold one RC corner, so the three SPEF files hold
 the same parasitics. The SDC files are in ps and fF, the units of the kit's

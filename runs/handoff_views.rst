@@ -1,9 +1,11 @@
 Hand-off views of the second pass
 =================================
 
-``make views THREADS=4`` at commit 3e69e19 on the final database, netlist, DEF and GDS of the clean build of
-d3cd200 (runs/second_pass.rst), copied into an empty build folder. The views stage reads only the final database
-and the GDS, so make was told to take both as they were (``-o``). Stage times at 4 threads::
+``make views THREADS=4`` on the final database, netlist, DEF and GDS of the clean build of d3cd200
+(runs/second_pass.rst), copied into an empty build folder. The views stage reads only the final database and the
+GDS, so make was told to take both as they were (``-o``). The first run, at commit 3e69e19, wrote every view; the
+second, at 331491f, wrote the models and what follows from them again with the supply pins and area mended
+(below). Stage times at 4 threads, first run::
 
    abstract: 28 s
    timing_view_ss: 216 s
@@ -12,6 +14,9 @@ and the GDS, so make was told to take both as they were (``-o``). Stage times at
    constraints_view_func: 98 s
    constraints_view_shift: 91 s
    make views: 916 s in all
+
+The second run took 837 s (SS 220 s, TT 230 s, FF 198 s, 93 s for each SDC), and its SDC files are byte for byte
+those of the first.
 
 Each corner session extracts the routed wires with the kit's rules (156,047 nets, 1,863,008 resistor segments),
 writes and reads back its SPEF and writes its model. The figures below were read from the views with short
@@ -39,13 +44,39 @@ Clock-to-output is the rise value at the SDC's 10 fF load, interpolated in the m
 ``min_clock_tree_path`` of ``clk`` is set by the memories' clock pins, which are the earliest sinks of the tree
 (353.9 ps at SS, derated, in the cross-check session).
 
-With the SS SPEF and the project SDC, the cross-check session reads the same slack as the sign-off's timing
-check on this layout (README, second pass)::
-
-   PROBE ss wns max -312.9 min -183.9
+With the SS SPEF and the project SDC, the cross-check session reads a worst setup slack of -312.9 ps and a
+worst hold slack of -183.9 ps at SS, the figures of the sign-off's slack check on this layout (README, second
+pass).
 
 No path runs from an input port to the 5,300 memory inputs, and none from the 20 memory clock pins to an output
 port (``report_checks`` found none), so no arc of the models passes through a memory.
+
+Supply pins and area
+--------------------
+
+The first models listed ``VDD`` and ``VSS`` as inputs without arcs, which the netlist does not have, and gave
+the area of the cells without the semicolon that ends the statement. The corner session now takes the two pins out,
+since the LEF holds the supplies, and sets the area to that of the outline, as in the LEF. The arcs and their
+values are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model (each corner)
+     - 3e69e19
+     - 331491f
+   * - pins (inputs, outputs)
+     - 1,235 (655, 580)
+     - 1,233 (653, 580), as in the netlist
+   * - area (um2)
+     - 52,069.875, no semicolon
+     - 101,400.000, the 390 by 260 um outline
+   * - setup, hold, clock-to-output arcs
+     - 638, 636, 576
+     - 638, 636, 576
+   * - ``fdi_lp_data[0]`` clock-to-output at SS (ps)
+     - 978.3
+     - 978.3
 
 Figures
 -------
@@ -81,7 +112,7 @@ Figures
      - 0.77 V, 0 C
    * - Liberty
      - pins; setup, hold and clock-to-output arcs
-     - 1,235; 638, 636, 576
+     - 1,233; 638, 636, 576
      - same
      - same
    * - Liberty
@@ -130,7 +161,7 @@ The 12 nets that no SPEF holds are inputs that drive nothing (``axi_araddr[1:0]`
 ``axi_bresp`` and ``axi_rresp``, which are constant. The three SPEF files differ only in their date line, since the
 kit's rules hold one RC corner. Each SDC names its reference registers as ``-reference_pin``: ``func`` chose
 ``u_ingress.seq[7]$_SDFFE_PN0P_/CLK`` for ``clk`` and ``u_axi_slave.reg_rd_addr[2]$_DFFE_PP_/CLK`` for ``aclk``,
-``shift`` two other registers, because its case analysis changes which clock edges reach them.
+and ``shift`` chose ``u_regs.error_bits[1]$_SDFF_PN0_/CLK`` and ``u_rst_sync_aclk.stage$_DFF_P_/CLK``.
 
 Estimates and what was not checked
 ----------------------------------
@@ -140,5 +171,4 @@ the low end, are therefore estimates at SS and FF. The models also leave out the
 extra 10% on the memory cells.
 
 Not checked: the views in a chip-level session (no top exists), the LEF's pins reached by a router, the GDS
-against the LEF, and a timing model of mode ``shift``, which is not written. ``VDD`` and ``VSS`` appear in each
-model as inputs without arcs, while the netlist has no such ports. The models' input slews are ideal.
+against the LEF, and a timing model of mode ``shift``, which is not written. The models' input slews are ideal.

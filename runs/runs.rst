@@ -308,7 +308,7 @@ in once the clock tree and routing exist.
      -
      - cts_structure
    * - hand-off views of the second pass
-     - 3e69e19 on the final database of d3cd200
+     - 3e69e19 and 331491f on the final database of d3cd200
      - views (LEF, Liberty and SPEF at SS, TT and FF, SDC of both modes)
      - -312.9 (SS SPEF, same as sign-off)
      -

@@ -153,8 +153,7 @@ Open (each miss with a figure also stands in signoff/pending):
 - the static drop is judged with each rail's supply taken on its 18 pin shapes on M9, not on the die's bumps,
   which the integration has not given;
 - the hand-off views have not been tried at a chip level: the LEF's whole-block obstructions on M4 and M5 also
-  cover the signal pins, the models list `VDD` and `VSS` as inputs without arcs, and no model of mode `shift` is
-  written;
+  cover the signal pins, and no model of mode `shift` is written;
 - the `tlp_room` margin covers well-formed TLPs only: a padded TLP that ended early, followed at once by a
   largest TLP into the same queue, can wait with `tlp_ready` low (doc/interface.rst, Room and admission).
 
