@@ -51,6 +51,11 @@ pass).
 No path runs from an input port to the 5,300 memory inputs, and none from the 20 memory clock pins to an output
 port (``report_checks`` found none), so no arc of the models passes through a memory.
 
+The SPEF must be read back. In one more SS session with the project SDC, ``extract_parasitics`` alone left the
+worst setup slack at +101.1 ps, the figure that the ECO stage reports as ``9_eco_before`` in
+runs/second_pass.rst, and ``write_spef`` followed by ``read_spef`` brought it to -312.9 ps. The ECO stage's
+timing (flow/eco.tcl) is therefore read without the routed parasitics.
+
 Supply pins and area
 --------------------
 

@@ -152,6 +152,9 @@ Open (each miss with a figure also stands in signoff/pending):
   of `TLP_OUT_COUNT`, which only a run of 16,777,216 TLPs reaches (about 220 s against 40 s for all bench runs);
 - the static drop is judged with each rail's supply taken on its 18 pin shapes on M9, not on the die's bumps,
   which the integration has not given;
+- the ECO stage reports timing after `extract_parasitics` without reading the parasitics back, so its
+  `9_eco_before` slack (+101.1 ps on the second pass) is not that of the routed wires (-312.9 ps with the SPEF
+  read back, runs/handoff_views.rst);
 - the hand-off views have not been tried at a chip level: the LEF's whole-block obstructions on M4 and M5 also
   cover the signal pins, and no model of mode `shift` is written;
 - the `tlp_room` margin covers well-formed TLPs only: a padded TLP that ended early, followed at once by a
