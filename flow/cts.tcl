@@ -62,7 +62,7 @@ proc split_by_place {pins limit} {
     return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_place [lrange $sorted $half end] $limit]]
 }
 # A gate whose enable comes late keeps its one cell: its copies would wait on the enable's wire to each of them.
-set late_enable 150.0
+set late_enable [expr {[info exists ::env(CTS_LATE_ENABLE)] ? $::env(CTS_LATE_ENABLE) : 150.0}]
 set gates_split 0
 set gate_copies 0
 set gates_kept {}
@@ -361,6 +361,154 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree "aclk matched with $stages buffers at its root"
+
+# port registers near the register mean
+# Port budgets count from the mean register latency, and sign-off holds every register on a port path within 5%
+# of the period of that mean at each corner. Each gate or group buffer whose port registers arrive more than
+# $port_window off the mean at SS is moved: a late one is fed from a net further up its path, an early one gets a
+# delay buffer in front, a round at a time. Registers still early after that get delay buffers of their own.
+set port_window 30.0
+set port_inputs [get_ports {tlp_valid tlp_data[*] tlp_sop tlp_eop tlp_end_dw[*] tlp_hdr_dw[*] fdi_pl_* crd_* axi_* scan_in[*]}]
+set port_outputs [get_ports {tlp_ready tlp_room[*] fdi_lp_* axi_* scan_out[*]}]
+set port_registers {}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_registers [get_cells -quiet -of_objects [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to $port_outputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    lappend port_registers [get_cells -quiet -of_objects [get_property $path startpoint]]
+}
+# gate enables end paths too, but a gate is no register
+set port_registers [lsort -unique [lmap cell [concat {*}$port_registers] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]} continue
+    if {![dict exists [latency [get_pins [get_full_name $cell]/CLK]] clk]} continue
+    set inst
+}]]
+proc port_offsets {} {
+    global port_registers
+    set mean [mean [dict get [clock_latencies] "clk register slow"]]
+    set found [dict create]
+    foreach inst $port_registers {
+        dict set found $inst [expr {[dict get [latency [sta::find_pin "[$inst getName]/CLK"]] clk slow] - $mean}]
+    }
+    return $found
+}
+proc median {values} { return [lindex [lsort -real $values] [expr {[llength $values] / 2}]] }
+# the sink that the tree builder balanced: the first gate or group buffer up the clock path
+proc clock_sink {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [driver_of $net]] ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master] || [string match clk_group_* [$driver getName]]} { return $driver }
+        if {![string match BUF* $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+proc clock_input {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} { set pin [$inst findITerm A] }
+    return $pin
+}
+# nets up from a net through buffers, never through a gate
+proc nets_up {net} {
+    set path [list $net]
+    while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+        lappend path $net
+    }
+    return $path
+}
+set port_delays 0
+proc port_delay {pins location} {
+    global port_delays
+    buffer_loads [[lindex $pins 0] getNet] $pins port_delay_$port_delays $location
+    incr port_delays
+}
+proc report_port_registers {title} {
+    global design port_registers
+    set channel [open $design(reports)/6_cts_clock.txt a]
+    set latencies [clock_latencies]
+    foreach corner {slow fast} {
+        set mean [mean [dict get $latencies "clk register $corner"]]
+        set offsets [lsort -real [lmap inst $port_registers {
+            expr {[dict get [latency [sta::find_pin "[$inst getName]/CLK"]] clk $corner] - $mean}
+        }]]
+        set over [llength [lmap offset $offsets { if {abs($offset) > 58.8} { set offset } else continue }]]
+        set line [format "%-5s %s: %d port registers, %.1f to %.1f ps off the clk register mean, %d over 58.8 ps" \
+            $corner $title [llength $offsets] [lindex $offsets 0] [lindex $offsets end] $over]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+}
+report_port_registers "before the port step"
+
+# A gate kept whole for its late enable stays where the tree put it: fed from further up, its enable would miss.
+set port_sinks [dict create]
+set kept_names [lmap item $gates_kept { lindex $item 0 }]
+foreach inst $port_registers {
+    set sink [clock_sink $inst]
+    if {$sink ne "" && [$sink getName] ni $kept_names} { dict lappend port_sinks $sink $inst }
+}
+set port_taps [dict create]
+for {set round 0} {$round < 5} {incr round} {
+    set offsets [port_offsets]
+    set changes 0
+    dict for {sink members} $port_sinks {
+        set offset [median [lmap inst $members { dict get $offsets $inst }]]
+        set input [clock_input $sink]
+        if {$offset < -$port_window} {
+            port_delay [list $input] [$sink getLocation]
+        } elseif {$offset <= $port_window} {
+            continue
+        } elseif {![dict exists $port_taps $sink]} {
+            set path [nets_up [$input getNet]]
+            if {[llength $path] < 2} continue
+            set target [expr {[arrival_of [lindex $path 0] slow] - $offset}]
+            set level 1
+            while {$level < [llength $path] - 1 && [arrival_of [lindex $path $level] slow] > $target} { incr level }
+            set buffer [buffer_loads [lindex $path $level] [list $input] port_clock_[dict size $port_taps] [$sink getLocation]]
+            dict set port_taps $sink [list $buffer $path $level]
+        } else {
+            lassign [dict get $port_taps $sink] buffer path level
+            if {$level >= [llength $path] - 1} continue
+            incr level
+            set pin [$buffer findITerm A]
+            $pin disconnect
+            $pin connect [lindex $path $level]
+            dict set port_taps $sink [list $buffer $path $level]
+        }
+        incr changes
+    }
+    if {!$changes} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+# then single registers still early, behind delay buffers shared by neighbours on one net
+for {set round 0} {$round < 4} {incr round} {
+    set groups [dict create]
+    dict for {inst offset} [port_offsets] {
+        if {$offset >= -$port_window} continue
+        set pin [$inst findITerm CLK]
+        dict lappend groups "[[$pin getNet] getName] [expr {int(-$offset / 15.0)}]" $pin
+    }
+    if {![dict size $groups]} break
+    dict for {key pins} $groups {
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set part [lrange $pins $first [expr {$first + 7}]]
+            port_delay $part [[[lindex $part 0] getInst] getLocation]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: [dict size $port_taps] clock sinks of port registers fed from further up, $port_delays delay buffers"
+report_port_registers "after the port step"
+foreach sink [dict keys $port_taps] {
+    set pin [sta::find_pin "[$sink getName]/ENA"]
+    if {$pin ne "NULL"} { puts [format "cts: enable slack of %s %.1f ps" [$sink getName] [get_property $pin slack_max]] }
+}
 
 # scan chains in clock order
 # The chains are stitched by place before the tree exists, so a shift path often runs from a flop into one that
