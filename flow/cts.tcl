@@ -62,7 +62,7 @@ proc split_by_place {pins limit} {
     return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_place [lrange $sorted $half end] $limit]]
 }
 # A gate whose enable comes late keeps its one cell: its copies would wait on the enable's wire to each of them.
-set late_enable [expr {[info exists ::env(CTS_LATE_ENABLE)] ? $::env(CTS_LATE_ENABLE) : 150.0}]
+set late_enable 150.0
 set gates_split 0
 set gate_copies 0
 set gates_kept {}
