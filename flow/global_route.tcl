@@ -31,11 +31,14 @@ estimate_parasitics -global_routing
 # setup on global-route parasitics
 # A net that crosses a memory column routes round the column's crowded edge at three to five times its placed
 # length, which the placement estimates do not see. Repair runs in the router's incremental mode, so that each
-# net it changes is routed again.
-global_route -start_incremental -allow_congestion
-repair_timing -setup -skip_buffer_removal -repair_tns 10 -max_passes 100
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
+# net it changes is routed again. A second round mends the paths whose nets that reroute sent round a crowded
+# edge.
+for {set round 0} {$round < 2} {incr round} {
+    global_route -start_incremental -allow_congestion
+    repair_timing -setup -skip_buffer_removal -repair_tns 10 -max_passes 100
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
 save_stage 7_grt
 report_stage 7_grt
