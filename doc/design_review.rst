@@ -157,8 +157,12 @@ records and stay open where those records say so.
        tree structure, x11), the same placement gives leads of 67.5 to
        102.7 ps at FF and +25.5 ps of hold at the memory inputs at FF, with
        no delay cell; the second pass, from a clean checkout, has 61.9 to
-       121.1 ps and +39.5 ps (run record Second pass). Open until the
-       sign-off shows the hold at the memory inputs on a routed layout.
+       121.1 ps and +39.5 ps (run record Second pass). On the routed layout
+       of the third pass the sign-off reads hold at the 5,280 memory inputs
+       met at FF, +6.6 ps at the least (u_q_cpl1.u_bank0_hi.u_ram/wd_in[241]),
+       with 61.9 ps of lead at the tree stage (run record Third pass). Closed
+       by that run; the margin is small and is read again on each routed
+       layout.
    * - DR-13
      - One NPH credit and two reads at the NP head. A debit taken from the
        registered grant lets both be picked.

@@ -196,3 +196,47 @@ Against the same stage of the second pass: 4,351 hold cells instead of 9,921 and
 
 Utilization at this stage is 53.7%: the hold cells are small, and the area lies in the logic. Decision:
 flow/cts.tcl takes the step (commit of this record); no routed layout has it yet.
+
+y3 and y4: port registers
+-------------------------
+
+Sign-off holds every register on a port path within 5% of the cycle (58.8 ps) of the ``clk`` register mean at
+each corner. On the placement of 7b79f1b (third pass, runs/third_pass.rst) the stage of 7b79f1b leaves 515 of
+1,142 port registers over that at SS and 47 at FF: the 512 FDI output registers behind one kept gate stand 66 to
+104 ps late, and the TLP input registers behind some gate copies up to 72 ps early. A step
+after the ``aclk`` chain now finds the port registers (paths from the TLP, FDI, credit, AXI and scan inputs and
+to their outputs, gate enables aside), takes the gate or group buffer that the tree builder balanced above
+each, and moves it a round at a time while the median of its port registers lies more than 30 ps off the mean
+at SS: a late one is fed from a net further up its path, an early one gets a BUFx4 in front. Registers still
+early then get delay buffers of their own, shared by up to eight on one net. Runs at 3 threads, beside the
+sign-off run of the third pass::
+
+   y3, every gate split (the late-enable rule off), 1,671 s
+   slow  before the port step: 1142 port registers, -68.8 to 54.9 ps off the clk register mean, 2 over 58.8 ps
+   slow  after the port step: 1142 port registers, -29.8 to 29.2 ps off the clk register mean, 0 over 58.8 ps
+   fast  after the port step: 1142 port registers, -18.0 to 27.4 ps off the clk register mean, 0 over 58.8 ps
+   6_cts: slow corner wns -188.1 ps, tns -9991.5 ps; 145674 cells (3527 hold cells)
+   worst paths: _192816__copy3/ENA -188.1 ps, _192815_/ENA -166.7 ps, ... (the FDI gates' enables)
+
+   y4, the four late-enable gates kept whole and left where the tree put them, 1,454 s
+   slow  before the port step: 1142 port registers, -72.0 to 103.5 ps off the clk register mean, 515 over 58.8 ps
+   slow  after the port step: 1142 port registers, -29.5 to 102.2 ps off the clk register mean, 513 over 58.8 ps
+   fast  after the port step: 1142 port registers, -17.7 to 59.1 ps off the clk register mean, 12 over 58.8 ps
+   cts: 2 clock sinks of port registers fed from further up, 18 delay buffers
+   6_cts: slow corner wns -47.2 ps, tns -183.7 ps; 146646 cells (4677 hold cells)
+
+With every gate split the port registers close at both corners, but the FDI gates' enables, which come from the
+``fdi_pl_trdy`` port through logic and reach some 44 copies along the east edge, miss by up to 188 ps. With those
+gates whole they stay late, and feeding them from further up (run y2, not kept) took their enables to -153 and
+-198 ps. The step cannot close both: the FDI output stage gates its 512-bit registers with an enable that depends
+on ``fdi_pl_trdy`` within the cycle, and that is an RTL matter (the candidate named at RTL freeze). A first
+version of the step counted gate enables as port registers and moved gates for them (1,240 "registers", 960
+over afterwards); gates are excluded now.
+
+Decision: flow/cts.tcl takes the step as in y4 (commit c400be2). It closes the early port registers at this
+stage and leaves the 513 FDI registers. These figures rest on placement estimates of the clock wires. The
+sign-off run of the third pass, on the routed layout of the stage without the step, puts the FDI output registers
+39 to 63 ps after the mean at SS (83 over 58.8 ps) and finds its worst port registers elsewhere: 111 over at
+SS, the input registers of the P and CPL queues up to 197 ps late (runs/third_pass.rst). The routed clock
+wiring therefore moves registers by more than the step's window, and the step needs latencies closer to the
+routed ones before it can close the check.

@@ -54,7 +54,8 @@ port (``report_checks`` found none), so no arc of the models passes through a me
 The SPEF must be read back. In one more SS session with the project SDC, ``extract_parasitics`` alone left the
 worst setup slack at +101.1 ps, the figure that the ECO stage reports as ``9_eco_before`` in
 runs/second_pass.rst, and ``write_spef`` followed by ``read_spef`` brought it to -312.9 ps. The ECO stage's
-timing (flow/eco.tcl) is therefore read without the routed parasitics.
+timing (flow/eco.tcl) was therefore read without the routed parasitics; it reads the SPEF back since commit
+ed2bad2 (runs/third_pass.rst).
 
 Supply pins and area
 --------------------

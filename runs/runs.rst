@@ -290,7 +290,7 @@ in once the clock tree and routing exist.
    * - second pass, clean checkout (new synthesis and clock tree)
      - d3cd200
      - 10_final (route capped at two iterations)
-     - -47.0 (6_cts), -249.9 (7_grt), +101.1 (flow's extraction, 9_eco)
+     - -47.0 (6_cts), -249.9 (7_grt), -312.9 (sign-off); the flow's +101.1 at 9_eco had no wire parasitics
      - -0.19 (6_cts)
      - 9,921 hold cells; +39.5 ps at the memory inputs (FF)
      - 547
@@ -317,3 +317,43 @@ in once the clock tree and routing exist.
      -
      -
      - handoff_views
+   * - third pass, ``make signoff`` from a clean checkout
+     - 7b79f1b
+     - 10_final and the whole sign-off (route capped at two iterations)
+     - -47.1 (6_cts), -308.4 (7_grt), -415.6 (sign-off)
+     - -0.18 (6_cts), -172.7 (sign-off)
+     - 4,351 hold cells; sign-off hold -143.2 ps at SS, -147.6 ps at FF
+     - 643
+     - 19,312 router markers after two iterations; DRC 2 of 23 items
+     - 52,783 (54%)
+     - third_pass
+   * - port-register step, every gate split, run y3
+     - clock-tree script of c400be2 without the late-enable rule, on the third pass's placement
+     - 6_cts
+     - -188.1 (FDI gate enables)
+     - -9.99
+     - 3,527 hold cells; 0 port registers over 58.8 ps
+     - not run
+     - not run
+     -
+     - cts_structure
+   * - port-register step, late-enable gates kept, run y4
+     - c400be2 on the third pass's placement
+     - 6_cts
+     - -47.2
+     - -0.18
+     - 4,677 hold cells; 513 port registers over 58.8 ps at SS, 12 at FF
+     - not run
+     - not run
+     -
+     - cts_structure
+   * - setup repair on global-route parasitics, probe g1
+     - 8799a1e's repair on the third pass's 7_grt
+     - 7_grt
+     - -45.6
+     - -0.77
+     - -208.9 ps (worst, global-route parasitics)
+     - not read
+     - not run
+     - 52,804 (54%)
+     - third_pass

@@ -82,6 +82,11 @@ This is the flow's own figure, not a sign-off one; on the first pass the same fi
 sign-off run read -557.2 ps setup and -457.0 ps hold, mostly through clock wires of the unfinished route
 (runs/signoff_routed.rst). ``make final`` took 8,382 s in all.
 
+That figure, and the first pass's -16.5 ps, were later found to carry no wire parasitics: the stage extracted
+the routed wires into the database but never read them into timing (runs/third_pass.rst, commit ed2bad2). Read
+back as SPEF, this pass's routed database gives -312.9 ps, the sign-off figure below, so the gap between the
+flow's figure and the sign-off's was not the clock wires but the missing parasitics.
+
 Own scripts and the rtl check on the final views
 ------------------------------------------------
 
