@@ -135,8 +135,12 @@ records and stay open where those records say so.
        clock tree the route overflows by 699 at the channel edges of the P
        blocks, where the memories' pins sit (run record First full pass),
        and by 547 in the second pass, nearly all in the south channel of
-       P VC1 (run record Second pass). Open until the route has no
-       overflow.
+       P VC1 (run record Second pass). The third pass overflows by 643 in
+       that channel and at the east edge of the CPL VC1 column, where the
+       read engine's merge nets route round the column at three to five
+       times their placed length and the clock wires arrive up to 90 ps
+       later than the tree stage estimated (run record Third pass). Open
+       until the route has no overflow.
    * - DR-12
      - An early SRAM clock of 50 ps built from tree cells shrinks to about
        27 ps at FF, which leaves about -5 ps of hold at the macro inputs after
