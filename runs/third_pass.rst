@@ -43,10 +43,10 @@ Global route
 
 The overflow lies where it lay in both earlier passes: in the south channel of P VC1 and at the east edge of the
 CPL VC1 column. The worst path shows what the overflow costs. ``u_q_cpl1.select_hdr`` steers the read engine's
-merge of CPL VC1 data, and a NOR2x1 at x = 198 um drives an AO221 at x = 244 um across that memory column. With
+merge of CPL VC1 data, and a NOR2x1 at x = 205 um drives an AO221 at x = 244 um across that memory column. With
 placement estimates the net is 7.2 fF and the stage 106 ps; with global-route parasitics it is 38.7 fF, 640 ps of
 slew and 368 ps of delay, since the route goes round the column's crowded edge. The sign-off extraction of the
-second pass had the same net at 24.8 fF (runs/second_pass.rst).
+second pass had the corresponding net at 24.8 fF (runs/second_pass.rst).
 
 Detailed route and the ECO stage
 --------------------------------
@@ -84,8 +84,17 @@ The global-route stage had no repair since repair_design there made no progress 
 
 A second probe (g2) followed with ``repair_timing -hold -hold_margin 5 -max_buffer_percent 30``: 797 s in all,
 hold -208.9 to -143.0 ps, setup back to -69.4 ps and -0.91 ns, about 3,200 cells more. Hold repair is left to a
-later stage, where the routed parasitics are known. Decision: flow/global_route.tcl takes the setup repair of g1
-(commit 8799a1e); no routed layout has it yet.
+later stage, where the routed parasitics are known.
+
+Decision: flow/global_route.tcl takes the setup repair of g1 (commit 8799a1e), then in two rounds (commit
+b3676c7). Run as the stage script from this pass's 6_cts at 4 threads, one round ended at -197.7 ps and -1.03
+ns, since the reroute at the end of the incremental mode sent two read-engine merge nets round the CPL VC1
+column's edge again; with the second round the stage reads::
+
+   7_grt: slow corner wns -45.6 ps, tns -368.9 ps; 146420 cells (21759 flops, 40161 buffers, 1213 clock gates)
+
+The worst endpoint is then a gate enable of the FDI output FIFO (``_192816_/ENA``). No routed layout has the
+repair yet.
 
 Sign-off
 --------
