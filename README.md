@@ -192,7 +192,7 @@ measure.
 `signoff run signoff/pfb.toml --only lock,design,bench` runs the bench alone (about 40 s with its build). The tools
 are those installed on the machine (OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, the ASAP7 platform
 of the flow scripts); .ci/run installs nothing else. A run of .ci/run from a clean checkout of commit
-1b92954 passed in 14.1 minutes (4 passed, 0 failed), with the flow through global placement, the floorplan rules
+1f4ccef passed in 15.6 minutes (4 passed, 0 failed), with the flow through global placement, the floorplan rules
 and the early sign-off on the serial path, and the bench, coverage and mutants (about 5 minutes) beside it.
 
 ## Layout of the repository
