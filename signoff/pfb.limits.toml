@@ -93,3 +93,9 @@ min = 54.4
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline at the specification's 46% utilization: the frozen RTL's memories and cells cover 50,646 um2 at
+# its first placement, which fills a 3:2 core of about 406 by 271 um inside 2.16 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 113000

@@ -78,7 +78,7 @@ output_ns = [0.0, 1.180]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "asserted asynchronously and released through two-flop synchronizers"
+reason = "asserted and released through two-flop synchronizers, so both edges reach the logic on a clock edge"
 
 [[inserted]]
 hold = { scan_en = 0 }
