@@ -37,7 +37,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform synth floorplan pdn gpl place cts groute route eco final views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks clean FORCE
+.PHONY: all platform check-platform synth floorplan pdn gpl place cts groute route eco final views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -48,10 +48,19 @@ $(PLATFORM_DIR).sha: $(PLATFORM_INPUTS) FORCE
 	$(stamp)
 $(PLATFORM_DIR)/platform.tcl: $(PLATFORM_DIR).sha
 	$(call run,platform,tclsh flow/make_platform.tcl $(PLATFORM_DIR))
-platform: $(PLATFORM_DIR)/platform.tcl
+
+# every Liberty, LEF, GDS and cell list of the platform read back for SLVT before any stage uses it
+$(PLATFORM_DIR)/slvt_free.ok: $(PLATFORM_DIR)/platform.tcl scripts/check_platform.py
+	$(call run,check_platform,$(PYTHON) scripts/check_platform.py $(PLATFORM_DIR))
+	touch $@
+platform: $(PLATFORM_DIR)/platform.tcl $(PLATFORM_DIR)/slvt_free.ok
+
+check-platform: $(PLATFORM_DIR)/platform.tcl
+	$(PYTHON) scripts/check_platform.py $(PLATFORM_DIR)
 
 # synthesis
-$(STAMPS)/synth.sha: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(PLATFORM_DIR).sha $(PLATFORM_DIR)/platform.tcl FORCE
+$(STAMPS)/synth.sha: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(PLATFORM_DIR).sha $(PLATFORM_DIR)/platform.tcl FORCE \
+  | $(PLATFORM_DIR)/slvt_free.ok
 	$(stamp)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	$(call run,synth,TOP=pfb OUTPUT=$@ REPORTS=$(BUILD)/reports RTL_FILES="$(RTL_FILES)" INCLUDE_DIRS="$(INCLUDE_DIRS)" yosys -q -c flow/synth.tcl)
@@ -230,6 +239,16 @@ MUTATIONS := pin_edges clk_pin routing_layers macro_orientation macro_keepout np
   routed_wire:routing_layers:net.fdi_lp_valid.is.routed.on.M8 routed_via:routing_layers:net.fdi_lp_valid.is.routed.on.M8
 
 test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
+	$(PYTHON) tests/cases/slvt_platform.py $(TESTS)/platform
+	@$(PYTHON) scripts/check_platform.py $(TESTS)/platform/clean > $(TESTS)/platform_clean.log 2>&1 \
+	  || { cat $(TESTS)/platform_clean.log; echo "FAIL platform_clean: refused a set-up without SLVT"; exit 1; }
+	$(call expect_failure,platform_slvt_liberty,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_liberty,SLVT cell BUFx2_ASAP7_75t_SL in .*/cells_RVT_SS.lib)
+	$(call expect_failure,platform_slvt_lef,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_lef,SLVT cell BUFx2_ASAP7_75t_SL in .*/cells_R.lef)
+	$(call expect_failure,platform_slvt_gds,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_gds,SLVT cell BUFx2_ASAP7_75t_SL in .*/cells_R.gds)
+	$(call expect_failure,platform_slvt_implant,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_implant,draws on the SLVT implant layer)
+	$(call expect_failure,platform_slvt_library,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_library,SLVT library cells_SLVT_SS)
+	$(call expect_failure,platform_slvt_setting,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_setting,platform(clock_gate) names the SLVT cell)
+	$(call expect_failure,platform_view_missing,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/view_missing,which does not exist)
 	$(call expect_failure,slvt_netlist,$(PYTHON) scripts/check_slvt.py tests/cases/slvt_one.v,1 SLVT instances)
 	$(PYTHON) tests/cases/slvt_layout.py $(TESTS)/layout
 	$(call expect_failure,slvt_layout,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/slvt_placed.gds,2 SLVT instances)

@@ -245,6 +245,68 @@ tree, so the models' clock-tree values are estimates at SS and FF, and so is
 every SS and FF figure of a path inside the block that starts or ends at a
 memory. The figures of the views are in the run record of the hand-off views.
 
+Technology set-up
+-----------------
+
+The flow takes its cell and technology views from a run-time set-up, not
+from the installed kit. ``make platform`` runs flow/make_platform.tcl, which
+copies the views that the block uses from the ASAP7 platform of the installed
+flow (``$FLOW_HOME/platforms/asap7``) into the set-up, and every stage then
+reads the set-up's ``platform.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Group
+     - Kit files read
+     - In the set-up
+   * - Technology LEF
+     - ``lef/asap7_tech_1x_201209.lef``
+     - ``lef/``
+   * - Cell LEFs
+     - ``lef/asap7sc7p5t_28_R_1x_220121a.lef`` and the ``_L_`` file
+     - ``lef/``
+   * - Cell GDS
+     - ``gds/asap7sc7p5t_28_R_220121a.gds`` and the ``_L_`` file
+     - ``gds/``
+   * - NLDM Liberty
+     - ``lib/NLDM/asap7sc7p5t_GROUP_VT_CORNER_nldm_*.lib`` for the groups AO,
+       INVBUF, OA, SIMPLE and SEQ, RVT and LVT, at SS, TT and FF (30 files)
+     - ``lib/``, unpacked
+   * - Memory views
+     - ``lef/fakeram7_64x256.lef`` and ``lib/NLDM/fakeram7_64x256.lib``, a
+       typical view that every corner reads
+     - ``lef/``, ``lib/``
+   * - RC and tracks
+     - ``setRC.tcl`` and ``openRoad/make_tracks.tcl``
+     - ``setRC.tcl`` with the M8 and M9 resistances added, ``make_tracks.tcl``
+
+The kit keeps each threshold flavour in files of its own, so the set-up leaves
+out every SLVT cell by never copying the ``_SL`` LEF and GDS or any ``SLVT``
+Liberty file. No Liberty, LEF or GDS of the set-up then holds an SLVT cell, and
+the cell lists of ``platform.tcl`` (cell LEFs, GDS, Liberty files by corner,
+tap, tie and clock gate cells) name RVT and LVT views and cells only. The kit's
+SRAM-flavour cells and its placeholder flop views are not read either. The
+list of cells kept out of synthesis and repair (``platform(dont_use)``, also
+written to ``dont_use.txt``) still names the SLVT pattern, which matches
+nothing while no SLVT view is read, beside the flops without a scan twin, the
+LVT registers, latches and clock gates, and the kit's congestion list.
+
+The set-up is checked as soon as it is written. scripts/check_platform.py
+reads every Liberty file (library and cell names), every LEF (macro names),
+every GDS (cell names and shapes on the SLVT implant layer) and the lists of
+``platform.tcl``, and fails on any SLVT cell, SLVT library or SLVT view, on a
+listed file that is missing, and on a view that it cannot read. Synthesis does
+not start until the check has passed, and ``make check-platform`` runs it on
+its own.
+
+``make platform`` writes the set-up to build/platform. ``make platform
+PLATFORM_DIR=DIR`` writes it to ``DIR`` instead, and every later ``make``
+call must then be given the same ``PLATFORM_DIR``. The set-up is rebuilt
+whenever one of the kit files or the script changes, and it is never
+committed.
+
 IR-drop share
 -------------
 
