@@ -37,7 +37,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform check-platform synth floorplan pdn gpl place cts groute route eco final views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks clean FORCE
+.PHONY: all platform check-platform synth floorplan pdn gpl place cts groute route eco final views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks test-bench clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -282,6 +282,23 @@ test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	    echo "PASS floorplan_$$mutation: refused by $$rule alone with '$$message'"; \
 	  else echo "PASS floorplan_$$mutation: refused by $$rule alone"; fi; \
 	done
+
+# the bench's start rule, seen to fail on the stimulus that breaks it; this run stays out of design.json
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+test-bench:
+	@mkdir -p $(TESTS)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module pfb_tb -o bench \
+	  --Mdir $(TESTS)/bench -j $(THREADS) tests/cases/clock_gate_cell.sv rtl/sim/fakeram7_64x256.sv $(RTL_FILES) \
+	  $(BENCH_FILES) > $(TESTS)/bench_build.log 2>&1 || { tail -20 $(TESTS)/bench_build.log; exit 1; }
+	@$(TESTS)/bench/bench +test=malformed > $(TESTS)/bench_malformed.log 2>&1; \
+	 if grep -q "^BENCH PASS$$" $(TESTS)/bench_malformed.log && ! grep -q "BENCH FAIL" $(TESTS)/bench_malformed.log; then \
+	   echo "PASS bench_malformed: the early ends of the malformed run keep the start rule"; \
+	 else tail -5 $(TESTS)/bench_malformed.log; echo "FAIL bench_malformed: no BENCH PASS"; exit 1; fi
+	@$(TESTS)/bench/bench +test=start_rule > $(TESTS)/bench_start_rule.log 2>&1; \
+	 if grep -q "^BENCH PASS" $(TESTS)/bench_start_rule.log; then echo "FAIL bench_start_rule: passed on a bad input"; exit 1; \
+	 elif message=$$(grep -m1 "^BENCH FAIL start rule" $(TESTS)/bench_start_rule.log); then echo "PASS bench_start_rule: refused with '$$message'"; \
+	 else tail -5 $(TESTS)/bench_start_rule.log; echo "FAIL bench_start_rule: no 'BENCH FAIL start rule'"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)

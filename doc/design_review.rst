@@ -279,7 +279,12 @@ records and stay open where those records say so.
        one beat and for two free descriptors, which covers a one-beat TLP
        accepted before the bit can count it. The minimum full-rate
        ``DESC_DEPTH`` is derived with that margin under Sizes and margins.
-     - ordering run, case DR-24 (np reads on tlp_room)
+       The interface specification bounds two starts into one queue in
+       consecutive cycles to that margin, which a TLP ended early on its
+       start beat could otherwise exceed.
+     - ordering run, case DR-24 (np reads on tlp_room); the start rule
+       that every run checks at the ports, and the start_rule run that
+       ``make test-bench`` expects to fail
    * - DR-25
      - Sixteen 2-credit NP atomics fill a 32-credit data pool that the
        receiver frees only after a posted write, which now finds no data

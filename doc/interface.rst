@@ -421,18 +421,27 @@ margin are enough. Every ``tlp_room`` bit is also low in each cycle in which
 ``tlp_ready`` is low, because a start beat that waits in the skid is not yet
 counted.
 
-The margin assumes well-formed TLPs. A TLP that ends early and is padded to
-the length in its header, followed at once by a TLP of the largest size into
-the same queue, can find no room and wait with ``tlp_ready`` low.
+Admission reserves at the start beat one descriptor and every beat that the
+header asks for, which is (``tlp_hdr_dw`` + payload DW) / 16 rounded up,
+whichever beat carries ``tlp_eop``. The switch core must keep two rules for
+each queue ``q``:
 
-The switch core must start a TLP into queue ``q`` only in a cycle in which
-``tlp_room[q]`` is high. Admission reserves all the beats of the TLP and one
-descriptor at its start beat, so a TLP started under that rule is admitted at
-once. A TLP started into a queue without room waits in the ingress with
+- it starts a TLP into ``q`` only in a cycle in which ``tlp_room[q]`` is high;
+- when it starts TLPs into ``q`` in two consecutive cycles, the beats that
+  their headers ask for add up to at most the largest TLP of ``q`` plus one
+  beat, 10 for P and NP and 66 for CPL.
+
+Well-formed TLPs always keep the second rule, because a start can follow a
+start in the next cycle only when the first TLP has one beat. A TLP that the
+switch core ends early can break it, since its start beat may carry
+``tlp_eop`` while its header asks for up to 9 or 65 beats, and the padding
+still takes them. A TLP started under both rules never waits for room. A TLP
+started without room, or against the second rule, waits in the ingress with
 ``tlp_ready`` low until the room appears, and this blocks every class behind
 it. All bits follow the core reset as given under Resets. A TLP that is
-discarded at its start beat needs no room. The payload of a P or NP TLP must
-not exceed the MPS in force, which the bridge does not check.
+discarded at its start beat needs no room and does not count in the second
+rule. The payload of a P or NP TLP must not exceed the MPS in force, which the
+bridge does not check.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -462,7 +471,7 @@ to ``ERROR_COUNT``, and every beat of a discarded TLP is still accepted.
      - the open TLP is padded as for an early end, and the new TLP starts
        normally
      - 2, start_in_tlp
-   * - Type 8'h00, ``tlp_hdr_dw`` outside 3 to 8, or a P or NP with more than
+   * - Type 8'h00, ``tlp_hdr_dw`` outside 3 to 8, or an NP with more than
        128 DW of payload
      - the TLP is discarded up to and including its end beat and is not
        counted in ``TLP_IN_COUNT``
@@ -910,8 +919,8 @@ outcome is as follows.
 
    * - Requests
      - Outcome
-   * - two TLPs into one queue in consecutive cycles, both started with its
-       ``tlp_room`` bit high
+   * - two TLPs into one queue in consecutive cycles, both started under the
+       rules of Room and admission
      - both admitted, the margin covers the second
    * - a start into a queue whose ``tlp_room`` bit is low
      - admitted if the room is there, else it waits with ``tlp_ready`` low and

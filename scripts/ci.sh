@@ -35,6 +35,9 @@ record "own checks fail on bad inputs" $? "$logs/test_checks.log"
 { make four-state && make test-four-state; } > "$logs/four_state.log" 2>&1
 record "four-state reset check, and its failure on an unreset output" $? "$logs/four_state.log"
 
+make test-bench THREADS=4 > "$logs/test_bench.log" 2>&1
+record "bench start rule, and its failure on a stimulus that breaks it" $? "$logs/test_bench.log"
+
 wait $function_pid
 status=$?
 if [ $status -eq 0 ] && ! verdict "$logs/function.log"; then status=1; fi

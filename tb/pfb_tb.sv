@@ -400,6 +400,8 @@ module pfb_tb;
   bit checks_on;
   bit west_strict;
   int start_wait;
+  int start_queue_before;
+  int start_beats_before;
   int rst_low_edges;
   int rst_high_edges;
   int arst_low_edges;
@@ -472,6 +474,46 @@ module pfb_tb;
         a.result = axi_rdata;
       end
     end
+  endfunction
+
+  // queue of a start beat as the bridge sorts it, -1 for one that it discards
+  function automatic int start_queue(logic [511:0] data, logic [3:0] hdr_dw);
+    logic [7:0] tlp_type;
+    int kind;
+    tlp_type = data[31:24];
+    kind = model.kind_of_type(tlp_type);
+    if (tlp_type == 8'h00 || hdr_dw < 4'd3 || hdr_dw > 4'd8)
+      return -1;
+    if (kind == KIND_NP && tlp_type[6] && (data[9:0] == 10'd0 || data[9:0] > 10'd128))
+      return -1;
+    return model.queue_of(kind, int'(data[22:20]));
+  endfunction
+
+  // beats that the header asks for, which admission reserves whatever the end marker says
+  function automatic int header_beats(logic [511:0] data, logic [3:0] hdr_dw);
+    int payload;
+    payload = !data[30] ? 0 : ((data[9:0] == 10'd0) ? 1024 : int'(data[9:0]));
+    return (int'(hdr_dw) + payload + 15) / 16;
+  endfunction
+
+  // start rule of the switch core: tlp_room cannot count a start accepted in the cycle before, so two starts
+  // into one queue in consecutive cycles may ask together for no more than the largest TLP and one beat
+  function automatic void check_start_rule();
+    int queue;
+    int beats;
+    int limit;
+    queue = -1;
+    beats = 0;
+    if (tlp_valid && tlp_ready && tlp_sop) begin
+      queue = start_queue(tlp_data, tlp_hdr_dw);
+      beats = header_beats(tlp_data, tlp_hdr_dw);
+    end
+    limit = ((queue % 3) == KIND_CPL) ? 66 : 10;
+    if (queue >= 0 && queue == start_queue_before && start_beats_before + beats > limit)
+      fail($sformatf("start rule: starts of %0d and %0d beats into queue %0d in consecutive cycles, over %0d",
+                     start_beats_before, beats, queue, limit));
+    start_queue_before = queue;
+    start_beats_before = beats;
   endfunction
 
   function automatic void check_ports(bit aclk_edge);
@@ -672,6 +714,7 @@ module pfb_tb;
 
     if (checks_on)
       check_ports(aclk_edge);
+    check_start_rule();
     track_link(closed);
 
     kept_run = (model.kept && !closed) ? kept_run + 1 : 0;
@@ -2787,6 +2830,16 @@ module pfb_tb;
     finish_run();
   endtask
 
+  // the start rule broken: the start beat of a nine-beat MWr carries its end marker, and a nine-beat MWr into
+  // the same queue follows in the next cycle; this run is not in design.json and must fail
+  task automatic test_start_rule();
+    start_link(512, 64, 0, 8'hF0);
+    void'(send(tlps.cut_short(tlps.request(8'h60, 0, 128, 16'h0100), 0)));
+    void'(send(tlps.request(8'h60, 0, 128, 16'h0100)));
+    wait_idle();
+    finish_run();
+  endtask
+
   // random back-pressure on every interface
   task automatic test_backpressure();
     int mps_choice[3];
@@ -2889,6 +2942,8 @@ module pfb_tb;
     checks_on = 0;
     west_strict = 0;
     start_wait = 0;
+    start_queue_before = -1;
+    start_beats_before = 0;
     rst_low_edges = 0;
     rst_high_edges = 0;
     arst_low_edges = 0;
@@ -2944,7 +2999,7 @@ module pfb_tb;
     wait (started);
     case (test_name)
       "workload", "latency", "ordering", "credits", "completions", "fdi_link", "registers", "reset_core",
-      "reset_axi", "malformed", "backpressure": ;
+      "reset_axi", "malformed", "backpressure", "start_rule": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -3013,6 +3068,12 @@ module pfb_tb;
     wait (started);
     if (test_name == "backpressure")
       test_backpressure();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "start_rule")
+      test_start_rule();
   end
 
 endmodule
