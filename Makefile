@@ -347,6 +347,17 @@ test-own: test-four-state $(if $(filter $(BUILD)/5_place.v,$(NETLIST)),$(BUILD)/
 	  else tail -5 $(TESTS)/scan_$$mutation.log; echo "FAIL scan_$$mutation: no '$$expected' in $(TESTS)/scan_$$mutation.log"; exit 1; fi; \
 	done
 
+# cell counts of the synthesized netlist, by kind and unit, and of the placed, clock-tree and final databases
+# by kind and origin; each input must exist, since this target builds nothing
+.PHONY: cell-count
+COUNTED := 5_place 6_cts 10_final
+cell-count:
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/cell_count.py $(BUILD)/1_synth.v > $(BUILD)/reports/cell_count.txt
+	for stage in $(COUNTED); do ODB=$(BUILD)/$$stage.odb $(OPENROAD) scripts/cell_count.tcl | grep -v '^\[INFO' \
+	  >> $(BUILD)/reports/cell_count.txt || exit 1; done
+	cat $(BUILD)/reports/cell_count.txt
+
 # densities of the channels and the spine, and the routes across the spine
 .PHONY: congestion
 congestion: $(BUILD)/7_grt.odb

@@ -11,8 +11,9 @@ leave on FDI at the east edge, 64 bytes a cycle.
 
 The block is one flat level, ``pfb``, closed on ASAP7 with RVT and LVT cells
 only. The core clock ``clk`` runs at 850 MHz (1.176 ns) and is shared by the
-TLP side and FDI. The block holds about 51,000 placed cells and 20
-``fakeram7_64x256`` macros. What is seen at the ports and registers is
+TLP side and FDI. The block holds about 146,000 standard cells once the clock
+tree and hold repair are in (146,308 in the third pass, run record Third
+pass) and 20 ``fakeram7_64x256`` macros. What is seen at the ports and registers is
 specified in the Esashi-PFB interface specification, and the boundary
 requirements on the chip are in the Esashi-PFB integration notes.
 
@@ -713,9 +714,8 @@ share comes from the power run of sign-off and is not estimated here.
 Main sizes and margins
 ----------------------
 
-These figures are derived from the plan and the kit's views. None comes from a
-run, and the run records of the first synthesis, placement and clock tree
-replace them as they come.
+The estimates here are derived from the plan and the kit's views. Where a run
+has replaced one, the measured figure names its run.
 
 Die area
 ~~~~~~~~
@@ -771,10 +771,10 @@ and the spine the extra height, and the figures are redrawn at RTL freeze.
 Cell count and descriptor depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The count that matters is after the clock tree and hold repair, which is about
-56,900 at ``DESC_DEPTH`` 8 against the planned 51,000. One entry more in every
-queue adds 678 flops (113 bits in each of six queues) and about 700 cells of
-multiplexer and enable logic.
+The count that matters is after the clock tree and hold repair. The estimate
+above gives about 56,900 at ``DESC_DEPTH`` 8, against the 51,000 first planned.
+One entry more in every queue adds 678 flops (113 bits in each of six queues)
+and about 700 cells of multiplexer and enable logic.
 
 A header-only TLP holds its descriptor from admission (end of cycle 1) until
 the grant that frees it is counted in cycle 3. ``tlp_room`` counts the grants
@@ -784,16 +784,157 @@ cycle into one queue. A simulation of 2,000 back-to-back starts into one queue
 took every start at depths 5 to 9 and 1,334 at depth 4. The plan allows 6 to
 16, so 6 is the least depth in range, with one entry to spare.
 
-The measured counts are far above the estimate above (run records Trial
-synthesis and Placement after the timing fixes): 111,273 synthesized cells
-and 130,952 placed cells, taps included, before the clock tree at
-``DESC_DEPTH`` 6. The
-estimate left out the 512-bit output FIFO of ``pfb_fdi_tx`` (4,096 flops), the
-inverters that the QN-only scan flops need, and the copies and multiplexers of
-the 512-bit datapaths. One descriptor entry is about 1% of the cells, so no
-depth in range comes near 51,000, and ``DESC_DEPTH`` is 6, the nearest. The
-planned size is corrected to the measured count, as the plan requires, and the
-count after the clock tree and hold repair replaces it when that run exists.
+The measured counts are far above the estimate, and one descriptor entry is
+about 1% of them, so no depth in range comes near the plan's figure and
+``DESC_DEPTH`` is 6, the nearest.
+
+Measured cell count
+~~~~~~~~~~~~~~~~~~~
+
+The planned size is the measured count of the third pass (run record Third
+pass, a clean checkout of 7b79f1b at ``DESC_DEPTH`` 6), as ``make
+cell-count`` gives it from that run's netlist and databases. Standard cells
+are counted without taps, fillers and the 20 memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Stage
+     - Cells
+     - Database
+   * - Synthesized
+     - 115,540
+     - ``1_synth.v``
+   * - Placed, with setup and slew repair
+     - 133,776
+     - ``5_place``
+   * - After the clock tree and hold repair
+     - 146,308
+     - ``6_cts``
+   * - Routed and final
+     - 146,308
+     - ``10_final``
+
+Yosys reports 115,560 synthesized cells, which include the memories. The
+final database adds 11,830 taps and 1,430,576 fillers, which the count
+leaves out. The routed count equals the count after the clock tree, because
+neither route of the third pass added a cell and its ECO stage was empty.
+
+The estimate and the count after the clock tree compare as follows. The
+synthesized cells are split by kind and the later ones by the step that
+added them, which the instance names show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Cells
+     - Estimate
+     - Third pass
+   * - Flops
+     - 18,000
+     - 21,759
+   * - Logic from synthesis, with its inverters and buffers
+     - 25,000
+     - 93,625
+   * - Clock gates and tree
+     - 900
+     - 7,820
+   * - Setup and slew repair, port and scan buffers
+     - 8,000
+     - 18,769
+   * - Hold repair
+     - 5,000
+     - 4,351
+   * - Synthesized cells removed in placement
+     -
+     - -16
+   * - Total
+     - 56,900
+     - 146,308
+
+The logic is where the estimate failed. It was taken as about 1.4 cells a
+flop, while the synthesized netlist has 70,384 gates besides 12,256 inverters
+and 10,985 buffers. Four things make up most of the difference:
+
+- The 512-bit output FIFO of ``pfb_fdi_tx`` was left out. It holds 4,096 of
+  the unit's 5,206 flops, and every entry selects its data bit by bit. The
+  FIFO loads straight from the packer's unregistered beats, so the unit's
+  28,727 cells below also hold the packer's last stage, and the two units
+  are best taken together (45,585 cells).
+- The scan flop has only an inverting output. Synthesis maps every register
+  onto ``DFFHQNx1``, and 6,585 inverters sit at flop outputs and 156 at
+  flop inputs.
+- The 512-bit datapaths are copied and multiplexed more often than the
+  estimate allowed: the packer's DW rotate, the read engine's merge of the
+  six queue read buses, and the ingress skid with its per-DW head select
+  copies. Their units hold 16,858, 13,750 and 10,268 cells.
+- Setup and slew repair added 16,584 cells by the clock tree stage against
+  the 8,000 estimated, and the clock tree copies each large gate beside every
+  group of registers (1,213 gates where synthesis made 156).
+
+Hold repair came in below its estimate (4,351 cells against 5,000). The
+synthesized cells by unit follow, with the logic counted in the unit of the
+nearest register, memory or output port that it feeds, so logic between two
+units counts with the later one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Unit
+     - Cells
+     - Flops
+     - Largest registers
+   * - ``pfb_fdi_tx``
+     - 28,727
+     - 5,206
+     - FIFO 4,096, skid 512, output 512
+   * - ``pfb_packer``
+     - 16,858
+     - 1,089
+     - aligned DWs 512, residue 512
+   * - ``pfb_read_engine``
+     - 13,750
+     - 915
+     - select data 512
+   * - ``pfb_ingress``
+     - 10,268
+     - 3,186
+     - skid 1,088, input 544, write data 1,024
+   * - CPL queues (2)
+     - 10,840
+     - 2,670
+     - header and hold data 1,024 each, copy 256 each
+   * - Descriptor FIFOs (6)
+     - 12,223
+     - 2,938
+     - entries
+   * - P queues (2)
+     - 7,501
+     - 2,158
+     - header and hold data 1,024 each
+   * - NP queues (2)
+     - 5,058
+     - 2,144
+     - header and hold data 1,024 each
+   * - ``pfb_sched``
+     - 4,737
+     - 255
+     - grant 58
+   * - ``pfb_regs``, ``pfb_credit``, ``pfb_cpl_shape``
+     - 4,278
+     - 1,099
+     - shaped data 512
+   * - Output ports, AXI slave, resets
+     - 1,300
+     - 99
+     -
+   * - Total
+     - 115,540
+     - 21,759
+     -
 
 Spine tracks
 ~~~~~~~~~~~~
