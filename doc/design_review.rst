@@ -280,8 +280,8 @@ records and stay open where those records say so.
        accepted before the bit can count it. The minimum full-rate
        ``DESC_DEPTH`` is derived with that margin under Sizes and margins.
        The interface specification bounds two starts into one queue in
-       consecutive cycles to that margin, which a TLP ended early on its
-       start beat could otherwise exceed.
+       consecutive cycles to that margin, which a TLP ended on its start
+       beat could otherwise exceed.
      - ordering run, case DR-24 (np reads on tlp_room); the start rule
        that every run checks at the ports, and the start_rule run that
        ``make test-bench`` expects to fail

@@ -35,16 +35,17 @@ queue ``q`` (0 P VC0, 1 NP VC0, 2 CPL VC0, 3 P VC1, 4 NP VC1, 5 CPL VC1) has
 room for the largest TLP it takes, with one beat and one descriptor of margin.
 The switch core must start a TLP into queue ``q`` only in a cycle in which
 ``tlp_room[q]`` is high, and must otherwise hold that TLP in its own per-class
-queue while it sends TLPs of other queues. Two TLPs started into one queue in
-consecutive cycles must together ask for no more beats than the largest TLP
-of that queue plus one, which only a TLP ended early on its start beat can
-break (Esashi-PFB interface specification, section Room and admission). This is what lets posted requests
+queue while it sends TLPs of other queues. This is what lets posted requests
 and completions pass a blocked non-posted queue at the shared ingress, as the
 PCI Express Base Specification, section Transaction Ordering, requires to avoid
 deadlock. Without it, one read at the head of the shared ingress, waiting for
 room in an NP queue full of reads that wait for NPH credits, would stop every
 class of both VCs. A TLP started without room is not lost, but it waits in the
 bridge with ``tlp_ready`` low and blocks every class until its queue drains.
+Two TLPs started into one queue in consecutive cycles must also ask together
+for no more beats than the largest TLP of that queue plus one, which only a
+TLP ended on its start beat can break (Esashi-PFB interface specification,
+section Room and admission).
 
 To find ``q`` the switch core applies the same class decode and the same
 TC-to-VC map as the bridge. Software must program the switch core's map and

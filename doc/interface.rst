@@ -433,9 +433,10 @@ each queue ``q``:
 
 Well-formed TLPs always keep the second rule, because a start can follow a
 start in the next cycle only when the first TLP has one beat. A TLP that the
-switch core ends early can break it, since its start beat may carry
-``tlp_eop`` while its header asks for up to 9 or 65 beats, and the padding
-still takes them. A TLP started under both rules never waits for room. A TLP
+switch core ends on its start beat can break it, since that beat may carry
+``tlp_eop``, or be followed at once by another start beat, while the header
+asks for up to 9 or 65 beats, which the padding still takes. A TLP started
+under both rules never waits for room. A TLP
 started without room, or against the second rule, waits in the ingress with
 ``tlp_ready`` low until the room appears, and this blocks every class behind
 it. All bits follow the core reset as given under Resets. A TLP that is
