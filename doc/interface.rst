@@ -435,11 +435,13 @@ Well-formed TLPs always keep the second rule, because a start can follow a
 start in the next cycle only when the first TLP has one beat. A TLP that the
 switch core ends on its start beat can break it, since that beat may carry
 ``tlp_eop``, or be followed at once by another start beat, while the header
-asks for up to 9 or 65 beats, which the padding still takes. A TLP started
-under both rules never waits for room. A TLP
-started without room, or against the second rule, waits in the ingress with
-``tlp_ready`` low until the room appears, and this blocks every class behind
-it. All bits follow the core reset as given under Resets. A TLP that is
+asks for up to 9 or 65 beats, which the padding still takes. With
+``DESC_DEPTH`` 6 only a CPL queue can then run short of beats, because a P or
+NP queue runs out of descriptors first, but the rule holds for every queue.
+A TLP started under both rules never waits for room. A TLP started without
+room waits in the ingress with ``tlp_ready`` low until the room appears, and
+this blocks every class behind it. A TLP started against the second rule can
+wait in the same way. All bits follow the core reset as given under Resets. A TLP that is
 discarded at its start beat needs no room and does not count in the second
 rule. The payload of a P or NP TLP must not exceed the MPS in force, which the
 bridge does not check.

@@ -2830,12 +2830,13 @@ module pfb_tb;
     finish_run();
   endtask
 
-  // the start rule broken: the start beat of a nine-beat MWr carries its end marker, and a nine-beat MWr into
-  // the same queue follows in the next cycle; this run is not in design.json and must fail
+  // the start rule broken: the start beat of a 65-beat CplD carries its end marker, and a 65-beat CplD into
+  // the same queue follows in the next cycle, so the two ask for 130 of the queue's 128 beats; this run is not
+  // in design.json and must fail
   task automatic test_start_rule();
     start_link(512, 64, 0, 8'hF0);
-    void'(send(tlps.cut_short(tlps.request(8'h60, 0, 128, 16'h0100), 0)));
-    void'(send(tlps.request(8'h60, 0, 128, 16'h0100)));
+    void'(send(tlps.cut_short(tlps.completion(0, 1024, 4096, 0, 16'h0200, 16'h0100, 1), 0)));
+    void'(send(tlps.completion(0, 1024, 4096, 0, 16'h0200, 16'h0100, 2)));
     wait_idle();
     finish_run();
   endtask
