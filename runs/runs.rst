@@ -147,6 +147,16 @@ in once the clock tree and routing exist.
      -
      -
      - coverage
+   * - start rule of the switch core, probe and bench check
+     - 8194599
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - start_rule
    * - gate-level simulation of the synthesized and placed netlists
      - b5379b2
      - 4_gpl
