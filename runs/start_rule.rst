@@ -34,7 +34,7 @@ the posted writes. The copy is not committed.
      - ``tlp_ready`` high after 2,000 cycles
 
 The first case stops every class behind the second completion until the held credits return. A P or NP queue at
-``DESC_DEPTH`` 6 cannot wait this way, although the rule holds for every queue: while its ``tlp_room`` bit is
+``DESC_DEPTH`` 6 cannot wait this way, although the rule holds for every queue. While its ``tlp_room`` bit is
 high at most four descriptors are in use, so at least 92 of a P queue's 128 beats and 28 of an NP queue's 64
 are free, more than the 18 that two 9-beat starts ask for. The completion
 of the P case stays behind the held posted writes by the ordering rules, which is not a wait for room.

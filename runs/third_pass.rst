@@ -28,6 +28,34 @@ Placement and clock tree
 The reordered chains take 4,351 hold cells instead of the second pass's 9,921, as run x14 of
 runs/cts_structure.rst had shown on the same placement.
 
+Cell count
+----------
+
+``make cell-count`` (scripts of commit c54c6c5) on this pass's netlist and databases, standard cells without
+taps, fillers and memories (lines of build/pfb/reports/cell_count.txt)::
+
+   1_synth.v: 115560 cells, 115540 standard cells and 20 memories
+     flops                          21759
+     clock gates                      156
+     inverters at flop outputs       6585
+     inverters at flop inputs         156
+     other inverters                 5515
+     buffers                        10985
+     other logic                    70384
+   5_place: 133776 cells, not counting 11830 taps, 0 fillers and 20 memories
+   6_cts: 146308 cells, not counting 11830 taps, 0 fillers and 20 memories
+     by origin:
+     clock tree                  7664
+     hold repair                 4351
+     setup and slew repair      16584
+     port buffers                1215
+     scan                         970
+     synthesis                 115524
+   10_final: 146308 cells, not counting 11830 taps, 1430576 fillers and 20 memories
+
+The counts by unit and the comparison with the plan's estimate are in the specification, section Measured cell
+count.
+
 Global route
 ------------
 
