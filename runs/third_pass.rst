@@ -53,8 +53,8 @@ taps, fillers and memories (lines of build/pfb/reports/cell_count.txt)::
      synthesis                 115524
    10_final: 146308 cells, not counting 11830 taps, 1430576 fillers and 20 memories
 
-The counts by unit and the comparison with the plan's estimate are in the specification, section Measured cell
-count.
+The counts by unit and the comparison with the estimate are in the Esashi-PFB transmit bridge specification,
+section Measured cell count.
 
 Global route
 ------------
