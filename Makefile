@@ -355,7 +355,7 @@ cell-count:
 	@mkdir -p $(BUILD)/reports
 	$(PYTHON) scripts/cell_count.py $(BUILD)/1_synth.v > $(BUILD)/reports/cell_count.txt
 	for stage in $(COUNTED); do ODB=$(BUILD)/$$stage.odb $(OPENROAD) scripts/cell_count.tcl | grep -v '^\[INFO' \
-	  >> $(BUILD)/reports/cell_count.txt || exit 1; done
+	  >> $(BUILD)/reports/cell_count.txt || { tail -2 $(BUILD)/reports/cell_count.txt; exit 1; }; done
 	cat $(BUILD)/reports/cell_count.txt
 
 # densities of the channels and the spine, and the routes across the spine
