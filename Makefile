@@ -37,7 +37,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform synth floorplan pdn gpl place cts groute route eco final views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks clean FORCE
+.PHONY: all platform check-platform synth floorplan pdn gpl place cts groute route eco final views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks test-bench clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -48,10 +48,19 @@ $(PLATFORM_DIR).sha: $(PLATFORM_INPUTS) FORCE
 	$(stamp)
 $(PLATFORM_DIR)/platform.tcl: $(PLATFORM_DIR).sha
 	$(call run,platform,tclsh flow/make_platform.tcl $(PLATFORM_DIR))
-platform: $(PLATFORM_DIR)/platform.tcl
+
+# every Liberty, LEF, GDS and cell list of the platform read back for SLVT before any stage uses it
+$(PLATFORM_DIR)/slvt_free.ok: $(PLATFORM_DIR)/platform.tcl scripts/check_platform.py
+	$(call run,check_platform,$(PYTHON) scripts/check_platform.py $(PLATFORM_DIR))
+	touch $@
+platform: $(PLATFORM_DIR)/platform.tcl $(PLATFORM_DIR)/slvt_free.ok
+
+check-platform: $(PLATFORM_DIR)/platform.tcl
+	$(PYTHON) scripts/check_platform.py $(PLATFORM_DIR)
 
 # synthesis
-$(STAMPS)/synth.sha: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(PLATFORM_DIR).sha $(PLATFORM_DIR)/platform.tcl FORCE
+$(STAMPS)/synth.sha: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(PLATFORM_DIR).sha $(PLATFORM_DIR)/platform.tcl FORCE \
+  | $(PLATFORM_DIR)/slvt_free.ok
 	$(stamp)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	$(call run,synth,TOP=pfb OUTPUT=$@ REPORTS=$(BUILD)/reports RTL_FILES="$(RTL_FILES)" INCLUDE_DIRS="$(INCLUDE_DIRS)" yosys -q -c flow/synth.tcl)
@@ -230,6 +239,16 @@ MUTATIONS := pin_edges clk_pin routing_layers macro_orientation macro_keepout np
   routed_wire:routing_layers:net.fdi_lp_valid.is.routed.on.M8 routed_via:routing_layers:net.fdi_lp_valid.is.routed.on.M8
 
 test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
+	$(PYTHON) tests/cases/slvt_platform.py $(TESTS)/platform
+	@$(PYTHON) scripts/check_platform.py $(TESTS)/platform/clean > $(TESTS)/platform_clean.log 2>&1 \
+	  || { cat $(TESTS)/platform_clean.log; echo "FAIL platform_clean: refused a set-up without SLVT"; exit 1; }
+	$(call expect_failure,platform_slvt_liberty,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_liberty,SLVT cell BUFx2_ASAP7_75t_SL in .*/cells_RVT_SS.lib)
+	$(call expect_failure,platform_slvt_lef,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_lef,SLVT cell BUFx2_ASAP7_75t_SL in .*/cells_R.lef)
+	$(call expect_failure,platform_slvt_gds,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_gds,SLVT cell BUFx2_ASAP7_75t_SL in .*/cells_R.gds)
+	$(call expect_failure,platform_slvt_implant,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_implant,draws on the SLVT implant layer)
+	$(call expect_failure,platform_slvt_library,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_library,SLVT library cells_SLVT_SS)
+	$(call expect_failure,platform_slvt_setting,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/slvt_setting,platform(clock_gate) names the SLVT cell)
+	$(call expect_failure,platform_view_missing,$(PYTHON) scripts/check_platform.py $(TESTS)/platform/view_missing,which does not exist)
 	$(call expect_failure,slvt_netlist,$(PYTHON) scripts/check_slvt.py tests/cases/slvt_one.v,1 SLVT instances)
 	$(PYTHON) tests/cases/slvt_layout.py $(TESTS)/layout
 	$(call expect_failure,slvt_layout,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/slvt_placed.gds,2 SLVT instances)
@@ -263,6 +282,23 @@ test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	    echo "PASS floorplan_$$mutation: refused by $$rule alone with '$$message'"; \
 	  else echo "PASS floorplan_$$mutation: refused by $$rule alone"; fi; \
 	done
+
+# the bench's start rule, seen to fail on the stimulus that breaks it; this run stays out of design.json
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+test-bench:
+	@mkdir -p $(TESTS)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module pfb_tb -o bench \
+	  --Mdir $(TESTS)/bench -j $(THREADS) tests/cases/clock_gate_cell.sv rtl/sim/fakeram7_64x256.sv $(RTL_FILES) \
+	  $(BENCH_FILES) > $(TESTS)/bench_build.log 2>&1 || { tail -20 $(TESTS)/bench_build.log; exit 1; }
+	@$(TESTS)/bench/bench +test=malformed > $(TESTS)/bench_malformed.log 2>&1; \
+	 if grep -q "^BENCH PASS$$" $(TESTS)/bench_malformed.log && ! grep -q "BENCH FAIL" $(TESTS)/bench_malformed.log; then \
+	   echo "PASS bench_malformed: the early ends of the malformed run keep the start rule"; \
+	 else tail -5 $(TESTS)/bench_malformed.log; echo "FAIL bench_malformed: no BENCH PASS"; exit 1; fi
+	@$(TESTS)/bench/bench +test=start_rule > $(TESTS)/bench_start_rule.log 2>&1; \
+	 if grep -q "^BENCH PASS" $(TESTS)/bench_start_rule.log; then echo "FAIL bench_start_rule: passed on a bad input"; exit 1; \
+	 elif message=$$(grep -m1 "^BENCH FAIL start rule" $(TESTS)/bench_start_rule.log); then echo "PASS bench_start_rule: refused with '$$message'"; \
+	 else tail -5 $(TESTS)/bench_start_rule.log; echo "FAIL bench_start_rule: no 'BENCH FAIL start rule'"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)
@@ -310,6 +346,17 @@ test-own: test-four-state $(if $(filter $(BUILD)/5_place.v,$(NETLIST)),$(BUILD)/
 	    echo "PASS scan_$$mutation: refused with '$$(tail -1 $(TESTS)/scan_$$mutation.log)'"; \
 	  else tail -5 $(TESTS)/scan_$$mutation.log; echo "FAIL scan_$$mutation: no '$$expected' in $(TESTS)/scan_$$mutation.log"; exit 1; fi; \
 	done
+
+# cell counts of the synthesized netlist, by kind and unit, and of the placed, clock-tree and final databases
+# by kind and origin; each input must exist, since this target builds nothing
+.PHONY: cell-count
+COUNTED := 5_place 6_cts 10_final
+cell-count:
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/cell_count.py $(BUILD)/1_synth.v > $(BUILD)/reports/cell_count.txt
+	for stage in $(COUNTED); do ODB=$(BUILD)/$$stage.odb $(OPENROAD) scripts/cell_count.tcl | grep -v '^\[INFO' \
+	  >> $(BUILD)/reports/cell_count.txt || { tail -2 $(BUILD)/reports/cell_count.txt; exit 1; }; done
+	cat $(BUILD)/reports/cell_count.txt
 
 # densities of the channels and the spine, and the routes across the spine
 .PHONY: congestion
