@@ -125,16 +125,21 @@ $(BUILD)/10_final.odb: $(STAMPS)/final.sha
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # GDS streamed by the flow's merge script, with a run-time technology file whose LEF paths start at the DEF
+# KLayout's DEF reader drops the end extension of a wire whose last segment is short (flow/split_wire_ends.tcl),
+# so the stream reads a copy of the DEF with those segments as paths of their own.
 STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-$(BUILD)/10_final.gds: $(BUILD)/10_final.odb
+$(BUILD)/10_final.gds: $(BUILD)/10_final.odb flow/split_wire_ends.tcl
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
 	cp $(KIT)/KLayout/asap7.lyp $(BUILD)/asap7.lyp
+	$(call run,split_wire_ends,tclsh flow/split_wire_ends.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(BUILD)/10_final.def $(BUILD)/10_final.stream.def)
 	$(call run,stream,env GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=pfb \
-	  -rd in_def=$(BUILD)/10_final.def -rd in_files='$(wildcard $(PLATFORM_DIR)/gds/*.gds)' -rd seal_file= \
+	  -rd in_def=$(BUILD)/10_final.stream.def -rd in_files='$(wildcard $(PLATFORM_DIR)/gds/*.gds)' -rd seal_file= \
 	  -rd out_file=$(BUILD)/10_final.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@if grep -q '^\[ERROR\]' $(LOGS)/stream.log; then grep '^\[ERROR\]' $(LOGS)/stream.log | head; exit 1; fi
+	@if grep -q 'Joining path' $(LOGS)/stream.log; then grep 'Joining path' $(LOGS)/stream.log | head; exit 1; fi
 	mv $(BUILD)/10_final.tmp.gds $@
 final: $(BUILD)/10_final.gds
 
