@@ -15,7 +15,40 @@ proc extract {} {
     write_spef $design(dir)/9_eco.spef
     read_spef -corner slow $design(dir)/9_eco.spef
     read_spef -corner fast $design(dir)/9_eco.spef
-    report_parasitic_annotation -report_unannotated
+    check_annotation
+}
+
+# A driver without parasitics is timed on pin loads alone. The clock tree's dummy loads (clkload*) drive no net
+# and a few unused inputs drive no cell, so those are listed and counted; any driver with a load stops the stage.
+proc check_annotation {} {
+    global design
+    set report $design(reports)/9_eco_unannotated.txt
+    report_parasitic_annotation -report_unannotated > $report
+    set block [ord::get_db_block]
+    set unloaded 0
+    set loaded {}
+    set partial 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Found (\d+) partially unannotated} $line -> partial]} { continue }
+        if {[regexp {^Found } $line] || [string trim $line] eq ""} { continue }
+        set name [string trim $line]
+        set term [$block findITerm $name]
+        if {$term eq "NULL"} { set term [$block findBTerm $name] }
+        if {$term eq "NULL"} { error "eco: unannotated driver $name is neither a pin nor a port" }
+        set net [$term getNet]
+        set loads 0
+        if {$net ne "NULL"} {
+            foreach pin [$net getITerms] { incr loads [expr {[$pin getIoType] in {INPUT INOUT}}] }
+            foreach port [$net getBTerms] { incr loads [expr {[$port getIoType] in {OUTPUT INOUT}}] }
+        }
+        if {$loads} { lappend loaded $name } else { incr unloaded }
+    }
+    close $file
+    puts "eco: $unloaded drivers without parasitics drive no load, [llength $loaded] with loads, $partial partly annotated"
+    if {[llength $loaded] || $partial} {
+        error "eco: drivers with loads but no parasitics: [lrange $loaded 0 9] (see $report)"
+    }
 }
 extract
 report_stage 9_eco_before
