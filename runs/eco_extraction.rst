@@ -42,7 +42,7 @@ Fix
 
 The stage no longer prints the bare count. flow/eco.tcl writes the list to ``reports/9_eco_unannotated.txt``,
 looks up each driver's net and stops with an error when a listed driver has a load or a driver is partly
-annotated. The stage, run on the same database at one thread (311 s, 4.3 GB)::
+annotated. The stage of commit 4110705, run on the same database at one thread (311 s, 4.3 GB)::
 
    eco: 1645 drivers without parasitics drive no load, 0 with loads, 0 partly annotated
    9_eco_before: slow corner wns -415.6 ps, tns -172523.3 ps; 146308 cells (21759 flops, 40049 buffers, 1213 clock gates), 11830 taps

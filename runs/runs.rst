@@ -357,3 +357,23 @@ in once the clock tree and routing exist.
      - not run
      - 52,804 (54%)
      - third_pass
+   * - ECO stage with the unannotated drivers looked up
+     - 4110705 on the third pass's 8_route
+     - 9_eco (no edits)
+     - -415.6 (same as sign-off)
+     - -172.5
+     -
+     -
+     -
+     - 52,783 (54%)
+     - eco_extraction
+   * - stream with split wire ends, LVS
+     - c13346a on the third pass's final database
+     - 10_final.gds
+     -
+     -
+     -
+     -
+     - LVS 6 of 7 items, 0 database shapes missing from the GDS, 1,307 shorts
+     -
+     - gds_stream
