@@ -1,11 +1,11 @@
-# Usage: tclsh flow/split_wire_ends.tcl TECH_LEF IN_DEF OUT_DEF
-#
-# The router ends some wires with a segment a few nanometres long whose end point carries an explicit extension
+# usage: tclsh flow/split_wire_ends.tcl TECH_LEF IN_DEF OUT_DEF
+
+# The router ends some wires with a segment a few nanometres long whose end point carries its own extension
 # (often 0). KLayout's DEF reader joins such a short end segment to its neighbour and gives the joined path the
 # short segment's extension, so the neighbour loses the half-width extension that OpenROAD gives it and the GDS
-# misses a few nanometres of metal. A segment with an explicit extension at a run's first or last point is
-# therefore written as a path of its own (NEW), which both readers take as the same metal.
-
+# misses a few nanometres of metal. Each run end with its own extension is therefore written as a path of its
+# own (NEW), which both readers take as the same metal.
+if {[llength $argv] != 3} { error "usage: split_wire_ends.tcl TECH_LEF IN_DEF OUT_DEF" }
 lassign $argv tech_lef in_def out_def
 
 # layers joined by each via

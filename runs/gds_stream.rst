@@ -50,13 +50,39 @@ joined, and both readers give it the same metal. On this DEF the script split 45
 the 26 that KLayout joins, since a split changes no metal. The Makefile stops the stream when its log holds a
 joined path (the log of the third pass holds 26).
 
-``make -o build/pfb/10_final.odb build/pfb/10_final.gds`` and ``signoff run signoff/pfb.toml --only lvs --out
-build/signoff/lvs -j 2`` at commit c13346a, on the third pass's final database::
+``make -o build/pfb/10_final.odb build/pfb/10_final.gds``, then ``signoff run signoff/pfb.toml --only lvs --out
+build/signoff/lvs -j 2`` and ``--only drc --out build/signoff/drc -j 2``, at commit c13346a on the third pass's
+final database::
 
    split_wire_ends: 452 path ends split off in 422 nets
    OPEN  lvs          6 of 7 items passed, 427 s
          gds/wires  0 wires, vias or pins of the database are missing from the GDS
          shorts     1307 shorts: VDD to VSS to _000592_ to _003094_, net20992 to tlp_data[379], ...
+   OPEN  drc          3 of 23 items passed, 3730 s
+         gds/wires  0 wires, vias or pins of the database are missing from the GDS
+
+Compared shape by shape with the GDS of the third pass (top cell, M1 to M7 and V1 to V6), the new GDS has 26
+pieces of M2 more, each 6 by 18 nm at one of the joined paths, and nothing less. The DRC markers in the 203
+windows are the same as before (58,345, every rule count unchanged), so the restored ends add no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Third pass final database
+     - GDS before
+     - GDS after
+   * - joined paths in the stream log
+     - 26
+     - 0
+   * - ``gds/wires`` in DRC and LVS
+     - 22 database shapes missing
+     - 0
+   * - DRC markers judged (203 windows)
+     - 58,345
+     - 58,345
+   * - LVS shorts
+     - 1,307
+     - 1,307
 
 VDD to VSS
 ----------
