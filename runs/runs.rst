@@ -374,6 +374,6 @@ in once the clock tree and routing exist.
      -
      -
      -
-     - LVS 6 of 7 items, 0 database shapes missing from the GDS, 1,307 shorts
+     - LVS 6 of 7 items (1,307 shorts), DRC 3 of 23 items (58,345 markers); 0 database shapes missing from the GDS
      -
      - gds_stream
