@@ -621,8 +621,8 @@ register.
        FDI output at the ``fdi_`` pins, credit link and AXI registers under
        the north pins
 
-A P or CPL block is two columns of two macros facing a 20 um channel that holds
-the queue data path. The west column is mirrored (``MY``) and the east column
+A P or CPL block is two columns of two macros facing a 26 um channel that holds
+the queue data path (see Channel tracks). The west column is mirrored (``MY``) and the east column
 is not (``R0``), so both pin edges face the channel. The west column holds
 ``lo`` (bits 255:0) and bank 0 is the lower row, in both halves. An NP block is
 one pair against the die edge with its channel between the two macros, and its
@@ -686,24 +686,28 @@ cross the macros on M5 to M7, since the macros obstruct M1 to M4 only.
      - 146
      - x 297 to 358, above the East region, on M5 and M7
    * - South
-     - ``clk``, ``rst_n``
-     - 2
-     - at the mouth of the P VC1 channel, x about 157.5
+     - ``clk``, ``rst_n``, ``scan_en``
+     - 3
+     - in the gap between the P VC1 and CPL VC1 blocks, x about 206
    * - South
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 33
      - x 297 to 358, below the East region, on M5 and M7
 
-``clk`` enters at the mouth of the P VC1 channel, where the lowest 10 um of the
-channel rows are kept for the bank gates. The clock root is then central in x
-and the gates drive their subtrees from the middle of the die.
+``clk`` enters on the south edge in the gap between the P VC1 and CPL VC1
+blocks, so that the clock trunk reaches the spine through rows that no memory
+pins crowd. The clock root is then central in x. In the first three passes it
+entered at the mouth of the P VC1 channel, the most crowded channel of the die,
+where the trunk shared the channel's tracks with the memory pins.
 
 Power grid
 ----------
 
 Standard cells take their supply from M1 and M2 rails along the rows. Narrow
-M5 and M6 straps run over the whole core and also reach the macros' M4 supply
-stripes through M5. Above them an M8 and M9 mesh carries the current, and its
+M5 straps run over the whole core and reach the macros' M4 supply stripes. The
+M6 straps run between the macros and stop at their edges, because M6 is the
+only horizontal layer over a macro and the straps took 14% of its tracks
+there. Above them an M8 and M9 mesh carries the current, and its
 M9 straps are the block's supply pins. M7 carries signals only, apart from the
 via stacks from M6 to M8. The static IR drop is limited to 3% of the supply on
 each rail, with 3 mW for each macro at full rate. At the typical corner (0.7 V)
@@ -794,6 +798,20 @@ the 512-bit datapaths. One descriptor entry is about 1% of the cells, so no
 depth in range comes near 51,000, and ``DESC_DEPTH`` is 6, the nearest. The
 planned size is corrected to the measured count, as the plan requires, and the
 count after the clock tree and hold repair replaces it when that run exists.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+A channel of a two-bank block carries north and south, past its bank boundary,
+the outer bank's read data and the write data, address and controls that both
+banks share. In the global route of the third pass that was 891 to 1,010 nets
+at the bank boundary of each P and CPL channel, and 334 and 608 at the middle
+of the NP channels. At 20 um a channel has 555 M3, 416 M5 and 312 M7 tracks.
+The router keeps a quarter of M3 and a tenth of M5 and M7, and the M5 and M7
+straps take about 8%, which leaves about 1,020, so the P VC1 channel was full.
+The P and CPL channels are 26 um wide, where the same nets take about 76% of
+the tracks, and the NP channels stay at 20 um. The die grows by 12 um to 402 by
+260 um (104,520 um2).
 
 Spine tracks
 ~~~~~~~~~~~~

@@ -13,10 +13,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc dbu {microns} { return [expr {round($microns * $::dbu)}] }
 
-# outline, 3:2, at about 49% utilization when placed
-# The 420 by 280 um die took the global route overflow from 69,717 to 30,723 but cost about 180 ps of setup on
-# every long path, and neither die routes, so the smaller one stays until the spine carries fewer nets.
-set die_width 390.0
+# outline, at about 47% utilization when placed
+# The die is 12 um wider than the 390 um of the first three passes, which the wider P and CPL channels take.
+set die_width 402.0
 set die_height 260.0
 # The core's bottom and top edges, against which the memories stand, lie on multiples of 2.16 um (eight rows,
 # 45 M4 tracks), so that the memories' M4 pins lie on the M4 tracks. Half a track off, the router found no legal
@@ -42,10 +41,15 @@ set row_height 0.27
 # (one bank) sit against the north and south edges, with their data path overflowing into the rows inside them.
 set macro_width 33.25
 set macro_height 46.8
-set channel 20.0
-set east_region 295.0
-set block_width [expr {2 * $macro_width + $channel}]
-set block_gap [expr {($east_region - $core_left - 3 * $block_width) / 2}]
+# A P or CPL channel carries about 1,010 nets north and south past its bank boundary: the outer bank's read data
+# and the write data and address shared by both banks. At 20 um its M3, M5 and M7 tracks, less the router's
+# reserve and the straps, hold about 1,020, so it is widened to 26 um, where the same nets take 76%. An NP
+# channel carries about 610 and keeps 20 um.
+set channel [dict create np 20.0 p 26.0 cpl 26.0]
+set east_region 307.0
+set block_width {}
+dict for {class width} $channel { dict set block_width $class [expr {2 * $macro_width + $width}] }
+set block_gap [expr {($east_region - $core_left - [tcl::mathop::+ {*}[dict values $block_width]]) / 2}]
 if {$block_gap < 14.0} { error "floorplan: $block_gap um between queue blocks leaves rows without taps" }
 
 # write bus
@@ -61,8 +65,8 @@ set south_upper [expr {$core_bottom + $macro_height}]
 
 # columns, from the west: NP, P, CPL
 set block_x [dict create np $core_left]
-dict set block_x p [expr {$core_left + $block_width + $block_gap}]
-dict set block_x cpl [expr {$core_left + 2 * ($block_width + $block_gap)}]
+dict set block_x p [expr {$core_left + [dict get $block_width np] + $block_gap}]
+dict set block_x cpl [expr {[dict get $block_x p] + [dict get $block_width p] + $block_gap}]
 
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -71,7 +75,7 @@ foreach inst [$block getInsts] {
         error "floorplan: macro $name is not a queue memory"
     }
     set x [dict get $block_x $class]
-    if {$half eq "hi"} { set x [expr {$x + $macro_width + $channel}] }
+    if {$half eq "hi"} { set x [expr {$x + $macro_width + [dict get $channel $class]}] }
     set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
     if {$class eq "np"} {
         if {$bank != 0} { error "floorplan: NP queue $name has a second bank" }
@@ -155,15 +159,17 @@ spread_pins [concat [lrange $fdi_data 0 255] $fdi_control [lrange $fdi_data 256 
 set north_pins [concat [pin_list crd_*] [pin_list aclk] [pin_list aresetn] [pin_list axi_*]]
 spread_pins $north_pins north [expr {$east_region + 1.0}] [expr {$core_right - 1.0}]
 
-# clock, reset and scan enable, south, at the mouth of the P VC1 channel where the bank gates sit
-set p_channel [expr {[dict get $block_x p] + $macro_width + $channel / 2}]
-spread_pins [concat [pin_list rst_n] [pin_list clk] [pin_list scan_en]] south [expr {$p_channel - 1.5}] [expr {$p_channel + 1.5}]
+# clock, reset and scan enable, south, in the gap between the P and CPL blocks
+# The clock trunk then runs north to the spine through rows that no memory pins crowd. The P VC1 channel, where
+# it entered before, is the most crowded channel of the die.
+set clock_x [expr {[dict get $block_x cpl] - $block_gap / 2}]
+spread_pins [concat [pin_list rst_n] [pin_list clk] [pin_list scan_en]] south [expr {$clock_x - 1.5}] [expr {$clock_x + 1.5}]
 
 # scan chains, south; chains 0 to 14 cover the core from west to east, chain 15 the aclk registers in the east
 set chain_width [expr {($core_right - $core_left) / 15.0}]
 for {set chain 0} {$chain < 16} {incr chain} {
     set center [expr {$chain < 15 ? $core_left + ($chain + 0.5) * $chain_width : $core_right - 4.0}]
-    if {abs($center - $p_channel) < 3.0} { set center [expr {$p_channel + 3.0}] }
+    if {abs($center - $clock_x) < 3.0} { set center [expr {$clock_x + 3.0}] }
     spread_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] south [expr {$center - 1.0}] [expr {$center + 1.0}]
 }
 foreach term [$block getBTerms] {

@@ -8,8 +8,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Rails on M1 and M2, narrow M5 and M6 straps that also cross the memories, and an M7 to M9 mesh whose M9 straps
-# are the block's supply pins. M8 and M9 carry no signals.
+# Rails on M1 and M2, narrow M5 straps that also cross the memories, M6 straps between them, and an M7 to M9
+# mesh whose M9 straps are the block's supply pins. M8 and M9 carry no signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -32,7 +32,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name memories -macro -cells fakeram7_64x256 -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# M6 straps stop at the memories. M6 is the one horizontal layer over a memory, and the straps took 14% of its
+# tracks there. The memories draw their supply through the M5 straps onto their M4 stripes, which the M6 straps
+# outside the memories feed. pdngen cuts its straps at obstructions, so each memory gets an M6 obstruction for
+# the grid's sake alone.
+set m6 [[ord::get_db_tech] findLayer M6]
+set strap_stops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend strap_stops [odb::dbObstruction_create [ord::get_db_block] $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 pdngen
+
+foreach obstruction $strap_stops { odb::dbObstruction_destroy $obstruction }
 
 source flow/check_supply.tcl
 

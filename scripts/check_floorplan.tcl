@@ -180,17 +180,17 @@ foreach term [$block getBTerms] {
 }
 result pin_edges $pins_ok "$pin_count signal pins on their interface's edge"
 
-# clk at the mouth of the P VC1 channel
+# clk on the south edge, in the gap between the P VC1 and CPL VC1 blocks
 set clk_ok 0
 set clk_term [$block findBTerm clk]
-if {$clk_term ne "NULL" && [dict exists $macros p1 0 lo] && [dict exists $macros p1 0 hi]} {
+if {$clk_term ne "NULL" && [dict exists $macros p1 0 hi] && [dict exists $macros cpl1 0 lo]} {
     set box [[lindex [$clk_term getBPins] 0] getBBox]
-    set west [[[dict get $macros p1 0 lo] getBBox] xMax]
-    set east [[[dict get $macros p1 0 hi] getBBox] xMin]
+    set west [[[dict get $macros p1 0 hi] getBBox] xMax]
+    set east [[[dict get $macros cpl1 0 lo] getBBox] xMin]
     set clk_ok [expr {[edge_of $clk_term] eq "south" && [$box xMin] >= $west && [$box xMax] <= $east}]
-    set detail "clk at x [um [$box xMin]], channel [um $west] to [um $east]"
+    set detail "clk at x [um [$box xMin]], gap [um $west] to [um $east]"
 } else {
-    set detail "clk or the P VC1 memories missing"
+    set detail "clk or the P VC1 and CPL VC1 memories missing"
 }
 result clk_pin $clk_ok $detail
 
