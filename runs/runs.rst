@@ -357,3 +357,13 @@ in once the clock tree and routing exist.
      - not run
      - 52,804 (54%)
      - third_pass
+   * - channels 26 um, clock entry in the P-CPL gap, no M6 straps over the memories, run A
+     - 0924a69 on the netlist of 7b79f1b
+     - 7_grt
+     - -188.9
+     - -6.29
+     - 7,569 hold cells; -158.5 ps (worst, global-route parasitics); 9 port registers over 58.8 ps at SS, 5 at FF
+     - 5 (M2 2, M6 3)
+     - not run
+     -
+     - channels
