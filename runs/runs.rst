@@ -387,3 +387,13 @@ in once the clock tree and routing exist.
      - LVS 6 of 7 items (1,307 shorts), DRC 3 of 23 items (58,345 markers); 0 database shapes missing from the GDS
      -
      - gds_stream
+   * - channels 26 um, clock entry in the P-CPL gap, no M6 straps over the memories, run A
+     - 0924a69 on the netlist of 7b79f1b
+     - 7_grt
+     - -188.9
+     - -6.29
+     - 7,569 hold cells; -158.5 ps (worst, global-route parasitics); 9 port registers over 58.8 ps at SS, 5 at FF
+     - 5 (M2 2, M6 3)
+     - not run
+     -
+     - channels
