@@ -111,9 +111,16 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 route: $(BUILD)/8_route.odb
 
-# engineering change on the routed database, empty while flow/eco_fixes.tcl lists no edit
-$(STAMPS)/eco.sha: $(BUILD)/8_route.odb flow/setup.tcl flow/eco.tcl flow/eco_fixes.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
-	$(stamp)
+# parasitics of the routed database, in a session of their own since extraction drops the router's patches
+$(BUILD)/8_route.spef: $(BUILD)/8_route.odb flow/setup.tcl flow/extract.tcl
+	$(call run,extract,STAGE=8_route $(OPENROAD) flow/extract.tcl)
+
+# engineering change on the routed database: slew, setup and hold repair, the hand edits of flow/eco_fixes.tcl,
+# and a new route of the nets that changed
+$(STAMPS)/eco.sha: $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/setup.tcl flow/eco.tcl flow/eco_fixes.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } | cmp -s - $@ \
+	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 eco: $(BUILD)/9_eco.odb

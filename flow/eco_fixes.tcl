@@ -1,2 +1,1 @@
-# edits of the current round, as plain commands; the last line returns the touched nets
-list
+# hand edits of the current round, as plain commands; the stage finds the cells and nets that they change
