@@ -90,6 +90,13 @@ step_done "routed state"
 # hand edits of this round, if any
 source flow/eco_fixes.tcl
 
+# constants
+# Synthesis gives each constant one tie cell, whose net then runs across the block (1,011 ps of slew at the far
+# loads of the tie-low net on the third pass), so every load gets a tie cell of its own.
+repair_tie_fanout [join $platform(tie_low) /]
+repair_tie_fanout [join $platform(tie_high) /]
+step_done "tie cells"
+
 # slew and capacitance
 # Each net that repair changes takes parasitics estimated from its placement, and every other net keeps its
 # extracted ones. Estimates from the router's incremental mode would see detours, but repair_design stops on
