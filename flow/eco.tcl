@@ -9,7 +9,8 @@ proc step_done {name} {
     set channel [open /proc/self/status]
     regexp {VmHWM:\s+(\d+)} [read $channel] -> peak
     close $channel
-    puts [format "eco: %s done at %d s, peak memory %.1f GB" $name [expr {[clock seconds] - $::eco_start}] [expr {$peak / 1048576.0}]]
+    set seconds [expr {[clock seconds] - $::eco_start}]
+    puts [format "eco: %s done at %d s, peak memory %.1f GB" $name $seconds [expr {$peak / 1048576.0}]]
 }
 
 # slack, violating endpoints, slew and capacitance at each corner

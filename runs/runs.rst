@@ -357,3 +357,13 @@ in once the clock tree and routing exist.
      - not run
      - 52,804 (54%)
      - third_pass
+   * - ECO stage on the third pass's 8_route, detailed route left out (``ECO_ROUTE=0``)
+     - dfce3f0 on the third pass's 8_route
+     - 9_eco, repaired and routed globally
+     - -80.1 (from -415.6)
+     - -0.29
+     - +5.8 ps at SS, +5.0 ps at FF; 2,089 hold buffers
+     - not read
+     - not run
+     - 53,517 (54%)
+     - eco_stage
