@@ -118,8 +118,10 @@ The trial took 912 s at 2 threads with a peak of 7.0 GB, after 101 s for the ext
      - 53,517 um2 (54%)
 
 Slew repair alone took setup from -415.6 to -277.1 ps. Setup repair works on the worst tenth of the endpoints,
-as in the global route stage, and stops at ``u_q_np0.select_hdr`` (-80.1 ps), whose paths have not been read
-yet. Hold was worse after setup repair (-178.6 ps, from -147.6 ps), which swapped 671 cells to LVT. Hold repair
+as in the global route stage, and stops at ``u_q_np0.select_hdr`` (-80.1 ps). That path starts at
+``u_q_p0.avail`` and runs through 24 cells, its launch clock arrives 189.5 ps after the capture clock (728.9 ps
+against 539.4 ps), and one routed net on it (``wire2051`` to ``wire2050``) has 246 ps of slew and 80 ps of wire
+delay. Hold was worse after setup repair (-178.6 ps, from -147.6 ps), which swapped 671 cells to LVT. Hold repair
 cost no setup: slack, TNS and the 14 endpoints at SS are the same before and after it. Its 2,089 buffers mend
 the shift paths of the CPL VC0 and P VC0 queues, the worst before repair (``u_q_p0.hdr_data[463]`` at -147.6 ps
 at FF), together with the capture paths.
@@ -186,4 +188,4 @@ including the retry on DRT-1231 that the sign-off's notes describe, is untested.
 SPEFs in one session, which the stage does after the route, was tried, with ``8_route.spef`` read twice: slack
 stayed the same at both corners and the session grew from 4.9 to 6.0 GB. The figures after repair rest on
 placement estimates for the 32,644 nets whose wires were removed and have not been confirmed by an extraction.
-The remaining setup miss at ``u_q_np0.select_hdr`` has not been analysed. No sign-off check ran on the result.
+No sign-off check ran on the result.
