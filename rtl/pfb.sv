@@ -110,6 +110,7 @@ module pfb
   logic flush;
   logic out_room;
   logic out_empty;
+  logic flush_next;
 
   // ingress
   logic [511:0] wr_data_vc0;
@@ -118,12 +119,15 @@ module pfb
   logic [6:0] wr_addr_vc1;
   logic [5:0] wr_valid;
   logic [5:0] wr_ready;
+  logic [5:0] write_coming;
   logic [5:0] desc_push;
   desc_t desc_in;
   logic [1:0][DESC_DEPTH-1:0] p_entry_valid;
   logic [1:0][DESC_DEPTH-1:0][15:0] p_entry_src;
+  logic release_coming;
   logic [5:0] release_valid;
   logic [6:0] release_beats;
+  logic grant_coming;
   grant_t grant;
   logic [6:0] grant_beats;
   logic [3:0] grant_end_dw;
@@ -140,6 +144,8 @@ module pfb
   ) u_ingress (
     .clk(clk),
     .rst_core_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
+    .scan_en(scan_en),
     .west_open(west_open),
     .tlp_valid(tlp_valid),
     .tlp_data(tlp_data),
@@ -160,13 +166,16 @@ module pfb
     .wr_addr_vc1(wr_addr_vc1),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
+    .write_coming(write_coming),
     .desc_push(desc_push),
     .desc_in(desc_in),
     .p_entry_valid(p_entry_valid),
     .p_entry_src(p_entry_src),
+    .release_coming(release_coming),
     .release_valid(release_valid),
     .release_beats(release_beats),
     .grant(grant),
+    .grant_coming(grant_coming),
     .ingress_idle(ingress_idle),
     .ev_tlp_in(ev_tlp_in),
     .ev_error(ev_error)
@@ -191,7 +200,9 @@ module pfb
   ) u_q_p0 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
     .scan_en(scan_en),
+    .write_coming(write_coming[Q_P0]),
     .wr_valid(wr_valid[Q_P0]),
     .wr_addr(wr_addr_vc0),
     .wr_data(wr_data_vc0),
@@ -215,7 +226,9 @@ module pfb
   ) u_q_np0 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
     .scan_en(scan_en),
+    .write_coming(write_coming[Q_NP0]),
     .wr_valid(wr_valid[Q_NP0]),
     .wr_addr(wr_addr_vc0[5:0]),
     .wr_data(wr_data_vc0),
@@ -239,7 +252,9 @@ module pfb
   ) u_q_cpl0 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
     .scan_en(scan_en),
+    .write_coming(write_coming[Q_CPL0]),
     .wr_valid(wr_valid[Q_CPL0]),
     .wr_addr(wr_addr_vc0),
     .wr_data(wr_data_vc0),
@@ -263,7 +278,9 @@ module pfb
   ) u_q_p1 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
     .scan_en(scan_en),
+    .write_coming(write_coming[Q_P1]),
     .wr_valid(wr_valid[Q_P1]),
     .wr_addr(wr_addr_vc1),
     .wr_data(wr_data_vc1),
@@ -287,7 +304,9 @@ module pfb
   ) u_q_np1 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
     .scan_en(scan_en),
+    .write_coming(write_coming[Q_NP1]),
     .wr_valid(wr_valid[Q_NP1]),
     .wr_addr(wr_addr_vc1[5:0]),
     .wr_data(wr_data_vc1),
@@ -311,7 +330,9 @@ module pfb
   ) u_q_cpl1 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
     .scan_en(scan_en),
+    .write_coming(write_coming[Q_CPL1]),
     .wr_valid(wr_valid[Q_CPL1]),
     .wr_addr(wr_addr_vc1),
     .wr_data(wr_data_vc1),
@@ -356,7 +377,9 @@ module pfb
     ) u_desc_fifo (
       .clk(clk),
       .rst_sync_n(rst_core_n),
+      .rst_next_n(rst_delay_n),
       .scan_en(scan_en),
+      .write_coming(write_coming[q]),
       .push(desc_push[q]),
       .push_desc(desc_in),
       .grant_pop(grant_pop[q]),
@@ -385,6 +408,9 @@ module pfb
       .entry_src(entry_src[q])
     );
   end
+
+  // a grant needs a valid descriptor head, so none comes in the cycle after every FIFO is empty
+  assign grant_coming = |head_valid;
 
   // only the posted FIFOs feed the source ID match at ingress
   logic unused_entries;
@@ -480,12 +506,15 @@ module pfb
 
   // read engine and select register
   stream_t stream;
+  logic stream_coming;
   logic read_idle;
 
   pfb_read_engine u_read_engine (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
     .scan_en(scan_en),
+    .grant_coming(grant_coming),
     .grant(grant),
     .grant_beats(grant_beats),
     .grant_end_dw(grant_end_dw),
@@ -493,6 +522,7 @@ module pfb
     .grant_single(grant_single),
     .grant_room(grant_room),
     .flush(flush),
+    .flush_next(flush_next),
     .out_room(out_room),
     .avail(avail),
     .rd_data(rd_data),
@@ -506,6 +536,8 @@ module pfb
     .release_valid(release_valid),
     .release_beats(release_beats),
     .stream(stream),
+    .stream_coming(stream_coming),
+    .release_coming(release_coming),
     .idle(read_idle)
   );
 
@@ -523,6 +555,7 @@ module pfb
   logic [511:0] pack_second_data;
   logic [2:0] pack_second_ends;
   logic pack_empty;
+  logic pack_busy;
   logic [2:0] ev_tlp_out;
   logic ev_flit;
   logic [7:0] ev_drop;
@@ -530,6 +563,9 @@ module pfb
   pfb_cpl_shape u_cpl_shape (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
+    .scan_en(scan_en),
+    .stream_coming(stream_coming),
     .stream(stream),
     .flush(flush),
     .cfg_mps(cfg_mps),
@@ -544,7 +580,11 @@ module pfb
   pfb_packer u_packer (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
+    .scan_en(scan_en),
     .flush(flush),
+    .flush_next(flush_next),
+    .stream_valid(stream.valid),
     .shape_valid(shape_valid),
     .shape_data(shape_data),
     .shape_first_dw(shape_first_dw),
@@ -557,12 +597,15 @@ module pfb
     .pack_second(pack_second),
     .pack_second_data(pack_second_data),
     .pack_second_ends(pack_second_ends),
-    .pack_empty(pack_empty)
+    .pack_empty(pack_empty),
+    .pack_busy(pack_busy)
   );
 
   pfb_fdi_tx u_fdi_tx (
     .clk(clk),
     .rst_core_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
+    .scan_en(scan_en),
     .east_open(east_open),
     .pack_valid(pack_valid),
     .pack_data(pack_data),
@@ -571,6 +614,7 @@ module pfb
     .pack_second_data(pack_second_data),
     .pack_second_ends(pack_second_ends),
     .pack_empty(pack_empty),
+    .pack_busy(pack_busy),
     .shape_valid(shape_valid),
     .stream_valid(stream.valid),
     .out_hungry(out_hungry),
@@ -588,6 +632,7 @@ module pfb
     .link_enter(link_enter),
     .credits_kept(credits_kept),
     .flush(flush),
+    .flush_next(flush_next),
     .ev_tlp_out(ev_tlp_out),
     .ev_flit(ev_flit),
     .ev_drop(ev_drop),

@@ -3,6 +3,9 @@ module pfb_cpl_shape
 (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic rst_next_n,
+  input  logic scan_en,
+  input  logic stream_coming,
   input  stream_t stream,
   input  logic flush,
   input  logic [1:0] cfg_mps,
@@ -69,8 +72,23 @@ module pfb_cpl_shape
     end
   end
 
-  // shape register
+  // shape clock, open for the cycle after a beat may enter the select register or stands in it, and after reset
+  logic shape_open;
+  logic shape_clk;
+
   always_ff @(posedge clk) begin
+    shape_open <= !rst_next_n || !rst_sync_n || stream_coming || stream.valid;
+  end
+
+  pfb_clock_gate u_shape_gate (
+    .clk(clk),
+    .enable(shape_open),
+    .scan_en(scan_en),
+    .gated_clk(shape_clk)
+  );
+
+  // shape register
+  always_ff @(posedge shape_clk) begin
     if (!rst_sync_n) begin
       shape_valid <= 1'b0;
     end else begin
@@ -78,7 +96,7 @@ module pfb_cpl_shape
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shape_clk) begin
     if (stream.valid) begin
       shape_data <= data_next;
       shape_first_dw <= stream.first_dw;
@@ -86,5 +104,20 @@ module pfb_cpl_shape
       shape_eop <= stream.eop;
     end
   end
+
+  // no register behind the shape clock would load while it is shut; checks start after the first reset, since
+  // flops come up in any state, and the start value only serves simulation
+  logic reset_seen = 1'b0;
+  logic would_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign would_load = !rst_sync_n || stream.valid || shape_valid;
+
+  shape_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !shape_open));
 
 endmodule

@@ -6,8 +6,10 @@ module pfb_desc_fifo
 ) (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic rst_next_n,
   input  logic scan_en,
 
+  input  logic write_coming,
   input  logic push,
   input  desc_t push_desc,
   input  logic grant_pop,
@@ -142,8 +144,19 @@ module pfb_desc_fifo
     assign push_ready = 1'b1;
   end
 
+  // FIFO clock over every register of the FIFO, opened a cycle ahead of any load by fifo_open below
+  logic fifo_open;
+  logic fifo_clk;
+
+  pfb_clock_gate u_fifo_gate (
+    .clk(clk),
+    .enable(fifo_open),
+    .scan_en(scan_en),
+    .gated_clk(fifo_clk)
+  );
+
   // control state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fifo_clk) begin
     if (!rst_sync_n) begin
       valid <= '0;
       ready <= '0;
@@ -158,7 +171,7 @@ module pfb_desc_fifo
     logic entry_clk;
 
     pfb_clock_gate u_gate (
-      .clk(clk),
+      .clk(fifo_clk),
       .enable(pop | slot[i]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
@@ -197,7 +210,7 @@ module pfb_desc_fifo
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge fifo_clk) begin
         if (!rst_sync_n) begin
           wait_count[i] <= '0;
         end else if (kept[i] | slot[i]) begin
@@ -276,7 +289,7 @@ module pfb_desc_fifo
     assign head_coming = kept[0] ? kept_entry[0] : push_desc;
     assign next_coming = kept[1] ? kept_entry[1] : push_desc;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fifo_clk) begin
       if (pop | slot[0] | slot[1]) begin
         head_first_need <= reserved({1'b0, head_coming.need_first}, reserve);
         next_first_need <= reserved({1'b0, next_coming.need_first}, reserve);
@@ -285,7 +298,7 @@ module pfb_desc_fifo
 
     // a non-posted head that holds the pool reservation keeps only the posted reserve
     if (KIND == 1) begin : g_reserving
-      always_ff @(posedge clk) begin
+      always_ff @(posedge fifo_clk) begin
         if (pop | slot[0] | slot[1]) begin
           head_first_need_reserving <= reserved({1'b0, head_coming.need_first}, posted_reserve);
           next_first_need_reserving <= reserved({1'b0, next_coming.need_first}, posted_reserve);
@@ -297,7 +310,7 @@ module pfb_desc_fifo
     end
 
     if (KIND == 2) begin : g_pieces
-      always_ff @(posedge clk) begin
+      always_ff @(posedge fifo_clk) begin
         if (pop | slot[0] | slot[1]) begin
           head_mid_need <= reserved({4'd0, head_coming.need_mid}, reserve);
           head_last_need <= reserved({4'd0, head_coming.need_last}, reserve);
@@ -312,6 +325,29 @@ module pfb_desc_fifo
   end
 
   assign entry_valid = valid;
+
+  // The FIFO clock opens for the cycle after a write that the ingress may present to the queue (a push comes with
+  // the write of a start beat), after any valid entry (only a valid head is granted and popped, and only valid
+  // entries count down), and after reset. An empty FIFO with no write coming loads nothing.
+  always_ff @(posedge clk) begin
+    fifo_open <= !rst_next_n || !rst_sync_n || write_coming || |valid;
+  end
+
+  // no register behind the FIFO clock would load while it is shut; checks start after the first reset, since
+  // flops come up in any state, and the start value only serves simulation
+  logic reset_seen = 1'b0;
+  logic would_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign would_load = !rst_sync_n || pop || |slot || ((KIND != 0) && |kept) || ((kept | slot) != valid)
+                      || (((kept & now_ready) | (slot & {DESC_DEPTH{push_ready}})) != ready);
+
+  fifo_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !fifo_open));
 
   for (genvar i = 0; i < DESC_DEPTH; i++) begin : g_src
     assign entry_src[i] = entry[i].src_id;

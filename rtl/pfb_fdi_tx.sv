@@ -3,6 +3,8 @@ module pfb_fdi_tx #(
 ) (
   input  logic clk,
   input  logic rst_core_n,
+  input  logic rst_next_n,
+  input  logic scan_en,
   input  logic east_open,
   input  logic pack_valid,
   input  logic [511:0] pack_data,
@@ -11,6 +13,7 @@ module pfb_fdi_tx #(
   input  logic [511:0] pack_second_data,
   input  logic [2:0] pack_second_ends,
   input  logic pack_empty,
+  input  logic pack_busy,
   input  logic shape_valid,
   input  logic stream_valid,
   output logic out_hungry,
@@ -28,6 +31,7 @@ module pfb_fdi_tx #(
   output logic link_enter,
   output logic credits_kept,
   output logic flush,
+  output logic flush_next,
   output logic [2:0] ev_tlp_out,
   output logic ev_flit,
   output logic [7:0] ev_drop,
@@ -81,7 +85,7 @@ module pfb_fdi_tx #(
   logic [2:0] push_ends;
   logic write_first;
   logic write_second;
-  logic [POINTER_BITS-1:0] write_pointer_second;
+  logic [POINTER_BITS-1:0] write_pointer_next;
   logic [COUNT_BITS-1:0] fifo_count_next;
   logic skid_valid_next;
   logic out_valid_next;
@@ -124,19 +128,57 @@ module pfb_fdi_tx #(
 
   assign write_second = !bypass && pack_second;
 
-  assign write_pointer_second = write_pointer + POINTER_BITS'(1);
+  assign write_pointer_next = write_pointer + POINTER_BITS'(write_first) + POINTER_BITS'(write_second);
 
   assign fifo_count_next = fifo_count + COUNT_BITS'(write_first) + COUNT_BITS'(write_second) - COUNT_BITS'(push_from_fifo);
 
-  always_ff @(posedge clk) begin
+  // output clock over the FIFO, skid, output register and their counts, opened a cycle ahead of any load by
+  // path_open below; the link state, events and outstanding count stay on clk
+  logic path_open;
+  logic path_clk;
+
+  pfb_clock_gate u_path_gate (
+    .clk(clk),
+    .enable(path_open),
+    .scan_en(scan_en),
+    .gated_clk(path_clk)
+  );
+
+  always_ff @(posedge path_clk) begin
     if (!rst_core_n || flush) begin
       read_pointer <= '0;
       write_pointer <= '0;
       fifo_count <= '0;
     end else begin
       read_pointer <= read_pointer + POINTER_BITS'(push_from_fifo);
-      write_pointer <= write_pointer + POINTER_BITS'(write_first) + POINTER_BITS'(write_second);
+      write_pointer <= write_pointer_next;
       fifo_count <= fifo_count_next;
+    end
+  end
+
+  // a beat can reach the output path in the next cycle only from the FIFO, the skid or the stages behind them
+  logic upstream;
+
+  assign upstream = shape_valid || pack_busy;
+
+  // The packer's beats settle too late for a clock gate, so each entry's gate opens a cycle ahead when the entry
+  // will be one of the two free ones at the write pointer while the packer holds data. An entry that opens but
+  // is not written stays free, so the beat it takes is never read.
+  logic [FIFO_DEPTH-1:0] fifo_open;
+  logic [FIFO_DEPTH-1:0] fifo_open_next;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo_open
+    assign fifo_open_next[i] = upstream
+                               && (((write_pointer_next == POINTER_BITS'(i)) && (fifo_count_next < COUNT_BITS'(FIFO_DEPTH)))
+                                   || ((write_pointer_next + POINTER_BITS'(1) == POINTER_BITS'(i))
+                                       && (fifo_count_next < COUNT_BITS'(FIFO_DEPTH - 1))));
+  end
+
+  always_ff @(posedge path_clk) begin
+    if (!rst_core_n || flush) begin
+      fifo_open <= '0;
+    end else begin
+      fifo_open <= fifo_open_next;
     end
   end
 
@@ -149,21 +191,22 @@ module pfb_fdi_tx #(
     assign takes_first[i] = (write_pointer == POINTER_BITS'(i)) && !bypass_open;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if ((write_first && (write_pointer == POINTER_BITS'(i))) || (write_second && (write_pointer_second == POINTER_BITS'(i)))) begin
+      if (fifo_open[i]) begin
         fifo_data[i] <= takes_first[i] ? pack_data : pack_second_data;
         fifo_ends[i] <= takes_first[i] ? pack_ends : pack_second_ends;
       end
     end
   end
 
-  // output register and skid: only these see fdi_pl_trdy
+  // output register and skid: only these see fdi_pl_trdy, and they hold by multiplexer behind a gate that opens
+  // while a beat is anywhere behind them, so that no gate enable waits for fdi_pl_trdy
   assign skid_valid_next = skid_valid ? !out_free : (push && !out_free);
 
   assign out_valid_next = out_free ? (skid_valid || push) : 1'b1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     if (!rst_core_n || flush) begin
       skid_valid <= 1'b0;
       out_valid <= 1'b0;
@@ -173,18 +216,72 @@ module pfb_fdi_tx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && !out_free) begin
+  logic out_open;
+  logic out_open_next;
+  logic out_clk;
+
+  assign out_open_next = skid_valid || !fifo_empty || upstream;
+
+  always_ff @(posedge path_clk) begin
+    out_open <= out_open_next;
+  end
+
+  pfb_clock_gate u_out_gate (
+    .clk(path_clk),
+    .enable(out_open),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  // an empty skid takes every beat, and holds it only when it was pushed
+  always_ff @(posedge out_clk) begin
+    if (!skid_valid) begin
       skid_data <= push_data;
       skid_ends <= push_ends;
     end
   end
 
   // the packer's beat takes the last select, from flops, since it settles late
-  always_ff @(posedge clk) begin
-    if (out_free && (skid_valid || push)) begin
-      fdi_lp_data <= bypass_open ? pack_data : (skid_valid ? skid_data : fifo_data[read_pointer]);
+  logic beat_ready;
+  logic [511:0] out_data_next;
+
+  assign beat_ready = skid_valid || push;
+
+  assign out_data_next = bypass_open ? pack_data : (skid_valid ? skid_data : fifo_data[read_pointer]);
+
+  always_ff @(posedge out_clk) begin
+    if (out_free && beat_ready) begin
       out_ends <= bypass_open ? pack_ends : (skid_valid ? skid_ends : fifo_ends[read_pointer]);
+    end
+  end
+
+  // Each DW of the output register loads from its own copies of the output valid and present flops, so that
+  // fdi_pl_trdy drives 16 selects placed beside their flops rather than one select spread over the east edge.
+  // keep: the copies equal out_valid and present in every cycle, and synthesis would otherwise merge them.
+  localparam int OUT_SLICES = 16;
+
+  for (genvar s = 0; s < OUT_SLICES; s++) begin : g_out_slice
+    logic slice_empty;
+    logic slice_present;
+    logic load;
+
+    (* keep *)
+    always_ff @(posedge path_clk) begin
+      if (!rst_core_n || flush) begin
+        slice_empty <= 1'b1;
+        slice_present <= 1'b0;
+      end else begin
+        slice_empty <= !out_valid_next;
+        slice_present <= present_next;
+      end
+    end
+
+    assign load = (slice_empty || (slice_present && fdi_pl_trdy)) && beat_ready;
+
+    always_ff @(posedge out_clk) begin
+      if (load) begin
+        fdi_lp_data[32 * s +: 32] <= out_data_next[32 * s +: 32];
+      end
     end
   end
 
@@ -195,7 +292,7 @@ module pfb_fdi_tx #(
 
   assign present_next = active && !error_hold && ((present && !fdi_pl_trdy) || (out_valid_next && !stall_block));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     if (!rst_core_n || flush) begin
       present <= 1'b0;
       sent_beats <= 2'd0;
@@ -241,6 +338,8 @@ module pfb_fdi_tx #(
   // a core reset, or Active left without the acknowledge, leaves the adapter's flit and credit counts stale, so
   // fdi_lp_linkerror is held until the link has been through Reset, LinkError or Disabled, and returns count
   // only from a reload to the next loss
+  assign flush_next = left_unacked || (link_loss && !link_down_before);
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       error_hold <= 1'b1;
@@ -253,7 +352,7 @@ module pfb_fdi_tx #(
       error_hold <= (error_hold || left_unacked) && !link_loss;
       credits_kept <= (credits_kept || link_enter) && !link_loss && !left_unacked;
       stall_ack <= stall_request && (sent_beats == 2'd0) && !present;
-      flush <= left_unacked || (link_loss && !link_down_before);
+      flush <= flush_next;
       link_enter <= entry && !error_hold && !credits_kept;
       link_sending <= active && !error_hold && credits_kept && !stall_ack && !entry && !link_enter;
     end
@@ -301,7 +400,11 @@ module pfb_fdi_tx #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic hungry_next;
+
+  assign hungry_next = (fifo_count_next == '0) && !skid_valid_next;
+
+  always_ff @(posedge path_clk) begin
     if (!rst_core_n || flush) begin
       occupancy <= '0;
       out_room <= 1'b0;
@@ -309,12 +412,12 @@ module pfb_fdi_tx #(
     end else begin
       occupancy <= occupancy_next;
       out_room <= room_next;
-      out_hungry <= (fifo_count_next == '0) && !skid_valid_next;
+      out_hungry <= hungry_next;
     end
   end
 
   // the read engine registers out_room once more before it starts a read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     if (!rst_core_n) begin
       room_before <= 1'b0;
     end else begin
@@ -323,5 +426,39 @@ module pfb_fdi_tx #(
   end
 
   assign out_empty = pack_empty && fifo_empty && !skid_valid && !out_valid;
+
+  // The output clock opens for the cycle after any of these: a beat in the select, shape or packer stages, in
+  // the FIFO, skid or output register, a beat presented, room or hunger not yet back at their idle values, a
+  // flush (to come, or just taken, after which the room settles), and reset with the cycle after it. An empty
+  // path with settled counts and nothing behind it loads nothing, fdi_pl_trdy and the link state aside.
+  always_ff @(posedge clk) begin
+    path_open <= !rst_next_n || !rst_core_n || flush_next || flush || stream_valid || upstream || skid_valid
+                 || out_valid || present || !fifo_empty || (occupancy != '0) || !out_room || !room_before
+                 || !out_hungry;
+  end
+
+  // checks start after the first reset, since flops come up in any state; the start value only serves
+  // simulation, and the flop has no load once assertions are dropped
+  logic reset_seen = 1'b0;
+  logic would_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the entry gates count on the room check, which never lets the FIFO overflow
+  fifo_in_bounds: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
+                                   fifo_count_next <= COUNT_BITS'(FIFO_DEPTH));
+
+  // no register behind the output clock would load while it is shut
+  assign would_load = !rst_core_n || flush || push_from_fifo || write_first || write_second || |fifo_open
+                      || (fifo_open_next != fifo_open) || (skid_valid_next != skid_valid)
+                      || (out_valid_next != out_valid) || out_open || (out_open_next != out_open)
+                      || (present_next != present) || transfer || (occupancy_next != occupancy)
+                      || (room_next != out_room) || (hungry_next != out_hungry) || (out_room != room_before);
+
+  path_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !path_open));
 
 endmodule

@@ -5,6 +5,8 @@ module pfb_ingress
 ) (
   input  logic clk,
   input  logic rst_core_n,
+  input  logic rst_next_n,
+  input  logic scan_en,
   input  logic west_open,
 
   input  logic tlp_valid,
@@ -28,6 +30,7 @@ module pfb_ingress
   output logic [6:0] wr_addr_vc1,
   output logic [NUM_QUEUES-1:0] wr_valid,
   input  logic [NUM_QUEUES-1:0] wr_ready,
+  output logic [NUM_QUEUES-1:0] write_coming,
 
   output logic [NUM_QUEUES-1:0] desc_push,
   output desc_t desc_in,
@@ -35,12 +38,14 @@ module pfb_ingress
   input  logic [1:0][DESC_DEPTH-1:0] p_entry_valid,
   input  logic [1:0][DESC_DEPTH-1:0][15:0] p_entry_src,
 
+  input  logic release_coming,
   input  logic [NUM_QUEUES-1:0] release_valid,
   input  logic [6:0] release_beats,
   // only the queue, valid, last_piece and merged fields are used here
   /* verilator lint_off UNUSEDSIGNAL */
   input  grant_t grant,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic grant_coming,
 
   output logic ingress_idle,
   output logic ev_tlp_in,
@@ -115,6 +120,18 @@ module pfb_ingress
     end
   end
 
+  // ingress clock over every register behind the input register, opened a cycle ahead of any load by
+  // ingress_open below; the input register loads from the pins and stays on clk
+  logic ingress_open;
+  logic ingress_clk;
+
+  pfb_clock_gate u_ingress_gate (
+    .clk(clk),
+    .enable(ingress_open),
+    .scan_en(scan_en),
+    .gated_clk(ingress_clk)
+  );
+
   // two-beat skid: beats the stage could not take wait here, oldest at skid_read
   logic [1:0] skid_count;
   logic skid_read;
@@ -151,7 +168,7 @@ module pfb_ingress
 
   for (genvar i = 0; i < BEAT_DW; i++) begin : g_head_select
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ingress_clk) begin
       if (!rst_core_n) begin
         data_from_skid[i] <= 1'b0;
         data_slot[i] <= 1'b0;
@@ -178,7 +195,7 @@ module pfb_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_core_n) begin
       skid_count <= '0;
       skid_read <= 1'b0;
@@ -195,7 +212,7 @@ module pfb_ingress
   // every beat in the input register is copied into the free slot and counts only if it is pushed, so the slot
   // enables come from flops and not from the admission decision; a beat is accepted only into an empty skid, so
   // the slot at skid_write is always free
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (in_valid && !skid_write) begin
       skid[0] <= in_beat;
     end
@@ -272,6 +289,7 @@ module pfb_ingress
   logic [NUM_QUEUES-1:0] pop_one;
   logic [NUM_QUEUES-1:0] pop_two;
   logic [NUM_QUEUES-1:0] room;
+  logic [NUM_QUEUES-1:0] space_moves;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_space
     localparam int CLASS = q % 3;
@@ -305,7 +323,11 @@ module pfb_ingress
     assign room_kept = (kept >= 8'(LARGEST + 1)) && (desc_kept >= DESC_BITS'(2));
     assign room_taken = (taken >= 8'(LARGEST + 1)) && (desc_kept >= DESC_BITS'(3));
 
-    always_ff @(posedge clk) begin
+    // for the ingress clock check below
+    assign space_moves[q] = admit_q[q] || (kept != free_beats[q]) || (desc_kept != free_desc[q])
+                            || ((room_kept && !skid_busy_next) != room[q]);
+
+    always_ff @(posedge ingress_clk) begin
       if (!rst_core_n) begin
         free_beats[q] <= 8'(DEPTH);
         free_desc[q] <= DESC_BITS'(DESC_DEPTH);
@@ -566,7 +588,7 @@ module pfb_ingress
   assign beat_queue = admit ? queue : cur_queue;
   assign beat_addr = admit ? tail[queue] : cur_addr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_core_n) begin
       open <= 1'b0;
       left <= '0;
@@ -592,7 +614,7 @@ module pfb_ingress
 
   assign cur_after = (cur_addr + 7'd1) & ((cur_queue == 3'(Q_NP0) || cur_queue == 3'(Q_NP1)) ? 7'h3F : 7'h7F);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (emit) begin
       cur_queue <= beat_queue;
       cur_addr <= admit ? tail_after[queue] : cur_after;
@@ -620,7 +642,7 @@ module pfb_ingress
 
   assign write_moves = |(wr_valid & wr_ready);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_core_n) begin
       wr_valid <= '0;
       write_valid <= 1'b0;
@@ -645,7 +667,7 @@ module pfb_ingress
   assign load_vc1 = write_free && (pad ? (cur_queue >= 3'd3) : (head_valid && head_vc));
   assign load_start = write_free && head_valid && head.sop && !pad && !open;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (load_vc0) begin
       wr_data_vc0 <= beat_data;
     end
@@ -667,7 +689,7 @@ module pfb_ingress
   // descriptor, pushed with the write of the start beat
   logic [1:0][7:0] seq;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (load_start) begin
       desc_in.addr <= tail[queue];
       desc_in.beats <= beats;
@@ -691,7 +713,7 @@ module pfb_ingress
   end
 
   // the countdown keeps step with p grants while the start beat waits for its write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (load_start) begin
       desc_in.p_wait <= p_wait;
     end else if (write_valid && write_start && !write_moves && desc_in.p_wait != '0 && p_granted[write_queue >= 3'd3]) begin
@@ -702,7 +724,7 @@ module pfb_ingress
   assign desc_push = (write_valid && write_start) ? (wr_valid & wr_ready) : '0;
 
   // per-vc sequence and the completion last admitted into each vc
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_core_n) begin
       seq <= '0;
       p_since_cpl <= '0;
@@ -730,7 +752,7 @@ module pfb_ingress
   end
 
   // events and status
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_core_n) begin
       ev_tlp_in <= 1'b0;
       ev_error <= '0;
@@ -741,5 +763,37 @@ module pfb_ingress
   end
 
   assign ingress_idle = (left == 7'd0) && !write_valid;
+
+  // a write to a queue can be presented next cycle only while it is presented now or its vc branch loads
+  assign write_coming = wr_valid | {{3{load_vc1}}, {3{load_vc0}}};
+
+  // The ingress clock opens for the cycle after any of these: a beat accepted at the pins, a beat in the input
+  // register or the skid, padding, a write presented, a valid descriptor head (a grant frees a descriptor), a
+  // queue owed beats (a release frees them), and reset with the cycle after it. Without them the stage control,
+  // the space counters and every data register hold.
+  always_ff @(posedge clk) begin
+    ingress_open <= !rst_next_n || !rst_core_n || accept || in_valid || from_skid || pad || write_valid
+                    || grant_coming || release_coming;
+  end
+
+  // no register behind the ingress clock would load while it is shut; checks start after the first reset, since
+  // flops come up in any state, and the start value only serves simulation
+  logic reset_seen = 1'b0;
+  logic would_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign would_load = !rst_core_n || in_valid || emit || load_vc0 || load_vc1 || load_start || write_valid
+                      || ({BEAT_DW{skid_busy_next}} != data_from_skid) || ({BEAT_DW{slot_next}} != data_slot)
+                      || (skid_count_next != skid_count) || (slot_next != skid_read) || skid_push
+                      || (skid_busy_next == ready) || |space_moves
+                      || ({open_next, left_next, pad_next, discard_next, late_next} != {open, left, pad, discard, late})
+                      || (admit != ev_tlp_in) || (error != ev_error);
+
+  ingress_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !ingress_open));
 
 endmodule

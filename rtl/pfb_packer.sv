@@ -1,7 +1,11 @@
 module pfb_packer (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic rst_next_n,
+  input  logic scan_en,
   input  logic flush,
+  input  logic flush_next,
+  input  logic stream_valid,
   input  logic shape_valid,
   input  logic [511:0] shape_data,
   input  logic [3:0] shape_first_dw,
@@ -14,7 +18,8 @@ module pfb_packer (
   output logic pack_second,
   output logic [511:0] pack_second_data,
   output logic [2:0] pack_second_ends,
-  output logic pack_empty
+  output logic pack_empty,
+  output logic pack_busy
 );
 
   localparam int LAST_BEAT_DW = 11;
@@ -90,7 +95,18 @@ module pfb_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // packer clock over every register of the packer, opened a cycle ahead of any load by pack_open below
+  logic pack_open;
+  logic pack_clk;
+
+  pfb_clock_gate u_pack_gate (
+    .clk(clk),
+    .enable(pack_open),
+    .scan_en(scan_en),
+    .gated_clk(pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
     if (!rst_sync_n) begin
       align_valid <= 1'b0;
     end else begin
@@ -98,7 +114,7 @@ module pfb_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clk) begin
     if (shape_valid) begin
       align_dw <= aligned_next;
       align_count <= count_next;
@@ -277,7 +293,7 @@ module pfb_packer (
   end
 
   // the fill decoded for the data lanes, apart from the beat decisions
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clk) begin
     if (!rst_sync_n || flush) begin
       fill_select <= 16'd1;
       residue_lanes <= 16'd0;
@@ -289,7 +305,7 @@ module pfb_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clk) begin
     if (!rst_sync_n || flush) begin
       beat <= 2'd0;
       fill <= 4'd0;
@@ -306,12 +322,39 @@ module pfb_packer (
   end
 
   // a carry into beat 3 can move the residue without a new chunk
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clk) begin
     if (align_valid || (fill != 4'd0)) begin
       residue <= residue_next;
     end
   end
 
   assign pack_empty = !shape_valid && !align_valid && (fill == 4'd0);
+
+  // a beat can leave the packer only from an aligned chunk, a residue or a flit still open
+  assign pack_busy = align_valid || (fill != 4'd0) || (beat != 2'd0);
+
+  // The packer clock opens for the cycle after any of these: a beat in the select or shape register, a busy
+  // packer, a flush (to come, or just taken, after which the start flag settles), and reset with the cycle after
+  // it. With no chunk, no residue and beat 0 the packer holds every register, so no load finds the clock shut.
+  always_ff @(posedge clk) begin
+    pack_open <= !rst_next_n || !rst_sync_n || flush_next || flush || stream_valid || shape_valid || pack_busy;
+  end
+
+  // no register behind the packer clock would load while it is shut; checks start after the first reset, since
+  // flops come up in any state, and the start value only serves simulation
+  logic reset_seen = 1'b0;
+  logic would_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign would_load = !rst_sync_n || flush || shape_valid || align_valid || (fill != 4'd0) || (beat_next != beat)
+                      || (fill_next != fill) || (residue_ends_next != residue_ends) || (boundary_after != at_boundary)
+                      || (start_boundary_next != start_boundary);
+
+  pack_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !pack_open));
 
 endmodule

@@ -5,8 +5,10 @@ module pfb_queue #(
 ) (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic rst_next_n,
   input  logic scan_en,
 
+  input  logic write_coming,
   input  logic wr_valid,
   input  logic [AW-1:0] wr_addr,
   input  logic [511:0] wr_data,
@@ -272,8 +274,19 @@ module pfb_queue #(
     );
   end
 
+  // queue clock over every register of the queue, opened a cycle ahead of any load by queue_open below
+  logic queue_open;
+  logic queue_clk;
+
+  pfb_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_open),
+    .scan_en(scan_en),
+    .gated_clk(queue_clk)
+  );
+
   // pointers and head location
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_sync_n) begin
       head <= '0;
       head_after <= PW'(1);
@@ -298,25 +311,23 @@ module pfb_queue #(
   end
 
   // a one-bank queue takes no write while its holding register is full
+  logic ready_next;
+
   if (NUM_BANKS == 2) begin : g_ready_two
-    always_ff @(posedge clk) begin
-      wr_ready <= rst_sync_n;
-    end
+    assign ready_next = rst_sync_n;
   end else begin : g_ready_one
-    always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
-        wr_ready <= 1'b0;
-      end else begin
-        wr_ready <= ~chosen.hold_valid;
-      end
-    end
+    assign ready_next = rst_sync_n & ~chosen.hold_valid;
+  end
+
+  always_ff @(posedge queue_clk) begin
+    wr_ready <= ready_next;
   end
 
   // holding register
   logic hold_clk;
 
   pfb_clock_gate u_hold_gate (
-    .clk(clk),
+    .clk(queue_clk),
     .enable(write_to_hold),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
@@ -331,7 +342,7 @@ module pfb_queue #(
   logic hdr_clk;
 
   pfb_clock_gate u_hdr_gate (
-    .clk(clk),
+    .clk(queue_clk),
     .enable(load_hdr),
     .scan_en(scan_en),
     .gated_clk(hdr_clk)
@@ -346,7 +357,10 @@ module pfb_queue #(
   logic [511:0] head_data;
   logic select_hdr;
   logic [NUM_BANKS-1:0] select_ram;
+  logic select_hdr_next;
   logic [NUM_BANKS-1:0] select_ram_next;
+
+  assign select_hdr_next = own_next & chosen.head_in_hdr;
 
   if (NUM_BANKS == 2) begin : g_select_two
     logic head_odd_next;
@@ -357,12 +371,12 @@ module pfb_queue #(
     assign select_ram_next = own_next & chosen.head_in_ram;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_sync_n) begin
       select_hdr <= 1'b0;
       select_ram <= '0;
     end else begin
-      select_hdr <= own_next & chosen.head_in_hdr;
+      select_hdr <= select_hdr_next;
       select_ram <= select_ram_next;
     end
   end
@@ -382,7 +396,7 @@ module pfb_queue #(
     logic [255:0] copy_data;
 
     pfb_clock_gate u_copy_gate (
-      .clk(clk),
+      .clk(queue_clk),
       .enable(take_head & capture),
       .scan_en(scan_en),
       .gated_clk(copy_clk)
@@ -402,5 +416,25 @@ module pfb_queue #(
 
   assign head_ptr = 8'(head);
   assign write_ptr = 8'(written);
+
+  // The queue clock opens for the cycle after any of these: a write that the ingress may present, a write taken,
+  // beats between head and write pointer, a read select still set, and reset with the cycle after it. Nothing
+  // else moves a register of an empty queue, so each load finds the clock open a whole cycle after its cause.
+  always_ff @(posedge clk) begin
+    queue_open <= !rst_next_n || !rst_sync_n || write_coming || write_move || (written != head)
+                  || select_hdr_next || |select_ram_next;
+  end
+
+  // no register behind the queue clock would load while it is shut
+  logic would_load;
+
+  assign would_load = !rst_sync_n || advance || write_move || write_to_hold || load_hdr
+                      || (HEADER_COPY && take_head && capture) || (chosen.landed != landed)
+                      || (chosen.hold_valid != hold_valid) || (chosen.hold_ptr != hold_ptr)
+                      || (chosen.head_in_hdr != head_in_hdr) || (chosen.head_in_ram != head_in_ram)
+                      || (chosen.avail != avail) || (ready_next != wr_ready) || (select_hdr_next != select_hdr)
+                      || (select_ram_next != select_ram);
+
+  queue_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !queue_open));
 
 endmodule

@@ -3,8 +3,10 @@ module pfb_read_engine
 (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic rst_next_n,
   input  logic scan_en,
 
+  input  logic grant_coming,
   input  grant_t grant,
   input  logic [6:0] grant_beats,
   input  logic [3:0] grant_end_dw,
@@ -12,6 +14,7 @@ module pfb_read_engine
   input  logic grant_single,
   output logic grant_room,
   input  logic flush,
+  input  logic flush_next,
   input  logic out_room,
 
   input  logic [5:0] avail,
@@ -27,6 +30,8 @@ module pfb_read_engine
   output logic [5:0] release_valid,
   output logic [6:0] release_beats,
   output stream_t stream,
+  output logic stream_coming,
+  output logic release_coming,
   output logic idle
 );
 
@@ -263,12 +268,24 @@ module pfb_read_engine
     waiting_next[1].dropped = waiting_next[1].dropped | flush;
   end
 
+  // engine clock over every register but the room copy, which follows the output path, opened a cycle ahead of
+  // any load by engine_open below
+  logic engine_open;
+  logic engine_clk;
+
+  pfb_clock_gate u_engine_gate (
+    .clk(clk),
+    .enable(engine_open),
+    .scan_en(scan_en),
+    .gated_clk(engine_clk)
+  );
+
   // a grant registered now arrives next cycle, another one the cycle after
   logic [2:0] held_next;
 
   assign held_next = 3'(current_valid_next) + 3'(waiting_valid_next[0]) + 3'(waiting_valid_next[1]) + 3'(grant_room);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_sync_n) begin
       current_valid <= 1'b0;
       waiting_valid <= '0;
@@ -280,7 +297,7 @@ module pfb_read_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     current <= current_next;
     progress <= progress_next;
     waiting[0] <= waiting_next[0];
@@ -311,7 +328,7 @@ module pfb_read_engine
 
   controls_t queue_controls;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_sync_n) begin
       active <= '0;
     end else begin
@@ -319,7 +336,7 @@ module pfb_read_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     queue_controls <= controls(current_next, progress_next);
   end
 
@@ -347,7 +364,7 @@ module pfb_read_engine
   end
 
   // a release is counted a cycle after its beat, off the read path
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_sync_n) begin
       freed <= '0;
     end else begin
@@ -355,7 +372,7 @@ module pfb_read_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (|added) begin
       freed_beats <= beat_release;
     end
@@ -381,7 +398,7 @@ module pfb_read_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_sync_n) begin
       owed <= '0;
       turn <= '0;
@@ -439,7 +456,7 @@ module pfb_read_engine
 
   // the beat fields reset with the gate open, the data is held by valid alone
   pfb_clock_gate u_select_gate (
-    .clk(clk),
+    .clk(engine_clk),
     .enable(a_valid | ~rst_sync_n),
     .scan_en(scan_en),
     .gated_clk(select_clk)
@@ -449,7 +466,7 @@ module pfb_read_engine
   logic [511:0] select_data;
   stream_t select_fields;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_sync_n) begin
       select_valid <= 1'b0;
     end else begin
@@ -476,5 +493,39 @@ module pfb_read_engine
   end
 
   assign idle = ~current_valid & ~|waiting_valid & ~|freed & ~|owing & ~select_valid;
+
+  // a beat enters the select register only from the job being read, and a release only from a queue owed beats
+  assign stream_coming = current_valid;
+
+  assign release_coming = |owing;
+
+  // The engine clock opens for the cycle after any of these: a valid descriptor head (a grant needs one), a
+  // grant, a job or a waiting grant, a beat freed or owed, a valid select register, a flush to come, and reset
+  // with the cycle after it. An idle engine holds every register, the dropped flags aside, which only a flush sets.
+  always_ff @(posedge clk) begin
+    engine_open <= !rst_next_n || !rst_sync_n || flush_next || grant_coming || grant.valid || current_valid
+                   || |waiting_valid || |freed || |owing || select_valid;
+  end
+
+  // no register behind the engine clock would load while it is shut; checks start after the first reset, since
+  // flops come up in any state, and the start value only serves simulation
+  logic reset_seen = 1'b0;
+  logic would_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign would_load = !rst_sync_n || a_valid || |added || |owing || |freed || (current_valid_next != current_valid)
+                      || (waiting_valid_next != waiting_valid) || ((held_next <= 3'd2) != grant_room)
+                      || (current_next != current) || (progress_next != progress)
+                      || (waiting_next[0] != waiting[0]) || (waiting_next[1] != waiting[1])
+                      || ((current_next.queue_onehot & {6{current_valid_next}}) != active)
+                      || (controls(current_next, progress_next) != queue_controls)
+                      || (pick != release_valid) || (paid[6:0] != release_beats) || (select_next.valid != select_valid);
+
+  engine_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !engine_open));
 
 endmodule
