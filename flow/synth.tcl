@@ -63,7 +63,10 @@ delete t:\$print
 opt -purge -keepdc
 
 # clock gates over the remaining enabled registers
-# SE is tied low here and moved onto scan_en when the flops get their scan twins.
+# The FDI output register keeps its load select as a multiplexer behind its own gate, whose enable is a flop:
+# as a second gate the select would take fdi_pl_trdy into a gate enable within the cycle. SE is tied low here
+# and moved onto scan_en when the flops get their scan twins.
+dffunmap -ce-only c:u_fdi_tx.u_out_gate.u_icg {%co:+[GCLK]} {%co:+[C]}
 clockgate -pos $platform(clock_gate) ENA:CLK:GCLK -tie_lo SE
 
 # registers on plain DFFHQN, which have SDFH twins

@@ -106,6 +106,7 @@ module pfb
   // link state
   logic link_sending;
   logic link_enter;
+  logic link_enter_next;
   logic credits_kept;
   logic flush;
   logic out_room;
@@ -434,10 +435,13 @@ module pfb
   logic [23:0] crd_avail_hdr1;
   logic [11:0] crd_avail_data1;
   logic grant_room;
+  logic returns_coming;
 
   pfb_sched u_sched (
     .clk(clk),
     .rst_sync_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
+    .scan_en(scan_en),
     .head_valid(head_valid),
     .head_ready(head_ready),
     .head(head),
@@ -454,6 +458,9 @@ module pfb
     .next_first_need_reserving(next_first_need_reserving),
     .head_seq_next(head_seq_next),
     .next_seq_next(next_seq_next),
+    .write_coming(write_coming),
+    .returns_coming(returns_coming),
+    .link_enter_next(link_enter_next),
     .link_sending(link_sending),
     .grant_room(grant_room),
     .cfg_vc_weight(cfg_vc_weight),
@@ -478,6 +485,8 @@ module pfb
   pfb_credit u_credit (
     .clk(clk),
     .rst_core_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
+    .scan_en(scan_en),
     .crd_valid(crd_valid),
     .crd_vc(crd_vc),
     .crd_ph(crd_ph),
@@ -486,6 +495,10 @@ module pfb
     .crd_data(crd_data),
     .credits_kept(credits_kept),
     .link_enter(link_enter),
+    .link_enter_next(link_enter_next),
+    .grant_coming(grant_coming),
+    .write_coming(write_coming),
+    .returns_coming(returns_coming),
     .cfg_crd_limit_hdr0(cfg_crd_limit_hdr0),
     .cfg_crd_limit_data0(cfg_crd_limit_data0),
     .cfg_crd_limit_hdr1(cfg_crd_limit_hdr1),
@@ -630,6 +643,7 @@ module pfb
     .out_room(out_room),
     .link_sending(link_sending),
     .link_enter(link_enter),
+    .link_enter_next(link_enter_next),
     .credits_kept(credits_kept),
     .flush(flush),
     .flush_next(flush_next),
@@ -659,6 +673,8 @@ module pfb
   pfb_regs u_regs (
     .clk(clk),
     .rst_core_n(rst_core_n),
+    .rst_next_n(rst_delay_n),
+    .scan_en(scan_en),
     .arst_sync_n(arst_sync_n),
     .reg_wr_toggle(reg_wr_toggle),
     .reg_wr_addr(reg_wr_addr),

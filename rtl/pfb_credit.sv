@@ -3,6 +3,8 @@ module pfb_credit
 (
   input  logic clk,
   input  logic rst_core_n,
+  input  logic rst_next_n,
+  input  logic scan_en,
 
   input  logic crd_valid,
   input  logic crd_vc,
@@ -13,6 +15,10 @@ module pfb_credit
 
   input  logic credits_kept,
   input  logic link_enter,
+  input  logic link_enter_next,
+  input  logic grant_coming,
+  input  logic [NUM_QUEUES-1:0] write_coming,
+  output logic returns_coming,
 
   input  logic [23:0] cfg_crd_limit_hdr0,
   input  logic [11:0] cfg_crd_limit_data0,
@@ -60,6 +66,18 @@ module pfb_credit
     end
   end
 
+  // credit clock over every register behind the credit link register, opened a cycle ahead of any load by
+  // credit_open below; the link register loads from the pins and stays on clk
+  logic credit_open;
+  logic credit_clk;
+
+  pfb_clock_gate u_credit_gate (
+    .clk(clk),
+    .enable(credit_open),
+    .scan_en(scan_en),
+    .gated_clk(credit_clk)
+  );
+
   // limits in force since the last reload
   logic [1:0][2:0][7:0] limit_hdr;
   logic [1:0][11:0] limit_data;
@@ -71,7 +89,7 @@ module pfb_credit
   assign config_data[0] = cfg_crd_limit_data0;
   assign config_data[1] = cfg_crd_limit_data1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge credit_clk) begin
     if (!rst_core_n) begin
       limit_hdr <= '0;
       limit_data <= '0;
@@ -99,7 +117,7 @@ module pfb_credit
   assign counted[0] = return_valid && credits_kept && !return_vc;
   assign counted[1] = return_valid && credits_kept && return_vc;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge credit_clk) begin
     if (!rst_core_n) begin
       added_valid <= '0;
     end else begin
@@ -108,7 +126,7 @@ module pfb_credit
   end
 
   for (genvar v = 0; v < 2; v++) begin : g_added
-    always_ff @(posedge clk) begin
+    always_ff @(posedge credit_clk) begin
       if (!rst_core_n) begin
         added_hdr[v] <= '0;
         added_data[v] <= '0;
@@ -118,6 +136,8 @@ module pfb_credit
       end
     end
   end
+
+  logic [1:0][2:0] hdr_moves;
 
   // counters: a return is capped at the limit before the debit of the same cycle is taken off; a counter never
   // exceeds its limit, so without a return or a debit it loads its own value. Reset, reload and an infinite
@@ -149,9 +169,12 @@ module pfb_credit
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge credit_clk) begin
         hdr_avail[v][c] <= debit_onehot[Q] ? debited : kept;
       end
+
+      // for the credit clock check below
+      assign hdr_moves[v][c] = debit_onehot[Q] || (kept != hdr_avail[v][c]);
     end
 
     // one candidate per queue of the vc and one without a debit. The data counters are held in the scheduler,
@@ -186,5 +209,32 @@ module pfb_credit
   assign crd_avail_hdr1 = {hdr_avail[1][2], hdr_avail[1][1], hdr_avail[1][0]};
   assign crd_avail_data0 = data_avail[0];
   assign crd_avail_data1 = data_avail[1];
+
+  // a return reaches the data counters of the scheduler in the cycle after it is counted
+  assign returns_coming = |counted;
+
+  // The credit clock opens for the cycle after any of these: a return at the pins or in the link register, a
+  // return counted, a reload to come, a valid descriptor head or a write that may bring one (a pick debits a
+  // header counter), and reset with the cycle after it. Otherwise every counter loads its own value, since it
+  // never exceeds its limit.
+  always_ff @(posedge clk) begin
+    credit_open <= !rst_next_n || !rst_core_n || crd_valid || return_valid || |added_valid || link_enter_next
+                   || grant_coming || |write_coming;
+  end
+
+  // no register behind the credit clock would load while it is shut; checks start after the first reset, since
+  // flops come up in any state, and the start value only serves simulation
+  logic reset_seen = 1'b0;
+  logic would_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign would_load = !rst_core_n || link_enter || |counted || |added_valid || |hdr_moves;
+
+  credit_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !credit_open));
 
 endmodule

@@ -29,6 +29,7 @@ module pfb_fdi_tx #(
   output logic out_room,
   output logic link_sending,
   output logic link_enter,
+  output logic link_enter_next,
   output logic credits_kept,
   output logic flush,
   output logic flush_next,
@@ -200,8 +201,7 @@ module pfb_fdi_tx #(
     end
   end
 
-  // output register and skid: only these see fdi_pl_trdy, and they hold by multiplexer behind a gate that opens
-  // while a beat is anywhere behind them, so that no gate enable waits for fdi_pl_trdy
+  // output register and skid: only these see fdi_pl_trdy
   assign skid_valid_next = skid_valid ? !out_free : (push && !out_free);
 
   assign out_valid_next = out_free ? (skid_valid || push) : 1'b1;
@@ -216,6 +216,17 @@ module pfb_fdi_tx #(
     end
   end
 
+  // an empty skid takes every beat, and holds it only when it was pushed, so its gate enable is a flop
+  always_ff @(posedge path_clk) begin
+    if (!skid_valid) begin
+      skid_data <= push_data;
+      skid_ends <= push_ends;
+    end
+  end
+
+  // The output register holds by multiplexer behind a gate that opens while a beat is anywhere behind it, so
+  // that no gate enable waits for fdi_pl_trdy. Synthesis keeps the hold multiplexers of the registers behind
+  // this gate.
   logic out_open;
   logic out_open_next;
   logic out_clk;
@@ -232,14 +243,6 @@ module pfb_fdi_tx #(
     .scan_en(scan_en),
     .gated_clk(out_clk)
   );
-
-  // an empty skid takes every beat, and holds it only when it was pushed
-  always_ff @(posedge out_clk) begin
-    if (!skid_valid) begin
-      skid_data <= push_data;
-      skid_ends <= push_ends;
-    end
-  end
 
   // the packer's beat takes the last select, from flops, since it settles late
   logic beat_ready;
@@ -340,6 +343,8 @@ module pfb_fdi_tx #(
   // only from a reload to the next loss
   assign flush_next = left_unacked || (link_loss && !link_down_before);
 
+  assign link_enter_next = entry && !error_hold && !credits_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       error_hold <= 1'b1;
@@ -353,7 +358,7 @@ module pfb_fdi_tx #(
       credits_kept <= (credits_kept || link_enter) && !link_loss && !left_unacked;
       stall_ack <= stall_request && (sent_beats == 2'd0) && !present;
       flush <= flush_next;
-      link_enter <= entry && !error_hold && !credits_kept;
+      link_enter <= link_enter_next;
       link_sending <= active && !error_hold && credits_kept && !stall_ack && !entry && !link_enter;
     end
   end
@@ -452,9 +457,10 @@ module pfb_fdi_tx #(
   fifo_in_bounds: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
                                    fifo_count_next <= COUNT_BITS'(FIFO_DEPTH));
 
-  // no register behind the output clock would load while it is shut
+  // no register behind the output clock would load while it is shut; an empty skid loads whatever is pushed
+  // and its content counts only from the push that fills it
   assign would_load = !rst_core_n || flush || push_from_fifo || write_first || write_second || |fifo_open
-                      || (fifo_open_next != fifo_open) || (skid_valid_next != skid_valid)
+                      || (fifo_open_next != fifo_open) || (skid_valid_next != skid_valid) || (push && !out_free)
                       || (out_valid_next != out_valid) || out_open || (out_open_next != out_open)
                       || (present_next != present) || transfer || (occupancy_next != occupancy)
                       || (room_next != out_room) || (hungry_next != out_hungry) || (out_room != room_before);

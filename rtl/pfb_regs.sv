@@ -1,6 +1,8 @@
 module pfb_regs (
   input  logic clk,
   input  logic rst_core_n,
+  input  logic rst_next_n,
+  input  logic scan_en,
   input  logic arst_sync_n,
   input  logic reg_wr_toggle,
   input  logic [11:0] reg_wr_addr,
@@ -92,12 +94,31 @@ module pfb_regs (
   logic [4:0] error_set;
   logic [31:0] read_value;
 
+  // register clock over every register but the event stage below, open on regs_open or while a slave toggle
+  // differs from its copy. The slave announces an access only in the cycle in which it applies, so that term
+  // comes from the two toggle flops and their copies through one compare, in the same cycle.
+  logic regs_open;
+  logic toggled;
+  logic regs_enable;
+  logic regs_clk;
+
+  assign toggled = (reg_wr_toggle != write_seen) || (reg_rd_toggle != read_seen);
+
+  assign regs_enable = regs_open || toggled;
+
+  pfb_clock_gate u_regs_gate (
+    .clk(clk),
+    .enable(regs_enable),
+    .scan_en(scan_en),
+    .gated_clk(regs_clk)
+  );
+
   // slave events: one clk cycle per toggle, ignored while the slave is in reset
   assign write_event = (reg_wr_toggle ^ write_seen) && arst_sync_n;
 
   assign read_event = (reg_rd_toggle ^ read_seen) && arst_sync_n;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regs_clk) begin
     write_seen <= reg_wr_toggle;
     read_seen <= reg_rd_toggle;
   end
@@ -117,7 +138,7 @@ module pfb_regs (
 
   assign apply = pending && bridge_empty && !config_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regs_clk) begin
     if (!rst_core_n) begin
       mps_written <= 2'd0;
       rcb_written <= 1'b0;
@@ -158,7 +179,7 @@ module pfb_regs (
   assign cfg_pending = pending;
 
   // registers that apply at once
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regs_clk) begin
     if (!rst_core_n) begin
       vc_weight <= 16'h0101;
       loss_limit <= 4'd4;
@@ -227,7 +248,7 @@ module pfb_regs (
 
   // error bits: a new event wins over a clear in the same cycle
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regs_clk) begin
     if (!rst_core_n) begin
       error_bits <= 5'd0;
     end else if (write_any && (write_word == ADDR_ERROR)) begin
@@ -274,7 +295,7 @@ module pfb_regs (
 
   assign clear_drop = write_any && (write_word == ADDR_DROP_COUNT);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regs_clk) begin
     if (!rst_core_n) begin
       tlp_in_count <= 32'd0;
       tlp_out_count <= 32'd0;
@@ -337,10 +358,34 @@ module pfb_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regs_clk) begin
     if (read_event) begin
       reg_rd_data <= read_value;
     end
   end
+
+  // Apart from the slave's accesses, the registers load only from an event staged above, which the units
+  // registered a cycle before, or while a configuration change waits for an empty bridge, which it can find in
+  // the cycle after its write.
+  always_ff @(posedge clk) begin
+    regs_open <= !rst_next_n || !rst_core_n || toggled || pending || ev_tlp_in || (ev_tlp_out != 3'd0) || ev_flit
+                 || (ev_error != 4'd0) || (ev_drop != 8'd0);
+  end
+
+  // no register behind the register clock would load while it is shut; checks start after the first reset,
+  // since flops come up in any state, and the start value only serves simulation
+  logic reset_seen = 1'b0;
+  logic would_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign would_load = !rst_core_n || toggled || apply || count_tlp_in || (count_tlp_out != 3'd0) || count_flit
+                      || (count_drop != 8'd0) || (error_set != 5'd0) || (error_increment != 3'd0);
+
+  regs_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !regs_enable));
 
 endmodule

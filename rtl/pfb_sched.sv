@@ -3,6 +3,8 @@ module pfb_sched
 (
   input  logic clk,
   input  logic rst_sync_n,
+  input  logic rst_next_n,
+  input  logic scan_en,
 
   input  logic [NUM_QUEUES-1:0] head_valid,
   input  logic [NUM_QUEUES-1:0] head_ready,
@@ -27,6 +29,10 @@ module pfb_sched
   // sequence numbers of head and next in the next cycle
   input  logic [NUM_QUEUES-1:0][7:0] head_seq_next,
   input  logic [NUM_QUEUES-1:0][7:0] next_seq_next,
+
+  input  logic [NUM_QUEUES-1:0] write_coming,
+  input  logic returns_coming,
+  input  logic link_enter_next,
 
   input  logic link_sending,
   input  logic grant_room,
@@ -102,6 +108,19 @@ module pfb_sched
     assign reserved[v] = |reserve[3 * v + 1 +: 2];
   end
 
+  // scheduler clock over every register of the scheduler, opened a cycle ahead of any load by sched_open below
+  logic sched_open;
+  logic sched_clk;
+  logic [NUM_QUEUES-1:0] seq_moves;
+  logic [1:0] data_moves;
+
+  pfb_clock_gate u_sched_gate (
+    .clk(clk),
+    .enable(sched_open),
+    .scan_en(scan_en),
+    .gated_clk(sched_clk)
+  );
+
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     localparam int VC = q / 3;
     localparam int CLASS = q % 3;
@@ -138,6 +157,9 @@ module pfb_sched
       assign cand_valid = (use_next[q] ? next_valid[q] : head_valid[q]) && !skip[q];
     end
 
+    // for the scheduler clock check below
+    assign seq_moves[q] = (head_seq_next[q] != head[q].seq) || (next_seq_next[q] != next[q].seq);
+
     assign cand_ready = use_next[q] ? next_ready[q] : head_ready[q];
 
     // ordering: the p grant of the previous cycle is not yet counted down in the fifo
@@ -154,7 +176,7 @@ module pfb_sched
 
     // piece state of split completions
     if (CLASS == 2) begin : g_pieces
-      always_ff @(posedge clk) begin
+      always_ff @(posedge sched_clk) begin
         if (!rst_sync_n) begin
           piece_index <= '0;
           piece_later <= 1'b0;
@@ -317,7 +339,7 @@ module pfb_sched
     logic n_before_c;
 
     // index bit 1 selects next of the first queue, bit 0 next of the second
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sched_clk) begin
       p_n <= {older(next_seq_next[P], next_seq_next[N]), older(next_seq_next[P], head_seq_next[N]),
               older(head_seq_next[P], next_seq_next[N]), older(head_seq_next[P], head_seq_next[N])};
       p_c <= {older(next_seq_next[P], next_seq_next[C]), older(next_seq_next[P], head_seq_next[C]),
@@ -378,7 +400,7 @@ module pfb_sched
   assign end_dw_next = vc_end_dw[pick_vc];
   assign single_next = vc_single[pick_vc];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sched_clk) begin
     if (!rst_sync_n) begin
       grant.valid <= 1'b0;
       grant_onehot <= '0;
@@ -388,7 +410,7 @@ module pfb_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sched_clk) begin
     if (picked) begin
       grant.queue <= grant_next.queue;
       grant.piece <= grant_next.piece;
@@ -415,7 +437,7 @@ module pfb_sched
 
   assign use_next_d = debit_onehot & cand_last;
 
-  (* keep *) always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge sched_clk) begin
     if (!rst_sync_n) begin
       use_next <= '0;
     end else begin
@@ -423,7 +445,7 @@ module pfb_sched
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge sched_clk) begin
     if (!rst_sync_n) begin
       use_next_age <= '0;
     end else begin
@@ -431,7 +453,7 @@ module pfb_sched
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge sched_clk) begin
     if (!rst_sync_n) begin
       use_next_offer <= '0;
     end else begin
@@ -440,7 +462,7 @@ module pfb_sched
   end
 
   // descriptor pops for the FIFOs, kept apart from the scheduler's own copies
-  (* keep *) always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge sched_clk) begin
     if (!rst_sync_n) begin
       grant_pop <= '0;
       grant_pop_two <= '0;
@@ -450,7 +472,7 @@ module pfb_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sched_clk) begin
     if (!rst_sync_n) begin
       skip <= '0;
       p_granted <= '0;
@@ -472,14 +494,17 @@ module pfb_sched
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sched_clk) begin
       data_avail[v] <= data_next;
     end
 
     // own copy for the credit check, so the load of the credit block and the register view stays off the pick
-    (* keep *) always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge sched_clk) begin
       data_check[v] <= data_next;
     end
+
+    // for the scheduler clock check below
+    assign data_moves[v] = (data_next != data_avail[v]) || (data_next != data_check[v]);
   end
 
   // round robin state: picks taken in a row by the preferred vc
@@ -492,7 +517,7 @@ module pfb_sched
   assign stay_full = run_more >= {1'b0, prefer_vc ? cfg_vc_weight[15:8] : cfg_vc_weight[7:0]};
   assign switch_full = (prefer_vc ? cfg_vc_weight[7:0] : cfg_vc_weight[15:8]) <= 8'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sched_clk) begin
     if (!rst_sync_n) begin
       prefer_vc <= 1'b0;
       run_count <= '0;
@@ -535,7 +560,7 @@ module pfb_sched
       assign count_lost = would_lose ? ((count == 4'hF) ? count : count + 4'd1) : count;
       assign holds_lost = holds || (would_lose && at_limit(count) && (!reserved[v] || reserve[O]));
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge sched_clk) begin
         if (!rst_sync_n) begin
           count <= '0;
           holds <= 1'b0;
@@ -552,5 +577,32 @@ module pfb_sched
       assign reserve[Q] = holds;
     end
   end
+
+  // The scheduler clock opens for the cycle after any of these: a valid descriptor head, a write that may push
+  // one, a credit return counted, a reload to come, and reset with the cycle after it. Without a head there is
+  // no pick, no debit and no pop, the sequence compares load what they hold, and the data counters keep their
+  // value below the limit.
+  always_ff @(posedge clk) begin
+    sched_open <= !rst_next_n || !rst_sync_n || |head_valid || |write_coming || returns_coming || link_enter_next;
+  end
+
+  // no register behind the scheduler clock would load while it is shut; checks start after the first reset,
+  // since flops come up in any state, and the start value only serves simulation
+  logic reset_seen = 1'b0;
+  logic would_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign would_load = !rst_sync_n || picked || |debit_onehot || (picked != grant.valid)
+                      || (debit_onehot != grant_onehot) || (use_next_d != use_next) || (use_next_d != use_next_age)
+                      || (use_next_d != use_next_offer) || (use_next_d != grant_pop)
+                      || ((use_next_d & cand_merge) != grant_pop_two) || ((debit_onehot & cand_merge) != skip)
+                      || ({debit_onehot[Q_P1], debit_onehot[Q_P0]} != p_granted) || |data_moves || |seq_moves;
+
+  sched_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !sched_open));
 
 endmodule
