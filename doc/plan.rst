@@ -434,11 +434,25 @@ FDI transmit and link states
 ----------------------------
 
 ``fdi_pl_trdy`` arrives 590 ps into the cycle, so only the output register and
-its skid entry depend on it in that cycle. They hold by multiplexer, not by a
-clock gate, because a gate sees the clock 150 to 250 ps before its registers.
+the skid valid depend on it in that cycle, and no clock gate enable does,
+because a gate sees the clock 150 to 250 ps before its registers. The output
+register sits behind its own gate (``u_out_gate``), whose enable is a flop set
+while a beat is in the skid, the output FIFO, the packer or the shape register,
+and each of its 16 DWs holds by multiplexer under a select made from
+``fdi_pl_trdy`` and its own copies of the output valid and present flops. The
+skid takes every beat while it is empty, so its gate enable is the skid valid
+flop, and an output FIFO entry's gate opens a cycle ahead when the entry will
+be one of the two free ones at the write pointer while the packer holds data.
 The pipeline behind them stops one cycle later from a registered copy, and the
 read engine issues a beat only while the output path reports room for every
 beat already in flight.
+
+The output register's gate and enables were changed after RTL freeze. Before,
+the output register and skid loaded through gates whose enables followed
+``fdi_pl_trdy``. Split, those gates missed their enable setup by 188 ps (run
+record Clock tree structure, run y3), and whole, they left the output registers
+up to 63 ps after the ``clk`` mean at SS on the routed third pass (run record
+Third pass).
 
 The link state and the stall request are registered at the east pins, and
 ``pfb_fdi_tx`` derives four controls from them:
@@ -486,7 +500,9 @@ copies of it sit at the west and east pins, where they gate every ready and
 valid output. The copies load from the same first stage, so each equals the
 logic reset in every cycle and a port closes in exactly the cycle before the
 logic loads its reset values, and opens in the cycle in which it leaves reset.
-Bank-gate enables include the reset, so gated flops are reset too.
+Every unit clock gate is open from the cycle in which the logic loads its reset
+values to the first cycle after the release (see Unit clock gates), so gated
+flops are reset too.
 
 The AXI outputs are gated by the ``aclk`` synchronizer output and by one
 ``aclk`` flop that samples the ``clk`` synchronizer output. Because the logic
@@ -565,16 +581,149 @@ first stage. The scan flop (``SDFH``) has only ``QN``, so each chain inverts
 once per flop. Every clock gate takes ``scan_en`` as its test enable, and the
 SRAM chip enables are held off while ``scan_en`` is high.
 
-Clock gates over whole register banks sit in rows kept beside the clock root:
-the ingress stages, each queue's holding and head data registers, the select
-register, the shaping and packer stages, the output register, each descriptor
-entry, and the counters and registers. Each bank gate takes its enable straight
-from a flop, computed a cycle early, because the gate sees the clock 150 to
-250 ps before the registers that launch its enable. Synthesis gates the
-remaining enabled flops with the same ICG cell. At least 90% of the flops are
+Clock gating has two levels. A unit gate near the clock root takes ``clk`` and
+drives the bank gates of its unit and every register of the unit that has no
+gate of its own. The bank gates sit below it: each queue's holding, head data
+and header copy registers, the select register, each descriptor entry, the FDI
+output register, and the gates that synthesis puts on the remaining enabled
+flops, with the same ICG cell. Each bank gate takes its enable from a flop or
+from shallow logic after flops, because the gate sees the clock 150 to 250 ps
+before the registers that launch its enable. At least 90% of the flops are
 behind gates. The idle target (standard-cell power with clocks running and no
 traffic at most 15% of full load) is measured on two windows of the workload
-run, and because the SRAMs are abstract the ratio is an estimate.
+run, and because the SRAMs are abstract the ratio is an estimate. With no
+traffic every unit gate is shut, and the clock toggles only the unit gates and
+the flops listed under Flops on the free-running clock.
+
+Unit clock gates
+~~~~~~~~~~~~~~~~
+
+The unit gates were added after RTL freeze for the idle target. The third pass
+measured idle standard-cell power at 17.5% of full load, 8.46 mW of it in the
+clock network, because the clock tree copies each bank gate for every 24
+registers (1,213 gate cells for 156 in the RTL) and all those copies and some
+1,670 ungated flops were clocked with no traffic (run record Third pass). Under
+a unit gate they are clocked only while the unit works.
+
+Each unit gate is a ``pfb_clock_gate`` whose enable is a flop of its own unit
+on the free-running ``clk``, the unit's open flag. The flag loads, at every
+edge, the OR of the conditions in the table below, and of two reset terms: the
+logic reset of the next cycle (``rst_delay_n``, one stage before the logic
+reset) and the logic reset itself. So the gate is open while the logic loads
+its reset values and in the first cycle after the release, in which the queue
+write ready, the FDI room and the packer's start flag leave their reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Unit
+     - Gate
+     - Behind it
+     - Open for the cycle after
+   * - Ingress
+     - ``u_ingress.u_ingress_gate``
+     - skid, stage control, space counters, write registers, descriptor build,
+       merge state, events
+     - a beat accepted at the pins, a beat in the input register or skid,
+       padding, a write presented, a valid descriptor head, a queue owed
+       beats
+   * - Queue (6)
+     - ``u_q_<queue>.u_queue_gate``
+     - pointers, head location, read selects, write ready, and the holding,
+       head data and header copy gates
+     - a write that the ingress may present (its branch loads or it is
+       presented), a write taken, beats between head and write pointer, a
+       read select set
+   * - Descriptors (6)
+     - ``g_desc[q].u_desc_fifo.u_fifo_gate``
+     - valid and ready bits, posted-wait counts, needs, and the entry gates
+     - a write that the ingress may present to the queue, a valid entry
+   * - Scheduler
+     - ``u_sched.u_sched_gate``
+     - every register
+     - a valid descriptor head, a write that may push one, a credit return
+       counted, a reload to come
+   * - Credits
+     - ``u_credit.u_credit_gate``
+     - counters, limits, staged returns
+     - a return at the pins or in the link register, a return counted, a
+       reload to come, a valid descriptor head or a write that may push one
+   * - Read engine
+     - ``u_read_engine.u_engine_gate``
+     - grant queue, job, queue controls, releases, and the select register
+       gate
+     - a valid descriptor head, a grant, a job or a waiting grant, a beat
+       freed or owed, a valid select register, a flush to come
+   * - Completion shaping
+     - ``u_cpl_shape.u_shape_gate``
+     - shape register
+     - a job in the read engine, a valid select register
+   * - Flit packer
+     - ``u_packer.u_pack_gate``
+     - align and merge stages
+     - a beat in the select or shape register, an aligned chunk, a residue or
+       an open flit, a flush to come or just taken
+   * - FDI output
+     - ``u_fdi_tx.u_path_gate``
+     - output FIFO and its entry gates, skid, the output register gate, output
+       valid and present, flit position, occupancy and room
+     - a beat in the select, shape or packer stages, the FIFO, skid or output
+       register, a beat presented, room or hunger not back at their idle
+       values, a flush to come or just taken
+   * - Registers
+     - ``u_regs.u_regs_gate``
+     - configuration, limits, counters, error bits, read data
+     - an event staged from the units, a configuration change pending, an
+       access, and open during an access too (see below)
+
+No load is lost to a shut unit gate. A register behind the gate loads at the
+edge that ends cycle ``c + 1`` only for a cause present in that cycle: a write
+presented to the queue, beats in the queue, a job in the read engine, and so
+on. Each such cause in cycle ``c + 1`` follows from a condition in cycle ``c``
+that is a term of the flag: a write presented in ``c + 1`` was presented in
+``c`` or loaded by its ingress branch in ``c``, a grant in ``c + 1`` was picked
+in ``c`` from a valid descriptor head, a release in ``c + 1`` was picked from a
+queue owed beats, a flush in ``c + 1`` is the flush flop's input in ``c``, and
+so on. The flag loads that condition at the edge that starts ``c + 1``, so the
+enable comes straight from a flop and is settled a whole cycle before the edge
+that it lets through, and it rises at least one full cycle before the first load
+after idle. The flag falls only after a cycle in which none of its terms holds,
+and then no register of the unit can load in the next cycle: an empty queue
+with no write, an idle engine, an empty output path with settled room, and so
+on hold every value. The per-unit argument is written beside each flag in the
+RTL.
+
+The register block is the one exception. The AXI4-Lite slave announces an
+access by a toggle flop in the ``clk`` cycle in which it applies, so its gate
+opens on the flag or on a toggle that differs from the block's copy of it. That
+term comes from four flops through one compare and an OR, in the same cycle.
+
+Each unit checks its gate in the RTL simulation. An assertion
+(``<unit>_clock_open``, for example ``queue_clock_open``) computes in every
+cycle after the first reset whether any register behind the gate would load:
+a bank gate enable, a register's next value that differs from its present one,
+or a reset. It fails when such a load meets a shut gate. An empty skid loads
+whatever is pushed, and its content counts only from the push that fills it,
+so the check counts that load alone. The assertions do not reach synthesis, and
+the flops that only they read are removed there.
+
+Flops on the free-running clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These flops stay on ``clk`` (or ``aclk``), because they load from the pins or
+from logic that no flag sees a cycle ahead:
+
+* the reset synchronizers, the logic reset and its two pin copies;
+* the open flag of each unit gate;
+* the TLP input register's valid (``in_valid``) and the credit link
+  register's valid (``return_valid``), which load from the pins; the input
+  data registers keep their gates with enables from the pins;
+* the read engine's copy of the output room, which follows the output path;
+* the FDI link state, stall request and acknowledge, link-error hold, flush,
+  reload, sending, the outstanding count and the output events;
+* the register block's event stage, which loads the units' events every cycle;
+* the AXI4-Lite slave on ``aclk``.
 
 Flops and clock buffers are RVT, and logic is RVT or LVT as timing needs. No
 SLVT cell is in any library list of the flow.

@@ -78,6 +78,7 @@ module pfb
   logic west_open;
   logic east_open;
 
+  // the stage before the core reset also holds every unit clock gate open from the first cycle of a reset
   always_ff @(posedge clk) begin
     rst_delay_n <= rst_sync_n;
   end

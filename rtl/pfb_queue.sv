@@ -419,7 +419,7 @@ module pfb_queue #(
 
   // The queue clock opens for the cycle after any of these: a write that the ingress may present, a write taken,
   // beats between head and write pointer, a read select still set, and reset with the cycle after it. Nothing
-  // else moves a register of an empty queue, so each load finds the clock open a whole cycle after its cause.
+  // else moves a register of an empty queue, so the flag is high through every cycle that ends in a load.
   always_ff @(posedge clk) begin
     queue_open <= !rst_next_n || !rst_sync_n || write_coming || write_move || (written != head)
                   || select_hdr_next || |select_ram_next;
