@@ -586,14 +586,16 @@ drives the bank gates of its unit and every register of the unit that has no
 gate of its own. The bank gates sit below it: each queue's holding, head data
 and header copy registers, the select register, each descriptor entry, the FDI
 output register, and the gates that synthesis puts on the remaining enabled
-flops, with the same ICG cell. Each bank gate takes its enable from a flop or
-from shallow logic after flops, because the gate sees the clock 150 to 250 ps
+flops, with the same ICG cell. A bank gate takes its enable from the unit's
+logic in the cycle of the load. A unit gate takes its enable straight from a
+flop, because it sits nearer the root and sees the clock earlier, up to 250 ps
 before the registers that launch its enable. At least 90% of the flops are
 behind gates. The idle target (standard-cell power with clocks running and no
 traffic at most 15% of full load) is measured on two windows of the workload
 run, and because the SRAMs are abstract the ratio is an estimate. With no
-traffic every unit gate is shut, and the clock toggles only the unit gates and
-the flops listed under Flops on the free-running clock.
+traffic every unit gate is shut, and the clock toggles only the unit gates, the
+gates of the TLP and credit input registers, and the flops listed under Flops
+on the free-running clock.
 
 Unit clock gates
 ~~~~~~~~~~~~~~~~
@@ -601,8 +603,8 @@ Unit clock gates
 The unit gates were added after RTL freeze for the idle target. The third pass
 measured idle standard-cell power at 17.5% of full load, 8.46 mW of it in the
 clock network, because the clock tree copies each bank gate for every 24
-registers (1,213 gate cells for 156 in the RTL) and all those copies and some
-1,670 ungated flops were clocked with no traffic (run record Third pass). Under
+registers (1,213 gate cells for 156 in the netlist), and all those copies and
+1,674 ungated flops were clocked with no traffic (run record Third pass). Under
 a unit gate they are clocked only while the unit works.
 
 Each unit gate is a ``pfb_clock_gate`` whose enable is a flop of its own unit

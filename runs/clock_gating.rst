@@ -1,10 +1,10 @@
 Unit clock gates and the FDI output enable
 ==========================================
 
-An RTL change after freeze (commit 396c02a), made for two findings. The third pass (``make signoff`` on a clean
+An RTL change after the RTL freeze at commit 396c02a, made for two findings. The third pass (``make signoff`` on a clean
 checkout of 7b79f1b, run record Third pass) measured idle standard-cell power at 17.5% of full load (10.28 of
 58.74 mW) against the requirements' 15%, with the clock network at 8.46 mW of it: the clock tree copies each bank
-gate for every 24 registers (1,213 gate cells for 156 in the RTL), and those copies and 1,674 ungated flops were
+gate for every 24 registers (1,213 gate cells for 156 in the netlist), and those copies and 1,674 ungated flops were
 clocked with no traffic. And the FDI output register and skid loaded through gates whose enables followed
 ``fdi_pl_trdy`` within the cycle: split, they missed their enable setup by 188 ps (run y3 of the run record Clock
 tree structure), and whole, they left 83 FDI output registers up to 63 ps after the ``clk`` mean at SS on the
@@ -17,9 +17,9 @@ Every unit now has a gate near the clock root, a ``pfb_clock_gate`` whose enable
 free-running clock (the unit's open flag). The gate drives the unit's bank gates and every register of the unit
 that has no gate of its own. The flag loads, at each edge, the conditions in the cycle that can cause a load in the
 next one, and the two reset terms. The specification, section Scan and clock gating, gives each unit's conditions
-and the argument that no load finds its gate shut, and each flag in the RTL carries the argument for its unit. The register
-block's gate is also open in the cycle of an AXI access, from the toggle compare, since the slave announces an
-access only in the cycle in which it applies.
+and the argument that no load finds its gate shut, and each flag in the RTL carries the argument for its unit.
+The register block's gate is also open in the cycle of an AXI access, from the toggle compare, since the slave
+announces an access only in the cycle in which it applies.
 
 The FDI output register now has its own gate, ``u_fdi_tx.u_out_gate``, opened by a flop (``out_open``) while a
 beat is in the skid, FIFO, packer or shape register, and each of its 16 DWs holds by multiplexer from
@@ -45,7 +45,8 @@ seen to fail on bad inputs:
 Ungated flops
 -------------
 
-``scripts/gated_share.py`` on 1_synth.v, by unit; before is the third pass (7b79f1b), after this change.
+Ungated flops of 1_synth.v by unit, sorted by their instance names, with the totals of ``scripts/gated_share.py``;
+before is the third pass (7b79f1b), after is this change.
 
 .. list-table::
    :header-rows: 1
@@ -141,16 +142,17 @@ Synthesis
    * - Flops
      - 21,759
      - 21,820
-   * - Clock gates
-     - 156
-     - 176
+   * - Clock gates (of the RTL, inferred)
+     - 156 (51, 105)
+     - 176 (72, 104)
    * - Gate enables that reach ``fdi_pl_trdy``
      - 2 (``_192815_``, ``_192816_``)
      - 0
 
 The 61 flops added are the 20 open flags, the 32 per-DW copies of the output valid and present, the 8 FIFO entry
-flags and ``out_open``; the 20 gates added are the unit gates. Most of the 1,310 cells added are the 512 hold
-multiplexers of the output register. In the netlist each unit gate is ``<unit>.u_<name>_gate.u_icg`` with its clock
+flags and ``out_open``. The 20 gates added are the unit gates, and the output register's gate is now one of the
+RTL in place of an inferred one. Most of the 1,310 cells added are the 512 hold multiplexers of the output
+register. In the netlist each unit gate is ``<unit>.u_<name>_gate.u_icg`` with its clock
 pin on ``clk`` and its enable on the flag's flop alone, and the bank gates below it take its output as their clock:
 the queues' holding, head data and header copy gates, the descriptor entry gates, the select gate, the output
 register gate, and the inferred gates of each unit.
@@ -158,15 +160,112 @@ register gate, and the inferred gates of each unit.
 Function
 --------
 
-``signoff run signoff/pfb.toml --only design,bench,coverage,mutants --out build/signoff/fn -j 3``::
+``signoff run signoff/pfb.toml --only design,bench,coverage,mutants --out build/signoff/fn -j 3`` on commit
+4a73236 (the RTL of this record but for two comments)::
 
-   PASS  design       14 of 14 items passed
-   PASS  bench        16 of 16 items passed
-   PASS  coverage     3 of 3 items passed
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        16 of 16 items passed, 56 s
+   PASS  coverage     3 of 3 items passed, 58 s
+   PASS  mutants      2 of 2 items passed, 461 s
+           note: survivor 10 (all): rtl/pfb_clock_gate.sv:8: g_desc[0].u_desc_fifo.g_entry_store[0].u_gate.scan_en
+                 stuck at 1 at pin SE of g_desc[0].u_desc_fifo.g_entry_store[0].u_gate.u_icg
+           note: survivor 22 (all): rtl/pfb_regs.sv:271: bit 0 of a constant inverted in 'count[8 * k +: 8] + 8'd1',
+                 in the logic of u_regs.tlp_out_count
+           note: survivor 91 (control): rtl/pfb_ingress.sv:774: u_ingress.ingress_open stuck at 1
+           note: survivor 107 (control): rtl/pfb_desc_fifo.sv:90: '~kept[i]' stuck at 1, in the logic of
+                 g_desc[5].u_desc_fifo.slot
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 7b79f1b (third pass)
+     - This change
+   * - Bench runs
+     - 12 of 12
+     - 12 of 12
+   * - FDI throughput, latency
+     - 54.42 GB/s, 9 cycles
+     - 54.42 GB/s, 9 cycles
+   * - Lines, branches
+     - 99.61%, 99.06%
+     - 99.63%, 99.09%
+   * - Mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+
+Survivors 10, 22 and 107 (103 in the earlier draw) are the three listed before. Survivor 91 is new: the ingress
+open flag stuck at 1 keeps the ingress gate open in every cycle. Every register behind the gate then loads in
+every cycle what it would load with the gate open, and with the real flag the gate is open in every cycle in which
+one of them would change (the assertion ``ingress_clock_open`` holds in all twelve runs), so no port value can
+differ and only clock power changes. No test at the ports can catch it. The mutants check replaces such a
+power-only mutant when its proof finds no output change within about a minute, and on the ingress, with its
+512-bit stages, the proof stays undecided. The other unit flags, drawn stuck at 1, would be the same case.
+
+The four-state check passes as before: ``make four-state BUILD=build/pfb`` gives ``FOUR STATE PASS: 16 control
+output bits known in 110 cycles after reset``.
+
+Unit gates in the workload run
+------------------------------
+
+A probe kept outside the repository bound a counter of the open flag into each unit (Verilator ``bind``, since
+the testbench may not reach inside dut) and ran the workload run as the bench builds it. Cycles with the flag
+high, in the two power windows that the run prints (``full_start_ns`` to ``full_end_ns`` and ``idle_start_ns`` to
+``idle_end_ns``)::
+
+   unit                     idle        full load
+   ingress                  0 of 1000   2001 of 2001
+   queues P0, NP0, CPL0     0 of 1000   993, 993, 1245 of 2001
+   queues P1, NP1, CPL1     0 of 1000   1008, 1008, 1256 of 2001
+   descriptor FIFOs 0 to 5  0 of 1000   993, 993, 1056, 1008, 1008, 1070 of 2001
+   scheduler, credits       0 of 1000   2001 of 2001
+   read engine, shaping     0 of 1000   2001 of 2001
+   packer, FDI output       0 of 1000   2001 of 2001
+   registers                0 of 1000   1250 of 2001
+
+Every unit gate is shut through the idle window. Under full load the queue and descriptor gates are open in about
+half of the cycles, and the gates of the output path in all of them.
+
+Placement
+---------
+
+``make place BUILD=build/pfb THREADS=3`` (floorplan 23 s, pdn 20 s, gpl 294 s, place 108 s), with the platform
+copied from the third pass::
+
+   4_gpl: slow corner wns -240.2 ps, tns -285809.8 ps; 135610 cells (21820 flops, 29969 buffers, 176 clock gates)
+   Design area 50887 um^2 52% utilization.
+   5_place: slow corner wns 0.5 ps, tns 0.0 ps; 135628 cells (21820 flops, 29987 buffers, 176 clock gates)
+
+Against the third pass's 5_place (+1.2 ps, 133,776 cells, 50,666 um2), setup stays met with ideal clocks, 0.7 ps
+closer, and the placed design has 1,852 cells and 221 um2 more. The worst path now runs from the packer's fill to
+an output FIFO entry's data (``u_packer.fill[1]`` to ``u_fdi_tx.fifo_data[183]``), where the third pass had a
+queue pointer into a descriptor ready bit (``u_q_np0.head[1]`` to ``g_desc[1].u_desc_fifo.ready[4]``).
+
+Logic and constraints on the placed database
+--------------------------------------------
+
+``--early`` takes no ``--only`` (``SIGNOFF ERROR: --early has its own checks, and goes without --only, --record and
+--release``), so the logic checks ran on the placed stage by name, and the early checks on their own::
+
+   signoff run signoff/pfb.toml --only equiv,rtl,structure,crossings -D stage=5_place -j 3 --out build/signoff/logic
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  crossings    3 of 3 items passed, 78 s
+           note: declared related, and left to timing where the SDC times them together: clk, aclk
+   PASS  rtl          6 of 6 items passed, 124 s
+
+   signoff run signoff/pfb.toml --early build/pfb/5_place.odb -j 3
+   PASS  lock 2 of 2, placement 2 of 2, exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21
+   figures: timed_endpoints=99248 exceptions=6 excepted_endpoints=8
+
+The register block's gate enable, which takes the ``aclk`` toggle flops of the AXI slave, is a path between the
+related clocks and is timed in one ``clk`` cycle, as the crossings note says.
 
 Not run here
 ------------
 
-The clock tree, route and sign-off were not run on this change, so the idle power ratio, the port-register
-latencies and the setup at the unit gates' enables are not measured. flow/cts.tcl still splits every gate with
-more than 24 registers, unit gates included, and needs to take the two levels into account.
+The clock tree, route and the rest of sign-off were not run on this change, so the idle power ratio, the
+port-register latencies (the clocks check) and the setup at the gate enables with real clocks are not measured;
+the idle-power and clocks items stay open until a pass with a clock tree for the two levels. flow/cts.tcl still
+splits every gate with more than 24 registers, unit gates included, and balances the ungated registers against
+the gates as before.

@@ -357,3 +357,13 @@ in once the clock tree and routing exist.
      - not run
      - 52,804 (54%)
      - third_pass
+   * - unit clock gates and the registered FDI output enable
+     - 969e8cb
+     - 5_place
+     - +0.5
+     - 0
+     -
+     - not run
+     - not run
+     - 50,887 (52%)
+     - clock_gating
