@@ -125,7 +125,8 @@ valids, the FDI link state, and the register block's event stage, which takes th
 Synthesis
 ---------
 
-``make synth BUILD=build/pfb THREADS=3`` (125 s), against the third pass's 1_synth.v:
+``make synth BUILD=build/pfb THREADS=3`` on commit 406bd96 (111 s; fdae3ed gave the same counts), against the
+third pass's 1_synth.v:
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +162,7 @@ Function
 --------
 
 ``signoff run signoff/pfb.toml --only design,bench,coverage,mutants --out build/signoff/fn -j 3`` on commit
-4a73236 (the RTL of this record but for two comments)::
+fdae3ed (the RTL of this record but for two comments)::
 
    PASS  design       14 of 14 items passed, 10 s
    PASS  bench        16 of 16 items passed, 56 s
@@ -229,8 +230,8 @@ half of the cycles, and the gates of the output path in all of them.
 Placement
 ---------
 
-``make place BUILD=build/pfb THREADS=3`` (floorplan 23 s, pdn 20 s, gpl 294 s, place 108 s), with the platform
-copied from the third pass::
+``make place BUILD=build/pfb THREADS=3`` on commit 406bd96 (floorplan 23 s, pdn 20 s, gpl 294 s, place 108 s),
+with the platform copied from the third pass::
 
    4_gpl: slow corner wns -240.2 ps, tns -285809.8 ps; 135610 cells (21820 flops, 29969 buffers, 176 clock gates)
    Design area 50887 um^2 52% utilization.

@@ -358,7 +358,7 @@ in once the clock tree and routing exist.
      - 52,804 (54%)
      - third_pass
    * - unit clock gates and the registered FDI output enable
-     - 969e8cb
+     - 406bd96
      - 5_place
      - +0.5
      - 0
