@@ -262,11 +262,38 @@ Logic and constraints on the placed database
 The register block's gate enable, which takes the ``aclk`` toggle flops of the AXI slave, is a path between the
 related clocks and is timed in one ``clk`` cycle, as the crossings note says.
 
+Clock tree with the present stage script
+----------------------------------------
+
+A probe only: ``make cts BUILD=build/pfb THREADS=3`` ran flow/cts.tcl as it stands (written for one level of
+gates) on this placement, 1,841 s::
+
+   cts: 103 clock gates split into groups of at most 24 registers, 1262 copies added
+   cts: 3 gates kept whole for an enable with less than 150.0 ps of slack: {_195225_ 125} {_195304_ 55} {_195305_ 96}
+   slow  clk  register  21727 pins, latency min  485.7 mean  643.7 max  787.2, skew  301.5 ps
+   slow  memory lead on the clk register mean: 138.1 to 491.0 ps
+   fast  aclk register mean less clk register mean: -238.4 ps
+   slow  after the port step: 1175 port registers, -29.3 to 163.1 ps off the clk register mean, 160 over 58.8 ps
+   fast  worst hold slack at the memory inputs 16.5 ps
+   hold repair: 7684 cells added, 0 of them driving memory inputs
+   6_cts: slow corner wns -88.3 ps, tns -5967.3 ps; 151603 cells (21820 flops, 44324 buffers, 1439 clock gates)
+
+None of the FDI gates is kept whole any more: the copies of the output register's gate have 447 to 669 ps of
+enable slack, against -188 ps for the split gates of run y3. The gates kept whole are the posted-wait gate of an
+NP VC1 descriptor entry (enable 7 levels deep) and the two ingress write address gates (20 levels). The stage copies the unit gates like
+any other gate and hangs the fine gates below the copies, so the register latency grows by about 60 ps at SS
+(643.7 ps against 583.4 ps on the third pass), the memories lead the registers by up to 491 ps, the ``aclk`` chain
+no longer meets the ``clk`` register mean, and the worst setup paths run from ``fdi_pl_trdy`` into the per-DW
+present copies, whose clocks come about 64 ps before the mean. The idle power of this tree was not measured, since
+the power check needs a routed layout. The stage is to be adapted to the two levels before these figures mean
+much.
+
+The scan chains shift through both levels of gates: ``make scan-sim BUILD=build/pfb`` on 5_place.v gives ``SCAN
+SHIFT PASS: 16 chains in 101 s``.
+
 Not run here
 ------------
 
-The clock tree, route and the rest of sign-off were not run on this change, so the idle power ratio, the
-port-register latencies (the clocks check) and the setup at the gate enables with real clocks are not measured;
-the idle-power and clocks items stay open until a pass with a clock tree for the two levels. flow/cts.tcl still
-splits every gate with more than 24 registers, unit gates included, and balances the ungated registers against
-the gates as before.
+Route and the rest of sign-off were not run on this change, and the clock tree only as the probe above, so the
+idle power ratio, the routed port-register latencies (the clocks check) and the routed setup are not measured;
+the idle-power and clocks items stay open until a pass with a clock tree made for the two levels.
