@@ -367,3 +367,13 @@ in once the clock tree and routing exist.
      - not run
      - 50,887 (52%)
      - clock_gating
+   * - clock-tree stage of 3b51758 on the unit gates, probe
+     - 406bd96's placement
+     - 6_cts
+     - -88.3
+     - -5.97
+     - 7,684 hold cells; +16.5 ps at the memory inputs (FF)
+     - not run
+     - not run
+     -
+     - clock_gating
