@@ -272,6 +272,33 @@ clean:
 model model-faults:
 	$(MAKE) -C model $@
 
+# output FIFO of the FDI path on its own, and on a copy without the load of a popped entry
+.PHONY: test-fdi-fifo
+FDI_FIFO_BENCH = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module fdi_fifo_tb -o bench -j $(THREADS) tests/cases/clock_gate_cell.sv rtl/pfb_clock_gate.sv
+FDI_FIFO_REVERT = s/assign fifo_load\[i\] = .*;/assign fifo_load[i] = fifo_open[i];/
+
+test-fdi-fifo:
+	@mkdir -p $(TESTS)/fdi_fifo_old
+	$(FDI_FIFO_BENCH) --Mdir $(TESTS)/fdi_fifo rtl/pfb_fdi_tx.sv tests/cases/fdi_fifo_tb.sv \
+	  > $(TESTS)/fdi_fifo_build.log 2>&1 || { tail -20 $(TESTS)/fdi_fifo_build.log; exit 1; }
+	@$(TESTS)/fdi_fifo/bench > $(TESTS)/fdi_fifo.log 2>&1; \
+	 if grep -q "^FDI FIFO PASS$$" $(TESTS)/fdi_fifo.log && ! grep -q "FAIL\|Error" $(TESTS)/fdi_fifo.log; then \
+	   grep "^PASS" $(TESTS)/fdi_fifo.log; \
+	 else tail -8 $(TESTS)/fdi_fifo.log; echo "FAIL fdi_fifo: no FDI FIFO PASS"; exit 1; fi
+	sed '$(FDI_FIFO_REVERT)' rtl/pfb_fdi_tx.sv > $(TESTS)/fdi_fifo_old/pfb_fdi_tx.sv
+	@if cmp -s rtl/pfb_fdi_tx.sv $(TESTS)/fdi_fifo_old/pfb_fdi_tx.sv; then echo "FAIL fdi_fifo_old: the sed changed nothing"; exit 1; fi
+	$(FDI_FIFO_BENCH) --Mdir $(TESTS)/fdi_fifo_old/obj $(TESTS)/fdi_fifo_old/pfb_fdi_tx.sv tests/cases/fdi_fifo_tb.sv \
+	  > $(TESTS)/fdi_fifo_old_build.log 2>&1 || { tail -20 $(TESTS)/fdi_fifo_old_build.log; exit 1; }
+	@$(TESTS)/fdi_fifo_old/obj/bench +verilator+error+limit+100 > $(TESTS)/fdi_fifo_old.log 2>&1; \
+	 if grep -q "^FDI FIFO PASS$$" $(TESTS)/fdi_fifo_old.log; then echo "FAIL fdi_fifo_old: passed on a bad input"; exit 1; \
+	 elif ! message=$$(grep -m1 "^FDI FIFO FAIL pop_at_7: beat 11 lost" $(TESTS)/fdi_fifo_old.log); then \
+	   tail -8 $(TESTS)/fdi_fifo_old.log; echo "FAIL fdi_fifo_old: no lost beat 11"; exit 1; \
+	 elif ! grep -q "^FDI FIFO FAIL pop_at_8: beat 22 lost" $(TESTS)/fdi_fifo_old.log; then \
+	   tail -8 $(TESTS)/fdi_fifo_old.log; echo "FAIL fdi_fifo_old: no lost beat 22"; exit 1; \
+	 elif ! grep -q "fifo_entry_open" $(TESTS)/fdi_fifo_old.log; then echo "FAIL fdi_fifo_old: fifo_entry_open held"; exit 1; \
+	 else echo "PASS fdi_fifo_old: refused with '$$message', beat 22 lost and fifo_entry_open failed"; fi
+
 # continuous integration, the README's test command
 ci:
 	bash scripts/ci.sh

@@ -78,7 +78,7 @@ module pfb
   logic west_open;
   logic east_open;
 
-  // the stage before the core reset also holds every unit clock gate open from the first cycle of a reset
+  // reset of the next cycle, for the unit gate flags
   always_ff @(posedge clk) begin
     rst_delay_n <= rst_sync_n;
   end
@@ -411,7 +411,7 @@ module pfb
     );
   end
 
-  // a grant needs a valid descriptor head, so none comes in the cycle after every FIFO is empty
+  // a grant needs a valid descriptor head
   assign grant_coming = |head_valid;
 
   // only the posted FIFOs feed the source ID match at ingress

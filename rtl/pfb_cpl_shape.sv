@@ -72,7 +72,7 @@ module pfb_cpl_shape
     end
   end
 
-  // shape clock, open for the cycle after a beat may enter the select register or stands in it, and after reset
+  // shape clock
   logic shape_open;
   logic shape_clk;
 
@@ -105,8 +105,7 @@ module pfb_cpl_shape
     end
   end
 
-  // no register behind the shape clock would load while it is shut; checks start after the first reset, since
-  // flops come up in any state, and the start value only serves simulation
+  // gate check
   logic reset_seen = 1'b0;
   logic would_load;
 

@@ -66,8 +66,7 @@ module pfb_credit
     end
   end
 
-  // credit clock over every register behind the credit link register, opened a cycle ahead of any load by
-  // credit_open below; the link register loads from the pins and stays on clk
+  // credit clock
   logic credit_open;
   logic credit_clk;
 
@@ -173,7 +172,6 @@ module pfb_credit
         hdr_avail[v][c] <= debit_onehot[Q] ? debited : kept;
       end
 
-      // for the credit clock check below
       assign hdr_moves[v][c] = debit_onehot[Q] || (kept != hdr_avail[v][c]);
     end
 
@@ -213,17 +211,13 @@ module pfb_credit
   // a return reaches the data counters of the scheduler in the cycle after it is counted
   assign returns_coming = |counted;
 
-  // The credit clock opens for the cycle after any of these: a return at the pins or in the link register, a
-  // return counted, a reload to come, a valid descriptor head or a write that may bring one (a pick debits a
-  // header counter), and reset with the cycle after it. Otherwise every counter loads its own value, since it
-  // never exceeds its limit.
+  // open flag
   always_ff @(posedge clk) begin
     credit_open <= !rst_next_n || !rst_core_n || crd_valid || return_valid || |added_valid || link_enter_next
                    || grant_coming || |write_coming;
   end
 
-  // no register behind the credit clock would load while it is shut; checks start after the first reset, since
-  // flops come up in any state, and the start value only serves simulation
+  // gate check
   logic reset_seen = 1'b0;
   logic would_load;
 

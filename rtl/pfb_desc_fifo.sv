@@ -144,7 +144,7 @@ module pfb_desc_fifo
     assign push_ready = 1'b1;
   end
 
-  // FIFO clock over every register of the FIFO, opened a cycle ahead of any load by fifo_open below
+  // FIFO clock
   logic fifo_open;
   logic fifo_clk;
 
@@ -326,15 +326,12 @@ module pfb_desc_fifo
 
   assign entry_valid = valid;
 
-  // The FIFO clock opens for the cycle after a write that the ingress may present to the queue (a push comes with
-  // the write of a start beat), after any valid entry (only a valid head is granted and popped, and only valid
-  // entries count down), and after reset. An empty FIFO with no write coming loads nothing.
+  // open flag
   always_ff @(posedge clk) begin
     fifo_open <= !rst_next_n || !rst_sync_n || write_coming || |valid;
   end
 
-  // no register behind the FIFO clock would load while it is shut; checks start after the first reset, since
-  // flops come up in any state, and the start value only serves simulation
+  // gate check
   logic reset_seen = 1'b0;
   logic would_load;
 

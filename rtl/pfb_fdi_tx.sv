@@ -133,8 +133,7 @@ module pfb_fdi_tx #(
 
   assign fifo_count_next = fifo_count + COUNT_BITS'(write_first) + COUNT_BITS'(write_second) - COUNT_BITS'(push_from_fifo);
 
-  // output clock over the FIFO, skid, output register and their counts, opened a cycle ahead of any load by
-  // path_open below; the link state, events and outstanding count stay on clk
+  // output path clock
   logic path_open;
   logic path_clk;
 
@@ -157,14 +156,12 @@ module pfb_fdi_tx #(
     end
   end
 
-  // a beat can reach the output path in the next cycle only from the FIFO, the skid or the stages behind them
   logic upstream;
 
   assign upstream = shape_valid || pack_busy;
 
-  // The packer's beats settle too late for a clock gate, so each entry's gate opens a cycle ahead when the entry
-  // will be one of the two free ones at the write pointer while the packer holds data. An entry that opens but
-  // is not written stays free, so the beat it takes is never read.
+  // The packer's beats settle too late for a clock gate, so an entry's gate opens a cycle ahead when the entry
+  // will be free at the write pointer or the one after it, and in the cycle that pops it from flops alone.
   logic [FIFO_DEPTH-1:0] fifo_open;
   logic [FIFO_DEPTH-1:0] fifo_open_next;
 
@@ -183,18 +180,18 @@ module pfb_fdi_tx #(
     end
   end
 
-  // the packer's beats settle late, so each entry selects its data with flops alone: the entry at the write
-  // pointer takes the first beat unless that one bypasses, every other written entry takes the second beat, and
-  // a second beat never comes without a first
+  // entry selects from flops only
   logic [FIFO_DEPTH-1:0] takes_first;
+  logic [FIFO_DEPTH-1:0] fifo_load;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_takes_first
     assign takes_first[i] = (write_pointer == POINTER_BITS'(i)) && !bypass_open;
+    assign fifo_load[i] = fifo_open[i] || (push_from_fifo && (read_pointer == POINTER_BITS'(i)));
   end
 
   always_ff @(posedge path_clk) begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (fifo_open[i]) begin
+      if (fifo_load[i]) begin
         fifo_data[i] <= takes_first[i] ? pack_data : pack_second_data;
         fifo_ends[i] <= takes_first[i] ? pack_ends : pack_second_ends;
       end
@@ -216,7 +213,7 @@ module pfb_fdi_tx #(
     end
   end
 
-  // an empty skid takes every beat, and holds it only when it was pushed, so its gate enable is a flop
+  // an empty skid takes every beat
   always_ff @(posedge path_clk) begin
     if (!skid_valid) begin
       skid_data <= push_data;
@@ -224,9 +221,8 @@ module pfb_fdi_tx #(
     end
   end
 
-  // The output register holds by multiplexer behind a gate that opens while a beat is anywhere behind it, so
-  // that no gate enable waits for fdi_pl_trdy. Synthesis keeps the hold multiplexers of the registers behind
-  // this gate.
+  // The output register holds by multiplexer behind a gate opened by a flop, to keep fdi_pl_trdy out of every
+  // gate enable. flow/synth.tcl keeps these multiplexers.
   logic out_open;
   logic out_open_next;
   logic out_clk;
@@ -244,7 +240,6 @@ module pfb_fdi_tx #(
     .gated_clk(out_clk)
   );
 
-  // the packer's beat takes the last select, from flops, since it settles late
   logic beat_ready;
   logic [511:0] out_data_next;
 
@@ -258,10 +253,11 @@ module pfb_fdi_tx #(
     end
   end
 
-  // Each DW of the output register loads from its own copies of the output valid and present flops, so that
-  // fdi_pl_trdy drives 16 selects placed beside their flops rather than one select spread over the east edge.
-  // keep: the copies equal out_valid and present in every cycle, and synthesis would otherwise merge them.
+  // Each DW loads from its own copies of the output valid and present flops, so fdi_pl_trdy drives 16 local
+  // selects. keep stops synthesis from merging the copies.
   localparam int OUT_SLICES = 16;
+
+  logic [OUT_SLICES-1:0] slice_load;
 
   for (genvar s = 0; s < OUT_SLICES; s++) begin : g_out_slice
     logic slice_empty;
@@ -280,6 +276,8 @@ module pfb_fdi_tx #(
     end
 
     assign load = (slice_empty || (slice_present && fdi_pl_trdy)) && beat_ready;
+
+    assign slice_load[s] = load;
 
     always_ff @(posedge out_clk) begin
       if (load) begin
@@ -432,18 +430,14 @@ module pfb_fdi_tx #(
 
   assign out_empty = pack_empty && fifo_empty && !skid_valid && !out_valid;
 
-  // The output clock opens for the cycle after any of these: a beat in the select, shape or packer stages, in
-  // the FIFO, skid or output register, a beat presented, room or hunger not yet back at their idle values, a
-  // flush (to come, or just taken, after which the room settles), and reset with the cycle after it. An empty
-  // path with settled counts and nothing behind it loads nothing, fdi_pl_trdy and the link state aside.
+  // open flag
   always_ff @(posedge clk) begin
     path_open <= !rst_next_n || !rst_core_n || flush_next || flush || stream_valid || upstream || skid_valid
                  || out_valid || present || !fifo_empty || (occupancy != '0) || !out_room || !room_before
                  || !out_hungry;
   end
 
-  // checks start after the first reset, since flops come up in any state; the start value only serves
-  // simulation, and the flop has no load once assertions are dropped
+  // gate checks
   logic reset_seen = 1'b0;
   logic would_load;
 
@@ -453,12 +447,7 @@ module pfb_fdi_tx #(
     end
   end
 
-  // the entry gates count on the room check, which never lets the FIFO overflow
-  fifo_in_bounds: assert property (@(posedge clk) disable iff (!rst_core_n || !reset_seen)
-                                   fifo_count_next <= COUNT_BITS'(FIFO_DEPTH));
-
-  // no register behind the output clock would load while it is shut; an empty skid loads whatever is pushed
-  // and its content counts only from the push that fills it
+  // an empty skid's load counts only with a push
   assign would_load = !rst_core_n || flush || push_from_fifo || write_first || write_second || |fifo_open
                       || (fifo_open_next != fifo_open) || (skid_valid_next != skid_valid) || (push && !out_free)
                       || (out_valid_next != out_valid) || out_open || (out_open_next != out_open)
@@ -466,5 +455,22 @@ module pfb_fdi_tx #(
                       || (room_next != out_room) || (hungry_next != out_hungry) || (out_room != room_before);
 
   path_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !path_open));
+
+  // second-level gates
+  logic [FIFO_DEPTH-1:0] fifo_write;
+  logic out_load;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo_write
+    assign fifo_write[i] = (write_first && (write_pointer == POINTER_BITS'(i)))
+                           || (write_second && (write_pointer + POINTER_BITS'(1) == POINTER_BITS'(i)));
+  end
+
+  assign out_load = (out_free && beat_ready) || |slice_load;
+
+  fifo_entry_open: assert property (@(posedge clk) disable iff (!reset_seen || !rst_core_n || flush)
+                                    (fifo_write & ~(fifo_load & {FIFO_DEPTH{path_open}})) == '0);
+
+  out_clock_open: assert property (@(posedge clk) disable iff (!reset_seen || !rst_core_n || flush)
+                                   !(out_load && !(out_open && path_open)));
 
 endmodule

@@ -120,8 +120,7 @@ module pfb_ingress
     end
   end
 
-  // ingress clock over every register behind the input register, opened a cycle ahead of any load by
-  // ingress_open below; the input register loads from the pins and stays on clk
+  // ingress clock
   logic ingress_open;
   logic ingress_clk;
 
@@ -323,7 +322,6 @@ module pfb_ingress
     assign room_kept = (kept >= 8'(LARGEST + 1)) && (desc_kept >= DESC_BITS'(2));
     assign room_taken = (taken >= 8'(LARGEST + 1)) && (desc_kept >= DESC_BITS'(3));
 
-    // for the ingress clock check below
     assign space_moves[q] = admit_q[q] || (kept != free_beats[q]) || (desc_kept != free_desc[q])
                             || ((room_kept && !skid_busy_next) != room[q]);
 
@@ -764,20 +762,16 @@ module pfb_ingress
 
   assign ingress_idle = (left == 7'd0) && !write_valid;
 
-  // a write to a queue can be presented next cycle only while it is presented now or its vc branch loads
+  // a write presented next cycle
   assign write_coming = wr_valid | {{3{load_vc1}}, {3{load_vc0}}};
 
-  // The ingress clock opens for the cycle after any of these: a beat accepted at the pins, a beat in the input
-  // register or the skid, padding, a write presented, a valid descriptor head (a grant frees a descriptor), a
-  // queue owed beats (a release frees them), and reset with the cycle after it. Without them the stage control,
-  // the space counters and every data register hold.
+  // open flag
   always_ff @(posedge clk) begin
     ingress_open <= !rst_next_n || !rst_core_n || accept || in_valid || from_skid || pad || write_valid
                     || grant_coming || release_coming;
   end
 
-  // no register behind the ingress clock would load while it is shut; checks start after the first reset, since
-  // flops come up in any state, and the start value only serves simulation
+  // gate check
   logic reset_seen = 1'b0;
   logic would_load;
 

@@ -95,7 +95,7 @@ module pfb_packer (
     end
   end
 
-  // packer clock over every register of the packer, opened a cycle ahead of any load by pack_open below
+  // packer clock
   logic pack_open;
   logic pack_clk;
 
@@ -330,18 +330,15 @@ module pfb_packer (
 
   assign pack_empty = !shape_valid && !align_valid && (fill == 4'd0);
 
-  // a beat can leave the packer only from an aligned chunk, a residue or a flit still open
+  // beats still to leave
   assign pack_busy = align_valid || (fill != 4'd0) || (beat != 2'd0);
 
-  // The packer clock opens for the cycle after any of these: a beat in the select or shape register, a busy
-  // packer, a flush (to come, or just taken, after which the start flag settles), and reset with the cycle after
-  // it. With no chunk, no residue and beat 0 the packer holds every register, so no load finds the clock shut.
+  // open flag
   always_ff @(posedge clk) begin
     pack_open <= !rst_next_n || !rst_sync_n || flush_next || flush || stream_valid || shape_valid || pack_busy;
   end
 
-  // no register behind the packer clock would load while it is shut; checks start after the first reset, since
-  // flops come up in any state, and the start value only serves simulation
+  // gate check
   logic reset_seen = 1'b0;
   logic would_load;
 

@@ -274,7 +274,7 @@ module pfb_queue #(
     );
   end
 
-  // queue clock over every register of the queue, opened a cycle ahead of any load by queue_open below
+  // queue clock
   logic queue_open;
   logic queue_clk;
 
@@ -417,15 +417,13 @@ module pfb_queue #(
   assign head_ptr = 8'(head);
   assign write_ptr = 8'(written);
 
-  // The queue clock opens for the cycle after any of these: a write that the ingress may present, a write taken,
-  // beats between head and write pointer, a read select still set, and reset with the cycle after it. Nothing
-  // else moves a register of an empty queue, so the flag is high through every cycle that ends in a load.
+  // open flag
   always_ff @(posedge clk) begin
     queue_open <= !rst_next_n || !rst_sync_n || write_coming || write_move || (written != head)
                   || select_hdr_next || |select_ram_next;
   end
 
-  // no register behind the queue clock would load while it is shut
+  // gate check
   logic would_load;
 
   assign would_load = !rst_sync_n || advance || write_move || write_to_hold || load_hdr

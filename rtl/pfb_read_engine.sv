@@ -268,8 +268,7 @@ module pfb_read_engine
     waiting_next[1].dropped = waiting_next[1].dropped | flush;
   end
 
-  // engine clock over every register but the room copy, which follows the output path, opened a cycle ahead of
-  // any load by engine_open below
+  // engine clock, all but the room copy
   logic engine_open;
   logic engine_clk;
 
@@ -494,21 +493,18 @@ module pfb_read_engine
 
   assign idle = ~current_valid & ~|waiting_valid & ~|freed & ~|owing & ~select_valid;
 
-  // a beat enters the select register only from the job being read, and a release only from a queue owed beats
+  // select and release sources
   assign stream_coming = current_valid;
 
   assign release_coming = |owing;
 
-  // The engine clock opens for the cycle after any of these: a valid descriptor head (a grant needs one), a
-  // grant, a job or a waiting grant, a beat freed or owed, a valid select register, a flush to come, and reset
-  // with the cycle after it. An idle engine holds every register, the dropped flags aside, which only a flush sets.
+  // open flag
   always_ff @(posedge clk) begin
     engine_open <= !rst_next_n || !rst_sync_n || flush_next || grant_coming || grant.valid || current_valid
                    || |waiting_valid || |freed || |owing || select_valid;
   end
 
-  // no register behind the engine clock would load while it is shut; checks start after the first reset, since
-  // flops come up in any state, and the start value only serves simulation
+  // gate check
   logic reset_seen = 1'b0;
   logic would_load;
 

@@ -94,9 +94,8 @@ module pfb_regs (
   logic [4:0] error_set;
   logic [31:0] read_value;
 
-  // register clock over every register but the event stage below, open on regs_open or while a slave toggle
-  // differs from its copy. The slave announces an access only in the cycle in which it applies, so that term
-  // comes from the two toggle flops and their copies through one compare, in the same cycle.
+  // The gate also opens while a slave toggle differs from its copy, in the same cycle, because the slave
+  // announces an access only in the cycle in which it applies.
   logic regs_open;
   logic toggled;
   logic regs_enable;
@@ -364,16 +363,13 @@ module pfb_regs (
     end
   end
 
-  // Apart from the slave's accesses, the registers load only from an event staged above, which the units
-  // registered a cycle before, or while a configuration change waits for an empty bridge, which it can find in
-  // the cycle after its write.
+  // open flag, with the cycle after an access
   always_ff @(posedge clk) begin
     regs_open <= !rst_next_n || !rst_core_n || toggled || pending || ev_tlp_in || (ev_tlp_out != 3'd0) || ev_flit
                  || (ev_error != 4'd0) || (ev_drop != 8'd0);
   end
 
-  // no register behind the register clock would load while it is shut; checks start after the first reset,
-  // since flops come up in any state, and the start value only serves simulation
+  // gate check
   logic reset_seen = 1'b0;
   logic would_load;
 

@@ -108,7 +108,7 @@ module pfb_sched
     assign reserved[v] = |reserve[3 * v + 1 +: 2];
   end
 
-  // scheduler clock over every register of the scheduler, opened a cycle ahead of any load by sched_open below
+  // scheduler clock
   logic sched_open;
   logic sched_clk;
   logic [NUM_QUEUES-1:0] seq_moves;
@@ -157,7 +157,6 @@ module pfb_sched
       assign cand_valid = (use_next[q] ? next_valid[q] : head_valid[q]) && !skip[q];
     end
 
-    // for the scheduler clock check below
     assign seq_moves[q] = (head_seq_next[q] != head[q].seq) || (next_seq_next[q] != next[q].seq);
 
     assign cand_ready = use_next[q] ? next_ready[q] : head_ready[q];
@@ -503,7 +502,6 @@ module pfb_sched
       data_check[v] <= data_next;
     end
 
-    // for the scheduler clock check below
     assign data_moves[v] = (data_next != data_avail[v]) || (data_next != data_check[v]);
   end
 
@@ -578,16 +576,12 @@ module pfb_sched
     end
   end
 
-  // The scheduler clock opens for the cycle after any of these: a valid descriptor head, a write that may push
-  // one, a credit return counted, a reload to come, and reset with the cycle after it. Without a head there is
-  // no pick, no debit and no pop, the sequence compares load what they hold, and the data counters keep their
-  // value below the limit.
+  // open flag
   always_ff @(posedge clk) begin
     sched_open <= !rst_next_n || !rst_sync_n || |head_valid || |write_coming || returns_coming || link_enter_next;
   end
 
-  // no register behind the scheduler clock would load while it is shut; checks start after the first reset,
-  // since flops come up in any state, and the start value only serves simulation
+  // gate check
   logic reset_seen = 1'b0;
   logic would_load;
 
