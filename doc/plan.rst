@@ -441,18 +441,14 @@ while a beat is in the skid, the output FIFO, the packer or the shape register,
 and each of its 16 DWs holds by multiplexer under a select made from
 ``fdi_pl_trdy`` and its own copies of the output valid and present flops. The
 skid takes every beat while it is empty, so its gate enable is the skid valid
-flop, and an output FIFO entry's gate opens a cycle ahead when the entry will
-be one of the two free ones at the write pointer while the packer holds data.
+flop. An output FIFO entry's gate opens a cycle ahead when the entry will be
+free at the write pointer, or at the pointer after it, while the packer holds
+data. It also opens in a cycle that pops the entry into the skid, because a pop
+at a count of 7 or 8 frees the entry that the write of that cycle takes. The
+pop term comes from the count, pointer and skid valid flops.
 The pipeline behind them stops one cycle later from a registered copy, and the
 read engine issues a beat only while the output path reports room for every
 beat already in flight.
-
-The output register's gate and enables were changed after RTL freeze. Before,
-the output register and skid loaded through gates whose enables followed
-``fdi_pl_trdy``. Split, those gates missed their enable setup by 188 ps (run
-record Clock tree structure, run y3), and whole, they left the output registers
-up to 63 ps after the ``clk`` mean at SS on the routed third pass (run record
-Third pass).
 
 The link state and the stall request are registered at the east pins, and
 ``pfb_fdi_tx`` derives four controls from them:
@@ -587,25 +583,24 @@ gate of its own. The bank gates sit below it: each queue's holding, head data
 and header copy registers, the select register, each descriptor entry, the FDI
 output register, and the gates that synthesis puts on the remaining enabled
 flops, with the same ICG cell. A bank gate takes its enable from the unit's
-logic in the cycle of the load. A unit gate takes its enable straight from a
+logic in the cycle of the load, except in the FDI output path, where the FIFO
+entry gates and the output register gate take theirs from flops set a cycle
+ahead (see FDI transmit and link states). A unit gate takes its enable straight from a
 flop, because it sits nearer the root and sees the clock earlier, up to 250 ps
 before the registers that launch its enable. At least 90% of the flops are
 behind gates. The idle target (standard-cell power with clocks running and no
 traffic at most 15% of full load) is measured on two windows of the workload
 run, and because the SRAMs are abstract the ratio is an estimate. With no
 traffic every unit gate is shut, and the clock toggles only the unit gates, the
-gates of the TLP and credit input registers, and the flops listed under Flops
-on the free-running clock.
+gates of the TLP and credit input registers, the flops listed under Flops on the
+free-running clock, and the clock pins of the 20 SRAM macros, which stay on
+``clk``.
 
 Unit clock gates
 ~~~~~~~~~~~~~~~~
 
-The unit gates were added after RTL freeze for the idle target. The third pass
-measured idle standard-cell power at 17.5% of full load, 8.46 mW of it in the
-clock network, because the clock tree copies each bank gate for every 24
-registers (1,213 gate cells for 156 in the netlist), and all those copies and
-1,674 ungated flops were clocked with no traffic (run record Third pass). Under
-a unit gate they are clocked only while the unit works.
+A unit gate keeps the clock tree's copies of the bank gates and the unit's
+ungated registers still while the unit has no work.
 
 Each unit gate is a ``pfb_clock_gate`` whose enable is a flop of its own unit
 on the free-running ``clk``, the unit's open flag. The flag loads, at every
@@ -691,10 +686,25 @@ so on. The flag loads that condition at the edge that starts ``c + 1``, so the
 enable comes straight from a flop and is settled a whole cycle before the edge
 that it lets through, and it rises at least one full cycle before the first load
 after idle. The flag falls only after a cycle in which none of its terms holds,
-and then no register of the unit can load in the next cycle: an empty queue
-with no write, an idle engine, an empty output path with settled room, and so
-on hold every value. The per-unit argument is written beside each flag in the
-RTL.
+and then no register of the unit can load in the next cycle:
+
+* Ingress: the stage control, the space counters and every data register hold.
+* Queue: nothing moves a register of an empty queue with no write coming.
+* Descriptors: a push comes only with the write of a start beat, only a valid
+  head is granted and popped, and only valid entries count down.
+* Scheduler: without a head there is no pick, debit or pop, the sequence
+  compares load what they hold, and the data counters stay below their limit.
+* Credits: every counter loads its own value, since none exceeds its limit.
+* Read engine: an idle engine holds every register. The dropped flags are set
+  only by a flush, which is a term.
+* Completion shaping: the shape register loads only from the select register.
+* Flit packer: with no chunk, no residue and beat 0 every register holds.
+* FDI output: an empty path with settled counts loads nothing, since the link
+  state and ``fdi_pl_trdy`` act only on flops that stay on ``clk``.
+* Registers: besides the accesses, the registers load only from an event that
+  the units registered a cycle before, or while a configuration change waits
+  for an empty bridge, which it can find in the cycle after its write. The
+  flag therefore also holds for the cycle after an access.
 
 The register block is the one exception. The AXI4-Lite slave announces an
 access by a toggle flop in the ``clk`` cycle in which it applies, so its gate
@@ -702,13 +712,27 @@ opens on the flag or on a toggle that differs from the block's copy of it. That
 term comes from four flops through one compare and an OR, in the same cycle.
 
 Each unit checks its gate in the RTL simulation. An assertion
-(``<unit>_clock_open``, for example ``queue_clock_open``) computes in every
-cycle after the first reset whether any register behind the gate would load:
-a bank gate enable, a register's next value that differs from its present one,
-or a reset. It fails when such a load meets a shut gate. An empty skid loads
-whatever is pushed, and its content counts only from the push that fills it,
-so the check counts that load alone. The assertions do not reach synthesis, and
-the flops that only they read are removed there.
+(``<unit>_clock_open``, for example ``queue_clock_open``) fails in any cycle
+after the first reset in which one of its load terms (``would_load``) meets a
+shut unit gate. The terms are the reset, the enable of each bank gate
+instantiated in the unit's RTL, and, for the other registers of the unit, the
+condition that loads them or a next value that differs from the present one.
+They are written by hand from the RTL and are not derived from the netlist, so
+a register that no term names is not covered. A bank gate whose enable is the
+load condition of its registers in the same cycle cannot miss a load of its
+own, and its enable term covers them. The FDI output path has the two gates
+whose enables are set a cycle ahead, and each has its own assertion, which
+fails when a load meets that gate or the path gate shut:
+
+* ``fifo_entry_open``: a write of a FIFO entry;
+* ``out_clock_open``: a load of any DW of the output register (``fdi_lp_data``)
+  or of ``out_ends``.
+
+An empty skid loads whatever is pushed, and its content counts only from the
+push that fills it, so ``path_clock_open`` counts that load alone. The checks
+start after the first reset because flops come up in any state before it. The
+flop that marks the first reset has a start value for simulation only, and the
+assertions and the flops that only they read are removed in synthesis.
 
 Flops on the free-running clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
