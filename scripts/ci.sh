@@ -35,6 +35,9 @@ record "own checks fail on bad inputs" $? "$logs/test_checks.log"
 { make four-state && make test-four-state; } > "$logs/four_state.log" 2>&1
 record "four-state reset check, and its failure on an unreset output" $? "$logs/four_state.log"
 
+make test-fdi-fifo THREADS=2 > "$logs/fdi_fifo.log" 2>&1
+record "FDI output FIFO testbench, and its failure without the popped-entry load" $? "$logs/fdi_fifo.log"
+
 wait $function_pid
 status=$?
 if [ $status -eq 0 ] && ! verdict "$logs/function.log"; then status=1; fi
