@@ -25,12 +25,13 @@ The FDI output register now has its own gate, ``u_fdi_tx.u_out_gate``, opened by
 beat is in the skid, FIFO, packer or shape register, and each of its 16 DWs holds by multiplexer from
 ``fdi_pl_trdy`` and its own copies of the output valid and present flops, as in commit 343352e. The skid takes
 every beat while empty (gate enable: the skid valid flop), and each FIFO entry's gate opens a cycle ahead from
-``fifo_open``. flow/synth.tcl unmaps the enables of the flops behind ``u_out_gate`` before ``clockgate``, so the
+``fifo_open``, and from commit 5921aee also in a cycle that pops the entry (see Output FIFO entry freed by a pop). flow/synth.tcl unmaps the enables of the flops behind ``u_out_gate`` before ``clockgate``, so the
 load select stays a multiplexer and no second gate takes ``fdi_pl_trdy``.
 
-Each unit has an assertion, ``<unit>_clock_open``, that fails when any register behind the unit gate would load
-(a bank gate enable, a next value that differs from the present one, or a reset) while the gate is shut. It was
-seen to fail on bad inputs:
+Each unit has an assertion, ``<unit>_clock_open``, that fails when one of its load terms (a bank gate enable, a
+next value that differs from the present one, or a reset) meets the gate shut. The terms are written by hand, and
+those of fdae3ed missed the second-level gates of the FDI output path (see Output FIFO entry freed by a pop). It
+was seen to fail on bad inputs:
 
 - with ``write_coming`` taken out of the queue flag, the bench failed at
   ``pfb_queue.sv:438: Assertion failed in pfb_tb.dut.u_q_p0.queue_clock_open`` (and at the other queues);
@@ -125,29 +126,36 @@ valids, the FDI link state, and the register block's event stage, which takes th
 Synthesis
 ---------
 
-``make synth BUILD=build/pfb THREADS=3`` on commit 406bd96 (111 s; fdae3ed gave the same counts), against the
-third pass's 1_synth.v:
+``make synth BUILD=build/pfb THREADS=3`` on commit 406bd96 (111 s; fdae3ed gave the same counts) and on commit
+5921aee with the FIFO fix (161 s), against the third pass's 1_synth.v. The 406bd96 column was synthesized again
+from an archive of that commit with the same script and platform, and gave the counts of its first run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 7b79f1b
-     - This change
+     - 406bd96
+     - 5921aee
    * - Cells (``stat``)
      - 115,560
      - 116,870
+     - 115,814
    * - Cell area (um2)
      - 45,374.8
      - 45,498.5
+     - 45,430.4
    * - Flops
      - 21,759
      - 21,820
-   * - Clock gates (of the RTL, inferred)
-     - 156 (51, 105)
-     - 176 (72, 104)
+     - 21,820
+   * - Clock gates
+     - 156
+     - 176
+     - 176
    * - Gate enables that reach ``fdi_pl_trdy``
      - 2 (``_192815_``, ``_192816_``)
+     - 0
      - 0
 
 The 61 flops added are the 20 open flags, the 32 per-DW copies of the output valid and present, the 8 FIFO entry
@@ -157,6 +165,27 @@ register. In the netlist each unit gate is ``<unit>.u_<name>_gate.u_icg`` with i
 pin on ``clk`` and its enable on the flag's flop alone, and the bank gates below it take its output as their clock:
 the queues' holding, head data and header copy gates, the descriptor entry gates, the select gate, the output
 register gate, and the inferred gates of each unit.
+
+The FIFO fix leaves the flops and gates as they were. The 1,056 fewer cells of 5921aee are spread over the cell
+types of the whole list (808 fewer inverters, 1,037 fewer NOR2 cells, 186 fewer buffers, 779 more AND2 cells), so
+they come from the technology mapping of the whole block, not from the eight entry enables that the fix widens.
+
+The gate enables that reach ``fdi_pl_trdy`` were counted by a probe kept outside the repository: OpenROAD reads
+1_synth.v and walks the combinational cone of ``fdi_pl_trdy``, stopping at flops, memories and clock gates, and
+lists the ICG ``ENA`` pins that it meets::
+
+   5921aee  fdi_pl_trdy cone: 1205 cells   ICG enables reached from fdi_pl_trdy: 0
+   406bd96  fdi_pl_trdy cone: 1195 cells   ICG enables reached from fdi_pl_trdy: 0
+   7b79f1b  fdi_pl_trdy cone: 39 cells     ICG enables reached from fdi_pl_trdy: 2 _192815_ _192816_
+
+``scripts/gated_share.py build/pfb/1_synth.v`` on 5921aee gives the counts of 406bd96::
+
+   PASS build/pfb/1_synth.v: 21723 of 21820 flops behind clock gates, 99.6% (limit 90%)
+        ungated on clk: 84
+        ungated on aclk: 13
+
+``make four-state BUILD=build/pfb`` on 5921aee gives ``FOUR STATE PASS: 16 control output bits known in 110 cycles
+after reset, 3 s``.
 
 Function
 --------
@@ -290,6 +319,89 @@ much.
 
 The scan chains shift through both levels of gates: ``make scan-sim BUILD=build/pfb`` on 5_place.v gives ``SCAN
 SHIFT PASS: 16 chains in 101 s``.
+
+Output FIFO entry freed by a pop
+--------------------------------
+
+The entry gates of fdae3ed lost a beat. ``fifo_open`` opened the entry at the write pointer only while the count
+would be below 8, and the entry after it only while below 7, without the entry popped into the skid in the same
+cycle. At a count of 7 that entry is the one after the write pointer, and at 8 it is the write pointer's own, so
+the beat written into it found its gate shut and the entry kept the beat read out of it. The bench of the sign-off
+passed on fdae3ed, so none of its runs reaches the case. A testbench of ``pfb_fdi_tx`` alone,
+tests/cases/fdi_fifo_tb.sv, drives the packer's beats and ``fdi_pl_trdy`` into both counts::
+
+   FDI FIFO FAIL pop_at_7: beat 11 lost, 3 received in its place
+   FDI FIFO FAIL pop_at_8: beat 22 lost, 14 received in its place
+
+Commit 5921aee loads entry ``i`` on ``fifo_open[i]`` or on a pop while the read pointer is ``i``. The added term
+comes from the count, pointer and skid valid flops, so no gate enable reaches ``fdi_pl_trdy`` (checked below in
+1_synth.v). The assertion that the count never passes 8 gave way to two on the second-level gates of the output
+path, since the path assertion looked only at ``fifo_open`` and ``out_open``:
+
+- ``fifo_entry_open`` fails when a FIFO entry is written while its gate enable or the path gate is low;
+- ``out_clock_open`` fails when any DW of ``fdi_lp_data`` or ``out_ends`` loads while ``out_open`` or the path gate
+  is low.
+
+``make test-fdi-fifo`` builds the testbench with Verilator and ``--assert`` twice: on the RTL, where both counts
+pass, and on a copy with the pop term taken out by a sed, where it must lose beats 11 and 22 and
+``fifo_entry_open`` must fail. It takes 13 s at 3 threads and runs in scripts/ci.sh::
+
+   PASS pop_at_7: 11 beats in order
+   PASS pop_at_8: 11 beats in order
+   PASS fdi_fifo_old: refused with 'FDI FIFO FAIL pop_at_7: beat 11 lost, 3 received in its place', beat 22 lost
+        and fifo_entry_open failed
+
+``out_clock_open`` was seen to fail once, outside make, on a copy whose ``out_open`` ignored the packer and shape
+stages: ``pfb_fdi_tx.sv:473: Assertion failed in fdi_fifo_tb.dut.out_clock_open`` at 31 ns, with beat 1 lost.
+
+The other units' assertions have no gate set a cycle ahead below the unit gate. Their bank gates take the load
+condition itself as enable, and that enable is a term of the unit's assertion. The terms for the registers without
+a bank gate are written by hand and were not compared register by register with the netlist, so the specification,
+section Scan and clock gating, now says what the terms cover rather than any register behind the gate.
+
+``signoff run signoff/pfb.toml --only design,bench,coverage,mutants --out build/signoff/fn2 -j 3`` on commit
+5921aee::
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 96 s
+   PASS  coverage     3 of 3 items passed, 97 s
+   PASS  mutants      2 of 2 items passed, 518 s
+           note: survivor 10 (all): rtl/pfb_clock_gate.sv:8: g_desc[0].u_desc_fifo.g_entry_store[0].u_gate.scan_en
+                 stuck at 1 at pin SE of g_desc[0].u_desc_fifo.g_entry_store[0].u_gate.u_icg
+           note: survivor 22 (all): rtl/pfb_regs.sv:270: bit 0 of a constant inverted in 'count[8 * k +: 8] + 8'd1',
+                 in the logic of u_regs.tlp_out_count
+           note: survivor 91 (control): rtl/pfb_ingress.sv:769: u_ingress.ingress_open stuck at 1
+           note: survivor 107 (control): rtl/pfb_desc_fifo.sv:90: '~kept[i]' stuck at 1, in the logic of
+                 g_desc[5].u_desc_fifo.slot
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fdae3ed
+     - 5921aee
+   * - Bench runs
+     - 12 of 12
+     - 12 of 12
+   * - FDI throughput, latency
+     - 54.42 GB/s, 9 cycles
+     - 54.42 GB/s, 9 cycles
+   * - Lines, branches
+     - 99.63%, 99.09%
+     - 99.63%, 99.09%
+   * - Mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The survivors are those of fdae3ed. Survivor 91, the ingress open flag stuck at 1, stays listed as a survivor:
+it changes clock power alone, so no test at the ports can catch it (see Function). Since the sign-off bench never
+reaches a pop into a written entry, a mutant of the new pop term would survive the bench too, and only
+``make test-fdi-fifo`` would see it.
+
+Under full load the path clock is open in every cycle, and the fix adds clock activity that was not measured. The
+empty skid (515 flops) loads in every cycle in which the path gate is open, and two FIFO entries (1,030 flops) are
+open whenever the packer is busy, now with the popped entry as well. The power check needs a routed layout, so the
+full-load clock power of this change is not known.
 
 Not run here
 ------------

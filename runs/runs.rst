@@ -377,3 +377,13 @@ in once the clock tree and routing exist.
      - not run
      -
      - clock_gating
+   * - output FIFO entry freed by a pop: function checks and synthesis
+     - 5921aee
+     - 1_synth
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 45,430 (synthesis)
+     - clock_gating
