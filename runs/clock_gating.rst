@@ -17,7 +17,7 @@ Every unit now has a gate near the clock root, a ``pfb_clock_gate`` whose enable
 free-running clock (the unit's open flag). The gate drives the unit's bank gates and every register of the unit
 that has no gate of its own. The flag loads, at each edge, the conditions in the cycle that can cause a load in the
 next one, and the two reset terms. The specification, section Scan and clock gating, gives each unit's conditions
-and the argument that no load finds its gate shut, and each flag in the RTL carries the argument for its unit.
+and the argument, unit by unit, that no load finds its gate shut.
 The register block's gate is also open in the cycle of an AXI access, from the toggle compare, since the slave
 announces an access only in the cycle in which it applies.
 
