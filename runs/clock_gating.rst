@@ -409,3 +409,7 @@ Not run here
 Route and the rest of sign-off were not run on this change, and the clock tree only as the probe above, so the
 idle power ratio, the routed port-register latencies (the clocks check) and the routed setup are not measured;
 the idle-power and clocks items stay open until a pass with a clock tree made for the two levels.
+
+Placement, the logic checks on the placed database, the clock-tree probe, the scan shift and the workload counts
+of the unit flags are those of 406bd96 and were not run again on 5921aee, whose synthesized netlist differs from it
+in the FIFO entry enables and in the mapping.
