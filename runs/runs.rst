@@ -407,3 +407,33 @@ in once the clock tree and routing exist.
      - not run
      - 53,517 (54%)
      - eco_stage
+   * - unit clock gates and the registered FDI output enable
+     - 406bd96
+     - 5_place
+     - +0.5
+     - 0
+     -
+     - not run
+     - not run
+     - 50,887 (52%)
+     - clock_gating
+   * - clock-tree stage of 3b51758 on the unit gates, probe
+     - 406bd96's placement
+     - 6_cts
+     - -88.3
+     - -5.97
+     - 7,684 hold cells; +16.5 ps at the memory inputs (FF)
+     - not run
+     - not run
+     -
+     - clock_gating
+   * - output FIFO entry freed by a pop: function checks and synthesis
+     - 5921aee
+     - 1_synth
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 45,430 (synthesis)
+     - clock_gating
