@@ -37,7 +37,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform synth floorplan pdn gpl place cts groute route eco final views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks clean FORCE
+.PHONY: all platform synth floorplan pdn gpl place cts groute route eco final views check-abstract check-models check-slvt-views commit-views test-views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -145,6 +145,10 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
+# the run named in each view's first line; give it when the database was made at another commit
+VIEWS_SOURCE ?= build/pfb/10_final.odb of commit $(shell git rev-parse --short HEAD)
+export VIEWS_SOURCE
+
 $(STAMPS)/abstract.sha: $(BUILD)/10_final.odb flow/abstract.tcl FORCE
 	$(stamp)
 $(VIEWS)/pfb.lef: $(STAMPS)/abstract.sha
@@ -169,6 +173,45 @@ $(VIEWS)/pfb.v: $(BUILD)/10_final.odb
 
 views: $(VIEWS)/pfb.gds $(VIEWS)/pfb.v $(VIEWS)/pfb.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pfb_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/pfb_$(mode).sdc)
+
+# the abstract's pins reached from a top of its own, with the kit's views alone
+ABSTRACT ?= $(VIEWS)/pfb.lef
+check-abstract: $(ABSTRACT) $(PLATFORM_DIR)/platform.tcl
+	ABSTRACT=$(ABSTRACT) WORK=$(BUILD)/check_abstract $(OPENROAD) scripts/check_abstract.tcl
+
+# the models' setup and clock-to-output arcs against the flat setup slack at each port, corner by corner, on the
+# sign-off parasitics: once as signed off, and once without the input drivers and derates that the models leave out,
+# which must agree with the models. The sign-off table keeps only the worst path of each endpoint, so each corner
+# gets sessions of its own.
+SIGNOFF_PFB = $(SIGNOFF_OUT)/pfb
+upper = $(shell echo $(1) | tr a-z A-Z)
+$(VIEWS)/port_slacks_%.tsv: $(BUILD)/10_final.odb scripts/port_slacks.tcl $(SDC)
+	$(call run,port_slacks_$*,CORNER=$* SPEF=$(SIGNOFF_PFB)/parasitics/$(call upper,$*).spef OUTPUT=$@ $(OPENROAD) scripts/port_slacks.tcl)
+$(VIEWS)/ideal_slacks_%.tsv: $(BUILD)/10_final.odb scripts/port_slacks.tcl $(SDC)
+	$(call run,ideal_slacks_$*,DRIVERS=0 DERATES=0 CORNER=$* SPEF=$(SIGNOFF_PFB)/parasitics/$(call upper,$*).spef OUTPUT=$@ \
+	  $(OPENROAD) scripts/port_slacks.tcl)
+
+model_corner = $(VIEWS)/pfb_$(1).lib:$(SIGNOFF_PFB)/timing/func/$(call upper,$(1))/sta.tsv:$(VIEWS)/port_slacks_$(1).tsv:$(VIEWS)/ideal_slacks_$(1).tsv
+check-models: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pfb_$(corner).lib $(VIEWS)/port_slacks_$(corner).tsv $(VIEWS)/ideal_slacks_$(corner).tsv)
+	$(PYTHON) scripts/compare_models.py $(foreach corner,$(VIEW_CORNERS),$(call model_corner,$(corner)))
+
+# no SLVT cell in the netlist and layout views
+check-slvt-views: $(VIEWS)/pfb.v $(VIEWS)/pfb.gds
+	$(PYTHON) scripts/check_slvt.py $^
+
+# committed copies of the abstract and the models, which signoff/pfb.toml holds equal to the built ones
+commit-views: $(VIEWS)/pfb.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pfb_$(corner).lib)
+	mkdir -p views
+	cp $^ views/
+
+# both view checks seen to fail: the abstract with its pin layers covered whole, as write_abstract_lef writes
+# them, and a model with one clock-to-output arc 100 ps late
+test-views: $(VIEWS)/pfb.lef $(VIEWS)/pfb_ss.lib $(VIEWS)/port_slacks_ss.tsv $(VIEWS)/ideal_slacks_ss.tsv
+	@mkdir -p $(TESTS)
+	$(PYTHON) tests/cases/cover_pins.py $(VIEWS)/pfb.lef $(TESTS)/abstract_covered.lef
+	$(call expect_failure,abstract_covered,ABSTRACT=$(TESTS)/abstract_covered.lef WORK=$(TESTS)/abstract_covered $(OPENROAD) scripts/check_abstract.tcl,reached through an obstruction)
+	$(PYTHON) tests/cases/late_arc.py $(VIEWS)/pfb_ss.lib $(TESTS)/late_arc_ss.lib 'fdi_lp_data[0]' 100
+	$(call expect_failure,model_late_arc,$(PYTHON) scripts/compare_models.py $(subst $(VIEWS)/pfb_ss.lib,$(TESTS)/late_arc_ss.lib,$(call model_corner,ss)),output fdi_lp_data\[0\]: model slack)
 
 # full supply connectivity, one net a session; slow, so it can run beside placement
 $(STAMPS)/grid.sha: $(BUILD)/3_pdn.odb flow/setup.tcl flow/check_grid.tcl FORCE

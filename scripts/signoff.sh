@@ -31,6 +31,10 @@ if [ "$status" -ne 0 ]; then
   exit 1
 fi
 
+# hand-off views, which the sign-off holds equal to the committed ones
+make views THREADS="$threads" > "$logs/views.log" 2>&1
+record views $? "$logs/views.log"
+
 # the installed sign-off, every check, both modes, both corners
 # RECORD=1 renews runs/signoff.csv after a change that moves the main figures
 signoff run signoff/pfb.toml -j "$threads" ${RECORD:+--record} > "$logs/signoff.log" 2>&1
@@ -62,6 +66,13 @@ record idle_power_ratio $? "$logs/power_ratio.log"
 
 make check-floorplan JUDGED=10_final > "$logs/floorplan.log" 2>&1
 record floorplan $? "$logs/floorplan.log"
+
+# the abstract's pin access and the models against the flat timing, each check also seen to fail
+make check-abstract check-slvt-views test-views THREADS="$threads" > "$logs/abstract.log" 2>&1
+record abstract_access $? "$logs/abstract.log"
+
+make check-models THREADS="$threads" > "$logs/models.log" 2>&1
+record model_timing $? "$logs/models.log"
 
 if grep -q '^FAIL' "$logs/verdicts.txt"; then
   echo "SIGN-OFF FAIL"
