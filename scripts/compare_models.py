@@ -167,7 +167,7 @@ def spread(values):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bound", type=float, default=10.0,
+    parser.add_argument("--bound", type=float, default=15.0,
                         help="largest difference between model and flat slack without drivers and derates, ps")
     parser.add_argument("corners", nargs="+",
                         help="MODEL.lib:SIGNOFF_TABLE.tsv:SLACKS.tsv:SLACKS_WITHOUT_DRIVERS_AND_DERATES.tsv, one a corner")

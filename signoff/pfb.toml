@@ -101,3 +101,20 @@ reason = "registers are 32-bit words at word addresses, so the byte offset of an
 what = "unread_input"
 names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no register has a writable field in bits 31:24"
+
+# hand-off views, committed as make commit-views copies them after make views
+[[rebuilt]]
+committed = "views/pfb.lef"
+built = "build/pfb/views/pfb.lef"
+
+[[rebuilt]]
+committed = "views/pfb_ss.lib"
+built = "build/pfb/views/pfb_ss.lib"
+
+[[rebuilt]]
+committed = "views/pfb_tt.lib"
+built = "build/pfb/views/pfb_tt.lib"
+
+[[rebuilt]]
+committed = "views/pfb_ff.lib"
+built = "build/pfb/views/pfb_ff.lib"
