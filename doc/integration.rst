@@ -175,7 +175,12 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final database into build/pfb/views.
-None is committed.
+The LEF abstract and the three timing models are also kept in views/, where
+``make commit-views`` copies them. Each of these four files opens with a line
+that names the make target and the database it was written from, and the
+sign-off holds each of them equal to the one just built. The committed files
+come from the final database of the third pass (a clean checkout of 7b79f1b)
+and will be written again from the closing run.
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +197,13 @@ None is committed.
      - final Verilog netlist with the scan chains stitched and the macros as
        ``fakeram7_64x256`` instances, without taps and fillers
    * - LEF
-     - ``pfb.lef``
+     - ``pfb.lef``, views/pfb.lef
      - abstract with the signal pins on M4 (west and east edges) and M5
        (north and south edges), ``VDD`` and ``VSS`` as pins on their M9
-       straps, and one obstruction over the whole block on each of M1 to M8,
-       which also covers the signal pins
+       straps, and obstructions on M1 to M8 that leave each signal pin open
+       from the block edge
    * - Liberty
-     - ``pfb_ss.lib``, ``pfb_tt.lib``, ``pfb_ff.lib``
+     - ``pfb_ss.lib``, ``pfb_tt.lib``, ``pfb_ff.lib``, views/pfb_*.lib
      - timing model of mode ``func`` at each corner, from the extracted
        parasitics of that corner
    * - SPEF
@@ -216,20 +221,92 @@ None is committed.
      - idle-to-full-load standard-cell power from the two windows of the
        workload run, an estimate since the SRAMs are abstract
 
-Each timing model is written in a session that loads its corner alone,
-because with several corners loaded a fast model can carry the slow corner's
-clock-to-output. The models are written without a driving cell on any input.
-``write_timing_model`` keeps the SDC's driving cell and would count the
-``BUFx4_ASAP7_75t_R`` delay on ``clk`` and ``aclk`` into every arc, while the
-chip's own timing has the real clock drivers. Input slews in the models are
-therefore ideal. The models leave out the SDC's 5% OCV derates, which the chip
-applies itself. ``scan_en`` is held at 0, so it has no arc, while the scan
-inputs keep the setup and hold arcs of the flops' scan pins. Clock-to-output
-and the setup and hold values include the block's own clock insertion delay,
-whose range the ``min_clock_tree_path`` and ``max_clock_tree_path`` values of
-``clk`` and ``aclk`` give. The earliest ``clk`` sinks are the memories' clock
-pins. The supplies are pins of the LEF only, and each model's area is that of
-the outline.
+Abstract
+~~~~~~~~
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+which covers each layer in use with one obstruction over the whole block.
+The stage then changes two things. On M4 and M5, the layers of the signal
+pins, the obstruction leaves an opening in front of every pin that runs from
+the block edge to the pin's inner end and is 72 nm wider than the pin on each
+side. OpenROAD's router keeps that distance from an obstruction, since it
+spaces a wire from one as from wide metal. On M9 the obstruction is dropped, because M9
+holds only the ``VDD`` and ``VSS`` straps, which are the supply pins.
+
+A chip router therefore reaches each signal pin from outside the block on the
+pin's own layer, along the pin's track, with a wire of minimum width. The
+layers above and below a pin stay obstructed, so a pin cannot be reached by a
+via. Everything else on M1 to M8, and the threshold-voltage layers, is
+obstructed over the whole block. ``make check-abstract`` checks this with the
+kit's LEF files and the abstract alone. It places the block in a top die of
+its own, routes a net from a top-level pin in front of each signal pin with
+OpenROAD's global and detailed routers, and requires every route to end on
+its pin with no router marker and with no shape within spacing of an
+obstruction. The last condition is needed because OpenROAD's router does not
+count an obstruction that lies over a pin.
+
+Timing models
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Model
+     - Corner
+     - Operating point and cells
+   * - ``pfb_ss.lib``
+     - SS
+     - 0.63 V, 100 C, the kit's SS RVT and LVT cells
+   * - ``pfb_tt.lib``
+     - TT
+     - 0.70 V, 25 C, the kit's TT cells
+   * - ``pfb_ff.lib``
+     - FF
+     - 0.77 V, 0 C, the kit's FF cells
+
+Every model is of mode ``func`` and is written in a session that loads its
+corner alone, because with several corners loaded a fast model can carry the
+slow corner's clock-to-output. The models are written without a driving cell
+on any input and without a load on any output. ``write_timing_model`` keeps
+the SDC's driving cell and would count the ``BUFx4_ASAP7_75t_R`` delay on
+``clk`` and ``aclk`` into every arc, while the chip's own timing has the real
+clock drivers. It would also count the SDC's 10 fF output load twice in each
+clock-to-output table. Input slews in the models are therefore ideal, and each
+clock-to-output table holds the delay at the load that the chip puts on the
+pin. The models leave out the SDC's 5% OCV derates,
+which the chip should apply to the model's arcs as to its own cells.
+``scan_en`` is held at 0, so it has no arc, while the scan inputs keep the
+setup and hold arcs of the flops' scan pins. Clock-to-output and the setup
+and hold values include the block's own clock insertion delay, whose range
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` values of ``clk`` and
+``aclk`` give. The earliest ``clk`` sinks are the memories' clock pins. The
+supplies are pins of the LEF only, and each model's area is that of the
+outline.
+
+No model of mode ``shift`` is written, because the chip's timing of scan
+shift needs no arc that the ``func`` models lack. At the block's ports shift
+uses ``scan_in`` and ``scan_out`` with ``clk`` and ``aclk``, and the ``func``
+models carry the setup and hold of every ``scan_in`` and the clock-to-output
+of every ``scan_out``. These arcs do not depend on the clock period, and the
+clock insertion delay is the same in both modes because every clock gate
+passes the clock in both. ``scan_en`` is static in both modes and has no arc
+in either. On the third pass the ``func`` models' scan arcs give the same
+difference from the flat ``shift`` timing as from the flat ``func`` timing at
+every corner, to 0.1 ps, while a model written in ``shift`` holds no arc at
+any scan port (runs/handoff_views.rst).
+
+``make check-models`` compares each model with the flat timing of the final
+database at the same corner, on the sign-off parasitics. For every port it
+turns the model's setup or clock-to-output value into a slack under the SDC's
+budgets and compares it with the flat setup slack at that port, once without
+the input drivers and derates that the models leave out, where the two must
+agree within 15 ps, and once as signed off. On the third pass the models give
+the flat slack without drivers and derates exactly at the inputs and within
+12.3 ps at the outputs. Against the slack as signed off they read 35 to 99 ps
+more at the inputs and 3 to 32 ps more at the outputs over the three corners,
+which is the share of the input drivers and the derates. The causes and
+figures are in the run record of the hand-off views.
 
 The kit's extraction rules hold one RC corner, so the three SPEF files hold
 the same parasitics. The SDC files are in ps and fF, the units of the kit's
@@ -243,7 +320,7 @@ and no memory output reaches an output without a register between them. The
 memories still set the earliest ``clk`` insertion delay and load the clock
 tree, so the models' clock-tree values are estimates at SS and FF, and so is
 every SS and FF figure of a path inside the block that starts or ends at a
-memory. The figures of the views are in the run record of the hand-off views.
+memory.
 
 IR-drop share
 -------------

@@ -327,6 +327,17 @@ in once the clock tree and routing exist.
      - 19,312 router markers after two iterations; DRC 2 of 23 items
      - 52,783 (54%)
      - third_pass
+   * - hand-off views of the third pass
+     - 77de1c9 to c3aa83e on the final database of 7b79f1b
+     - views; LEF pins reached 1,233 of 1,233 (0 with whole-block obstructions); models within 12.3 ps of the
+       flat slack without drivers and derates
+     - -76.3 at a port (``fdi_pl_trdy``, sign-off); model 0.7
+     -
+     -
+     -
+     -
+     -
+     - handoff_views
    * - port-register step, every gate split, run y3
      - clock-tree script of c400be2 without the late-enable rule, on the third pass's placement
      - 6_cts
