@@ -2,8 +2,9 @@ Esashi-PFB design review
 ========================
 
 Each row is a fault of the plan, shown by working a concrete case through it.
-DR-01 to DR-22 come from the first review of the plan and DR-23 to DR-28 from a
-second one. The Esashi-PFB transmit bridge specification carries every fix,
+DR-01 to DR-22 come from the first review of the plan, DR-23 to DR-28 from a
+second one, and DR-29 to DR-40 from a review of the scripts and run records of
+the third pass. The Esashi-PFB transmit bridge specification carries every fix,
 and no requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
 At commit 0d6e3f9 every run of the bench passes, so each serious finding from
@@ -237,7 +238,8 @@ records and stay open where those records say so.
        VC1.
      - minor
      - ``clk`` enters at the mouth of the P VC1 channel, with rows kept there
-       for the bank gates.
+       for the bank gates; since DR-30 it enters in the gap between the P
+       VC1 and CPL VC1 blocks.
      - floorplan rules script (``clk_pin``: x 148.03 um, channel 138.06 to
        158.06 um), and run record First full pass, clock tree. The bank
        gates stay beside their banks (runs/trial_cts.rst), and the tree
@@ -331,3 +333,128 @@ records and stay open where those records say so.
        entry into Active that follows.
      - reset_core run, case DR-28 (reset during retrain), and fdi_link run,
        case DR-28 (active to retrain without stall acknowledge)
+   * - DR-29
+     - A read-merge net of CPL VC1 crosses that memory column round its
+       crowded edge at 25 to 39 fF against 7 fF placed. M6 is the one
+       horizontal layer over a column, and the grid's M6 strap pairs lie
+       over the memories too.
+     - serious
+     - The count of free M6 tracks over each column against the nets that
+       cross it found no column short across its middle (55% at the
+       busiest); the straps took 14% of the tracks and now stop at the
+       memories. The overflow lay at the pin edges and channel mouths
+       (DR-30).
+     - channels run record (track counts and run A)
+   * - DR-30
+     - The 20 um P VC1 channel carries about 1,010 nets past its bank
+       boundary against about 1,020 usable vertical tracks, beside the queue
+       logic and, at its south mouth, the clock, reset and scan enable pins
+       with the clock trunk. All three passes overflowed there (643 in the
+       third).
+     - serious
+     - P and CPL channels 26 um wide from the track count (76% used), NP
+       channels 20 um, die 402 by 260 um; the clock pins and trunk enter in
+       the gap between the P VC1 and CPL VC1 blocks. Overflow 5 at global
+       route.
+     - channels run record (run A)
+   * - DR-31
+     - The global-route stage took every non-default rule off the clock nets,
+       so the tree routed at single spacing; 175 register clock pins saw
+       over 60 ps of slew at TT, and registers in the crowded channels
+       clocked up to 90 ps later than the tree stage estimated.
+     - moderate
+     - With the overflow gone the clk port net and the top three levels of
+       the clk tree keep the tree builder's double spacing. Without the
+       crowding, the error of the tree stage's latency estimate against
+       global-route parasitics fell from 31.0 to 23.4 ps (sd), and the
+       pins over 60 ps from 219 to 122 (worse corner).
+     - channels run record (run A); the fourth pass for the routed figure
+   * - DR-32
+     - Idle standard-cell power was 17.5% of full load: the tree copied each
+       large gate for every 24 registers (1,213 gates against 156), and
+       every copy's clock pin toggled with no traffic (clock network 8.46 mW
+       idle).
+     - serious
+     - One unit gate for each unit near the clock root, enabled by a
+       registered activity flag that rises a cycle before the unit's first
+       load, with the fine gates below it; the tree keeps unit gates whole.
+       1,674 ungated flops fell to 97 (99.6% gated). An assertion in each
+       unit fails if a register behind a shut gate would load.
+     - clock_gating run record; every bench run (the clock_open
+       assertions); idle ratio of the fourth pass
+   * - DR-33
+     - The FDI output gates' enables depend on ``fdi_pl_trdy`` in the same
+       cycle: split gates missed enable setup by 188 ps, and a whole gate
+       left 83 output registers up to 63 ps late at SS.
+     - serious
+     - The output register has its own gate with an enable from a flop, and
+       holds by a multiplexer on ``fdi_pl_trdy``; no gate enable reaches
+       that input in the netlist.
+     - clock_gating run record; every bench run
+   * - DR-34
+     - No slew repair after the tree: 615 pins over the kit's 320 ps at SS
+       (962 ps at worst) and 2 over their capacitance on the third pass.
+     - moderate
+     - Repair on global-route parasitics took over 25 minutes without
+       finishing its first pass and was left out; the ECO stage gives each
+       constant load its own tie cell and repairs slew and capacitance to
+       150 ps on the routed parasitics. On the third pass's route, pins over
+       320 ps at SS fell from 666 to 145 and over capacitance from 2 to 0;
+       the rest sit on repeaters at their largest size and on clock nets.
+     - eco_stage run record (third pass's route, changed nets not routed
+       again)
+   * - DR-35
+     - Hold -147.6 ps at FF on shift paths between neighbours in a crowded
+       channel (754 endpoints at FF).
+     - serious
+     - The crowded channels gave chain neighbours clock skew that the tree
+       stage did not see (DR-30, DR-31). The ECO stage repairs what is left
+       at SS and FF on the routed parasitics, capture and shift paths
+       together, with a 10 ps setup margin: on the third pass's route hold
+       went to +5.8 ps at SS and +5.0 ps at FF with setup unchanged.
+     - eco_stage run record (third pass's route, changed nets not routed
+       again)
+   * - DR-36
+     - The setup repair on global-route parasitics never reached a routed
+       layout.
+     - serious
+     - The ECO stage repairs setup on the routed SPEF: on the third pass's
+       route -415.6 ps (2,502 endpoints) became -80.1 ps (14 endpoints)
+       before the changed nets were routed again. A full route of the new
+       floorplan carries the global-route repair.
+     - eco_stage run record; the fourth pass for a routed figure
+   * - DR-37
+     - 22 database shapes were missing from the GDS, and one of the 1,307
+       LVS shorts was VDD to VSS.
+     - serious
+     - The 22 were M2 wire ends that the stream's DEF reader joined to the
+       segment before them; the flow splits such ends before streaming and
+       stops on any joined path. The VDD to VSS short runs through signal
+       nets that the capped route left shorted to the grid's via stacks;
+       without those nets the supplies are apart.
+     - gds_stream run record
+   * - DR-38
+     - The ECO stage's extraction left 1,645 drivers without parasitics.
+     - moderate
+     - 1,633 are the tree's dummy loads and 12 unused input ports, none
+       with a load; the stage lists them and stops if a listed driver has a
+       load. The extraction also rewrote the routed wires it read (56% of
+       their data lost), and the third pass saved its ECO and final
+       databases after it; the routed database is now extracted in a
+       session of its own, and the ECO stage extracts only after saving.
+     - eco_extraction and eco_stage run records
+   * - DR-39
+     - The reset crossing's reason said the resets are asserted
+       asynchronously, which DR-27 changed.
+     - minor
+     - The reason says that both edges pass the two-flop synchronizers.
+     - signoff/pfb.toml
+   * - DR-40
+     - make signoff took 303 minutes with the route capped at two
+       iterations; an uncapped route on an overflowing global route does not
+       converge in a session.
+     - moderate
+     - The overflow is removed first (DR-30); the full route runs alone at
+       the thread count that memory allows, with the stage databases kept
+       between sessions.
+     - channels run record; the fourth pass

@@ -25,7 +25,7 @@ and its internal plan in the Esashi-PFB transmit bridge specification.
      - ``crd_``, ``axi_``, ``aclk``, ``aresetn``
    * - South
      - clock, reset and test
-     - ``clk``, ``rst_n`` (at the mouth of the P VC1 channel), ``scan_``
+     - ``clk``, ``rst_n``, ``scan_en`` (in the gap between the P VC1 and CPL VC1 blocks), ``scan_in``, ``scan_out``
 
 New boundary signals
 --------------------

@@ -33,7 +33,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1.176 ns, at the mouth of the P VC1 channel
+     - core clock, 1.176 ns, in the gap between the P VC1 and CPL VC1 blocks
    * - ``rst_n``
      - in
      - 1
