@@ -62,14 +62,27 @@ proc split_by_place {pins limit} {
     return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_by_place [lrange $sorted $half end] $limit]]
 }
 # A gate whose enable comes late keeps its one cell: its copies would wait on the enable's wire to each of them.
+# So does a unit gate, one that clocks other gates: it stops the whole unit's clock in idle, and a copy of it
+# would put one more clock pin on the running part of the tree for each group.
 set late_enable 150.0
+proc drives_gates {gate} {
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$pin isInputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+set unit_gates [lmap gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || ![drives_gates $gate]} continue
+    set gate
+}]
+puts "cts: [llength $unit_gates] unit gates kept whole"
 set gates_split 0
 set gate_copies 0
 set gates_kept {}
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $unit_gates} continue
     set enable_slack [get_property [sta::find_pin "[$gate getName]/ENA"] slack_max]
     if {$enable_slack < $late_enable} {
         lappend gates_kept "[$gate getName] [format %.0f $enable_slack]"
@@ -112,9 +125,10 @@ puts "cts: [llength $gates_kept] gates kept whole for an enable with less than $
 # ungated registers in groups behind a buffer each
 # The tree builder puts the registers that hang on clk itself on one net of their own, whose tree spans the die,
 # and pads every gated branch with a chain of delay buffers up to that tree's insertion delay. With the ungated
-# registers in groups of the same size as the gates', behind a buffer each, every sink of a clock, and of a
-# gate that drives other gates, is a gate or a group buffer with a subtree of the same depth, and the tree is
-# built without that padding (-no_insertion_delay).
+# registers in groups of the same size as the gates', behind a buffer each, every sink below a unit gate is a gate
+# copy or a group buffer with a subtree of the same depth. The unit gates themselves hang on the top tree with
+# their whole unit behind them, so the tree is built with their insertion delay counted: without it, the
+# register skew after the tree was 353 ps at SS, with it 141 ps.
 set ungated [dict create]
 set nets [list [$block findNet clk] [$block findNet aclk]]
 # and the registers beside the gates under an outer gate
@@ -165,7 +179,7 @@ detailed_placement
 # clock tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+    -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Clock net repair buffers long wires with whatever buffer is fastest, LVT included; flops and clock buffers are RVT.
@@ -242,16 +256,44 @@ save_stage 6_cts
 file delete $design(reports)/6_cts_clock.txt
 report_clock_tree "after clock tree synthesis, memories off the tree"
 
+# clock paths
+proc driver_of {net} {
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { return [$pin getInst] } }
+    return ""
+}
+proc median {values} { return [lindex [lsort -real $values] [expr {[llength $values] / 2}]] }
+# the sink that the tree builder balanced: the first gate or group buffer up the clock path
+proc clock_sink {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [driver_of $net]] ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master] || [string match clk_group_* [$driver getName]]} { return $driver }
+        if {![string match BUF* $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+proc clock_input {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} { set pin [$inst findITerm A] }
+    return $pin
+}
+# nets up from a net through buffers, never through a gate
+proc nets_up {net} {
+    set path [list $net]
+    while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+        lappend path $net
+    }
+    return $path
+}
+
 # memories on the tree
 # Each memory gets a buffer of its own beside its clock pin, fed from the ungated tree: from its nearest clock
 # buffer, up that buffer's path to the first net that arrives at least 95 ps ahead of the mean register latency
 # at FF. The lead covers the 50 ps hold of the memory inputs and the 8 ps hold uncertainty after the derates,
 # so that their 5,280 inputs need no delay cells. A memory that still leads by less than 60 ps is fed from one
 # level further up.
-proc driver_of {net} {
-    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { return [$pin getInst] } }
-    return ""
-}
 proc arrival_of {net corner} {
     set driver [driver_of $net]
     if {$driver eq ""} { return 0.0 }
@@ -316,6 +358,28 @@ for {set round 0} {$round < 4} {incr round} {
     if {!$moved} break
     estimate_parasitics -placement
 }
+# A memory fed from the ungated tree can lead the registers behind the unit gates by far more than its hold
+# needs, which its input paths pay for in setup. Such a memory gets delay buffers in front of its clock pin, a
+# round at a time, down to a lead of $memory_lead_limit ps at FF.
+set memory_lead_limit 130.0
+set memory_delays 0
+for {set round 0} {$round < 16} {incr round} {
+    set register_latency [mean [dict get [clock_latencies] "clk register fast"]]
+    set added 0
+    foreach pin $memory_clocks {
+        set name [[$pin getInst] getName]
+        if {$register_latency - [dict get [latency [get_pins $name/clk]] clk fast] <= $memory_lead_limit} continue
+        set box [$pin getBBox]
+        buffer_loads [$pin getNet] [list $pin] memory_delay_$memory_delays \
+            [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        incr memory_delays
+        incr added
+    }
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: $memory_delays delay buffers in front of memories that led by more than $memory_lead_limit ps"
 report_clock_tree "memories on the tree, fed from [lsort -unique [lmap {name tap} $memory_taps {lindex $tap 2}]] levels above their nearest clock buffer"
 
 # aclk matched to clk
@@ -393,32 +457,6 @@ proc port_offsets {} {
     }
     return $found
 }
-proc median {values} { return [lindex [lsort -real $values] [expr {[llength $values] / 2}]] }
-# the sink that the tree builder balanced: the first gate or group buffer up the clock path
-proc clock_sink {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {[set driver [driver_of $net]] ne ""} {
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master] || [string match clk_group_* [$driver getName]]} { return $driver }
-        if {![string match BUF* $master]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
-proc clock_input {inst} {
-    set pin [$inst findITerm CLK]
-    if {$pin eq "NULL"} { set pin [$inst findITerm A] }
-    return $pin
-}
-# nets up from a net through buffers, never through a gate
-proc nets_up {net} {
-    set path [list $net]
-    while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set net [[$driver findITerm A] getNet]
-        lappend path $net
-    }
-    return $path
-}
 set port_delays 0
 proc port_delay {pins location} {
     global port_delays
@@ -451,6 +489,11 @@ foreach inst $port_registers {
     set sink [clock_sink $inst]
     if {$sink ne "" && [$sink getName] ni $kept_names} { dict lappend port_sinks $sink $inst }
 }
+proc enable_slack {inst} {
+    set pin [sta::find_pin "[$inst getName]/ENA"]
+    if {$pin eq "NULL"} { return 1e9 }
+    return [get_property $pin slack_max]
+}
 set port_taps [dict create]
 for {set round 0} {$round < 5} {incr round} {
     set offsets [port_offsets]
@@ -461,6 +504,9 @@ for {set round 0} {$round < 5} {incr round} {
         if {$offset < -$port_window} {
             port_delay [list $input] [$sink getLocation]
         } elseif {$offset <= $port_window} {
+            continue
+        } elseif {[enable_slack $sink] < $offset + 20.0} {
+            # fed from further up, the gate's clock would come before its enable
             continue
         } elseif {![dict exists $port_taps $sink]} {
             set path [nets_up [$input getNet]]

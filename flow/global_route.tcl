@@ -14,11 +14,16 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
 
-# The tree's upper nets carry the tree builder's double-spacing rule. Where the route overflows, the router
-# drops that rule one net at a time and starts its iterations again (GRT-0273), about ten minutes a net here,
-# so the clock nets route at the default rule from the start.
+# The tree builder gives its nets a double-spacing rule. Where the route overflows, the router drops that rule
+# one net at a time and starts its iterations again (GRT-0273), about ten minutes a net here, so only the trunk
+# keeps it: the clk port net and the nets of the top three levels of the clk tree, which run in the spine and
+# the gaps between the blocks, away from the memory pin edges where the last overflow sits.
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getName] eq "clk"} continue
+    set driver ""
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [[$pin getInst] getName] } }
+    if {[regexp {^clkbuf_([0-9]+)(_[0-9]+)*_clk$} $driver -> level] && $level <= 2} continue
+    $net setNonDefaultRule NULL
 }
 
 # global route
