@@ -448,3 +448,13 @@ in once the clock tree and routing exist.
      - not run
      - 45,430 (synthesis)
      - clock_gating
+   * - unit gates kept whole, insertion delay counted, run B
+     - 7ea58d1 with the clock-tree stage of 719c4df
+     - 7_grt
+     - -100.1
+     - -1.70
+     - 6,161 hold cells; 0 port registers over 58.8 ps on placement estimates
+     - 14 (M4 8, M5 2, M6 3, M7 1)
+     - not run
+     -
+     - unit_gate_tree

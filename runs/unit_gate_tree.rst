@@ -1,0 +1,78 @@
+Clock tree of the unit gates
+============================
+
+The RTL of runs/clock_gating.rst puts one gate over each unit, with the unit's fine gates below it. The clock-tree
+stage of the third pass copied every gate with more than 24 registers by place and built the tree without
+insertion delay, on the premise that every sink of a clock was a gate copy or a group buffer of the same depth.
+Run on the unit gates unchanged (probe of runs/clock_gating.rst), it copied the unit gates too, the mean
+register latency rose from 583.4 to 643.7 ps at SS, the memories led the registers by up to 491 ps, and 160 port
+registers stood over the 58.8 ps window at SS.
+
+Run B takes the new floorplan (runs/channels.rst) and the unit gates at commit 7ea58d1 (before the FIFO fix of
+5921aee, which changes one enable term) from synthesis to global route, at 8 threads but for placement (6).
+
+Changes to the stage
+--------------------
+
+- A gate that clocks other gates is a unit gate and is kept whole, so that only its one clock pin runs in idle.
+- The tree counts insertion delay. With it off, the registers behind a unit gate (its subtree, a gate copy and
+  the copy's subtree) came later than those whose copy or group buffer hangs on the top tree.
+- A memory that leads the register mean by more than 130 ps at FF gets delay buffers in front of its clock pin,
+  so that its input paths do not pay for a lead far beyond its hold.
+- The port step leaves a gate where it is when its enable slack is less than the advance it would need.
+  Without that check, six copies of one gate were fed from further up and their enables missed by up to 94 ps.
+- Global route keeps the tree builder's double spacing on the ``clk`` port net and the top three levels of the
+  ``clk`` tree (8 nets), and takes it off the rest.
+
+A first attempt balanced every sink against the register mean after the tree, with delay buffers in front of
+early sinks and late sinks fed from further up. Late sinks moved up piled onto the same nets, whose loads then
+grew without buffering, and the mean latency rose to 1,987 ps at SS (7,406 ps at worst) after five rounds. It was
+stopped and taken out.
+
+Results
+-------
+
+Stage times and figures (run B; the port-step check on gate enables was added after it)::
+
+   synth 110 s, floorplan 19 s, pdn 19 s, gpl 292 s, place 99 s, cts 2,473 s
+   5_place: slow corner wns -0.5 ps, tns -0.5 ps; 135168 cells (21820 flops, 176 clock gates)
+   cts: 56 unit gates kept whole
+   cts: 81 clock gates split into groups of at most 24 registers, 1115 copies added
+   cts: 1939 registers beside gates in 100 groups behind a buffer each
+   cts: 85 delay buffers in front of memories that led by more than 130.0 ps
+
+   after clock tree synthesis        SS skew 140.8 ps (mean 736.8)   FF skew 72.3 ps (mean 403.8)
+   without insertion delay (first)   SS skew 353.1 ps (mean 625.3)   FF skew 198.5 ps (mean 345.4)
+   port registers over 58.8 ps       SS 349 before the port step, 0 after; FF 0 and 0
+   aclk register mean less clk mean  SS -7.3 ps, FF -15.7 ps
+   memory lead at FF                 52.4 to 128.1 ps (DR-12 asks for at least 60)
+   worst hold at the memory inputs   SS +57.0 ps, FF +5.3 ps
+   hold repair                       6,161 cells (run A 7,569, third pass 4,351)
+   6_cts: slow corner wns -87.6 ps, tns -1936.8 ps; 149264 cells, 1291 clock gates
+
+The 56 unit gates are the 20 of the RTL and 36 fine gates that clock other gates (the descriptor entry gates
+below the descriptor FIFO gates, for instance). With the port step, no port register is off the mean by more
+than 30 ps on placement estimates.
+
+The worst setup path after the tree runs from ``fdi_pl_trdy`` to the present flag of an FDI output slice, 469 ps
+from the port to the flop through the fan-out to the 515 hold multiplexers of the output register. Its capture
+register is about 140 ps earlier than the register mean on the final estimates, although the port step had put
+it within 30 ps: not yet explained.
+
+Global route
+------------
+
+::
+
+   M4 1 / 0 / 8    M5 0 / 1 / 2    M6 1 / 0 / 3    M7 0 / 1 / 1
+   Total overflow 14 (run A 5, third pass 643)
+
+Seen and left open
+------------------
+
+- The memory lead at FF is 52.4 ps for one memory, under DR-12's 60 ps; its hold at the inputs is met on
+  placement estimates (+5.3 ps).
+- The idle-to-full power ratio has not been estimated on this tree: the sign-off's power check needs extracted
+  parasitics.
+- The mean register latency is 737 ps at SS against 583 ps in the third pass, the cost of counting the unit
+  gates' insertion delay; its clock power is not measured.

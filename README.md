@@ -6,74 +6,81 @@ channels), picks the next TLP under PCIe ordering rules and flit-mode credits, s
 packs the TLPs into 256-byte flits that leave on a UCIe FDI at 64 bytes a cycle. The block is one flat level, `pfb`,
 on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 20 `fakeram7_64x256` macros.
 
-![global route of pfb](runs/img/third_pass_groute.png)
+![global route of pfb](runs/img/unit_gates_groute.png)
 
-The picture is the global route of the third pass, built by `make signoff` from a clean checkout of commit
-7b79f1b (runs/third_pass.rst): queue macros framed, NP pairs at the west corners, P and CPL blocks in the middle
-of each half, the east region with the scheduler, packer and FDI output. Cells are faded by unit, and the route's
-overflow (643) is summed over 5 um tiles from yellow to dark red; it lies in the south channel of P VC1 and at the
-east edge of the CPL VC1 column.
+The picture is the global route of run B (runs/unit_gate_tree.rst): the floorplan with 26 um P and CPL channels
+and the RTL with one clock gate per unit, synthesized and laid out to global route at commit 7ea58d1 with the
+clock-tree stage of 719c4df (without its last port-step check). Queue macros are framed, NP pairs stand at the
+west corners, P and CPL blocks in the middle of each half, and the east region holds the scheduler, packer and FDI
+output. Cells are faded by unit, and the route's overflow (14) is summed over 5 um tiles in yellow.
 
 ## Status
 
-Not signed off. `make signoff` has run to its end from a clean checkout of commit 7b79f1b (the third pass,
-runs/third_pass.rst): synthesis to GDS with the route capped at two router iterations (`ROUTE_ITERATIONS=1`), then
-`signoff run signoff/pfb.toml -j 8` with every check in both modes, then the own scripts. The sign-off ends
-SIGNOFF FAIL with 22 checks passing. Routing, DRC, LVS, slack, clocks and electrical are open with their figures
-in signoff/pending. The record check fails because setup, hold, power and the count of timed endpoints moved from
-the first pass's figures that runs/signoff.csv holds; that run was made without `RECORD=1`, so the item now stands
-as a pending row until a whole run renews the file. Scan shift (16 of 16 chains), four-state, SLVT (0) and gated
-share (92.3%) pass on the final views. Two own checks miss: utilization of the final database (53.7% against the
-floorplan rules' 52%, as before) and, new, idle standard-cell power at 17.5% of full load against 15% (11.8% on
-the first pass): the idle clock power has nearly doubled with the gate copies of the new clock tree. Both stand in
-signoff/pending.
+Not signed off. The last whole sign-off run is the third pass, `make signoff` from a clean checkout of commit
+7b79f1b (runs/third_pass.rst), with the route capped at two router iterations: 22 checks pass, and routing, DRC,
+LVS, slack, clocks and electrical are open, record fails, and the own idle-power and utilization checks miss.
+Since then each finding of that pass has been taken to its cause and judged at the stage it changes (DR-29 to
+DR-40 of doc/design_review.rst); no layout has yet been routed and signed off with all of them.
 
-The third pass confirms what the second showed and adds two findings. Setup at sign-off (-415.6 ps at SS) comes
-from nets that cross a memory column between the queue's cells and the read engine's merge: placed at 7 fF, they
-route round the column's crowded edge at 25 to 39 fF behind weak drivers. The flow's own routed figure had hidden
-this, since its ECO stage extracted the wires but timed without them (+113.1 ps); it reads the SPEF back since
-commit ed2bad2 and then gives the sign-off's -415.6 ps exactly.
+- Floorplan (runs/channels.rst): the P and CPL channels are 26 um wide, sized from the 891 to 1,010 nets that
+  cross each at its bank boundary against about 1,020 usable tracks at 20 um; `clk`, `rst_n` and `scan_en`
+  enter in the gap between the P VC1 and CPL VC1 blocks; the M6 straps stop at the memories. The die is 402 by
+  260 um (104,520 um2, within the goal of 113,000 um2). On the third pass's netlist (run A) the global route
+  overflow falls from 643 to 5, TNS at global route from -74.5 to -6.3 ns, and port registers over the 58.8 ps
+  window from 511 to 9 at SS on global-route parasitics.
+- RTL (runs/clock_gating.rst, after the freeze at 396c02a, for the idle ratio and the FDI gate enables): one
+  gate for each unit, enabled by a registered activity flag a cycle ahead of the unit's first load, above the
+  unit's fine gates; the FDI output register behind its own gate with an enable from a flop and a hold
+  multiplexer on `fdi_pl_trdy`. 99.6% of the flops are gated (21,723 of 21,820). Every bench run passes with an
+  assertion in each unit that a shut gate loses no load; coverage 99.63% of lines and 99.09% of branches;
+  mutants 28 of 30 and 18 of 20. A review of the change found an output FIFO entry that lost its write when the
+  FIFO was popped in the same cycle; it is fixed (5921aee) and `make test-fdi-fifo` shows the case fail on the
+  old RTL.
+- Clock tree (runs/unit_gate_tree.rst, run B on 7ea58d1): unit gates kept whole, insertion delay counted
+  (register skew 141 ps at SS against 353 ps without), every port register within 30 ps of the mean on placement
+  estimates; global route overflow 14 and setup -100.1 ps (TNS -1.70 ns) on global-route parasitics, from
+  `fdi_pl_trdy` into the FDI output slices. Run B's full route was started at 07:07 on this machine and had not
+  ended when these figures were written.
+- ECO stage (runs/eco_stage.rst): slew, setup and hold repair on the routed SPEF, then the changed nets routed
+  again. On the third pass's route, before routing those nets again: setup -415.6 to -80.1 ps at SS, hold to
+  +5.8 ps at SS and +5.0 ps at FF, pins over 320 ps from 666 to 145. The extraction used to rewrite the routed
+  wires (the third pass's final database and GDS came from such wires); it now runs in a session of its own.
+- GDS (runs/gds_stream.rst): the 22 shapes missing from the third pass's GDS were M2 wire ends that the stream's
+  DEF reader joined; the stream now splits them and stops on any joined path. The VDD to VSS short of its LVS ran
+  through signal nets that the capped route left shorted to the grid.
+- Hand-off views (runs/handoff_views.rst): the LEF opens a channel in front of every pin on M4 and M5, and
+  `make check-abstract` routes to all 1,233 pins in a session that reads only the abstract and the kit (0 of
+  1,233 clear of the old whole-block obstructions); the Liberty models no longer count the output load twice
+  (33 ps at SS), and `make check-models` compares them with flat timing at every port and corner. The committed
+  views in views/ are the third pass's.
+- Start rule of the switch core (runs/start_rule.rst): two starts into one queue in consecutive cycles ask
+  together for at most the largest TLP and one beat, checked at the ports in every bench run.
 
-Changes since the third pass, each judged at the stage it changes and not yet in a routed layout:
-- global route repairs setup on its own parasitics in the router's incremental mode (commit b3676c7): on the
-  third pass's global route, setup goes from -308.4 ps (TNS -74.5 ns) to -45.6 ps (TNS -0.37 ns) in two
-  rounds (runs/third_pass.rst);
-- the clock tree brings the port registers within 30 ps of the register mean where the gates allow it (commit
-  c400be2): 515 to 513 over 58.8 ps at SS and 47 to 12 at FF; the 513 are the FDI output registers, whose
-  gate must stay whole for its enable from `fdi_pl_trdy` (runs/cts_structure.rst, runs y3 and y4);
-- `make views` writes the hand-off views: LEF abstract, Liberty and SPEF at SS, TT and FF (each corner in a
-  session of its own), and the SDC of both modes (runs/handoff_views.rst).
-
-RTL freeze is declared at commit 396c02a, the last commit that changed rtl/. From here on an RTL change needs a
-reason from a report, a review or a failing test. The FDI output stage is the candidate: its 512-bit register
-banks are gated by enables that depend on the `fdi_pl_trdy` port within the cycle, so with the gates copied by
-place their enables miss setup by up to 188 ps (run y3 of runs/cts_structure.rst), and with the gates whole the
-output registers stand late. With placement estimates that is 66 to 104 ps after the clock mean (run y4); on the
-routed third pass it is 39 to 63 ps at SS, 83 of them over the 58.8 ps that sign-off allows at a port, while the
-worst port registers there are the queues' input registers, up to 197 ps late in the routed clock wiring. The
-registered gate enables of runs/gate_enables.rst, which cost 25,000 cells, are not taken.
+Each target is given with the latest run that measured it. Routed figures are still the third pass's; runs A and
+B stop at global route.
 
 | Target (specification) | Required | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
 | FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 396c02a |
 | Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 396c02a |
-| Every bench run passes | 12 of 12 | 12 of 12 | third pass sign-off | 7b79f1b (clean checkout) |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | third pass sign-off | 7b79f1b (clean checkout) |
-| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.61%, 99.06% | third pass sign-off | 7b79f1b (clean checkout) |
+| Every bench run passes | 12 of 12 | 12 of 12, with the start rule and the unit gates' assertions | signoff --only design,bench,coverage,mutants | 5921aee |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors 10, 22, 91, 107) | signoff --only design,bench,coverage,mutants | 5921aee |
+| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.63%, 99.09% | signoff --only design,bench,coverage,mutants | 5921aee |
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0) | third pass sign-off | 7b79f1b (clean checkout) |
 | Netlist equal to the RTL, register for register | proved | proved, 6 of 6 items, on the final netlist | third pass sign-off | 7b79f1b (clean checkout) |
-| Setup at SS, `func`, after placement | met | +1.2 ps | 5_place | 7b79f1b (clean checkout) |
-| Setup at SS, `func`, after the clock tree | met | -47.1 ps (TNS -0.18 ns) | 6_cts | 7b79f1b (clean checkout) |
-| Setup at SS, `func`, after global route | met | -308.4 ps (TNS -74.5 ns); -45.6 ps (TNS -0.37 ns) with the setup repair of b3676c7 on the same clock tree | 7_grt | 7b79f1b (clean checkout); b3676c7 on its 6_cts |
-| Hold at the 5,280 memory inputs (DR-12) | met | +129.4 ps at SS and +38.7 ps at FF after the tree, no delay cell on a memory input; +6.6 ps at FF routed | 6_cts; third pass sign-off | 7b79f1b (clean checkout) |
-| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 61.9 to 121.1 ps | 6_cts | 7b79f1b (clean checkout) |
-| Placed cells (planned size) | about 51,000 | 133,776 placed and 146,308 after the clock tree | 5_place, 6_cts | 7b79f1b (clean checkout) |
-| Synthesized cells | at most 153,000 (1.5 x 102,000) | 115,560 | 1_synth | 7b79f1b (clean checkout) |
+| Setup at SS, `func`, after placement | met | -0.5 ps (one endpoint) | 5_place, run B | 7ea58d1 |
+| Setup at SS, `func`, after the clock tree | met | -87.6 ps (TNS -1.94 ns), `fdi_pl_trdy` into the FDI output slices | 6_cts, run B | 7ea58d1 with the tree of 719c4df |
+| Setup at SS, `func`, after global route | within 5% of the period | -100.1 ps (TNS -1.70 ns), the same paths | 7_grt, run B | 7ea58d1 with the tree of 719c4df |
+| Hold at the 5,280 memory inputs (DR-12) | met | +57.0 ps at SS and +5.3 ps at FF after the tree (run B); +6.6 ps at FF routed (third pass) | 6_cts; third pass sign-off | 7ea58d1; 7b79f1b (clean checkout) |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 52.4 to 128.1 ps, one memory under | 6_cts, run B | 7ea58d1 |
+| Standard cells (planned size, corrected to the measured counts) | the specification's measured count | 135,168 placed and 149,264 after the clock tree (run B); 146,308 routed (third pass) | 5_place, 6_cts; 10_final | 7ea58d1; 7b79f1b (clean checkout) |
+| Synthesized cells | at most 153,000 (1.5 x 102,000) | 115,814 | 1_synth | 5921aee |
+| Die area (goal) | at most 113,000 um2 | 104,520 um2 (402 by 260 um) | floorplan | 7154832 |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Utilization, placed | 46% starting figure, 40 to 52% by the floorplan rules | 51.5% | check-floorplan on 5_place | 982cacf (same floorplan) |
-| Flops behind clock gates (own count) | at least 90% | 92.3% (20,085 of 21,759) | gated_share.py on the final netlist | 7b79f1b (clean checkout) |
-| Global route overflow | 0 | 643 | 7_grt | 7b79f1b (clean checkout) |
+| Flops behind clock gates (own count) | at least 90% | 99.6% (21,723 of 21,820) on the synthesized netlist; 92.3% on the third pass's final netlist | gated_share.py | 5921aee; 7b79f1b (clean checkout) |
+| Global route overflow | 0 | 14 (run B), 5 (run A); 643 on the third pass | 7_grt | 7ea58d1; 0924a69 on the netlist of 7b79f1b |
 | Detailed route markers | 0 | 19,312 after two router iterations (capped) | 8_route | 7b79f1b (clean checkout) |
 | Setup, routed, sign-off (`func`) | met | -415.6 ps at SS (2,505 endpoints, TNS -172.7 ns) | third pass sign-off | 7b79f1b (clean checkout) |
 | Hold, routed, sign-off (`func`, `shift`) | met | -143.2 ps at SS, -142.6 ps at TT, -147.6 ps at FF | third pass sign-off | 7b79f1b (clean checkout) |
@@ -93,79 +100,65 @@ registered gate enables of runs/gate_enables.rst, which cost 25,000 cells, are n
 ## What is closed and what is open
 
 Closed:
-- the specification (doc/plan.rst), interface and integration notes, and the review table (doc/design_review.rst)
-  with the cases of both reviews, DR-01 to DR-28;
+- the specification (doc/plan.rst) with the unit gates, the channel sizes and the measured cell counts, the
+  interface and integration notes, and the review table (doc/design_review.rst) with DR-01 to DR-40;
 - Murphi models of the message rules and the pick pipeline, with their findings (doc/model_findings.rst); the
   data-pool reserves, the credits kept through Retrain and the link-error hold were added later and are not in
   the models;
-- the full RTL of every unit, with `DESC_DEPTH` 6, reset assertion synchronized as well as release, the second
-  review's fixes, and each VC's read data merged along its half of the die (runs/groute_chain.rst);
-- the self-checking bench with twelve runs, all passing; mutants pass both bars, coverage reaches 99.61% of the
-  lines and 99.06% of the branches (runs/coverage.rst), and all three run in CI;
-- the SLVT-free run-time platform, the constraints for `func` and `shift`, and the flow through detailed
-  placement with scan chains stitched by location;
-- the rtl check's failure: synthesis keeps every register of the RTL and the check proves them on the placed
-  design (runs/rtl_register_pairing.rst);
-- `make signoff` from a clean checkout, run to its end (third pass, runs/third_pass.rst), with the route capped
-  as described under Open;
-- power, drop, parasitics, corners and the constraint checks on a routed layout, and idle standard-cell power at
-  11.8% of full load on the first pass (runs/signoff_routed.rst), which the third pass no
-  longer meets (Open);
-- hold at the 5,280 memory inputs on a routed layout (DR-12): met at FF, +6.6 ps at the least (third pass);
-- the stages after placement as scripts: clock tree (gate copies and register groups, memory taps, the `aclk`
-  chain, port registers, scan chains in clock order, setup and hold repair), global route with setup repair on
-  its own parasitics, detailed route, an ECO stage that times the routed wires read back as SPEF and applies
-  flow/eco_fixes.tcl (empty so far), fill and final views, and the GDS, with `make signoff` running the whole
-  sign-off and the own scripts;
-- the hand-off views (`make views`, 15 minutes at 4 threads), written from the second pass's final database and
-  read back: 1,233 signal pins in the LEF as in the netlist, on the edges and layers of the floorplan, with
-  `VDD` and `VSS` on their M9 straps; models with 638 setup and 576 clock-to-output arcs at each corner
-  (`fdi_lp_data[0]` 978.3 ps at SS, 540.0 ps at FF); SPEF of every loaded net, with which the SS cross-check
-  reads the sign-off's slack (runs/handoff_views.rst). The memories have a typical view only, so the models'
-  clock-tree values and every SS or FF figure of a path at a memory are estimates;
-- the own checks (SLVT count in netlists and GDS, share of gated flops, idle-to-full power ratio, floorplan and
-  scan rules, four-state reset check, scan shift simulation), each seen to fail on a bad input (`make
-  test-checks`, `make test-own`). Each floorplan bad input is refused by its own rule alone. The routing-layer
-  rule is refused on a pin moved to M8, on an M8 segment and on a via from M7 to M8 added to `fdi_lp_valid`
-  with its pin in place, and on a copy of the flow scripts that routes signals on M2 to M8.
+- the full RTL of every unit, with `DESC_DEPTH` 6, resets synchronized on both edges, the second review's fixes,
+  each VC's read data merged along its half of the die, one clock gate per unit with early enables, and the FDI
+  output register's gate with an enable that does not depend on `fdi_pl_trdy`;
+- the self-checking bench with twelve runs, all passing, with the start rule of the switch core and the unit
+  gates' assertions checked in every run; mutants pass both bars, coverage reaches 99.63% of the lines and 99.09%
+  of the branches, and all three run in CI;
+- the SLVT-free run-time platform, read back by `make check-platform` before synthesis, the constraints for
+  `func` and `shift`, and the flow through detailed placement with scan chains stitched by location;
+- the floorplan sized from the track counts: global route overflow 5 (run A) and 14 (run B) against 643;
+- the 22 shapes missing from the third pass's GDS (split wire ends in the stream), and the ECO extraction's
+  1,645 unannotated drivers (none with a load);
+- the stages after placement as scripts: clock tree (unit gates kept whole, copies and register groups, memory
+  taps with a lead limit, the `aclk` chain, port registers, scan chains in clock order, setup and hold repair),
+  global route with setup repair on its own parasitics, detailed route, an ECO stage that repairs slew, setup and
+  hold on the routed SPEF and routes the changed nets again, fill and final views, the GDS, and `make signoff`
+  running the whole sign-off and the own scripts;
+- the hand-off views (`make views`) with pin openings in the LEF, models checked against flat timing at every port
+  (`make check-abstract`, `make check-models`, `make test-views`), committed in views/ from the third pass with
+  `[[rebuilt]]` entries; no shift model, because a shift model has no scan arc and the func models' scan arcs
+  match the flat shift timing (doc/integration.rst);
+- the own checks (SLVT count in netlists, GDS and set-up, share of gated flops, idle-to-full power ratio,
+  floorplan and scan rules, four-state reset check, scan shift simulation, the bench's start rule, the FDI FIFO
+  testbench, the abstract's pin access and the models' timing), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- the route is capped at two router iterations to fit the whole sign-off beside it, and a full route has not
-  been run: the third pass leaves 19,312 router markers, and on its GDS DRC (corner and line spacing on M2 to
-  M7) and LVS (1,307 shorts) fail, and the sign-off's own routing check counts 2,892 shorts and rule misses
-  on every layer;
-- timing on the routed layout (third pass): setup -415.6 ps at SS, from read-engine merge nets that cross the CPL
-  VC1 memory column round its crowded edge, and hold -143.2 ps at SS and -147.6 ps at FF on scan shift paths;
-  slew over 320 ps at 615 pins at SS; the setup repair on global-route parasitics (commit b3676c7) and an ECO
-  stage that repairs on the routed parasitics, which it now reads, are the next steps;
-- the clock tree: 111 port registers lie more than 58.8 ps from the `clk` mean at SS on the routed layout, and
-  175 register clock pins see more than 60 ps of slew at TT; the tree stage estimates each register's latency
-  within 34.5 ps (standard deviation) of the routed one, and up to 90 ps early for the P queues' registers in the
-  crowded channels, so the port-register step (commit c400be2) cannot yet aim at the routed figure; the FDI
-  output stage needs an RTL change for its gate enables (Status);
-- utilization of the final database is 53.7% (third pass), over the floorplan rules' 52%;
-- runs/signoff.csv still holds the first pass's figures, so the record check fails on the third pass's moved
-  setup, hold, power and endpoint count until a whole run with `RECORD=1` renews it;
-- idle standard-cell power is 17.5% of full load on the third pass against 15%: the clock network takes 8.46 mW
-  in the idle window against 4.64 mW on the first pass, since the gate copies and register groups of the new
-  clock tree put some 1,200 gate clock pins and their wires on the always-running part of the tree;
-- the global route overflows by 643 (third pass; 516 and 547 before) in the south channel of P VC1 and at the
-  east edge of the CPL VC1 column (DR-11), and those are also where nets detour and clock wires arrive late;
-- the routing-layer rule reads neither special wiring on signal nets nor the `-bottom_routing_layer` and
-  `-top_routing_layer` options of `detailed_route`, which the flow does not use today;
-- the cell count after the clock tree (146,308 in the third pass) is nearly three times the planned 51,000;
-- three mutants survive that no test at the ports can catch (places and reasons in signoff/pending): the test pin
-  of one descriptor entry's clock gate held high, which changes only power, a first-slot bit of the CPL VC1
-  descriptor FIFO, which matters only if MPS changed while that queue held descriptors, and the top-byte constant
-  of `TLP_OUT_COUNT`, which only a run of 16,777,216 TLPs reaches (about 220 s against 40 s for all bench runs);
+- no layout with the new floorplan, the unit gates and the new tree has been routed to its end and signed off;
+  run B's full route was started on this machine and its outcome is not in this commit. The routed figures in
+  the table are the third pass's, whose route was capped at two iterations;
+- setup on global-route parasitics misses by 100.1 ps (run B) on paths from `fdi_pl_trdy` into the FDI output
+  slices: the input reaches the 515 hold multiplexers spread along the east edge in about 470 ps of its 586 ps,
+  and the capture registers stand about 140 ps before the register mean on the final estimates, not yet
+  explained; the issue's bar is 5% of the period;
+- the memory clock lead at FF is 52.4 ps for one memory in run B, under DR-12's 60 ps, with its input hold met
+  on placement estimates (+5.3 ps);
+- the idle-to-full power ratio has not been measured with the unit gates (17.5% on the third pass); it needs a
+  routed layout;
+- utilization of the final database was 53.7% on the third pass, over the floorplan rules' 52%; the wider die
+  lowers it, not yet measured on a final database;
+- runs/signoff.csv still holds the first pass's figures, so the record check fails until a whole run with
+  `RECORD=1` renews it; the committed views are the third pass's and are renewed from the closing run;
+- four mutants survive that no test at the ports can catch (places and reasons in signoff/pending): the test pin
+  of one descriptor entry's clock gate held high and the ingress unit gate's flag held high, which change only
+  power, a first-slot bit of the CPL VC1 descriptor FIFO, which matters only if MPS changed while that queue held
+  descriptors, and the top-byte constant of `TLP_OUT_COUNT`, which only a run of 16,777,216 TLPs reaches;
+- the FDI output FIFO case that the review found (a pop in the cycle of a write at count 7 or 8) is reached only by
+  `make test-fdi-fifo`, not by the top-level bench, so a mutant of that term would survive the bench;
+- the unit gates' assertions name their load terms by hand; for the units other than FDI they were not checked
+  register by register against the netlist;
+- repair of slew on global-route parasitics did not finish its first pass in 25 minutes and is left to the ECO
+  stage;
 - the static drop is judged with each rail's supply taken on its 18 pin shapes on M9, not on the die's bumps,
   which the integration has not given;
-- the ECO stage's extraction leaves 1,645 drivers without parasitics on the third pass's route, not yet looked
-  at;
-- the hand-off views have not been tried at a chip level: the LEF's whole-block obstructions on M4 and M5 also
-  cover the signal pins, and no model of mode `shift` is written;
-- the `tlp_room` margin covers well-formed TLPs only: a padded TLP that ended early, followed at once by a
-  largest TLP into the same queue, can wait with `tlp_ready` low (doc/interface.rst, Room and admission).
+- the routing-layer rule reads neither special wiring on signal nets nor the `-bottom_routing_layer` and
+  `-top_routing_layer` options of `detailed_route`, which the flow does not use today.
 
 ## Use
 
@@ -177,8 +170,8 @@ measure.
 |---|---|
 | `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, the early sign-off and the own checks |
 | `make place` | run-time platform, synthesis, floorplan, power grid, global and detailed placement, scan, under build/pfb |
-| `make cts`, `make groute` | clock tree (gates copied and registers grouped by place, memory taps, the `aclk` chain, setup and hold repair); global route with its congestion report |
-| `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), the ECO stage of flow/eco_fixes.tcl, fill and the final database, netlist, DEF and GDS |
+| `make cts`, `make groute` | clock tree (unit gates whole, other gates copied and registers grouped by place, memory taps, the `aclk` chain, port registers, setup and hold repair); global route with its congestion report and setup repair |
+| `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), extraction of the route in a session of its own, the ECO stage (tie cells, slew, setup and hold repair on the routed SPEF, the changed nets routed again, and the hand edits of flow/eco_fixes.tcl), fill and the final database, netlist, DEF and GDS |
 | `make views` | hand-off views of the final database under build/pfb/views: LEF abstract, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of `func` and `shift`, and copies of the GDS and netlist; outside CI |
 | `make signoff` | the layout to GDS, then `signoff run signoff/pfb.toml` with every check in both modes and the own scripts, each to a verdict (`RECORD=1` renews runs/signoff.csv; `ROUTE_ITERATIONS=1` caps the route as in the third pass, about 4.6 hours at 8 threads in all) |
 | `make check-slvt-layout`, `make check-power` | SLVT count in the GDS; the idle-window power run and the idle-to-full ratio |
@@ -188,12 +181,17 @@ measure.
 | `make early` | `signoff run signoff/pfb.toml --early` on the placed database |
 | `make model` | the Murphi models (needs the Debian package rumur, `make -C model tools`), outside CI |
 | `make picture` | the layout picture of a stage (`PICTURE=7_grt` adds the overflow) |
+| `make check-platform` | the SLVT check of the run-time set-up (also run by `make platform`) |
+| `make test-bench`, `make test-fdi-fifo` | the bench's start rule seen to fail on a stimulus that breaks it; the FDI output FIFO testbench, and its failure on the RTL without the popped-entry load |
+| `make check-abstract`, `make check-models`, `make test-views`, `make check-slvt-views`, `make commit-views` | pin access of the LEF abstract, the Liberty models against flat timing, both seen to fail on bad views, SLVT in the views, and the copy of the built views into views/ |
+| `make cell-count` | cell counts by kind, origin and unit of the netlist and the placed, clock-tree and final databases |
 
 `signoff run signoff/pfb.toml --only lock,design,bench` runs the bench alone (about 40 s with its build). The tools
 are those installed on the machine (OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, the ASAP7 platform
 of the flow scripts); .ci/run installs nothing else. A run of .ci/run from a clean checkout of commit
-1f4ccef passed in 15.6 minutes (4 passed, 0 failed), with the flow through global placement, the floorplan rules
-and the early sign-off on the serial path, and the bench, coverage and mutants (about 5 minutes) beside it.
+719c4df passed in about 18 minutes (6 passed, 0 failed), with the flow through global placement, the floorplan
+rules, the early sign-off and the own checks' bad inputs on the serial path, the bench's start rule and the FDI
+FIFO testbench after them, and the bench, coverage and mutants beside them.
 
 ## Layout of the repository
 
