@@ -55,17 +55,39 @@ below the descriptor FIFO gates, for instance). With the port step, no port regi
 than 30 ps on placement estimates.
 
 The worst setup path after the tree runs from ``fdi_pl_trdy`` to the present flag of an FDI output slice, 469 ps
-from the port to the flop through the fan-out to the 515 hold multiplexers of the output register. Its capture
-register is about 140 ps earlier than the register mean on the final estimates, although the port step had put
-it within 30 ps: not yet explained.
+from the port to the flop through the fan-out to the 515 hold multiplexers of the output register, against 384
+ps left by the port budget. The budget counts from the SDC's reference register, whose late arrival is 828.5 ps
+at SS; the capture register's early arrival is 704.4 ps. Midway between early and late, the reference stands
+17 ps after the register mean and the capture register 31 ps before it, both inside the port window, and the
+rest is the derate on the 670 ps of clock path that both share, which the timing gives back nowhere (clock
+reconvergence pessimism 0.0 on this path). So the path itself must become shorter: the fan-out of
+``fdi_pl_trdy`` runs the whole height of the east edge, where the output slices stand at their pins.
 
 Global route
 ------------
 
 ::
 
+   grt 1,851 s
    M4 1 / 0 / 8    M5 0 / 1 / 2    M6 1 / 0 / 3    M7 0 / 1 / 1
    Total overflow 14 (run A 5, third pass 643)
+   7_grt: slow corner wns -100.1 ps, tns -1699.5 ps; 149336 cells
+
+.. image:: img/unit_gates_groute.png
+
+Clock latencies on global-route parasitics against placement estimates (probe on ``7_grt``)::
+
+                                          run A            run B
+   latency, global route less estimate    +4.3, sd 23.4    +160.5, sd 15.2 ps (SS)
+   port registers over 58.8 ps, SS        9                1 (-35.1 to +61.4 ps)
+   port registers over 58.8 ps, FF        5                0
+   register clock pin slew, worse corner  233.4 ps, 122    145.3 ps, 150 over 60 ps
+
+Run B's latencies on global-route parasitics are 160 ps longer than the tree stage estimated, almost evenly
+(sd 15.2 ps), where run A's were 4.3 ps longer; the cause is not yet found. Being even, the error moves the mean
+and not the port registers, of which one stands over the window.
+The worst path on global-route parasitics is the ``fdi_pl_trdy`` path above; hold is -107.6 ps before the ECO
+stage.
 
 Seen and left open
 ------------------
@@ -74,5 +96,8 @@ Seen and left open
   placement estimates (+5.3 ps).
 - The idle-to-full power ratio has not been estimated on this tree: the sign-off's power check needs extracted
   parasitics.
-- The mean register latency is 737 ps at SS against 583 ps in the third pass, the cost of counting the unit
-  gates' insertion delay; its clock power is not measured.
+- The mean register latency is 737 ps at SS against 583 ps in the third pass on placement estimates, and 932 ps
+  on global-route parasitics, the cost of counting the unit gates' insertion delay; its clock power is not
+  measured, and every port path pays the derate on that latency.
+- Run B's full route (25 iterations), its extraction, ECO stage and final stage were started at 07:07 outside
+  make, since the tree stage's script had changed after run B's tree; their outcome is not in this record.

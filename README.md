@@ -134,9 +134,9 @@ Open (each miss with a figure also stands in signoff/pending):
   run B's full route was started on this machine and its outcome is not in this commit. The routed figures in
   the table are the third pass's, whose route was capped at two iterations;
 - setup on global-route parasitics misses by 100.1 ps (run B) on paths from `fdi_pl_trdy` into the FDI output
-  slices: the input reaches the 515 hold multiplexers spread along the east edge in about 470 ps of its 586 ps,
-  and the capture registers stand about 140 ps before the register mean on the final estimates, not yet
-  explained; the issue's bar is 5% of the period;
+  slices: the input reaches the 515 hold multiplexers spread along the east edge in 469 ps against the 384 ps
+  that its budget leaves once the derate on the 670 ps of shared clock path is counted, which the timing does
+  not give back for a port path; the fan-out must become shorter;
 - the memory clock lead at FF is 52.4 ps for one memory in run B, under DR-12's 60 ps, with its input hold met
   on placement estimates (+5.3 ps);
 - the idle-to-full power ratio has not been measured with the unit gates (17.5% on the third pass); it needs a
