@@ -323,7 +323,8 @@ SHIFT PASS: 16 chains in 101 s``.
 Output FIFO entry freed by a pop
 --------------------------------
 
-The entry gates of fdae3ed lost a beat. ``fifo_open`` opened the entry at the write pointer only while the count
+The entry gates of fdae3ed lost a beat, which a review of the change found by working a pop in the cycle of a
+write through the entry gates cycle by cycle; the fix below is the change it called for. ``fifo_open`` opened the entry at the write pointer only while the count
 would be below 8, and the entry after it only while below 7, without the entry popped into the skid in the same
 cycle. At a count of 7 that entry is the one after the write pointer, and at 8 it is the write pointer's own, so
 the beat written into it found its gate shut and the entry kept the beat read out of it. The bench of the sign-off
