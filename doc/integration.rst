@@ -7,25 +7,97 @@ routed flat block, ``pfb``, with 20 ``fakeram7_64x256`` macros inside. Its
 ports and registers are specified in the Esashi-PFB interface specification,
 and its internal plan in the Esashi-PFB transmit bridge specification.
 
+The block is not signed off, and its figures come from two layouts. The third
+pass is ``make signoff`` on a clean checkout of commit 7b79f1b
+(runs/third_pass.rst). It has the earlier floorplan of 390 by 260 um with
+``clk`` at the mouth of the P VC1 channel, a route capped at two router
+iterations, and a whole sign-off run. Run B has the current floorplan and the
+RTL with one clock gate for each unit (commit 7ea58d1, clock-tree stage of
+719c4df) and stops at global route (runs/unit_gate_tree.rst). No layout of the
+current floorplan has been routed, so every routed figure below is the third
+pass's.
+
+Pins
+----
+
+The block is 402 by 260 um, and its core lies 2.16 um inside each edge
+(flow/floorplan.tcl). Each signal pin reaches 0.2 um in from the block edge and
+is 24 nm wide. Pins are on M4 along the west and east edges and on M5 along the
+north and south edges. The positions are those of run B's floorplan database,
+which the script derives from the outline and the memory blocks alone.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 60
+   :widths: 8 18 22 7 7 22 16
 
    * - Edge
      - Neighbour
      - Ports
+     - Pins
+     - Layer
+     - Span (um)
+     - Pitch (um)
    * - West
      - switch core
      - ``tlp_``
+     - 530
+     - M4
+     - y 96.8 to 162.4, beside the spine
+     - 0.096 or 0.144
    * - East
      - UCIe adapter, FDI
      - ``fdi_``
+     - 522
+     - M4
+     - y 3.4 to 255.8, the whole core
+     - 0.48 or 0.528
    * - North
      - receive block, register fabric
-     - ``crd_``, ``axi_``, ``aclk``, ``aresetn``
+     - ``crd_``, ``aclk``, ``aresetn``, ``axi_``
+     - 146
+     - M5
+     - x 308.3 to 398.5, over the east region
+     - 0.576 or 0.624
    * - South
-     - clock, reset and test
-     - ``clk``, ``rst_n``, ``scan_en`` (in the gap between the P VC1 and CPL VC1 blocks), ``scan_in``, ``scan_out``
+     - clock and reset, test
+     - ``rst_n``, ``clk``, ``scan_en``
+     - 3
+     - M5
+     - x 205.2, 206.2, 207.2
+     - 1.0
+   * - South
+     - test
+     - ``scan_in``, ``scan_out``
+     - 32
+     - M5
+     - x 14.9 to 396.3, one pair for each chain
+     - 1.0 within a pair
+
+Each interface is spread evenly over its span. Bits rise from south to north on
+the west and east edges and from west to east on the north and south edges. The
+order along each edge is:
+
+* West, from the south: ``tlp_data[0]`` to ``[255]``, the control pins
+  ``tlp_valid``, ``tlp_sop``, ``tlp_eop``, ``tlp_end_dw[3:0]``,
+  ``tlp_hdr_dw[3:0]``, ``tlp_ready`` and ``tlp_room[5:0]`` (y 128.6 to 130.7),
+  and ``tlp_data[256]`` to ``[511]``.
+* East, from the south: ``fdi_lp_data[0]`` to ``[255]``, the control pins
+  ``fdi_lp_valid``, ``fdi_lp_irdy``, ``fdi_lp_stallack``,
+  ``fdi_lp_linkerror``, ``fdi_pl_trdy``, ``fdi_pl_stallreq`` and
+  ``fdi_pl_state_sts[3:0]`` (y 127.4 to 131.8), and ``fdi_lp_data[256]`` to
+  ``[511]``.
+* North, from the west: ``crd_cplh``, ``crd_data``, ``crd_nph``, ``crd_ph``,
+  ``crd_valid``, ``crd_vc``, ``aclk`` (x 331.9), ``aresetn``, and the
+  ``axi_`` ports from ``axi_araddr`` to ``axi_wvalid``.
+* South: ``rst_n``, ``clk`` and ``scan_en`` in the 16.7 um gap between the P
+  VC1 block, whose east column ends at x 197.8, and the CPL VC1 block, whose
+  west column starts at x 214.5. Chain ``i`` has ``scan_in[i]`` and
+  ``scan_out[i]`` side by side, centred at x = 2.16 + 26.51 (i + 0.5) um for
+  chains 0 to 14 and at x 395.8 um for chain 15.
+
+The LEF in views/ is still the third pass's. Its outline is 390 um wide, and
+its ``rst_n``, ``clk`` and ``scan_en`` pins stand at x 147.6 to 149.6 um, at
+the mouth of the P VC1 channel.
 
 New boundary signals
 --------------------
@@ -92,48 +164,187 @@ it can take is the one reported by sign-off for them. The chip's own timing
 should time the divider output and the ``clk`` pin together, never as
 asynchronous or exclusive clocks.
 
-Port budgets
-------------
+Clock entry and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outside delays are the specification's limits. Each counts from the mean
-clock arrival at the block's port registers, which lie within the sign-off
-bound of that mean, so the chip's clock at its own registers should be balanced
-to the block's insertion delay as given by the Liberty model. Every input is
-timed with a ``BUFx4_ASAP7_75t_R`` driver, and every output with a 10 fF load.
-The minimum delays are 0 ps each way.
+``clk`` enters on the south edge at x 206.2 um, between the P VC1 and CPL VC1
+blocks, and its trunk runs north to the spine through rows that no memory pins
+crowd. ``aclk`` enters on the north edge at x 331.9 um, among the north
+pins. The clock tree keeps each unit clock gate whole and balances the
+registers with the delay of the gates above them counted.
+
+The insertion delay of a register is its clock arrival from the pin, midway
+between early and late, as the sign-off counts it. The table gives the mean
+over the ``clk`` registers wherever a run has measured it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 28 10 14 22
+   :widths: 24 26 10 10 10 20
+
+   * - Layout
+     - Parasitics
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Run
+   * - current floorplan
+     - routed
+     - not measured
+     - not measured
+     - not measured
+     -
+   * - current floorplan
+     - global route
+     - 932.3
+     - not measured
+     - 542.1
+     - run B, probe on ``7_grt``
+   * - current floorplan
+     - placement estimates, after the tree
+     - 736.8
+     - not measured
+     - 403.8
+     - run B, ``6_cts``
+   * - third pass floorplan
+     - sign-off extraction of the capped route
+     - 592.1
+     - 425.7
+     - 332.7
+     - third pass sign-off
+
+The ``aclk`` registers stand 7.3 ps before the ``clk`` mean at SS and 15.7 ps
+before it at FF after run B's tree, and 22.4, 24.6 and 27.4 ps before it at SS,
+TT and FF in the third pass's sign-off. The third pass's timing models put the
+``clk`` tree between 301.3 and 826.9 ps at SS, 223.1 and 648.3 ps at TT and
+176.9 and 541.4 ps at FF (rise, without the input driver and derates), from the
+memories' clock pins, the earliest sinks, to the latest register.
+
+Run B's mean after the tree is 153 ps longer than the third pass's at the same
+stage (583.4 ps at SS), which is the cost of counting the unit gates' insertion
+delay. Its latencies on global-route parasitics are 160.5 ps longer than the
+tree stage estimated, almost evenly (standard deviation 15.2 ps), and the cause
+is not yet found. The routed
+insertion delay of the current floorplan is not yet measured at any corner, and
+the Liberty models of the closing run will give it.
+
+Port budgets
+------------
+
+The block is closed to the outside delays below, which are the specification's
+limits (flow/pfb.sdc, signoff/pfb.toml). Every input is timed with a
+``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load. The minimum
+delays are 0 ps each way. The clock uncertainty is 35 ps for setup and 8 ps for
+hold, with 5% OCV derates and 10% on the memories. Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 10 14 14 18
 
    * - Interface
      - Ports
      - Clock
      - Input delay (ps)
      - Output delay (ps)
+     - In ``shift`` (ps)
    * - TLP ingress
      - ``tlp_`` inputs, ``tlp_ready``, ``tlp_room``
      - ``clk``
      - 530
      - 470
+     - as in ``func``
    * - FDI
-     - ``fdi_lp_`` outputs, ``fdi_pl_`` inputs
+     - ``fdi_pl_`` inputs, ``fdi_lp_`` outputs
      - ``clk``
      - 590
      - 470
+     - as in ``func``
    * - Credit link
      - ``crd_``
      - ``clk``
      - 640
      -
+     - as in ``func``
    * - AXI4-Lite
      - ``axi_``
      - ``aclk``
      - 1,180
      - 1,180
+     - as in ``func``
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - ``clk``, chain 15 ``aclk``
+     - 530
+     - 470
+     - 2,500 each way
 
-The clock uncertainty is 35 ps for setup and 8 ps for hold, with 5% OCV
-derates. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+The two reset inputs are bounded to one period of their own clock from the pin
+and have no hold check, because they are synchronized on both edges.
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
+
+Each outside delay counts from the clock arrival at one reference register of
+the block, the register whose arrival lies nearest the mean of all registers of
+that clock at every corner. The sign-off's SDC procedure ``at_mean_arrival``
+picks it and the SDC names it with ``-reference_pin``. The budget therefore
+starts at the block's insertion delay, not at the clock pin. On the third pass,
+for instance, the ``clk`` mean is 592 ps at SS, so a ``tlp_`` input must be
+settled at its pin no later than 530 + 592 = 1,122 ps after the clock edge at
+the ``clk`` pin, and must hold its previous value until 592 ps after that
+edge. On run B's global route the mean is 932 ps.
+
+For the chip this means that the registers which drive and capture the block's
+ports must be clocked at the block's insertion delay for the budgets to hold as
+written. A chip register clocked earlier than the block's mean gives an input
+path that much more setup margin and that much less hold margin, and an output
+path the reverse. The Liberty models carry the insertion delay in every arc
+(see Timing models), so chip-level timing with the models counts it directly.
+
+The budgets also assume that every port register lies within 58.8 ps (5% of
+the period) of the mean, which the sign-off checks at every corner. On the
+third pass 111 of 1,151 ``clk`` port registers lay outside that window at SS
+(196.8 ps at worst), 23 at TT and 22 at FF. On run B's global route 1 of 1,180
+lies outside it at SS (-35.1 to +61.4 ps) and none at FF. There the paths
+from ``fdi_pl_trdy`` have -100.1 ps of setup slack at SS, because the input
+fans out to the hold multiplexers of the whole FDI output register
+(runs/unit_gate_tree.rst). The share of each budget left inside the block is
+derived in the Esashi-PFB transmit bridge specification, section Port budgets.
+
+Latency and throughput
+----------------------
+
+Cycle 0 is the cycle in which the start beat of a TLP is accepted on the west
+edge. With empty queues, credits available, the link in Active and
+``fdi_pl_trdy`` high, the first beat that carries the TLP is offered on FDI in
+cycle 9. While TLPs are queued and the adapter takes every beat, FDI carries
+one 64-byte beat a cycle, which is one flit every four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Figure
+     - Specification
+     - Measured
+     - Run
+   * - FDI throughput, sustained workload
+     - at least 54.4 GB/s
+     - 54.42 GB/s
+     - workload run of the testbench, RTL of 396c02a; the same in the third
+       pass's sign-off
+   * - TLP throughput, same run
+     -
+     - 44.01 GB/s
+     - as above
+   * - Latency, first TLP beat on the west edge to first beat on FDI
+     - at most 11 cycles
+     - 9 cycles (10.6 ns)
+     - latency run of the testbench, RTL of 396c02a; the same in the third
+       pass's sign-off
+
+The workload run sends, in each VC by turns, two 256-byte MWr, one MRd and one
+256-byte CplD, with credits unlimited, MPS 256 and merging off. Its TLP figure
+holds for that mix only (Esashi-PFB transmit bridge specification, section Flit
+arithmetic and throughput).
 
 Resets
 ------
@@ -141,39 +352,190 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the AXI slave on ``aclk``.
 Each may change at any time, and each is sampled inside the block by a
 two-flop synchronizer on its own clock, on assertion as well as on release, so
-neither edge needs a timing relation to the clock. Either may be asserted
-alone, and no order between them is required. The clocks must run for either
-edge to take effect.
+neither edge needs a timing relation to the clock and every change at a port
+comes from a clock edge. Either may be asserted alone, and no order between
+them is required. The clocks must run for either edge to take effect. No port
+accepts a transfer while the logic behind it is in reset.
 
-A core reset closes the ports four ``clk`` edges after ``rst_n`` is first
-sampled low, and the logic loads its reset values at the fifth, so a transfer
-can still complete at the first four edges and is then lost with the rest of
-the bridge's contents. Every change at a port comes from a clock edge, so the
-neighbours see timed signals only. A core reset loses every TLP that the
-bridge has accepted and not sent, clears the registers and counters, keeps the
-AXI port closed, and raises ``fdi_lp_linkerror`` until the adapter shows
-LinkError, Reset or Disabled. The switch core must treat every TLP that it
-sent before the reset as lost. An AXI reset alone closes the AXI port two
-``aclk`` edges after it is sampled, abandons a half-done register access and
-leaves the registers and traffic untouched. The cycle-exact outcome at every
-port, and of an access in the first cycle after each reset ends, is in the
+E1 is the first ``clk`` edge that samples ``rst_n`` low and R1 the first that
+samples it high. A1 and AR1 are the same edges of ``aclk`` for ``aresetn``. A
+change close to an edge can be taken one edge later. The cycle-exact outcome,
+and that of an access in the first cycle after each reset ends, is in the
 Esashi-PFB interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - ``tlp_ready``, ``tlp_room``, ``fdi_lp_valid`` and ``fdi_lp_irdy`` fall
+       and ``fdi_lp_linkerror`` rises after E4. Transfers complete at E1 to E4
+       and are then lost, and none completes from E5 on, when the logic loads
+       its reset values. Every AXI ready and valid is low and no AXI transfer
+       completes from E5 on, while the slave keeps a transfer that is half
+       done. The credit link is ignored.
+     - ``tlp_ready`` and ``tlp_room`` rise after R4, and a beat offered then
+       is accepted at R5. AXI transfers can complete again from the first
+       ``aclk`` edge from R5 on, and the held one completes. The registers
+       hold their reset values. Sending waits for the end of the link-error
+       hold and the next entry into Active from Reset, LinkError or Disabled.
+   * - ``aresetn``
+     - Every AXI ready and valid falls after A2 and the slave loads its reset
+       at A3. A half-done transfer is abandoned without effect or response.
+       Registers, counters and traffic carry on.
+     - The AXI readies rise after AR2, and an access offered then is accepted
+       at AR3.
+
+A core reset loses every TLP that the bridge has accepted and not sent, so the
+switch core must treat every TLP that it sent before the reset as lost. It also
+clears the credit limits, which must be written again before the link enters
+Active (see Configuration). ``fdi_lp_linkerror`` stays high after the release
+until the state has been seen at LinkError, Reset or Disabled, and falls within
+two cycles after the first such cycle, counted from R5 when the state already
+showed one of them during the reset. The four-state simulation of the RTL
+(scripts/four_state.py, third pass) finds all 16 control output bits known 110
+cycles after reset.
 
 Scan
 ----
 
 The block has two modes, ``func`` with ``scan_en`` at 0 and ``shift`` with
 ``scan_en`` at 1. It has 16 scan chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 14 hold the ``clk`` flops and chain 15 the
-``aclk`` flops, and the reset synchronizers are not scanned. In ``shift`` both
-clocks run at up to 100 MHz (10 ns), and ``aclk`` may also be ``clk`` divided
-by two, since each chain holds flops of one clock only. The scan flop has only
-an inverting output, so each flop of a chain inverts the data that passes
-through it. The test program accounts for the inversion of each chain from its
-length in the stitched netlist. The SRAMs are disabled while
-``scan_en`` is high, and every clock gate is open. The SDC of mode ``shift``
-allows a quarter of the 10 ns period (2.5 ns) outside the block on each scan
-input and output.
+``scan_out[i]``. Chains 0 to 14 hold the ``clk`` flops, stitched by location
+from west to east, and chain 15 holds the ``aclk`` flops. The reset
+synchronizers are not scanned. In ``shift`` both clocks run at up to 100 MHz
+(10 ns), and ``aclk`` may also be ``clk`` divided by two, since each chain
+holds flops of one clock only. The SRAMs are disabled while ``scan_en`` is
+high, and every clock gate is open. The SDC of ``shift`` allows a quarter of
+the 10 ns period (2.5 ns) outside the block on each scan input and output.
+
+``scan_en`` is static in each mode. The sign-off holds it by case analysis, and
+the flow bounds its paths to one shift cycle (10 ns) from the pin, so the test
+program must let one shift cycle pass after each change of ``scan_en`` before
+the next clock edge.
+
+The chain lengths below were counted by tracing each chain from its
+``scan_in`` to its ``scan_out`` with the netlist reader of
+scripts/scan_shift.py, in the third pass's final netlist (``10_final.v``) and
+in run B's placed netlist (``5_place.v``). Stitching changes with the layout,
+so the closing run's netlist gives the final lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Chains
+     - Clock
+     - Flops, third pass (``10_final.v``)
+     - Flops, run B (``5_place.v``)
+   * - 0 to 14
+     - ``clk``
+     - 1,444, and 1,445 in chains 3, 7, 11 and 14
+     - 1,448, and 1,449 in chains 2, 5, 8, 11 and 14
+   * - 15
+     - ``aclk``
+     - 91
+     - 91
+   * - all
+     -
+     - 21,755
+     - 21,816
+
+The scan flop has only an inverting output. In both netlists the chains of odd
+length invert the data that passes through them and the others do not. At
+10 ns a load of the longest chain takes 1,445 cycles (14.45 us) on the third
+pass and 1,449 cycles on run B. The scan shift simulation of the third pass's
+final netlist (scripts/scan_shift.py) shifts data through all 16 chains with
+no error.
+
+Supply pins and static drop
+---------------------------
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to south
+over the height of the core (y 2.15 to 257.05 um). The straps are 1.6 um wide
+and stand in pairs, ``VSS`` at x 3.36 + 21.6 k um and ``VDD`` 3.2 um east of
+it, every 21.6 um (flow/pdn.tcl). The current floorplan has 19 straps of each
+rail (run B's power grid, k from 0 to 18), and the third pass and the LEF in
+views/ have 18. M8 and M7 straps at the same pitch complete the mesh below
+them, and M8 and M9 carry no signals. The M6 straps stop at the memories,
+which take their supply through the M5 straps onto their own M4 stripes. The
+chip must connect every M9 strap.
+
+The specification's limit of 3% per rail applies to the drop at the cells, to
+which the chip's grid and the block's grid both add. The block's own share is
+below. The analysis ran at TT (0.7 V) at the power of the workload run, with
+each rail held at its ideal supply over its 18 M9 pin shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 18 30 20
+
+   * - Rail
+     - Block's drop
+     - Share of the 3%
+     - Left for the chip's grid
+     - Run
+   * - ``VDD``
+     - 0.93% (6.52 mV)
+     - 31%
+     - 2.07% (14.5 mV)
+     - third pass sign-off
+   * - ``VSS``
+     - 0.83% (5.82 mV)
+     - 28%
+     - 2.17% (15.2 mV)
+     - third pass sign-off
+
+In the third pass both worst points lie at a clock buffer near x 141.2,
+y 172.5 um. Because the
+analysis held every point of each strap at the ideal supply, the chip's share
+counts at the worst point of any strap. The drop of the current floorplan,
+with its 19 straps of each rail, is not yet measured.
+
+Power
+-----
+
+The power figures come from the workload run of the testbench, in the windows
+that it prints for full load and for idle (clocks running, no traffic), at TT
+in mode ``func``. They are of the third pass, whose clock tree copied each
+large gate beside every group of 24 registers, so that 1,213 gate cells ran
+while the bridge was idle. The current RTL (5921aee) puts one gate over each
+unit instead, which stops those copies in idle, but the ratio with the unit
+gates needs a routed layout and is not yet measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Total in the drop analysis
+     - 167.4 mW
+     - third pass sign-off
+   * - Memories, 20
+     - 108.6 mW, of which 60 mW are the specification's 3 mW a macro and
+       48.6 mW the typical view's Liberty power
+     - third pass sign-off
+   * - Standard cells, full-load window (2,352 ns)
+     - 58.74 mW, clock network 15.52 mW
+     - third pass, scripts/power_ratio.py
+   * - Standard cells, idle window (1,176 ns)
+     - 10.28 mW, clock network 8.46 mW
+     - third pass, scripts/power_ratio.py
+   * - Idle to full load, standard cells
+     - 17.5%, over the specification's 15%
+     - third pass, scripts/power_ratio.py
+   * - Idle to full load with the unit gates
+     - not measured
+     -
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The memories' power rests on the abstract SRAM view, so every power
+figure is an estimate.
 
 Hand-off views
 --------------
@@ -183,8 +545,9 @@ The LEF abstract and the three timing models are also kept in views/, where
 ``make commit-views`` copies them. Each of these four files opens with a line
 that names the make target and the database it was written from, and the
 sign-off holds each of them equal to the one just built. The committed files
-come from the final database of the third pass (a clean checkout of 7b79f1b)
-and will be written again from the closing run.
+come from the final database of the third pass (a clean checkout of 7b79f1b),
+with its 390 by 260 um outline and 18 M9 straps of each rail, and will be
+written again from the closing run.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +597,9 @@ The stage then changes two things. On M4 and M5, the layers of the signal
 pins, the obstruction leaves an opening in front of every pin that runs from
 the block edge to the pin's inner end and is 72 nm wider than the pin on each
 side. OpenROAD's router keeps that distance from an obstruction, since it
-spaces a wire from one as from wide metal. On M9 the obstruction is dropped, because M9
-holds only the ``VDD`` and ``VSS`` straps, which are the supply pins.
+spaces a wire from one as from wide metal. On M9 the obstruction is dropped,
+because M9 holds only the ``VDD`` and ``VSS`` straps, which are the supply
+pins.
 
 A chip router therefore reaches each signal pin from outside the block on the
 pin's own layer, along the pin's track, with a wire of minimum width. The
@@ -388,14 +752,27 @@ call must then be given the same ``PLATFORM_DIR``. The set-up is rebuilt
 whenever one of the kit files or the script changes, and it is never
 committed.
 
-IR-drop share
--------------
+Estimates
+---------
 
-The block's grid is fed at its M9 straps, which are its supply pins, and the
-chip must connect every one of them. Inside the block the static drop from the
-M9 pins to any cell or macro is held to 3% of the supply on each rail, with
-3 mW for each macro at full rate. At the typical corner (0.7 V) that is 21 mV.
-The drop of the chip's grid up to the M9 pins adds to it, so the chip's IR
-budget for the path to this block is its own total less these 3%. The macros
-draw 60 mW at full rate, and the standard-cell power is the one measured by the
-sign-off power run on the workload.
+These figures are estimates:
+
+* the ``clk`` insertion delays of run B, on placement estimates (736.8 ps at
+  SS, 403.8 ps at FF) and on global-route parasitics (932.3 ps at SS,
+  542.1 ps at FF), and the port-register spread and the ``fdi_pl_trdy`` slack
+  read with them, since the route of the current floorplan is not yet made;
+* every SS and FF figure set by the memories' clock pins or by a path that
+  starts or ends at a memory, among them the lower end of the ``clk`` tree
+  (301.3 ps at SS, 176.9 ps at FF) and the models' ``min_clock_tree_path``,
+  because ``fakeram7_64x256`` has a typical view only;
+* the static drop (0.93% on ``VDD``, 0.83% on ``VSS``) and the chip's share
+  derived from it (2.07% and 2.17%), which rest on the abstract SRAMs' power
+  and on ideal supplies over the M9 straps;
+* every power figure: 167.4 mW in all, 108.6 mW for the memories, 58.74 mW of
+  standard cells at full load and 10.28 mW idle, and the ratio of 17.5%, which
+  rest on the abstract SRAM view and leave out glitch power.
+
+The routed figures of the third pass are measured, but on a route capped at two
+router iterations that left 19,312 router markers, and on the earlier
+floorplan. Throughput and latency are measured in the testbench on the RTL and
+are not estimates.
