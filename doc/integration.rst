@@ -88,8 +88,9 @@ order along each edge is:
   ``[511]``.
 * North, from the west: ``crd_cplh``, ``crd_data``, ``crd_nph``, ``crd_ph``,
   ``crd_valid``, ``crd_vc``, ``aclk`` (x 331.9), ``aresetn``, and the
-  ``axi_`` ports from ``axi_araddr`` to ``axi_wvalid``.
-* South: ``rst_n``, ``clk`` and ``scan_en`` in the 16.7 um gap between the P
+  ``axi_`` ports in the order of their names, from ``axi_araddr`` to
+  ``axi_wvalid``.
+* South: ``rst_n``, ``clk`` and ``scan_en`` in the 16.6 um gap between the P
   VC1 block, whose east column ends at x 197.8, and the CPL VC1 block, whose
   west column starts at x 214.5. Chain ``i`` has ``scan_in[i]`` and
   ``scan_out[i]`` side by side, centred at x = 2.16 + 26.51 (i + 0.5) um for
