@@ -852,23 +852,24 @@ cross the macros on M5 to M7, since the macros obstruct M1 to M4 only.
    * - West
      - ``tlp_``
      - 530
-     - spread over the edge on M4 and M6
+     - spread over the edge on M4
    * - East
      - ``fdi_``
      - 522
-     - spread over the edge on M4 and M6
+     - spread over the edge on M4
    * - North
      - ``crd_``, ``axi_``, ``aclk``, ``aresetn``
      - 146
-     - x 297 to 358, above the East region, on M5 and M7
+     - above the East region, from its west edge to the core's east edge, on M5
    * - South
      - ``clk``, ``rst_n``, ``scan_en``
      - 3
      - in the gap between the P VC1 and CPL VC1 blocks, x about 206
    * - South
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 33
-     - x 297 to 358, below the East region, on M5 and M7
+     - ``scan_in``, ``scan_out``
+     - 32
+     - on M5, each chain's ``scan_in`` and ``scan_out`` together, chains 0 to 14
+       spread over the core from west to east and chain 15 at the east end
 
 ``clk`` enters on the south edge in the gap between the P VC1 and CPL VC1
 blocks, so that the clock trunk reaches the spine through rows that no memory
@@ -884,8 +885,8 @@ M5 straps run over the whole core and reach the macros' M4 supply stripes. The
 M6 straps run between the macros and stop at their edges, because M6 is the
 only horizontal layer over a macro and the straps took 14% of its tracks
 there. Above them an M8 and M9 mesh carries the current, and its
-M9 straps are the block's supply pins. M7 carries signals only, apart from the
-via stacks from M6 to M8. The static IR drop is limited to 3% of the supply on
+M9 straps are the block's supply pins. M7 carries 0.544 um straps every
+21.6 um between M6 and M8, and signals between them. The static IR drop is limited to 3% of the supply on
 each rail, with 3 mW for each macro at full rate. At the typical corner (0.7 V)
 that is 21 mV, and the macros alone draw 60 mW (about 86 mA). The standard-cell
 share comes from the power run of sign-off and is not estimated here.

@@ -78,6 +78,7 @@ Global route
 Clock latencies on global-route parasitics against placement estimates (probe on ``7_grt``)::
 
                                           run A            run B
+   register mean latency, global route    602.3 / 335.2    932.3 / 542.1 ps (SS / FF)
    latency, global route less estimate    +4.3, sd 23.4    +160.5, sd 15.2 ps (SS)
    port registers over 58.8 ps, SS        9                1 (-35.1 to +61.4 ps)
    port registers over 58.8 ps, FF        5                0
