@@ -90,6 +90,42 @@ and not the port registers, of which one stands over the window.
 The worst path on global-route parasitics is the ``fdi_pl_trdy`` path above; hold is -107.6 ps before the ECO
 stage.
 
+The ``fdi_pl_trdy`` path, taken apart
+-------------------------------------
+
+A probe on a copy of run B's ``7_grt`` traced the path cell by cell. The port reaches 21 gates through 15
+buffers and an inverter: the 16 per-slice ``load`` gates at the east edge and five gates of the output stage's
+central logic, about 100 um west of the pin. The path to a slice's present flag goes from the pin to that
+centre, through the stall and present logic (OR3, OR2, AO21 and AND4), and back east to the slice, about 390 um
+for a flop 39 um from the pin::
+
+   buffers and inverter 254.4 ps, logic 139.2 ps, wire 74.7 ps (placement estimates, 6_cts)
+   pin to centre 192 ps, logic 139 ps, centre to slice 137 ps
+
+   option                                              slice present flag   other endpoints
+   as built                                            -96.1 ps             empty flag -14.3, data +2.2
+   repeater tree rebuilt (repair_design, flow only)    -54.3 ps             empty flag +9.4, data +5.3
+   each slice selects on fdi_pl_trdy (emulated)        +195.6 ps            data +1.2, register side -58.0
+
+The emulation copied the present logic with ``fdi_pl_trdy`` tied high and low and gave each slice flag one OA21
+selecting between the two on the port, so that the port reaches every flop through one gate. Its register side
+read -58.0 ps after a slew-only repair that built weak buffer chains, and was not repaired for timing. A
+register stage on ``fdi_pl_trdy`` is ruled out by the FDI handshake, under which a beat moves at the edge where
+valid and ready are both high and ``fdi_lp_data`` must load the next beat at that edge. The local select is an
+RTL change of the output stage, not made here.
+
+Route
+-----
+
+Run B's full route was started on its ``7_grt`` at 8 threads, outside make. The router's first two iterations::
+
+   iteration 0   68,376 violations, 38 min, peak 39.4 GB   (third pass 70,288, 43 min, 40.5 GB)
+   iteration 1   18,880 violations, 42 min, peak 40.3 GB   (third pass 19,312, 42 min, 41.7 GB)
+
+The run was stopped after the second iteration to end the session's runs, so no routed database of run B
+exists. The router's first two iterations match the third pass's, whose global route overflowed by 643: the
+markers they leave are the router's own local conflicts, and the iterations that follow decide convergence.
+
 Seen and left open
 ------------------
 
@@ -101,4 +137,5 @@ Seen and left open
   on global-route parasitics, the cost of counting the unit gates' insertion delay; its clock power is not
   measured, and every port path pays the derate on that latency.
 - Run B's full route (25 iterations), its extraction, ECO stage and final stage were started at 07:07 outside
-  make, since the tree stage's script had changed after run B's tree; their outcome is not in this record.
+  make, since the tree stage's script had changed after run B's tree, and stopped after the router's second
+  iteration.

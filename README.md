@@ -39,8 +39,8 @@ DR-40 of doc/design_review.rst); no layout has yet been routed and signed off wi
 - Clock tree (runs/unit_gate_tree.rst, run B on 7ea58d1): unit gates kept whole, insertion delay counted
   (register skew 141 ps at SS against 353 ps without), every port register within 30 ps of the mean on placement
   estimates; global route overflow 14 and setup -100.1 ps (TNS -1.70 ns) on global-route parasitics, from
-  `fdi_pl_trdy` into the FDI output slices. Run B's full route was started at 07:07 on this machine and had not
-  ended when these figures were written.
+  `fdi_pl_trdy` into the FDI output slices. Run B's full route was stopped after its second iteration (18,880
+  router markers, as in the third pass's 19,312).
 - ECO stage (runs/eco_stage.rst): slew, setup and hold repair on the routed SPEF, then the changed nets routed
   again. On the third pass's route, before routing those nets again: setup -415.6 to -80.1 ps at SS, hold to
   +5.8 ps at SS and +5.0 ps at FF, pins over 320 ps from 666 to 145. The extraction used to rewrite the routed
@@ -131,12 +131,14 @@ Closed:
 
 Open (each miss with a figure also stands in signoff/pending):
 - no layout with the new floorplan, the unit gates and the new tree has been routed to its end and signed off;
-  run B's full route was started on this machine and its outcome is not in this commit. The routed figures in
-  the table are the third pass's, whose route was capped at two iterations;
+  run B's full route was stopped after its second iteration. The routed figures in the table are the third
+  pass's, whose route was capped at two iterations;
 - setup on global-route parasitics misses by 100.1 ps (run B) on paths from `fdi_pl_trdy` into the FDI output
   slices: the input reaches the 515 hold multiplexers spread along the east edge in 469 ps against the 384 ps
   that its budget leaves once the derate on the 670 ps of shared clock path is counted, which the timing does
-  not give back for a port path; the fan-out must become shorter;
+  not give back for a port path; the path runs from the pin to the output stage's central logic and back to
+  the slice, and an emulated per-slice select on `fdi_pl_trdy` gave +195.6 ps on that side (runs/unit_gate_tree.rst),
+  an RTL change not yet made;
 - the memory clock lead at FF is 52.4 ps for one memory in run B, under DR-12's 60 ps, with its input hold met
   on placement estimates (+5.3 ps);
 - the idle-to-full power ratio has not been measured with the unit gates (17.5% on the third pass); it needs a
