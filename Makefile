@@ -366,7 +366,7 @@ model model-faults:
 # output FIFO of the FDI path on its own, and on a copy without the load of a popped entry
 .PHONY: test-fdi-fifo
 FDI_FIFO_BENCH = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module fdi_fifo_tb -o bench -j $(THREADS) tests/cases/clock_gate_cell.sv rtl/pfb_clock_gate.sv
+  --top-module fdi_fifo_tb -o bench -j $(THREADS) tests/cases/clock_gate_cell.sv rtl/pfb_clock_gate.sv rtl/pfb_late_select.sv
 FDI_FIFO_REVERT = s/assign fifo_load\[i\] = .*;/assign fifo_load[i] = fifo_open[i];/
 
 test-fdi-fifo:

@@ -13,6 +13,7 @@
     "rtl/pfb_credit.sv",
     "rtl/pfb_cpl_shape.sv",
     "rtl/pfb_packer.sv",
+    "rtl/pfb_late_select.sv",
     "rtl/pfb_fdi_tx.sv",
     "rtl/pfb_regs.sv",
     "rtl/pfb_axi_slave.sv",

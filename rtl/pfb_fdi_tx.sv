@@ -97,7 +97,10 @@ module pfb_fdi_tx #(
   logic link_down_before;
   logic link_loss;
   logic left_unacked;
-  logic stall_block;
+  logic path_run;
+  logic present_taken;
+  logic present_waits;
+  logic present_held;
   logic present_next;
   logic [7:0] outstanding_sum;
   logic [COUNT_BITS-1:0] occupancy_next;
@@ -253,29 +256,64 @@ module pfb_fdi_tx #(
     end
   end
 
-  // Each DW loads from its own copies of the output valid and present flops, so fdi_pl_trdy drives 16 local
-  // selects. keep stops synthesis from merging the copies.
+  // the output register is empty after a taken beat
+  logic empty_taken;
+
+  assign empty_taken = !beat_ready && (!out_valid || present);
+
+  // Each DW loads from its own copies of the output valid and present flops, and the copies load from their own
+  // held values, so fdi_pl_trdy reaches every slice flop through one local select (pfb_late_select). keep stops
+  // synthesis from merging the copies.
   localparam int OUT_SLICES = 16;
 
+  logic path_reset;
   logic [OUT_SLICES-1:0] slice_load;
+
+  assign path_reset = !rst_core_n || flush;
 
   for (genvar s = 0; s < OUT_SLICES; s++) begin : g_out_slice
     logic slice_empty;
     logic slice_present;
     logic load;
+    logic empty_held;
+    logic present_clear;
+    logic empty_next;
+    logic slice_present_next;
+
+    // A taken beat can only set empty and clear present, so a flag loads its held value or, with fdi_pl_trdy
+    // high, the taken one. The reset is folded into the held value so that the select stays the last gate.
+    assign empty_held = path_reset || (slice_empty && !beat_ready);
+
+    assign present_clear = path_reset || !(path_run && (slice_present || present_waits));
+
+    pfb_late_select u_empty_select (
+      .late(fdi_pl_trdy),
+      .taken(empty_taken),
+      .held(empty_held),
+      .next(empty_next)
+    );
+
+    pfb_late_select #(
+      .INVERT(1'b1)
+    ) u_present_select (
+      .late(fdi_pl_trdy),
+      .taken(!present_taken),
+      .held(present_clear),
+      .next(slice_present_next)
+    );
 
     (* keep *)
     always_ff @(posedge path_clk) begin
-      if (!rst_core_n || flush) begin
-        slice_empty <= 1'b1;
-        slice_present <= 1'b0;
-      end else begin
-        slice_empty <= !out_valid_next;
-        slice_present <= present_next;
-      end
+      slice_empty <= empty_next;
+      slice_present <= slice_present_next;
     end
 
-    assign load = (slice_empty || (slice_present && fdi_pl_trdy)) && beat_ready;
+    pfb_late_select u_load_select (
+      .late(fdi_pl_trdy),
+      .taken(slice_present && beat_ready),
+      .held(slice_empty && beat_ready),
+      .next(load)
+    );
 
     assign slice_load[s] = load;
 
@@ -289,9 +327,17 @@ module pfb_fdi_tx #(
   // flit position on the link and the stall boundary
   assign sent_beats_next = sent_beats + 2'(transfer);
 
-  assign stall_block = stall_request && (sent_beats_next == 2'd0);
+  // both outcomes of fdi_pl_trdy, from flops and the packer
+  assign path_run = active && !error_hold;
 
-  assign present_next = active && !error_hold && ((present && !fdi_pl_trdy) || (out_valid_next && !stall_block));
+  assign present_taken = path_run && (beat_ready || (out_valid && !present))
+                         && !(stall_request && (sent_beats + 2'(present) == 2'd0));
+
+  assign present_waits = (out_valid || beat_ready) && !(stall_request && (sent_beats == 2'd0));
+
+  assign present_held = path_run && (present || present_waits);
+
+  assign present_next = fdi_pl_trdy ? present_taken : present_held;
 
   always_ff @(posedge path_clk) begin
     if (!rst_core_n || flush) begin
