@@ -434,15 +434,30 @@ Flit layout and packing.
 FDI transmit and link states
 ----------------------------
 
-``fdi_pl_trdy`` arrives 590 ps into the cycle, so only the output register and
-the skid valid depend on it in that cycle, and no clock gate enable does,
-because a gate sees the clock 150 to 250 ps before its registers. The output
-register sits behind its own gate (``u_out_gate``), whose enable is a flop set
-while a beat is in the skid, the output FIFO, the packer or the shape register,
-and each of its 16 DWs holds by multiplexer under a select made from
-``fdi_pl_trdy`` and its own copies of the output valid and present flops. The
-skid takes every beat while it is empty, so its gate enable is the skid valid
-flop. An output FIFO entry's gate opens a cycle ahead when the entry will be
+``fdi_pl_trdy`` arrives 590 ps into the cycle, so no clock gate enable depends
+on it, because a gate sees the clock 150 to 250 ps before its registers. In
+that cycle it acts only on the output register, the skid valid and the flags
+and counts that follow a sent beat (present, flit position, occupancy, the
+hungry flag and the sent-TLP events). The output register sits behind its own
+gate (``u_out_gate``), whose enable is a flop set while a beat is in the skid,
+the output FIFO, the packer or the shape register. Each of its 16 DWs holds by
+multiplexer under a load select of its own, made from the slice's own copies
+of the output valid and present flops (its empty and present flags).
+
+The two flags and the load select of a slice each take ``fdi_pl_trdy``
+through exactly one gate (``pfb_late_select``), which is placed with the slice
+at the east pins. The gate's other inputs are worked out from flops and the
+packer alone: the value that applies when the adapter takes the beat in this
+cycle, and the value that applies when it holds it, with the reset folded into
+the latter for the flags. A taken beat can only set the empty flag, clear the
+present flag or open the load, so the gate is an AND-OR of the held value with
+``fdi_pl_trdy`` and the taken value, inverting for the present flag, and needs
+no inverse of ``fdi_pl_trdy``. Synthesis maps these 48 gates in a pass of their
+own, so that none of them moves deeper into the logic. The central flags stand
+with the output logic and take ``fdi_pl_trdy`` through their own logic there.
+
+The skid takes every beat while it is empty, so its gate enable is the skid
+valid flop. An output FIFO entry's gate opens a cycle ahead when the entry will be
 free at the write pointer, or at the pointer after it, while the packer holds
 data. It also opens in a cycle that pops the entry into the skid, because a pop
 at a count of 7 or 8 frees the entry that the write of that cycle takes. The
@@ -1271,7 +1286,8 @@ the buffers and the wire to the pin, under the 5% derates at SS.
    * - ``fdi_`` inputs
      - 590
      - 551
-     - ``fdi_pl_trdy`` to the hold multiplexers of about 1,100 output and skid
+     - ``fdi_pl_trdy`` through one select gate to each output slice's flags
+       and load, and on to the hold multiplexers of the slice's 32 output
        flops, the other inputs to their pin registers
    * - ``crd_`` inputs
      - 640

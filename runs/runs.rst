@@ -458,3 +458,13 @@ in once the clock tree and routing exist.
      - not run
      -
      - unit_gate_tree
+   * - per-slice select on ``fdi_pl_trdy``
+     - 9ca2fb4
+     - 5_place
+     - +0.9
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 50,990
+     - fdi_trdy_select
