@@ -89,9 +89,9 @@ foreach lib $platform(libs,SS) { lappend liberty_args -liberty $lib }
 # 20-level OR chain in the register counters, 150 ps over the cycle before any wire.
 set abc_script "+&get,-n;&st;&dch;&nf;&st;&syn2;&if,-g,-K,6;&synch2;&nf;&st;&syn2;&if,-g,-K,6;&synch2;&nf;&put;"
 append abc_script "buffer,-c;topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
-# The FDI output slices select on fdi_pl_trdy through pfb_late_select, one gate before each flag and load. abc
-# maps those gates on their own after the rest, because in one run it folds them into the logic of their inputs
-# and puts fdi_pl_trdy deeper.
+# The FDI output slice flags select on fdi_pl_trdy through pfb_late_select, one gate before each flop. abc maps
+# those gates on their own after the rest, because in one run it folds them into the logic of their inputs and
+# puts fdi_pl_trdy deeper.
 set late_select a:src=*pfb_late_select.sv*
 abc -D $abc_target -constr $constraints -script $abc_script {*}$liberty_args {*}$dont_use_args * $late_select %d
 abc {*}$liberty_args {*}$dont_use_args $late_select

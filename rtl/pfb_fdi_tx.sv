@@ -261,9 +261,9 @@ module pfb_fdi_tx #(
 
   assign empty_taken = !beat_ready && (!out_valid || present);
 
-  // Each DW loads from its own copies of the output valid and present flops, and the copies load from their own
-  // held values, so fdi_pl_trdy reaches every slice flop through one local select (pfb_late_select). keep stops
-  // synthesis from merging the copies.
+  // Each DW loads from its own copies of the output valid and present flops, so fdi_pl_trdy drives 16 local
+  // selects. The copies load from their own held values through one gate on fdi_pl_trdy (pfb_late_select). keep
+  // stops synthesis from merging the copies.
   localparam int OUT_SLICES = 16;
 
   logic path_reset;
@@ -308,12 +308,7 @@ module pfb_fdi_tx #(
       slice_present <= slice_present_next;
     end
 
-    pfb_late_select u_load_select (
-      .late(fdi_pl_trdy),
-      .taken(slice_present && beat_ready),
-      .held(slice_empty && beat_ready),
-      .next(load)
-    );
+    assign load = (slice_empty || (slice_present && fdi_pl_trdy)) && beat_ready;
 
     assign slice_load[s] = load;
 
