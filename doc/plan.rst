@@ -441,20 +441,20 @@ and counts that follow a sent beat (present, flit position, occupancy, the
 hungry flag and the sent-TLP events). The output register sits behind its own
 gate (``u_out_gate``), whose enable is a flop set while a beat is in the skid,
 the output FIFO, the packer or the shape register. Each of its 16 DWs holds by
-multiplexer under a load select of its own, made from the slice's own copies
-of the output valid and present flops (its empty and present flags).
+multiplexer under a load select of its own, made from ``fdi_pl_trdy`` and the
+slice's own copies of the output valid and present flops (its empty and
+present flags).
 
-The two flags and the load select of a slice each take ``fdi_pl_trdy``
-through exactly one gate (``pfb_late_select``), which is placed with the slice
-at the east pins. The gate's other inputs are worked out from flops and the
-packer alone: the value that applies when the adapter takes the beat in this
-cycle, and the value that applies when it holds it, with the reset folded into
-the latter for the flags. A taken beat can only set the empty flag, clear the
-present flag or open the load, so the gate is an AND-OR of the held value with
-``fdi_pl_trdy`` and the taken value, inverting for the present flag, and needs
-no inverse of ``fdi_pl_trdy``. Synthesis maps these 48 gates in a pass of their
-own, so that none of them moves deeper into the logic. The central flags stand
-with the output logic and take ``fdi_pl_trdy`` through their own logic there.
+The two flags of a slice each take ``fdi_pl_trdy`` through exactly one gate
+(``pfb_late_select``), which is placed with the slice at the east pins. The
+gate's other inputs are worked out from flops and the packer alone: the value
+that applies when the adapter takes the beat in this cycle, and the value that
+applies when it holds it, with the reset folded into the latter. A taken beat
+can only set the empty flag or clear the present flag, so the gate is an
+AND-OR of the held value with ``fdi_pl_trdy`` and the taken value, inverting
+for the present flag, and needs no inverse of ``fdi_pl_trdy``. Synthesis maps
+these 32 gates in a pass of their own, so that none of them moves deeper into
+the logic. The load selects and the central flags are left to synthesis.
 
 The skid takes every beat while it is empty, so its gate enable is the skid
 valid flop. An output FIFO entry's gate opens a cycle ahead when the entry will be
@@ -1286,9 +1286,9 @@ the buffers and the wire to the pin, under the 5% derates at SS.
    * - ``fdi_`` inputs
      - 590
      - 551
-     - ``fdi_pl_trdy`` through one select gate to each output slice's flags
-       and load, and on to the hold multiplexers of the slice's 32 output
-       flops, the other inputs to their pin registers
+     - ``fdi_pl_trdy`` through one select gate to each output slice's flags,
+       and through the slice's load select to the hold multiplexers of its 32
+       output flops, the other inputs to their pin registers
    * - ``crd_`` inputs
      - 640
      - 501

@@ -6,22 +6,22 @@ global route with -100.1 ps of setup slack at SS, against the 58.8 ps window, on
 the present flag of an FDI output slice. The port reached the 16 slice load gates and five gates of the central
 output logic, about 100 um west of the pin, and the path ran from there through the stall and present logic
 (OR3, OR2, AO21, AND4) back east to each slice, about 390 um in all. An emulation on the database with one select
-gate per slice flag gave +195.6 ps on that side. In main's netlist (caa5c80) the 16 present copies load one AND4
+gate per slice flag gave +195.6 ps on that side. In the netlist of caa5c80 the 16 present copies load one AND4
 output and the 16 empty copies one inverter output, both made in the central logic.
 
 Change
 ------
 
-Commit 9ca2fb4. Each slice's empty and present flags and its load select now come from ``pfb_late_select``, the
-held value or'ed with ``fdi_pl_trdy`` and the taken value (inverted for the present flag). The taken values are
-made once in the central logic from flops and the packer (``empty_taken``, ``present_taken``). The held values
-are made in each slice from its own copies (``slice_empty``, ``slice_present``), with the reset folded in. The
-central present flag selects between the same taken and held values.
+Each slice's empty and present flags now load from ``pfb_late_select``, the held value or'ed with
+``fdi_pl_trdy`` and the taken value (inverted for the present flag). The taken values are made once in the
+central logic from flops and the packer (``empty_taken``, ``present_taken``). The held values are made in each
+slice from its own copies (``slice_empty``, ``slice_present``), with the reset folded in. The central present
+flag selects between the same taken and held values.
 
 The kit has no 2:1 multiplexer cell, so a true select would need ``fdi_pl_trdy`` inverted. A taken beat can only
-set the empty flag, clear the present flag or open the load, so each select is an AND-OR gate with
-``fdi_pl_trdy`` uninverted. The held values come from the slice's own copies because with shared inputs the 16
-selects are one function, which ``opt_merge`` and abc's structural hashing turn into one gate.
+set the empty flag or clear the present flag, so each select is an AND-OR gate with ``fdi_pl_trdy`` uninverted.
+The held values come from the slice's own copies because with shared inputs the 16 selects are one function,
+which ``opt_merge`` and abc's structural hashing turn into one gate.
 
 ``(* keep *)`` on the taken and held nets does not hold the selects. abc keeps a kept net as an output but still
 maps through it. A trial synthesis of ``pfb_fdi_tx`` alone with kept nets and one abc run gave an AOI21 of
@@ -34,99 +34,139 @@ flow/synth.tcl now maps the cells from rtl/pfb_late_select.sv (selected by their
 abc run after the rest, so that their inputs are fixed nets. The inversion of the present flag's select lies
 inside the module, so that the second run maps it into the same gate (AOI21).
 
+The first version (9ca2fb4) gave the DW load selects the same gate. abc then took the load for an early input
+and put the last gate of the hold multiplexers away from the flops, six buffers away on the worst one, and the
+worst DW register path through the port fell to +1.6 ps at ``5_place``. Commit 5c0498a leaves the load selects to
+synthesis as before.
+
 Results
 -------
 
-Netlist structure of build/pfb/1_synth.v (``make synth``, 130 s, 1.5 GB), traced from the port and from the
+Netlist structure of build/pfb/1_synth.v (``make synth``, 121 s, 1.5 GB), traced from the port and from the
 flags' D pins by a script that is not kept in the repository::
 
-   fdi_pl_trdy drives 52 gates, no buffer: 16 AO21 (empty), 16 AOI21 (present), 16 AO21 (load), 4 central
+   fdi_pl_trdy drives 36 gates, no buffer: 16 AO21 (empty), 16 AOI21 (present), 4 central
    flags one gate from the port: 32 of 32 (caa5c80: 0 of 32)
+
+Placement is ``make place THREADS=4`` of each commit with the same scripts, and the paths come from
+``report_checks -through [get_ports fdi_pl_trdy]`` at the slow corner on ``5_place`` (placement parasitics,
+ideal clocks).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
      - caa5c80
      - 9ca2fb4
-   * - gates from ``fdi_pl_trdy`` to a slice empty flag (netlist)
-     - 3
-     - 1
-   * - gates to a slice present flag (netlist)
+     - 5c0498a
+   * - gates from ``fdi_pl_trdy`` to a slice flag (netlist)
      - 3 to 5
+     - 1
      - 1
    * - gates to an ``fdi_lp_data`` flop (netlist)
      - 4 to 5
      - 2 to 4
-   * - cells, flops, clock gates (``make synth``)
-     - 115,814, 21,820, 176
-     - 117,845, 21,820, 176
+     - 4 to 5
+   * - cells (flops 21,820, clock gates 176 in each)
+     - 115,814
+     - 117,845
+     - 116,255
    * - synthesized area (um2)
      - 45,430.4
      - 45,654.5
-   * - bench runs (``signoff --only lock,design,bench``)
-     - 12 of 12
-     - 12 of 12 (FDI 54.42 GB/s, latency 9 cycles)
-   * - coverage, lines and branches (``signoff --only coverage``)
-     - 99.63%, 99.09%
-     - 99.63%, 99.09% (1,349 of 1,354, 657 of 663)
-   * - mutants caught, all and control (``signoff --only mutants -j 4``)
-     - 28 of 30, 18 of 20
-     - 28 of 30, 18 of 20
-   * - ``5_place`` slow corner WNS, TNS (``make place THREADS=4``)
-     - not run
-     - +0.9 ps, 0.0 ps, 136,344 cells
-   * - worst path through ``fdi_pl_trdy`` to a slice flag, ``5_place``
-     - not run
-     - +315.6 ps (empty), +320.6 ps (present)
-   * - worst path through ``fdi_pl_trdy``, ``5_place``
-     - not run
-     - +1.6 ps (``fdi_lp_data[10]``)
+     - 45,485.8
+   * - ``5_place`` WNS, TNS at SS
+     - +0.7 ps, 0.0 ns
+     - +0.9 ps, 0.0 ns
+     - -0.0 ps, -0.0 ns
+   * - ``5_place`` cells, area (um2)
+     - 134,678, 50,780
+     - 136,344, 50,990
+     - 136,983, 50,869
+   * - through the port to slice present flags
+     - +8.4 ps
+     - +320.6 ps
+     - +341.0 ps
+   * - to slice empty flags
+     - +62.4 ps
+     - +315.6 ps
+     - +338.0 ps
+   * - to ``fdi_lp_data``
+     - +22.2 ps
+     - +1.6 ps
+     - +8.4 ps
+   * - to the central flags (worst)
+     - +100.5 ps (occupancy)
+     - +68.2 ps (occupancy)
+     - +7.6 ps (sent_beats)
 
-The caa5c80 column's bench, coverage and mutant figures are the README's, from 5921aee, whose RTL equals
-caa5c80's (the testbench has gained the start rule check since). The mutant draw now holds two mutants in the new logic (10, a load select stuck at 1, and 100, ``present_waits`` inverted),
-both caught. The four survivors are main's, renumbered by the draw: 11 (10 before), 23 (22), 91 and 107.
+On 5c0498a the worst slice flag path is the port, three buffers and its select gate. Every select gate drives
+its flag's D pin directly, 0.3 to 1.0 um from the flop, with the flags 6.5 to 21.7 um from the pin::
 
-On ``5_place`` at SS (placement parasitics, ideal clocks) the worst slice flag path is the port, four buffers
-(163.8 ps from the pin) and its select gate::
+   591.9  fdi_pl_trdy (in)
+   740.4  load_slew19558/Y (BUFx12_ASAP7_75t_R)   fanout 17
+   757.7  _193913_/Y (AOI21x1_ASAP7_75t_L)        slice_present of slice 5, slack 341.0
 
-   592.6  fdi_pl_trdy (in)
-   756.4  wire17378/Y (BUFx12f_ASAP7_75t_R)      fanout 10
-   778.2  _197050_/Y (AOI21x1_ASAP7_75t_L)       slice_present of slice 1, slack 320.6
+The port now has 32 more loads at the east pins, and its buffer tree reaches the central logic later. The
+flit position flops (``sent_beats``) also stand further west, 157 um from the pin against 104 um on caa5c80,
+and their worst path through the port passes that tree, three more buffers of wire, an OR3, an XOR2 and an AND2::
 
-Every flag's select gate drives its D pin directly after placement repair, 0.3 to 0.9 um from the flop, and the
-flags lie 45 to 67 um from the pin. The worst path through the port now ends at the DW registers: the load
-select, the load's fan-out to the hold multiplexers and a chain of six buffers to the flop, +1.6 ps.
+   caa5c80   659.5  _179574_/Y (INVx2)    783.7  _183331_/Y (OR3x1)    869.4  sent_beats[1]/D, slack 230.0
+   5c0498a   755.0  _177694_/Y (INVx3)   1005.3  _185781_/Y (OR3x1)   1093.1  sent_beats[1]/D, slack 7.6
 
 Function
 --------
 
-Every output and register of ``pfb_fdi_tx`` was proved equal to caa5c80's, cycle by cycle from matching
-register states, with Yosys (``equiv_make`` on both copies flattened, ``equiv_simple -seq 5``,
-``equiv_induct -seq 5``, ``equiv_status -assert``). All 6,400 points were proved, in 46 s. The clock gate cell was read as a plain wire on
-both sides, which is sound here because both copies gate the same registers with the same enable flops. The same
-script on a copy whose ``empty_taken`` drops the ``present`` term leaves 16 points unproven and exits 1. The
-script is not kept in the repository, since its reference copy is one commit.
+Every output and register of ``pfb_fdi_tx`` at 5c0498a was proved equal to caa5c80's, cycle by cycle from
+matching register states, with Yosys (``equiv_make`` on both copies flattened, ``equiv_simple -seq 5``,
+``equiv_induct -seq 5``, ``equiv_status -assert``). All 6,400 points were proved, in 35 s. The clock gate cell was
+read as a plain wire on both sides, which is sound here because both copies gate the same registers with the same
+enable flops. The same script on a copy whose ``empty_taken`` drops the ``present`` term leaves 16 points
+unproven and exits 1. The script is not kept in the repository, since its reference copy is one commit.
 
-``signoff run signoff/pfb.toml --only design,equiv,rtl -D stage=5_place -j 4`` passes on the placed netlist:
-equiv proves all 564 outputs and 21,820 registers equal to the synthesized netlist (42 s), and rtl proves 564
-outputs and 21,819 registers equal to the RTL (110 s), both with ``scan_en`` held at 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
 
-``make test-bench``, ``make test-fdi-fifo``, ``make four-state`` and ``make test-four-state`` pass (four-state:
-16 control output bits known in 110 cycles after reset).
+   * - Check (command)
+     - caa5c80 (README, 5921aee)
+     - 5c0498a
+   * - bench runs (``signoff --only lock,design,bench``)
+     - 12 of 12
+     - 12 of 12, FDI 54.42 GB/s, latency 9 cycles
+   * - lines and branches covered (``signoff --only coverage``)
+     - 99.63%, 99.09%
+     - 99.63%, 99.09%
+   * - mutants caught, all and control (``signoff --only mutants -j 3``)
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - ``make test-bench``, ``make test-fdi-fifo``, ``make four-state``, ``make test-four-state``
+     - pass
+     - pass
+
+The README's figures come from 5921aee, whose RTL equals caa5c80's (the testbench has gained the start rule check
+since). The mutant draw of 5c0498a holds two mutants in the new logic (11, a present select stuck at 1, and 100,
+``present_waits`` inverted), both caught. The survivors are main's four, 10, 23 (22 before, renumbered by the
+draw), 91 and 107.
+
+On 5c0498a's placed netlist ``signoff run signoff/pfb.toml --only design,equiv -D stage=5_place`` proves all 564
+outputs and 21,820 registers equal to the synthesized netlist (45 s), and ``--only rtl -D stage=5_place`` proves
+564 outputs and 21,819 registers equal to the RTL (133 s, 2.7 GB), both with ``scan_en`` held at 0. Two earlier
+attempts at these runs were ended by the host's memory limit, not by the checks.
 
 Not run, and left open
 ----------------------
 
 - The clock tree, global route and route were not run, so the slack of the path that failed in run B, which was
   measured after the tree on global-route parasitics, is not known after this change.
-- caa5c80's netlist was not placed with the same scripts, so the table has no before figure at ``5_place``.
-- The central flags (present, output valid, skid valid, flit position, occupancy, hungry flag and sent-TLP
-  events) keep their own logic on ``fdi_pl_trdy``, two to five gates in the netlist. They stand with that logic,
-  so their paths make no return trip, and at ``5_place`` their worst slack through the port is +68.2 ps
-  (occupancy).
-- The DW registers are now the worst endpoints through the port (+1.6 ps at ``5_place``). On the worst one the
-  gate that takes the load stands six buffers from its flop.
-- Synthesis gives 2,031 cells more than caa5c80 (1,380 of them in ``u_fdi_tx``), with the same flops and clock
-  gates.
+- At ``5_place`` the worst paths through the port no longer end at the slice flags but at the flit position
+  (+7.6 ps), the DW registers (+8.4 ps) and ``ev_flit`` (+13.2 ps), so the worst slack through the port is
+  about what it was (+8.4 ps on caa5c80). The slice present flag, at +8.4 ps on caa5c80's placement, read
+  -96.1 ps after run B's tree, so endpoints this near zero at placement are likely to miss after the tree
+  unless they shorten too. ``ev_flit`` and
+  the sent-TLP events load ``fdi_pl_trdy`` and'ed with flops, the output valid, skid valid and hungry flags are
+  also one-sided in ``fdi_pl_trdy``, and all of them could take the same single gate. The flit position adds
+  ``fdi_pl_trdy`` and the present flag, which needs the port in both polarities.
+- The DW registers' paths differ by 14 ps between caa5c80 and 5c0498a with the same logic depth, which is the
+  placement and buffering of the load net.

@@ -458,7 +458,7 @@ in once the clock tree and routing exist.
      - not run
      -
      - unit_gate_tree
-   * - per-slice select on ``fdi_pl_trdy``
+   * - per-slice select on ``fdi_pl_trdy``, flags and loads
      - 9ca2fb4
      - 5_place
      - +0.9
@@ -467,4 +467,14 @@ in once the clock tree and routing exist.
      - not run
      - not run
      - 50,990
+     - fdi_trdy_select
+   * - per-slice select on ``fdi_pl_trdy``, flags only
+     - 5c0498a
+     - 5_place
+     - -0.0
+     - -0.00
+     - not run
+     - not run
+     - not run
+     - 50,869
      - fdi_trdy_select
