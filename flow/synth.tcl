@@ -93,6 +93,11 @@ append abc_script "buffer,-c;topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
 # those gates on their own after the rest, because in one run it folds them into the logic of their inputs and
 # puts fdi_pl_trdy deeper.
 set late_select a:src=*pfb_late_select.sv*
+
+# stop when the selection has lost the select gates, since both runs would then map them as before
+yosys select -assert-min 32 $late_select t:* %i
+tee -o $reports/late_select.txt select -count $late_select t:* %i
+
 abc -D $abc_target -constr $constraints -script $abc_script {*}$liberty_args {*}$dont_use_args * $late_select %d
 abc {*}$liberty_args {*}$dont_use_args $late_select
 splitnets
