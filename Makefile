@@ -37,7 +37,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform check-platform synth floorplan pdn gpl place cts groute route eco final views check-abstract check-models check-slvt-views commit-views test-views check-grid check-slvt check-gating check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks test-bench clean FORCE
+.PHONY: all platform check-platform synth floorplan pdn gpl place cts groute route eco final views check-abstract check-models check-slvt-views commit-views test-views check-grid check-slvt check-gating check-late-select check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks test-bench clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -250,6 +250,10 @@ check-gating: $(BUILD)/1_synth.v $(BUILD)/5_place.odb
 	$(PYTHON) scripts/gated_share.py $(BUILD)/1_synth.v
 	$(PYTHON) scripts/gated_share.py $(BUILD)/5_place.v
 
+# each FDI output slice flag loads through one gate on fdi_pl_trdy
+check-late-select: $(BUILD)/1_synth.v
+	$(PYTHON) scripts/check_late_select.py $(BUILD)/1_synth.v
+
 # the streamed layout, as signoff/pfb.toml names it
 GDS ?= $(BUILD)/10_final.gds
 check-slvt-layout: $(GDS)
@@ -279,6 +283,7 @@ ci-flow:
 	$(MAKE) gpl
 	$(PYTHON) scripts/check_slvt.py $(BUILD)/1_synth.v
 	$(PYTHON) scripts/gated_share.py $(BUILD)/1_synth.v
+	$(PYTHON) scripts/check_late_select.py $(BUILD)/1_synth.v
 	$(MAKE) check-floorplan early JUDGED=4_gpl
 
 # each own check, and each stop of the flow, seen to fail on a bad input
@@ -313,6 +318,9 @@ test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	$(call expect_failure,layout_missing,$(PYTHON) scripts/check_slvt.py $(TESTS)/layout/absent.gds,cannot read)
 	$(call expect_failure,ungated_flops,$(PYTHON) scripts/gated_share.py tests/cases/ungated_flops.v,50.0%)
 	$(call expect_failure,unparsed_netlist,$(PYTHON) scripts/gated_share.py tests/cases/unparsed_netlist.v,cannot parse)
+	$(PYTHON) tests/cases/late_select_mutation.py $(BUILD)/1_synth.v $(TESTS)/late_select_deep.v
+	$(call expect_failure,late_select_deep,$(PYTHON) scripts/check_late_select.py $(TESTS)/late_select_deep.v,slice 5 present: D pin driven by .* which has no input on fdi_pl_trdy)
+	$(call expect_failure,late_select_missing,$(PYTHON) scripts/check_late_select.py tests/cases/ungated_flops.v,no cell loads the port fdi_pl_trdy)
 	$(call expect_failure,idle_power_high,$(PYTHON) scripts/power_ratio.py tests/cases/power_full.json tests/cases/power_idle_high.json,19.6% of full load)
 	$(call expect_failure,idle_power_missing,$(PYTHON) scripts/power_ratio.py tests/cases/power_full.json tests/cases/power_idle_missing.json,pad_power_mw missing)
 	$(call expect_failure,power_same_window,$(PYTHON) scripts/power_ratio.py tests/cases/power_full.json tests/cases/power_full.json,both reports cover)

@@ -27,7 +27,7 @@ signoff run signoff/pfb.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,cov
 function_pid=$!
 
 make ci-flow THREADS=8 > "$logs/flow.log" 2>&1
-record "flow through global placement, SLVT count, floorplan rules and early sign-off" $? "$logs/flow.log"
+record "flow through global placement, SLVT count, gating share, late select gates, floorplan rules and early sign-off" $? "$logs/flow.log"
 
 make test-checks JUDGED=4_gpl > "$logs/test_checks.log" 2>&1
 record "own checks fail on bad inputs" $? "$logs/test_checks.log"
