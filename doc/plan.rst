@@ -454,7 +454,17 @@ can only set the empty flag or clear the present flag, so the gate is an
 AND-OR of the held value with ``fdi_pl_trdy`` and the taken value, inverting
 for the present flag, and needs no inverse of ``fdi_pl_trdy``. Synthesis maps
 these 32 gates in a pass of their own, so that none of them moves deeper into
-the logic. The load selects and the central flags are left to synthesis.
+the logic. Synthesis stops when fewer than 32 cells come from
+``pfb_late_select``, and ``make check-late-select`` fails unless the D pin of
+every slice flag in the synthesized netlist is driven by a gate of its own with
+``fdi_pl_trdy`` on an input, through port buffers only. The load selects and
+the central flags are left to synthesis.
+
+Because the flags load from their own values, they rely on the reset. A flag
+that comes up wrong at power-up is not corrected by the next ``path_clk`` edge,
+and its slice can load out of step with the other DWs of the beat until
+``rst_core_n`` is asserted or a flush sets the held values. The block must
+always be reset before use.
 
 The skid takes every beat while it is empty, so its gate enable is the skid
 valid flop. An output FIFO entry's gate opens a cycle ahead when the entry will be

@@ -34,6 +34,22 @@ flow/synth.tcl now maps the cells from rtl/pfb_late_select.sv (selected by their
 abc run after the rest, so that their inputs are fixed nets. The inversion of the present flag's select lies
 inside the module, so that the second run maps it into the same gate (AOI21).
 
+As first committed, nothing held this structure. A selection that matched no cell (a renamed file, a lost source
+attribute) would have left both abc runs to map everything as before, and the result of the second run is abc's
+choice. Before it, ``opt_merge`` leaves the AND term of ``fdi_pl_trdy`` and each taken value shared by all 16
+slices, and only the mapping turned them into 32 gates. flow/synth.tcl now stops unless the selection holds at
+least 32 cells, one for each flag (50 on 5c0498a, reports/late_select.txt of the build), and
+``make check-late-select`` reads the synthesized netlist and fails unless the D pin of every slice flag is driven
+by a gate of its own with ``fdi_pl_trdy`` on an input, through port buffers only. Continuous integration runs the
+check on the netlist it has already built, and ``make test-checks`` sees it fail on a copy in which slice 5's
+present select takes the port through an extra AND2. Synthesis of f5a87ef's RTL with the assertion gives a
+netlist identical to the one without it (125 s, 1.5 GB). A copy of flow/synth.tcl whose selection names
+``pfb_late_selector.sv`` stops after 58 s, before either abc run, and the check refuses the mutated netlist::
+
+   ERROR: Assertion failed: selection contains 0 elements, less than the minimum number 32: a:src=*pfb_late_selector.sv* t:* %i
+   PASS late_select_deep: refused with 'slice 5 present: D pin driven by .* which has no input on fdi_pl_trdy'
+   PASS late_select_missing: refused with 'no cell loads the port fdi_pl_trdy'
+
 The first version (9ca2fb4) gave the DW load selects the same gate. abc then took the load for an early input
 and put the last gate of the hold multiplexers away from the flops, six buffers away on the worst one, and the
 worst DW register path through the port fell to +1.6 ps at ``5_place``. Commit 5c0498a leaves the load selects to
@@ -42,11 +58,19 @@ synthesis as before.
 Results
 -------
 
-Netlist structure of build/pfb/1_synth.v (``make synth``, 121 s, 1.5 GB), traced from the port and from the
-flags' D pins by a script that is not kept in the repository::
+Netlist structure of build/pfb/1_synth.v (``make synth``, 121 s, 1.5 GB). The first line comes from a trace of
+the port's loads by a script that is not kept in the repository, the others from
+``python3 scripts/check_late_select.py NETLIST`` on the netlists of 5c0498a and caa5c80::
 
    fdi_pl_trdy drives 36 gates, no buffer: 16 AO21 (empty), 16 AOI21 (present), 4 central
-   flags one gate from the port: 32 of 32 (caa5c80: 0 of 32)
+   PASS build/pfb/1_synth.v: 32 of 32 slice flags load through one gate on fdi_pl_trdy (16 AO21x1, 16 AOI21x1)
+   FAIL build/base/1_synth.v: 0 of 32 slice flags load through one gate on fdi_pl_trdy (none)
+        slice 0 empty: D pin driven by _190790_ (INVx1_ASAP7_75t_R), which has no input on fdi_pl_trdy
+        slice 0 present: D pin driven by _190804_ (AND4x1_ASAP7_75t_L), which has no input on fdi_pl_trdy
+
+The cell counts below are the totals of ``stat`` over the whole flat netlist (build/pfb/reports/synth_stat.txt).
+abc names the logic cells anew, so the netlist does not say which unit a cell belongs to, and no count per unit is
+given here.
 
 Placement is ``make place THREADS=4`` of each commit with the same scripts, and the paths come from
 ``report_checks -through [get_ports fdi_pl_trdy]`` at the slow corner on ``5_place`` (placement parasitics,
@@ -123,7 +147,19 @@ matching register states, with Yosys (``equiv_make`` on both copies flattened, `
 ``equiv_induct -seq 5``, ``equiv_status -assert``). All 6,400 points were proved, in 35 s. The clock gate cell was
 read as a plain wire on both sides, which is sound here because both copies gate the same registers with the same
 enable flops. The same script on a copy whose ``empty_taken`` drops the ``present`` term leaves 16 points
-unproven and exits 1. The script is not kept in the repository, since its reference copy is one commit.
+unproven and exits 1. The script is not kept in the repository, since its reference copy is one commit. It was
+run from a folder holding caa5c80's rtl/pfb_fdi_tx.sv as main_fdi_tx.sv and a clock gate module read as a wire
+(icg_pass.v), with ``GATE=<copy under test> yosys -c fdi_equiv.tcl``::
+
+   read_verilog icg_pass.v
+   read_slang --top pfb_fdi_tx --ignore-assertions -D SYNTHESIS rtl/pfb_clock_gate.sv main_fdi_tx.sv
+   hierarchy -top pfb_fdi_tx; proc; flatten; opt_clean; rename pfb_fdi_tx gold; design -stash gold
+   read_verilog icg_pass.v
+   read_slang --top pfb_fdi_tx --ignore-assertions -D SYNTHESIS rtl/pfb_clock_gate.sv rtl/pfb_late_select.sv $GATE
+   hierarchy -top pfb_fdi_tx; proc; flatten; opt_clean; rename pfb_fdi_tx gate; design -stash gate
+   design -copy-from gold -as gold gold; design -copy-from gate -as gate gate
+   equiv_make gold gate equiv; hierarchy -top equiv
+   equiv_simple -seq 5; equiv_induct -seq 5; equiv_status -assert
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +190,20 @@ On 5c0498a's placed netlist ``signoff run signoff/pfb.toml --only design,equiv -
 outputs and 21,820 registers equal to the synthesized netlist (45 s), and ``--only rtl -D stage=5_place`` proves
 564 outputs and 21,819 registers equal to the RTL (133 s, 2.7 GB), both with ``scan_en`` held at 0. Two earlier
 attempts at these runs were ended by the host's memory limit, not by the checks.
+
+Weaknesses
+----------
+
+The slice flags now load from their own values, where on caa5c80 they were copies of central flags and took the
+central value at every ``path_clk`` edge. A copy that comes up wrong at power-up is therefore not corrected by
+the next edge, and the slice's DWs can load out of step with the rest of the beat until ``rst_core_n`` or a flush
+loads the held values. Every use of the block applies the reset first, so this shows only where the reset is left
+out, for example in a netlist simulation or a formal check that starts from an arbitrary state without it.
+
+At FF the shortest path from the pin to a slice flag is now one buffer and the AOI21, 34.3 ps, with +26.8 ps of
+hold slack on 5c0498a's ``5_place`` with ideal clocks. After the clock tree, a slice flop whose clock arrives more
+than about 27 ps after the mean will need hold repair on exactly this path, which must be watched in the next clock
+tree run. A delay cell there adds to the setup path of the same flag, which has +341.0 ps at placement.
 
 Not run, and left open
 ----------------------
