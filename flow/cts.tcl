@@ -292,8 +292,7 @@ proc nets_up {net} {
 # Each memory gets a buffer of its own beside its clock pin, fed from the ungated tree: from its nearest clock
 # buffer, up that buffer's path to the first net that arrives at least 95 ps ahead of the mean register latency
 # at FF. The lead covers the 50 ps hold of the memory inputs and the 8 ps hold uncertainty after the derates,
-# so that their 5,280 inputs need no delay cells. A memory that still leads by less than 60 ps is fed from one
-# level further up.
+# so that their 5,280 inputs need no delay cells.
 proc arrival_of {net corner} {
     set driver [driver_of $net]
     if {$driver eq ""} { return 0.0 }
@@ -301,9 +300,14 @@ proc arrival_of {net corner} {
 }
 
 # buffers of the ungated clk tree, each with its nets up to the root
+# The port's buffers ahead of the root buffer feed no memory. Memories hung there made the port net 420 um long
+# on M4 to M7, which global routing timed 111 ps slower at SS than the M5 estimate, for every sink.
+set root_net [[[$block findInst clkbuf_0_clk] findITerm Y] getNet]
+set port_nets [lrange [nets_up $root_net] 1 end]
 set tree {}
 foreach inst [$block getInsts] {
     if {![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]} continue
+    if {[lsearch -exact $port_nets [[$inst findITerm Y] getNet]] >= 0} continue
     set path {}
     set net [[$inst findITerm Y] getNet]
     set ungated 1
@@ -315,7 +319,10 @@ foreach inst [$block getInsts] {
         set net [[$driver findITerm A] getNet]
     }
     set ports [[lindex $path end] getBTerms]
-    if {$ungated && [llength $ports] && [[lindex $ports 0] getName] eq "clk"} { dict set tree $inst $path }
+    set root [lsearch -exact $path $root_net]
+    if {$ungated && $root >= 0 && [llength $ports] && [[lindex $ports 0] getName] eq "clk"} {
+        dict set tree $inst [lrange $path 0 $root]
+    }
 }
 if {![dict size $tree]} { error "cts: no buffer of the ungated clk tree found" }
 
@@ -341,44 +348,44 @@ foreach pin $memory_clocks {
 }
 detailed_placement
 estimate_parasitics -placement
-for {set round 0} {$round < 4} {incr round} {
-    set register_latency [mean [dict get [clock_latencies] "clk register fast"]]
-    set moved 0
-    dict for {name tap} $memory_taps {
-        lassign $tap buffer path level
-        set memory [dict get [latency [get_pins $name/clk]] clk fast]
-        if {$register_latency - $memory >= 60.0 || $level >= [llength $path] - 1} continue
-        incr level
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [lindex $path $level]
-        dict set memory_taps $name [list $buffer $path $level]
-        incr moved
-    }
-    if {!$moved} break
-    estimate_parasitics -placement
-}
-# A memory fed from the ungated tree can lead the registers behind the unit gates by far more than its hold
-# needs, which its input paths pay for in setup. Such a memory gets delay buffers in front of its clock pin, a
-# round at a time, down to a lead of $memory_lead_limit ps at FF.
+
+# A memory leading by less than $memory_lead_low ps at FF is fed from one level further up, and one leading by
+# more than $memory_lead_limit ps gets a delay buffer in front of its clock pin, a round at a time. The low mark
+# keeps 10 ps over the 60 ps that hold needs, for the steps that follow. A memory fed from the ungated tree can
+# lead the registers behind the unit gates by far more than its hold needs, which its input paths pay for in
+# setup, hence the high mark.
+set memory_lead_low 70.0
 set memory_lead_limit 130.0
 set memory_delays 0
+set memory_moves 0
 for {set round 0} {$round < 16} {incr round} {
     set register_latency [mean [dict get [clock_latencies] "clk register fast"]]
-    set added 0
+    set changed 0
     foreach pin $memory_clocks {
         set name [[$pin getInst] getName]
-        if {$register_latency - [dict get [latency [get_pins $name/clk]] clk fast] <= $memory_lead_limit} continue
-        set box [$pin getBBox]
-        buffer_loads [$pin getNet] [list $pin] memory_delay_$memory_delays \
-            [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        incr memory_delays
-        incr added
+        set lead [expr {$register_latency - [dict get [latency [get_pins $name/clk]] clk fast]}]
+        lassign [dict get $memory_taps $name] buffer path level
+        if {$lead < $memory_lead_low && $level < [llength $path] - 1} {
+            incr level
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [lindex $path $level]
+            dict set memory_taps $name [list $buffer $path $level]
+            incr memory_moves
+            incr changed
+        } elseif {$lead > $memory_lead_limit} {
+            set box [$pin getBBox]
+            buffer_loads [$pin getNet] [list $pin] memory_delay_$memory_delays \
+                [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            incr memory_delays
+            incr changed
+        }
     }
-    if {!$added} break
+    if {!$changed} break
     detailed_placement
     estimate_parasitics -placement
 }
+puts "cts: $memory_moves taps moved up a level"
 puts "cts: $memory_delays delay buffers in front of memories that led by more than $memory_lead_limit ps"
 report_clock_tree "memories on the tree, fed from [lsort -unique [lmap {name tap} $memory_taps {lindex $tap 2}]] levels above their nearest clock buffer"
 
