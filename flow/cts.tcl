@@ -512,20 +512,27 @@ for {set round 0} {$round < 5} {incr round} {
             port_delay [list $input] [$sink getLocation]
         } elseif {$offset <= $port_window} {
             continue
-        } elseif {[enable_slack $sink] < $offset + 20.0} {
-            # fed from further up, the gate's clock would come before its enable
-            continue
         } elseif {![dict exists $port_taps $sink]} {
+            # A gate's clock can come earlier only by what its enable spares, less 20 ps, so a late group may move
+            # part of the way. One that would stay more than 50 ps late is left, since the move cannot save it.
+            set advance [expr {min($offset, [enable_slack $sink] - 20.0)}]
+            if {$advance < $offset - 50.0} {
+                if {$round == 0} { puts [format "cts: port sink %s left %.1f ps late, its enable spares %.1f ps" [$sink getName] $offset [enable_slack $sink]] }
+                continue
+            }
             set path [nets_up [$input getNet]]
             if {[llength $path] < 2} continue
-            set target [expr {[arrival_of [lindex $path 0] slow] - $offset}]
+            set start [arrival_of [lindex $path 0] slow]
             set level 1
-            while {$level < [llength $path] - 1 && [arrival_of [lindex $path $level] slow] > $target} { incr level }
+            while {$level < [llength $path] - 1 && [arrival_of [lindex $path $level] slow] > $start - $advance} { incr level }
+            if {$level > 1 && $start - [arrival_of [lindex $path $level] slow] > $advance + 10.0} { incr level -1 }
             set buffer [buffer_loads [lindex $path $level] [list $input] port_clock_[dict size $port_taps] [$sink getLocation]]
             dict set port_taps $sink [list $buffer $path $level]
         } else {
             lassign [dict get $port_taps $sink] buffer path level
             if {$level >= [llength $path] - 1} continue
+            set step [expr {[arrival_of [lindex $path $level] slow] - [arrival_of [lindex $path [expr {$level + 1}]] slow]}]
+            if {[enable_slack $sink] - $step < 20.0} continue
             incr level
             set pin [$buffer findITerm A]
             $pin disconnect
