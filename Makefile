@@ -398,6 +398,46 @@ test-fdi-fifo:
 	 elif ! grep -q "fifo_entry_open" $(TESTS)/fdi_fifo_old.log; then echo "FAIL fdi_fifo_old: fifo_entry_open held"; exit 1; \
 	 else echo "PASS fdi_fifo_old: refused with '$$message', beat 22 lost and fifo_entry_open failed"; fi
 
+# TLP_OUT_COUNT past the wrap of its low 24 bits, on the design and on a copy whose top byte never counts up,
+# as with the increment constant of that byte at 0; the two builds and runs go side by side, one job each
+.PHONY: test-count-wrap
+COUNT_WRAP := $(TESTS)/count_wrap
+COUNT_WRAP_BENCH = verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O3 \
+  --x-assign fast --x-initial fast -MAKEFLAGS OPT_FAST=-O3 --top-module count_wrap_tb -o bench -j 1 \
+  tests/cases/clock_gate_cell.sv rtl/sim/fakeram7_64x256.sv
+COUNT_WRAP_MUTATION = s/tlp_out_count <= count_up(tlp_out_count, 8'(count_tlp_out));/tlp_out_count <= {tlp_out_count[31:24], 24'(count_up(tlp_out_count, 8'(count_tlp_out)))};/
+COUNT_WRAP_RTL_design = $(RTL_FILES)
+COUNT_WRAP_RTL_mutant = $(patsubst rtl/pfb_regs.sv,$(COUNT_WRAP)/pfb_regs.sv,$(RTL_FILES))
+COUNT_WRAP_SECONDS ?= 900
+
+# the run's exit status goes into its log, since the mutant's run is meant to fail
+$(COUNT_WRAP)/%.log: FORCE
+	@start=$$(date +%s); \
+	 $(COUNT_WRAP_BENCH) --Mdir $(COUNT_WRAP)/$* $(COUNT_WRAP_RTL_$*) tests/cases/count_wrap_tb.sv \
+	   > $(COUNT_WRAP)/$*_build.log 2>&1 || { tail -20 $(COUNT_WRAP)/$*_build.log; echo "FAIL count_wrap_$*: no build"; exit 1; }; \
+	 built=$$(date +%s); \
+	 timeout $(COUNT_WRAP_SECONDS) $(COUNT_WRAP)/$*/bench > $@.run 2>&1; echo "exit $$?" >> $@.run; \
+	 echo "count_wrap_$*: build $$((built - start)) s, run $$(( $$(date +%s) - built )) s" >> $@.run; \
+	 mv $@.run $@
+
+test-count-wrap:
+	@rm -rf $(COUNT_WRAP) && mkdir -p $(COUNT_WRAP)
+	sed "$(COUNT_WRAP_MUTATION)" rtl/pfb_regs.sv > $(COUNT_WRAP)/pfb_regs.sv
+	@if cmp -s rtl/pfb_regs.sv $(COUNT_WRAP)/pfb_regs.sv; then echo "FAIL count_wrap_mutant: the sed changed nothing"; exit 1; fi
+	@$(MAKE) --no-print-directory -j $(THREADS) $(COUNT_WRAP)/design.log $(COUNT_WRAP)/mutant.log
+	@log=$(COUNT_WRAP)/design.log; grep "^count_wrap_" $$log; \
+	 if grep -q "^exit 0$$" $$log && grep -q "^COUNT WRAP PASS$$" $$log && ! grep -q "FAIL\|%Error" $$log; then \
+	   grep "^PASS\|^TLP_OUT_COUNT\|sent in" $$log; \
+	 else tail -12 $$log; echo "FAIL count_wrap: no COUNT WRAP PASS"; exit 1; fi
+	@log=$(COUNT_WRAP)/mutant.log; grep "^count_wrap_" $$log; \
+	 if grep -q "^COUNT WRAP PASS$$" $$log; then echo "FAIL count_wrap_mutant: passed on a bad input"; exit 1; \
+	 elif ! grep -q "^PASS below_wrap$$" $$log; then tail -12 $$log; echo "FAIL count_wrap_mutant: failed below the wrap"; exit 1; \
+	 elif ! message=$$(grep -m1 "^COUNT WRAP FAIL TLP_OUT_COUNT reads 00000003, expected 01000003" $$log); then \
+	   tail -12 $$log; echo "FAIL count_wrap_mutant: no TLP_OUT_COUNT of 00000003"; exit 1; \
+	 elif ! grep -q "^TLP_IN_COUNT reads 01000003 as expected$$" $$log; then \
+	   tail -12 $$log; echo "FAIL count_wrap_mutant: TLP_IN_COUNT failed too"; exit 1; \
+	 else echo "PASS count_wrap_mutant: refused with '$$message', TLP_IN_COUNT right"; fi
+
 # continuous integration, the README's test command
 ci:
 	bash scripts/ci.sh
