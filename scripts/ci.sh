@@ -41,6 +41,9 @@ record "bench start rule, and its failure on a stimulus that breaks it" $? "$log
 make test-fdi-fifo THREADS=2 > "$logs/fdi_fifo.log" 2>&1
 record "FDI output FIFO testbench, and its failure without the popped-entry load" $? "$logs/fdi_fifo.log"
 
+make test-count-wrap THREADS=2 > "$logs/count_wrap.log" 2>&1
+record "TLP_OUT_COUNT past the wrap of its low 24 bits, and its failure with a top byte that never counts up" $? "$logs/count_wrap.log"
+
 wait $function_pid
 status=$?
 if [ $status -eq 0 ] && ! verdict "$logs/function.log"; then status=1; fi
