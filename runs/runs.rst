@@ -478,3 +478,13 @@ in once the clock tree and routing exist.
      - not run
      - 50,869
      - fdi_trdy_select
+   * - ``TLP_OUT_COUNT`` past the wrap of its low 24 bits, and the copy with its top byte held
+     - 7065f26
+     - RTL test
+     -
+     -
+     -
+     -
+     -
+     -
+     - count_wrap
