@@ -14,9 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 proc dbu {microns} { return [expr {round($microns * $::dbu)}] }
 
 # outline, at about 47% utilization when placed
-# The die is 12 um wider than the 390 um of the first three passes, which the wider P and CPL channels take.
+# The die is 12 um wider than the 390 um of the first three passes, which the wider P and CPL channels take, and
+# 4.32 um taller than their 260 um, which the gaps between banks take (below).
 set die_width 402.0
-set die_height 260.0
+set die_height 264.32
 # The core's bottom and top edges, against which the memories stand, lie on multiples of 2.16 um (eight rows,
 # 45 M4 tracks), so that the memories' M4 pins lie on the M4 tracks. Half a track off, the router found no legal
 # path to some of them (DRT-0255).
@@ -58,10 +59,13 @@ if {$block_gap < 14.0} { error "floorplan: $block_gap um between queue blocks le
 # and control. Nothing in the flow forces this yet; the global router's M6 capacity over the macros has to show it.
 
 # rows
-set north_lower [expr {$core_top - 2 * $macro_height}]
-set north_upper [expr {$north_lower + $macro_height}]
+# The two banks of a P or CPL column stand 2.16 um apart. Stacked flush, the upper bank's lowest read-data pin lay
+# within M4 spacing of the lower bank's obstruction, and the router left a marker at each of the eight.
+set bank_gap 2.16
+set north_lower [expr {$core_top - 2 * $macro_height - $bank_gap}]
+set north_upper [expr {$north_lower + $macro_height + $bank_gap}]
 set south_lower $core_bottom
-set south_upper [expr {$core_bottom + $macro_height}]
+set south_upper [expr {$core_bottom + $macro_height + $bank_gap}]
 
 # columns, from the west: NP, P, CPL
 set block_x [dict create np $core_left]
@@ -96,7 +100,7 @@ source flow/check_macros.tcl
 # Ingress registers stay in the west end of the spine, beside the tlp_ pins, so that the rows inside the NP pairs
 # remain free for the NP data path. The region stops 2 um short of those rows to leave room for legalization.
 # It guides global placement only, and is removed before any buffer is added.
-set spine_bottom [expr {$south_lower + 2 * $macro_height}]
+set spine_bottom [expr {$south_upper + $macro_height}]
 set spine_top $north_lower
 set ingress_east 105.0
 set region [odb::dbRegion_create $block ingress]
