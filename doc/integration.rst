@@ -20,11 +20,12 @@ pass's.
 Pins
 ----
 
-The block is 402 by 260 um, and its core lies 2.16 um inside each edge
+The block is 402 by 264.32 um, and its core lies 2.16 um inside each edge
 (flow/floorplan.tcl). Each signal pin reaches 0.2 um in from the block edge and
 is 24 nm wide. Pins are on M4 along the west and east edges and on M5 along the
-north and south edges. The positions are those of run B's floorplan database,
-which the script derives from the outline and the memory blocks alone.
+north and south edges. The positions are those of run D's floorplan database
+(commit e2626ba), which the script derives from the outline and the memory
+blocks alone.
 
 .. list-table::
    :header-rows: 1
@@ -42,14 +43,14 @@ which the script derives from the outline and the memory blocks alone.
      - ``tlp_``
      - 530
      - M4
-     - y 96.8 to 162.4, beside the spine
+     - y 99.0 to 164.6, beside the spine
      - 0.096 or 0.144
    * - East
      - UCIe adapter, FDI
      - ``fdi_``
      - 522
      - M4
-     - y 3.4 to 255.8, the whole core
+     - y 3.4 to 260.1, the whole core
      - 0.48 or 0.528
    * - North
      - receive block, register fabric
@@ -79,12 +80,12 @@ order along each edge is:
 
 * West, from the south: ``tlp_data[0]`` to ``[255]``, the control pins
   ``tlp_valid``, ``tlp_sop``, ``tlp_eop``, ``tlp_end_dw[3:0]``,
-  ``tlp_hdr_dw[3:0]``, ``tlp_ready`` and ``tlp_room[5:0]`` (y 128.6 to 130.7),
+  ``tlp_hdr_dw[3:0]``, ``tlp_ready`` and ``tlp_room[5:0]`` (y 130.7 to 132.8),
   and ``tlp_data[256]`` to ``[511]``.
 * East, from the south: ``fdi_lp_data[0]`` to ``[255]``, the control pins
   ``fdi_lp_valid``, ``fdi_lp_irdy``, ``fdi_lp_stallack``,
   ``fdi_lp_linkerror``, ``fdi_pl_trdy``, ``fdi_pl_stallreq`` and
-  ``fdi_pl_state_sts[3:0]`` (y 127.4 to 131.8), and ``fdi_lp_data[256]`` to
+  ``fdi_pl_state_sts[3:0]`` (y 129.6 to 134.0), and ``fdi_lp_data[256]`` to
   ``[511]``.
 * North, from the west: ``crd_cplh``, ``crd_data``, ``crd_nph``, ``crd_ph``,
   ``crd_valid``, ``crd_vc``, ``aclk`` (x 331.9), ``aresetn``, and the

@@ -1152,8 +1152,13 @@ of the NP channels. At 20 um a channel has 555 M3, 416 M5 and 312 M7 tracks.
 The router keeps a quarter of M3 and a tenth of M5 and M7, and the M5 and M7
 straps take about 8%, which leaves about 1,020, so the P VC1 channel was full.
 The P and CPL channels are 26 um wide, where the same nets take about 76% of
-the tracks, and the NP channels stay at 20 um. The die grows by 12 um to 402 by
-260 um (104,520 um2).
+the tracks, and the NP channels stay at 20 um. The die grows by 12 um to 402 um.
+
+The two banks of a P or CPL column stand 2.16 um apart (eight rows, 45 M4
+tracks), so that the lowest read-data pin of the upper bank keeps its M4
+spacing to the lower bank's obstruction. Stacked flush, each such pin left a
+router marker after 25 iterations (runs/full_route.rst). The die is 402 by
+264.32 um (106,257 um2).
 
 Spine tracks
 ~~~~~~~~~~~~
