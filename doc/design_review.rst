@@ -167,7 +167,11 @@ records and stay open where those records say so.
        met at FF, +6.6 ps at the least (u_q_cpl1.u_bank0_hi.u_ram/wd_in[241]),
        with 61.9 ps of lead at the tree stage (run record Third pass). Closed
        by that run; the margin is small and is read again on each routed
-       layout.
+       layout. With the unit gates, run B left one memory at 52.4 ps; the
+       memory step now moves taps up and adds delay buffers in one loop to a
+       lead of 70 to 130 ps at FF, and run C reads 72.0 to 116.8 ps at FF
+       after the tree with no delay buffer (run record Clock root, memory
+       taps and the port step); not yet measured on a routed layout.
    * - DR-13
      - One NPH credit and two reads at the NP head. A debit taken from the
        registered grant lets both be picked.
@@ -367,8 +371,13 @@ records and stay open where those records say so.
        the clk tree keep the tree builder's double spacing. Without the
        crowding, the error of the tree stage's latency estimate against
        global-route parasitics fell from 31.0 to 23.4 ps (sd), and the
-       pins over 60 ps from 219 to 122 (worse corner).
-     - channels run record (run A); the fourth pass for the routed figure
+       pins over 60 ps from 219 to 122 (worse corner). With the unit gates,
+       run B's latencies stood 160 ps above the estimate, evenly, because
+       four memory taps lengthened the ``clk`` port's repeater net to 420 um;
+       with no memory on the port's buffers run C reads 23.6 ps (mean) and
+       19.9 ps (sd), and 118 pins over 60 ps.
+     - channels run record (run A); run record Clock root, memory taps and
+       the port step (runs B and C); a routed layout for the routed figure
    * - DR-32
      - Idle standard-cell power was 17.5% of full load: the tree copied each
        large gate for every 24 registers (1,213 gates against 156), and
@@ -456,5 +465,9 @@ records and stay open where those records say so.
      - moderate
      - The overflow is removed first (DR-30); the full route runs alone at
        the thread count that memory allows, with the stage databases kept
-       between sessions.
-     - channels run record; the fourth pass
+       between sessions. Run B's full route (overflow 14) ended in 2 h 21
+       min at 8 threads and 40.3 GB: 68,376 markers after the first
+       iteration, 1,553 after the fourth, 12 after the 25th, 8 of them at
+       the lowest read-data pin of each upper P and CPL bank, which stood
+       flush on the lower bank; the banks now stand 2.16 um apart.
+     - channels and full_route run records
