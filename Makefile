@@ -320,6 +320,9 @@ test-checks: $(BUILD)/2_floorplan.odb $(BUILD)/3_pdn.odb $(BUILD)/$(JUDGED).odb
 	$(call expect_failure,unparsed_netlist,$(PYTHON) scripts/gated_share.py tests/cases/unparsed_netlist.v,cannot parse)
 	$(PYTHON) tests/cases/late_select_mutation.py $(BUILD)/1_synth.v $(TESTS)/late_select_deep.v
 	$(call expect_failure,late_select_deep,$(PYTHON) scripts/check_late_select.py $(TESTS)/late_select_deep.v,slice 5 present: D pin driven by .* which has no input on fdi_pl_trdy)
+	tclsh flow/split_wire_ends.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef tests/cases/wire_ends.def $(TESTS)/wire_ends.def > $(TESTS)/wire_ends.log
+	sed -n '/^NETS/,/END NETS/p' $(TESTS)/wire_ends.def | diff tests/cases/wire_ends.split.txt -
+	$(call expect_failure,wire_ends_virtual,tclsh flow/split_wire_ends.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef tests/cases/wire_ends_virtual.def $(TESTS)/wire_ends_virtual.def,path keyword VIRTUAL is not handled)
 	$(call expect_failure,late_select_missing,$(PYTHON) scripts/check_late_select.py tests/cases/ungated_flops.v,no cell loads the port fdi_pl_trdy)
 	$(call expect_failure,idle_power_high,$(PYTHON) scripts/power_ratio.py tests/cases/power_full.json tests/cases/power_idle_high.json,19.6% of full load)
 	$(call expect_failure,idle_power_missing,$(PYTHON) scripts/power_ratio.py tests/cases/power_full.json tests/cases/power_idle_missing.json,pad_power_mw missing)

@@ -57,6 +57,9 @@ proc parse_route {tokens} {
             lappend items [list layer $token]
             set expect_layer 0
             set routing 1
+        } elseif {$routing && $token eq "TAPER"} {
+            # the default width on a net with a non-default rule, kept for any path split off
+            lappend items [list taper]
         } elseif {$token eq "+"} {
             set keyword [lindex $tokens [incr i]]
             lappend items [list text [list + $keyword]]
@@ -73,11 +76,17 @@ proc parse_route {tokens} {
             if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
             lappend items [list point $x $y [lindex $values 2] [lrange $tokens $i $close]]
             set i $close
+        } elseif {$routing && $token eq "RECT"} {
+            # a patch beside the last point, copied as it stands
+            set close [lsearch -exact -start $i $tokens ")"]
+            if {$close < 0 || $close - $i != 6} { error "unreadable patch: [lrange $tokens $i [expr {$i + 6}]]" }
+            lappend items [list text [lrange $tokens $i $close]]
+            set i $close
         } elseif {$routing && $token eq ";"} {
             lappend items [list text {;}]
             set routing 0
         } elseif {$routing} {
-            if {$token in {RECT VIRTUAL MASK TAPER TAPERRULE STYLE}} { error "path keyword $token is not handled" }
+            if {$token in {VIRTUAL MASK TAPERRULE STYLE}} { error "path keyword $token is not handled" }
             lappend items [list via $token]
         } else {
             lappend items [list text [list $token]]
@@ -120,6 +129,7 @@ proc rewrite_statement {text} {
 proc split_runs {items} {
     set out {}
     set layer ""
+    set taper {}
     set run {}
     set splits 0
     set count [llength $items]
@@ -137,7 +147,7 @@ proc split_runs {items} {
         for {set k 0} {$k < $size} {incr k} {
             lappend out {*}[lindex $run $k 4]
             if {($cut_first && $k == 1) || ($cut_last && $k == $size - 2)} {
-                lappend out NEW $layer ( [lindex $run $k 1] [lindex $run $k 2] )
+                lappend out NEW $layer {*}$taper ( [lindex $run $k 1] [lindex $run $k 2] )
                 incr splits
             }
         }
@@ -146,7 +156,12 @@ proc split_runs {items} {
         switch -- $kind {
             layer {
                 set layer [lindex $item 1]
+                set taper {}
                 lappend out $layer
+            }
+            taper {
+                set taper TAPER
+                lappend out TAPER
             }
             via {
                 set layer [other_layer [lindex $item 1] $layer]
@@ -170,7 +185,23 @@ set splits 0
 while {[gets $in line] >= 0} {
     if {$section ne "NETS"} {
         if {[regexp {^NETS\s} $line]} { set section NETS }
+        if {[regexp {^VIAS\s} $line]} { set section VIAS }
+        if {[regexp {^END VIAS} $line]} { set section "" }
         puts $out $line
+
+        # the design's own vias, whose layers the routes name as well
+        if {$section eq "VIAS" && ![regexp {^VIAS\s} $line]} {
+            append statement $line " "
+            if {[regexp {;\s*$} $line]} {
+                set words [regexp -inline -all {\S+} $statement]
+                set name [lindex $words 1]
+                foreach word $words {
+                    if {$word ni $routing} continue
+                    if {![dict exists $via_layers $name] || $word ni [dict get $via_layers $name]} { dict lappend via_layers $name $word }
+                }
+                set statement ""
+            }
+        }
         continue
     }
     if {[regexp {^END NETS} $line]} {
