@@ -135,7 +135,11 @@ step_done "tie cells"
 # Each net that repair changes takes parasitics estimated from its placement, and every other net keeps its
 # extracted ones. Estimates from the router's incremental mode would see detours, but repair_design stops on
 # the guides that the routed database holds (RSZ-0074, a tree that reaches 1 of 2 pins).
+# The ECO repairs to 260 ps, under the kit's 320 ps with room for the extraction's spread, and not to the 150 ps
+# that the earlier stages aim at. Against 150 ps on run B's route it rebuffered 3,691 nets and resized 1,447 cells,
+# and the router had to take 29,005 nets again, about as long as the route itself.
 est::set_parasitics_src placement
+set_max_transition 260 [current_design]
 repair_design
 step_done repair_design
 
