@@ -488,3 +488,23 @@ in once the clock tree and routing exist.
      -
      -
      - count_wrap
+   * - run B's full route, 25 router iterations
+     - 7ea58d1 with the tree of 719c4df, route stage of caa5c80
+     - 8_route
+     - -102.3 (routed, before the ECO)
+     - -36.40
+     - -137.3 ps at SS, -111.1 ps at FF (routed)
+     - 14 at global route
+     - 12 router markers, 8 at the bank boundary pins
+     -
+     - full_route
+   * - no memory on the clock port's buffers, memory leads 70 to 130 ps, run C
+     - 9ca2fb4 with the tree of 656c701
+     - 7_grt
+     - -40.0
+     - -0.83
+     - 7,289 hold cells; memory lead 72.0 to 116.8 ps at FF
+     - 2 (M4 1, M6 1)
+     - not run
+     -
+     - clock_root
