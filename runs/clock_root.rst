@@ -64,3 +64,37 @@ through the first form's load select and a buffer tree to 32 hold multiplexers; 
 gives the DW loads back to synthesis (runs/fdi_trdy_select.rst). The ``clk`` port now drives the root buffer
 directly over 180 um, with 193.6 ps of slew at its input at SS; no register sees that slew, but it is the
 largest on the tree.
+
+Run D, e2626ba (the per-slice select of 5c0498a, the port step above, and the 2.16 um gap between banks of
+runs/full_route.rst), figures from the stage reports::
+
+   5_place: slow corner wns 0.2 ps; 137,457 cells
+   cts 2,857 s; 52 taps moved up a level, 6 delay buffers in front of memories
+   register mean latency after hold repair SS 671.6 ps, FF 379.9 ps; skew SS 211.2 ps, FF 97.7 ps
+   memory lead at FF                       69.3 to 119.5 ps; worst hold at the memory inputs SS +114.9, FF +31.3 ps
+   port registers over 58.8 ps at SS       107 before the port step, 0 after (-28.3 to 50.2 ps); FF 0 and 0
+   hold repair                             6,073 buffers
+   6_cts: slow corner wns -41.2 ps, tns -2411.5 ps; 154,178 cells
+   global route                            overflow 1,112 (M6 640, M4 384, M2 76); -131.4 ps before its repair
+
+The port step left one gate copy of the P VC1 header store 38.1 ps late, its enable 122.8 ps short at that point,
+and moved eight others part of the way. Setup after the tree is 17.8 ps worse than run C's; the paths were not
+read.
+
+Run D's global route overflows over and beside the P VC1 bank 0 column, almost all of it between x 120 and 180 um
+and y 0 and 60 um, where run C, on flush banks, overflowed by 2. The congested cells carry the read data of NP VC1
+and P VC1 over the memory on M6 and along the die's south margin under it. The placed netlists show why: the
+inverter that first loads each memory read-data bit went to the other block's side in run D::
+
+   net                       driver (memory pin edge)    first load, run C    first load, run D
+   u_q_np1.ram_rdata[261]    NP VC1 east column, x 55    (52, 2)              (151, 3)
+   u_q_np1.ram_rdata[427]    NP VC1 east column, x 55    (53, 11)             (152, 11)
+   u_q_p1.ram_rdata[524]     P VC1 west column, x 105    (148, 3)             (99, 3)
+   u_q_p1.ram_rdata[695]     P VC1 west column, x 105    (145, 11)            (91, 11)
+
+The global placer put NP VC1's read-data loads in the P VC1 channel and P VC1's in the gap west of the P block,
+so that both sets of nets cross the P VC1 bank 0 column, each way. Nothing in the floorplan holds these first
+loads beside their own memories; the gap between banks changed the placer's start and it found this other
+solution. A placement region for each queue's read-data stage, as the ingress registers have, is the fix to
+try; it was not made here. Run D's global route with its
+setup repair had not ended when this record was written, so its slack after repair is not given.

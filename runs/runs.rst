@@ -508,3 +508,13 @@ in once the clock tree and routing exist.
      - not run
      -
      - clock_root
+   * - port step moves part of the way, gap between banks, run D
+     - e2626ba
+     - 7_grt (repair not ended)
+     - -41.2 (6_cts)
+     - -2.41 (6_cts)
+     - 6,073 hold cells; memory lead 69.3 to 119.5 ps at FF; 0 port registers over 58.8 ps
+     - 1,112 (M6 640, M4 384, M2 76)
+     - not run
+     -
+     - clock_root
