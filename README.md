@@ -6,13 +6,14 @@ channels), picks the next TLP under PCIe ordering rules and flit-mode credits, s
 packs the TLPs into 256-byte flits that leave on a UCIe FDI at 64 bytes a cycle. The block is one flat level, `pfb`,
 on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 20 `fakeram7_64x256` macros.
 
-![global route of pfb](runs/img/unit_gates_groute.png)
+![routed layout of run B](runs/img/run_b_route.png)
 
-The picture is the global route of run B (runs/unit_gate_tree.rst): the floorplan with 26 um P and CPL channels
-and the RTL with one clock gate per unit, synthesized and laid out to global route at commit 7ea58d1 with the
-clock-tree stage of 719c4df (without its last port-step check). Queue macros are framed, NP pairs stand at the
-west corners, P and CPL blocks in the middle of each half, and the east region holds the scheduler, packer and FDI
-output. Cells are faded by unit, and the route's overflow (14) is summed over 5 um tiles in yellow.
+The picture is run B's routed database (runs/full_route.rst): commit 7ea58d1 on the floorplan with 26 um P and CPL
+channels, routed to its end with the route stage of caa5c80 (12 router markers). Queue macros are framed, NP pairs
+stand at the west corners, P and CPL blocks in the middle of each half, and the east region holds the scheduler,
+packer and FDI output. Cells are coloured by unit, the ingress region is the framed box at the west end of the
+spine, and grey cells belong to no named unit (buffers, tree and repair cells). Its P and CPL banks still stand
+flush, as before the 2.16 um gap of e2626ba.
 
 ## Status
 
