@@ -11,9 +11,9 @@ on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 20 `fakeram7_64
 The picture is run B's routed database (runs/full_route.rst): commit 7ea58d1 on the floorplan with 26 um P and CPL
 channels, routed to its end with the route stage of caa5c80 (12 router markers). Queue macros are framed, NP pairs
 stand at the west corners, P and CPL blocks in the middle of each half, and the east region holds the scheduler,
-packer and FDI output. Cells are coloured by unit, the ingress region is the framed box at the west end of the
-spine, and grey cells belong to no named unit (buffers, tree and repair cells). Its P and CPL banks still stand
-flush, as before the 2.16 um gap of e2626ba.
+packer and FDI output. Cells are coloured by unit, the ingress cells (magenta) fill their region at the west end
+of the spine, and grey cells are the register block and the cells that carry no unit name (buffers, tree and
+repair cells). Its P and CPL banks still stand flush, as before the 2.16 um gap of e2626ba.
 
 ## Status
 
