@@ -115,6 +115,58 @@ foreach inst [$block getInsts] {
 }
 if {!$ingress_cells} { error "floorplan: no ingress cell found for its region" }
 
+# Each queue's memory read data is first loaded in its own block's channel. Left free in run D, the placer put
+# NP VC1's first loads in the P VC1 channel and P VC1's west of the P block, and both sets of nets crossed the
+# P VC1 memory column each way (global route overflow 1,112 against 2 in run C). A load that also reads another
+# block's memory stays free, and the regions go with the ingress region after global placement.
+set read_loads 0
+foreach class {np p cpl} {
+    foreach vc {0 1} {
+        set memories {}
+        foreach inst [$block getInsts] {
+            if {[regexp "^u_q_${class}${vc}\\..*u_ram\$" [$inst getName]]} { lappend memories $inst }
+        }
+        set lo_right 0
+        set hi_left 1e12
+        set bottom 1e12
+        set top 0
+        foreach inst $memories {
+            set box [$inst getBBox]
+            if {[string match *_lo.u_ram [$inst getName]]} {
+                set lo_right [expr {max($lo_right, [$box xMax])}]
+            } else {
+                set hi_left [expr {min($hi_left, [$box xMin])}]
+            }
+            set bottom [expr {min($bottom, [$box yMin])}]
+            set top [expr {max($top, [$box yMax])}]
+        }
+        set keepout [dbu 2.0]
+        set region [odb::dbRegion_create $block read_${class}${vc}]
+        odb::dbBox_create $region [expr {$lo_right + $keepout}] $bottom [expr {$hi_left - $keepout}] $top
+        set group [odb::dbGroup_create $region read_${class}${vc}]
+        foreach memory $memories {
+            foreach pin [$memory getITerms] {
+                if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+                foreach load [[$pin getNet] getITerms] {
+                    set inst [$load getInst]
+                    if {[$load isOutputSignal] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+                    set own 1
+                    foreach input [$inst getITerms] {
+                        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                        foreach other [[$input getNet] getITerms] {
+                            if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock] && [lsearch -exact $memories [$other getInst]] < 0} { set own 0 }
+                        }
+                    }
+                    if {!$own} continue
+                    $group addInst $inst
+                    incr read_loads
+                }
+            }
+        }
+    }
+}
+puts "floorplan: $read_loads first loads of memory read data held in their block's channel"
+
 # pins
 # Each interface is spread evenly, bit order rising from south to north and from west to east.
 proc pin_list {pattern} {
