@@ -95,6 +95,15 @@ inverter that first loads each memory read-data bit went to the other block's si
 The global placer put NP VC1's read-data loads in the P VC1 channel and P VC1's in the gap west of the P block,
 so that both sets of nets cross the P VC1 bank 0 column, each way. Nothing in the floorplan holds these first
 loads beside their own memories; the gap between banks changed the placer's start and it found this other
-solution. A placement region for each queue's read-data stage, as the ingress registers have, is the fix to
-try; it was not made here. Run D's global route with its
+solution. The floorplan now holds each queue's first read-data loads in its own channel during global placement
+(commit 6448142). A probe routed each placed database globally with the stage's layer settings, without the tree::
+
+   placed database                          overflow   where
+   run C (flush banks)                      1          P VC0, north
+   run D (gap, loads free)                  637        P VC1 bank 0, south (550 of it)
+   run D's netlist with the regions         120        P VC0 north (about 80), P VC1 south (23)
+
+With the regions the first loads sit beside their memories again and the south hot spot is nearly gone, but 120
+remain, most of them now over the north P VC0 block, and they were not traced. No clock tree or global route
+stage has run with the regions. Run D's global route with its
 setup repair had not ended when this record was written, so its slack after repair is not given.

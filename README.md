@@ -140,14 +140,14 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- the design at this commit has not been routed: run D stands at global route in the build folder; its route,
+- the design at this commit has not been routed, nor taken through the tree: run D (without the read-data regions) stands at global route with the overflow below; a layout from floorplan with the regions, its route,
   the ECO stage with the 260 ps slew target, the final views and a whole `make signoff RECORD=1` from a clean
   checkout are the next runs (about 2 h 30 min for the route at 8 threads and 40 GB, then the ECO stage, then the
   sign-off's few hours);
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
   ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
-- global route overflow 1,112 in run D (M6 640, M4 384, M2 76), almost all over and beside the P VC1 bank 0 column (x 120 to 180 um, y 0 to 60 um), where run C on the flush banks had 2: the global placer put the first loads of NP VC1's memory read data in the P VC1 channel and those of P VC1 west of the P block, so both sets of nets cross that column each way; a placement region for each queue's read-data stage is the fix to try, at the corners where the P blocks' pin edges meet the spine;
+- global route overflow 1,112 in run D (M6 640, M4 384, M2 76), almost all over and beside the P VC1 bank 0 column (x 120 to 180 um, y 0 to 60 um), where run C on the flush banks had 2: the global placer put the first loads of NP VC1's memory read data in the P VC1 channel and those of P VC1 west of the P block, so both sets of nets cross that column each way. With those loads held in their block's channel (commit 6448142) a global route of the placed database overflows by 120 against run D's 637 and run C's 1 on the same probe, most of it now over the north P VC0 block and not traced;
 - the idle-to-full power ratio has been read on run B's route without the ECO stage only (3.0%, summed from the power check's instance tables, not yet by `make check-power`); the hand-off figure comes from the closing run;
 - utilization of run B's final database is 52.4% before the ECO stage, over the floorplan rules' 52%; run D's die
   is 1.7% larger;
