@@ -21,8 +21,9 @@ Not signed off. The last whole sign-off run is the third pass, `make signoff` fr
 7b79f1b (runs/third_pass.rst), with the route capped at two router iterations. Since then each of its findings
 has been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B, on the 26 um channels and the
 unit gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst).
-The design as it stands at this commit has been laid out to global route (runs C and D, runs/clock_root.rst); no
-layout of it has been routed yet.
+Runs C and D took later commits to global route (runs/clock_root.rst); the design as it stands at this commit
+has been placed and probed by a global route of the placed database, and no layout of it has been taken through
+the tree or routed.
 
 - Full route (runs/full_route.rst, run B on 7ea58d1): 25 router iterations in 2 h 21 min at 8 threads and 40.3 GB,
   from 68,376 markers after the first to 1,553 after the fourth and 12 at the end. Eight of the twelve sat at the
