@@ -50,7 +50,9 @@ the tree or routed.
   Run C (9ca2fb4) reached global route with overflow 2 and setup -40.0 ps (TNS -0.83 ns).
 - Floorplan (runs/channels.rst): the P and CPL channels are 26 um wide, sized from the 891 to 1,010 nets that
   cross each at its bank boundary against about 1,020 usable tracks at 20 um; `clk`, `rst_n` and `scan_en`
-  enter in the gap between the P VC1 and CPL VC1 blocks; the M6 straps stop at the memories.
+  enter in the gap between the P VC1 and CPL VC1 blocks; the M6 straps stop at the memories. The first loads of
+  each queue's read data are held in its block's channel during global placement (runs/clock_root.rst), after
+  run D's placer sent NP VC1's and P VC1's across each other's side.
 - Unit gates (runs/clock_gating.rst): one gate for each unit, enabled by a registered activity flag a cycle ahead
   of the unit's first load, above the unit's fine gates; 99.6% of the flops are gated (21,723 of 21,820). On run
   B's route the idle window draws 1.90 mW of standard-cell power against 63.18 mW at full load, 3.0% (17.5% on the
