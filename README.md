@@ -204,7 +204,7 @@ measure.
 `signoff run signoff/pfb.toml --only lock,design,bench` runs the bench alone (about 40 s with its build). The tools
 are those installed on the machine (OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, the ASAP7 platform
 of the flow scripts); .ci/run installs nothing else. A run of .ci/run from a clean checkout of commit
-e1a1a95 passed in about 20 minutes (7 passed, 0 failed), with the flow through global placement, the floorplan
+d608dba passed in about 22 minutes (7 passed, 0 failed), with the flow through global placement, the floorplan
 rules, the early sign-off and the own checks' bad inputs on the serial path, the bench's start rule, the FDI FIFO
 testbench and the counter wrap test after them, and the bench, coverage and mutants beside them.
 
