@@ -293,10 +293,14 @@ proc nets_up {net} {
 # buffer, up that buffer's path to the first net that arrives at least 95 ps ahead of the mean register latency
 # at FF. The lead covers the 50 ps hold of the memory inputs and the 8 ps hold uncertainty after the derates,
 # so that their 5,280 inputs need no delay cells.
+# The driver's output pin is Y for a buffer and GCLK for a clock gate: a register below a unit gate has that gate's
+# output net at the top of its path, and reading it as Y stopped the port step (STA-0363, then an empty latency).
 proc arrival_of {net corner} {
-    set driver [driver_of $net]
-    if {$driver eq ""} { return 0.0 }
-    return [dict get [latency [get_pins [$driver getName]/Y]] clk $corner]
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} continue
+        return [dict get [latency [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]] clk $corner]
+    }
+    return 0.0
 }
 
 # buffers of the ungated clk tree, each with its nets up to the root
