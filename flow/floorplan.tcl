@@ -46,8 +46,13 @@ set macro_height 46.8
 # and the write data and address shared by both banks. At 20 um its M3, M5 and M7 tracks, less the router's
 # reserve and the straps, hold about 1,020, so it is widened to 26 um, where the same nets take 76%. An NP
 # channel carries about 610 and keeps 20 um.
-set channel [dict create np 20.0 p 26.0 cpl 26.0]
-set east_region 307.0
+# The P channels are 30 um. At 26 um a global route of the placed design (run E) overflowed by 120, 117 of it
+# just inside the P columns' pin edges on M6, M4 and M2, where write data driven from beyond a column reaches its
+# pins; holding the write side in the channels or closing the gaps between blocks made it worse (26,303, 6,968,
+# 840), and 30 um P channels took it to 68. The 4 um come from the east region, so the gaps between blocks keep
+# their width; with the gaps narrowed instead the CPL VC1 block overflowed (200).
+set channel [dict create np 20.0 p 30.0 cpl 26.0]
+set east_region 311.0
 set block_width {}
 dict for {class width} $channel { dict set block_width $class [expr {2 * $macro_width + $width}] }
 set block_gap [expr {($east_region - $core_left - [tcl::mathop::+ {*}[dict values $block_width]]) / 2}]
