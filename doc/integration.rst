@@ -57,14 +57,14 @@ blocks alone.
      - ``crd_``, ``aclk``, ``aresetn``, ``axi_``
      - 146
      - M5
-     - x 308.3 to 398.5, over the east region
+     - x 312.3 to 398.5, over the east region
      - 0.576 or 0.624
    * - South
      - clock and reset, test
      - ``rst_n``, ``clk``, ``scan_en``
      - 3
      - M5
-     - x 205.2, 206.2, 207.2
+     - x 209.2, 210.2, 211.2
      - 1.0
    * - South
      - test
@@ -88,12 +88,12 @@ order along each edge is:
   ``fdi_pl_state_sts[3:0]`` (y 129.6 to 134.0), and ``fdi_lp_data[256]`` to
   ``[511]``.
 * North, from the west: ``crd_cplh``, ``crd_data``, ``crd_nph``, ``crd_ph``,
-  ``crd_valid``, ``crd_vc``, ``aclk`` (x 331.9), ``aresetn``, and the
+  ``crd_valid``, ``crd_vc``, ``aclk`` (x 334.9), ``aresetn``, and the
   ``axi_`` ports in the order of their names, from ``axi_araddr`` to
   ``axi_wvalid``.
-* South: ``rst_n``, ``clk`` and ``scan_en`` in the 16.6 um gap between the P
-  VC1 block, whose east column ends at x 197.8, and the CPL VC1 block, whose
-  west column starts at x 214.5. Chain ``i`` has ``scan_in[i]`` and
+* South: ``rst_n``, ``clk`` and ``scan_en`` (x 209.2, 210.2 and 211.2) in the
+  16.6 um gap between the P VC1 block, whose east column ends at x 201.8, and
+  the CPL VC1 block, whose west column starts at x 218.5. Chain ``i`` has ``scan_in[i]`` and
   ``scan_out[i]`` side by side, centred at x = 2.16 + 26.51 (i + 0.5) um for
   chains 0 to 14 and at x 395.8 um for chain 15.
 
@@ -169,9 +169,9 @@ asynchronous or exclusive clocks.
 Clock entry and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` enters on the south edge at x 206.2 um, between the P VC1 and CPL VC1
+``clk`` enters on the south edge at x 210.2 um, between the P VC1 and CPL VC1
 blocks, and its trunk runs north to the spine through rows that no memory pins
-crowd. ``aclk`` enters on the north edge at x 331.9 um, among the north
+crowd. ``aclk`` enters on the north edge at x 334.9 um, among the north
 pins. The clock tree keeps each unit clock gate whole and balances the
 registers with the delay of the gates above them counted.
 

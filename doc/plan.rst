@@ -842,23 +842,24 @@ beside the macros, because it would close the channels.
      - East column x
      - Rows y, north and south
    * - NP
-     - 20.00 to 53.25
-     - 53.25 to 73.25
-     - 73.25 to 106.50
-     - 198.2 to 245.0, 0 to 46.8
+     - 2.16 to 35.41
+     - 35.41 to 55.40
+     - 55.40 to 88.65
+     - 214.56 to 261.36, 2.16 to 48.96
    * - P
-     - 114.25 to 147.50
-     - 147.50 to 167.50
-     - 167.50 to 200.75
-     - 151.4 to 245.0, 0 to 93.6
+     - 105.35 to 138.60
+     - 138.60 to 168.59
+     - 168.59 to 201.84
+     - 165.60 to 261.36, 2.16 to 97.92
    * - CPL
-     - 208.50 to 241.75
-     - 241.75 to 261.75
-     - 261.75 to 295.00
-     - 151.4 to 245.0, 0 to 93.6
+     - 218.48 to 251.73
+     - 251.73 to 277.78
+     - 277.78 to 311.03
+     - 165.60 to 261.36, 2.16 to 97.92
 
-Positions are snapped to the placement grid. Neighbouring blocks stand 7.75 um
-apart, and the rows between them take repeaters and taps. The write bus splits
+Positions are snapped to the placement grid. Neighbouring blocks stand 16.7 um
+apart, and the rows between them take repeaters and taps. The east region runs
+from x 311 um to the core's east edge. The write bus splits
 at the ingress into a north and a south branch, each registered for its half
 and routed on M6 over its own row of macros, dropping into the channels. The
 spine alone could not carry it beside the two read chains (see Spine tracks).
@@ -889,7 +890,7 @@ cross the macros on M5 to M7, since the macros obstruct M1 to M4 only.
    * - South
      - ``clk``, ``rst_n``, ``scan_en``
      - 3
-     - in the gap between the P VC1 and CPL VC1 blocks, x about 206
+     - in the gap between the P VC1 and CPL VC1 blocks, x about 210
    * - South
      - ``scan_in``, ``scan_out``
      - 32
@@ -1153,6 +1154,14 @@ The router keeps a quarter of M3 and a tenth of M5 and M7, and the M5 and M7
 straps take about 8%, which leaves about 1,020, so the P VC1 channel was full.
 The P and CPL channels are 26 um wide, where the same nets take about 76% of
 the tracks, and the NP channels stay at 20 um. The die grows by 12 um to 402 um.
+
+The P channels are then widened to 30 um, taking 4 um from the east region. At
+26 um a global route of the placed design overflowed by 120, nearly all of it in
+the gcells just inside the P columns' pin edges, where write data driven from
+beyond a column reaches its pins over it on M6; at 30 um the same probe reads 68
+(runs/clock_root.rst). Holding the write side in the channels or closing the
+gaps between blocks made it worse, and narrowing the gaps instead of the east
+region moved the overflow to the CPL VC1 block.
 
 The two banks of a P or CPL column stand 2.16 um apart (eight rows, 45 M4
 tracks), so that the lowest read-data pin of the upper bank keeps its M4

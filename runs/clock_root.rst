@@ -107,3 +107,101 @@ With the regions the first loads sit beside their memories again and the south h
 remain, most of them now over the north P VC0 block, and they were not traced. No clock tree or global route
 stage has run with the regions. Run D's global route with its
 setup repair had not ended when this record was written, so its slack after repair is not given.
+
+Run E: the read-data regions through the tree and global route
+---------------------------------------------------------------
+
+Run E is the design and stage scripts of d608dba (main with the read-data regions; the placement was made at
+6448142, whose floorplan and placement stages d608dba keeps), through the tree and global route at 8 threads. Figures from the stage logs and two probes::
+
+   5_place: slow corner wns 0.7 ps; 138,380 cells
+   cts 1,598 s; 59 taps moved up a level, 21 delay buffers on memory clock taps that led by more than 130 ps
+   register latency after hold repair     SS mean 697.8 ps (619.1 to 811.7), FF mean 386.9 ps
+   memory lead at FF                       77.6 to 129.7 ps; worst hold at the memory inputs SS +115.9, FF +40.5 ps
+   port registers over 58.8 ps at SS       421 before the port step, 272 after (-29.8 to 97.6 ps); FF 48 and 0
+   hold repair                             9,112 buffers
+   6_cts: slow corner wns -16.2 ps, tns -147.6 ps; 155,979 cells
+   global route                            overflow 339 (M6 178, M4 98, M2 55); -436.8 ps before its repair
+
+The port step left 24 copies of the ingress input gate ``_194028_`` (west edge, x 2 to 4 um) 40 to 97 ps late,
+their enables sparing -88 to +64 ps, so that they could not be fed from further up; run D, on another placement,
+had none over at SS. The stage's setup repair on global-route parasitics made no recorded step in 35 minutes and
+was stopped; run D's had not ended either, while run C's, at overflow 2, ended within the stage's 1,506 s.
+
+A probe repeated the global route of ``6_cts`` and timed it. The worst path runs from ``u_q_p1.hold_addr[0]``
+into the write data of the P VC1 bank 1 east memory::
+
+   launch clock latency (register)         922.1 ps (the tree stage's estimate at SS: at most 811.7 ps)
+   capture clock latency (memory)          460.7 ps
+   data path                               1,091.2 ps, of which 232.5 ps in a NAND2x1 driving 23.5 fF at 389 ps slew
+   slack                                   -436.8 ps
+
+So two things meet on it: the register clock in the crowded south P VC1 channel arrives at least 110 ps later on
+global-route wires than the tree stage estimated, and the write-data fan-out crosses the block on long wires.
+
+Where the overflow stands. The congestion report of the stage's first global route, binned::
+
+   x 120 to 140, y 180 to 220 (P VC0 west column, its pin edge at x 138.6)   109
+   x 160 to 180, y 160 to 200 (P VC0 east column, its pin edge at x 164.6)    46
+   x 120 to 160, y 20 to 40   (P VC1, south)                                  78
+   the rest, spread                                                          106
+
+Nearly all of it is horizontal, in the gcells just inside a memory's pin edge, where only M6 runs over the
+memory, at usage 9 against capacity 8: nets reaching a pin edge from the far side of the column. The placed
+database shows whose. Of P VC0's 512 bank 0 write-data nets, 103 have their driver (an OA21x2) between x 90 and
+110 um, in the 19 um gap between the NP and P blocks, west of the P VC0 west column, and so cross that column
+on M6 to its pins; the rest are driven from the channel. The gaps west of the P blocks hold 285 um2 (north) and
+328 um2 (south) of cells, most of them write-side gates and hold registers of P VC0, P VC1 and NP VC1, and the
+gaps west of the CPL blocks 121 and 207 um2. The write data is combinational from the ingress registers to the
+memory pins: an inverter and a NAND2x1, then the OA21x2 on the pin.
+
+Three floorplans were tried against it, each judged by a global route of its placed database (the probe of run D,
+same layer settings, no tree)::
+
+   placed database                                            overflow   remark
+   run E (read-data regions)                                  120        P block pin edges, M6
+   write side held too: the gates up to three levels in       26,303     P VC1 channel (x 140 to 160, y 0 to 72)
+   front of each memory input, in the block's channel                   at 93 to 105% cell density
+   write side held, the pin drivers only (4,176 gates)        6,968      both P channels, M6 and M2
+   gaps between queue blocks closed to global placement       840        P block pin edges and the spine's
+   (fixed placeholder cells, removed after it)                          west P edge, M6 and M4
+
+Holding the write side in the channels put 11,519 more gates there (21 to 23% of each P and CPL channel's area),
+and the placer drew their neighbours in after them: the P VC1 channel held 1,445 um2 of cells against 958 um2 in
+run E, with 258 hold registers of NP VC1 among them. That trial is not kept (runs/img/write_side_place.png,
+against runs/img/read_regions_place.png; both show the probe's congestion over the placement). On its
+placement the tree stage stopped in the port step (a register below a unit gate, whose gate output the step
+read at pin Y); 6e3fb10 reads a gate's latency at its GCLK pin, and the stage then passed the port step on that
+placement (7 port registers over 58.8 ps at SS after it).
+
+The second trial held only the gates on the pins: the nets from the ingress registers then ran up the P channels
+to them, and those channels overflowed on M6 and M2 (runs/img/pin_drivers_place.png). The third kept the placer
+out of the gaps between blocks with fixed placeholder cells, since placement blockages made it count every region
+as full (GPL-0301) and empty regions made it diverge (GPL-0304); the cells went to the P channels and the spine,
+and the pin edges overflowed more (runs/img/gap_closed_place.png). None of the three is kept.
+
+The trials agree on one reading: the write data that the placer leaves west of a P block crosses the west memory
+column on M6, which over a column carries little else, while the same nets taken into the channel load its M2,
+M4 and M6 where the read data, the read chain and the channel's cells already crowd. The P channels, not the
+gaps, are the limit. The CPL blocks, with the same memories and the same 26 um, overflow far less in every
+trial (x 213 to 307 um against x 100 to 213 um: 3 against 117 in run E, 144 against 26,178, 858 against 6,110
+and 30 against 810 in the trials); why they differ was not traced.
+
+Wider P channels
+----------------
+
+Two more floorplans widened the P channels from 26 to 30 um, on the same probe::
+
+   placed database                                            overflow   remark
+   P channels 30 um, gaps between blocks 14.7 um              200        CPL VC1 block (178), spine's west P edge
+   P channels 30 um, gaps kept at 16.7 um, east region        68         CPL VC1 block (41), P blocks 13
+   4 um narrower (x 311 um on)
+
+The second is kept (c72c635; runs/img/p_channels_30_place.png): the P blocks' pin edges are nearly clear, and
+what is left sits over the CPL VC1 block. A third trial with 30 um CPL channels as well (east region from x
+315 um) had not ended its probe when this record was written. The 30 um P channels have not been taken through
+the tree or global route yet; run E's count rose from 120 on the probe to 339 after the tree and its 9,112 hold
+buffers, so the probe alone does not settle the stage.
+
+The trials ran at 6 to 8 threads beside each other, so their placements are not the ones that ``make`` at its
+default of 8 threads rebuilds; the kept floorplan is rebuilt from it in the next run.

@@ -518,3 +518,33 @@ in once the clock tree and routing exist.
      - not run
      -
      - clock_root
+   * - read-data regions through the tree, run E
+     - d608dba
+     - 7_grt (repair stopped)
+     - -16.2 (6_cts); -436.8 (global route, before repair)
+     - -0.15 (6_cts)
+     - 9,112 hold cells; memory lead 77.6 to 129.7 ps at FF; 272 port registers over 58.8 ps at SS
+     - 339 (M6 178, M4 98, M2 55)
+     - not run
+     -
+     - clock_root
+   * - write side held in the channels, pin drivers only, gaps closed (three trials)
+     - d608dba with trial floorplans
+     - 5_place, global route probe
+     -
+     -
+     -
+     - 26,303; 6,968; 840 (run E 120 on the probe)
+     - not run
+     -
+     - clock_root
+   * - P channels 30 um, gaps narrowed or kept (two trials)
+     - d608dba with trial floorplans; kept as c72c635
+     - 5_place, global route probe
+     -
+     -
+     -
+     - 200; 68 (kept)
+     - not run
+     -
+     - clock_root

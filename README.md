@@ -21,10 +21,21 @@ Not signed off. The last whole sign-off run is the third pass, `make signoff` fr
 7b79f1b (runs/third_pass.rst), with the route capped at two router iterations. Since then each of its findings
 has been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B, on the 26 um channels and the
 unit gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst).
-Runs C and D took later commits to global route (runs/clock_root.rst); the design as it stands at this commit
-has been placed and probed by a global route of the placed database, and no layout of it has been taken through
-the tree or routed.
+Runs C and D took later commits to global route (runs/clock_root.rst). Run E took the design of d608dba, whose
+floorplan, RTL and stages up to global route this commit keeps, through the tree to global route, where it
+overflows by 339 at the P blocks' pin edges and the stage's timing repair did not converge; no layout of this
+commit has been routed.
 
+- Run E and three floorplan trials (runs/clock_root.rst): with the read-data regions the tree stage ends at
+  -16.2 ps (TNS -0.15 ns), memory leads 77.6 to 129.7 ps at FF, 9,112 hold buffers, and 272 port registers over
+  the 58.8 ps window at SS behind copies of the ingress input gate whose enables cannot spare a move. Global route
+  overflows by 339 in the gcells just inside the P memory columns' pin edges on M6 and M4: a fifth of P VC0's
+  write data is driven from the gap west of the block and crosses the west column on M6. Holding the write-side
+  gates in the channels (26,303 and 6,968 on a global route of the placed database) and closing the gaps to the
+  placer (840) all did worse than run E's 120 on the same probe, and none is kept: the P channels, not the gaps,
+  are the limit. Before its repair the global route reads -436.8 ps (a register clock in the P VC1 channel at
+  least 110 ps later than the tree's estimate, and long write-data wires), and the repair made no step in 35
+  minutes. The tree stage's port step no longer stops on a register below a unit gate (6e3fb10).
 - Full route (runs/full_route.rst, run B on 7ea58d1): 25 router iterations in 2 h 21 min at 8 threads and 40.3 GB,
   from 68,376 markers after the first to 1,553 after the fourth and 12 at the end. Eight of the twelve sat at the
   lowest read-data pin of each upper P and CPL bank, which stood flush on the lower bank; the banks now stand
@@ -48,8 +59,10 @@ the tree or routed.
   69.3 to 119.5 ps in run D, with no delay cell on a memory input). The port step moves a late gate as far as its
   enable allows: 0 port registers over the 58.8 ps window at SS after the tree in run D, against 113 in run C.
   Run C (9ca2fb4) reached global route with overflow 2 and setup -40.0 ps (TNS -0.83 ns).
-- Floorplan (runs/channels.rst): the P and CPL channels are 26 um wide, sized from the 891 to 1,010 nets that
-  cross each at its bank boundary against about 1,020 usable tracks at 20 um; `clk`, `rst_n` and `scan_en`
+- Floorplan (runs/channels.rst): the P and CPL channels were widened to 26 um, sized from the 891 to 1,010 nets
+  that cross each at its bank boundary against about 1,020 usable tracks at 20 um, and the P channels now to
+  30 um (c72c635: a global route of the placed design overflows by 68 against 120 at 26 um, runs/clock_root.rst;
+  not yet taken through the tree); `clk`, `rst_n` and `scan_en`
   enter in the gap between the P VC1 and CPL VC1 blocks; the M6 straps stop at the memories. The first loads of
   each queue's read data are held in its block's channel during global placement (runs/clock_root.rst), after
   run D's placer sent NP VC1's and P VC1's across each other's side.
@@ -80,17 +93,17 @@ root and the gap between banks; runs C and D stop at global route.
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0); placed netlist equal to synthesis and RTL on 5c0498a | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); 5c0498a |
 | Setup at SS, `func`, after placement | met | +0.2 ps | 5_place, run D | e2626ba |
-| Setup at SS, `func`, after the clock tree | met | -41.2 ps (TNS -2.41 ns) | 6_cts, run D | e2626ba |
-| Setup at SS, `func`, after global route | within 5% of the period | -40.0 ps (TNS -0.83 ns) in run C; run D read -131.4 ps before its repair rounds, which had not ended at this commit | 7_grt, run D; run C | e2626ba; 9ca2fb4 |
-| Hold at the 5,280 memory inputs (DR-12) | met | +114.9 ps at SS and +31.3 ps at FF after the tree, no delay cell on a memory input | 6_cts, run D | e2626ba |
-| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 69.3 to 119.5 ps after the tree | 6_cts, run D | e2626ba |
-| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS and FF after the tree (-28.3 to 50.2 ps at SS) | 6_cts, run D | e2626ba |
-| Standard cells (planned size, corrected to the measured counts) | the specification's measured count | 137,457 placed and 154,178 after the clock tree (run D); 146,308 routed (third pass) | 5_place, 6_cts; 10_final | e2626ba; 7b79f1b (clean checkout) |
+| Setup at SS, `func`, after the clock tree | met | -16.2 ps (TNS -0.15 ns) in run E; -41.2 ps (TNS -2.41 ns) in run D | 6_cts, run E; run D | d608dba; e2626ba |
+| Setup at SS, `func`, after global route | within 5% of the period | -436.8 ps in run E before the stage's repair, which made no step in 35 minutes and was stopped (a register clock in the P VC1 channel at least 110 ps later than the tree's estimate, and long write-data wires); -40.0 ps (TNS -0.83 ns) in run C | 7_grt (stopped), run E; run C | d608dba; 9ca2fb4 |
+| Hold at the 5,280 memory inputs (DR-12) | met | +115.9 ps at SS and +40.5 ps at FF after the tree, no delay cell on a memory input | 6_cts, run E | d608dba |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 77.6 to 129.7 ps after the tree in run E; 69.3 to 119.5 ps in run D | 6_cts, run E; run D | d608dba; e2626ba |
+| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 272 over at SS (-29.8 to 97.6 ps; copies of the ingress input gate whose enables cannot spare the move), 0 at FF after the tree in run E; 0 and 0 in run D | 6_cts, run E; run D | d608dba; e2626ba |
+| Standard cells (planned size, corrected to the measured counts) | the specification's measured count | 138,380 placed and 155,979 after the clock tree (run E); 146,308 routed (third pass) | 5_place, 6_cts; 10_final | d608dba; 7b79f1b (clean checkout) |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 116,255 | 1_synth | 5c0498a |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 99.6% (21,723 of 21,820) on the synthesized netlist | gated_share.py | 5c0498a |
-| Global route overflow | 0 | 1,112 in run D (M6 640, M4 384, M2 76, over and beside the P VC1 bank 0 column, where the placer swapped the first read-data loads of NP VC1 and P VC1); 2 in run C | 7_grt | e2626ba; 9ca2fb4 |
+| Global route overflow | 0 | 339 in run E (M6 178, M4 98, M2 55, at the P blocks' pin edges, where write data from the gaps west of the blocks crosses the west columns on M6); 1,112 in run D; 2 in run C | 7_grt | d608dba; e2626ba; 9ca2fb4 |
 | Detailed route markers | 0 | 12 after 25 router iterations, 8 at the bank boundary pins | 8_route, run B | 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
@@ -143,14 +156,24 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- the design at this commit has not been routed, nor taken through the tree: run D (without the read-data regions) stands at global route with the overflow below; a layout from floorplan with the regions, its route,
+- the design at this commit has not been taken through the tree nor routed: run E (26 um P channels) stands at
+  the tree stage, with its global route overflowing by 339 and its timing repair there not converging; a layout
+  from the 30 um P channels through the tree and global route, its route,
   the ECO stage with the 260 ps slew target, the final views and a whole `make signoff RECORD=1` from a clean
   checkout are the next runs (about 2 h 30 min for the route at 8 threads and 40 GB, then the ECO stage, then the
   sign-off's few hours);
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
   ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
-- global route overflow 1,112 in run D (M6 640, M4 384, M2 76), almost all over and beside the P VC1 bank 0 column (x 120 to 180 um, y 0 to 60 um), where run C on the flush banks had 2: the global placer put the first loads of NP VC1's memory read data in the P VC1 channel and those of P VC1 west of the P block, so both sets of nets cross that column each way. With those loads held in their block's channel (commit 6448142) a global route of the placed database overflows by 120 against run D's 637 and run C's 1 on the same probe, most of it now over the north P VC0 block and not traced;
+- global route overflow: run E (the read-data regions, 26 um P channels) overflows by 339 at the P columns' pin
+  edges after the tree (120 on a global route of its placed database), where a fifth of P VC0's write data is
+  driven from the gap west of the block and crosses the west column on M6; holding the write side in the channels
+  (26,303 and 6,968 on the same probe) or closing the gaps (840) made it worse; 30 um P channels read 68 on that
+  probe, not yet taken through the tree, where run E's count rose from 120 to 339; run D had 1,112 and run C 2;
+- the global route stage's timing repair did not converge on run E (-436.8 ps before it, no step in 35 minutes),
+  nor on run D; it did on run C at overflow 2;
+- 272 port registers lie over the 58.8 ps window at SS after run E's tree, behind copies of the ingress input gate
+  whose enables cannot spare a move (run D had none);
 - the idle-to-full power ratio has been read on run B's route without the ECO stage only (3.0%, summed from the power check's instance tables, not yet by `make check-power`); the hand-off figure comes from the closing run;
 - utilization of run B's final database is 52.4% before the ECO stage, over the floorplan rules' 52%; run D's die
   is 1.7% larger;
