@@ -196,12 +196,15 @@ Two more floorplans widened the P channels from 26 to 30 um, on the same probe::
    P channels 30 um, gaps between blocks 14.7 um              200        CPL VC1 block (178), spine's west P edge
    P channels 30 um, gaps kept at 16.7 um, east region        68         CPL VC1 block (41), P blocks 13
    4 um narrower (x 311 um on)
+   P and CPL channels 30 um, east region from x 315 um         276        P VC1 south (136), CPL VC1 (84)
 
 The second is kept (c72c635; runs/img/p_channels_30_place.png): the P blocks' pin edges are nearly clear, and
-what is left sits over the CPL VC1 block. A third trial with 30 um CPL channels as well (east region from x
-315 um) had not ended its probe when this record was written. The 30 um P channels have not been taken through
+what is left sits over the CPL VC1 block. A third trial with 30 um CPL channels as well, the P blocks where
+they were, read 276, with the P VC1 hot spot back (136): the count moves by a hundred or more between placements
+that differ away from the spot, so one probe is a coarse judge. The 30 um P channels have not been taken through
 the tree or global route yet; run E's count rose from 120 on the probe to 339 after the tree and its 9,112 hold
 buffers, so the probe alone does not settle the stage.
 
-The trials ran at 6 to 8 threads beside each other, so their placements are not the ones that ``make`` at its
-default of 8 threads rebuilds; the kept floorplan is rebuilt from it in the next run.
+The trials ran at 6 to 8 threads beside each other. ``make`` at its default of 8 threads rebuilt the kept
+floorplan's placement with the same figures as the trial's at 7 threads (4_gpl -148.9 ps, TNS -42.56 ns,
+138,207 cells; 5_place +2.9 ps).

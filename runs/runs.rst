@@ -538,13 +538,13 @@ in once the clock tree and routing exist.
      - not run
      -
      - clock_root
-   * - P channels 30 um, gaps narrowed or kept (two trials)
-     - d608dba with trial floorplans; kept as c72c635
+   * - P channels 30 um, gaps narrowed or kept; P and CPL channels 30 um (three trials)
+     - d608dba with trial floorplans; the second kept as c72c635
      - 5_place, global route probe
      -
      -
      -
-     - 200; 68 (kept)
+     - 200; 68 (kept); 276
      - not run
      -
      - clock_root
