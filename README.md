@@ -169,7 +169,8 @@ Open (each miss with a figure also stands in signoff/pending):
   edges after the tree (120 on a global route of its placed database), where a fifth of P VC0's write data is
   driven from the gap west of the block and crosses the west column on M6; holding the write side in the channels
   (26,303 and 6,968 on the same probe) or closing the gaps (840) made it worse; 30 um P channels read 68 on that
-  probe, not yet taken through the tree, where run E's count rose from 120 to 339; run D had 1,112 and run C 2;
+  probe (30 um P and CPL channels 276: the count moves by a hundred between placements), not yet taken through
+  the tree, where run E's count rose from 120 to 339; run D had 1,112 and run C 2;
 - the global route stage's timing repair did not converge on run E (-436.8 ps before it, no step in 35 minutes),
   nor on run D; it did on run C at overflow 2;
 - 272 port registers lie over the 58.8 ps window at SS after run E's tree, behind copies of the ingress input gate
