@@ -38,11 +38,17 @@ estimate_parasitics -global_routing
 # length, which the placement estimates do not see. Repair runs in the router's incremental mode, so that each
 # net it changes is routed again. A second round mends the paths whose nets that reroute sent round a crowded
 # edge.
+# global_route sets the router's congestion iterations on every call, to 50 unless given, and the incremental
+# router runs them at each parasitics update of the repair, over every overflowing gcell: with a few hundred of
+# them each update took minutes and the repair made no step in 35 minutes (runs D and E, and 434 overflow on
+# c72c635, where a stack sample showed the repair inside the router's congestion iterations). The incremental
+# start takes one iteration, so that an update only routes the changed nets, and the end takes the first route's
+# ten to clean up after them.
 for {set round 0} {$round < 2} {incr round} {
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -congestion_iterations 1
     repair_timing -setup -skip_buffer_removal -repair_tns 10 -max_passes 100
     detailed_placement
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_iterations 10
     estimate_parasitics -global_routing
 }
 save_stage 7_grt
