@@ -28,8 +28,21 @@ foreach net [[ord::get_db_block] getNets] {
 
 # global route
 # The route is kept when it overflows, so that the map can be read; the overflow is reported by layer.
-global_route -congestion_iterations 10 -congestion_report_file $design(reports)/7_grt_congestion.rpt \
-    -allow_congestion -verbose
+set congestion_report $design(reports)/7_grt_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations 10 -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# the overflow, summed from the congestion report, which the router writes only when the route overflows
+set overflow 0
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set text [read $channel]
+    close $channel
+    set entries [regexp -all {violation type:} $text]
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} $text] { incr overflow $count }
+    if {$entries && !$overflow} { error "global route: no overflow figure read from $entries entries of $congestion_report" }
+}
+puts "global route: overflow $overflow"
 
 estimate_parasitics -global_routing
 
@@ -40,11 +53,17 @@ estimate_parasitics -global_routing
 # edge.
 # global_route sets the router's congestion iterations on every call, to 50 unless given, and the incremental
 # router runs them at each parasitics update of the repair, over every overflowing gcell: with a few hundred of
-# them each update took minutes and the repair made no step in 35 minutes (runs D and E, and 434 overflow on
-# c72c635, where a stack sample showed the repair inside the router's congestion iterations). The incremental
+# them the repair made no step in 35 minutes (runs D and E), and on c72c635, at 434 overflow, a stack sample found
+# it inside the router's congestion iterations. The incremental
 # start takes one iteration, so that an update only routes the changed nets, and the end takes the first route's
 # ten to clean up after them.
-for {set round 0} {$round < 2} {incr round} {
+# On an overflowing route even one iteration per update keeps the repair inside the router (stack samples ten
+# minutes into it on c72c635, at 434 overflow, found it in the router's update each time, before its first step), and the detours that it
+# would repair are the router's to resolve. Above 50 the stage keeps the route unrepaired and the ECO stage
+# repairs setup on the routed parasitics; runs B and C repaired here at 14 and 2.
+set repair_rounds [expr {$overflow <= 50 ? 2 : 0}]
+if {!$repair_rounds} { puts "global route: overflow $overflow over 50, setup repair left to the ECO stage" }
+for {set round 0} {$round < $repair_rounds} {incr round} {
     global_route -start_incremental -allow_congestion -congestion_iterations 1
     repair_timing -setup -skip_buffer_removal -repair_tns 10 -max_passes 100
     detailed_placement
