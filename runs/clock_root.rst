@@ -208,3 +208,70 @@ buffers, so the probe alone does not settle the stage.
 The trials ran at 6 to 8 threads beside each other. ``make`` at its default of 8 threads rebuilt the kept
 floorplan's placement with the same figures as the trial's at 7 threads (4_gpl -148.9 ps, TNS -42.56 ns,
 138,207 cells; 5_place +2.9 ps).
+
+Run F: the 30 um P channels through the tree and global route
+-------------------------------------------------------------
+
+Run F is ``make final`` at 8 threads on commit 4c254e7 (the floorplan, RTL and stages up to the tree of
+c72c635, and the global route stage of 4c254e7), built from an empty build folder on a new machine. Synthesis,
+global placement and placement gave the same figures as the 8-thread build of c72c635 recorded above (4_gpl
+-148.9 ps, TNS -42.56 ns, 138,207 cells; 5_place +2.9 ps), so a placement at a fixed thread count repeats across
+machines. ``make check-floorplan`` on 5_place passes its 13 rules, utilization 49.5% against 40 to 52%.
+
+The tree stage (2,387 s) split 81 gates into 1,115 copies of at most 24 registers and kept two whole for their
+enables' slack (66 and 102 ps). Memory leads on the register mean are 77.5 to 126.0 ps at FF and 133.9 to 228.1
+ps at SS, with 15 delay buffers on memories that led by more than 130 ps; the worst hold slack at a memory input
+is 46.8 ps at FF (143.5 at SS), with no hold cell on a memory input. The port step took the port registers over
+the 58.8 ps window at SS from 153 to 68 (0 at FF before and after); the 68 sit behind copies of the ingress input
+gate ``_194028_``, whose enables spare -95 to -35 ps and so cannot take an earlier clock. Hold repair added
+5,931 cells (run E 9,112). 6_cts reads -20.5 ps, TNS -0.19 ns, 152,395 cells.
+
+The global route overflows by 434 in the router's table (M2 141, M4 153, M6 134, M3 1, M5 2, M7 3), 401 by the
+congestion report's sum, against 68 on the probe of the placement and run E's 339; all but one of the report's
+entries are horizontal, at most 3 a gcell. By 20 um tile the overflow sits in three places
+(runs/img/run_f_grt.png): the CPL VC1 channel just east of its west column's pin edge, x 240 to 280 and y 40 to
+80 um (194); the P VC1 block, in its channel near both pin edges and over the west column's pin edge (about 100);
+and the P VC0 channel near its east column's pin edge, x 160 to 180 and y 160 to 200 (72). The cell density in
+the channels after the tree follows the same order::
+
+   channel (whole height of the block)     cells    cell area (um2)   density
+   CPL VC1 (south)                          7,084     1,097.3          44.1%
+   P VC1 (south)                            8,397     1,143.5          39.8%
+   CPL VC0 (north)                          5,708       868.7          34.9%
+   P VC0 (north)                            6,789       878.0          30.6%
+   NP VC1, NP VC0 (lower bank's height)     1,562, 991  182.5, 112.5   19.5%, 12.0%
+   spine (x 2 to 311)                      58,057     8,738.7          41.8%
+
+Before repair the global route reads -282.3 ps, TNS -101.6 ns, 2,426 endpoints. The worst path runs from
+``u_q_np1.select_hdr`` through a chain of eight wire buffers and the read engine's select logic to
+``u_read_engine.select_data[325]``: 1.38 ns of data path, of which an OR3x4 at 374 ps of slew on a 120 ps wire
+and a wire buffer at 231 ps of slew on a 77 ps wire, against a launch clock 22 ps later than the capture clock.
+
+The stage's repair did not start its first step in 10 minutes. A stack sample found it in the router's update of
+the changed nets, inside the congestion iterations: ``global_route -start_incremental`` sets those iterations to
+the command's default of 50 unless given, and the incremental router runs them over every overflowing gcell at
+each parasitics update. With one iteration (ccf7d84) a stack sample seven minutes into the repair found it there
+still, before its first step. Since 4c254e7 the stage sums the overflow from the congestion report and repairs
+only at 50 or less (runs B and C repaired at 14 and 2); above it the route is saved unrepaired, in 26 minutes,
+and the ECO stage repairs setup on the routed parasitics. Run F's global route went to the router so.
+
+What fills the channels was read on 6_cts by the root net of each wire buffer that repair placed there (the net
+before the chain of wire buffers that repair_design made on it)::
+
+   channel        wire buffers   largest root nets
+   P VC1          2,633          1,426 on u_q_p1.ram_wdata (P VC1's write data), 256 on u_ingress.wr_data_vc1,
+                                 255 on u_read_engine.chain_p1, 250 on u_read_engine.chain_np1, 184 on
+                                 u_q_np1.hdr_wdata
+   CPL VC1        906            657 on u_read_engine.channel1 (the VC1 read chain's output), 126 on
+                                 u_ingress.wr_data_vc1, 52 on u_read_engine.chain_p1
+   P VC0          1,424          468 on u_read_engine.chain_np0, 207 on u_read_engine.chain_p0, 169 on
+                                 u_ingress.wr_data_vc0
+   CPL VC0        320            157 on u_read_engine.channel0
+
+So the most crowded channels carry, besides their own queue's cells, the repair buffers of long nets that pass
+through them: in P VC1, nearly three buffers on each of its write-data nets, which run some 95 um from the spine
+to the lower bank, and the NP VC1 read chain and header write data; in CPL VC1, the VC1 read chain's output on
+its way to the spine. repair_design estimates every signal wire at the platform's single signal RC (32 ohm and
+0.173 fF a micron, an average over the layers), where a long vertical net in a channel can take M5 or M7 at 19
+and 13 ohm a micron. Whether estimates by direction and layer would spare those buffers, and whether the write data
+should drop from the spine into each bank without a chain of buffers, has not been tried.
