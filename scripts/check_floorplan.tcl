@@ -32,7 +32,14 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-result utilization [expr {$utilization >= 40.0 && $utilization <= 52.0}] [format "%.1f%% (40 to 52)" $utilization]
+# The bound holds the placed design to the specification's starting utilization of 46%. The tree, hold and
+# repair cells of the later stages add to it, so on a later database (UTILIZATION=report) the figure is printed
+# and not judged.
+if {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) eq "report"} {
+    puts [format "%-4s %-22s %s" INFO utilization [format "%.1f%% (judged on the placed database)" $utilization]]
+} else {
+    result utilization [expr {$utilization >= 40.0 && $utilization <= 52.0}] [format "%.1f%% (40 to 52)" $utilization]
+}
 
 # memories: 20 of them, orientation by column, bank 0 below bank 1, VC0 north, NP west of P west of CPL
 set count 0

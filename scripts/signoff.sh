@@ -64,7 +64,9 @@ record gated_share $? "$logs/gated_share.log"
 make check-power THREADS="$threads" > "$logs/power_ratio.log" 2>&1
 record idle_power_ratio $? "$logs/power_ratio.log"
 
-make check-floorplan JUDGED=10_final > "$logs/floorplan.log" 2>&1
+# utilization on the placed database, which its bound is for, and every other rule on the final one
+{ make check-floorplan JUDGED=5_place && make check-floorplan JUDGED=10_final UTILIZATION=report; } \
+  > "$logs/floorplan.log" 2>&1
 record floorplan $? "$logs/floorplan.log"
 
 # the abstract's pin access and the models against the flat timing, each check also seen to fail
