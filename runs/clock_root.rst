@@ -273,5 +273,11 @@ through them: in P VC1, nearly three buffers on each of its write-data nets, whi
 to the lower bank, and the NP VC1 read chain and header write data; in CPL VC1, the VC1 read chain's output on
 its way to the spine. repair_design estimates every signal wire at the platform's single signal RC (32 ohm and
 0.173 fF a micron, an average over the layers), where a long vertical net in a channel can take M5 or M7 at 19
-and 13 ohm a micron. Whether estimates by direction and layer would spare those buffers, and whether the write data
-should drop from the spine into each bank without a chain of buffers, has not been tried.
+and 13 ohm a micron. A write-data net shows the pattern: ``u_q_p1.ram_wdata[0]`` is driven by an AOI21x1 in the spine at
+(133.1, 104.5) um and reaches bank 0's pin through a BUFx3 and four BUFx2 at about 20 um steps down the channel
+(y 100.7, 78.6, 59.9, 38.6 and 20.5 um); ``[300]`` takes three. The repair at global placement inserted 19,799
+buffers in 8,719 nets for 8,755 slew violations against the flow's 150 ps. On the global route the write-data
+root nets of P VC1 lie mostly on M2 and M3 (5,896 of 10,452 um of guides), so the single RC is not far off for
+them, and a chain of buffers every 20 um on a 100 um net is more than that RC alone explains; why repair spaces
+them so has not been traced. Whether fewer, stronger repeaters or the write data dropping from the spine into
+each bank without a chain would clear the channels has not been tried.

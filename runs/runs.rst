@@ -548,3 +548,13 @@ in once the clock tree and routing exist.
      - not run
      -
      - clock_root
+   * - 30 um P channels through the tree and global route, run F (new machine, empty build)
+     - c72c635 with the global route stage of 4c254e7
+     - 7_grt (unrepaired above 50 overflow)
+     - +2.9 (5_place); -20.5 (6_cts); -282.3 (global route)
+     - -0.19 (6_cts); -101.6 (global route)
+     - 5,931 hold cells; memory lead 77.5 to 126.0 ps at FF; 68 port registers over 58.8 ps at SS
+     - 434 (M2 141, M4 153, M6 134)
+     - route running
+     -
+     - clock_root
