@@ -281,3 +281,37 @@ root nets of P VC1 lie mostly on M2 and M3 (5,896 of 10,452 um of guides), so th
 them, and a chain of buffers every 20 um on a 100 um net is more than that RC alone explains; why repair spaces
 them so has not been traced. Whether fewer, stronger repeaters or the write data dropping from the spine into
 each bank without a chain would clear the channels has not been tried.
+
+Run F's detailed route (``make final`` at 8 threads, started at once after the global route) took 76 minutes for
+its first router iteration, beside a trial at 7 threads, and left 174,894 markers (run B: 68,376 after 38
+minutes), mostly eolKeepOut and shorts on M2, M3 and M4 (30,972, 15,494 and 21,437 eolKeepOut; 18,207, 8,874
+and 8,858 shorts); peak memory 40.0 GB. Its second iteration stood at 146,306 markers at 60%, about 60 minutes
+in, where the route was stopped to free the cores for the trial below. A global route that overflows by
+434 is not one that the router can finish in a session; the overflow has to come down first.
+
+Wire-buffer chains cut back (trial)
+-----------------------------------
+
+The chains of wire buffers in the channels (above) come from repair_design itself, not from the slew limit:
+with the 2,256 wire buffers on P VC1's 512 write-data nets removed from run F's placement, repair at the same
+150 ps limit put 2,675 back, and at 260 ps 858. A trial with the change of 9434429 cuts every chain of single-load
+wire buffers back to its first buffer after the repair at global placement, then repairs again where the slew
+is over. At 7 threads on c72c635's floorplan::
+
+   stage                      run F (8 threads)                  chains cut back (7 threads)
+   global placement repair    19,799 buffers in 8,719 nets       the same, then 7,424 removed from 4,427 chains
+                                                                 and 523 put back for 342 slew violations
+   4_gpl                      -148.9 ps, TNS -42.56 ns,          -136.3 ps, TNS -33.24 ns, 131,306 cells
+                              138,207 cells
+   5_place                    +2.9 ps, 138,213 cells             -0.0 ps, 131,314 cells
+   global route of 5_place    68                                 36 (M2 17, M4 8, M6 11)
+   (probe, no tree)
+   6_cts                      -20.5 ps, TNS -0.19 ns,            -20.5 ps, TNS -0.33 ns, 145,554 cells,
+                              152,395 cells, 5,931 hold cells,   5,923 hold cells, 68 port registers over
+                              68 port registers over at SS       at SS, leads 77.4 to 125.9 ps at FF
+
+In the P VC1 channel the placement holds 6,513 cells (939.6 um2) against 7,991 (1,055.1 um2) in run F's, in the
+CPL VC1 channel 6,307 against 6,579. The change is kept (9434429): the same placement with 6,900 fewer cells, 12.6
+ps better at global placement, and half the overflow on the probe. Its early sign-off and floorplan rules on
+4_gpl pass, as CI runs them. The trial's global route after the tree, at 7 threads beside run F's route, had not
+reported its overflow when this record was written; the tree and global route of this commit are the next runs.

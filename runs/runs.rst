@@ -555,6 +555,16 @@ in once the clock tree and routing exist.
      - -0.19 (6_cts); -101.6 (global route)
      - 5,931 hold cells; memory lead 77.5 to 126.0 ps at FF; 68 port registers over 58.8 ps at SS
      - 434 (M2 141, M4 153, M6 134)
-     - route running
+     - 174,894 router markers after the first iteration; stopped in the second (146,306 at 60%)
+     -
+     - clock_root
+   * - repair-buffer chains cut back at global placement (trial, 7 threads)
+     - 9434429 (the change, on c72c635)
+     - 6_cts; global route not reported
+     - -136.3 (4_gpl); -0.0 (5_place); -20.5 (6_cts)
+     - -33.24 (4_gpl); -0.33 (6_cts)
+     - 5,923 hold cells; memory lead 77.4 to 125.9 ps at FF; 68 port registers over 58.8 ps at SS
+     - 36 on a global route of 5_place (run F 68)
+     - not run
      -
      - clock_root

@@ -23,7 +23,10 @@ has been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B
 unit gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst).
 Run F is the design of this commit's floorplan, RTL and stages up to the tree (c72c635), built from an empty
 build folder with the global route stage of 4c254e7, through the tree to global route, where it overflows by 434
-(runs/clock_root.rst); its detailed route was running at this commit.
+(runs/clock_root.rst); its detailed route left 174,894 markers after the first router iteration (run B: 68,376)
+and was stopped in the second. This commit adds one change to global placement, not yet taken through the tree
+and global route: chains of repair buffers are cut back to their first buffer (6,900 fewer cells, half the
+overflow on a global route of the placement).
 
 - Run F (runs/clock_root.rst): placement repeats exactly on a new machine at 8 threads (5_place +2.9 ps); the
   tree stage ends at -20.5 ps (TNS -0.19 ns) with 5,931 hold cells, memory leads 77.5 to 126.0 ps at FF, and 68
@@ -34,7 +37,14 @@ build folder with the global route stage of 4c254e7, through the tree to global 
   congestion iterations, which `global_route` resets to 50 at each call; the stage now repairs only at an overflow
   of 50 or less and otherwise leaves setup to the ECO stage. The crowded channels hold chains of repair buffers
   on long nets that pass through them: 2,633 wire buffers in the P VC1 channel, 1,426 of them on P VC1's write
-  data at 4.4 a net and 25 to 45 ps of slew against the 150 ps limit.
+  data at 4.4 a net and 25 to 45 ps of slew against the 150 ps limit. Its detailed route took 76 minutes for the
+  first iteration and left 174,894 markers, mostly end-of-line keep-out and shorts on M2 to M4; the overflow has
+  to come down before a route can end.
+- Wire-buffer chains (runs/clock_root.rst): repair_design buffers a weak driver's long net at the driver's own
+  spacing and puts the same chains back when they are removed, so global placement now cuts each chain of
+  single-load wire buffers back to its first buffer and repairs again (9434429). On the same floorplan: 7,424
+  buffers removed and 523 put back, 4_gpl -136.3 ps against -148.9 ps, 131,314 cells placed against 138,213,
+  and 36 overflow on a global route of the placement against 68; after the tree -20.5 ps with 145,554 cells.
 - Run E and three floorplan trials (runs/clock_root.rst): with the read-data regions the tree stage ends at
   -16.2 ps (TNS -0.15 ns), memory leads 77.6 to 129.7 ps at FF, 9,112 hold buffers, and 272 port registers over
   the 58.8 ps window at SS behind copies of the ingress input gate whose enables cannot spare a move. Global route
@@ -101,19 +111,19 @@ root and the gap between banks; runs C and D stop at global route.
 | RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.63%, 99.09% | signoff --only coverage | 5c0498a |
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0); placed netlist equal to synthesis and RTL on 5c0498a | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); 5c0498a |
-| Setup at SS, `func`, after placement | met | +2.9 ps | 5_place, run F | c72c635 |
+| Setup at SS, `func`, after placement | met | -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, chain trial; run F | 9434429 (the trial's change on c72c635); c72c635 |
 | Setup at SS, `func`, after the clock tree | met | -20.5 ps (TNS -0.19 ns) in run F; -16.2 ps (TNS -0.15 ns) in run E | 6_cts, run F; run E | c72c635; d608dba |
 | Setup at SS, `func`, after global route | within 5% of the period | -282.3 ps (TNS -101.6 ns) in run F, unrepaired: above an overflow of 50 the stage leaves setup to the ECO stage, since its repair sat in the incremental router on runs D, E and F; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run F; run C | c72c635 with the global route stage of 4c254e7; 9ca2fb4 |
 | Hold at the 5,280 memory inputs (DR-12) | met | +143.5 ps at SS and +46.8 ps at FF after the tree, no hold cell on a memory input | 6_cts, run F | c72c635 |
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 77.5 to 126.0 ps after the tree in run F; 77.6 to 129.7 ps in run E | 6_cts, run F; run E | c72c635; d608dba |
 | Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 68 over at SS (153 before the port step; copies of the ingress input gate whose enables spare -95 to -35 ps), 0 at FF after the tree in run F; 272 and 0 in run E; 0 and 0 in run D | 6_cts, run F; run E; run D | c72c635; d608dba; e2626ba |
-| Standard cells (planned size, corrected to the measured counts) | the specification's measured count | 138,213 placed and 152,395 after the clock tree (run F); 146,308 routed (third pass) | 5_place, 6_cts; 10_final | c72c635; 7b79f1b (clean checkout) |
+| Standard cells (planned size, corrected to the measured counts) | the specification's measured count | 131,314 placed and 145,554 after the clock tree with the repair-buffer chains cut back; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, chain trial; run F; 10_final | 9434429; c72c635; 7b79f1b (clean checkout) |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 116,255 | 1_synth | 5c0498a |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 99.6% (21,723 of 21,820) on the synthesized netlist | gated_share.py | 5c0498a |
 | Global route overflow | 0 | 434 in run F (M2 141, M4 153, M6 134: the CPL VC1 channel beside its west column's pin edge, the P VC1 block, the P VC0 channel); 339 in run E; 2 in run C | 7_grt | c72c635; d608dba; 9ca2fb4 |
-| Detailed route markers | 0 | 12 after 25 router iterations, 8 at the bank boundary pins | 8_route, run B | 7ea58d1 |
+| Detailed route markers | 0 | 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route, run F; run B | c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
 | Port registers within 5% of the cycle of the `clk` mean, routed | every corner | not read on run B (its check had not ended at this commit); 111 of 1,151 over at SS on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
@@ -166,8 +176,8 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- the design of this commit has been taken through the tree and global route (run F) but not yet routed to its
-  end: its detailed route, the ECO stage with the 260 ps slew target, the final views and a whole `make signoff
+- the design of this commit has been taken through placement and the tree (the chain trial) but not yet through
+  global route, and no layout of it is routed: its global route, detailed route, the ECO stage with the 260 ps slew target, the final views and a whole `make signoff
   RECORD=1` from a clean checkout are the next runs (about 2 h 30 min for the route at 8 threads and 40 GB, then
   the ECO stage, then the sign-off's few hours);
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
@@ -177,7 +187,9 @@ Open (each miss with a figure also stands in signoff/pending):
   placed database), in the CPL VC1 channel beside its west column's pin edge, in the P VC1 block and in the P VC0
   channel, which hold the repair buffers of long nets that pass through them (runs/clock_root.rst); run E (26 um P
   channels) had 339, run D 1,112 and run C 2; the global route stage repairs setup only at 50 or less, so run F's
-  setup (-282.3 ps on global-route parasitics) is left to the ECO stage;
+  setup (-282.3 ps on global-route parasitics) is left to the ECO stage; run F's detailed route left 174,894
+  markers after its first iteration and was stopped; cutting the repair-buffer chains (this commit) halves the
+  overflow on the placement's global route (36 against 68), and has not been judged after the tree;
 - 68 port registers lie over the 58.8 ps window at SS after run F's tree (272 in run E), behind copies of the
   ingress input gate whose enables cannot spare a move (run D had none);
 - the idle-to-full power ratio has been read on run B's route without the ECO stage only (3.0%, summed from the power check's instance tables, not yet by `make check-power`); the hand-off figure comes from the closing run;
