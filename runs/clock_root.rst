@@ -314,5 +314,6 @@ In the P VC1 channel the placement holds 6,513 cells (939.6 um2) against 7,991 (
 CPL VC1 channel 6,307 against 6,579. The change is kept (9434429): the same placement with 6,900 fewer cells, 12.6
 ps better at global placement, and half the overflow on the probe (runs/img/chain_cut_place.png: what is left
 sits in the CPL VC1 channel beside its west column, as in run F). Its early sign-off and floorplan rules on
-4_gpl pass, as CI runs them. The trial's global route after the tree, at 7 threads beside run F's route, had not
-reported its overflow when this record was written; the tree and global route of this commit are the next runs.
+4_gpl pass, as CI runs them. The trial's global route after the tree, at 7 threads beside run F's route, was stopped
+by the machine's memory guard before it reported its overflow, when run F's route reached 40 GB; the global route
+of this commit after the tree is the next run.

@@ -560,7 +560,7 @@ in once the clock tree and routing exist.
      - clock_root
    * - repair-buffer chains cut back at global placement (trial, 7 threads)
      - 9434429 (the change, on c72c635)
-     - 6_cts; global route not reported
+     - 6_cts; its global route stopped for memory before reporting
      - -136.3 (4_gpl); -0.0 (5_place); -20.5 (6_cts)
      - -33.24 (4_gpl); -0.33 (6_cts)
      - 5,923 hold cells; memory lead 77.4 to 125.9 ps at FF; 68 port registers over 58.8 ps at SS
