@@ -124,6 +124,12 @@ if {!$ingress_cells} { error "floorplan: no ingress cell found for its region" }
 # NP VC1's first loads in the P VC1 channel and P VC1's west of the P block, and both sets of nets crossed the
 # P VC1 memory column each way (global route overflow 1,112 against 2 in run C). A load that also reads another
 # block's memory stays free, and the regions go with the ingress region after global placement.
+# Global placement keeps every other cell out of a region, so a region that spans the channel between its pin
+# edges leaves the rest of the channel's cells two 2 um strips beside the memories: placement could not spread
+# them there, and the cells stood at 80 to 120% density on each pin edge with the channel's middle empty
+# (runs/placement_convergence.rst). Each region is a band of $read_band um down the channel's middle, where the
+# read data of both columns meets, and the channel's other cells have the rest.
+set read_band 6.0
 set read_loads 0
 foreach class {np p cpl} {
     foreach vc {0 1} {
@@ -145,9 +151,10 @@ foreach class {np p cpl} {
             set bottom [expr {min($bottom, [$box yMin])}]
             set top [expr {max($top, [$box yMax])}]
         }
-        set keepout [dbu 2.0]
+        set centre [expr {($lo_right + $hi_left) / 2}]
+        set half [dbu [expr {$read_band / 2}]]
         set region [odb::dbRegion_create $block read_${class}${vc}]
-        odb::dbBox_create $region [expr {$lo_right + $keepout}] $bottom [expr {$hi_left - $keepout}] $top
+        odb::dbBox_create $region [expr {$centre - $half}] $bottom [expr {$centre + $half}] $top
         set group [odb::dbGroup_create $region read_${class}${vc}]
         foreach memory $memories {
             foreach pin [$memory getITerms] {

@@ -4,8 +4,13 @@ load_stage 3_pdn
 # global placement
 # Timing-driven mode spent over 20 minutes in its resizer passes on 100,000 cells, so placement here is by
 # wirelength and the timing repair follows on the legal placement.
+# At the placer's default step (-max_phi_coef 1.05) the top level diverged near iteration 350 (HPWL +20% in ten
+# iterations) and the placer went back to its snapshot of iteration 292, whose overflow was 0.55 against the 0.10
+# target: the cells stayed in clumps, and legalization packed them at 80 to 120% density along the memory pin
+# edges, where the global route overflowed (runs/placement_convergence.rst). A smaller step converges (overflow
+# 0.10 after about 1,100 iterations, some 7 minutes at 4 threads).
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -max_phi_coef 1.02
 
 # The ingress region has guided global placement. Repair buffers join no group and the legalizer would keep them
 # out of it, so the region goes before any buffer is added.

@@ -568,3 +568,23 @@ in once the clock tree and routing exist.
      - not run
      -
      - clock_root
+   * - the chain trial's global route after the tree (7 threads)
+     - 9434429's flow, global route stage of 4c254e7
+     - 7_grt (unrepaired above 50 overflow)
+     - -413.9 (global route)
+     - -145.3 (global route)
+     -
+     - 148 (layer table M2 42, M4 53, M6 69, M5 1)
+     - not run
+     -
+     - placement_convergence
+   * - placement probes: converging step, read regions as they were, removed, or 6 um bands (4 threads)
+     - 012f00c with one change each; the bands kept
+     - 5_place, global route probe
+     - -293.0, -209.9, -185.7 (4_gpl); +0.1, +0.7, +1.4 (5_place)
+     - -39.77, -42.24, -26.14 (4_gpl)
+     -
+     - not run; 31; 2
+     - not run
+     -
+     - placement_convergence
