@@ -86,3 +86,44 @@ coloured by unit, the probe's overflow in yellow).
 
 The change (D) goes into the flow: the read regions become 6 um bands at the channel's centre (flow/floorplan.tcl)
 and global placement takes the smaller step (flow/global_place.tcl).
+
+Run G: the bands through the tree and global route
+--------------------------------------------------
+
+Run G is commit b891f4a built by make at 8 threads in the build folder of run F (synthesis unchanged, every
+stage from the floorplan on run again). Figures from the stage logs::
+
+   4_gpl                                   -185.7 ps, TNS -26.14 ns, 131,851 cells (probe D's figures exactly);
+                                           4,140 chains of wire buffers, 6,038 buffers behind their first removed;
+                                           gpl stage 955 s
+   5_place                                 +1.4 ps, 131,859 cells
+   floorplan rules and early sign-off      13 of 13 rules pass on 4_gpl at 49.0%; early sign-off 5 passed
+   on 4_gpl, make test-checks              (SIGNOFF PARTIAL, as in CI); test-checks 35 PASS
+   tree stage                              3,413 s; 81 gates split into 1,115 copies, 56 unit gates kept whole
+   register latency after hold repair      SS mean 657.5 ps (561.8 to 786.1), FF mean 369.8 ps (316.0 to 429.7)
+   memory lead at FF                       70.3 to 114.5 ps; worst hold at the memory inputs SS +109.3, FF +17.9 ps
+   aclk register mean less clk             +50.2 ps at SS, +1.5 ps at FF (after hold repair)
+   port registers over 58.8 ps at SS       479 before the port step, 272 after (-29.7 to 83.6 ps); FF 0 and 0
+   hold repair                             5,550 cells (worst -158.3 ps before it, 1,731 endpoints)
+   6_cts                                   -79.4 ps, TNS -12.70 ns, 145,326 cells
+   global route after the tree             overflow 3 by the stage's sum of the congestion report (layer table:
+                                           M2 1, M4 2, M5 1, M6 2, total 6), 2,539,254 um of wire, 14 min 13 s;
+                                           three gcells, beside the P VC1 west column (x 100 to 140, y 20 to 80)
+   setup on global-route parasitics        -149.3 ps, TNS -77.1 ns, 1,649 endpoints, before the stage's repair
+
+So the overflow after the tree falls from 434 (run F) and 148 (the chain trial) to 3, under the stage's bar of
+50, and the stage's setup repair ran for the first time since run C. Channel profiles on 6_cts::
+
+   P VC0    0 83 76 67 64 56 28  6 25 52 60 62 61 57  0
+   P VC1    0 57 51 54 47 39 25  4 25 43 52 59 62 54  0
+   CPL VC1  0 63 53 63 52 23  4 13 52 52 56 40  0
+   CPL VC0  0 55 58 59 62 43 13 25 48 60 61 42  0
+
+The picture (runs/img/run_g_grt.png) is 6_cts with the global route's three overflowing gcells in yellow.
+
+What got worse against the chain trial, not yet traced: setup after the tree (-79.4 against -20.5 ps; the worst
+path runs from ``u_read_engine.release_beats[1]``, clocked 845 ps after the edge behind a group buffer, through
+the room arithmetic to ``u_ingress.room[0]`` in the west, about 900 ps of data path with a chain of BUFx12f wire
+buffers), the port registers over the window at SS after the port step (272 against 68, again behind copies of
+the ingress input gate ``_194028_``, left 52.6 to 73.6 ps late with enables sparing -28.8 to +25.8 ps), and the
+register skew at SS (224.3 against 178.7 ps).

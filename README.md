@@ -21,12 +21,20 @@ Not signed off. The last whole sign-off run is the third pass, `make signoff` fr
 7b79f1b (runs/third_pass.rst), with the route capped at two router iterations. Since then each of its findings
 has been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B, on the 26 um channels and the
 unit gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst).
-Run F is the design of this commit's floorplan, RTL and stages up to the tree (c72c635), built from an empty
-build folder with the global route stage of 4c254e7, through the tree to global route, where it overflows by 434
-(runs/clock_root.rst); its detailed route left 174,894 markers after the first router iteration (run B: 68,376)
-and was stopped in the second. This commit adds one change to global placement, not yet taken through the tree
-and global route: chains of repair buffers are cut back to their first buffer (6,900 fewer cells, half the
-overflow on a global route of the placement).
+Run G is this commit's design and stages (b891f4a), built by make at 8 threads through the tree and global
+route (runs/placement_convergence.rst): global placement now converges, and the read-data regions are 6 um bands
+down the channels' middles, so the global route after the tree overflows by 3 (run F: 434). No layout of this
+floorplan has been routed yet; the full route is the next run.
+
+- Run G (runs/placement_convergence.rst): global placement had diverged at the placer's default step and gone
+  back to a snapshot whose overflow was 0.55 against the 0.10 target, and the read-data regions, which spanned
+  each channel, kept the channel's other cells in two strips on the memory pin edges: legalization packed them
+  at 80 to 120% density there, and that is where runs E and F and the chain trial overflowed. With a smaller step
+  (`-max_phi_coef` 1.02, about 1,100 iterations) and 6 um bands, a global route of the placement overflows by 2
+  (36 before) and the one after the tree by 3 (M2 1, M4 2, M5 1, M6 2). Placement -185.7 ps at 4_gpl and +1.4 ps
+  at 5_place; after the tree -79.4 ps (TNS -12.7 ns), 5,550 hold cells, memory leads 70.3 to 114.5 ps at FF, and
+  272 port registers over the 58.8 ps window at SS behind copies of the ingress input gate; setup on global-route
+  parasitics -149.3 ps (TNS -77.1 ns) before the stage's repair.
 
 - Run F (runs/clock_root.rst): placement repeats exactly on a new machine at 8 threads (5_place +2.9 ps); the
   tree stage ends at -20.5 ps (TNS -0.19 ns) with 5,931 hold cells, memory leads 77.5 to 126.0 ps at FF, and 68
@@ -111,18 +119,18 @@ root and the gap between banks; runs C and D stop at global route.
 | RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.63%, 99.09% | signoff --only coverage | 5c0498a |
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0); placed netlist equal to synthesis and RTL on 5c0498a | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); 5c0498a |
-| Setup at SS, `func`, after placement | met | -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, chain trial; run F | 9434429 (the trial's change on c72c635); c72c635 |
-| Setup at SS, `func`, after the clock tree | met | -20.5 ps (TNS -0.19 ns) in run F; -16.2 ps (TNS -0.15 ns) in run E | 6_cts, run F; run E | c72c635; d608dba |
+| Setup at SS, `func`, after placement | met | +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run G; chain trial; run F | b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
+| Setup at SS, `func`, after the clock tree | met | -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run G; run F | b891f4a; c72c635 |
 | Setup at SS, `func`, after global route | within 5% of the period | -282.3 ps (TNS -101.6 ns) in run F, unrepaired: above an overflow of 50 the stage leaves setup to the ECO stage, since its repair sat in the incremental router on runs D, E and F; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run F; run C | c72c635 with the global route stage of 4c254e7; 9ca2fb4 |
-| Hold at the 5,280 memory inputs (DR-12) | met | +143.5 ps at SS and +46.8 ps at FF after the tree, no hold cell on a memory input | 6_cts, run F | c72c635 |
-| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 77.5 to 126.0 ps after the tree in run F; 77.6 to 129.7 ps in run E | 6_cts, run F; run E | c72c635; d608dba |
-| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 68 over at SS (153 before the port step; copies of the ingress input gate whose enables spare -95 to -35 ps), 0 at FF after the tree in run F; 272 and 0 in run E; 0 and 0 in run D | 6_cts, run F; run E; run D | c72c635; d608dba; e2626ba |
-| Standard cells (planned size, corrected to the measured counts) | the specification's measured count | 131,314 placed and 145,554 after the clock tree with the repair-buffer chains cut back; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, chain trial; run F; 10_final | 9434429; c72c635; 7b79f1b (clean checkout) |
+| Hold at the 5,280 memory inputs (DR-12) | met | +109.3 ps at SS and +17.9 ps at FF after the tree, no hold cell on a memory input | 6_cts, run G | b891f4a |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 70.3 to 114.5 ps after the tree in run G; 77.5 to 126.0 ps in run F | 6_cts, run G; run F | b891f4a; c72c635 |
+| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run G; run F; run D | b891f4a; c72c635; e2626ba |
+| Standard cells (planned size, corrected to the measured counts) | the specification's measured count | 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run G; run F; 10_final | b891f4a; c72c635; 7b79f1b (clean checkout) |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 116,255 | 1_synth | 5c0498a |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 99.6% (21,723 of 21,820) on the synthesized netlist | gated_share.py | 5c0498a |
-| Global route overflow | 0 | 434 in run F (M2 141, M4 153, M6 134: the CPL VC1 channel beside its west column's pin edge, the P VC1 block, the P VC0 channel); 339 in run E; 2 in run C | 7_grt | c72c635; d608dba; 9ca2fb4 |
+| Global route overflow | 0 | 3 after the tree in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt | b891f4a; c72c635; 9ca2fb4 |
 | Detailed route markers | 0 | 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route, run F; run B | c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
@@ -133,7 +141,7 @@ root and the gap between banks; runs C and D stop at global route.
 | Idle-to-full-load power, standard cells | at most 15% | 3.0% (1.90 of 63.18 mW; idle clock network 1.75 mW), summed from the power check's instance tables of both windows, since the full window's report had not been written at this commit; 17.5% on the third pass | power_ratio.py on the full and idle power runs of run B's final database | 7ea58d1 |
 | Scan shift through the 16 chains of the final netlist | every chain | 16 of 16 | scan_shift.py on 10_final.v | 7b79f1b (clean checkout) |
 | Four-state control outputs after reset | known | 16 control output bits known 110 cycles after reset | four_state.py | 5c0498a |
-| Utilization of the placed database (floorplan rules) | 40 to 52% | 49.5% (all 13 floorplan rules pass); on the final database the figure is reported, not judged (52.4% on run B without the ECO stage) | check_floorplan.tcl on run F's 5_place | c72c635 |
+| Utilization of the placed database (floorplan rules) | 40 to 52% | 49.0% on run G's 4_gpl (all 13 floorplan rules pass, as CI runs them); 49.5% on run F's 5_place; on the final database the figure is reported, not judged (52.4% on run B without the ECO stage) | check_floorplan.tcl on run G's 4_gpl; run F's 5_place | b891f4a; c72c635 |
 | Routing (sign-off's own check) | clean | not read on run B (its check had not ended at this commit; the router's own count is 12 markers); 4 of 50 items on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
 | DRC | clean | clean on 214 of 1,066 windows (3 of 4 items; the fourth was the stale pending row) | signoff --only on run B's final database | 7ea58d1 |
 | LVS | clean | clean (7 of 8 items; the eighth was the stale pending row) | signoff --only on run B's final database | 7ea58d1 |
@@ -176,22 +184,20 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- the design of this commit has been taken through placement and the tree (the chain trial) but not yet through
-  global route, and no layout of it is routed: its global route, detailed route, the ECO stage with the 260 ps slew target, the final views and a whole `make signoff
-  RECORD=1` from a clean checkout are the next runs (about 2 h 30 min for the route at 8 threads and 40 GB, then
-  the ECO stage, then the sign-off's few hours);
+- no layout of this commit's floorplan is routed: run G (b891f4a) reaches global route with overflow 3; its
+  detailed route, the ECO stage with the 260 ps slew target, the final views and a whole `make signoff RECORD=1`
+  from a clean checkout are the next runs (about 2 h 30 min for the route at 8 threads and 40 GB, then the ECO
+  stage, then the sign-off's few hours);
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
   ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
-- global route overflow: run F (30 um P channels) overflows by 434 after the tree (68 on a global route of its
-  placed database), in the CPL VC1 channel beside its west column's pin edge, in the P VC1 block and in the P VC0
-  channel, which hold the repair buffers of long nets that pass through them (runs/clock_root.rst); run E (26 um P
-  channels) had 339, run D 1,112 and run C 2; the global route stage repairs setup only at 50 or less, so run F's
-  setup (-282.3 ps on global-route parasitics) is left to the ECO stage; run F's detailed route left 174,894
-  markers after its first iteration and was stopped; cutting the repair-buffer chains (this commit) halves the
-  overflow on the placement's global route (36 against 68), and has not been judged after the tree;
-- 68 port registers lie over the 58.8 ps window at SS after run F's tree (272 in run E), behind copies of the
-  ingress input gate whose enables cannot spare a move (run D had none);
+- global route overflow: 3 after the tree in run G (three gcells beside the P VC1 west column), not zero; run F
+  had 434 and the chain trial 148 before global placement was made to converge and the read regions became bands
+  (runs/placement_convergence.rst);
+- 272 port registers lie over the 58.8 ps window at SS after run G's tree (68 in run F, 272 in run E), behind
+  copies of the ingress input gate whose enables cannot spare a move (run D had none); setup after the tree is
+  -79.4 ps in run G against -20.5 ps in run F, and the cause (the room arithmetic from the read engine to the
+  ingress, launched late behind a group buffer) is not yet traced;
 - the idle-to-full power ratio has been read on run B's route without the ECO stage only (3.0%, summed from the power check's instance tables, not yet by `make check-power`); the hand-off figure comes from the closing run;
 - runs/signoff.csv still holds the first pass's figures, so the record check fails until a whole run with
   `RECORD=1` renews it; the committed views are the third pass's and are renewed from the closing run;
@@ -207,8 +213,10 @@ Open (each miss with a figure also stands in signoff/pending):
   `make test-fdi-fifo`, not by the top-level bench, so a mutant of that term would survive the bench;
 - the unit gates' assertions name their load terms by hand; for the units other than FDI they were not checked
   register by register against the netlist;
-- hold repair after the tree adds 5,931 cells in run F and 6,073 to 9,112 in runs B to E, against 4,351 in the
-  third pass; not examined;
+- hold repair after the tree adds 5,550 cells in run G, 5,931 in run F and 6,073 to 9,112 in runs B to E, against
+  4,351 in the third pass; on the chain trial's tree (5,923 cells) a probe of the cells' loads found 3,228 loads
+  that are another hold cell, 530 data inputs of ingress registers and 292 scan inputs of descriptor entries, so
+  most of them stand in chains; the causes were not examined further;
 - the static drop is judged with each rail's supply taken on its pin shapes on M9, not on the die's bumps, which
   the integration has not given;
 - the routing-layer rule reads neither special wiring on signal nets nor the `-bottom_routing_layer` and
