@@ -359,8 +359,14 @@ records and stay open where those records say so.
      - P and CPL channels 26 um wide from the track count (76% used), NP
        channels 20 um, die 402 by 260 um; the clock pins and trunk enter in
        the gap between the P VC1 and CPL VC1 blocks. Overflow 5 at global
-       route.
-     - channels run record (run A)
+       route. With the gap between banks and the read-data regions the
+       overflow came back (434 in run F) on the memory pin edges: global
+       placement had diverged and kept an unspread snapshot, and the
+       regions, which spanned the channels, left the other cells two strips
+       on the pin edges. The placement now converges and the regions are
+       6 um bands: overflow 3 after the tree (run G).
+     - channels run record (run A); placement convergence run record
+       (run G)
    * - DR-31
      - The global-route stage took every non-default rule off the clock nets,
        so the tree routed at single spacing; 175 register clock pins saw
