@@ -110,6 +110,11 @@ stage from the floorplan on run again). Figures from the stage logs::
                                            M2 1, M4 2, M5 1, M6 2, total 6), 2,539,254 um of wire, 14 min 13 s;
                                            three gcells, beside the P VC1 west column (x 100 to 140, y 20 to 80)
    setup on global-route parasitics        -149.3 ps, TNS -77.1 ns, 1,649 endpoints, before the stage's repair
+   the stage's two repair rounds           1,417 and 642 cells resized, 132 and 29 buffers, 18 gates cloned;
+                                           -87.0 then -84.8 ps at the ends of the rounds (worst u_ingress.room[0],
+                                           then u_ingress.in_beat[10]); 7_grt -86.0 ps, TNS -1.94 ns, 145,505 cells;
+                                           stage 3,801 s, about 50 minutes of it in the repair's incremental routes
+                                           (the overflow after them is not reported by the stage)
 
 So the overflow after the tree falls from 434 (run F) and 148 (the chain trial) to 3, under the stage's bar of
 50, and the stage's setup repair ran for the first time since run C. Channel profiles on 6_cts::

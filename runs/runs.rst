@@ -591,8 +591,8 @@ in once the clock tree and routing exist.
    * - run G: converging placement and 6 um read bands through the tree and global route (8 threads)
      - b891f4a
      - 7_grt (global route and its setup repair)
-     - -185.7 (4_gpl); +1.4 (5_place); -79.4 (6_cts); -149.3 (global route, before repair)
-     - -26.14 (4_gpl); -12.70 (6_cts); -77.1 (global route, before repair)
+     - -185.7 (4_gpl); +1.4 (5_place); -79.4 (6_cts); -149.3 before and -86.0 after the global route repair
+     - -26.14 (4_gpl); -12.70 (6_cts); -77.1 before and -1.94 after the global route repair
      - 5,550 hold cells; memory lead 70.3 to 114.5 ps at FF; 272 port registers over 58.8 ps at SS
      - 3 (layer table M2 1, M4 2, M5 1, M6 2)
      - not run

@@ -34,7 +34,8 @@ floorplan has been routed yet; the full route is the next run.
   (36 before) and the one after the tree by 3 (M2 1, M4 2, M5 1, M6 2). Placement -185.7 ps at 4_gpl and +1.4 ps
   at 5_place; after the tree -79.4 ps (TNS -12.7 ns), 5,550 hold cells, memory leads 70.3 to 114.5 ps at FF, and
   272 port registers over the 58.8 ps window at SS behind copies of the ingress input gate; setup on global-route
-  parasitics -149.3 ps (TNS -77.1 ns) before the stage's repair.
+  parasitics -149.3 ps (TNS -77.1 ns) before the stage's repair and -86.0 ps (TNS -1.94 ns) after its two rounds
+  (stage 3,801 s), whose worst paths end at the ingress (`room`, `in_beat`).
 
 - Run F (runs/clock_root.rst): placement repeats exactly on a new machine at 8 threads (5_place +2.9 ps); the
   tree stage ends at -20.5 ps (TNS -0.19 ns) with 5,931 hold cells, memory leads 77.5 to 126.0 ps at FF, and 68
@@ -121,7 +122,7 @@ root and the gap between banks; runs C and D stop at global route.
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0); placed netlist equal to synthesis and RTL on 5c0498a | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); 5c0498a |
 | Setup at SS, `func`, after placement | met | +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run G; chain trial; run F | b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
 | Setup at SS, `func`, after the clock tree | met | -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run G; run F | b891f4a; c72c635 |
-| Setup at SS, `func`, after global route | within 5% of the period | -282.3 ps (TNS -101.6 ns) in run F, unrepaired: above an overflow of 50 the stage leaves setup to the ECO stage, since its repair sat in the incremental router on runs D, E and F; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run F; run C | c72c635 with the global route stage of 4c254e7; 9ca2fb4 |
+| Setup at SS, `func`, after global route | within 5% of the period | -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run G; run C | b891f4a; 9ca2fb4 |
 | Hold at the 5,280 memory inputs (DR-12) | met | +109.3 ps at SS and +17.9 ps at FF after the tree, no hold cell on a memory input | 6_cts, run G | b891f4a |
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 70.3 to 114.5 ps after the tree in run G; 77.5 to 126.0 ps in run F | 6_cts, run G; run F | b891f4a; c72c635 |
 | Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run G; run F; run D | b891f4a; c72c635; e2626ba |
