@@ -475,5 +475,7 @@ records and stay open where those records say so.
        min at 8 threads and 40.3 GB: 68,376 markers after the first
        iteration, 1,553 after the fourth, 12 after the 25th, 8 of them at
        the lowest read-data pin of each upper P and CPL bank, which stood
-       flush on the lower bank; the banks now stand 2.16 um apart.
-     - channels and full_route run records
+       flush on the lower bank; the banks now stand 2.16 um apart. Run G's
+       full route (the stages of b891f4a) ended with no marker after 12
+       iterations in 1 h 48 min at 40.1 GB.
+     - channels, full_route and run_g_route run records

@@ -598,3 +598,13 @@ in once the clock tree and routing exist.
      - not run
      -
      - placement_convergence
+   * - run G built again on a new machine and routed (8 threads)
+     - b891f4a's stages, flow files of 1a948c7
+     - 8_route (full route)
+     - -86.0 (7_grt, as run G); -114.1 on the routed parasitics before the ECO stage
+     - -1.94 (7_grt); -37.7 routed
+     - -148.1 ps at SS (285 endpoints), -76.6 ps at FF (278), routed
+     - 3 (as run G)
+     - 0 router markers after 12 iterations, 1 h 48 min, 40.1 GB
+     -
+     - run_g_route

@@ -1,0 +1,98 @@
+Run G routed
+============
+
+Run G (runs/placement_convergence.rst) is commit b891f4a's design and stages: global placement that converges and
+the read-data regions as 6 um bands. Its databases were built again by make at 8 threads on a new machine from
+the committed files, since the earlier machine and its build folder were gone, and then routed and taken through
+the ECO stage by ``make route`` and ``make eco`` at 8 threads. The flow files of these stages are those of
+1a948c7, which are b891f4a's.
+
+Rebuild
+-------
+
+Every figure up to global route repeats run G's exactly; only the times differ, on a faster machine::
+
+   stage       time      figures (the same as run G's)
+   synth        101 s
+   gpl          326 s    4_gpl -185.7 ps, TNS -26.14 ns, 131,851 cells
+   place         78 s    5_place +1.4 ps, 131,859 cells
+   cts        1,391 s    6_cts -79.4 ps, TNS -12.70 ns, 145,326 cells, 5,550 hold cells,
+                         272 port registers over 58.8 ps at SS after the port step
+   grt        1,711 s    7_grt -86.0 ps, TNS -1.94 ns, 145,505 cells (global route overflow 3)
+
+Route
+-----
+
+The full route (``flow/route.tcl``, at most 25 router iterations) ended with no marker after its twelfth
+iteration. The router's markers after each (``build/pfb/logs/route.log``)::
+
+   iteration   markers   minutes
+   0            63,559      29.2
+   1            17,221      32.5
+   2            15,387      22.4
+   3             1,047      10.0
+   4               103       2.2
+   5                44       0.8
+   6 to 10      10 to 5     0.2 to 0.7 each
+   11                0       1.8
+
+   route stage 6,462 s (1 h 40 min of router iterations), peak 40.1 GB; 2,265,652 um of wire, 1,955,340 vias;
+   antenna check 0 nets, 0 pins
+
+Against run B (68,376 markers after the first iteration, 12 after the 25th, 2 h 21 min on the earlier machine)
+the route converges to zero: the 2.16 um gap between banks took away the eight markers at the lowest read-data
+pins, and the overflow of 3 left no trace in the detailed route. The picture (runs/img/run_g_route.png) is
+8_route.odb, cells coloured by unit as in the README's picture.
+
+Timing of the route
+-------------------
+
+The ECO stage extracted the routed database (89 s, in a session of its own) and read it at SS and FF before any
+repair (``9_eco_before``)::
+
+   slow  setup -114.1 ps (1,491 endpoints, TNS -37.7 ns), hold -148.1 ps (285 endpoints),
+         slew over 150 ps at 11,259 pins, over 320 ps at 100 (worst 1,920 ps), 0 over capacitance
+   fast  setup +226.1 ps, hold -76.6 ps (278 endpoints),
+         slew over 150 ps at 606 pins, over 320 ps at 40 (worst 1,997 ps), 0 over capacitance
+
+1,304 drivers have no parasitics, none of them with a load (the tree's dummy loads and unused inputs). Setup is
+28 ps worse on routed parasitics than the global route's estimate (-86.0 ps).
+
+ECO stage
+---------
+
+The stage's repairs, with the changed nets timed on placement estimates (``9_eco_repaired``)::
+
+   tie cells          38 tie-low cells, one for each constant load
+   slew to 260 ps     60 buffers in 82 nets
+   setup at SS        587 cells resized, 27 buffers, 45 pin swaps: -114.1 to -77.3 ps (RSZ-0062 for the rest)
+   hold at SS and FF  627 hold buffers
+   in all             1,138 cells added, 543 resized, 1 removed; the wires of 4,993 nets removed
+   slow  setup -77.3 ps (101 endpoints), hold +5.0 ps, slew over 320 ps at 12 pins (worst 394 ps)
+   fast  setup +226.1 ps, hold +5.0 ps, slew over 320 ps at 4 pins (worst 353 ps)
+
+The worst setup endpoint after repair is ``u_ingress.in_beat[10]``, bit 6 of the input register's beat count,
+from ``tlp_data[30]`` (the payload bit of the type) through the header decode ahead of the register, which takes
+11 levels behind the 530 ps input budget. The others are ``fdi_pl_trdy`` into the FDI output data
+(``fdi_lp_data``, 4 levels and a buffer tree of 8 across 130 to 150 um, 590 ps input budget) and the register
+block's map flags into gate enables.
+
+The stage's detailed route stopped twice on DRT-1231 (a pin without an access point, on the scan enable input of
+a flop beside a new cell: ``g_desc[3].u_desc_fifo.g_entry_store[1].stored[95]`` and ``u_ingress.wr_data_vc1[217]``),
+and the stage removed each net's wires and began again, as written; each attempt costs the router's set-up. The
+router's first iteration on the 4,993 nets ran at 40 to 44 GB at 8 threads, as much as the full route, so
+nothing can run beside the ECO stage: a probe started beside it had to be stopped at 1 GB free.
+
+The route of the changed nets had 43,586 markers after its first iteration and 17,820 after its second.
+
+Findings
+--------
+
+- The layout of this floorplan routes to zero markers in 1 h 48 min at 8 threads. The global route's overflow of
+  3 is not zero, as the bar asks, but left no marker.
+- The port registers behind the ingress input gate (``_194028_``, copies 52.6 to 73.6 ps late at SS) are the
+  clocks check's miss, and the late clock is also what the header decode's setup leans on. The enable is
+  ``tlp_valid`` and ``ready``, from a port with a 530 ps input budget, so the copies cannot be fed from further up.
+  Synthesis can keep that register's load select as a multiplexer (as for the FDI output register), which puts
+  its 545 registers on the ungated tree near the mean; the decode ahead of it then loses the 53 to 74 ps and
+  needs fewer levels. Neither change has run: a probe of the first was stopped for memory beside the ECO stage.

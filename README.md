@@ -6,14 +6,13 @@ channels), picks the next TLP under PCIe ordering rules and flit-mode credits, s
 packs the TLPs into 256-byte flits that leave on a UCIe FDI at 64 bytes a cycle. The block is one flat level, `pfb`,
 on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 20 `fakeram7_64x256` macros.
 
-![routed layout of run B](runs/img/run_b_route.png)
+![routed layout of run G](runs/img/run_g_route.png)
 
-The picture is run B's routed database (runs/full_route.rst): commit 7ea58d1 on the floorplan with 26 um P and CPL
-channels, routed to its end with the route stage of caa5c80 (12 router markers). Queue macros are framed, NP pairs
-stand at the west corners, P and CPL blocks in the middle of each half, and the east region holds the scheduler,
-packer and FDI output. Cells are coloured by unit, the ingress cells (magenta) fill their region at the west end
-of the spine, and grey cells are the register block and the cells that carry no unit name (buffers, tree and
-repair cells). Its P and CPL banks still stand flush, as before the 2.16 um gap of e2626ba.
+The picture is run G's routed database (runs/run_g_route.rst): commit b891f4a's design and stages, built again
+and routed by make at 8 threads to no router marker. Queue macros are framed, NP pairs stand at the west corners,
+P and CPL blocks in the middle of each half, and the east region holds the scheduler, packer and FDI output.
+Cells are coloured by unit, the ingress cells (magenta) fill their region at the west end of the spine, and grey
+cells are the register block and the cells that carry no unit name (buffers, tree and repair cells).
 
 ## Status
 
@@ -23,9 +22,18 @@ has been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B
 unit gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst).
 Run G is this commit's design and stages (b891f4a), built by make at 8 threads through the tree and global
 route (runs/placement_convergence.rst): global placement now converges, and the read-data regions are 6 um bands
-down the channels' middles, so the global route after the tree overflows by 3 (run F: 434). No layout of this
-floorplan has been routed yet; the full route is the next run.
+down the channels' middles, so the global route after the tree overflows by 3 (run F: 434). Built again on a new
+machine with the same figures, run G is the first layout of this floorplan routed to its end: no router marker
+after 12 iterations (runs/run_g_route.rst). Its ECO stage repairs to -77.3 ps of setup at SS and +5.0 ps of
+hold on estimates for the changed nets; the route of those nets is the open step.
 
+- Run G routed (runs/run_g_route.rst, b891f4a's stages at 8 threads): the full route ends with 0 markers after
+  12 router iterations (63,559 after the first, 1,047 after the fourth) in 1 h 48 min at 40.1 GB. On the routed
+  parasitics, before the ECO stage, setup reads -114.1 ps at SS (1,491 endpoints), hold -148.1 ps at SS and
+  -76.6 ps at FF, and 100 pins exceed the kit's 320 ps of slew at SS. The ECO stage's repairs
+  (38 tie cells, 60 slew buffers, 587 resized cells, 627 hold buffers) read -77.3 ps of setup at SS (101
+  endpoints, from `tlp_data` through the ingress header decode and from `fdi_pl_trdy`) and +5.0 ps of hold at SS
+  and FF before the changed nets are routed again.
 - Run G (runs/placement_convergence.rst): global placement had diverged at the placer's default step and gone
   back to a snapshot whose overflow was 0.55 against the 0.10 target, and the read-data regions, which spanned
   each channel, kept the channel's other cells in two strips on the memory pin edges: legalization packed them
@@ -185,10 +193,9 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- no layout of this commit's floorplan is routed: run G (b891f4a) reaches global route with overflow 3; its
-  detailed route, the ECO stage with the 260 ps slew target, the final views and a whole `make signoff RECORD=1`
-  from a clean checkout are the next runs (about 2 h 30 min for the route at 8 threads and 40 GB, then the ECO
-  stage, then the sign-off's few hours);
+- run G's routed layout (runs/run_g_route.rst) has been through the ECO stage but not through the final stage,
+  the views or the sign-off; a whole `make signoff RECORD=1` from a clean checkout is the next run, the ECO
+  stage's route of the 4,993 changed nets is the open step;
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
   ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
