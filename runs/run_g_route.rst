@@ -83,10 +83,42 @@ and the stage removed each net's wires and began again, as written; each attempt
 router's first iteration on the 4,993 nets ran at 40 to 44 GB at 8 threads, as much as the full route, so
 nothing can run beside the ECO stage: a probe started beside it had to be stopped at 1 GB free.
 
-The route of the changed nets had 43,586 markers after its first iteration and 17,820 after its second.
+The route of the changed nets did not converge. Its markers after each iteration (``build/pfb/logs/eco.log``)::
+
+   iteration   markers
+   0            43,586
+   1            17,820
+   2            16,828
+   3            14,968
+   4            14,860
+   5            14,850
+   6 to 25      14,840 each, in no time at all: the router took up no marker from the sixth on
+
+   ECO stage 6,459 s, of it 5,584 s in the three route attempts; peak 44.8 GB in the router
+
+Of the 14,840 markers, 6,461 are shorts between two signal nets, 4,409 end-of-line keep-outs, and about 1,300
+involve a scan enable or clock net; 8,437 nets are named in them, and 3,253 markers lie in one 40 um tile at
+x 280 to 320, y 120 to 160, the spine between the scheduler and the packer. The stage saved 9_eco.odb so and read
+it after its own extraction (``9_eco_after``), with the shorts in the parasitics::
+
+   slow  setup -116.4 ps (897 endpoints, TNS -15.9 ns), hold +0.7 ps, slew over 320 ps at 14 pins (worst 397 ps)
+   fast  setup +226.4 ps, hold -2.4 ps (2 endpoints), slew over 320 ps at 6 pins (worst 353 ps)
+
+The worst setup paths end in that tile's neighbourhood: ``u_read_engine.current[81]`` to the NP VC1 memory
+(-116.4 ps) and ``u_packer.fill_select`` to the FDI output data and FIFO (-95.9 to -85.9 ps). These figures are
+not a routed result: the layout is not legal, and the final stage was not run on it.
 
 Findings
 --------
+
+- The ECO stage as written cannot finish this layout: after its repairs the router stops working on its markers
+  at 14,840 in the sixth iteration and spends no time on the twenty that follow. A router that skips every
+  marker in zero time is not short of room; it finds no net that it may move. Whether the unchanged nets, which
+  keep their wires, had lost their guides in the stage's incremental global route was read on 9_eco.odb: they
+  had not (151,111 of 151,130 nets have guides and wires, and all 8,435 marker nets that the database holds have
+  guides), so that is not the cause, and the cause is not yet found. The fix belongs in the stage: route again
+  from the guides with every wire removed (the route of the whole layout took 1 h 40 min), or find why the
+  markers are closed to the router.
 
 - The layout of this floorplan routes to zero markers in 1 h 48 min at 8 threads. The global route's overflow of
   3 is not zero, as the bar asks, but left no marker.

@@ -608,3 +608,13 @@ in once the clock tree and routing exist.
      - 0 router markers after 12 iterations, 1 h 48 min, 40.1 GB
      -
      - run_g_route
+   * - run G's ECO stage: tie cells, slew to 260 ps, setup and hold repair, route of the changed nets (8 threads)
+     - b891f4a's stages, flow files of 1a948c7
+     - 9_eco (route stalled)
+     - -77.3 after repair on estimates; -116.4 on the shorted route
+     - -1.58 after repair; -15.9 on the shorted route
+     - +5.0 ps at SS and FF after repair; +0.7 ps at SS, -2.4 ps at FF (2 endpoints) on the shorted route
+     - 3 (as run G)
+     - 14,840 router markers, unchanged from the sixth to the 25th iteration
+     -
+     - run_g_route

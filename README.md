@@ -25,7 +25,8 @@ route (runs/placement_convergence.rst): global placement now converges, and the 
 down the channels' middles, so the global route after the tree overflows by 3 (run F: 434). Built again on a new
 machine with the same figures, run G is the first layout of this floorplan routed to its end: no router marker
 after 12 iterations (runs/run_g_route.rst). Its ECO stage repairs to -77.3 ps of setup at SS and +5.0 ps of
-hold on estimates for the changed nets; the route of those nets is the open step.
+hold on estimates for the changed nets, but its route of those nets stops taking up markers at 14,840, so no
+legal layout after repair exists yet.
 
 - Run G routed (runs/run_g_route.rst, b891f4a's stages at 8 threads): the full route ends with 0 markers after
   12 router iterations (63,559 after the first, 1,047 after the fourth) in 1 h 48 min at 40.1 GB. On the routed
@@ -33,7 +34,9 @@ hold on estimates for the changed nets; the route of those nets is the open step
   -76.6 ps at FF, and 100 pins exceed the kit's 320 ps of slew at SS. The ECO stage's repairs
   (38 tie cells, 60 slew buffers, 587 resized cells, 627 hold buffers) read -77.3 ps of setup at SS (101
   endpoints, from `tlp_data` through the ingress header decode and from `fdi_pl_trdy`) and +5.0 ps of hold at SS
-  and FF before the changed nets are routed again.
+  and FF before the changed nets are routed again. That route stalls: 43,586 markers after its first iteration,
+  14,840 after the sixth, and the nineteen that follow take up none of them in no time at all. The stage saved
+  the layout so (setup -116.4 ps at SS on its shorted parasitics, hold +0.7 ps at SS and -2.4 ps at FF).
 - Run G (runs/placement_convergence.rst): global placement had diverged at the placer's default step and gone
   back to a snapshot whose overflow was 0.55 against the 0.10 target, and the read-data regions, which spanned
   each channel, kept the channel's other cells in two strips on the memory pin edges: legalization packed them
@@ -193,9 +196,13 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- run G's routed layout (runs/run_g_route.rst) has been through the ECO stage but not through the final stage,
-  the views or the sign-off; a whole `make signoff RECORD=1` from a clean checkout is the next run, the ECO
-  stage's route of the 4,993 changed nets is the open step;
+- run G's routed layout (runs/run_g_route.rst) has no marker, but the ECO stage's route of its 4,993 changed
+  nets stalls at 14,840 markers, so the final stage, the views and a whole `make signoff RECORD=1` from a clean
+  checkout wait on an ECO stage that finishes its route;
+- the port registers behind the ingress input gate (copies 52.6 to 73.6 ps late at SS in run G) are the clocks
+  check's miss, and the header decode ahead of that register (11 levels behind the 530 ps input budget) is the
+  worst setup path after repair; neither the register's load select as a multiplexer nor a shorter decode has
+  run yet;
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
   ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
