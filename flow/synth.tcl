@@ -67,6 +67,10 @@ opt -purge -keepdc
 # as a second gate the select would take fdi_pl_trdy into a gate enable within the cycle. SE is tied low here
 # and moved onto scan_en when the flops get their scan twins.
 dffunmap -ce-only c:u_fdi_tx.u_out_gate.u_icg {%co:+[GCLK]} {%co:+[C]}
+# The ingress input register loads on tlp_valid and ready, a port with a 530 ps input delay. Behind a gate, that
+# enable could not reach gate copies fed from further up the tree, and their registers sat 53 to 74 ps after the
+# clk register mean at SS, outside the port window. It keeps its load select as a multiplexer, on the ungated tree.
+dffunmap -ce-only c:u_ingress.in_beat*
 clockgate -pos $platform(clock_gate) ENA:CLK:GCLK -tie_lo SE
 
 # registers on plain DFFHQN, which have SDFH twins

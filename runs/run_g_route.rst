@@ -108,6 +108,32 @@ The worst setup paths end in that tile's neighbourhood: ``u_read_engine.current[
 (-116.4 ps) and ``u_packer.fill_select`` to the FDI output data and FIFO (-95.9 to -85.9 ps). These figures are
 not a routed result: the layout is not legal, and the final stage was not run on it.
 
+Ingress input register without a gate
+-------------------------------------
+
+The ingress input register (``in_beat``, 545 bits) loads on ``tlp_valid`` and ``ready``. Synthesis put it behind
+a gate (``_194028_``), which the tree copied 21 times; with an enable from a port with a 530 ps input budget, the
+port step could not feed the copies from further up, and their 272 registers stayed 52.6 to 73.6 ps after the
+clk register mean at SS, over the 58.8 ps window. flow/synth.tcl now keeps that register's load select as a
+multiplexer, as it does for the FDI output register, so the register hangs on the ungated tree. A probe (a
+worktree of 1a948c7 with that change alone; synthesis to placement at 4 threads, the tree at 8) against run G::
+
+                                           run G                 probe
+   clock gates after synthesis             176                   175
+   4_gpl                                   -185.7 ps             -246.8 ps (TNS -20.92 ns, 132,653 cells)
+   5_place                                 +1.4 ps               +0.4 ps
+   port registers over 58.8 ps at SS       479 before the port   464 before the port step, 0 after
+                                           step, 272 after       (-28.0 to +26.5 ps); FF 0
+   memory lead at FF                       70.3 to 114.5 ps      73.5 to 122.9 ps
+   hold repair after the tree              5,550 cells           3,554 cells
+   6_cts                                   -79.4 ps, -12.70 ns   -67.5 ps, TNS -8.51 ns, 143,998 cells
+   clk register skew at FF                                       125.1 ps (314.3 to 439.4)
+
+The worst path after the tree is now ``tlp_data[0]`` to ``u_ingress.in_beat[9]`` (bit 5 of the beat count,
+-67.5 ps), the header decode ahead of the register without the late clock it had leaned on. The ungated flops
+rise from 97 to 641 of 21,820 (21,179 gated, 97.1%, by gated_share.py, against the bar of 90%); the idle power of the probe was not read.
+The change is kept. The probe's placement ran at 4 threads, so its figures are not those that make gives at 8.
+
 Findings
 --------
 
@@ -127,4 +153,5 @@ Findings
   ``tlp_valid`` and ``ready``, from a port with a 530 ps input budget, so the copies cannot be fed from further up.
   Synthesis can keep that register's load select as a multiplexer (as for the FDI output register), which puts
   its 545 registers on the ungated tree near the mean; the decode ahead of it then loses the 53 to 74 ps and
-  needs fewer levels. Neither change has run: a probe of the first was stopped for memory beside the ECO stage.
+  needs fewer levels. The first is kept (above: 0 port registers over the window after the tree, 3,554 hold
+  cells against 5,550, -67.5 ps after the tree); the decode is not yet shortened.

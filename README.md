@@ -199,10 +199,12 @@ Open (each miss with a figure also stands in signoff/pending):
 - run G's routed layout (runs/run_g_route.rst) has no marker, but the ECO stage's route of its 4,993 changed
   nets stalls at 14,840 markers, so the final stage, the views and a whole `make signoff RECORD=1` from a clean
   checkout wait on an ECO stage that finishes its route;
-- the port registers behind the ingress input gate (copies 52.6 to 73.6 ps late at SS in run G) are the clocks
-  check's miss, and the header decode ahead of that register (11 levels behind the 530 ps input budget) is the
-  worst setup path after repair; neither the register's load select as a multiplexer nor a shorter decode has
-  run yet;
+- the port registers behind the ingress input gate (copies 52.6 to 73.6 ps late at SS in run G) were the clocks
+  check's miss; synthesis now keeps that register's load select as a multiplexer (this commit), and a probe
+  reads 0 port registers over the window after the tree, 3,554 hold cells and -67.5 ps (runs/run_g_route.rst),
+  but no run of make at 8 threads has taken it further, and the header decode ahead of the register (11 levels
+  behind the 530 ps input budget) is the worst setup path and not yet shortened; 97.1% of the flops are gated
+  with it (21,179 of 21,820) and its idle power has not been read;
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
   ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
