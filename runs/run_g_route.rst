@@ -131,7 +131,8 @@ worktree of 1a948c7 with that change alone; synthesis to placement at 4 threads,
 
 The worst path after the tree is now ``tlp_data[0]`` to ``u_ingress.in_beat[9]`` (bit 5 of the beat count,
 -67.5 ps), the header decode ahead of the register without the late clock it had leaned on. The ungated flops
-rise from 97 to 641 of 21,820 (21,179 gated, 97.1%, by gated_share.py, against the bar of 90%); the idle power of the probe was not read.
+rise from 97 to 641 of 21,820 (21,179 gated, 97.1%, by gated_share.py, against the bar of 90%); the idle power
+of the probe was not read.
 The change is kept. The probe's placement ran at 4 threads, so its figures are not those that make gives at 8.
 
 Findings

@@ -17,16 +17,17 @@ cells are the register block and the cells that carry no unit name (buffers, tre
 ## Status
 
 Not signed off. The last whole sign-off run is the third pass, `make signoff` from a clean checkout of commit
-7b79f1b (runs/third_pass.rst), with the route capped at two router iterations. Since then each of its findings
-has been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B, on the 26 um channels and the
-unit gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst).
-Run G is this commit's design and stages (b891f4a), built by make at 8 threads through the tree and global
+7b79f1b (runs/third_pass.rst), with the route capped at two router iterations. Since then each of its findings has
+been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B, on the 26 um channels and the unit
+gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst). Run G
+is commit b891f4a's design and stages (this commit differs in synthesis only: the ingress input register keeps its
+load select as a multiplexer, not yet taken through make), built by make at 8 threads through the tree and global
 route (runs/placement_convergence.rst): global placement now converges, and the read-data regions are 6 um bands
 down the channels' middles, so the global route after the tree overflows by 3 (run F: 434). Built again on a new
 machine with the same figures, run G is the first layout of this floorplan routed to its end: no router marker
-after 12 iterations (runs/run_g_route.rst). Its ECO stage repairs to -77.3 ps of setup at SS and +5.0 ps of
-hold on estimates for the changed nets, but its route of those nets stops taking up markers at 14,840, so no
-legal layout after repair exists yet.
+after 12 iterations (runs/run_g_route.rst). Its ECO stage repairs to -77.3 ps of setup at SS and +5.0 ps of hold
+on estimates for the changed nets, but its route of those nets stops taking up markers at 14,840, so no legal
+layout after repair exists yet.
 
 - Run G routed (runs/run_g_route.rst, b891f4a's stages at 8 threads): the full route ends with 0 markers after
   12 router iterations (63,559 after the first, 1,047 after the fourth) in 1 h 48 min at 40.1 GB. On the routed
@@ -141,7 +142,7 @@ root and the gap between banks; runs C and D stop at global route.
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 116,255 | 1_synth | 5c0498a |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
-| Flops behind clock gates (own count) | at least 90% | 99.6% (21,723 of 21,820) on the synthesized netlist | gated_share.py | 5c0498a |
+| Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
 | Global route overflow | 0 | 3 after the tree in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt | b891f4a; c72c635; 9ca2fb4 |
 | Detailed route markers | 0 | 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route, run F; run B | c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
