@@ -3,8 +3,8 @@ Esashi-PFB design review
 
 Each row is a fault of the plan, shown by working a concrete case through it.
 DR-01 to DR-22 come from the first review of the plan, DR-23 to DR-28 from a
-second one, and DR-29 to DR-40 from a review of the scripts and run records of
-the third pass. The Esashi-PFB transmit bridge specification carries every fix,
+second one, DR-29 to DR-40 from a review of the scripts and run records of
+the third pass, and DR-41 from run G's clock tree. The Esashi-PFB transmit bridge specification carries every fix,
 and no requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
 At commit 0d6e3f9 every run of the bench passes, so each serious finding from
@@ -479,3 +479,17 @@ records and stay open where those records say so.
        full route (the stages of b891f4a) ended with no marker after 12
        iterations in 1 h 48 min at 40.1 GB.
      - channels, full_route and run_g_route run records
+   * - DR-41
+     - After run G's tree, 272 port registers stood 52.6 to 73.6 ps after
+       the ``clk`` register mean at SS, over the 58.8 ps window: the ingress
+       input register sat behind a gate whose enable is ``tlp_valid`` and
+       ``ready``, from a port with a 530 ps input budget, so the gate's
+       copies could not be fed from further up the tree.
+     - serious
+     - Synthesis keeps that register's load select as a multiplexer, as for
+       the FDI output register, so it hangs on the ungated tree: 0 port
+       registers over the window after the tree in a probe, 97.1% of the
+       flops gated. The header decode ahead of the register, which had
+       leaned on the late clock, is the worst path after the tree
+       (-67.5 ps) and is not yet shortened.
+     - run_g_route run record (probe)
