@@ -18,7 +18,7 @@ cells are the register block and the cells that carry no unit name (buffers, tre
 
 Not signed off. The last whole sign-off run is the third pass, `make signoff` from a clean checkout of commit
 7b79f1b (runs/third_pass.rst), with the route capped at two router iterations. Since then each of its findings has
-been taken to its cause (DR-29 to DR-41 of doc/design_review.rst), and run B, on the 26 um channels and the unit
+been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B, on the 26 um channels and the unit
 gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst). Run G
 is commit b891f4a's design and stages (this commit differs in synthesis only: the ingress input register keeps its
 load select as a multiplexer, not yet taken through make), built by make at 8 threads through the tree and global
@@ -164,7 +164,7 @@ root and the gap between banks; runs C and D stop at global route.
 Closed:
 - the specification (doc/plan.rst) with the unit gates, the channel sizes, the gap between banks, the per-slice
   select and the measured cell counts, the interface and integration notes, and the review table
-  (doc/design_review.rst) with DR-01 to DR-40;
+  (doc/design_review.rst) with DR-01 to DR-41;
 - Murphi models of the message rules and the pick pipeline, with their findings (doc/model_findings.rst); the
   data-pool reserves, the credits kept through Retrain and the link-error hold were added later and are not in
   the models;
