@@ -124,14 +124,19 @@ route: $(BUILD)/8_route.odb
 $(BUILD)/8_route.spef: $(BUILD)/8_route.odb flow/setup.tcl flow/extract.tcl
 	$(call run,extract,STAGE=8_route $(OPENROAD) flow/extract.tcl)
 
-# engineering change on the routed database: slew, setup and hold repair, the hand edits of flow/eco_fixes.tcl,
-# and a new route of the nets that changed
-$(STAMPS)/eco.sha: $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/setup.tcl flow/eco.tcl flow/eco_fixes.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+# engineering change on the routed database: slew, setup and hold repair on the routed SPEF, the hand edits of
+# flow/eco_fixes.tcl and the incremental global route of the changed nets (9_eco_placed, without signal wires),
+# then in a session of its own the detailed route of the whole block on those guides, fill and extraction (9_eco)
+$(STAMPS)/eco.sha: $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/setup.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_fixes.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(BUILD)/9_eco_placed.odb: $(STAMPS)/eco.sha
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+$(STAMPS)/eco_route.sha: $(BUILD)/9_eco_placed.odb flow/setup.tcl flow/eco_common.tcl flow/eco_route.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } | cmp -s - $@ \
 	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
-$(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+$(BUILD)/9_eco.odb: $(STAMPS)/eco_route.sha
+	$(call run,eco_route,$(OPENROAD) flow/eco_route.tcl)
 eco: $(BUILD)/9_eco.odb
 
 # filler cells, then the final database, DEF and netlist

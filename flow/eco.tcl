@@ -1,87 +1,10 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-set eco_start [clock seconds]
+source flow/eco_common.tcl
 load_stage 8_route
 set_propagated_clock [all_clocks]
 
-# A driver without parasitics is timed on pin loads alone. The clock tree's dummy loads (clkload*) drive no net
-# and a few unused inputs drive no cell, so those are listed and counted; any driver with a load stops the stage.
-proc check_annotation {} {
-    global design
-    set report $design(reports)/9_eco_unannotated.txt
-    report_parasitic_annotation -report_unannotated > $report
-    set block [ord::get_db_block]
-    set unloaded 0
-    set loaded {}
-    set partial 0
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-        if {[regexp {^Found (\d+) partially unannotated} $line -> partial]} { continue }
-        if {[regexp {^Found } $line] || [string trim $line] eq ""} { continue }
-        set name [string trim $line]
-        set term [$block findITerm $name]
-        if {$term eq "NULL"} { set term [$block findBTerm $name] }
-        if {$term eq "NULL"} { error "eco: unannotated driver $name is neither a pin nor a port" }
-        set net [$term getNet]
-        set loads 0
-        if {$net ne "NULL"} {
-            foreach pin [$net getITerms] { incr loads [expr {[$pin getIoType] in {INPUT INOUT}}] }
-            foreach port [$net getBTerms] { incr loads [expr {[$port getIoType] in {OUTPUT INOUT}}] }
-        }
-        if {$loads} { lappend loaded $name } else { incr unloaded }
-    }
-    close $file
-    puts "eco: $unloaded drivers without parasitics drive no load, [llength $loaded] with loads, $partial partly annotated"
-    if {[llength $loaded] || $partial} {
-        error "eco: drivers with loads but no parasitics: [lrange $loaded 0 9] (see $report)"
-    }
-}
 set block [ord::get_db_block]
-
-proc step_done {name} {
-    set channel [open /proc/self/status]
-    regexp {VmHWM:\s+(\d+)} [read $channel] -> peak
-    close $channel
-    set seconds [expr {[clock seconds] - $::eco_start}]
-    puts [format "eco: %s done at %d s, peak memory %.1f GB" $name $seconds [expr {$peak / 1048576.0}]]
-}
-
-# slack, violating endpoints, slew and capacitance at each corner
-# Slew counts against the flow's 150 ps and against the kit's 320 ps, which sign-off holds.
-proc report_corners {name} {
-    global design
-    report_stage $name
-    set channel [open $design(reports)/$name.txt a]
-    foreach corner {slow fast} {
-        set line "$name: $corner"
-        foreach {check side} {setup max hold min} {
-            set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-            set ends [llength [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -slack_max 0]]
-            append line [format " %s %.1f ps (%d endpoints)," $check $worst $ends]
-        }
-        sta::redirect_string_begin
-        report_check_types -max_slew -max_capacitance -violators -corner $corner
-        set checks [sta::redirect_string_end]
-        set section ""
-        set over_target 0
-        set over_kit 0
-        set worst_slew 0
-        set over_cap 0
-        foreach text [split $checks \n] {
-            if {[regexp {^max (slew|capacitance)} $text -> section]} continue
-            if {![regexp {^\S+\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $text -> limit value]} continue
-            if {$section eq "capacitance"} { incr over_cap; continue }
-            incr over_target
-            if {$value > 320} { incr over_kit }
-            if {$value > $worst_slew} { set worst_slew $value }
-        }
-        append line [format " slew over 150 ps at %d pins, over 320 ps at %d (worst %.0f ps), %d pins over capacitance" \
-            $over_target $over_kit $worst_slew $over_cap]
-        puts $line
-        puts $channel $line
-    }
-    close $channel
-}
 
 # each cell's master, place and connections, to find the cells and nets that the repairs change
 proc cell_states {} {
@@ -193,14 +116,14 @@ dict for {name state} $routed {
     incr removed
     foreach {term net} [lrange $state 3 end] { dict set touched $net 1 }
 }
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+set signal_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr signal_nets
 }
-puts "eco: $added cells added, $resized resized, $removed removed; wires of $rerouted nets removed"
+puts "eco: $added cells added, $resized resized, $removed removed; [dict size $touched] nets changed;\
+ wires of all $signal_nets routed signal nets removed"
 # The route overflows where the global route stage left it, so the router is held to that stage's 10 rounds of
 # congestion repair rather than its default of 50.
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose \
@@ -209,46 +132,11 @@ step_done "global route of the changed nets"
 report_corners 9_eco_repaired
 step_done "report after repair"
 
-# ECO_ROUTE=0 stops here, unrouted and unsaved, for trials on a route that is too unfinished to route again.
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} { exit }
-
-# detailed route
-# The router keeps the unchanged wires and routes the nets without wires. On a routed block it can stop with
-# DRT-1231 on a pin of a net that was not touched, whose access point a new cell has taken; that net loses its
-# wires too and the route starts again.
-set iterations 25
-if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} { set iterations $::env(ROUTE_ITERATIONS) }
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $design(reports)/9_eco_drc.rpt -droute_end_iter $iterations -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline -line {DRT-1231\].*Pin (\S+) does not have access point} $log]
-    if {![llength $pins] || $attempt == 3} { error "eco: detailed route failed: $message" }
-    foreach {line pin} $pins {
-        set net [[$block findITerm $pin] getNet]
-        puts "eco: no access to $pin, wires of [$net getName] removed"
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-}
-step_done "detailed route"
-
-# fill every row
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-save_stage 9_eco
-
-# parasitics of the new route
-# The database is saved before the extraction, which drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $design(dir)/9_eco.spef
-read_spef -corner slow $design(dir)/9_eco.spef
-read_spef -corner fast $design(dir)/9_eco.spef
-check_annotation
-report_corners 9_eco_after
-step_done "report after route"
+# The detailed route is flow/eco_route.tcl, in a session of its own.
+# Every signal wire is removed above, so that the router takes the whole block again on the guides: the changed
+# nets on the incremental global route and the rest on the global route stage's. Routed again with only the wires
+# of the changed nets removed, run G's route (runs/run_g_route.rst) stalled at 14,840 markers from the sixth
+# iteration, half of them on the edges of the router's first work areas: the router keeps the wires that it is
+# given through its first three iterations and routes the changed nets round them. The whole route takes about
+# as long as the route stage and converged there.
+save_stage 9_eco_placed
