@@ -76,24 +76,50 @@ module pfb_ingress
 
   assign accept = tlp_valid && ready;
 
-  // header decode ahead of the input register, which has slack to spare behind the pins, so that admission
-  // starts from flops; the vc waits for admission because a pending map change can apply while a start is held
+  // header decode ahead of the input register, so that admission starts from flops; the vc waits for admission
+  // because a pending map change can apply while a start is held
   logic [7:0] pin_type;
   logic pin_payload;
   logic pin_zero;
-  logic [5:0] pin_low_sum;
+  logic pin_low_carry;
+  logic pin_low_two;
   logic [6:0] pin_high;
+  logic [6:0] pin_high_one;
+  logic [6:0] pin_high_two;
+  logic [6:0] pin_beats_payload;
+  logic [6:0] pin_beats_header;
+  logic [6:0] pin_beats;
+  logic [3:0] pin_last_dw;
+  logic pin_length_checked;
+  logic pin_length_bad;
+  logic pin_bad;
   logic pin_posted;
   logic pin_cpl;
 
-  // beats are the length's 16-DW part plus the carry of its low DWs, the header and the rounding
   assign pin_type = tlp_data[31:24];
   assign pin_payload = pin_type[6];
   assign pin_zero = (tlp_data[9:0] == 10'd0);
-  assign pin_low_sum = {2'b0, pin_payload ? tlp_data[3:0] : 4'd0} + {2'b0, tlp_hdr_dw} + 6'd15;
-  assign pin_high = pin_payload ? {pin_zero, tlp_data[9:4]} : 7'd0;
   assign pin_cpl = ({pin_type[7], pin_type[5:1]} == 6'b000101);
   assign pin_posted = (pin_type == 8'h40) || (pin_type == 8'h60) || ({pin_type[7], pin_type[5:3]} == 4'b0110);
+
+  // beats are the length's 16-DW part plus the carry of its low DWs, the header and the rounding
+  // the pins arrive 530 ps into the cycle, so all three possible sums are formed beside that carry, and the
+  // carry and the payload bit only pick one of them just ahead of the register
+  assign pin_low_carry = (tlp_data[3:0] != 4'd0) || (tlp_hdr_dw != 4'd0);
+  assign pin_low_two = ({1'b0, tlp_data[3:0]} + {1'b0, tlp_hdr_dw} > 5'd16);
+  assign pin_high = {pin_zero, tlp_data[9:4]};
+  assign pin_high_one = pin_high + 7'd1;
+  assign pin_high_two = pin_high + 7'd2;
+  assign pin_beats_payload = pin_low_two ? pin_high_two : (pin_low_carry ? pin_high_one : pin_high);
+  assign pin_beats_header = {6'd0, tlp_hdr_dw != 4'd0};
+  assign pin_beats = pin_payload ? pin_beats_payload : pin_beats_header;
+  assign pin_last_dw = (pin_payload ? tlp_data[3:0] : 4'd0) + tlp_hdr_dw + 4'd15;
+
+  // header checks
+  assign pin_length_checked = pin_payload && !pin_cpl && !pin_posted;
+  assign pin_length_bad = pin_zero || (tlp_data[9:0] > 10'd128);
+  assign pin_bad = (pin_type == 8'h00) || (tlp_hdr_dw < 4'd3) || (tlp_hdr_dw > 4'd8)
+                   || (pin_length_checked && pin_length_bad);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -110,13 +136,12 @@ module pfb_ingress
       in_beat.eop <= tlp_eop;
       in_beat.end_dw <= tlp_end_dw;
       in_beat.hdr_dw <= tlp_hdr_dw;
-      in_beat.bad <= (pin_type == 8'h00) || (tlp_hdr_dw < 4'd3) || (tlp_hdr_dw > 4'd8)
-                     || (!pin_cpl && !pin_posted && pin_payload && (pin_zero || tlp_data[9:0] > 10'd128));
+      in_beat.bad <= pin_bad;
       in_beat.tc_hot <= 8'(1) << tlp_data[22:20];
       in_beat.posted <= pin_posted;
       in_beat.cpl <= pin_cpl;
-      in_beat.beats <= pin_high + 7'(pin_low_sum[5:4]);
-      in_beat.last_dw <= pin_low_sum[3:0];
+      in_beat.beats <= pin_beats;
+      in_beat.last_dw <= pin_last_dw;
     end
   end
 
