@@ -4,7 +4,7 @@ Esashi-PFB design review
 Each row is a fault of the plan, shown by working a concrete case through it.
 DR-01 to DR-22 come from the first review of the plan, DR-23 to DR-28 from a
 second one, DR-29 to DR-40 from a review of the scripts and run records of
-the third pass, and DR-41 from run G's clock tree. The Esashi-PFB transmit bridge specification carries every fix,
+the third pass, DR-41 from run G's clock tree and DR-42 from its ECO stage. The Esashi-PFB transmit bridge specification carries every fix,
 and no requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
 At commit 0d6e3f9 every run of the bench passes, so each serious finding from
@@ -493,3 +493,18 @@ records and stay open where those records say so.
        leaned on the late clock, is the worst path after the tree
        (-67.5 ps) and is not yet shortened.
      - run_g_route run record (probe)
+   * - DR-42
+     - After the repairs of run G's ECO stage the worst setup path at SS ran
+       from ``tlp_data[30]`` to ``u_ingress.in_beat[10]`` (-77.3 ps), and
+       after the probe's tree from ``tlp_data[0]`` to ``in_beat[9]``
+       (-67.5 ps): the header decode added the carry of the low DWs to the
+       length's 16-DW part after gating the low DWs with the payload bit,
+       about 11 levels behind the 530 ps input budget.
+     - serious
+     - The decode forms the 16-DW part plus 0, 1 and 2 beside the carry,
+       which selects one, and the payload bit selects last. Every output and
+       register of ``pfb_ingress`` is proved equal to the former RTL. In the
+       block's synthesis without wires the worst decode path goes from 15
+       cells and -18.1 ps to 10 cells and +184.9 ps at SS. Placement and the
+       tree have not been run on it.
+     - ingress_decode run record

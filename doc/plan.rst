@@ -1322,6 +1322,11 @@ the buffers and the wire to the pin, under the 5% derates at SS.
      - 1,137
      - on ``aclk`` (2.352 ns), pin to the slave's registers and back
 
+The ``tlp_`` inputs arrive 530 ps into the cycle, so the header decode forms the
+beat count for each possible carry of the low DWs (the length's 16-DW part
+plus 0, 1 or 2) beside that carry, and the carry and the payload bit select one
+of them just ahead of the input register.
+
 Model-checking results
 ----------------------
 

@@ -618,3 +618,13 @@ in once the clock tree and routing exist.
      - 14,840 router markers, unchanged from the sixth to the 25th iteration
      -
      - run_g_route
+   * - ingress header decode with the beat count selected late, block synthesis and STA without wires
+     - e2c40ca
+     - 1_synth
+     - +157.8 (block), +184.9 at ``u_ingress.in_beat[9]``; 7b11157 -18.1 at ``in_beat[9]``
+     - 0.00; 7b11157 -0.02
+     - not run
+     - not run
+     - not run
+     - 45,564 (synthesis; 7b11157 45,701)
+     - ingress_decode

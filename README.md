@@ -93,6 +93,11 @@ layout after repair exists yet.
   and `make check-late-select` reads the netlist for one gate on every flag (32 of 32). The change is proved equal
   to the previous RTL at the unit's outputs and registers, and a separate review found no function error. Bench
   12 of 12, coverage 99.63% and 99.09%, mutants 28 of 30 and 18 of 20.
+- RTL (runs/ingress_decode.rst): the ingress header decode forms the three possible beat counts beside the carry
+  of the low DWs, and that carry and the payload bit select one just ahead of the input register, because the
+  `tlp_` pins arrive 530 ps into the cycle. In the block's synthesis without wires the worst decode path goes from
+  15 cells and -18.1 ps to 10 cells and +184.9 ps at SS. The change is proved equal to the previous RTL at the
+  unit's outputs and registers and passes the sign-off bench; placement and the tree have not been run on it.
 - Clock tree (runs/clock_root.rst): run B's clock arrived 160 ps later on global-route parasitics than the tree
   stage estimated, because four memories hung on the `clk` port's repeater and made its net 420 um long; memories
   now tap the tree below its root, and their leads are held to 70 to 130 ps at FF (72.0 to 116.8 ps in run C,
@@ -164,7 +169,7 @@ root and the gap between banks; runs C and D stop at global route.
 Closed:
 - the specification (doc/plan.rst) with the unit gates, the channel sizes, the gap between banks, the per-slice
   select and the measured cell counts, the interface and integration notes, and the review table
-  (doc/design_review.rst) with DR-01 to DR-41;
+  (doc/design_review.rst) with DR-01 to DR-42;
 - Murphi models of the message rules and the pick pipeline, with their findings (doc/model_findings.rst); the
   data-pool reserves, the credits kept through Retrain and the link-error hold were added later and are not in
   the models;
@@ -204,7 +209,8 @@ Open (each miss with a figure also stands in signoff/pending):
   check's miss; synthesis now keeps that register's load select as a multiplexer (this commit), and a probe
   reads 0 port registers over the window after the tree, 3,554 hold cells and -67.5 ps (runs/run_g_route.rst),
   but no run of make at 8 threads has taken it further, and the header decode ahead of the register (11 levels
-  behind the 530 ps input budget) is the worst setup path and not yet shortened; 97.1% of the flops are gated
+  behind the 530 ps input budget), the worst setup path there, is shortened in the RTL (runs/ingress_decode.rst)
+  but not yet taken through placement and the tree; 97.1% of the flops are gated
   with it (21,179 of 21,820) and its idle power has not been read;
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
