@@ -4,13 +4,15 @@ Esashi-PFB design review
 Each row is a fault of the plan, shown by working a concrete case through it.
 DR-01 to DR-22 come from the first review of the plan, DR-23 to DR-28 from a
 second one, DR-29 to DR-40 from a review of the scripts and run records of
-the third pass, DR-41 from run G's clock tree and DR-42 from its ECO stage. The Esashi-PFB transmit bridge specification carries every fix,
-and no requirement was eased to make one. The last column names the testbench case or
+the third pass, DR-41 from run G's clock tree and DR-42 from its ECO stage.
+The Esashi-PFB transmit bridge specification carries every fix, and no
+requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
 At commit 0d6e3f9 every run of the bench passes, so each serious finding from
 DR-01 to DR-10 and DR-23 to DR-28 is shown by a passing case. DR-11, DR-12,
 DR-20 and DR-21 are judged from the global routes and clock trees of the run
-records and stay open where those records say so.
+records and stay open where those records say so. DR-42 is shown in
+synthesis only and stays open until a routed run reads it.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +499,7 @@ records and stay open where those records say so.
      - After the repairs of run G's ECO stage the worst setup path at SS ran
        from ``tlp_data[30]`` to ``u_ingress.in_beat[10]`` (-77.3 ps), and
        after the probe's tree from ``tlp_data[0]`` to ``in_beat[9]``
-       (-67.5 ps): the header decode added the carry of the low DWs to the
+       (-67.5 ps). The header decode added the carry of the low DWs to the
        length's 16-DW part after gating the low DWs with the payload bit,
        about 11 levels behind the 530 ps input budget.
      - serious

@@ -143,7 +143,7 @@ cycle 9.
      - east edge
 
 That is 9 cycles against the limit of 11. The decode before the input register
-uses the slack of the ``tlp_`` input path, and the grant register of cycle 4
+sits in the ``tlp_`` input path, and the grant register of cycle 4
 was added when placement showed the pick and the read selects could not share
 one cycle. The remaining two cycles are kept for registers that the clock tree
 and routing may show to be needed.
@@ -1322,10 +1322,10 @@ the buffers and the wire to the pin, under the 5% derates at SS.
      - 1,137
      - on ``aclk`` (2.352 ns), pin to the slave's registers and back
 
-The ``tlp_`` inputs arrive 530 ps into the cycle, so the header decode forms the
-beat count for each possible carry of the low DWs (the length's 16-DW part
-plus 0, 1 or 2) beside that carry, and the carry and the payload bit select one
-of them just ahead of the input register.
+Because of the ``tlp_`` input budget, the header decode forms the beat count
+for each possible carry of the low DWs (the length's 16-DW part plus 0, 1 or 2)
+in parallel with that carry, and the carry and the payload bit select one of
+them just ahead of the input register.
 
 Model-checking results
 ----------------------

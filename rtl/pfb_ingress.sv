@@ -103,8 +103,8 @@ module pfb_ingress
   assign pin_posted = (pin_type == 8'h40) || (pin_type == 8'h60) || ({pin_type[7], pin_type[5:3]} == 4'b0110);
 
   // beats are the length's 16-DW part plus the carry of its low DWs, the header and the rounding
-  // the pins arrive 530 ps into the cycle, so all three possible sums are formed beside that carry, and the
-  // carry and the payload bit only pick one of them just ahead of the register
+  // the pins arrive 530 ps into the cycle, so all three possible sums are formed in parallel with that carry,
+  // and the carry and the payload bit select one of them just ahead of the register
   assign pin_low_carry = (tlp_data[3:0] != 4'd0) || (tlp_hdr_dw != 4'd0);
   assign pin_low_two = ({1'b0, tlp_data[3:0]} + {1'b0, tlp_hdr_dw} > 5'd16);
   assign pin_high = {pin_zero, tlp_data[9:4]};

@@ -14,7 +14,7 @@ estimates). Four more bits of the count followed it::
 The probe that put the register on the ungated tree read -67.5 ps after the tree, from ``tlp_data[0]`` to
 ``u_ingress.in_beat[9]``. The decode gated the low DWs of the length with the payload bit, added the header DWs
 and 15 to them, and then added the carry of that sum to the length's 16-DW part. Each carry chain waited for the
-one before it, 12 gates behind four buffers on run G's worst path::
+one before it, behind four buffers on run G's worst path::
 
    1292.0 v tlp_data[30] (in)
    1442.7 v _137006_/Y (AO21x2_ASAP7_75t_L)     first gate after four buffers
@@ -32,14 +32,13 @@ header DW bit is set, and 2 when their sum is over 16. Commit e2c40ca forms the 
 plus 2 beside these two carry bits, selects one with them, and then selects between that count and the count of
 a TLP without data (1 for a non-zero header length) with the payload bit. The last DW keeps its former sum, whose
 path is short. The bad-header flag takes the type test of the length check apart from the length compare, which
-is the same function and gives no measurable change.
+is the same function. Its worst path moved from +300.5 to +291.9 ps in the synthesis below.
 
 Results
 -------
 
 The unchanged flow/synth.tcl synthesized the whole block twice, once with 7b11157's ``pfb_ingress.sv`` and once
-with e2c40ca's, from a scratch folder whose ``build/platform`` points to the run-time platform, with ``TOP=pfb``
-and the files of design.json (107 to 121 s each, at most 1.6 GB). OpenSTA then read each netlist with every SS
+with e2c40ca's, on the run-time platform, with ``TOP=pfb`` and the files of design.json (107 to 121 s each, at most 1.6 GB). OpenSTA then read each netlist with every SS
 Liberty file of the platform and flow/pfb.sdc, with ideal clocks and no wire parasitics, and reported the worst
 path into each bit of ``in_beat`` (``find_timing_paths -to <flop>/D``). Cells are the cell outputs on the path
 from the pin to the D pin.
@@ -88,7 +87,7 @@ from the pin to the D pin.
      - 18 and 18
      - 15 and 14
 
-The worst decode path of e2c40ca's netlist, 395 ps from the pin against 593 ps before::
+The worst decode path of e2c40ca's netlist, 396 ps from the pin against 593 ps before::
 
    530.0 v input external delay
    565.3 v _182090_/Y (BUFx2_ASAP7_75t_L)     tlp_hdr_dw[1]
@@ -129,12 +128,13 @@ unproven and exits 1::
      Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$7061: \in_beat_gold [10] \in_beat_gate [10]
    ERROR: Found 7 unproven $equiv cells in 'equiv_status -assert'.
 
-The script is not kept in the repository, since its reference copy is one commit. It was run from a folder
-holding 7b11157's rtl/pfb_ingress.sv as main_ingress.sv, the clock gate cell read as a wire (icg_pass.v) and a
-file blacklist.txt holding ``pin_high``, with ``GATE=<copy under test> yosys -c ingress_equiv.tcl``::
+The script is not kept in the repository, since its reference copy is one commit. It reads 7b11157's
+rtl/pfb_ingress.sv as main_ingress.sv, icg_pass.v, which models the clock gate cell as a wire from ``CLK`` to
+``GCLK``, and blacklist.txt, which holds ``pin_high``, and it is run as ``GATE=<copy under test> yosys -c
+ingress_equiv.tcl``::
 
    yosys -import
-   set rtl <worktree>/rtl
+   set rtl rtl
    read_verilog icg_pass.v
    read_slang --top pfb_ingress --ignore-assertions -D SYNTHESIS $rtl/pfb_pkg.sv $rtl/pfb_clock_gate.sv main_ingress.sv
    hierarchy -top pfb_ingress; yosys proc; flatten; opt_clean; yosys rename pfb_ingress gold; design -stash gold
@@ -145,9 +145,16 @@ file blacklist.txt holding ``pin_high``, with ``GATE=<copy under test> yosys -c 
    equiv_make -blacklist blacklist.txt gold gate equiv; hierarchy -top equiv
    equiv_simple -seq 5; equiv_induct -seq 5; equiv_status -assert
 
-``signoff run signoff/pfb.toml --only lock,design,bench`` on e2c40ca passed design (14 of 14) and bench (16 of
-16, FDI 54.42 GB/s, latency 9 cycles) in 25 s. The lock check was not applicable, because the worktree it ran in
-has no lock folder beside it, so the limits were not compared with the lock in that run.
+A second proof took both copies with every register exposed as a port pair (``expose -dff -evert-dff``, 154
+ports and 8,848 bits) into ``miter -equiv`` and ``sat -verify -prove trigger 0`` and found no difference, and an
+exhaustive simulation in Verilator over all 2^22 values of the type, the length field and ``tlp_hdr_dw`` found
+no difference between the copies and none against the beat count computed directly. Both failed on a copy whose
+second carry starts at 16 and on a copy whose last DW ignores the payload bit.
+
+``signoff run signoff/pfb.toml --only lock,design,bench,coverage,mutants -j 2`` on e2c40ca passed design (14 of
+14), bench (16 of 16, FDI 54.42 GB/s, latency 9 cycles), coverage (99.63% of lines, 99.10% of branches) and
+mutants (28 of 30, and 18 of 20 in control logic, with 2 more proved equivalent). The survivors are those of the
+draw before the change, with the counter constant numbered 24 instead of 23.
 
 Not run, and left open
 ----------------------
@@ -160,5 +167,6 @@ Not run, and left open
   looks short to abc, which maps it for area. On e2c40ca's worst path abc has turned the select back into an
   increment by the low carry (an AO21 and two AND3 behind the carry, then an XNOR2 for the sum bit), where a
   select of the three prepared counts would take one gate. The synthesis script was left as it is.
-- Coverage, mutants, the netlist equivalence checks and the four-state check were not run on e2c40ca. The mutant
-  draw changes with the RTL and may fall in the new decode.
+- The lock check of that run did not run, because the checkout it ran in lacked the lock's folder, so the limits
+  were not compared with the lock there.
+- The netlist equivalence checks and the four-state check were not run on e2c40ca.
