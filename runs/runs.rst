@@ -628,3 +628,23 @@ in once the clock tree and routing exist.
      - not run
      - 45,564 (synthesis; 7b11157 45,701)
      - ingress_decode
+   * - run H: the ingress input register on the ungated tree, through the full route (8 threads)
+     - 7b11157
+     - 8_route (full route)
+     - -89.5 (7_grt); -118.9 on the routed parasitics before the ECO stage
+     - -7.25 (7_grt); -24.2 routed
+     - -68.6 ps at SS (159 endpoints), -42.6 ps at FF (319), routed
+     - 0
+     - 0 router markers after 8 iterations, 1 h 40 min, 39.6 GB
+     -
+     - run_h
+   * - run H's ECO stage with the whole block routed again (8 threads)
+     - 7b11157's stages, ECO stage of 7c3b07d
+     - 9_eco (full route)
+     - -137.7 after repair on estimates; -108.0 routed
+     - -33.7 after repair; -33.6 routed
+     - +5.0 ps after repair; -10.8 ps at SS (6 endpoints), -2.6 ps at FF (5) routed
+     - 0
+     - 0 router markers after 9 iterations, 1 h 36 min, 39.6 GB
+     -
+     - run_h

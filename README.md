@@ -6,29 +6,39 @@ channels), picks the next TLP under PCIe ordering rules and flit-mode credits, s
 packs the TLPs into 256-byte flits that leave on a UCIe FDI at 64 bytes a cycle. The block is one flat level, `pfb`,
 on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 20 `fakeram7_64x256` macros.
 
-![routed layout of run G](runs/img/run_g_route.png)
+![routed layout of run H](runs/img/run_h_route.png)
 
-The picture is run G's routed database (runs/run_g_route.rst): commit b891f4a's design and stages, built again
-and routed by make at 8 threads to no router marker. Queue macros are framed, NP pairs stand at the west corners,
-P and CPL blocks in the middle of each half, and the east region holds the scheduler, packer and FDI output.
-Cells are coloured by unit, the ingress cells (magenta) fill their region at the west end of the spine, and grey
-cells are the register block and the cells that carry no unit name (buffers, tree and repair cells).
+The picture is run H's routed database (runs/run_h.rst): commit 7b11157's design and stages, routed by make at 8
+threads to no router marker. Queue macros are framed, NP pairs stand at the west corners, P and CPL blocks in the
+middle of each half, and the east region holds the scheduler, packer and FDI output. Cells are coloured by unit,
+the ingress cells (magenta) fill their region at the west end of the spine, and grey cells are the register
+block and the cells that carry no unit name (buffers, tree and repair cells).
 
 ## Status
 
 Not signed off. The last whole sign-off run is the third pass, `make signoff` from a clean checkout of commit
 7b79f1b (runs/third_pass.rst), with the route capped at two router iterations. Since then each of its findings has
 been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B, on the 26 um channels and the unit
-gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst). Run G
-is commit b891f4a's design and stages (this commit differs in synthesis only: the ingress input register keeps its
-load select as a multiplexer, not yet taken through make), built by make at 8 threads through the tree and global
-route (runs/placement_convergence.rst): global placement now converges, and the read-data regions are 6 um bands
-down the channels' middles, so the global route after the tree overflows by 3 (run F: 434). Built again on a new
-machine with the same figures, run G is the first layout of this floorplan routed to its end: no router marker
-after 12 iterations (runs/run_g_route.rst). Its ECO stage repairs to -77.3 ps of setup at SS and +5.0 ps of hold
-on estimates for the changed nets, but its route of those nets stops taking up markers at 14,840, so no legal
-layout after repair exists yet.
+gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst). Run H
+(runs/run_h.rst) is commit 7b11157's design and stages built by make at 8 threads: the first global route of this
+floorplan without overflow, and a full route to no router marker after eight iterations. Its ECO stage is that of
+7c3b07d, which removes every signal wire after the repairs and routes the whole block again on the guides,
+because run G's route of only the changed nets (runs/run_g_route.rst) stalled at 14,840 markers. That route converged to no marker after nine iterations in 1 h 36 min, so run H
+has the first legal layout after repair: setup -108.0 ps, hold -10.8 ps at SS and -2.6 ps at FF, 16 pins over
+the kit's slew limit; the final stage and the sign-off were not run on it.
+This commit's RTL differs from run H's by the late beat count select of the ingress decode (DR-42,
+runs/ingress_decode.rst), which no layout has yet.
 
+- Run H (runs/run_h.rst, 7b11157's stages at 8 threads, ECO stage of 7c3b07d): global route overflow 0 and
+  -89.5 ps (TNS -7.25 ns) after its repair; the full route ends with 0 markers after 8 iterations in 1 h 48 min
+  at 39.6 GB. On the routed parasitics setup reads -118.9 ps at SS (914 endpoints), hold -68.6 ps at SS and
+  -42.6 ps at FF (run G: -148.1 and -76.6 ps), and 70 pins exceed the kit's 320 ps of slew. All twenty worst
+  paths start at `u_read_engine.room`, whose clock arrives near the late end of the tree (797 ps at SS, against
+  a register mean of 701 ps and memories at 474 to 550 ps), and cross the die to the NP VC1 and CPL VC1 memories
+  and gate enables. The repairs (418 hold buffers, 39 resized cells) reach +5.0 ps of hold and -137.7 ps of setup
+  on estimates for the changed nets. The whole route after them converges to 0 markers after 9 iterations (1 h
+  36 min, 39.6 GB) and reads -108.0 ps of setup at SS (1,208 endpoints, still from `room`), hold -10.8 ps at SS
+  (6 endpoints) and -2.6 ps at FF (5), and 16 pins over 320 ps of slew.
 - Run G routed (runs/run_g_route.rst, b891f4a's stages at 8 threads): the full route ends with 0 markers after
   12 router iterations (63,559 after the first, 1,047 after the fourth) in 1 h 48 min at 40.1 GB. On the routed
   parasitics, before the ECO stage, setup reads -114.1 ps at SS (1,491 endpoints), hold -148.1 ps at SS and
@@ -202,26 +212,22 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- run G's routed layout (runs/run_g_route.rst) has no marker, but the ECO stage's route of its 4,993 changed
-  nets stalls at 14,840 markers, so the final stage, the views and a whole `make signoff RECORD=1` from a clean
-  checkout wait on an ECO stage that finishes its route;
-- the port registers behind the ingress input gate (copies 52.6 to 73.6 ps late at SS in run G) were the clocks
-  check's miss; synthesis now keeps that register's load select as a multiplexer (this commit), and a probe
-  reads 0 port registers over the window after the tree, 3,554 hold cells and -67.5 ps (runs/run_g_route.rst),
-  but no run of make at 8 threads has taken it further, and the header decode ahead of the register (11 levels
-  behind the 530 ps input budget), the worst setup path there, is shortened in the RTL (runs/ingress_decode.rst)
-  but not yet taken through placement and the tree; 97.1% of the flops are gated
-  with it (21,179 of 21,820) and its idle power has not been read;
+- run H's layout after the ECO stage (runs/run_h.rst) is legal but misses setup (-108.0 ps), hold (-10.8 ps at SS)
+  and slew (16 pins), and has not been taken through the final stage, the views or a whole `make signoff
+  RECORD=1`; each round of the ECO stage costs a whole route (about 1 h 45 min);
+- setup on run H's routed parasitics: -118.9 ps at SS before the ECO stage, all twenty worst paths from
+  `u_read_engine.room` across the die to the NP VC1 and CPL VC1 memories and gate enables; the tree's register
+  latencies spread 572 to 818 ps at SS (245 ps) and the memories lead the register mean by 151 to 228 ps at SS
+  for 73 to 123 ps at FF, so a late register feeding an early memory loses about 280 ps of the cycle to skew;
+  neither the tree's spread nor the memory lead window (70 to 130 ps at FF) has been narrowed yet;
+- the ingress input register on the ungated tree brings the port registers within the window after run H's
+  tree (-28.0 to +26.5 ps at SS, 0 over 58.8 ps) on estimates, not yet on a routed layout; the header decode
+  ahead of it is shortened in the RTL (runs/ingress_decode.rst) but not yet taken through placement and the tree;
+  97.1% of the flops are gated (21,179 of 21,820) and the idle power of this gating has not been read;
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
   ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
-- global route overflow: 3 after the tree in run G (three gcells beside the P VC1 west column), not zero; run F
-  had 434 and the chain trial 148 before global placement was made to converge and the read regions became bands
-  (runs/placement_convergence.rst);
-- 272 port registers lie over the 58.8 ps window at SS after run G's tree (68 in run F, 272 in run E), behind
-  copies of the ingress input gate whose enables cannot spare a move (run D had none); setup after the tree is
-  -79.4 ps in run G against -20.5 ps in run F, and the cause (the room arithmetic from the read engine to the
-  ingress, launched late behind a group buffer) is not yet traced;
+- global route overflow: 0 in run H, 3 in run G; the row stays in signoff/pending until the closing run reads 0;
 - the idle-to-full power ratio has been read on run B's route without the ECO stage only (3.0%, summed from the power check's instance tables, not yet by `make check-power`); the hand-off figure comes from the closing run;
 - runs/signoff.csv still holds the first pass's figures, so the record check fails until a whole run with
   `RECORD=1` renews it; the committed views are the third pass's and are renewed from the closing run;
