@@ -137,10 +137,24 @@ $(STAMPS)/eco_route.sha: $(BUILD)/9_eco_placed.odb flow/setup.tcl flow/eco_commo
 	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/9_eco.odb: $(STAMPS)/eco_route.sha
 	$(call run,eco_route,$(OPENROAD) flow/eco_route.tcl)
-eco: $(BUILD)/9_eco.odb
+$(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb ;
+
+# a second round of the same stage on the first round's route and SPEF, for the misses that its new wires left;
+# up to 1,000 changed nets it removes only their wires (9_eco2_placed, 9_eco2)
+$(STAMPS)/eco2.sha: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef flow/setup.tcl flow/eco_common.tcl flow/eco.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(BUILD)/9_eco2_placed.odb: $(STAMPS)/eco2.sha
+	$(call run,eco2,ECO_IN=9_eco ECO_OUT=9_eco2 $(OPENROAD) flow/eco.tcl)
+$(STAMPS)/eco2_route.sha: $(BUILD)/9_eco2_placed.odb flow/setup.tcl flow/eco_common.tcl flow/eco_route.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } | cmp -s - $@ \
+	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
+$(BUILD)/9_eco2.odb: $(STAMPS)/eco2_route.sha
+	$(call run,eco2_route,ECO_IN=9_eco ECO_OUT=9_eco2 $(OPENROAD) flow/eco_route.tcl)
+eco: $(BUILD)/9_eco2.odb
 
 # filler cells, then the final database, DEF and netlist
-$(STAMPS)/final.sha: $(BUILD)/9_eco.odb flow/setup.tcl flow/final.tcl $(PLATFORM_DIR).sha FORCE
+$(STAMPS)/final.sha: $(BUILD)/9_eco2.odb flow/setup.tcl flow/final.tcl $(PLATFORM_DIR).sha FORCE
 	$(stamp)
 $(BUILD)/10_final.odb: $(STAMPS)/final.sha
 	$(call run,final,$(OPENROAD) flow/final.tcl)

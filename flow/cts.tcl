@@ -303,6 +303,144 @@ proc arrival_of {net corner} {
     return 0.0
 }
 
+# unit gates balanced on their registers
+# The tree builder pads the ungated path above each unit gate with delay buffers, and its estimate of the unit's
+# subtree misses: on the tree of the RTL with the late beat count select, the registers of the read engine, the
+# CPL shaping and the scheduler clocked at a median 113 to 116 ps after the register mean at SS, the read
+# engine's behind a chain of six delay buffers above its unit gate, and run I, without this step, ended the stage
+# with the registers spread over 316 ps at SS (run H: 245 ps). Each unit gate whose registers' median latency at
+# SS lies more than $unit_window ps after the register mean is fed, through a buffer of its own beside the driver
+# of the net that it taps, from a net further up its clock path; one more than $unit_window ps before the mean
+# gets a delay buffer in front of its clock pin. Outer unit gates go first, a round at a time, and the delay
+# buffers left without a load are removed.
+set unit_window 30.0
+proc unit_of {pin} {
+    global unit_gates
+    set net [$pin getNet]
+    while {[set driver [driver_of $net]] ne ""} {
+        if {$driver in $unit_gates} { return $driver }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+# the unit gates above a unit gate
+proc outer_gates {gate} {
+    set found {}
+    set pin [$gate findITerm CLK]
+    while {[set outer [unit_of $pin]] ne ""} {
+        lappend found $outer
+        set pin [$outer findITerm CLK]
+    }
+    return $found
+}
+# the SS latencies of the clk registers among a unit's members
+proc unit_latencies {members} {
+    set values {}
+    foreach inst $members {
+        set found [latency [sta::find_pin "[$inst getName]/CLK"]]
+        if {[dict exists $found clk slow]} { lappend values [dict get $found clk slow] }
+    }
+    return $values
+}
+set unit_moves 0
+set unit_delays 0
+set unit_taps [dict create]
+set unit_members [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match SDFH* [$master getName]] && ![string match DFF* [$master getName]]} continue
+    set pin [$inst findITerm CLK]
+    set gate [unit_of $pin]
+    if {$gate eq ""} continue
+    dict lappend unit_members $gate $inst
+    foreach outer [outer_gates $gate] { dict lappend unit_members $outer $inst }
+}
+for {set round 0} {$round < 6} {incr round} {
+    sta::worst_slack_cmd max
+    set mean [mean [dict get [clock_latencies] "clk register slow"]]
+    set offsets [dict create]
+    dict for {gate members} $unit_members {
+        set values [unit_latencies $members]
+        if {[llength $values]} { dict set offsets $gate [expr {[median $values] - $mean}] }
+    }
+    # a gate waits while a unit gate above it is still off the window
+    set changes 0
+    dict for {gate offset} $offsets {
+        if {abs($offset) <= $unit_window} continue
+        set waiting 0
+        foreach outer [outer_gates $gate] {
+            if {[dict exists $offsets $outer] && abs([dict get $offsets $outer]) > $unit_window} { set waiting 1 }
+        }
+        if {$waiting} continue
+        set input [$gate findITerm CLK]
+        if {$offset < 0} {
+            buffer_loads [$input getNet] [list $input] unit_delay_[incr unit_delays] [$gate getLocation]
+        } elseif {![dict exists $unit_taps $gate]} {
+            set path [nets_up [$input getNet]]
+            if {[llength $path] < 2} continue
+            set level 1
+            while {$level < [llength $path] - 1 && [arrival_of [lindex $path $level] slow] > [arrival_of [lindex $path 0] slow] - $offset} { incr level }
+            set buffer [buffer_loads [lindex $path $level] [list $input] unit_clock_[dict size $unit_taps] [$gate getLocation]]
+            set driver [driver_of [lindex $path $level]]
+            if {$driver ne ""} { $buffer setLocation {*}[$driver getLocation] }
+            dict set unit_taps $gate [list $buffer $path $level]
+            puts [format "cts: unit gate %s, %d registers at a median %.1f ps after the mean at SS; tap %d levels up" \
+                [$gate getName] [llength [dict get $unit_members $gate]] $offset $level]
+        } else {
+            lassign [dict get $unit_taps $gate] buffer path level
+            if {$level >= [llength $path] - 1} continue
+            incr level
+            set pin [$buffer findITerm A]
+            $pin disconnect
+            $pin connect [lindex $path $level]
+            set driver [driver_of [lindex $path $level]]
+            if {$driver ne ""} { $buffer setLocation {*}[$driver getLocation] }
+            dict set unit_taps $gate [list $buffer $path $level]
+        }
+        incr changes
+        incr unit_moves
+    }
+    if {!$changes} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+# clock buffers that now drive nothing
+set unit_removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(delaybuf|clkbuf)} [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr unit_removed
+        set changed 1
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mean [mean [dict get [clock_latencies] "clk register slow"]]
+dict for {gate members} $unit_members {
+    set values [unit_latencies $members]
+    if {![llength $values]} continue
+    set offset [expr {[median $values] - $mean}]
+    if {abs($offset) > $unit_window} {
+        puts [format "cts: unit gate %s left %.1f ps off the register mean at SS" [$gate getName] $offset]
+    }
+}
+puts "cts: $unit_moves unit gate moves in [dict size $unit_taps] taps and $unit_delays delay buffers, $unit_removed clock buffers left without a load removed"
+report_clock_tree "units balanced, memories off the tree"
+
 # buffers of the ungated clk tree, each with its nets up to the root
 # The port's buffers ahead of the root buffer feed no memory. Memories hung there made the port net 420 um long
 # on M4 to M7, which global routing timed 111 ps slower at SS than the M5 estimate, for every sink.
@@ -357,9 +495,10 @@ estimate_parasitics -placement
 # more than $memory_lead_limit ps gets a delay buffer in front of its clock pin, a round at a time. The low mark
 # keeps 10 ps over the 60 ps that hold needs, for the steps that follow. A memory fed from the ungated tree can
 # lead the registers behind the unit gates by far more than its hold needs, which its input paths pay for in
-# setup, hence the high mark.
+# setup, hence the high mark. At 130 ps the memories led by up to 227.5 ps at SS in run H, and its paths into the
+# memory address pins were its worst at global route and after the route; at 100 ps the band stays 30 ps wide.
 set memory_lead_low 70.0
-set memory_lead_limit 130.0
+set memory_lead_limit 100.0
 set memory_delays 0
 set memory_moves 0
 for {set round 0} {$round < 16} {incr round} {
@@ -573,6 +712,116 @@ foreach sink [dict keys $port_taps] {
     set pin [sta::find_pin "[$sink getName]/ENA"]
     if {$pin ne "NULL"} { puts [format "cts: enable slack of %s %.1f ps" [$sink getName] [get_property $pin slack_max]] }
 }
+
+# registers that launch setup misses, clocked earlier
+# On run H's global route every failing setup path started at one ungated register of the read engine
+# (u_read_engine.room), which clocked 96 ps after the register mean behind a port group's tap, and ended at memory
+# address pins and queue gate enables clocked up to 230 ps before the mean at SS (the memory lead). A register
+# that starts a path missing by more than $launch_miss ps, clocked later than $launch_floor ps before the register
+# mean, and whose own data input can spare the time, is taken off its group onto a buffer of its own, fed from a
+# net further up its clock path, a round at a time. Its advance is the smallest of the miss with $launch_margin ps
+# more, its data input's slack less $launch_margin, and its latency less the floor. The buffer stands beside the
+# driver of the net that it taps, so that the long wire hangs on the new buffer and not on that net, whose other
+# loads it slowed by up to 160 ps in a trial with the buffer beside the register. A register that is not at least
+# 10 ps earlier after a round goes back to its own net. The hold paths that these registers launch lose the same
+# time, which the hold repair below gives back.
+set launch_miss 5.0
+set launch_margin 20.0
+set launch_floor 60.0
+proc launch_plan {} {
+    global launch_miss launch_margin launch_floor
+    set mean [mean [dict get [clock_latencies] "clk register slow"]]
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max -$launch_miss -group_path_count 5000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {![llength $cell]} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match SDFH* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]} continue
+        set slack [get_property $path slack]
+        if {![dict exists $worst $inst] || $slack < [dict get $worst $inst]} { dict set worst $inst $slack }
+    }
+    set plan [dict create]
+    dict for {inst slack} $worst {
+        set found [latency [sta::find_pin "[$inst getName]/CLK"]]
+        if {![dict exists $found clk]} continue
+        set own [dict get $found clk slow]
+        set data [get_property [sta::find_pin "[$inst getName]/D"] slack_max]
+        set advance [expr {min(-$slack + $launch_margin, $data - $launch_margin, $own - ($mean - $launch_floor))}]
+        dict set plan $inst [list $advance $own $slack $data]
+    }
+    return $plan
+}
+proc launch_connect {buffer net} {
+    set pin [$buffer findITerm A]
+    $pin disconnect
+    $pin connect $net
+    set driver [driver_of $net]
+    if {$driver ne ""} { $buffer setLocation {*}[$driver getLocation] }
+}
+set launch_taps [dict create]
+set launch_done [dict create]
+set launch_undone 0
+set launch_count 0
+for {set round 0} {$round < 4} {incr round} {
+    set changes 0
+    dict for {inst item} [launch_plan] {
+        lassign $item advance own slack data
+        if {$advance < 10.0 || [dict exists $launch_done $inst]} continue
+        set input [$inst findITerm CLK]
+        if {![dict exists $launch_taps $inst]} {
+            set path [nets_up [$input getNet]]
+            if {[llength $path] < 2} continue
+            set level 1
+            while {$level < [llength $path] - 1 && [arrival_of [lindex $path $level] slow] > [arrival_of [lindex $path 0] slow] - $advance} { incr level }
+            set buffer [buffer_loads [lindex $path $level] [list $input] launch_clock_[incr launch_count] [$inst getLocation]]
+            launch_connect $buffer [lindex $path $level]
+            dict set launch_taps $inst [list $buffer $path $level $own]
+            puts [format "cts: launch register %s, %.1f ps slack, data input %.1f ps, clocked %.1f ps; tap %d levels up" \
+                [$inst getName] $slack $data $own $level]
+        } else {
+            lassign [dict get $launch_taps $inst] buffer path level first
+            if {$level >= [llength $path] - 1} continue
+            incr level
+            launch_connect $buffer [lindex $path $level]
+            dict set launch_taps $inst [list $buffer $path $level $first]
+        }
+        incr changes
+    }
+    if {!$changes} break
+    detailed_placement
+    estimate_parasitics -placement
+    # a tap that did not bring its register 10 ps earlier is taken back
+    sta::worst_slack_cmd max
+    set undone 0
+    dict for {inst tap} $launch_taps {
+        lassign $tap buffer path level first
+        set now [dict get [latency [sta::find_pin "[$inst getName]/CLK"]] clk slow]
+        if {$now <= $first - 10.0} continue
+        set input [$inst findITerm CLK]
+        set output [[$buffer findITerm Y] getNet]
+        $input disconnect
+        $input connect [lindex $path 0]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        dict unset launch_taps $inst
+        dict set launch_done $inst 1
+        puts [format "cts: launch register %s back on its own net, clocked %.1f ps on the tap against %.1f ps" [$inst getName] $now $first]
+        incr undone
+    }
+    incr launch_undone $undone
+    if {$undone} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+puts "cts: [dict size $launch_taps] registers that launch setup misses fed from further up their clock path, $launch_undone taken back"
+sta::worst_slack_cmd max
+dict for {inst tap} $launch_taps {
+    set found [latency [sta::find_pin "[$inst getName]/CLK"]]
+    puts [format "cts: launch register %s now clocked %.1f ps at SS against %.1f ps, tap %d levels up" [$inst getName] \
+        [dict get $found clk slow] [lindex $tap 3] [lindex $tap 2]]
+}
+report_clock_tree "after the launch step"
 
 # scan chains in clock order
 # The chains are stitched by place before the tree exists, so a shift path often runs from a flop into one that

@@ -1,11 +1,16 @@
 # procedures of the ECO stage's two sessions: flow/eco.tcl (repairs) and flow/eco_route.tcl (route)
 set eco_start [clock seconds]
 
+# A round reads the routed database ECO_IN with its SPEF and writes ECO_OUT: the first round 8_route into 9_eco,
+# the second 9_eco into 9_eco2.
+set eco_in [expr {[info exists ::env(ECO_IN)] && $::env(ECO_IN) ne "" ? $::env(ECO_IN) : "8_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] && $::env(ECO_OUT) ne "" ? $::env(ECO_OUT) : "9_eco"}]
+
 # A driver without parasitics is timed on pin loads alone. The clock tree's dummy loads (clkload*) drive no net
 # and a few unused inputs drive no cell, so those are listed and counted; any driver with a load stops the stage.
 proc check_annotation {} {
     global design
-    set report $design(reports)/9_eco_unannotated.txt
+    set report $design(reports)/${::eco_out}_unannotated.txt
     report_parasitic_annotation -report_unannotated > $report
     set block [ord::get_db_block]
     set unloaded 0

@@ -263,7 +263,7 @@ measure.
 | `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, the early sign-off and the own checks |
 | `make place` | run-time platform, synthesis, floorplan, power grid, global and detailed placement, scan, under build/pfb |
 | `make cts`, `make groute` | clock tree (unit gates whole, other gates copied and registers grouped by place, memory taps, the `aclk` chain, port registers, setup and hold repair); global route with its congestion report and setup repair |
-| `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), extraction of the route in a session of its own, the ECO stage (tie cells, slew, setup and hold repair on the routed SPEF, the hand edits of flow/eco_fixes.tcl and a global route of the changed nets, then in a session of its own the whole block routed again on those guides and extracted), fill and the final database, netlist, DEF and GDS |
+| `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), extraction of the route in a session of its own, the ECO stage (tie cells, slew, setup and hold repair on the routed SPEF, the hand edits of flow/eco_fixes.tcl and a global route of the changed nets, then in a session of its own the whole block routed again on those guides and extracted; a second round on that route repairs slew and hold only, and up to 1,000 changed nets sends only their wires back to the router), fill and the final database, netlist, DEF and GDS |
 | `make views` | hand-off views of the final database under build/pfb/views: LEF abstract, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of `func` and `shift`, and copies of the GDS and netlist; outside CI |
 | `make signoff` | the layout to GDS, then `signoff run signoff/pfb.toml` with every check in both modes and the own scripts, each to a verdict (`RECORD=1` renews runs/signoff.csv; `ROUTE_ITERATIONS=1` caps the route as in the third pass, about 4.6 hours at 8 threads in all) |
 | `make check-slvt-layout`, `make check-power` | SLVT count in the GDS; the idle-window power run and the idle-to-full ratio |
