@@ -4,7 +4,8 @@ Esashi-PFB design review
 Each row is a fault of the plan, shown by working a concrete case through it.
 DR-01 to DR-22 come from the first review of the plan, DR-23 to DR-28 from a
 second one, DR-29 to DR-40 from a review of the scripts and run records of
-the third pass, DR-41 from run G's clock tree and DR-42 from its ECO stage.
+the third pass, DR-41 from run G's clock tree, DR-42 from its ECO stage and DR-43
+from run H's routed layout.
 The Esashi-PFB transmit bridge specification carries every fix, and no
 requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
@@ -510,3 +511,20 @@ synthesis only and stays open until a routed run reads it.
        cells and -18.1 ps to 10 cells and +184.9 ps at SS. Placement and the
        tree have not been run on it.
      - ingress_decode run record
+   * - DR-43
+     - Run H's routed layout missed setup by 108.0 ps at SS, every worst
+       path from ``u_read_engine.room`` (clocked at 797 ps at SS) to
+       memory address pins and queue gate enables clocked at 474 to
+       550 ps: the tree's registers spread over 245 ps at SS, units
+       behind their unit gate clocked over 100 ps after the register mean,
+       and the memories led by up to 228 ps at SS.
+     - serious
+     - The tree stage balances each unit gate on its registers' median
+       latency (a late gate fed from further up its clock path, an early
+       one delayed), narrows the memory lead window to 70 to 100 ps at FF,
+       and feeds each register that launches a setup miss from further up
+       its own clock path, taking back a tap that does not make it 10 ps
+       earlier. Run J: register skew 140.7 ps at SS after the stage,
+       3,550 hold cells, global route overflow 0 and -0.4 ps of setup
+       (run H: 245.5 ps, 3,554, -89.5 ps).
+     - run_j run record; a routed layout for the routed figure

@@ -613,7 +613,10 @@ logic in the cycle of the load, except in the FDI output path, where the FIFO
 entry gates and the output register gate take theirs from flops set a cycle
 ahead (see FDI transmit and link states). A unit gate takes its enable straight from a
 flop, because it sits nearer the root and sees the clock earlier, up to 250 ps
-before the registers that launch its enable. At least 90% of the flops are
+before the registers that launch its enable. The clock tree stage balances each
+unit gate on the median clock latency of its registers, to within 30 ps of the
+register mean at SS, by feeding it from further up the tree or delaying it (run
+J: register skew 140.7 ps at SS, against 245.5 ps without it in run H). At least 90% of the flops are
 behind gates. The idle target (standard-cell power with clocks running and no
 traffic at most 15% of full load) is measured on two windows of the workload
 run, and because the SRAMs are abstract the ratio is an estimate. With no
@@ -1269,7 +1272,10 @@ inputs, and gives it to the read path, where the read data arrives 240 ps after
 the early macro clock and about 980 ps remain for the AND, the OR chain and the
 wire to the select register. Hold at the macro pins is checked at every corner
 after the first clock tree. These figures rest on the typical-only SRAM view
-and are estimates.
+and are estimates. The clock tree stage holds the lead between 70 and 100 ps at
+FF: a larger lead only takes more from the write path, and run H, which let it
+reach 123 ps at FF (228 ps at SS), had its worst routed paths end at macro
+address pins.
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -648,3 +648,33 @@ in once the clock tree and routing exist.
      - 0 router markers after 9 iterations, 1 h 36 min, 39.6 GB
      -
      - run_h
+   * - run I: memory lead window 70 to 100 ps at FF and launch registers on earlier taps, without the unit step (8 threads)
+     - 8e5c5f5's stages without the unit step, RTL of 60c1cd4
+     - 7_grt
+     - -15.4 (6_cts); -44.0 (7_grt), -160.6 before its repair
+     - -1.00 (6_cts); -9.34 (7_grt)
+     - 7,738 hold cells at the tree
+     - 0
+     - not run
+     - 147,803 (7_grt)
+     - run_j
+   * - run J: unit gates balanced, memory lead window 70 to 100 ps at FF, launch registers on earlier taps
+     - 8e5c5f5 (tree at 6 threads, global route at 8, as commands)
+     - 7_grt
+     - -0.7 (6_cts); -0.4 (7_grt), -129.2 before its repair
+     - -0.001 (6_cts); -0.0005 (7_grt)
+     - 3,550 hold cells at the tree
+     - 0
+     - not routed at 7_grt
+     - 143,492 (7_grt)
+     - run_j
+   * - run J routed, and its ECO stage's repair session (8 threads)
+     - 8e5c5f5
+     - 8_route (full route), 9_eco_placed
+     - -82.5 routed before the ECO stage; 0.0 after its repairs on estimates
+     - -16.2 routed; 0.0 after repair
+     - -120.1 ps at SS (323 endpoints), -79.7 ps at FF (524) routed; +5.1 and +5.0 ps after repair
+     - 0
+     - 1 router marker (M2 short) after 25 iterations, 2 h 28 min, 39.2 GB
+     - 145,446 (9_eco_placed)
+     - run_j

@@ -6,10 +6,10 @@ channels), picks the next TLP under PCIe ordering rules and flit-mode credits, s
 packs the TLPs into 256-byte flits that leave on a UCIe FDI at 64 bytes a cycle. The block is one flat level, `pfb`,
 on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 20 `fakeram7_64x256` macros.
 
-![routed layout of run H](runs/img/run_h_route.png)
+![routed layout of run J](runs/img/run_j_route.png)
 
-The picture is run H's routed database (runs/run_h.rst): commit 7b11157's design and stages, routed by make at 8
-threads to no router marker. Queue macros are framed, NP pairs stand at the west corners, P and CPL blocks in the
+The picture is run J's routed database (runs/run_j.rst): commit 8e5c5f5's stages on 60c1cd4's RTL, routed by make
+at 8 threads to one router marker after 25 iterations. Queue macros are framed, NP pairs stand at the west corners, P and CPL blocks in the
 middle of each half, and the east region holds the scheduler, packer and FDI output. Cells are coloured by unit,
 the ingress cells (magenta) fill their region at the west end of the spine, and grey cells are the register
 block and the cells that carry no unit name (buffers, tree and repair cells).
@@ -26,8 +26,27 @@ floorplan without overflow, and a full route to no router marker after eight ite
 because run G's route of only the changed nets (runs/run_g_route.rst) stalled at 14,840 markers. That route converged to no marker after nine iterations in 1 h 36 min, so run H
 has the first legal layout after repair: setup -108.0 ps, hold -10.8 ps at SS and -2.6 ps at FF, 16 pins over
 the kit's slew limit; the final stage and the sign-off were not run on it.
-This commit's RTL differs from run H's by the late beat count select of the ingress decode (DR-42,
-runs/ingress_decode.rst), which no layout has yet.
+Run J (runs/run_j.rst) takes this commit's RTL, with the late beat count select of the ingress decode (DR-42),
+through commit 8e5c5f5's clock tree, which balances each unit gate on its registers, narrows the memory lead
+window to 70 to 100 ps at FF and puts the registers that launch setup misses on earlier taps (DR-43): register
+skew 140.7 ps at SS after the tree (run H 245.5 ps), global route overflow 0 and -0.4 ps of setup (run H
+-89.5 ps). Its full route ends with one router marker after 25 iterations, and the ECO stage's repairs reach
+0.0 ps of setup and +5.0 ps of hold on estimates; the ECO stage's route, the final stage and the sign-off have
+not been run on it (figures below).
+
+- Run J (runs/run_j.rst; synthesis to placement and the route by make at 8 threads, the tree at 6 threads and
+  the global route at 8 as commands): 6_cts -0.7 ps (TNS -1.1 ps) with 3,550 hold cells, port registers -23.8 to
+  +29.9 ps off the `clk` register mean at SS, memory lead 83.6 to 98.7 ps at FF; global route overflow 0 and
+  -0.4 ps (TNS -0.5 ps) after its repair (-129.2 ps before). On the routed parasitics, before the ECO stage,
+  setup reads -82.5 ps at SS (590 endpoints; run H -118.9 ps), from the packer's fill selects through BUFx2
+  repeaters into the FDI output registers, hold -120.1 ps at SS and -79.7 ps at FF, and 94 pins exceed 320 ps
+  of slew; the ECO stage's repairs (293 resized cells, 366 hold buffers, 55 slew buffers) read 0.0 ps of setup,
+  +5.1 ps of hold at SS and +5.0 ps at FF and 14 pins over 320 ps on estimates for the changed nets; its route
+  session was not started. The route took 25 iterations in 2 h 28 min at
+  39.2 GB (65,627 markers after the first, 1,997 after the fourth, 1 after the nineteenth to the last: a short
+  on M2 at x 310.3, y 127.1 um, where the last few hundred had gathered); 2,217,328 um of wire, 1,917,250 vias,
+  antenna check 0. Run I, with the window and the launch step but without the unit step, reads -44.0 ps at
+  global route with 7,738 hold cells and a register skew of 316 ps at SS.
 
 - Run H (runs/run_h.rst, 7b11157's stages at 8 threads, ECO stage of 7c3b07d): global route overflow 0 and
   -89.5 ps (TNS -7.25 ns) after its repair; the full route ends with 0 markers after 8 iterations in 1 h 48 min
@@ -134,9 +153,10 @@ runs/ingress_decode.rst), which no layout has yet.
   check-abstract` routes to all 1,233 pins, and `make check-models` compares the models with flat timing at every
   port and corner. The committed views in views/ are the third pass's.
 
-Each target is given with the latest run that measured it. Routed figures are run B's, read on its final
-database without the ECO stage, which lacks the per-slice select on `fdi_pl_trdy`, the memory taps below the
-root and the gap between banks; runs C and D stop at global route.
+Each target is given with the latest run that measured it. The sign-off's routed figures are run B's, read on
+its final database without the ECO stage, which lacks the per-slice select on `fdi_pl_trdy`, the memory taps below
+the root and the gap between banks; runs H and J were routed but not read by the sign-off (runs/run_h.rst,
+runs/run_j.rst).
 
 | Target (specification) | Required | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -148,18 +168,18 @@ root and the gap between banks; runs C and D stop at global route.
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0); placed netlist equal to synthesis and RTL on 5c0498a | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); 5c0498a |
 | Setup at SS, `func`, after placement | met | +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run G; chain trial; run F | b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
-| Setup at SS, `func`, after the clock tree | met | -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run G; run F | b891f4a; c72c635 |
-| Setup at SS, `func`, after global route | within 5% of the period | -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run G; run C | b891f4a; 9ca2fb4 |
-| Hold at the 5,280 memory inputs (DR-12) | met | +109.3 ps at SS and +17.9 ps at FF after the tree, no hold cell on a memory input | 6_cts, run G | b891f4a |
-| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 70.3 to 114.5 ps after the tree in run G; 77.5 to 126.0 ps in run F | 6_cts, run G; run F | b891f4a; c72c635 |
-| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run G; run F; run D | b891f4a; c72c635; e2626ba |
+| Setup at SS, `func`, after the clock tree | met | -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run J; run H; run G; run F | 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
+| Setup at SS, `func`, after global route | within 5% of the period | -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run J; run H; run G; run C | 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
+| Hold at the 5,280 memory inputs (DR-12) | met | +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run J; run G | 8e5c5f5 (RTL 60c1cd4); b891f4a |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run J; run G; run F | 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
+| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run J; run G; run F; run D | 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
 | Standard cells (planned size, corrected to the measured counts) | the specification's measured count | 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run G; run F; 10_final | b891f4a; c72c635; 7b79f1b (clean checkout) |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 116,255 | 1_synth | 5c0498a |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
-| Global route overflow | 0 | 3 after the tree in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt | b891f4a; c72c635; 9ca2fb4 |
-| Detailed route markers | 0 | 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route, run F; run B | c72c635; 7ea58d1 |
+| Global route overflow | 0 | 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt | 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
+| Detailed route markers | 0 | 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route, run J; run H; run F; run B | 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
 | Port registers within 5% of the cycle of the `clk` mean, routed | every corner | not read on run B (its check had not ended at this commit); 111 of 1,151 over at SS on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
@@ -179,7 +199,7 @@ root and the gap between banks; runs C and D stop at global route.
 Closed:
 - the specification (doc/plan.rst) with the unit gates, the channel sizes, the gap between banks, the per-slice
   select and the measured cell counts, the interface and integration notes, and the review table
-  (doc/design_review.rst) with DR-01 to DR-42;
+  (doc/design_review.rst) with DR-01 to DR-43;
 - Murphi models of the message rules and the pick pipeline, with their findings (doc/model_findings.rst); the
   data-pool reserves, the credits kept through Retrain and the link-error hold were added later and are not in
   the models;
@@ -197,7 +217,8 @@ Closed:
   the tree stage's latency estimate and global route (memories off the port's repeater), and the port registers
   within the window after the tree (run D);
 - the stages after placement as scripts: clock tree (unit gates kept whole, copies and register groups, memory
-  taps below the root with a lead window, the `aclk` chain, port registers moved as far as their enables allow,
+  taps below the root with a lead window, unit gates balanced on their registers, the `aclk` chain, port
+  registers moved as far as their enables allow, registers that launch setup misses on earlier taps,
   scan chains in clock order, setup and hold repair), global route with setup repair on its own parasitics
   where it overflows by 50 or less,
   detailed route, an ECO stage that repairs slew, setup and hold on the routed SPEF and routes the changed nets
@@ -216,14 +237,18 @@ Open (each miss with a figure also stands in signoff/pending):
   and slew (16 pins), and has not been taken through the final stage, the views or a whole `make signoff
   RECORD=1`; each round of the ECO stage costs a whole route (about 1 h 45 min);
 - setup on run H's routed parasitics: -118.9 ps at SS before the ECO stage, all twenty worst paths from
-  `u_read_engine.room` across the die to the NP VC1 and CPL VC1 memories and gate enables; the tree's register
-  latencies spread 572 to 818 ps at SS (245 ps) and the memories lead the register mean by 151 to 228 ps at SS
-  for 73 to 123 ps at FF, so a late register feeding an early memory loses about 280 ps of the cycle to skew;
-  neither the tree's spread nor the memory lead window (70 to 130 ps at FF) has been narrowed yet;
-- the ingress input register on the ungated tree brings the port registers within the window after run H's
-  tree (-28.0 to +26.5 ps at SS, 0 over 58.8 ps) on estimates, not yet on a routed layout; the header decode
-  ahead of it is shortened in the RTL (runs/ingress_decode.rst) but not yet taken through placement and the tree;
-  97.1% of the flops are gated (21,179 of 21,820) and the idle power of this gating has not been read;
+  `u_read_engine.room` across the die to the NP VC1 and CPL VC1 memories and gate enables, with the tree's
+  registers spread over 245 ps at SS and the memories leading by up to 228 ps at SS; run J's tree (DR-43) cuts
+  the spread to 140.7 ps and the lead to 98.7 ps at FF and meets setup at global route (-0.4 ps), but its routed
+  parasitics have not been read yet;
+- run J's route ends with one router marker (a short on M2 at x 310.3, y 127.1 um) after 25 iterations, where run
+  H's ended with none after 8; the ECO stage's route, which routes the whole block again, has to clear it;
+- the ECO stage's second round (slew and hold only, only the changed nets' wires removed up to 1,000 nets) has not
+  run to its end: a trial on run H's result was stopped in the router's first iteration (38 GB at 4 threads,
+  runs/run_j.rst);
+- the port registers lie within the window after run J's tree (-23.8 to +29.9 ps at SS, 0 over 58.8 ps) on
+  estimates, not yet on a routed layout; 97.1% of the flops are gated (21,179 of 21,820) and the idle power of
+  this gating has not been read;
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
   ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
@@ -243,7 +268,7 @@ Open (each miss with a figure also stands in signoff/pending):
   `make test-fdi-fifo`, not by the top-level bench, so a mutant of that term would survive the bench;
 - the unit gates' assertions name their load terms by hand; for the units other than FDI they were not checked
   register by register against the netlist;
-- hold repair after the tree adds 5,550 cells in run G, 5,931 in run F and 6,073 to 9,112 in runs B to E, against
+- hold repair after the tree adds 3,550 cells in run J (3,554 in run H, 7,738 in run I), 5,550 in run G, 5,931 in run F and 6,073 to 9,112 in runs B to E, against
   4,351 in the third pass; on the chain trial's tree (5,923 cells) a probe of the cells' loads found 3,228 loads
   that are another hold cell, 530 data inputs of ingress registers and 292 scan inputs of descriptor entries, so
   most of them stand in chains; the causes were not examined further;
