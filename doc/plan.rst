@@ -981,7 +981,7 @@ Cell count and descriptor depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The count that matters is after the clock tree and hold repair. The estimate
-above gives about 56,900 at ``DESC_DEPTH`` 8, against the 51,000 first planned.
+above gives about 56,900 at ``DESC_DEPTH`` 8, against the planned 51,000.
 One entry more in every queue adds 678 flops (113 bits in each of six queues)
 and about 700 cells of multiplexer and enable logic.
 
@@ -1000,10 +1000,12 @@ about 1% of them, so no depth in range comes near the plan's figure and
 Measured cell count
 ~~~~~~~~~~~~~~~~~~~
 
-The planned size is the measured count of the third pass (run record Third
-pass, a clean checkout of 7b79f1b at ``DESC_DEPTH`` 6), as ``make
-cell-count`` gives it from that run's netlist and databases. Standard cells
-are counted without taps, fillers and the 20 memories.
+The planned size is about 51,000 placed standard cells, and the block misses
+it by a factor of about 2.9 once routed. The counts below are those of the
+third pass (run record Third pass, a clean checkout of 7b79f1b at
+``DESC_DEPTH`` 6), as ``make cell-count`` gives them from that run's netlist
+and databases. Standard cells are counted without taps, fillers and the 20
+memories.
 
 .. list-table::
    :header-rows: 1

@@ -173,7 +173,7 @@ runs/run_j.rst).
 | Hold at the 5,280 memory inputs (DR-12) | met | +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run J; run G | 8e5c5f5 (RTL 60c1cd4); b891f4a |
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run J; run G; run F | 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
 | Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run J; run G; run F; run D | 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
-| Standard cells (planned size, corrected to the measured counts) | the specification's measured count | 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run G; run F; 10_final | b891f4a; c72c635; 7b79f1b (clean checkout) |
+| Standard cells (planned size) | about 51,000 placed | missed: 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run G; run F; 10_final | b891f4a; c72c635; 7b79f1b (clean checkout) |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 116,255 | 1_synth | 5c0498a |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
@@ -252,6 +252,10 @@ Open (each miss with a figure also stands in signoff/pending):
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
   ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
+- the planned size of about 51,000 placed cells is missed, with 131,859 placed and 145,326 after the clock tree in
+  run G and 146,308 routed in the third pass, because synthesis makes 93,625 cells of logic where the specification
+  estimated 25,000, and the estimate left out the 512-bit FDI output FIFO and the inverters at the scan flops, whose
+  only output is inverting (doc/plan.rst, section Measured cell count);
 - global route overflow: 0 in run H, 3 in run G; the row stays in signoff/pending until the closing run reads 0;
 - the idle-to-full power ratio has been read on run B's route without the ECO stage only (3.0%, summed from the power check's instance tables, not yet by `make check-power`); the hand-off figure comes from the closing run;
 - runs/signoff.csv still holds the first pass's figures, so the record check fails until a whole run with
