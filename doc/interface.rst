@@ -331,9 +331,15 @@ what is written (a value that disagrees with the header is not flagged).
 ``tlp_ready`` comes from a flop and a two-beat skid, so the switch core never
 loses a beat by presenting it. It is low while the skid holds a beat, which
 happens when a start beat waits for room in its queue, when an NP queue cannot
-take a write in that cycle, while a configuration change is pending, and while
-the ingress writes the zero padding of a TLP that ended early. It is also low
-during a core reset, as given under Resets.
+take a write in that cycle, while a configuration change is pending, while
+the ingress writes the zero padding of a TLP that ended early, and for one
+cycle after a start beat that ends a discard. It is also low during a core
+reset, as given under Resets.
+
+The ingress writes the missing beats of a TLP that ended early one a cycle
+from the cycle after the end beat. Beats that arrive meanwhile wait in the
+skid, and a start beat waiting there is held in the ingress for a pending
+write.
 
 Header fields
 ~~~~~~~~~~~~~
@@ -464,8 +470,9 @@ to ``ERROR_COUNT``, and every beat of a discarded TLP is still accepted.
        header's length
      - 0, early_end
    * - no ``tlp_eop`` on the header's last beat
-     - the TLP goes on as written, and the beats after it are discarded up to
-       and including the next ``tlp_eop``
+     - the TLP goes on as written, the beats after it are discarded up to
+       and including the next ``tlp_eop``, and the error is counted when the
+       next beat is accepted
      - 1, late_end
    * - a beat without ``tlp_sop`` and no TLP open or being discarded
      - the beat is discarded (one count for each such beat)
@@ -480,9 +487,10 @@ to ``ERROR_COUNT``, and every beat of a discarded TLP is still accepted.
        counted in ``TLP_IN_COUNT``
      - 3, bad_header
 
-A ``tlp_sop`` that arrives while late beats are being discarded ends the
-discard without a further error and starts its TLP normally. A padded TLP is
-admitted and counted in ``TLP_IN_COUNT`` like any other.
+A ``tlp_sop`` that arrives while the beats of a late-ended or bad-header TLP
+are being discarded ends the discard without a further error and starts its
+TLP one cycle later. A padded TLP is admitted and counted in ``TLP_IN_COUNT``
+like any other.
 
 FDI
 ---
@@ -565,8 +573,9 @@ progress. A flit whose first beat is already offered counts as in progress.
 ``fdi_lp_stallack`` stays high until the request falls and falls within two
 cycles after it. ``fdi_lp_valid`` and ``fdi_lp_stallack`` are never high in the
 same cycle. Data in flight is kept and resumes where it stopped, at the next
-flit boundary. A request that falls before it is acknowledged gets no
-acknowledge, and sending carries on.
+flit boundary, unless the link reaches Reset, LinkError or Disabled first (see
+Link states). A request that falls before it is acknowledged may still get an
+acknowledge of up to two cycles, and sending then carries on.
 
 Link states
 ~~~~~~~~~~~
@@ -617,17 +626,25 @@ Link states
      - every credit counter reloads from its limit register before the first
        pick, and the next flit starts at a flit boundary
    * - entry into Active from any other state
-     - credits kept, sending resumes where it stopped, unless the link-error
-       hold is on, in which case nothing is sent and nothing reloads
-   * - Active to any other state with ``fdi_lp_stallack`` high
+     - credits kept and sending resumes where it stopped, except that after a
+       link-error hold that has ended, the credits reload as from Reset, and
+       while the hold is on nothing is sent and nothing reloads
+   * - Active to any state other than Reset, LinkError or Disabled with
+       ``fdi_lp_stallack`` high
      - nothing dropped, flit framing and credits kept
    * - Active to any other state without the stall acknowledge
      - every TLP, piece or merged pair already picked and not completely sent
        is dropped, the partial flit is abandoned, ``DROP_COUNT`` adds the
        number dropped and ``ERROR[4]`` is set when that number is not zero,
        queued TLPs stay queued, credit returns are ignored, the link-error
-       hold starts, and the next flit starts at a flit boundary after the
-       next entry into Active from Reset, LinkError or Disabled
+       hold starts unless the new state is Reset, LinkError or Disabled, and
+       the next flit starts at a flit boundary after the next entry into
+       Active that reloads the credits
+   * - first cycle at Reset, LinkError or Disabled after any other state,
+       with or without the stall acknowledge
+     - every TLP, piece or merged pair already picked and not completely sent
+       is dropped and counted as at a flush, queued TLPs stay queued, no
+       link-error hold
    * - a ``fdi_pl_stallreq`` that rises outside Active
      - acknowledged as with no flit in progress
 
@@ -642,9 +659,9 @@ credit returns are ignored. It ends once ``rst_n`` is released and the state
 has been seen at LinkError, Reset or Disabled, and ``fdi_lp_linkerror`` falls
 within two cycles after the first such cycle, counted from R5 when the state
 already showed one of them during the reset. A hold that starts while the
-state already is one of those ends the same way. Sending then resumes only
-after the next entry into Active from one of those states, which reloads the
-credits. The adapter is expected to take the link down on
+state already is one of those ends the same way. Once the hold has ended, the
+next entry into Active reloads the credits, whatever state it comes from, and
+sending resumes. The adapter is expected to take the link down on
 ``fdi_lp_linkerror``, because the bridge has dropped flits or credits that the
 adapter and the receive block still count.
 
@@ -654,8 +671,8 @@ Credit link
 The credit link is valid-only and has no back-pressure. In a cycle with
 ``crd_valid`` high, ``crd_ph``, ``crd_nph``, ``crd_cplh`` and ``crd_data`` are
 increments of the counters of VC ``crd_vc`` (0 to 255 header credits, 0 to
-4,095 data credits of 16 bytes). The credits are kept from the reload at an
-entry into Active from Reset, LinkError or Disabled until the next link loss:
+4,095 data credits of 16 bytes). The credits are kept from a reload at an
+entry into Active (see Link states) until the next link loss:
 a core reset, a change out of Active without the stall acknowledge, or the
 state seen at Reset, LinkError or Disabled. A return in cycle ``n`` is counted
 when the credits were kept in cycle ``n - 1``, in any link state, Retrain
@@ -824,13 +841,16 @@ new TLP until the bridge is empty. The bridge is empty when every queue, the
 read engine, the shaping and packing stages and the output register are empty
 (the last flit has moved) and no admitted TLP is in the ingress. A start beat
 held for the drain does not count. The pending values then apply,
-``STATUS[0]`` clears and admission resumes. A second write while pending
+``STATUS[0]`` clears and admission resumes. A write to an empty bridge applies
+at once, in any link state. A second write while pending
 replaces the pending value. A TLP admitted before the write takes effect uses
 the old values. A TLP whose start beat is accepted after the edge of the
 write's last transfer is admitted only after the drain and uses the new values,
 and so does an earlier start beat that was still held in the ingress when the
-write took effect. The drain lasts as long as the link needs to send what is
-queued, and does not end while the link is not sending.
+write took effect. A start beat accepted at the edge of the write's last
+transfer is admitted before the write and uses the old values, unless it waits
+in the skid. The drain lasts as long as the link needs to send what is queued.
+A drain with TLPs queued does not end while the link is not sending.
 
 ``VC_WEIGHT`` and ``LOSS_LIMIT`` apply from the cycle after the write takes
 effect. The credit limits apply at the next reload, and a written limit reads
@@ -844,8 +864,10 @@ counts when the beat with the last DW of a TLP, piece or merged pair moves.
 each malformed case, two in a cycle when a start beat closes an open TLP and is
 itself malformed. ``DROP_COUNT`` adds the number dropped by a flush. Each
 event is registered before it is counted, so a counter and an ``ERROR`` bit
-change at the end of the cycle after their event, and a read shows them from
-the cycle after that.
+change at the end of the cycle after their event. A beat that moves on FDI at
+edge E is shown by a read whose AR transfer is at edge E + 2 or later, and a
+start beat or malformed beat accepted at edge E is shown in ``TLP_IN_COUNT``
+and ``ERROR_COUNT`` from an AR transfer at edge E + 3.
 
 Resets
 ------
@@ -947,7 +969,8 @@ outcome is as follows.
    * - ``fdi_pl_stallreq`` and a change of state out of Active in one cycle
      - the change is without the stall acknowledge, so the flush applies
    * - a change out of Active while ``fdi_lp_stallack`` is high
-     - nothing dropped, the stall holds until the request falls
+     - nothing dropped unless the state is Reset, LinkError or Disabled (see
+       Link states), and the stall holds until the request falls
    * - a flush or ``rst_n`` withdrawing an offered beat
      - the beat never moves, and after a flush its TLP counts as dropped
    * - ``fdi_pl_trdy`` high outside Active while ``fdi_lp_valid`` is still
