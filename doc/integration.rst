@@ -124,8 +124,9 @@ section Room and admission).
 To find ``q`` the switch core applies the same class decode and the same
 TC-to-VC map as the bridge. Software must program the switch core's map and
 ``TC_VC_MAP`` alike, and should change them only while no TLP of the TCs
-concerned is in flight. Malformed TLPs, which the bridge discards, need no
-room.
+concerned is in flight. A core reset also clears ``TC_VC_MAP``, so the switch
+core's map must be cleared with it, or no TLP must be sent until software has
+written both again. Malformed TLPs, which the bridge discards, need no room.
 
 ``fdi_lp_linkerror`` goes to the adapter's link-error input. The bridge raises
 it from a core reset and from a change out of Active without the stall

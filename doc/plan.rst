@@ -395,8 +395,8 @@ With merging enabled (``CTRL.merge_en``), a completion C2 merges into the
 completion C1 just ahead of it in the same queue when all of these hold at the
 time C2's descriptor is built:
 
-* C1 is still queued and not granted, is unsplit, and is not itself merged
-  into another completion.
+* C1 is still queued and not granted, is unsplit, and is not itself marked to
+  merge into the completion ahead of it.
 * Both have data, both have Successful Completion status, neither is
   poisoned (EP clear), and they share Requester ID, Tag, Completer ID, TC and
   attributes. A merged header carries C1's EP bit and status, so a merge with
