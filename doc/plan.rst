@@ -485,15 +485,17 @@ The link state and the stall request are registered at the east pins, and
 * Credits kept, from that reload to the next link loss, admits credit
   returns in every state.
 * Flush, a one-cycle pulse when the state leaves Active without the stall
-  handshake, drops every grant in flight and clears the shaping and packing
-  stages.
+  handshake or first shows Reset, LinkError or Disabled, drops every grant in
+  flight and clears the shaping and packing stages.
 
 On a stall request the flit in progress is completed, and then the acknowledge
-is held until the request falls, with the data in flight kept.
+is held until the request falls, with the data in flight kept unless the link
+reaches Reset, LinkError or Disabled first.
 
 A link loss is a core reset, the state seen at Reset, LinkError or Disabled, or
-a flush. From a core reset or a flush the bridge raises ``fdi_lp_linkerror``
-and holds it until the state is seen at LinkError, Reset or Disabled, because
+a flush. From a core reset or a change out of Active without the stall
+acknowledge the bridge raises ``fdi_lp_linkerror`` and holds it until the
+state is seen at LinkError, Reset or Disabled, because
 the adapter and the receive block still count flits and credits that the
 bridge has dropped. Sending resumes only after the next entry into Active from
 one of those states, which reloads the credits. An entry into Active from any
