@@ -627,8 +627,9 @@ Link states
        pick, and the next flit starts at a flit boundary
    * - entry into Active from any other state
      - credits kept and sending resumes where it stopped, except that after a
-       link-error hold that has ended, the credits reload as from Reset, and
-       while the hold is on nothing is sent and nothing reloads
+       link-error hold that has ended, or after the state was seen at Reset,
+       LinkError or Disabled since the last reload, the credits reload as from
+       Reset, and while the hold is on nothing is sent and nothing reloads
    * - Active to any state other than Reset, LinkError or Disabled with
        ``fdi_lp_stallack`` high
      - nothing dropped, flit framing and credits kept

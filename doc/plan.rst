@@ -320,8 +320,9 @@ where the return comes from the credit link register and the debit from the
 registered grant. A pick sees the debit of the pick before it, because the
 scheduler computes available minus need for every head beside the compare and
 the counters load through the one-hot grant. Every counter reloads from its
-register limit at each entry into Active from Reset, LinkError or Disabled, and
-the limits then in force stay in force to the next reload. The counters are
+register limit at the first entry into Active after a link loss, once no
+link-error hold is on, and the limits then in force stay in force to the next
+reload. The counters are
 kept from that reload until a link loss (a core reset, the state seen at
 Reset, LinkError or Disabled, or a flush), and returns are counted in every
 state while they are kept, Retrain and the power states included. Returns that
@@ -481,7 +482,8 @@ The link state and the stall request are registered at the east pins, and
 
 * Sending (Active entered after reset, no link-error hold, no stall
   acknowledged) gates the picks.
-* Entry into Active from Reset, LinkError or Disabled reloads the credits.
+* The first entry into Active after a link loss, with no link-error hold on,
+  reloads the credits.
 * Credits kept, from that reload to the next link loss, admits credit
   returns in every state.
 * Flush, a one-cycle pulse when the state leaves Active without the stall
@@ -497,10 +499,9 @@ a flush. From a core reset or a change out of Active without the stall
 acknowledge the bridge raises ``fdi_lp_linkerror`` and holds it until the
 state is seen at LinkError, Reset or Disabled, because
 the adapter and the receive block still count flits and credits that the
-bridge has dropped. Sending resumes only after the next entry into Active from
-one of those states, which reloads the credits. An entry into Active from any
-other state while the hold is on neither reloads nor sends. Once the hold has
-ended, the next entry into Active reloads whatever state it comes from. A
+bridge has dropped. An entry into Active while the hold is on neither reloads
+nor sends. Once the hold has ended, the next entry into Active reloads the
+credits, whatever state it comes from, and sending resumes. A
 change straight from Active to Reset, LinkError or Disabled without the stall
 acknowledge ends the hold as it starts, so ``fdi_lp_linkerror`` does not rise
 for it. The exact
