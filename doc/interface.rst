@@ -756,8 +756,10 @@ Registers
      - 0x0000_0000
    * - 0x024
      - ``CRD_LIMIT_DATA0``
-     - VC0 [11:0] data, 0 is infinite; below ``3 * MPS / 16`` an NP head
-       with data waits until it reserves the pool
+     - VC0 [11:0] data, 0 is infinite. An NP or CPL head with ``D`` data
+       credits is picked only from a limit of at least ``D + MPS / 16``,
+       because it never takes the posted reserve. Below ``D + 3 * MPS / 16``
+       an NP head first reserves the pool.
      - RW, at reload
      - 0x0000_0000
    * - 0x028

@@ -210,7 +210,8 @@ count with greater-or-equal against the limit.
 
 The data-pool reserves of section Credits, the counting of credit returns in
 every state while credits are kept, and the link-error hold were added to the
-specification after these runs and are not in either model. The reserves
+specification after these runs and are not in either model, nor is the loss
+that an NP head short of the limit counts while it waits. The reserves
 cover a receive block that frees NP data credits only after a later posted
 write, the case that assumption R10 rules out, so the models say nothing about
 it and the testbench's credits run carries the case instead. The pick model's

@@ -339,14 +339,21 @@ with data needs its data credits plus ``RP + RC``, or plus ``RP`` alone while
 it holds the pool reservation. Heads without data and counters with an
 infinite limit are not affected. The switch core sends P and NP payloads of at
 most MPS, so a P head's need never exceeds ``RP`` and a P head is never kept
-waiting by NP or CPL. A finite data limit should be at least ``3 * M / 16``,
-so that an NP head with data can be picked without first reserving the pool. Without the reserves,
+waiting by NP or CPL. A finite limit below the data credits of an NP or CPL
+head plus ``RP`` never lets that head be picked, with or without the
+reservation, and such a head does not reserve the pool, so it holds up no
+other head. A limit of at least ``3 * M / 16`` lets every NP head with data be
+picked without first reserving the pool. Without the reserves,
 sixteen 2-credit atomics can fill a 32-credit pool that the receiver frees only
 after a posted write that the pool no longer admits. The credit link and its timing are in
 the Esashi-PFB interface specification, section Credit link.
 
 An NP or CPL head whose data need exceeds what it may take while another NP or
-CPL head of its VC takes data credits counts a loss. At ``LOSS_LIMIT`` losses
+CPL head of its VC takes data credits counts a loss. An NP head whose data need
+plus ``RP + RC`` exceeds the limit in force (also after a ``CTRL`` write that
+raises MPS, since the limit stays until the next reload) can leave only by the
+reservation, so it also counts a loss in each cycle after one in which only
+its data credits held it, with or without a competitor. At ``LOSS_LIMIT`` losses
 (0 counts as 1) it reserves the pool, and no other NP or CPL head of that VC
 with a data need is picked until it is picked. A reservation never excludes a
 P head and never takes the posted reserve. A reserving NP head may take the

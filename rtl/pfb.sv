@@ -431,6 +431,7 @@ module pfb
   logic [1:0][11:0] data_kept;
   logic [1:0][2:0][11:0] data_debited;
   logic [1:0] data_infinite;
+  logic [1:0][11:0] data_limit;
   logic [23:0] crd_avail_hdr0;
   logic [11:0] crd_avail_data0;
   logic [23:0] crd_avail_hdr1;
@@ -471,6 +472,7 @@ module pfb
     .data_kept(data_kept),
     .data_debited(data_debited),
     .data_infinite(data_infinite),
+    .data_limit(data_limit),
     .data_avail(data_avail),
     .debit_onehot(debit_onehot),
     .debit_data(debit_data),
@@ -512,6 +514,7 @@ module pfb
     .data_kept(data_kept),
     .data_debited(data_debited),
     .data_infinite(data_infinite),
+    .data_limit(data_limit),
     .crd_avail_hdr0(crd_avail_hdr0),
     .crd_avail_data0(crd_avail_data0),
     .crd_avail_hdr1(crd_avail_hdr1),

@@ -35,6 +35,7 @@ module pfb_credit
   output logic [1:0][11:0] data_kept,
   output logic [1:0][2:0][11:0] data_debited,
   output logic [1:0] data_infinite,
+  output logic [1:0][11:0] data_limit,
 
   output logic [23:0] crd_avail_hdr0,
   output logic [11:0] crd_avail_data0,
@@ -201,6 +202,8 @@ module pfb_credit
       end
     end
   end
+
+  assign data_limit = limit_data;
 
   // register view
   assign crd_avail_hdr0 = {hdr_avail[0][2], hdr_avail[0][1], hdr_avail[0][0]};

@@ -45,6 +45,7 @@ module pfb_sched
   input  logic [1:0][11:0] data_kept,
   input  logic [1:0][2:0][11:0] data_debited,
   input  logic [1:0] data_infinite,
+  input  logic [1:0][11:0] data_limit,
 
   output logic [1:0][11:0] data_avail,
 
@@ -96,6 +97,8 @@ module pfb_sched
   logic [NUM_QUEUES-1:0] eligible;
   logic [NUM_QUEUES-1:0] data_blocked;
   logic [NUM_QUEUES-1:0] need_data;
+  logic [NUM_QUEUES-1:0] limit_fits;
+  logic [NUM_QUEUES-1:0] limit_short;
   logic [NUM_QUEUES-1:0] cand_last;
   logic [NUM_QUEUES-1:0] cand_merge;
   grant_t [NUM_QUEUES-1:0] offer;
@@ -239,6 +242,12 @@ module pfb_sched
       assign fits_next = reserve[q] ? fits_next_reserving : fits_next_first;
       assign takes_head = reserve[q] ? |head_first_need_reserving[q] : |head_first_need[q];
       assign takes_next = reserve[q] ? |next_first_need_reserving[q] : |next_first_need[q];
+
+      // against the limit in force: fits once it reserves, short of it while it does not
+      assign limit_fits[q] = use_next[q] ? at_least(data_limit[VC], next_first_need_reserving[q])
+                                         : at_least(data_limit[VC], head_first_need_reserving[q]);
+      assign limit_short[q] = use_next[q] ? !at_least(data_limit[VC], next_first_need[q])
+                                          : !at_least(data_limit[VC], head_first_need[q]);
     end else if (CLASS == 2) begin : g_piece_check
       logic [19:0] unused_reserving;
       logic fits_first;
@@ -258,6 +267,18 @@ module pfb_sched
       assign takes_first = merge_pick ? |head_merged_need[q] : |head_first_need[q];
       assign takes_head = piece_later ? (piece_final ? |head_last_need[q] : |head_mid_need[q]) : takes_first;
       assign takes_next = |next_first_need[q];
+
+      // against the limit in force
+      logic limit_first;
+      logic limit_head;
+
+      assign limit_first = merge_pick ? at_least(data_limit[VC], head_merged_need[q])
+                                      : at_least(data_limit[VC], head_first_need[q]);
+      assign limit_head = piece_later ? (piece_final ? at_least(data_limit[VC], head_last_need[q])
+                                                     : at_least(data_limit[VC], head_mid_need[q]))
+                                      : limit_first;
+      assign limit_fits[q] = use_next[q] ? at_least(data_limit[VC], next_first_need[q]) : limit_head;
+      assign limit_short[q] = 1'b0;
     end else begin : g_plain_check
       logic [50:0] unused_need;
 
@@ -267,6 +288,8 @@ module pfb_sched
       assign fits_next = at_least(data_check[VC], next_first_need[q]);
       assign takes_head = |head_first_need[q];
       assign takes_next = |next_first_need[q];
+      assign limit_fits[q] = 1'b1;
+      assign limit_short[q] = 1'b0;
     end
 
     assign need_data[q] = use_next[q] ? takes_next : takes_head;
@@ -538,11 +561,33 @@ module pfb_sched
   // A head loses when it is blocked on data credits and the other reservable head of its vc is picked with a
   // data need. Both outcomes are prepared from the candidate state, so the pick only selects the next value.
   // The two heads are never picked together, so the lower queue index wins a reservation only over a pick.
+  // An NP head that cannot fit the limit in force without the reservation also loses in each cycle after one in
+  // which it was blocked on data credits, so that it reserves with no other head to lose to. A head reserves only
+  // when the reservation lets it fit the limit, because a reservation that can never be used shuts out the other
+  // class for good.
+  logic [1:0] waited;
+  logic [1:0] wait_moves;
+
   for (genvar v = 0; v < 2; v++) begin : g_pool
     localparam int P = 3 * v;
+    localparam int N = 3 * v + 1;
+
+    logic blocked_short;
 
     assign loss_count[P] = '0;
     assign reserve[P] = 1'b0;
+
+    assign blocked_short = data_blocked[N] && limit_short[N];
+
+    always_ff @(posedge sched_clk) begin
+      if (!rst_sync_n) begin
+        waited[v] <= 1'b0;
+      end else begin
+        waited[v] <= blocked_short;
+      end
+    end
+
+    assign wait_moves[v] = (blocked_short != waited[v]);
 
     for (genvar k = 1; k < 3; k++) begin : g_head
       localparam int Q = 3 * v + k;
@@ -550,13 +595,24 @@ module pfb_sched
 
       logic [3:0] count;
       logic holds;
+      logic waits;
       logic would_lose;
+      logic lost;
+      logic fits;
       logic [3:0] count_lost;
       logic holds_lost;
+      logic [3:0] count_waited;
+      logic holds_waited;
+
+      assign waits = (k == 1) && waited[v];
+      assign fits = data_infinite[v] || limit_fits[Q];
 
       assign would_lose = data_blocked[Q] && need_data[O];
-      assign count_lost = would_lose ? ((count == 4'hF) ? count : count + 4'd1) : count;
-      assign holds_lost = holds || (would_lose && at_limit(count) && (!reserved[v] || reserve[O]));
+      assign lost = would_lose || waits;
+      assign count_lost = lost ? ((count == 4'hF) ? count : count + 4'd1) : count;
+      assign holds_lost = fits && (holds || (lost && at_limit(count) && (!reserved[v] || reserve[O])));
+      assign count_waited = (count == 4'hF) ? count : count + 4'd1;
+      assign holds_waited = fits && (holds || (at_limit(count) && !reserved[v]));
 
       always_ff @(posedge sched_clk) begin
         if (!rst_sync_n) begin
@@ -568,6 +624,9 @@ module pfb_sched
         end else if (debit_onehot[O]) begin
           count <= count_lost;
           holds <= holds_lost;
+        end else if (waits) begin
+          count <= count_waited;
+          holds <= holds_waited;
         end
       end
 
@@ -595,7 +654,8 @@ module pfb_sched
                       || (debit_onehot != grant_onehot) || (use_next_d != use_next) || (use_next_d != use_next_age)
                       || (use_next_d != use_next_offer) || (use_next_d != grant_pop)
                       || ((use_next_d & cand_merge) != grant_pop_two) || ((debit_onehot & cand_merge) != skip)
-                      || ({debit_onehot[Q_P1], debit_onehot[Q_P0]} != p_granted) || |data_moves || |seq_moves;
+                      || ({debit_onehot[Q_P1], debit_onehot[Q_P0]} != p_granted) || |data_moves || |seq_moves
+                      || |waited || |wait_moves;
 
   sched_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !sched_open));
 
