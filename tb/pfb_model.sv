@@ -59,7 +59,6 @@ package pfb_model_pkg;
     int pieces;
     int next_piece;
     bit droppable;
-    int data_picks_at_admit;
   endclass
 
   class record_list;
@@ -74,15 +73,17 @@ package pfb_model_pkg;
 
   class pfb_model;
 
-    // configuration and limits
+    // configuration in force, and a written one that waits for the drain
     bridge_config cfg;
+    bridge_config cfg_next;
+    bit cfg_pending;
+    longint cfg_applied_cycle;
     int limit_reg[2][4];
     int limit[2][4];
     int outstanding[2][4];
     int max_outstanding[2][4];
     bit kept;
     int loss_limit;
-    int data_picks[2];
 
     // queues of admitted TLPs, oldest first
     record_list pending[6];
@@ -118,6 +119,8 @@ package pfb_model_pkg;
     bit job_done[int];
     int job_out_seq[int];
     longint job_out_cycle[int];
+    longint job_last_cycle[int];
+    int job_out_dw[int];
     bit measure_job[int];
     bit contiguous_job[int];
     bit record_vcs;
@@ -137,6 +140,13 @@ package pfb_model_pkg;
     credit_due flit_returns[$];
     credit_due returns_due[$];
     int return_delay;
+
+    // receive block that frees the data credits of an NP only behind a later P of its VC
+    bit np_data_after_p;
+    int np_data_held[2];
+
+    // name of the case whose contiguous jobs are checked
+    string contiguous_case;
 
     function new();
       cfg = new;
@@ -165,8 +175,11 @@ package pfb_model_pkg;
         end
         p_admitted[v] = 0;
         p_issued[v] = 0;
-        data_picks[v] = 0;
+        np_data_held[v] = 0;
       end
+      cfg_next = null;
+      cfg_pending = 0;
+      cfg_applied_cycle = 0;
       kept = 0;
       loss_limit = 4;
       last_p_by_source.delete();
@@ -202,7 +215,7 @@ package pfb_model_pkg;
     endfunction
 
     function int queue_of(int kind, int tc);
-      return 3 * int'(cfg.tc_vc_map[tc]) + kind;
+      return 3 * int'(admission_config(kind).tc_vc_map[tc]) + kind;
     endfunction
 
     function int kind_of_type(logic [7:0] tlp_type);
@@ -217,14 +230,45 @@ package pfb_model_pkg;
       return KIND_NP;
     endfunction
 
-    // configuration writes take effect for TLPs accepted after the write response
+    // a configuration write is pending until the bridge is empty. Until then a P start beat is admitted
+    // with the values in force, and an NP or CPL start beat is held and takes the new values. The model
+    // counts the bridge as empty once every TLP admitted under the values in force has left FDI, so a P
+    // accepted after that takes the new values.
     function void set_config(int mps, int rcb, bit merge_en, logic [7:0] tc_vc_map);
-      cfg = new;
-      cfg.mps = mps;
-      cfg.rcb = rcb;
-      cfg.merge_en = merge_en;
-      cfg.tc_vc_map = tc_vc_map;
+      cfg_next = new;
+      cfg_next.mps = mps;
+      cfg_next.rcb = rcb;
+      cfg_next.merge_en = merge_en;
+      cfg_next.tc_vc_map = tc_vc_map;
+      cfg_pending = 1;
+    endfunction
+
+    function void config_applied();
+      if (!cfg_pending)
+        return;
+      cfg = cfg_next;
+      cfg_next = null;
+      cfg_pending = 0;
+      cfg_applied_cycle = current_cycle;
       epoch++;
+    endfunction
+
+    function bridge_config admission_config(int kind);
+      if (cfg_pending && (kind != KIND_P || !old_traffic()))
+        return cfg_next;
+      return cfg;
+    endfunction
+
+    // admitted under the values in force and not yet sent, so the bridge is not empty
+    function bit old_traffic();
+      record_list l;
+      for (int q = 0; q < 6; q++) begin
+        l = pending[q];
+        foreach (l.items[i])
+          if (l.items[i].epoch == epoch && !l.items[i].droppable)
+            return 1;
+      end
+      return in_tlp || (open_tlp != null && open_tlp.epoch == epoch);
     endfunction
 
     function void set_limit_reg(int vc, int ph, int nph, int cplh, int data);
@@ -244,6 +288,7 @@ package pfb_model_pkg;
       kept = 1;
       flit_returns.delete();
       returns_due.delete();
+      np_data_held = '{0, 0};
     endfunction
 
     // a core reset, a flush or a link-loss state: returns are ignored until the next reload
@@ -251,6 +296,7 @@ package pfb_model_pkg;
       kept = 0;
       flit_returns.delete();
       returns_due.delete();
+      np_data_held = '{0, 0};
     endfunction
 
     function void credit_return(int vc, int ph, int nph, int cplh, int data);
@@ -305,6 +351,8 @@ package pfb_model_pkg;
       int kind;
       int tc;
       int source;
+      bridge_config admit_cfg;
+      int admit_epoch;
       record_list l;
 
       if (!sop) begin
@@ -340,21 +388,26 @@ package pfb_model_pkg;
       if (length == 0)
         length = 1024;
       kind = kind_of_type(tlp_type);
+      current_cycle = cycle;
+      if (cfg_pending && !old_traffic())
+        config_applied();
+      admit_cfg = admission_config(kind);
+      admit_epoch = (admit_cfg == cfg) ? epoch : epoch + 1;
       if (tlp_type == 8'h00 || hdr_dw < 3 || hdr_dw > 8 || (kind == KIND_NP && tlp_type[6] && length > 128)) begin
         error_event(ERR_BAD_HEADER);
         discard_to_end = !eop;
         return;
       end
-      if (kind != KIND_CPL && tlp_type[6] && length > cfg.mps / 4)
+      if (kind != KIND_CPL && tlp_type[6] && length > admit_cfg.mps / 4)
         fail($sformatf("bench error: job %0d carries %0d DW of P or NP payload above the MPS of %0d bytes", job, length,
-                       cfg.mps));
+                       admit_cfg.mps));
 
       r = new;
       r.job = job;
       r.serial = serial_next++;
       r.kind = kind;
       tc = int'(data[22:20]);
-      r.vc = int'(cfg.tc_vc_map[tc]);
+      r.vc = int'(admit_cfg.tc_vc_map[tc]);
       r.queue = 3 * r.vc + kind;
       r.hdr_dw = hdr_dw;
       r.has_data = tlp_type[6];
@@ -362,12 +415,11 @@ package pfb_model_pkg;
       r.total_dw = r.hdr_dw + r.payload_dw;
       r.dw = new[r.total_dw];
       r.filled = 0;
-      r.cfg = cfg;
-      r.epoch = epoch;
+      r.cfg = admit_cfg;
+      r.epoch = admit_epoch;
       r.accept_cycle = cycle;
       r.next_piece = 0;
       r.droppable = 0;
-      r.data_picks_at_admit = data_picks[r.vc];
       fill_from_beat(r, data);
 
       // posted requests a later request or completion must wait for
@@ -673,7 +725,9 @@ package pfb_model_pkg;
       need[CRD_CPLH] = (kind == KIND_CPL) ? 1 : 0;
       need[CRD_DATA] = r.has_data ? ((o[0][9:0] == 10'd0) ? 1024 : int'(o[0][9:0]) + 3) / 4 : 0;
       // NP and CPL never take the posted reserve, and only an NP head that reserved the pool takes the
-      // completion reserve; its losses need as many NP or CPL data picks of its VC since its admission
+      // completion reserve. It counts at most one loss a cycle, with or without another head taking data,
+      // and the pick that follows its last loss reaches FDI no sooner than the 9 cycles of an empty bridge
+      // after acceptance, less one for a loss counted in the pick cycle of its head
       if (limit[vc][CRD_DATA] != 0 && need[CRD_DATA] > 0 && kind != KIND_P) begin
         int reserve;
         int left;
@@ -683,10 +737,9 @@ package pfb_model_pkg;
           fail($sformatf("data reserve: job %0d (queue %0d) at cycle %0d takes %0d of %0d available VC%0d data credits, leaving less than %0d",
                          r.job, found, first_cycle, need[CRD_DATA], avail(vc, CRD_DATA), vc, reserve));
         if (kind == KIND_NP && left < 2 * reserve &&
-            data_picks[vc] - r.data_picks_at_admit < ((loss_limit == 0) ? 1 : loss_limit))
-          fail($sformatf("data reserve: NP job %0d (queue %0d) at cycle %0d leaves %0d VC%0d data credits, below both reserves, after %0d losses at most (LOSS_LIMIT %0d)",
-                         r.job, found, first_cycle, left, vc, data_picks[vc] - r.data_picks_at_admit, loss_limit));
-        data_picks[vc]++;
+            first_cycle - r.accept_cycle < 8 + ((loss_limit == 0) ? 1 : loss_limit))
+          fail($sformatf("data reserve: NP job %0d (queue %0d) at cycle %0d leaves %0d VC%0d data credits, below both reserves, %0d cycles after its acceptance (LOSS_LIMIT %0d)",
+                         r.job, found, first_cycle, left, vc, first_cycle - r.accept_cycle, loss_limit));
       end
       for (int t = 0; t < 4; t++) begin
         outstanding[vc][t] += need[t];
@@ -700,6 +753,14 @@ package pfb_model_pkg;
       due.vc = vc;
       for (int t = 0; t < 4; t++)
         due.amount[t] = need[t];
+      if (np_data_after_p && kind == KIND_NP) begin
+        np_data_held[vc] += due.amount[CRD_DATA];
+        due.amount[CRD_DATA] = 0;
+      end
+      if (np_data_after_p && kind == KIND_P) begin
+        due.amount[CRD_DATA] += np_data_held[vc];
+        np_data_held[vc] = 0;
+      end
       flit_returns.push_back(due);
 
       if (trace)
@@ -711,7 +772,10 @@ package pfb_model_pkg;
       if (!job_out_seq.exists(r.job)) begin
         job_out_seq[r.job] = out_count;
         job_out_cycle[r.job] = first_cycle;
+        job_out_dw[r.job] = 0;
       end
+      job_last_cycle[r.job] = last_cycle;
+      job_out_dw[r.job] += o.size();
       out_count++;
       out_count_queue[found]++;
       if (record_vcs)
@@ -727,8 +791,8 @@ package pfb_model_pkg;
         $display("latency: job %0d queue %0d %0d cycles", r.job, found, first_cycle - r.accept_cycle);
       end
       if (contiguous_job.exists(r.job) && last_cycle - first_cycle != longint'(beats) - 1)
-        fail($sformatf("job %0d spans %0d beats over cycles %0d to %0d: a gap inside the TLP",
-                       r.job, beats, first_cycle, last_cycle));
+        fail($sformatf("%sjob %0d spans %0d beats over cycles %0d to %0d: a gap inside the TLP",
+                       (contiguous_case != "") ? {contiguous_case, ": "} : "", r.job, beats, first_cycle, last_cycle));
     endfunction
 
     function string credit_name(int t);

@@ -587,9 +587,12 @@ module pfb_tb;
 
     // the bridge frees beats and descriptors no later than their TLP leaves FDI, so room is certain when
     // what the model still holds leaves it
+    // during a configuration drain, and briefly after the model counts it applied, NP and CPL starts are
+    // held, so only the P bits are checked then
     if (!closed && !closed_before && tlp_ready && ready_before)
       for (int q = 0; q < 6; q++)
-        if (!tlp_room[q] && room_expected(q))
+        if (!tlp_room[q] && room_expected(q) &&
+            (q % 3 == KIND_P || !(model.cfg_pending || cycle < model.cfg_applied_cycle + 16)))
           fail($sformatf("tlp_room[%0d] low with %0d TLPs of that queue admitted and not yet sent", q,
                          model.pending_in(q)));
     for (int q = 0; q < 6; q++)
@@ -871,8 +874,10 @@ module pfb_tb;
     axi_write(REG_CTRL, ctrl_value(mps, rcb, merge_en));
     axi_write(REG_TC_VC_MAP, {24'h0, tc_vc_map});
     model.set_config(mps, rcb, merge_en, tc_vc_map);
-    if (wait_applied)
+    if (wait_applied) begin
       wait_config_applied();
+      model.config_applied();
+    end
     driver_hold = 0;
   endtask
 
@@ -1688,7 +1693,41 @@ module pfb_tb;
     hold_credit(0, CRD_PH, 0);
     wait_idle();
 
+    lone_np_write();
     finish_run();
+  endtask
+
+  // an NP write alone in its VC with a data limit below 3 * MPS / 16 but not below its need plus RP must
+  // reserve the pool and leave. Each loss takes a cycle at the head, so LOSS_LIMIT losses (4 here) and the
+  // latency of an empty bridge fit well inside the bound.
+  localparam int LONE_NP_BOUND = 300;
+
+  task automatic lone_np_case(string name, int limit, int mps);
+    int id;
+    longint queued_cycle;
+    case_name(name);
+    wait_idle();
+    write_config(128, 64, 0, 8'hF0);
+    set_limits(0, 0, 0, 0, limit);
+    link_reload();
+    if (mps != 128)
+      write_config(mps, 64, 0, 8'hF0);
+    queued_cycle = cycle;
+    id = send(tlps.request(8'h5B, 0, 4, 16'h0100));
+    wait_job(id, LONE_NP_BOUND, $sformatf("%s: DMWr of one data credit, CRD_LIMIT_DATA0 %0d at MPS %0d, LOSS_LIMIT %0d",
+                                          name, limit, mps, model.loss_limit));
+    $display("%s: first beat on FDI %0d cycles after the DMWr was offered", name, model.job_out_cycle[id] - queued_cycle);
+    wait_idle();
+    check_credit_registers(name);
+  endtask
+
+  task automatic lone_np_write();
+    lone_np_case("lone_np_write", 16, 128);
+    // limits loaded at MPS 128, then MPS raised to 256 without a reload: 1 + 16 + 16 is over 24, 1 + 16 is not
+    lone_np_case("lone_np_write_mps_raise", 24, 256);
+    set_limits(0, 2, 8, 8, 0);
+    write_config(128, 64, 0, 8'hF0);
+    link_reload();
   endtask
 
   // two or three completions of one read at MPS 128, returning the number of merges the conditions allow
@@ -2016,7 +2055,134 @@ module pfb_tb;
     if (model.merged_count != merges_before)
       fail("completions merged with merge_en clear");
     model.return_delay = 12;
+
+    split_bubbles();
+    unit_gaps();
     finish_run();
+  endtask
+
+  // 40 CplD of 1,024 DW back to back into CPL VC0 with every credit infinite. Every piece after the first
+  // is read from data written long before, so the pieces of one completion must fill the flits as a full
+  // flit stream does (59 TLP DW in four beats), and fdi_lp_valid may fall only between flits. The share
+  // of cycles with fdi_lp_valid high is printed but not checked: the queue holds one such completion at a
+  // time, so the next one is accepted only when the last piece has been read, and its 9-cycle latency
+  // leaves FDI idle between completions.
+  localparam int BUBBLE_WINDOW = 1500;
+
+  function automatic void add_miss(ref string misses, input string item);
+    if (misses != "")
+      misses = {misses, "; "};
+    misses = {misses, item};
+  endfunction
+
+  task automatic split_bubbles();
+    int mps_list[5];
+    int rcb_list[5];
+    int la_list[5];
+    int ids[$];
+    int high;
+    int low_inside;
+    int span;
+    int bound;
+    int worst;
+    int worst_bound;
+    string label;
+    string misses;
+    mps_list = '{512, 128, 512, 512, 256};
+    rcb_list = '{64, 64, 64, 128, 64};
+    la_list = '{0, 0, 'h45, 'h45, 'h21};
+    case_name("split_bubbles");
+    set_limits(0, 0, 0, 0, 0);
+    set_limits(1, 0, 0, 0, 0);
+    link_reload();
+    misses = "";
+    foreach (mps_list[v]) begin
+      write_config(mps_list[v], rcb_list[v], 0, 8'hF0);
+      label = $sformatf("CTRL 0x%0h, LA 0x%02h", ctrl_value(mps_list[v], rcb_list[v], 0), la_list[v]);
+      ids.delete();
+      for (int i = 0; i < 40; i++)
+        ids.push_back(send(tlps.completion(0, 0, 4096 - (la_list[v] & 3), la_list[v], 16'h0200, 16'h0100, i)));
+      wait_for(UNTIL_MOVED, model.beats_moved + 1, 400, "split_bubbles: no beat on FDI");
+      high = 1;
+      low_inside = 0;
+      for (int c = 1; c < BUBBLE_WINDOW; c++) begin
+        cycles(1);
+        if (view.fdi_valid)
+          high++;
+        else if (model.in_tlp || model.flit_beat != 0)
+          low_inside++;
+      end
+      if (view.jobs.size() == 0)
+        fail("split_bubbles: the completions ran out inside the window");
+      view.jobs.delete();
+      wait_idle(8000);
+
+      // first beat of the first piece to the last beat of the last piece, against the flit arithmetic
+      worst = 0;
+      worst_bound = 0;
+      foreach (ids[i]) begin
+        if (!model.job_done.exists(ids[i]))
+          continue;
+        span = int'(model.job_last_cycle[ids[i]] - model.job_out_cycle[ids[i]]) + 1;
+        bound = (4 * model.job_out_dw[ids[i]] + 58) / 59 + 2;
+        if (span - bound > worst - worst_bound) begin
+          worst = span;
+          worst_bound = bound;
+        end
+      end
+      $display("split_bubbles %s: fdi_lp_valid high %0d of %0d cycles, %0d low inside a flit, a completion over %0d cycles (bound %0d)",
+               label, high, BUBBLE_WINDOW, low_inside, worst, worst_bound);
+      if (low_inside > 0)
+        add_miss(misses, $sformatf("fdi_lp_valid low %0d cycles inside a flit at %s", low_inside, label));
+      if (worst > worst_bound)
+        add_miss(misses, $sformatf("the pieces of a completion take %0d cycles on FDI, bound %0d, at %s", worst,
+                                   worst_bound, label));
+    end
+    if (misses != "")
+      fail({"split_bubbles: ", misses});
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
+  // merged pairs and NP writes queued behind held header credits, so that each is read from data written
+  // long before: no beat may be missing inside any of them
+  task automatic unit_gaps();
+    int lengths[3];
+    int length;
+    int id;
+    int merges_before;
+    lengths = '{28, 13, 44};
+    case_name("unit_gaps");
+    set_limits(0, 8, 8, 4, 0);
+    link_reload();
+    write_config(512, 64, 1, 8'hF0);
+    model.contiguous_case = "unit_gaps";
+    block_class(0, KIND_NP);
+    for (int i = 0; i < 4; i++) begin
+      id = send(tlps.request((i % 2 != 0) ? 8'h7B : 8'h5B, 0, 128 - 3 * i, 16'h0100));
+      model.contiguous_job[id] = 1;
+    end
+    cycles(80);
+    release_class(0, KIND_NP);
+    wait_idle();
+    foreach (lengths[r]) begin
+      block_class(0, KIND_CPL);
+      merges_before = model.merged_count;
+      for (int k = 0; k < 2; k++) begin
+        length = lengths[r] + 3 * k;
+        id = send(tlps.completion(0, length, 4 * 56, 0, 16'h0200, 16'h0100, 'h40 + 2 * r + k));
+        model.contiguous_job[id] = 1;
+        void'(send(tlps.completion(0, 56 - length, 4 * (56 - length), 4 * length, 16'h0200, 16'h0100,
+                                   'h40 + 2 * r + k)));
+      end
+      cycles(60);
+      release_class(0, KIND_CPL);
+      wait_idle();
+      if (model.merged_count - merges_before != 2)
+        fail($sformatf("unit_gaps: %0d merges of two pairs of %0d and %0d DW", model.merged_count - merges_before,
+                       lengths[r], 56 - lengths[r]));
+    end
+    model.contiguous_case = "";
+    write_config(128, 64, 0, 8'hF0);
   endtask
 
   // FDI stall handshake and link state changes
@@ -2453,7 +2619,97 @@ module pfb_tb;
       wait_idle();
     end
 
+    for (int map_change = 0; map_change < 2; map_change++) begin
+      drain_case(map_change, 6);
+      drain_case(map_change, 9);
+    end
     finish_run();
+  endtask
+
+  // The receive block returns header credits at once and the data credits of an NP only behind a later P
+  // of its VC. CAS requests fill the 24-credit pool, then a pending-field write and an MWr follow: the MWr
+  // must pass the waiting CAS during the drain, with the values in force before the write, and the change
+  // applies after the last CAS. VC1 header returns are held, so the counters show the VC each TLP took.
+  localparam int DRAIN_BOUND = 600;
+
+  task automatic drain_case(bit map_change, int count);
+    string name;
+    string field;
+    int cas[$];
+    int waiting[$];
+    int write_id;
+    int read_id;
+    int ticket;
+    int unsent;
+    longint write_cycle;
+    field = "CTRL";
+    if (map_change)
+      field = "TC_VC_MAP";
+    name = $sformatf("drain_deadlock (%s, %0d CAS)", field, count);
+    case_name(name);
+    wait_idle();
+    write_config(128, 64, 0, 8'hF0);
+    set_limits(0, 0, 0, 0, 24);
+    set_limits(1, 8, 8, 8, 0);
+    link_reload();
+    hold_credit(1, CRD_PH, 1);
+    hold_credit(1, CRD_NPH, 1);
+    model.np_data_after_p = 1;
+    for (int i = 0; i < count; i++)
+      cas.push_back(send(tlps.request(8'h4E, 0, 8, 16'h0100)));
+    wait_sent(300);
+    cycles(100);
+    foreach (cas[i])
+      if (!model.job_done.exists(cas[i]))
+        waiting.push_back(cas[i]);
+    $display("%s: %0d of %0d CAS sent before the write", name, count - waiting.size(), count);
+
+    wait_for(UNTIL_AXI, axi.write(map_change ? REG_TC_VC_MAP : REG_CTRL, map_change ? 32'hF2 : 32'h100), AXI_WAIT,
+             name);
+    model.set_config(128, 64, !map_change, map_change ? 8'hF2 : 8'hF0);
+    write_cycle = cycle;
+    write_id = send(tlps.request(8'h40, map_change ? 1 : 0, 8, 16'h0100));
+    while (!model.job_done.exists(write_id) && cycle - write_cycle < DRAIN_BOUND)
+      cycles(1);
+    if (!model.job_done.exists(write_id))
+      fail($sformatf("%s: MWr not sent within %0d cycles of the write, %0d CAS waiting", name, DRAIN_BOUND,
+                     waiting.size()));
+
+    // no CAS can leave before the returns that the MWr brings, so the change is still pending
+    ticket = axi.read(REG_STATUS);
+    wait_for(UNTIL_AXI, ticket, AXI_WAIT, name);
+    unsent = 0;
+    foreach (waiting[i])
+      if (!model.job_done.exists(waiting[i]))
+        unsent++;
+    if (unsent > 0 && !axi.result(ticket)[0])
+      fail($sformatf("%s: STATUS reads %08h with %0d CAS still queued", name, axi.result(ticket), unsent));
+
+    // a read offered during the drain is held and takes the new values
+    read_id = send(tlps.request(8'h20, 1, 1, 16'h0300));
+    foreach (waiting[i]) begin
+      while (!model.job_done.exists(waiting[i]) && cycle - write_cycle < DRAIN_BOUND)
+        cycles(1);
+      if (!model.job_done.exists(waiting[i]))
+        fail($sformatf("%s: CAS job %0d not sent within %0d cycles of the write", name, waiting[i], DRAIN_BOUND));
+      if (model.job_out_seq[waiting[i]] < model.job_out_seq[write_id])
+        fail($sformatf("%s: CAS job %0d sent before the MWr that frees its data credits", name, waiting[i]));
+    end
+    wait_for(UNTIL_AXI, axi.poll(REG_STATUS, 32'h0, 32'h1, {name, ": configuration stays pending"}), DRAIN_BOUND,
+             {name, ": configuration stays pending"});
+    model.config_applied();
+    wait_job(read_id, 300, {name, ": read held for the drain"});
+    wait_idle();
+    check_credit_registers(name);
+
+    hold_credit(1, CRD_PH, 0);
+    hold_credit(1, CRD_NPH, 0);
+    model.np_data_after_p = 0;
+    wait_idle();
+    write_config(128, 64, 0, 8'hF0);
+    set_limits(0, 0, 0, 0, 0);
+    set_limits(1, 0, 0, 0, 0);
+    link_reload();
   endtask
 
   // core reset alone in mid-traffic, then a TLP and AXI accesses in the first cycle after it
