@@ -1474,18 +1474,13 @@ module pfb_tb;
       for (int i = 0; i < 16; i++)
         view.watched.push_back(send(tlps.request(8'h4E, 0, 8, 16'h0100)));
       cycles(150);
-      if (view.jobs_out() != ((m != 0) ? 0 : 8))
-        fail($sformatf("DR-25: %0d atomics sent at MPS %0d, expected %0d", view.jobs_out(), (m != 0) ? 256 : 128,
-                       (m != 0) ? 0 : 8));
+      // at MPS 256 the 32-credit pool is below 2 + 3 * 256 / 16, so the atomics leave only by reserving it
+      if (view.jobs_out() != 8)
+        fail($sformatf("DR-25: %0d atomics sent at MPS %0d, expected 8", view.jobs_out(), (m != 0) ? 256 : 128));
       big = send(tlps.request(8'h60, 0, (m != 0) ? 64 : 32, 16'h0100));
       wait_job(big, 300, "DR-25 posted write behind the atomics");
       check_credit_registers("DR-25 pool after the posted write");
       hold_credit(0, CRD_DATA, 0);
-      if (m != 0) begin
-        // a 32-credit pool is below 2 * 256 / 16 + 2, so the atomics need a larger pool
-        set_limits(0, 32, 32, 32, 64);
-        link_reload();
-      end
       wait_for(UNTIL_JOBS_OUT, 16, 2000, "DR-25 atomics after the returns");
       wait_idle();
     end
