@@ -138,6 +138,10 @@ package pfb_model_pkg;
     credit_due returns_due[$];
     int return_delay;
 
+    // one TLP that a test case expects on FDI with exactly these DWs, told apart by its DW0
+    dword_t watch_dw[$];
+    string watch_note;
+
     function new();
       cfg = new;
       foreach (pending[i]) pending[i] = new;
@@ -622,6 +626,35 @@ package pfb_model_pkg;
       end
     endfunction
 
+    function void watch(dword_t expected[$], string note);
+      watch_dw = expected;
+      watch_note = note;
+    endfunction
+
+    function void check_watched(ref dword_t o[$]);
+      int first;
+      int last;
+      int zero;
+      first = -1;
+      last = -1;
+      zero = 0;
+      for (int i = 0; i < watch_dw.size(); i++) begin
+        if (i >= o.size() || o[i] !== watch_dw[i]) begin
+          if (first < 0)
+            first = i;
+          last = i;
+          if (i < o.size() && o[i] === 32'h0)
+            zero++;
+        end
+      end
+      if (o.size() != watch_dw.size())
+        fail($sformatf("%s: the TLP leaves FDI with %0d DW, expected %0d", watch_note, o.size(), watch_dw.size()));
+      if (first >= 0)
+        fail($sformatf("%s: DW %0d to %0d of the %0d-DW TLP differ on FDI from what was accepted (%0d of them zero) at cycle %0d",
+                       watch_note, first, last, o.size(), zero, current_cycle));
+      watch_dw.delete();
+    endfunction
+
     function void output_tlp(ref dword_t o[$], longint first_cycle, longint last_cycle, int beats);
       tlp_record r;
       bit merged;
@@ -632,6 +665,8 @@ package pfb_model_pkg;
       credit_due due;
       record_list l;
 
+      if (watch_dw.size() > 0 && o[0] === watch_dw[0])
+        check_watched(o);
       found = -1;
       for (int q = 0; q < 6 && found < 0; q++) begin
         if (try_queue(q, o, r, merged))

@@ -235,11 +235,13 @@ package pfb_stimulus_pkg;
   localparam int UNTIL_JOBS_OUT = 15;
   localparam int UNTIL_ACLK_EDGE = 16;
   localparam int UNTIL_IDLE_HELD = 17;
+  localparam int UNTIL_ACCEPT = 18;
 
   // bench state shared by the drivers, the monitor and the test code
   class bench_view;
     pfb_model model;
     string test_name;
+    string case_name;
     longint cycle;
     tlp_job jobs[$];
     tlp_job current;
@@ -259,6 +261,7 @@ package pfb_stimulus_pkg;
     int rst_high_edges;
     int arst_low_edges;
     bit aclk_edge;
+    bit accepted;
 
     function new(pfb_model m);
       model = m;
@@ -269,7 +272,7 @@ package pfb_stimulus_pkg;
     endfunction
 
     function void fail(string msg);
-      $display("BENCH FAIL %s (cycle %0d, test %s)", msg, cycle, test_name);
+      $display("BENCH FAIL %s (cycle %0d, test %s, case %s)", msg, cycle, test_name, case_name);
       $finish;
     endfunction
 
@@ -328,6 +331,7 @@ package pfb_stimulus_pkg;
         UNTIL_JOBS_OUT: return jobs_out() >= arg;
         UNTIL_ACLK_EDGE: return aclk_edge;
         UNTIL_IDLE_HELD: return core_empty() && model.idle() && valid_low_run >= 8 && model.flit_beat == 0;
+        UNTIL_ACCEPT: return accepted;
         default: return 1;
       endcase
     endfunction
@@ -359,6 +363,7 @@ package pfb_stimulus_pkg;
     axi_access record[int];
     int ticket_next;
     bit abandon;
+    bit hold_responses;
 
     function new(pfb_model m, bench_view v);
       model = m;

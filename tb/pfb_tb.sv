@@ -137,9 +137,10 @@ module pfb_tb;
   longint cycle;
   longint edge_count;
   bit started;
+  string current_case;
 
   function automatic void fail(string msg);
-    $display("BENCH FAIL %s (cycle %0d, test %s)", msg, cycle, test_name);
+    $display("BENCH FAIL %s (cycle %0d, test %s, case %s)", msg, cycle, test_name, current_case);
     $finish;
   endfunction
 
@@ -359,6 +360,8 @@ module pfb_tb;
       axi_wvalid = !a.address_only;
       axi_bready = !a.address_only;
     end
+    if (axi.write_active != null && !axi.write_active.address_only)
+      axi_bready = !axi.hold_responses;
 
     a = axi.read_active;
     if (a != null) begin
@@ -383,6 +386,8 @@ module pfb_tb;
       axi_arvalid = 1'b1;
       axi_rready = 1'b1;
     end
+    if (axi.read_active != null)
+      axi_rready = !axi.hold_responses;
   end
 
   // port monitor, sampled at the rising edge of clk
@@ -428,23 +433,66 @@ module pfb_tb;
   bit reset_aclk_edge[8];
   logic [2:0] axi_reset_ready[8];
 
+  // reset samples, newest first: clk edges for rst_n, aclk edges for aresetn
+  bit rst_low_history[6];
+  bit arst_low_history[3];
+  int rst_pulse_edges;
+  int arst_low_samples;
+  int writes_since_axi_reset;
+  int reads_since_axi_reset;
+
+  // AXI responses at the previous aclk edge
+  bit bvalid_before;
+  bit bready_before;
+  logic [1:0] bresp_before;
+  bit rvalid_before;
+  bit rready_before;
+  logic [1:0] rresp_before;
+  logic [31:0] rdata_before;
+
+  // stall request against the start of a flit
+  bit stall_strict;
+  bit stall_tracking;
+  longint stall_rise_cycle;
+  longint stall_free_cycle;
+  int stall_rises_boundary;
+  int stall_rises_between;
+  int stall_rises_inside;
+
   function automatic bit loss_state(logic [3:0] state);
     return state == STATE_RESET || state == STATE_LINKERROR || state == STATE_DISABLED;
   endfunction
 
-  // the logic behind the clk ports is in reset from E5 to R4
+  // the logic behind the clk ports is in reset from E5 to R4, which for any pulse length is every edge four
+  // edges after one that sampled rst_n low
   function automatic bit core_closed();
-    return rst_low_edges >= 5 || (rst_low_edges == 0 && core_reset_done && rst_high_edges <= 4);
+    return rst_low_history[4];
+  endfunction
+
+  // the AXI slave is in reset from A3 to AR2, two aclk edges after each one that sampled aresetn low
+  function automatic bit axi_reset_closed();
+    return arst_low_history[2];
   endfunction
 
   function automatic bit axi_closed();
-    return core_closed() || arst_low_edges >= 3 || (arst_low_edges == 0 && axi_reset_done && arst_high_edges <= 2);
+    return core_closed() || axi_reset_closed();
+  endfunction
+
+  // where an edge lies in the last core reset, for messages
+  function automatic string reset_position();
+    if (rst_low_edges > 0)
+      return $sformatf("E%0d", rst_low_edges);
+    if (core_reset_done && rst_high_edges <= 12)
+      return $sformatf("R%0d after %0d low edges", rst_high_edges, rst_pulse_edges);
+    return "no core reset";
   endfunction
 
   function automatic void sample_axi();
     axi_access a;
+    bit issued;
     a = axi.write_active;
     if (a != null) begin
+      issued = a.address_done && a.data_done;
       if (axi_awvalid && axi_awready && !a.address_done) begin
         a.address_done = 1;
         a.address_edge = edge_count;
@@ -453,6 +501,8 @@ module pfb_tb;
         a.data_done = 1;
         a.data_edge = edge_count;
       end
+      if (!issued && a.address_done && a.data_done)
+        writes_since_axi_reset++;
       if (axi_bvalid && axi_bready) begin
         if (axi_bresp != 2'b00)
           fail($sformatf("AXI write to %03h responds %b", a.address, axi_bresp));
@@ -465,6 +515,7 @@ module pfb_tb;
       if (axi_arvalid && axi_arready && !a.address_done) begin
         a.address_done = 1;
         a.address_edge = edge_count;
+        reads_since_axi_reset++;
       end
       if (axi_rvalid && axi_rready) begin
         if (axi_rresp != 2'b00)
@@ -534,9 +585,23 @@ module pfb_tb;
     if (aclk_edge) begin
       if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
         fail("unknown value on an AXI ready or valid");
-      if (axi_closed() && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
-        fail($sformatf("reset: an AXI ready or valid is high (core E%0d R%0d, AXI A%0d AR%0d)", rst_low_edges,
+      if (axi_closed() && (axi_awready || axi_wready || axi_arready))
+        fail($sformatf("reset: an AXI ready is high (core E%0d R%0d, AXI A%0d AR%0d)", rst_low_edges,
                        rst_high_edges, arst_low_edges, arst_high_edges));
+      if (axi_reset_closed() && (axi_bvalid || axi_rvalid))
+        fail($sformatf("AXI reset: axi_bvalid %b axi_rvalid %b (AXI A%0d AR%0d)", axi_bvalid, axi_rvalid,
+                       arst_low_edges, arst_high_edges));
+
+      // a raised response stays with its payload until its transfer, and only the AXI reset takes it down
+      if (!arst_low_history[0] && !arst_low_history[1] && !arst_low_history[2]) begin
+        if (bvalid_before && !bready_before && (axi_bvalid !== 1'b1 || axi_bresp !== bresp_before))
+          fail($sformatf("B response withdrawn before its transfer: axi_bvalid %b axi_bresp %b at clk edge %s",
+                         axi_bvalid, axi_bresp, reset_position()));
+        if (rvalid_before && !rready_before &&
+            (axi_rvalid !== 1'b1 || axi_rresp !== rresp_before || axi_rdata !== rdata_before))
+          fail($sformatf("R response withdrawn or changed before its transfer: axi_rvalid %b axi_rresp %b axi_rdata %08h (was %08h) at clk edge %s",
+                         axi_rvalid, axi_rresp, axi_rdata, rdata_before, reset_position()));
+      end
       if (axi_reset_done && arst_high_edges == 3 && !core_closed() && !(axi_awready && axi_wready && axi_arready))
         fail("AR3 after the AXI reset: the three readies are not all high");
       if (!axi_closed() && arst_low_edges == 0 && axi_bvalid && axi.write_active == null)
@@ -652,22 +717,68 @@ module pfb_tb;
     end
   endfunction
 
+  // Once a cycle ends with the request high and no flit in progress, no beat may follow and the acknowledge is
+  // due two cycles later. The model has already taken this edge's beat, so flit_beat 0 means no flit is open.
+  function automatic void check_stall_start();
+    bit free_now;
+    if (stall_tracking && stall_free_cycle >= 0) begin
+      if (fdi_lp_valid)
+        fail($sformatf("%s: beat offered in cycle %0d after the request rose in %0d, with no flit in progress from cycle %0d",
+                       current_case, cycle, stall_rise_cycle, stall_free_cycle));
+      if (fdi_pl_stallreq && !fdi_lp_stallack && cycle >= stall_free_cycle + 2)
+        fail($sformatf("%s: fdi_lp_stallack low in cycle %0d, the request rose in %0d with no flit in progress from cycle %0d",
+                       current_case, cycle, stall_rise_cycle, stall_free_cycle));
+    end
+    if (!fdi_pl_stallreq) begin
+      stall_tracking = 0;
+      return;
+    end
+    free_now = model.flit_beat == 0 && !(fdi_lp_valid && !fdi_pl_trdy);
+    if (!stall_tracking) begin
+      stall_tracking = 1;
+      stall_rise_cycle = cycle;
+      stall_free_cycle = -1;
+      if (fdi_lp_valid && fdi_pl_trdy && free_now)
+        stall_rises_boundary++;
+      else if (free_now)
+        stall_rises_between++;
+      else
+        stall_rises_inside++;
+    end
+    if (stall_free_cycle < 0 && free_now)
+      stall_free_cycle = cycle;
+  endfunction
+
   function automatic void sample_ports();
     bit aclk_edge;
     bit closed;
     edge_count++;
     aclk_edge = (aclk == 1'b1);
+    for (int i = 5; i > 0; i--)
+      rst_low_history[i] = rst_low_history[i - 1];
+    rst_low_history[0] = !rst_n;
     if (!rst_n) begin
       rst_low_edges++;
       rst_high_edges = 0;
     end else begin
-      if (rst_low_edges > 0)
+      if (rst_low_edges > 0) begin
         core_release_edge = edge_count;
+        rst_pulse_edges = rst_low_edges;
+      end
       rst_low_edges = 0;
       if (rst_high_edges < 1000000)
         rst_high_edges++;
     end
     if (aclk_edge) begin
+      for (int i = 2; i > 0; i--)
+        arst_low_history[i] = arst_low_history[i - 1];
+      arst_low_history[0] = !aresetn;
+      if (!aresetn)
+        arst_low_samples++;
+      if (arst_low_history[2]) begin
+        writes_since_axi_reset = 0;
+        reads_since_axi_reset = 0;
+      end
       if (!aresetn) begin
         arst_low_edges++;
         arst_high_edges = 0;
@@ -700,7 +811,7 @@ module pfb_tb;
     end
 
     // E5: the logic loads its reset values
-    if (rst_low_edges == 5) begin
+    if (rst_low_history[4] && !rst_low_history[5]) begin
       model.core_reset();
       view.clear_owed();
       core_reset_done = 1;
@@ -714,8 +825,19 @@ module pfb_tb;
 
     if (checks_on)
       check_ports(aclk_edge);
+    if (checks_on && stall_strict && !closed)
+      check_stall_start();
     check_start_rule();
     track_link(closed);
+    if (aclk_edge) begin
+      bvalid_before = axi_bvalid;
+      bready_before = axi_bready;
+      bresp_before = axi_bresp;
+      rvalid_before = axi_rvalid;
+      rready_before = axi_rready;
+      rresp_before = axi_rresp;
+      rdata_before = axi_rdata;
+    end
 
     kept_run = (model.kept && !closed) ? kept_run + 1 : 0;
     valid_before = fdi_lp_valid;
@@ -736,6 +858,7 @@ module pfb_tb;
     view.rst_high_edges = rst_high_edges;
     view.arst_low_edges = arst_low_edges;
     view.aclk_edge = aclk_edge;
+    view.accepted = !accept_watch && accept_edge != 0;
   endfunction
 
   // test code waits on this event, so it reads the model after the monitor has taken the edge
@@ -775,6 +898,8 @@ module pfb_tb;
 
   function automatic void case_name(string name);
     $display("case %s (cycle %0d)", name, cycle);
+    current_case = name;
+    view.case_name = name;
   endfunction
 
   function automatic void expect_not_sent(int id, string what);
@@ -2020,6 +2145,14 @@ module pfb_tb;
   endtask
 
   // FDI stall handshake and link state changes
+  // clk edge at which the next beat offered at the west edge is accepted
+  task automatic wait_accept(string what);
+    accept_edge = 0;
+    accept_watch = 1;
+    view.accepted = 0;
+    wait_for(UNTIL_ACCEPT, 0, 200, what);
+  endtask
+
   task automatic test_fdi_link();
     logic [3:0] states[7];
     logic [31:0] value;
@@ -2027,6 +2160,9 @@ module pfb_tb;
     logic [31:0] counters_data;
     int id;
     int blocked[$];
+    bit found;
+    longint moved;
+    int latency;
     set_limits(0, 16, 8, 16, 512);
     start_link(512, 64, 0, 8'hF0);
 
@@ -2038,6 +2174,77 @@ module pfb_tb;
       cycles(tlps.range(4, 30));
       stall_off();
     end
+    wait_idle();
+
+    // the request rises in the cycle in which beat 3 of a flit moves, with more flits queued
+    case_name("stall request at the last beat of a flit");
+    stall_strict = 1;
+    add_link_traffic(30);
+    for (int i = 0; i < 8; i++) begin
+      cycles(tlps.range(20, 50));
+      found = 0;
+      for (int n = 0; n < 400 && !found; n++) begin
+        @(sampled);
+        #(period_ns * 0.1);
+        found = model.flit_beat == 3 && fdi_lp_valid;
+      end
+      if (!found)
+        fail("stall request at the last beat of a flit: no beat 3 offered within 400 cycles");
+      stall_request = 1;
+      moved = model.beats_moved;
+      cycles(1);
+      if (model.beats_moved != moved + 1 || model.flit_beat != 0)
+        fail($sformatf("stall request at the last beat of a flit: beat 3 did not move in cycle %0d", cycle));
+      cycles(2);
+      if (!view.stallack)
+        fail($sformatf("stall request at the last beat of a flit: fdi_lp_stallack low in cycle %0d, two cycles after the request rose",
+                       cycle));
+      cycles(tlps.range(1, 8));
+      stall_off();
+    end
+    wait_idle();
+
+    // an idle bridge with one TLP on its way to FDI: the request rises in each cycle up to the one in which the
+    // first beat would be offered
+    case_name("stall request between flits");
+    id = send(tlps.request(8'h40, 0, 8, 16'h0100));
+    wait_accept("stall request between flits: TLP not accepted");
+    latency = 0;
+    while (!view.fdi_valid) begin
+      cycles(1);
+      if (++latency > 40)
+        fail("stall request between flits: no beat offered within 40 cycles of the acceptance");
+    end
+    wait_job(id, 100, "stall request between flits");
+    wait_idle();
+    for (int delay = 1; delay <= latency; delay++) begin
+      id = send(tlps.request(8'h40, 0, 8, 16'h0100));
+      wait_accept("stall request between flits: TLP not accepted");
+      cycles(delay - 1);
+      stall_request = 1;
+      cycles(6);
+      stall_off();
+      wait_job(id, 100, "stall request between flits");
+      wait_idle();
+    end
+
+    case_name("stall requests at random times");
+    stall_rises_boundary = 0;
+    stall_rises_between = 0;
+    stall_rises_inside = 0;
+    for (int i = 0; i < 60; i++) begin
+      if (i % 20 == 0)
+        add_link_traffic(15);
+      trdy_percent = (i < 30) ? 100 : 75;
+      cycles(tlps.range(2, 24));
+      stall_on();
+      cycles(tlps.range(1, 6));
+      stall_off();
+    end
+    trdy_percent = 100;
+    $display("stall requests: %0d at the last beat of a flit, %0d with no flit in progress, %0d inside a flit",
+             stall_rises_boundary, stall_rises_between, stall_rises_inside);
+    stall_strict = 0;
     wait_idle();
 
     case_name("Retrain through the stall handshake keeps data, framing and credits");
@@ -2640,8 +2847,74 @@ module pfb_tb;
     wait_job(id, 300, "TLP after a core reset in Disabled");
     wait_idle();
     check_credit_registers("reload after a core reset in Disabled");
+
+    // a B and an R response raised with bready and rready low stay, with their payloads, through a core reset
+    // of 1 to 6 cycles; the monitor fails on either valid falling before its transfer
+    link_leave(STATE_DISABLED);
+    for (int width = 1; width <= 6; width++) begin
+      logic [31:0] weight;
+      logic [1:0] bresp_held;
+      logic [1:0] rresp_held;
+      logic [31:0] rdata_held;
+      string what;
+      what = $sformatf("AXI responses held through a %0d-cycle core reset", width);
+      case_name(what);
+      weight = 32'h0000_0300 + 32'(width);
+      axi.hold_responses = 1;
+      ticket_write = axi.write(REG_VC_WEIGHT, weight);
+      for (int n = 0; !bvalid_before; n++) begin
+        cycles(1);
+        if (n > 20)
+          fail($sformatf("%s: no B response with axi_bready low", what));
+      end
+      ticket_read = axi.read(REG_VC_WEIGHT);
+      for (int n = 0; !rvalid_before; n++) begin
+        cycles(1);
+        if (n > 20)
+          fail($sformatf("%s: no R response with axi_rready low", what));
+      end
+      bresp_held = bresp_before;
+      rresp_held = rresp_before;
+      rdata_held = rdata_before;
+      if (rdata_held != weight)
+        fail($sformatf("%s: VC_WEIGHT reads %08h before the reset, expected %08h", what, rdata_held, weight));
+      cycles(width % 2);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      #(period_ns * width);
+      rst_n = 1'b1;
+      for (int n = 0; n < 16; n++) begin
+        cycles(1);
+        if (view.aclk_edge && (!bvalid_before || !rvalid_before || bresp_before != bresp_held ||
+                               rresp_before != rresp_held || rdata_before != rdata_held))
+          fail($sformatf("%s: axi_bvalid %b axi_rvalid %b axi_rdata %08h at clk edge %s, expected both high and %08h",
+                         what, bvalid_before, rvalid_before, rdata_before, reset_position(), rdata_held));
+      end
+      axi.hold_responses = 0;
+      wait_for(UNTIL_AXI, ticket_write, AXI_WAIT, $sformatf("%s: B transfer", what));
+      wait_for(UNTIL_AXI, ticket_read, AXI_WAIT, $sformatf("%s: R transfer", what));
+      if (axi.result(ticket_read) != weight)
+        fail($sformatf("%s: the R transfer carries %08h, expected %08h", what, axi.result(ticket_read), weight));
+      expect_register(REG_VC_WEIGHT, 32'h0000_0101, $sformatf("%s: VC_WEIGHT after the reset", what));
+    end
+    link_up();
     add_link_traffic(6);
     finish_run();
+  endtask
+
+  // aresetn low for one clk period around an aclk edge, so that this edge (A1) alone samples it low; returns
+  // at A1 with aresetn high again
+  task automatic one_edge_axi_reset(string what);
+    int low_before;
+    wait_for(UNTIL_ACLK_EDGE, 0, 4, "aclk edge");
+    low_before = arst_low_samples;
+    #(period_ns * 1.3);
+    aresetn = 1'b0;
+    wait_for(UNTIL_AXI_RESET, 1, 4, "AXI reset");
+    #(period_ns * 0.3);
+    aresetn = 1'b1;
+    if (arst_low_samples != low_before + 1)
+      fail($sformatf("%s: %0d aclk edges sampled aresetn low, expected one", what, arst_low_samples - low_before));
   endtask
 
   // AXI reset alone in mid-traffic, then an AXI access in the first aclk cycle after it
@@ -2652,6 +2925,10 @@ module pfb_tb;
     int ticket_read;
     longint expected_edge;
     longint transfer_edge;
+    tlp_job job;
+    logic [31:0] value;
+    int writes;
+    int reads;
     set_limits(0, 16, 8, 16, 512);
     set_limits(1, 12, 6, 10, 300);
     axi_write(REG_VC_WEIGHT, 32'h0000_0302);
@@ -2726,6 +3003,62 @@ module pfb_tb;
       cycles(24);
       expect_register(REG_LOSS_LIMIT, 32'h7, $sformatf("write completed at A%0d of the AXI reset", edge_index));
     end
+
+    // three late_end cases after an ERROR_COUNT clear that is the last of an odd number of writes since the AXI
+    // reset, then a one-edge pulse: the clear is not applied again
+    case_name("one-edge AXI reset after an ERROR_COUNT clear");
+    wait_idle();
+    if (writes_since_axi_reset % 2 != 0)
+      axi_write(REG_VC_WEIGHT, 32'h0000_0201);
+    axi_write(REG_ERROR_COUNT, 32'h0);
+    model.error_events = 0;
+    writes = writes_since_axi_reset;
+    for (int i = 0; i < 3; i++) begin
+      job = tlps.request(8'h40, 0, 4, 16'h0100);
+      job.beats[0].sop = 1'b0;
+      job.ignore_room = 1;
+      void'(send(job));
+    end
+    wait_idle();
+    cycles(4);
+    expect_register(REG_ERROR_COUNT, 32'd3, "one-edge AXI reset: ERROR_COUNT after three late_end cases");
+    one_edge_axi_reset("one-edge AXI reset after an ERROR_COUNT clear");
+    cycles(12);
+    expect_register(REG_ERROR_COUNT, 32'd3,
+                    $sformatf("one-edge AXI reset after %0d writes, the last an ERROR_COUNT clear: ERROR_COUNT", writes));
+
+    // AW and W transfer together at A2 of a one-edge pulse, after an even number of writes since the pulse
+    case_name("VC_WEIGHT write at A2 of a one-edge AXI reset");
+    if (writes_since_axi_reset % 2 != 0)
+      axi_write(REG_VC_WEIGHT, 32'h0000_0201);
+    one_edge_axi_reset("VC_WEIGHT write at A2 of a one-edge AXI reset");
+    ticket_write = axi.write(REG_VC_WEIGHT, 32'h0000_0403);
+    cycles(1);
+    wait_for(UNTIL_ACLK_EDGE, 0, 4, "aclk edge");
+    if (axi.record[ticket_write].address_edge != edge_count || axi.record[ticket_write].data_edge != edge_count)
+      fail("VC_WEIGHT write at A2 of a one-edge AXI reset: AW and W did not transfer at A2");
+    axi.abandon = 1;
+    cycles(16);
+    expect_register(REG_VC_WEIGHT, 32'h0000_0201, "VC_WEIGHT write at A2 of a one-edge AXI reset: VC_WEIGHT");
+
+    // reads: neither the last read before a one-edge pulse nor one whose AR transfers at A2 gives a response
+    // after it, and the monitor fails on an R response with no read outstanding
+    case_name("reads around a one-edge AXI reset");
+    if (reads_since_axi_reset % 2 == 0)
+      axi_read(REG_LOSS_LIMIT, value);
+    reads = reads_since_axi_reset;
+    one_edge_axi_reset($sformatf("one-edge AXI reset after %0d reads", reads));
+    cycles(16);
+    one_edge_axi_reset("ERROR_COUNT read at A2 of a one-edge AXI reset");
+    ticket_read = axi.read(REG_ERROR_COUNT);
+    cycles(1);
+    wait_for(UNTIL_ACLK_EDGE, 0, 4, "aclk edge");
+    if (axi.record[ticket_read].address_edge != edge_count)
+      fail("ERROR_COUNT read at A2 of a one-edge AXI reset: AR did not transfer at A2");
+    axi.abandon = 1;
+    cycles(16);
+    expect_register(REG_ERROR_COUNT, 32'd3, "reads around a one-edge AXI reset: ERROR_COUNT");
+    expect_register(REG_VC_WEIGHT, 32'h0000_0201, "reads around a one-edge AXI reset: VC_WEIGHT");
     finish_run();
   endtask
 
@@ -2737,6 +3070,29 @@ module pfb_tb;
     model.error_bits = '0;
   endtask
 
+  // the DWs of a TLP as its header counts them, from the beats offered, with the beats never offered as zero
+  function automatic void accepted_dw(tlp_job job, output dword_t expected[$]);
+    logic [31:0] header;
+    int total;
+    header = job.beats[0].data[31:0];
+    total = job.hdr_dw + (header[30] ? ((header[9:0] == 10'd0) ? 1024 : int'(header[9:0])) : 0);
+    expected.delete();
+    for (int i = 0; i < total; i++)
+      expected.push_back((i / 16 < job.beats.size()) ? job.beats[i / 16].data[32 * (i % 16) +: 32] : 32'h0);
+  endfunction
+
+  // a TLP whose end beat carries the given tlp_end_dw, sent alone and watched on FDI
+  task automatic end_dw_case(tlp_job job, logic [3:0] end_dw, string what);
+    dword_t expected[$];
+    job.beats[job.beats.size() - 1].end_dw = end_dw;
+    accepted_dw(job, expected);
+    model.watch(expected, {current_case, ": ", what});
+    void'(send(job));
+    wait_idle();
+    if (model.watch_dw.size() > 0)
+      fail($sformatf("%s: the TLP did not leave FDI", what));
+  endtask
+
   function automatic void normal_traffic();
     void'(send(tlps.request(8'h60, 0, 20, 16'h0100)));
     void'(send(tlps.completion(0, 40, 160, 0, 16'h0200, 16'h0100, tlps.range(0, 255))));
@@ -2746,6 +3102,8 @@ module pfb_tb;
   task automatic test_malformed();
     tlp_job job;
     beat_t stray;
+    logic [3:0] end_values[3];
+    end_values = '{4'h0, 4'h7, 4'hD};
     start_link(256, 64, 0, 8'hF0);
     normal_traffic();
     wait_idle();
@@ -2827,6 +3185,28 @@ module pfb_tb;
     end
     wait_idle();
     check_errors(5'b00001, "early ends in traffic");
+
+    // tlp_end_dw below the header's last DW changes neither the DWs written nor the error state
+    case_name("tlp_end_dw that disagrees with the header");
+    foreach (end_values[i]) begin
+      end_dw_case(tlps.request(8'h5B, 0, 12, 16'h0100), end_values[i],
+                  $sformatf("tlp_end_dw %0d on a one-beat DMWr of 15 DW", end_values[i]));
+      expect_register(REG_ERROR, 32'h0, $sformatf("tlp_end_dw %0d on a one-beat DMWr of 15 DW: ERROR", end_values[i]));
+      expect_register(REG_ERROR_COUNT, 32'(model.error_events),
+                      $sformatf("tlp_end_dw %0d on a one-beat DMWr of 15 DW: ERROR_COUNT", end_values[i]));
+    end
+    end_dw_case(tlps.request(8'h60, 0, 40, 16'h0100), 4'h2, "tlp_end_dw 2 on the third beat of a 44-DW MWr");
+    expect_register(REG_ERROR, 32'h0, "tlp_end_dw 2 on the third beat of a 44-DW MWr: ERROR");
+    expect_register(REG_ERROR_COUNT, 32'(model.error_events), "tlp_end_dw 2 on the third beat of a 44-DW MWr: ERROR_COUNT");
+
+    // an early end keeps every DW of its end beat whatever tlp_end_dw says, and only the beats never sent are zero
+    case_name("early end with tlp_end_dw below 15");
+    end_dw_case(tlps.cut_short(tlps.request(8'h60, 0, 48, 16'h0100), 1), 4'h3,
+                "early end on beat 1 of a 52-DW MWr with tlp_end_dw 3");
+    check_errors(5'b00001, "early end on beat 1 with tlp_end_dw 3");
+    end_dw_case(tlps.cut_short(tlps.request(8'h40, 0, 40, 16'h0100), 0), 4'h5,
+                "early end on the start beat of a 43-DW MWr with tlp_end_dw 5");
+    check_errors(5'b00001, "early end on the start beat with tlp_end_dw 5");
     finish_run();
   endtask
 
