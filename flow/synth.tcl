@@ -95,14 +95,19 @@ set abc_script "+&get,-n;&st;&dch;&nf;&st;&syn2;&if,-g,-K,6;&synch2;&nf;&st;&syn
 append abc_script "buffer,-c;topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
 # The FDI output slice flags select on fdi_pl_trdy through pfb_late_select, one gate before each flop. abc maps
 # those gates on their own after the rest, because in one run it folds them into the logic of their inputs and
-# puts fdi_pl_trdy deeper.
+# puts fdi_pl_trdy deeper. The selects on fdi_pl_stallreq feed the inputs of those on fdi_pl_trdy and get a run
+# of their own first, for the same reason.
 set late_select a:src=*pfb_late_select.sv*
+set stall_select "w:*fdi_pl_stallreq %co1 $late_select %i %co2 $late_select %i"
 
-# stop when the selection has lost the select gates, since both runs would then map them as before
+# stop when the selection has lost the select gates, since the runs would then map them as before
 yosys select -assert-min 32 $late_select t:* %i
+yosys select -assert-min 34 {*}$stall_select t:* %i
 tee -o $reports/late_select.txt select -count $late_select t:* %i
+tee -a $reports/late_select.txt select -count {*}$stall_select t:* %i
 
 abc -D $abc_target -constr $constraints -script $abc_script {*}$liberty_args {*}$dont_use_args * $late_select %d
+abc {*}$liberty_args {*}$dont_use_args {*}$stall_select
 abc {*}$liberty_args {*}$dont_use_args $late_select
 splitnets
 opt_clean -purge

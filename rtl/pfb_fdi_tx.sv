@@ -102,6 +102,8 @@ module pfb_fdi_tx #(
   logic present_waits;
   logic present_held;
   logic present_next;
+  logic flit_boundary;
+  logic idle_boundary;
   logic [7:0] outstanding_sum;
   logic [COUNT_BITS-1:0] occupancy_next;
   logic room_before;
@@ -286,6 +288,32 @@ module pfb_fdi_tx #(
 
     assign present_clear = path_reset || !(path_run && (slice_present || present_waits));
 
+    // fdi_pl_stallreq at the pin stops a new flit through one gate on each input of the present select: on
+    // the taken value at a flit boundary, and on the held value when no beat is offered there. The boundaries
+    // come from the slice's own flag, so that each slice keeps its own stall gates.
+    logic slice_flit_boundary;
+    logic slice_idle_boundary;
+    logic present_stop;
+    logic present_clear_stop;
+
+    assign slice_flit_boundary = (sent_beats + 2'(slice_present) == 2'd0);
+
+    assign slice_idle_boundary = (sent_beats == 2'd0) && !slice_present;
+
+    pfb_late_select u_stall_taken_select (
+      .late(fdi_pl_stallreq),
+      .taken(slice_flit_boundary),
+      .held(!present_taken),
+      .next(present_stop)
+    );
+
+    pfb_late_select u_stall_held_select (
+      .late(fdi_pl_stallreq),
+      .taken(slice_idle_boundary),
+      .held(present_clear),
+      .next(present_clear_stop)
+    );
+
     pfb_late_select u_empty_select (
       .late(fdi_pl_trdy),
       .taken(empty_taken),
@@ -297,8 +325,8 @@ module pfb_fdi_tx #(
       .INVERT(1'b1)
     ) u_present_select (
       .late(fdi_pl_trdy),
-      .taken(!present_taken),
-      .held(present_clear),
+      .taken(present_stop),
+      .held(present_clear_stop),
       .next(slice_present_next)
     );
 
@@ -326,20 +354,57 @@ module pfb_fdi_tx #(
   assign path_run = active && !error_hold;
 
   assign present_taken = path_run && (beat_ready || (out_valid && !present))
-                         && !(stall_request && (sent_beats + 2'(present) == 2'd0));
+                         && !(stall_request && flit_boundary);
 
   assign present_waits = (out_valid || beat_ready) && !(stall_request && (sent_beats == 2'd0));
 
   assign present_held = path_run && (present || present_waits);
 
-  assign present_next = fdi_pl_trdy ? present_taken : present_held;
+  // The registered request stops a flit from the second cycle on, and the pin in the first, where it has the
+  // same budget as fdi_pl_trdy. At a flit boundary it clears the taken value, and with no beat offered the held
+  // one as well, so an offered beat 3 stays offered.
+  assign flit_boundary = (sent_beats + 2'(present) == 2'd0);
+
+  assign idle_boundary = (sent_beats == 2'd0) && !present;
+
+  // present loads through selects of its own, like the slice flags, with the reset folded into the held value
+  logic offer_clear;
+  logic offer_stop;
+  logic offer_clear_stop;
+
+  assign offer_clear = path_reset || !present_held;
+
+  pfb_late_select u_offer_stall_taken (
+    .late(fdi_pl_stallreq),
+    .taken(flit_boundary),
+    .held(!present_taken),
+    .next(offer_stop)
+  );
+
+  pfb_late_select u_offer_stall_held (
+    .late(fdi_pl_stallreq),
+    .taken(idle_boundary),
+    .held(offer_clear),
+    .next(offer_clear_stop)
+  );
+
+  pfb_late_select #(
+    .INVERT(1'b1)
+  ) u_offer_select (
+    .late(fdi_pl_trdy),
+    .taken(offer_stop),
+    .held(offer_clear_stop),
+    .next(present_next)
+  );
+
+  always_ff @(posedge path_clk) begin
+    present <= present_next;
+  end
 
   always_ff @(posedge path_clk) begin
     if (!rst_core_n || flush) begin
-      present <= 1'b0;
       sent_beats <= 2'd0;
     end else begin
-      present <= present_next;
       sent_beats <= sent_beats_next;
     end
   end
