@@ -95,15 +95,18 @@ module pfb_regs (
   logic [31:0] read_value;
 
   // The gate also opens while a slave toggle differs from its copy, in the same cycle, because the slave
-  // announces an access only in the cycle in which it applies.
+  // announces an access only in the cycle in which it applies, and while the copies wait for their AXI reset.
   logic regs_open;
   logic toggled;
+  logic seen_reset;
   logic regs_enable;
   logic regs_clk;
 
   assign toggled = (reg_wr_toggle != write_seen) || (reg_rd_toggle != read_seen);
 
-  assign regs_enable = regs_open || toggled;
+  assign seen_reset = !arst_sync_n && (write_seen || read_seen);
+
+  assign regs_enable = regs_open || toggled || seen_reset;
 
   pfb_clock_gate u_regs_gate (
     .clk(clk),
@@ -117,9 +120,17 @@ module pfb_regs (
 
   assign read_event = (reg_rd_toggle ^ read_seen) && arst_sync_n;
 
+  // The copies reset with the slave's toggles, which load 0 at the last aclk edge with arst_sync_n low. A pulse
+  // seen by one aclk edge ends that edge with arst_sync_n high again, and copies left at 1 would take the reset
+  // toggles for a new access.
   always_ff @(posedge regs_clk) begin
-    write_seen <= reg_wr_toggle;
-    read_seen <= reg_rd_toggle;
+    if (!arst_sync_n) begin
+      write_seen <= 1'b0;
+      read_seen <= 1'b0;
+    end else begin
+      write_seen <= reg_wr_toggle;
+      read_seen <= reg_rd_toggle;
+    end
   end
 
   assign write_word = reg_wr_addr[11:2];
@@ -379,7 +390,7 @@ module pfb_regs (
     end
   end
 
-  assign would_load = !rst_core_n || toggled || apply || count_tlp_in || (count_tlp_out != 3'd0) || count_flit
+  assign would_load = !rst_core_n || toggled || seen_reset || apply || count_tlp_in || (count_tlp_out != 3'd0) || count_flit
                       || (count_drop != 8'd0) || (error_set != 5'd0) || (error_increment != 3'd0);
 
   regs_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !regs_enable));
