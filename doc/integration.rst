@@ -376,9 +376,10 @@ Esashi-PFB interface specification, section Resets.
      - ``tlp_ready``, ``tlp_room``, ``fdi_lp_valid`` and ``fdi_lp_irdy`` fall
        and ``fdi_lp_linkerror`` rises after E4. Transfers complete at E1 to E4
        and are then lost, and none completes from E5 on, when the logic loads
-       its reset values. Every AXI ready and valid is low and no AXI transfer
+       its reset values. Every AXI ready is low and no AW, W or AR transfer
        completes from E5 on, while the slave keeps a transfer that is half
-       done. The credit link is ignored.
+       done and a raised B or R valid stays high until its transfer. The
+       credit link is ignored.
      - ``tlp_ready`` and ``tlp_room`` rise after R4, and a beat offered then
        is accepted at R5. AXI transfers can complete again from the first
        ``aclk`` edge from R5 on, and the held one completes. The registers

@@ -863,8 +863,9 @@ so a transfer can complete at E1 to E4, and is then lost in the reset, and
 none completes at E5 or later while ``rst_n`` stays low. On release, let R1 be
 the first edge that samples ``rst_n`` high. The outputs rise after R4, and a
 beat offered in that cycle is accepted at R5, the first edge at which the
-logic runs. No AXI transfer completes at an ``aclk`` edge from E5 on, and the
-first one can complete at the first ``aclk`` edge from R5 on.
+logic runs. No AW, W or AR transfer completes at an ``aclk`` edge from E5 on,
+and the first one can complete at the first ``aclk`` edge from R5 on. A B or R
+transfer can complete at any edge while ``rst_n`` is asserted.
 
 For ``aresetn``, let A1 be the first ``aclk`` edge that samples it low. Every
 AXI ready and valid falls after A2 and the slave loads its reset at A3. On
@@ -883,8 +884,10 @@ A change of either reset close to an edge can be taken one edge later.
      - After release
    * - ``rst_n`` alone
      - ``tlp_ready``, ``tlp_room``, ``fdi_lp_valid`` and ``fdi_lp_irdy`` are
-       low, every AXI ready and valid is low and the slave keeps any transfer
-       in progress, the credit link is ignored, ``fdi_lp_linkerror`` is high,
+       low, every AXI ready is low, a raised ``axi_bvalid`` or ``axi_rvalid``
+       stays high with its response until its transfer, the slave keeps any
+       transfer in progress, the credit link is ignored, ``fdi_lp_linkerror``
+       is high,
        and queues, descriptors, credits, pipeline, registers and counters are
        reset
      - from the cycle after R4, ``tlp_ready`` and every ``tlp_room`` bit are
@@ -908,7 +911,8 @@ and one whose last transfer completes at A2 is abandoned without effect. A B
 response is given only if the B transfer completes at or
 before A2.
 While ``rst_n`` is asserted the AXI
-slave holds, so a B or R response due then is given after the release.
+slave accepts no address or data, and a B or R response that only becomes due
+then may be given after the release.
 
 Simultaneous requests
 ---------------------
@@ -975,6 +979,7 @@ outcome is as follows.
    * - a write with AW and W on one edge
      - accepted together, B within two ``aclk`` cycles
    * - ``rst_n`` falling while a beat is offered on a port
-     - transfers complete up to E4 and none from E5, see Resets
+     - transfers complete up to E4 and none from E5 except B and R, see
+       Resets
    * - the first access after a reset
      - accepted, see Resets

@@ -526,11 +526,13 @@ Every unit clock gate is open from the cycle in which the logic loads its reset
 values to the first cycle after the release (see Unit clock gates), so gated
 flops are reset too.
 
-The AXI outputs are gated by the ``aclk`` synchronizer output and by one
+The AXI readies are gated by the ``aclk`` synchronizer output and by one
 ``aclk`` flop that samples the ``clk`` synchronizer output. Because the logic
 reset lies two ``clk`` stages behind that output, the ``aclk`` flop is low in
 exactly the ``aclk`` cycles that end on an edge at which the ``clk`` logic
-loads its reset. A ``clk`` flop could not drive the AXI pins, whose 1,180 ps
+loads its reset. The response valids are gated by the ``aclk`` synchronizer
+output alone, so a raised ``axi_bvalid`` or ``axi_rvalid`` stays high through
+a core reset until its transfer, as the AXI4-Lite protocol requires. A ``clk`` flop could not drive the AXI pins, whose 1,180 ps
 output budget leaves no room for a launch on a ``clk`` edge between two
 ``aclk`` edges.
 
@@ -546,8 +548,9 @@ output budget leaves no room for a launch on a ``clk`` edge between two
        shaping, packer, FDI output, registers (to their reset values) and
        counters, while the credit link is ignored and ``fdi_lp_linkerror`` is
        set
-     - the AXI slave, which accepts nothing while ``rst_n`` is asserted and
-       keeps a transfer that is half done
+     - the AXI slave, which keeps its readies low while ``rst_n`` is
+       asserted, keeps a transfer that is half done and keeps a raised
+       response valid until its transfer
    * - ``aresetn``
      - the AXI slave, which abandons a half-done transfer
      - the registers, the counters and all traffic

@@ -60,18 +60,19 @@ module pfb_axi_slave (
     axi_core_open <= rst_sync_n;
   end
 
-  // handshakes at the pins; nothing is accepted while either domain is in reset
+  // handshakes at the pins; nothing is accepted while either domain is in reset, and a raised response stays
+  // through a core reset, because only aresetn may take a valid down before its transfer
   assign pins_enabled = arst_sync_n && axi_core_open;
 
   assign axi_awready = awready && pins_enabled;
 
   assign axi_wready = wready && pins_enabled;
 
-  assign axi_bvalid = bvalid && pins_enabled;
+  assign axi_bvalid = bvalid && arst_sync_n;
 
   assign axi_arready = arready && pins_enabled;
 
-  assign axi_rvalid = rvalid && pins_enabled;
+  assign axi_rvalid = rvalid && arst_sync_n;
 
   assign axi_bresp = 2'b00;
 
