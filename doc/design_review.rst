@@ -109,8 +109,8 @@ synthesis only and stays open until a routed run reads it.
        VC0.
      - serious
      - MPS, RCB, merge enable and the TC-to-VC map stay pending, with
-       admission stopped, until the bridge is empty. Credit limits apply at
-       the next reload.
+       admission stopped except for P and CPL that pass a queued NP, until
+       the bridge is empty. Credit limits apply at the next reload.
      - registers run, case DR-09 (config mid traffic)
    * - DR-10
      - A 4-DW header with Length 32 reserves three beats, and ``tlp_eop``

@@ -147,8 +147,10 @@ units), with 0 for an infinite class. Limits take effect at the next entry into
 Active from Reset, LinkError or Disabled, so they are written before the link
 first enters Active. A core reset clears them, so they are written again after
 it, before the link enters Active. MPS, RCB, merge enable and the TC-to-VC map
-take effect only after the bridge has drained, and admission stops while they
-are pending.
+take effect only after the bridge has drained. While they are pending the
+ingress admits only P and CPL that pass a queued NP, and the NP bits of
+``tlp_room`` are low meanwhile (Esashi-PFB interface specification, section
+Registers).
 
 Clocks
 ------

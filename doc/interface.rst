@@ -419,7 +419,8 @@ cannot yet count. A TLP started in the previous cycle can be followed by a
 start in this cycle only if it had one beat, so one beat and one descriptor of
 margin are enough. Every ``tlp_room`` bit is also low in each cycle in which
 ``tlp_ready`` is low, because a start beat that waits in the skid is not yet
-counted.
+counted, and the NP bits are low during a configuration drain as given under
+Registers.
 
 Admission reserves at the start beat one descriptor and every beat that the
 header asks for, which is (``tlp_hdr_dw`` + payload DW) / 16 rounded up,
@@ -819,18 +820,27 @@ Registers
 Bits not listed read 0 and ignore writes.
 
 The pending fields (``CTRL`` and ``TC_VC_MAP``) read back the last value
-written. A write to either sets ``STATUS[0]``, and the ingress then admits no
-new TLP until the bridge is empty. The bridge is empty when every queue, the
-read engine, the shaping and packing stages and the output register are empty
-(the last flit has moved) and no admitted TLP is in the ingress. A start beat
+written. A write to either sets ``STATUS[0]`` at the edge at which it takes
+effect, and a start beat accepted after that edge then waits in the ingress
+until the bridge is empty, except as given below. The bridge is empty when
+every queue, the read engine, the shaping and packing stages and the output
+register are empty (the last flit has moved), no admitted TLP is in the
+ingress and no start beat accepted up to that edge waits there. A start beat
 held for the drain does not count. The pending values then apply,
 ``STATUS[0]`` clears and admission resumes. A second write while pending
-replaces the pending value. A TLP admitted before the write takes effect uses
-the old values. A TLP whose start beat is accepted after the edge of the
-write's last transfer is admitted only after the drain and uses the new values,
-and so does an earlier start beat that was still held in the ingress when the
-write took effect. The drain lasts as long as the link needs to send what is
-queued, and does not end while the link is not sending.
+replaces the pending value. A TLP admitted before the values apply uses the old
+values, and one admitted later the new values. The drain lasts as long as the
+link needs to send what is queued, and does not end while the link is not
+sending.
+
+Posted requests and completions must be able to pass the non-posted requests
+that the drain waits for. While ``STATUS[0]`` is set and an NP TLP is queued
+(admitted and not yet picked), a CPL start beat accepted after the write is
+admitted, a P start beat too when no P TLP is queued, and the NP bits of
+``tlp_room`` are low. They are also low while a start beat accepted up to the
+edge at which the write takes effect waits in the ingress. No NP is added, so
+the drain still ends. A stream of P that keeps the queued NP short of data
+credits delays it, as it would delay those NP without a drain.
 
 ``VC_WEIGHT`` and ``LOSS_LIMIT`` apply from the cycle after the write takes
 effect. The credit limits apply at the next reload, and a written limit reads

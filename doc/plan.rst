@@ -30,7 +30,8 @@ Units
      - Region
    * - Ingress
      - ``pfb_ingress``
-     - Registers every input at the west pins, decodes the header, maps TC to
+     - Registers the inputs at the west pins (``tlp_end_dw`` is not used,
+       because the header gives the length), decodes the header, maps TC to
        VC, sorts the TLP into P, NP or CPL, admits it when its queue has room
        for all its beats and a descriptor, builds the descriptor, steers the
        write to the north or south write register, drives ``tlp_ready`` from a
@@ -282,6 +283,15 @@ counts every such entry down, head and next included, and the count stops at
 zero. The P grant that brings a count to zero makes its head eligible at the
 same edge. A wrapping sequence compare is not used, because a credit-blocked
 head can see more P grants than half of any sequence range.
+
+A change of MPS, RCB, merge enable or the TC-to-VC map applies only to an
+empty bridge, because shaping and the reserves use MPS and RCB after admission
+and the map decides which P a TLP waits for. Start beats accepted after the
+write wait for the drain, except that while an NP is queued CPL and, one queued
+at a time, P are admitted with the old values and the NP room bits are low. A
+receiver that frees NP data credits only after a later posted write then still
+lets the drain end, and the one-P limit leaves the data credits mostly to the
+queued NP.
 
 Credits
 -------

@@ -12,7 +12,10 @@ module pfb
   input  logic [511:0] tlp_data,
   input  logic tlp_sop,
   input  logic tlp_eop,
+  // the header alone gives the length
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] tlp_end_dw,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0] tlp_hdr_dw,
   output logic tlp_ready,
   output logic [5:0] tlp_room,
@@ -153,7 +156,6 @@ module pfb
     .tlp_data(tlp_data),
     .tlp_sop(tlp_sop),
     .tlp_eop(tlp_eop),
-    .tlp_end_dw(tlp_end_dw),
     .tlp_hdr_dw(tlp_hdr_dw),
     .tlp_ready(tlp_ready),
     .tlp_room(tlp_room),

@@ -13,7 +13,6 @@ module pfb_ingress
   input  logic [511:0] tlp_data,
   input  logic tlp_sop,
   input  logic tlp_eop,
-  input  logic [3:0] tlp_end_dw,
   input  logic [3:0] tlp_hdr_dw,
   output logic tlp_ready,
   output logic [NUM_QUEUES-1:0] tlp_room,
@@ -58,14 +57,13 @@ module pfb_ingress
     logic [511:0] data;
     logic sop;
     logic eop;
-    logic [3:0] end_dw;
     logic [3:0] hdr_dw;
     logic bad;
     logic [7:0] tc_hot;
     logic posted;
     logic cpl;
     logic [6:0] beats;
-    logic [3:0] last_dw;
+    logic pending;
   } beat_t;
 
   // input register at the west pins
@@ -89,7 +87,6 @@ module pfb_ingress
   logic [6:0] pin_beats_payload;
   logic [6:0] pin_beats_header;
   logic [6:0] pin_beats;
-  logic [3:0] pin_last_dw;
   logic pin_length_checked;
   logic pin_length_bad;
   logic pin_bad;
@@ -113,7 +110,6 @@ module pfb_ingress
   assign pin_beats_payload = pin_low_two ? pin_high_two : (pin_low_carry ? pin_high_one : pin_high);
   assign pin_beats_header = {6'd0, tlp_hdr_dw != 4'd0};
   assign pin_beats = pin_payload ? pin_beats_payload : pin_beats_header;
-  assign pin_last_dw = (pin_payload ? tlp_data[3:0] : 4'd0) + tlp_hdr_dw + 4'd15;
 
   // header checks
   assign pin_length_checked = pin_payload && !pin_cpl && !pin_posted;
@@ -134,14 +130,13 @@ module pfb_ingress
       in_beat.data <= tlp_data;
       in_beat.sop <= tlp_sop;
       in_beat.eop <= tlp_eop;
-      in_beat.end_dw <= tlp_end_dw;
       in_beat.hdr_dw <= tlp_hdr_dw;
       in_beat.bad <= pin_bad;
       in_beat.tc_hot <= 8'(1) << tlp_data[22:20];
       in_beat.posted <= pin_posted;
       in_beat.cpl <= pin_cpl;
       in_beat.beats <= pin_beats;
-      in_beat.last_dw <= pin_last_dw;
+      in_beat.pending <= cfg_pending;
     end
   end
 
@@ -206,14 +201,13 @@ module pfb_ingress
   always_comb begin
     head.sop = from_skid ? skid[skid_read].sop : in_beat.sop;
     head.eop = from_skid ? skid[skid_read].eop : in_beat.eop;
-    head.end_dw = from_skid ? skid[skid_read].end_dw : in_beat.end_dw;
     head.hdr_dw = from_skid ? skid[skid_read].hdr_dw : in_beat.hdr_dw;
     head.bad = from_skid ? skid[skid_read].bad : in_beat.bad;
     head.tc_hot = from_skid ? skid[skid_read].tc_hot : in_beat.tc_hot;
     head.posted = from_skid ? skid[skid_read].posted : in_beat.posted;
     head.cpl = from_skid ? skid[skid_read].cpl : in_beat.cpl;
     head.beats = from_skid ? skid[skid_read].beats : in_beat.beats;
-    head.last_dw = from_skid ? skid[skid_read].last_dw : in_beat.last_dw;
+    head.pending = from_skid ? skid[skid_read].pending : in_beat.pending;
     for (int i = 0; i < BEAT_DW; i++) begin
       head.data[32 * i +: 32] = data_from_skid[i] ? skid[data_slot[i]].data[32 * i +: 32] : in_beat.data[32 * i +: 32];
     end
@@ -253,7 +247,6 @@ module pfb_ingress
   logic [10:0] length;
   logic [10:0] payload_dw;
   logic [6:0] beats;
-  logic [3:0] last_dw;
   logic is_cpl;
   logic is_posted;
   logic [1:0] tlp_class;
@@ -277,7 +270,6 @@ module pfb_ingress
   assign length = (head.data[9:0] == 10'd0) ? 11'd1024 : {1'b0, head.data[9:0]};
   assign payload_dw = has_payload ? length : 11'd0;
   assign beats = head.beats;
-  assign last_dw = head.last_dw;
   assign src_id = head.data[63:48];
   assign status = head.data[47:45];
   assign poisoned = head.data[14];
@@ -367,7 +359,21 @@ module pfb_ingress
     end
   end
 
-  assign tlp_room = room & {NUM_QUEUES{west_open}};
+  // during a configuration drain with np queued, the np bits are low, so that the switch core keeps its np tlps
+  // and sends p and cpl past the queued np
+  logic np_queued;
+  logic early_start;
+  logic np_closed;
+
+  assign np_closed = cfg_pending && (np_queued || early_start);
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_room
+    if (q % 3 == 1) begin : g_np
+      assign tlp_room[q] = room[q] && west_open && !np_closed;
+    end else begin : g_pc
+      assign tlp_room[q] = room[q] && west_open;
+    end
+  end
 
   // ordering countdown: older p of the vc still to be granted
   logic [1:0] p_granted;
@@ -510,7 +516,6 @@ module pfb_ingress
   logic late;
   logic [2:0] cur_queue;
   logic [6:0] cur_addr;
-  logic [3:0] cur_last_dw;
 
   logic open_next;
   logic [6:0] left_next;
@@ -524,6 +529,17 @@ module pfb_ingress
   logic write_free;
 
   assign write_free = !write_valid || write_moves;
+
+  // configuration drain: a start beat accepted while a change is pending waits for the drain, except cpl, and p
+  // one queued at a time, while an np tlp is queued, because both must be able to pass np; the np bits of
+  // tlp_room are low meanwhile, so no np is added and the drain still ends; the p limit leaves the data credits
+  // mostly to the queued np
+  logic p_queued;
+  logic drain_admits;
+
+  assign np_queued = (free_desc[Q_NP0] != DESC_BITS'(DESC_DEPTH)) || (free_desc[Q_NP1] != DESC_BITS'(DESC_DEPTH));
+  assign p_queued = (free_desc[Q_P0] != DESC_BITS'(DESC_DEPTH)) || (free_desc[Q_P1] != DESC_BITS'(DESC_DEPTH));
+  assign drain_admits = !cfg_pending || !head.pending || (np_queued && (is_cpl || (is_posted && !p_queued)));
 
   always_comb begin
     take = 1'b0;
@@ -559,15 +575,15 @@ module pfb_ingress
         error[3] = 1'b1;
         open_next = !head.eop;
         discard_next = !head.eop;
-      end else if (|(room_ok & queue_hot) && !cfg_pending && write_free) begin
+      end else if (|(room_ok & queue_hot) && drain_admits && write_free) begin
         take = 1'b1;
         emit = 1'b1;
         admit = 1'b1;
         open_next = !head.eop;
         left_next = beats - 7'd1;
-        if (head.eop && (beats != 7'd1 || head.end_dw < last_dw)) begin
+        if (head.eop && beats != 7'd1) begin
           error[0] = 1'b1;
-          pad_next = (beats != 7'd1);
+          pad_next = 1'b1;
         end else if (!head.eop && beats == 7'd1) begin
           discard_next = 1'b1;
           late_next = 1'b1;
@@ -586,9 +602,9 @@ module pfb_ingress
           emit = 1'b1;
           left_next = left - 7'd1;
           open_next = !head.eop;
-          if (head.eop && (left != 7'd1 || head.end_dw < cur_last_dw)) begin
+          if (head.eop && left != 7'd1) begin
             error[0] = 1'b1;
-            pad_next = (left != 7'd1);
+            pad_next = 1'b1;
           end else if (!head.eop && left == 7'd1) begin
             discard_next = 1'b1;
             late_next = 1'b1;
@@ -642,19 +658,12 @@ module pfb_ingress
       cur_queue <= beat_queue;
       cur_addr <= admit ? tail_after[queue] : cur_after;
     end
-    if (admit) begin
-      cur_last_dw <= last_dw;
-    end
   end
 
-  // the end beat carries no data past its last dw, so an early end is padded with zeros
+  // every accepted beat is written whole, since the header alone gives the length; padding beats are zero
   logic [511:0] beat_data;
 
-  always_comb begin
-    for (int i = 0; i < BEAT_DW; i++) begin
-      beat_data[32 * i +: 32] = (emit_zero || (head.eop && 4'(i) > head.end_dw)) ? 32'd0 : head.data[32 * i +: 32];
-    end
-  end
+  assign beat_data = emit_zero ? 512'd0 : head.data;
 
   // write register: one branch per vc half
   logic [NUM_QUEUES-1:0] beat_onehot;
@@ -785,7 +794,13 @@ module pfb_ingress
     end
   end
 
-  assign ingress_idle = (left == 7'd0) && !write_valid;
+  // a start beat accepted before a pending change took effect can still be admitted with the old values, so it
+  // keeps the drain from ending
+  assign early_start = (in_valid && in_beat.sop && !in_beat.pending)
+                       || (from_skid && skid[skid_read].sop && !skid[skid_read].pending)
+                       || (skid_count[1] && skid[!skid_read].sop && !skid[!skid_read].pending);
+
+  assign ingress_idle = (left == 7'd0) && !write_valid && !(cfg_pending && early_start);
 
   // a write presented next cycle
   assign write_coming = wr_valid | {{3{load_vc1}}, {3{load_vc0}}};
