@@ -191,14 +191,12 @@ module pfb
   logic go;
   logic adv;
   logic copy;
-  logic capture;
   logic keep;
   logic [5:0][7:0] head_ptr;
   logic [5:0][7:0] write_ptr;
 
   pfb_queue #(
-    .NUM_BANKS(2),
-    .HEADER_COPY(1'b0)
+    .NUM_BANKS(2)
   ) u_q_p0 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -214,7 +212,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_P0]),
     .avail(avail[Q_P0]),
@@ -223,8 +220,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(1),
-    .HEADER_COPY(1'b0)
+    .NUM_BANKS(1)
   ) u_q_np0 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -240,7 +236,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_NP0]),
     .avail(avail[Q_NP0]),
@@ -249,8 +244,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(2),
-    .HEADER_COPY(1'b1)
+    .NUM_BANKS(2)
   ) u_q_cpl0 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -266,7 +260,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_CPL0]),
     .avail(avail[Q_CPL0]),
@@ -275,8 +268,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(2),
-    .HEADER_COPY(1'b0)
+    .NUM_BANKS(2)
   ) u_q_p1 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -292,7 +284,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_P1]),
     .avail(avail[Q_P1]),
@@ -301,8 +292,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(1),
-    .HEADER_COPY(1'b0)
+    .NUM_BANKS(1)
   ) u_q_np1 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -318,7 +308,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_NP1]),
     .avail(avail[Q_NP1]),
@@ -327,8 +316,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(2),
-    .HEADER_COPY(1'b1)
+    .NUM_BANKS(2)
   ) u_q_cpl1 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -344,7 +332,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_CPL1]),
     .avail(avail[Q_CPL1]),
@@ -545,7 +532,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .release_valid(release_valid),
     .release_beats(release_beats),

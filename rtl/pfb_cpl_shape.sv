@@ -19,9 +19,7 @@ module pfb_cpl_shape
 
   logic is_completion;
   logic rewrite_header;
-  logic later_piece;
   logic [9:0] first_length;
-  logic [9:0] new_length;
   logic [11:0] byte_count;
   logic [6:0] lower_address;
   logic [6:0] boundary_offset;
@@ -30,22 +28,28 @@ module pfb_cpl_shape
   logic [6:0] new_lower_address;
   logic [511:0] data_next;
 
-  // only the start beat of a split piece or merged pair is touched
+  // the start beat of a first piece or merged pair gets its length
   assign is_completion = (stream.queue == 3'(Q_CPL0)) || (stream.queue == 3'(Q_CPL1));
 
-  assign later_piece = !stream.first_piece;
+  assign rewrite_header = stream.sop && is_completion && stream.first_piece && (!stream.last_piece || stream.merged);
 
-  assign rewrite_header = stream.sop && is_completion && (later_piece || !stream.last_piece || stream.merged);
-
-  // length of a first piece or merged pair
   assign first_length = stream.count_dw[9:0] - 10'(stream.hdr_dw) + (stream.merged ? stream.merge_len_dw[9:0] : 10'd0);
 
-  assign new_length = later_piece ? stream.count_dw[9:0] : first_length;
+  // header of each completion queue's split completion, kept for its later pieces
+  logic [1:0][255:0] header_store;
+  logic [1:0] header_load;
+  logic [255:0] header_kept;
+  logic [255:0] header_piece;
+
+  assign header_load[0] = stream.capture && (stream.queue == 3'(Q_CPL0));
+  assign header_load[1] = stream.capture && (stream.queue == 3'(Q_CPL1));
+
+  assign header_kept = (stream.queue == 3'(Q_CPL1)) ? header_store[1] : header_store[0];
 
   // later piece k starts k*MPS - (LA mod RCB) bytes into the completion
-  assign byte_count = stream.data[43:32];
+  assign byte_count = header_kept[43:32];
 
-  assign lower_address = stream.data[70:64];
+  assign lower_address = header_kept[70:64];
 
   assign boundary_offset = cfg_rcb ? lower_address : {1'b0, lower_address[5:0]};
 
@@ -62,12 +66,38 @@ module pfb_cpl_shape
   assign new_lower_address = cfg_rcb ? 7'd0 : {lower_address[6], 6'd0};
 
   always_comb begin
+    header_piece = header_kept;
+    header_piece[9:0] = stream.count_dw[9:0];
+    header_piece[43:32] = new_byte_count;
+    header_piece[70:64] = new_lower_address;
+  end
+
+  // A later piece's header is turned so that its last DW sits in the lane below the payload's first, and it
+  // fills the lanes below the payload of the piece's first beat, or the whole header beat ahead of it.
+  logic [3:0] header_turn;
+  logic [15:0][31:0] header_lanes;
+
+  assign header_turn = stream.split_lane - stream.hdr_dw;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      header_lanes[i] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (header_turn == 4'(i - k)) begin
+          header_lanes[i] = header_lanes[i] | header_piece[32*k +: 32];
+        end
+      end
+    end
+  end
+
+  always_comb begin
     data_next = stream.data;
     if (rewrite_header) begin
-      data_next[9:0] = new_length;
-      if (later_piece) begin
-        data_next[43:32] = new_byte_count;
-        data_next[70:64] = new_lower_address;
+      data_next[9:0] = first_length;
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (stream.copy || (stream.overlay && (4'(i) < stream.split_lane))) begin
+        data_next[32*i +: 32] = header_lanes[i];
       end
     end
   end
@@ -105,6 +135,21 @@ module pfb_cpl_shape
     end
   end
 
+  for (genvar h = 0; h < 2; h++) begin : g_header
+    logic header_clk;
+
+    pfb_clock_gate u_header_gate (
+      .clk(shape_clk),
+      .enable(header_load[h]),
+      .scan_en(scan_en),
+      .gated_clk(header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header_store[h] <= stream.data[255:0];
+    end
+  end
+
   // gate check
   logic reset_seen = 1'b0;
   logic would_load;
@@ -115,7 +160,7 @@ module pfb_cpl_shape
     end
   end
 
-  assign would_load = !rst_sync_n || stream.valid || shape_valid;
+  assign would_load = !rst_sync_n || stream.valid || shape_valid || stream.capture;
 
   shape_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !shape_open));
 

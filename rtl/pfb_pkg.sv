@@ -75,6 +75,10 @@ package pfb_pkg;
     logic sop;                  // first beat of a grant
     logic eop;                  // last beat of a grant
     logic merge_start;          // first beat of the merged second completion (its header already skipped by first_dw)
+    logic copy;                 // header beat of a later piece, filled by completion shaping
+    logic overlay;              // first payload beat of a later piece, its lanes below split_lane take the header
+    logic capture;              // first beat of a split completion, set for a dropped beat too
+    logic [3:0] split_lane;     // lane of a later piece's first payload DW (grant.start_dw[3:0])
     logic [2:0] queue;
     logic first_piece;
     logic last_piece;

@@ -1,6 +1,5 @@
 module pfb_queue #(
   parameter int NUM_BANKS = 2,
-  parameter bit HEADER_COPY = 1'b0,
   localparam int AW = (NUM_BANKS == 2) ? 7 : 6
 ) (
   input  logic clk,
@@ -19,7 +18,6 @@ module pfb_queue #(
   input  logic go,
   input  logic adv,
   input  logic copy,
-  input  logic capture,
   input  logic keep,
 
   output logic [511:0] rd_data,
@@ -390,29 +388,7 @@ module pfb_queue #(
                      | ({512{select_ram[0]}} & ram_rdata[0]);
   end
 
-  // header copy for later pieces of a split completion
-  if (HEADER_COPY) begin : g_copy
-    logic copy_clk;
-    logic [255:0] copy_data;
-
-    pfb_clock_gate u_copy_gate (
-      .clk(queue_clk),
-      .enable(take_head & capture),
-      .scan_en(scan_en),
-      .gated_clk(copy_clk)
-    );
-
-    always_ff @(posedge copy_clk) begin
-      copy_data <= head_data[255:0];
-    end
-
-    assign rd_data = head_data | {256'd0, {256{active & copy}} & copy_data};
-  end else begin : g_no_copy
-    logic unused_capture;
-
-    assign unused_capture = capture;
-    assign rd_data = head_data;
-  end
+  assign rd_data = head_data;
 
   assign head_ptr = 8'(head);
   assign write_ptr = 8'(written);
@@ -427,7 +403,7 @@ module pfb_queue #(
   logic would_load;
 
   assign would_load = !rst_sync_n || advance || write_move || write_to_hold || load_hdr
-                      || (HEADER_COPY && take_head && capture) || (chosen.landed != landed)
+                      || (chosen.landed != landed)
                       || (chosen.hold_valid != hold_valid) || (chosen.hold_ptr != hold_ptr)
                       || (chosen.head_in_hdr != head_in_hdr) || (chosen.head_in_ram != head_in_ram)
                       || (chosen.avail != avail) || (ready_next != wr_ready) || (select_hdr_next != select_hdr)

@@ -24,7 +24,6 @@ module pfb_read_engine
   output logic go,
   output logic adv,
   output logic copy,
-  output logic capture,
   output logic keep,
 
   output logic [5:0] release_valid,
@@ -35,7 +34,7 @@ module pfb_read_engine
   output logic idle
 );
 
-  // one granted read: up to three segments (header copy, the TLP's own DWs, the merged completion)
+  // one granted read: up to three segments (header beat, the TLP's own DWs, the merged completion)
   typedef struct packed {
     logic [2:0] queue_number;
     logic [5:0] queue_onehot;
@@ -47,7 +46,9 @@ module pfb_read_engine
     logic [10:0] count_dw;
     logic [3:0] hdr_dw;
     logic [10:0] merge_len_dw;
-    logic [3:0] copy_last_dw;
+    logic starts_copy;
+    logic [3:0] copy_first_dw;
+    logic [3:0] split_lane;
     logic [6:0] beats;
     logic single;
     logic [3:0] first_dw;
@@ -87,6 +88,17 @@ module pfb_read_engine
   assign merge_end = grant.merge_hdr_dw + grant.merge_len_dw[3:0] - 4'd1;
   assign unused_grant = ^{grant.addr, grant.merge_addr, grant.start_dw[10:4], grant.count_dw[10:4]};
 
+  // A later piece's header goes into the lanes of its first payload beat below the payload, rotated so that it
+  // ends next to the payload. Only when the payload starts below the header length does the header's front
+  // need a beat of its own, which then ends at lane 15.
+  logic later_piece;
+  logic header_wraps;
+  logic [3:0] header_lane;
+
+  assign later_piece = ~grant.first_piece;
+  assign header_wraps = later_piece & (grant.start_dw[3:0] < grant.hdr_dw);
+  assign header_lane = grant.start_dw[3:0] - grant.hdr_dw;
+
   always_comb begin
     arriving.queue_number = grant.queue;
     arriving.queue_onehot = grant_onehot;
@@ -98,13 +110,15 @@ module pfb_read_engine
     arriving.count_dw = grant.count_dw;
     arriving.hdr_dw = grant.hdr_dw;
     arriving.merge_len_dw = grant.merge_len_dw;
-    arriving.copy_last_dw = grant.hdr_dw - 4'd1;
+    arriving.starts_copy = header_wraps;
+    arriving.copy_first_dw = header_lane;
+    arriving.split_lane = grant.start_dw[3:0];
     arriving.beats = own_beats;
     arriving.single = grant_single;
-    arriving.first_dw = grant.start_dw[3:0];
+    arriving.first_dw = header_wraps ? 4'd0 : (later_piece ? header_lane : grant.start_dw[3:0]);
     arriving.last_dw = own_end - 4'd1;
     arriving.seg_adv = grant.last_piece | (own_end == 4'd0);
-    arriving.release_own = grant.last_piece ? grant.beats : 7'd0;
+    arriving.release_own = arriving.seg_adv ? own_beats : own_beats - 7'd1;
     arriving.capture = grant.first_piece & ~grant.last_piece;
     arriving.merge_beats = grant.merged ? grant.merge_beats : 7'd0;
     arriving.merge_single = grant.merged & (grant.merge_beats == 7'd1);
@@ -114,7 +128,7 @@ module pfb_read_engine
 
   progress_t fresh;
 
-  assign fresh.phase = grant.first_piece ? PHASE_OWN : PHASE_COPY;
+  assign fresh.phase = header_wraps ? PHASE_COPY : PHASE_OWN;
   assign fresh.beats_left = arriving.beats;
   assign fresh.one_left = grant_single;
   assign fresh.seg_first = 1'b1;
@@ -172,8 +186,8 @@ module pfb_read_engine
   always_comb begin
     unique case (a_state.phase)
       PHASE_COPY: begin
-        beat_first_dw = 4'd0;
-        beat_last_dw = a_job.copy_last_dw;
+        beat_first_dw = a_job.copy_first_dw;
+        beat_last_dw = 4'd15;
         beat_release = 7'd0;
       end
       PHASE_MERGE: begin
@@ -235,7 +249,7 @@ module pfb_read_engine
     if (promote) begin
       current_valid_next = 1'b1;
       current_next = waiting[0];
-      progress_next.phase = waiting[0].first_piece ? PHASE_OWN : PHASE_COPY;
+      progress_next.phase = waiting[0].starts_copy ? PHASE_COPY : PHASE_OWN;
       progress_next.beats_left = waiting[0].beats;
       progress_next.one_left = waiting[0].single;
       progress_next.seg_first = 1'b1;
@@ -308,7 +322,6 @@ module pfb_read_engine
   typedef struct packed {
     logic copy;
     logic adv;
-    logic capture;
     logic keep;
   } controls_t;
 
@@ -320,7 +333,6 @@ module pfb_read_engine
     job_end = seg_end & ((state.phase == PHASE_MERGE) | ((state.phase == PHASE_OWN) & ~job.merged));
     result.copy = state.phase == PHASE_COPY;
     result.adv = ~seg_end | (state.phase == PHASE_MERGE) | job.seg_adv;
-    result.capture = (state.phase == PHASE_OWN) & state.seg_first & job.capture;
     result.keep = ~job_end;
     return result;
   endfunction
@@ -341,7 +353,6 @@ module pfb_read_engine
 
   assign copy = queue_controls.copy;
   assign adv = queue_controls.adv;
-  assign capture = queue_controls.capture;
   assign keep = queue_controls.keep;
 
   // a queue's data is let onto the spine while its job reads its own DWs, whether or not the beat moves in
@@ -443,6 +454,10 @@ module pfb_read_engine
     select_next.sop = a_state.sop;
     select_next.eop = job_last;
     select_next.merge_start = (a_state.phase == PHASE_MERGE) & a_state.seg_first;
+    select_next.copy = a_state.phase == PHASE_COPY;
+    select_next.overlay = (a_state.phase == PHASE_OWN) & a_state.seg_first & ~a_job.first_piece;
+    select_next.capture = delivered & (a_state.phase == PHASE_OWN) & a_state.seg_first & a_job.capture;
+    select_next.split_lane = a_job.split_lane;
     select_next.queue = a_job.queue_number;
     select_next.first_piece = a_job.first_piece;
     select_next.last_piece = a_job.last_piece;
@@ -462,14 +477,17 @@ module pfb_read_engine
   );
 
   logic select_valid;
+  logic select_capture;
   logic [511:0] select_data;
   stream_t select_fields;
 
   always_ff @(posedge engine_clk) begin
     if (!rst_sync_n) begin
       select_valid <= 1'b0;
+      select_capture <= 1'b0;
     end else begin
       select_valid <= select_next.valid;
+      select_capture <= select_next.capture;
     end
   end
 
@@ -488,6 +506,7 @@ module pfb_read_engine
   always_comb begin
     stream = select_fields;
     stream.valid = select_valid;
+    stream.capture = select_capture;
     stream.data = select_data;
   end
 
@@ -520,7 +539,8 @@ module pfb_read_engine
                       || (waiting_next[0] != waiting[0]) || (waiting_next[1] != waiting[1])
                       || ((current_next.queue_onehot & {6{current_valid_next}}) != active)
                       || (controls(current_next, progress_next) != queue_controls)
-                      || (pick != release_valid) || (paid[6:0] != release_beats) || (select_next.valid != select_valid);
+                      || (pick != release_valid) || (paid[6:0] != release_beats) || (select_next.valid != select_valid)
+                      || (select_next.capture != select_capture);
 
   engine_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !engine_open));
 
