@@ -412,7 +412,9 @@ Room and admission
 
 ``tlp_room[q]`` is registered. It is high when queue ``q`` has room for its
 largest TLP plus one beat, and two free descriptors, counting every TLP
-admitted or in the input register. The largest TLP is 9 beats for P and NP and
+admitted or in the input register. The beats that the pieces of a split
+completion have already sent are free again, except the one that the next
+piece still reads. The largest TLP is 9 beats for P and NP and
 65 beats for CPL, so the bit asks for 10 or 66 free beats. The extra beat and
 descriptor cover a one-beat TLP accepted in the previous cycle, which the bit
 cannot yet count. A TLP started in the previous cycle can be followed by a

@@ -65,7 +65,8 @@ Units
    * - Completion shaping
      - ``pfb_cpl_shape``
      - Splits completions into pieces, merges pairs, rewrites Length, Byte
-       Count and Lower Address
+       Count and Lower Address, keeps each completion queue's split header
+       and places it in front of each later piece's payload
      - east
    * - Flit packer
      - ``pfb_packer``
@@ -237,7 +238,10 @@ last beat. A write that an NP queue cannot take holds the ingress, so
 A TLP occupies consecutive beats from a beat boundary, addressed modulo the
 queue size. Admission reserves all its beats and one descriptor at its start
 beat, and the beats return to the free count when the last beat of the
-descriptor has been read. Every TLP except an NP TLP with data is cut through:
+descriptor has been read. A split completion returns them piece by piece:
+each piece returns the beats it has read, less the one it shares with the next
+piece, so the completion behind it can be admitted and written while it is
+still being sent. Every TLP except an NP TLP with data is cut through:
 it can be picked once its start beat is written, and a beat is never read
 before it is written. When a queue is empty the head data register follows the
 write stream, so a TLP read one beat behind its write never waits for the
@@ -390,6 +394,16 @@ Every piece carries the original header's other DWs, OHC included, unchanged.
 A split completion is picked piece by piece, each pick checked and debited for
 that piece alone, and the descriptor stays at the head until its last piece is
 granted. P of the VC can pass between pieces.
+
+Completion shaping keeps the header from the first beat of the first piece, one
+header for each completion queue. A later piece is read from the beat that
+holds its first payload DW, in lane ``s`` (``grant.start_dw[3:0]``), and
+shaping places the rewritten header in the lanes just below ``s``, turned so
+that it ends in lane ``s - 1``. That beat then carries 16 DW, or
+``16 - s + hdr_dw`` DW when ``s`` exceeds the header length. Only when ``s``
+is below the header length (Lower Address bits 5:2 from 1 to ``hdr_dw - 1``)
+does the front of the header take a read cycle of its own, and the payload beat
+after it is full.
 
 With merging enabled (``CTRL.merge_en``), a completion C2 merges into the
 completion C1 just ahead of it in the same queue when all of these hold at the
@@ -605,8 +619,9 @@ SRAM chip enables are held off while ``scan_en`` is high.
 
 Clock gating has two levels. A unit gate near the clock root takes ``clk`` and
 drives the bank gates of its unit and every register of the unit that has no
-gate of its own. The bank gates sit below it: each queue's holding, head data
-and header copy registers, the select register, each descriptor entry, the FDI
+gate of its own. The bank gates sit below it: each queue's holding and head data
+registers, the select register, the two header registers of completion
+shaping, each descriptor entry, the FDI
 output register, and the gates that synthesis puts on the remaining enabled
 flops, with the same ICG cell. A bank gate takes its enable from the unit's
 logic in the cycle of the load, except in the FDI output path, where the FIFO
@@ -656,8 +671,8 @@ write ready, the FDI room and the packer's start flag leave their reset values.
        beats
    * - Queue (6)
      - ``u_q_<queue>.u_queue_gate``
-     - pointers, head location, read selects, write ready, and the holding,
-       head data and header copy gates
+     - pointers, head location, read selects, write ready, and the holding
+       and head data gates
      - a write that the ingress may present (its branch loads or it is
        presented), a write taken, beats between head and write pointer, a
        read select set
@@ -683,7 +698,7 @@ write ready, the FDI room and the packer's start flag leave their reset values.
        freed or owed, a valid select register, a flush to come
    * - Completion shaping
      - ``u_cpl_shape.u_shape_gate``
-     - shape register
+     - shape register, the header registers' gates
      - a job in the read engine, a valid select register
    * - Flit packer
      - ``u_packer.u_pack_gate``
@@ -1204,6 +1219,39 @@ the TLP share of a full flit stream is at most 236 bytes in four cycles,
 DW in ``ceil(D / 16)`` read cycles. When that is below 14.75 a cycle the packer
 NOP-fills at TLP boundaries, FDI still carries a beat every cycle, and the TLP
 throughput equals the read supply.
+
+This holds because every read cycle of a unit (a TLP or a piece) after its
+first and before its last carries 16 DW, and the packer takes at most 16 DW of
+a unit a cycle (11 in beat 3), so it completes a beat in every cycle inside a
+unit and NOP-fills the beat in progress at the unit's end when nothing
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Unit
+     - Read cycles
+   * - TLP, first piece, NP TLP with data, header-only TLP
+     - from its beat boundary, 16 DW each but the last
+   * - Later piece, ``s >= hdr_dw``
+     - first payload beat with the header below the payload (``16 - s +
+       hdr_dw`` DW, 16 when ``s`` equals the header length), then 16 DW each
+       but the last
+   * - Later piece, ``s < hdr_dw``
+     - front of the header (``hdr_dw - s`` DW), then 16 DW each but the last
+   * - Merged pair
+     - C1 from its beat boundary, then C2's payload from its header length,
+       so the last beat of C1 and the first of C2 are short
+
+A short first cycle of a unit behaves as any TLP start: the packer NOP-fills
+the beat in progress from the boundary, and only in beat 0 can it leave a
+cycle between two flits empty. A merged pair is the exception: its two short
+cycles fall inside the unit, and the packer then stalls inside the TLP when the
+output FIFO is empty. With the queue holding their beats, 40 CplD of 1,024 DW
+at MPS 512 or MPS 128 keep ``fdi_lp_valid`` high in every cycle. NP TLPs read
+in step with their writes, and merged pairs, can still leave cycles without a
+beat.
 
 .. list-table::
    :header-rows: 1
