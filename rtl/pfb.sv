@@ -193,14 +193,12 @@ module pfb
   logic go;
   logic adv;
   logic copy;
-  logic capture;
   logic keep;
   logic [5:0][7:0] head_ptr;
   logic [5:0][7:0] write_ptr;
 
   pfb_queue #(
-    .NUM_BANKS(2),
-    .HEADER_COPY(1'b0)
+    .NUM_BANKS(2)
   ) u_q_p0 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -216,7 +214,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_P0]),
     .avail(avail[Q_P0]),
@@ -225,8 +222,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(1),
-    .HEADER_COPY(1'b0)
+    .NUM_BANKS(1)
   ) u_q_np0 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -242,7 +238,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_NP0]),
     .avail(avail[Q_NP0]),
@@ -251,8 +246,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(2),
-    .HEADER_COPY(1'b1)
+    .NUM_BANKS(2)
   ) u_q_cpl0 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -268,7 +262,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_CPL0]),
     .avail(avail[Q_CPL0]),
@@ -277,8 +270,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(2),
-    .HEADER_COPY(1'b0)
+    .NUM_BANKS(2)
   ) u_q_p1 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -294,7 +286,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_P1]),
     .avail(avail[Q_P1]),
@@ -303,8 +294,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(1),
-    .HEADER_COPY(1'b0)
+    .NUM_BANKS(1)
   ) u_q_np1 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -320,7 +310,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_NP1]),
     .avail(avail[Q_NP1]),
@@ -329,8 +318,7 @@ module pfb
   );
 
   pfb_queue #(
-    .NUM_BANKS(2),
-    .HEADER_COPY(1'b1)
+    .NUM_BANKS(2)
   ) u_q_cpl1 (
     .clk(clk),
     .rst_sync_n(rst_core_n),
@@ -346,7 +334,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .rd_data(rd_data[Q_CPL1]),
     .avail(avail[Q_CPL1]),
@@ -550,7 +537,6 @@ module pfb
     .go(go),
     .adv(adv),
     .copy(copy),
-    .capture(capture),
     .keep(keep),
     .release_valid(release_valid),
     .release_beats(release_beats),
