@@ -19,6 +19,9 @@ package pfb_model_pkg;
   localparam int ERR_BAD_HEADER = 3;
   localparam int ERR_FLIT_DROPPED = 4;
 
+  // cycles from a pick to the start of its TLP on FDI that the bench allows on a link that sends
+  localparam int PASS_WINDOW = 16;
+
   // configuration that ingress applies to a TLP at admission
   class bridge_config;
     int mps = 128;
@@ -56,6 +59,13 @@ package pfb_model_pkg;
     bit p_between;
     int epoch;
     longint accept_cycle;
+    int tc;
+    int source;
+    bit relaxed;
+    bit ido;
+    bit pre_edge;
+    bit passing;
+    longint pass_cycle;
     int pieces;
     int next_piece;
     bit droppable;
@@ -77,7 +87,10 @@ package pfb_model_pkg;
     bridge_config cfg;
     bridge_config cfg_next;
     bit cfg_pending;
-    longint cfg_applied_cycle;
+    longint take_edge;
+    longint edge_now;
+    tlp_record held[$];
+    int kind_on_fdi;
     int limit_reg[2][4];
     int limit[2][4];
     int outstanding[2][4];
@@ -183,7 +196,9 @@ package pfb_model_pkg;
       end
       cfg_next = null;
       cfg_pending = 0;
-      cfg_applied_cycle = 0;
+      take_edge = 0;
+      held.delete();
+      kind_on_fdi = -1;
       kept = 0;
       loss_limit = 4;
       last_p_by_source.delete();
@@ -234,33 +249,46 @@ package pfb_model_pkg;
       return KIND_NP;
     endfunction
 
-    // a configuration write is pending until the bridge is empty. Until then a P start beat is admitted
-    // with the values in force, and an NP or CPL start beat is held and takes the new values. The model
-    // counts the bridge as empty once every TLP admitted under the values in force has left FDI, so a P
-    // accepted after that takes the new values.
-    function void set_config(int mps, int rcb, bit merge_en, logic [7:0] tc_vc_map);
-      cfg_next = new;
-      cfg_next.mps = mps;
-      cfg_next.rcb = rcb;
-      cfg_next.merge_en = merge_en;
-      cfg_next.tc_vc_map = tc_vc_map;
-      cfg_pending = 1;
+    // A write to CTRL or TC_VC_MAP sets STATUS[0] at the edge after its last transfer. A start beat accepted
+    // up to that edge takes the old values. A later one is held until the bridge is empty and takes the new
+    // values, except that while an NP is queued (admitted and not yet picked) a CPL passes, and a P passes
+    // when no P is queued. A pick is seen only when its TLP starts on FDI, so the model counts a TLP as
+    // queued until then; start_tlp rejects a pass that this could have decided wrongly.
+    function void config_write(bit map_register, logic [31:0] data, logic [3:0] strobe, longint at_edge);
+      bridge_config c;
+      c = cfg_pending ? cfg_next.copy() : cfg.copy();
+      if (map_register) begin
+        if (strobe[0])
+          c.tc_vc_map = data[7:0];
+      end else begin
+        if (strobe[0]) begin
+          c.mps = (data[1:0] == 2'd0) ? 128 : (data[1:0] == 2'd1) ? 256 : 512;
+          c.rcb = data[4] ? 128 : 64;
+        end
+        if (strobe[1])
+          c.merge_en = data[8];
+      end
+      if (strobe == 4'h0)
+        return;
+      cfg_next = c;
+      if (!cfg_pending) begin
+        cfg_pending = 1;
+        take_edge = at_edge;
+      end
     endfunction
 
-    function void config_applied();
-      if (!cfg_pending)
+    // once every TLP admitted under the old values has left FDI the values apply, and the held start
+    // beats are admitted with them
+    function void config_tick(longint at_edge);
+      edge_now = at_edge;
+      if (!cfg_pending || at_edge <= take_edge || old_traffic())
         return;
       cfg = cfg_next;
       cfg_next = null;
       cfg_pending = 0;
-      cfg_applied_cycle = current_cycle;
       epoch++;
-    endfunction
-
-    function bridge_config admission_config(int kind);
-      if (cfg_pending && (kind != KIND_P || !old_traffic()))
-        return cfg_next;
-      return cfg;
+      while (held.size() > 0)
+        admit(held.pop_front(), cfg, epoch);
     endfunction
 
     // admitted under the values in force and not yet sent, so the bridge is not empty
@@ -272,7 +300,55 @@ package pfb_model_pkg;
           if (l.items[i].epoch == epoch && !l.items[i].droppable)
             return 1;
       end
-      return in_tlp || (open_tlp != null && open_tlp.epoch == epoch);
+      return in_tlp || (open_tlp != null && open_tlp.cfg != null && open_tlp.epoch == epoch);
+    endfunction
+
+    // TLPs of one class admitted and not yet started on FDI
+    function int unstarted(int kind);
+      record_list l;
+      int n;
+      n = (in_tlp && kind_on_fdi == kind) ? -1 : 0;
+      for (int q = kind; q < 6; q += 3) begin
+        l = pending[q];
+        foreach (l.items[i])
+          if (!l.items[i].droppable)
+            n++;
+      end
+      return n;
+    endfunction
+
+    // a start beat accepted up to the edge of the write may still wait in the ingress until its TLP leaves
+    function bit pre_edge_waiting();
+      record_list l;
+      if (!cfg_pending)
+        return 0;
+      for (int q = 0; q < 6; q++) begin
+        l = pending[q];
+        foreach (l.items[i])
+          if (l.items[i].pre_edge && !l.items[i].droppable)
+            return 1;
+      end
+      return open_tlp != null && open_tlp.pre_edge;
+    endfunction
+
+    // the held start beats in order, as far as the drain lets each pass
+    function void resolve_held();
+      tlp_record r;
+      while (cfg_pending && held.size() > 0) begin
+        r = held[0];
+        if (r.kind == KIND_NP || unstarted(KIND_NP) == 0 || (r.kind == KIND_P && unstarted(KIND_P) > 0))
+          return;
+        void'(held.pop_front());
+        r.passing = 1;
+        r.pass_cycle = current_cycle;
+        admit(r, cfg, epoch);
+      end
+    endfunction
+
+    function bridge_config admission_config(int kind);
+      if (cfg_pending && kind == KIND_NP)
+        return cfg_next;
+      return cfg;
     endfunction
 
     function void set_limit_reg(int vc, int ph, int nph, int cplh, int data);
@@ -348,16 +424,50 @@ package pfb_model_pkg;
       end
     endfunction
 
+    // admission: the queue, the values and the ordering marks of a TLP
+    function void admit(tlp_record r, bridge_config c, int e);
+      record_list l;
+      if (r.kind != KIND_CPL && r.has_data && r.payload_dw > c.mps / 4)
+        fail($sformatf("bench error: job %0d carries %0d DW of P or NP payload above the MPS of %0d bytes", r.job,
+                       r.payload_dw, c.mps));
+      r.serial = serial_next++;
+      r.cfg = c;
+      r.epoch = e;
+      r.vc = int'(c.tc_vc_map[r.tc]);
+      r.queue = 3 * r.vc + r.kind;
+
+      // posted requests a later request or completion must wait for
+      if (r.kind == KIND_P) begin
+        p_admitted[r.vc]++;
+        last_p_by_source[r.vc * 65536 + r.source] = p_admitted[r.vc];
+        p_since_cpl[3 * r.vc + KIND_CPL] = 1;
+        r.p_required = 0;
+      end else if (r.kind == KIND_CPL && r.relaxed) begin
+        r.p_required = 0;
+      end else if (r.ido) begin
+        if (last_p_by_source.exists(r.vc * 65536 + r.source))
+          r.p_required = last_p_by_source[r.vc * 65536 + r.source];
+        else
+          r.p_required = 0;
+      end else begin
+        r.p_required = p_admitted[r.vc];
+      end
+      if (r.kind == KIND_CPL) begin
+        r.p_between = p_since_cpl[r.queue];
+        p_since_cpl[r.queue] = 0;
+      end
+
+      r.pieces = piece_total(r);
+      admitted_count++;
+      l = pending[r.queue];
+      l.items.push_back(r);
+    endfunction
+
     function void ingress_beat(int job, logic [511:0] data, bit sop, bit eop, int hdr_dw, longint cycle);
       tlp_record r;
       logic [7:0] tlp_type;
       int length;
       int kind;
-      int tc;
-      int source;
-      bridge_config admit_cfg;
-      int admit_epoch;
-      record_list l;
 
       if (!sop) begin
         if (open_tlp != null) begin
@@ -393,66 +503,37 @@ package pfb_model_pkg;
         length = 1024;
       kind = kind_of_type(tlp_type);
       current_cycle = cycle;
-      if (cfg_pending && !old_traffic())
-        config_applied();
-      admit_cfg = admission_config(kind);
-      admit_epoch = (admit_cfg == cfg) ? epoch : epoch + 1;
       if (tlp_type == 8'h00 || hdr_dw < 3 || hdr_dw > 8 || (kind == KIND_NP && tlp_type[6] && length > 128)) begin
         error_event(ERR_BAD_HEADER);
         discard_to_end = !eop;
         return;
       end
-      if (kind != KIND_CPL && tlp_type[6] && length > admit_cfg.mps / 4)
-        fail($sformatf("bench error: job %0d carries %0d DW of P or NP payload above the MPS of %0d bytes", job, length,
-                       admit_cfg.mps));
 
       r = new;
       r.job = job;
-      r.serial = serial_next++;
       r.kind = kind;
-      tc = int'(data[22:20]);
-      r.vc = int'(admit_cfg.tc_vc_map[tc]);
-      r.queue = 3 * r.vc + kind;
+      r.tc = int'(data[22:20]);
       r.hdr_dw = hdr_dw;
       r.has_data = tlp_type[6];
       r.payload_dw = r.has_data ? length : 0;
       r.total_dw = r.hdr_dw + r.payload_dw;
       r.dw = new[r.total_dw];
       r.filled = 0;
-      r.cfg = admit_cfg;
-      r.epoch = admit_epoch;
       r.accept_cycle = cycle;
       r.next_piece = 0;
       r.droppable = 0;
-      fill_from_beat(r, data);
-
-      // posted requests a later request or completion must wait for
       // requester ID of a request, completer ID of a completion: both in DW1[31:16]
-      source = int'(data[63:48]);
-      if (kind == KIND_P) begin
-        p_admitted[r.vc]++;
-        last_p_by_source[r.vc * 65536 + source] = p_admitted[r.vc];
-        p_since_cpl[3 * r.vc + KIND_CPL] = 1;
-        r.p_required = 0;
-      end else if (kind == KIND_CPL && data[13]) begin
-        r.p_required = 0;
-      end else if (data[18]) begin
-        if (last_p_by_source.exists(r.vc * 65536 + source))
-          r.p_required = last_p_by_source[r.vc * 65536 + source];
-        else
-          r.p_required = 0;
+      r.source = int'(data[63:48]);
+      r.relaxed = data[13];
+      r.ido = data[18];
+      fill_from_beat(r, data);
+      if (held.size() > 0 || (cfg_pending && edge_now > take_edge)) begin
+        held.push_back(r);
+        resolve_held();
       end else begin
-        r.p_required = p_admitted[r.vc];
+        r.pre_edge = cfg_pending;
+        admit(r, cfg, epoch);
       end
-      if (kind == KIND_CPL) begin
-        r.p_between = p_since_cpl[r.queue];
-        p_since_cpl[r.queue] = 0;
-      end
-
-      r.pieces = piece_total(r);
-      admitted_count++;
-      l = pending[r.queue];
-      l.items.push_back(r);
 
       if (r.filled == r.total_dw) begin
         r.complete = 1;
@@ -904,6 +985,22 @@ package pfb_model_pkg;
       out_first_cycle = cycle;
       out_beats = 1;
       in_tlp = 1;
+      kind_on_fdi = kind_of_type(w[31:24]);
+      if (!cfg_pending)
+        return;
+
+      // the last queued NP picked within the window after a pass: the pass may have come after its pick
+      if (kind_on_fdi == KIND_NP && unstarted(KIND_NP) == 0) begin
+        record_list l;
+        for (int q = 0; q < 6; q++) begin
+          l = pending[q];
+          foreach (l.items[i])
+            if (l.items[i].passing && l.items[i].pass_cycle > cycle - PASS_WINDOW)
+              fail($sformatf("bench error: job %0d passed the drain at cycle %0d, within %0d cycles of the start of the last queued NP on FDI at cycle %0d, so whether that NP was still queued is not known",
+                             l.items[i].job, l.items[i].pass_cycle, PASS_WINDOW, cycle));
+        end
+      end
+      resolve_held();
     endfunction
 
     // the link left Active without the stall handshake

@@ -450,6 +450,14 @@ module pfb_tb;
   logic [1:0] rresp_before;
   logic [31:0] rdata_before;
 
+  // NP bits during a configuration drain
+  bit np_closed;
+  bit np_closed_before;
+  longint sending_cycles;
+  longint np_open_since = -1;
+  longint np_open_cycle;
+  logic [5:0] np_open_room;
+
   // stall request against the start of a flit
   bit stall_strict;
   bit stall_tracking;
@@ -501,8 +509,13 @@ module pfb_tb;
         a.data_done = 1;
         a.data_edge = edge_count;
       end
-      if (!issued && a.address_done && a.data_done)
+      if (!issued && a.address_done && a.data_done) begin
         writes_since_axi_reset++;
+        // a pending field takes effect at the end of the clk cycle that begins with the last transfer
+        if (!a.address_only && arst_low_edges < 2 && a.address[11:3] == 9'h000)
+          model.config_write(a.address[2], a.data, a.strobe,
+                             ((a.address_edge > a.data_edge) ? a.address_edge : a.data_edge) + 1);
+      end
       if (axi_bvalid && axi_bready) begin
         if (axi_bresp != 2'b00)
           fail($sformatf("AXI write to %03h responds %b", a.address, axi_bresp));
@@ -652,14 +665,32 @@ module pfb_tb;
 
     // the bridge frees beats and descriptors no later than their TLP leaves FDI, so room is certain when
     // what the model still holds leaves it
-    // during a configuration drain, and briefly after the model counts it applied, NP and CPL starts are
-    // held, so only the P bits are checked then
+    // During a drain the NP bits are low while an NP is queued or a start beat accepted up to the edge of
+    // the write may still wait in the ingress, and high otherwise, one cycle later as tlp_room is registered.
+    // A pick shows only when its TLP starts on FDI, so an NP bit found high while an NP is queued fails only
+    // if that NP has not started PASS_WINDOW sending cycles later.
+    np_closed = model.cfg_pending && edge_count > model.take_edge &&
+                (model.unstarted(KIND_NP) > 0 || model.pre_edge_waiting());
     if (!closed && !closed_before && tlp_ready && ready_before)
       for (int q = 0; q < 6; q++)
-        if (!tlp_room[q] && room_expected(q) &&
-            (q % 3 == KIND_P || !(model.cfg_pending || cycle < model.cfg_applied_cycle + 16)))
-          fail($sformatf("tlp_room[%0d] low with %0d TLPs of that queue admitted and not yet sent", q,
-                         model.pending_in(q)));
+        if (!tlp_room[q] && room_expected(q) && !(q % 3 == KIND_NP && (np_closed || np_closed_before)))
+          fail($sformatf("tlp_room[%0d] low with %0d TLPs of that queue admitted and not yet sent%s", q,
+                         model.pending_in(q), model.cfg_pending ? " during a configuration drain" : ""));
+    if (view.sending_run > 0 && fdi_pl_trdy && !fdi_pl_stallreq)
+      sending_cycles++;
+    if (!closed && model.cfg_pending && edge_count > model.take_edge && model.unstarted(KIND_NP) > 0) begin
+      if (np_open_since < 0 && (tlp_room[KIND_NP] || tlp_room[3 + KIND_NP])) begin
+        np_open_since = sending_cycles;
+        np_open_cycle = cycle;
+        np_open_room = tlp_room;
+      end
+      if (np_open_since >= 0 && sending_cycles - np_open_since > PASS_WINDOW)
+        fail($sformatf("tlp_room %b at cycle %0d during a configuration drain, with NP TLPs queued that have not started on FDI %0d sending cycles later",
+                       np_open_room, np_open_cycle, PASS_WINDOW));
+    end else begin
+      np_open_since = -1;
+    end
+    np_closed_before = np_closed;
     for (int q = 0; q < 6; q++)
       if (!tlp_room[q])
         room_low_seen[q] = 1;
@@ -756,6 +787,7 @@ module pfb_tb;
     bit aclk_edge;
     bit closed;
     edge_count++;
+    model.edge_now = edge_count;
     aclk_edge = (aclk == 1'b1);
     for (int i = 5; i > 0; i--)
       rst_low_history[i] = rst_low_history[i - 1];
@@ -832,6 +864,7 @@ module pfb_tb;
       check_stall_start();
     check_start_rule();
     track_link(closed);
+    model.config_tick(edge_count);
     if (aclk_edge) begin
       bvalid_before = axi_bvalid;
       bready_before = axi_bready;
@@ -987,9 +1020,12 @@ module pfb_tb;
     return value;
   endfunction
 
+  // STATUS[0] clears only once every TLP admitted under the old values has left FDI
   task automatic wait_config_applied();
     wait_for(UNTIL_AXI, axi.poll(REG_STATUS, 32'h0, 32'h1, "configuration stays pending"), 8000,
              "configuration stays pending");
+    if (model.cfg_pending)
+      fail("STATUS[0] reads clear while TLPs admitted under the old values are still queued");
   endtask
 
   // no start beat may be near the write, because ingress admits it under either value
@@ -998,11 +1034,8 @@ module pfb_tb;
     wait_for(UNTIL_QUIET, 4, 4000, "switch core quiet before a configuration write");
     axi_write(REG_CTRL, ctrl_value(mps, rcb, merge_en));
     axi_write(REG_TC_VC_MAP, {24'h0, tc_vc_map});
-    model.set_config(mps, rcb, merge_en, tc_vc_map);
-    if (wait_applied) begin
+    if (wait_applied)
       wait_config_applied();
-      model.config_applied();
-    end
     driver_hold = 0;
   endtask
 
@@ -2822,8 +2855,10 @@ module pfb_tb;
     end
 
     for (int map_change = 0; map_change < 2; map_change++) begin
-      drain_case(map_change, 6);
-      drain_case(map_change, 9);
+      drain_case(map_change, 6, DRAIN_WRITE);
+      drain_case(map_change, 9, DRAIN_WRITE);
+      drain_case(map_change, 6, DRAIN_CPL);
+      drain_case(map_change, 6, DRAIN_SECOND_P);
     end
     finish_run();
   endtask
@@ -2832,30 +2867,50 @@ module pfb_tb;
   // of its VC. CAS requests fill the 24-credit pool, then a pending-field write and an MWr follow: the MWr
   // must pass the waiting CAS during the drain, with the values in force before the write, and the change
   // applies after the last CAS. VC1 header returns are held, so the counters show the VC each TLP took.
+  // DRAIN_CPL first sends completions that pass the queued CAS with the old values (two that the new CTRL
+  // would merge, or two of TC1 that the new map puts in VC1). DRAIN_SECOND_P holds the posted header
+  // credits of VC0, so the MWr stays queued and a second MWr waits in the ingress until the first is picked.
   localparam int DRAIN_BOUND = 600;
+  localparam int DRAIN_WRITE = 0;
+  localparam int DRAIN_CPL = 1;
+  localparam int DRAIN_SECOND_P = 2;
 
-  task automatic drain_case(bit map_change, int count);
+  task automatic drain_case(bit map_change, int count, int mode);
     string name;
     string field;
     int cas[$];
     int waiting[$];
+    int passing[$];
     int write_id;
     int read_id;
     int ticket;
     int unsent;
+    int tc;
+    int merges_before;
     longint write_cycle;
     field = "CTRL";
     if (map_change)
       field = "TC_VC_MAP";
     name = $sformatf("drain_deadlock (%s, %0d CAS)", field, count);
+    if (mode == DRAIN_CPL)
+      name = $sformatf("drain_deadlock (%s, %0d CAS, completions pass)", field, count);
+    if (mode == DRAIN_SECOND_P)
+      name = $sformatf("drain_deadlock (%s, %0d CAS, second MWr waits)", field, count);
     case_name(name);
+    tc = map_change ? 1 : 0;
     wait_idle();
     write_config(128, 64, 0, 8'hF0);
-    set_limits(0, 0, 0, 0, 24);
+    set_limits(0, (mode == DRAIN_SECOND_P) ? 2 : 0, 0, 0, 24);
     set_limits(1, 8, 8, 8, 0);
     link_reload();
     hold_credit(1, CRD_PH, 1);
     hold_credit(1, CRD_NPH, 1);
+    if (mode == DRAIN_CPL && map_change)
+      hold_credit(1, CRD_CPLH, 1);
+    if (mode == DRAIN_CPL && !map_change)
+      block_class(1, KIND_CPL);
+    if (mode == DRAIN_SECOND_P)
+      block_class(0, KIND_P);
     model.np_data_after_p = 1;
     for (int i = 0; i < count; i++)
       cas.push_back(send(tlps.request(8'h4E, 0, 8, 16'h0100)));
@@ -2868,9 +2923,52 @@ module pfb_tb;
 
     wait_for(UNTIL_AXI, axi.write(map_change ? REG_TC_VC_MAP : REG_CTRL, map_change ? 32'hF2 : 32'h100), AXI_WAIT,
              name);
-    model.set_config(128, 64, !map_change, map_change ? 8'hF2 : 8'hF0);
     write_cycle = cycle;
-    write_id = send(tlps.request(8'h40, map_change ? 1 : 0, 8, 16'h0100));
+
+    if (mode == DRAIN_CPL) begin
+      merges_before = model.merged_count;
+      if (map_change) begin
+        passing.push_back(send(tlps.completion(1, 1, 4, 0, 16'h0200, 16'h0100, 'h40, 0)));
+        passing.push_back(send(tlps.completion(1, 1, 4, 0, 16'h0200, 16'h0100, 'h41, 0)));
+      end else begin
+        passing.push_back(send(tlps.completion(4, 4, 32, 0, 16'h0200, 16'h0100, 'h40)));
+        passing.push_back(send(tlps.completion(4, 4, 16, 16, 16'h0200, 16'h0100, 'h40)));
+        wait_sent(100);
+        cycles(20);
+        if (model.pending_in(5) != 2)
+          fail($sformatf("%s: %0d completions admitted past the queued CAS, expected 2", name, model.pending_in(5)));
+        release_class(1, KIND_CPL);
+      end
+      foreach (passing[i]) begin
+        while (!model.job_done.exists(passing[i]) && cycle - write_cycle < DRAIN_BOUND)
+          cycles(1);
+        if (!model.job_done.exists(passing[i]))
+          fail($sformatf("%s: completion job %0d not sent within %0d cycles of the write", name, passing[i],
+                         DRAIN_BOUND));
+      end
+      if (model.merged_count != merges_before)
+        fail($sformatf("%s: completions admitted before the change applied were merged", name));
+      foreach (waiting[i])
+        if (model.job_done.exists(waiting[i]))
+          fail($sformatf("%s: CAS job %0d sent before the MWr that frees its data credits", name, waiting[i]));
+    end
+
+    if (mode == DRAIN_SECOND_P) begin
+      passing.push_back(send(tlps.request(8'h40, tc, 8, 16'h0100)));
+      write_id = send(tlps.request(8'h40, tc, 8, 16'h0100));
+      passing.push_back(send(tlps.completion(4, 4, 16, 0, 16'h0200, 16'h0100, 'h42)));
+      cycles(60);
+      foreach (passing[i])
+        expect_not_sent(passing[i], {name, ": sent while the posted header credits are held"});
+      expect_not_sent(write_id, {name, ": sent while the posted header credits are held"});
+      if (model.held.size() == 0 || model.held[0].job != write_id)
+        fail($sformatf("%s: the model does not hold the second MWr", name));
+      if (tlp_ready)
+        fail($sformatf("%s: tlp_ready high while the second MWr waits behind the queued one", name));
+      release_class(0, KIND_P);
+    end else begin
+      write_id = send(tlps.request(8'h40, tc, 8, 16'h0100));
+    end
     while (!model.job_done.exists(write_id) && cycle - write_cycle < DRAIN_BOUND)
       cycles(1);
     if (!model.job_done.exists(write_id))
@@ -2889,6 +2987,19 @@ module pfb_tb;
 
     // a read offered during the drain is held and takes the new values
     read_id = send(tlps.request(8'h20, 1, 1, 16'h0300));
+
+    // one MWr frees the credits of the CAS sent before it, and four CAS at most then fit the pool, so
+    // a further MWr follows for the rest
+    forever begin
+      cycles(60);
+      unsent = 0;
+      foreach (waiting[i])
+        if (!model.job_done.exists(waiting[i]))
+          unsent++;
+      if (unsent == 0 || cycle - write_cycle >= DRAIN_BOUND)
+        break;
+      wait_job(send(tlps.request(8'h40, tc, 8, 16'h0100)), 100, {name, ": further MWr"});
+    end
     foreach (waiting[i]) begin
       while (!model.job_done.exists(waiting[i]) && cycle - write_cycle < DRAIN_BOUND)
         cycles(1);
@@ -2896,16 +3007,18 @@ module pfb_tb;
         fail($sformatf("%s: CAS job %0d not sent within %0d cycles of the write", name, waiting[i], DRAIN_BOUND));
       if (model.job_out_seq[waiting[i]] < model.job_out_seq[write_id])
         fail($sformatf("%s: CAS job %0d sent before the MWr that frees its data credits", name, waiting[i]));
+      foreach (passing[k])
+        if (model.job_out_seq[waiting[i]] < model.job_out_seq[passing[k]])
+          fail($sformatf("%s: CAS job %0d sent before job %0d that passed it", name, waiting[i], passing[k]));
     end
-    wait_for(UNTIL_AXI, axi.poll(REG_STATUS, 32'h0, 32'h1, {name, ": configuration stays pending"}), DRAIN_BOUND,
-             {name, ": configuration stays pending"});
-    model.config_applied();
+    wait_config_applied();
     wait_job(read_id, 300, {name, ": read held for the drain"});
     wait_idle();
     check_credit_registers(name);
 
     hold_credit(1, CRD_PH, 0);
     hold_credit(1, CRD_NPH, 0);
+    hold_credit(1, CRD_CPLH, 0);
     model.np_data_after_p = 0;
     wait_idle();
     write_config(128, 64, 0, 8'hF0);
