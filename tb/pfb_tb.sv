@@ -459,7 +459,7 @@ module pfb_tb;
   logic [5:0] np_open_room;
 
   // stall request against the start of a flit
-  bit stall_strict;
+  bit stall_ignored;
   bit stall_tracking;
   longint stall_rise_cycle;
   longint stall_free_cycle;
@@ -753,8 +753,20 @@ module pfb_tb;
 
   // Once a cycle ends with the request high and no flit in progress, no beat may follow and the acknowledge is
   // due two cycles later. The model has already taken this edge's beat, so flit_beat 0 means no flit is open.
-  function automatic void check_stall_start();
+  // A request that a core reset or a flush meets inside a flit is left alone until it falls, since the
+  // abandoned flit has no last beat.
+  function automatic void check_stall_start(bit closed);
     bit free_now;
+    if (!fdi_pl_stallreq) begin
+      stall_tracking = 0;
+      stall_ignored = 0;
+      return;
+    end
+    if (closed || (stall_tracking && stall_free_cycle < 0 && state_now != STATE_ACTIVE && state_before == STATE_ACTIVE &&
+                   !fdi_lp_stallack))
+      stall_ignored = 1;
+    if (stall_ignored)
+      return;
     if (stall_tracking && stall_free_cycle >= 0) begin
       if (fdi_lp_valid)
         fail($sformatf("%s: beat offered in cycle %0d after the request rose in %0d, with no flit in progress from cycle %0d",
@@ -762,10 +774,6 @@ module pfb_tb;
       if (fdi_pl_stallreq && !fdi_lp_stallack && cycle >= stall_free_cycle + 2)
         fail($sformatf("%s: fdi_lp_stallack low in cycle %0d, the request rose in %0d with no flit in progress from cycle %0d",
                        current_case, cycle, stall_rise_cycle, stall_free_cycle));
-    end
-    if (!fdi_pl_stallreq) begin
-      stall_tracking = 0;
-      return;
     end
     free_now = model.flit_beat == 0 && !(fdi_lp_valid && !fdi_pl_trdy);
     if (!stall_tracking) begin
@@ -860,8 +868,8 @@ module pfb_tb;
 
     if (checks_on)
       check_ports(aclk_edge);
-    if (checks_on && stall_strict && !closed)
-      check_stall_start();
+    if (checks_on)
+      check_stall_start(closed);
     check_start_rule();
     track_link(closed);
     model.config_tick(edge_count);
@@ -2372,7 +2380,6 @@ module pfb_tb;
 
     // the request rises in the cycle in which beat 3 of a flit moves, with more flits queued
     case_name("stall request at the last beat of a flit");
-    stall_strict = 1;
     add_link_traffic(30);
     for (int i = 0; i < 8; i++) begin
       cycles(tlps.range(20, 50));
@@ -2438,7 +2445,6 @@ module pfb_tb;
     trdy_percent = 100;
     $display("stall requests: %0d at the last beat of a flit, %0d with no flit in progress, %0d inside a flit",
              stall_rises_boundary, stall_rises_between, stall_rises_inside);
-    stall_strict = 0;
     wait_idle();
 
     case_name("Retrain through the stall handshake keeps data, framing and credits");
