@@ -860,7 +860,7 @@ queued does not end while the link is not sending.
 
 Posted requests and completions must be able to pass the non-posted requests
 that the drain waits for. While ``STATUS[0]`` is set and an NP TLP is queued
-(admitted and not yet picked), a CPL start beat accepted after the write is
+(admitted and not yet read out of its queue), a CPL start beat accepted after the write is
 admitted, a P start beat too when no P TLP is queued, and the NP bits of
 ``tlp_room`` are low. They are also low while a start beat accepted up to the
 edge at which the write takes effect waits in the ingress. No NP is added, so
