@@ -2181,13 +2181,15 @@ module pfb_tb;
     finish_run();
   endtask
 
-  // 40 CplD of 1,024 DW back to back into CPL VC0 with every credit infinite. Every piece after the first
-  // is read from data written long before, so the pieces of one completion must fill the flits as a full
-  // flit stream does (59 TLP DW in four beats), and fdi_lp_valid may fall only between flits. The share
-  // of cycles with fdi_lp_valid high is printed but not checked: the queue holds one such completion at a
-  // time, so the next one is accepted only when the last piece has been read, and its 9-cycle latency
-  // leaves FDI idle between completions.
+  // 40 CplD of 1,024 DW back to back into CPL VC0 with every credit infinite, so that every piece after the
+  // first is read from data written long before. FDI may go low only between flits. At MPS 512 and MPS 128
+  // with LA 0 it must carry a beat in each of the first 1,500 cycles, and in every setting a completion may
+  // take no more cycles on FDI than the reads of its pieces, or than its flit space where that is larger.
   localparam int BUBBLE_WINDOW = 1500;
+
+  // Allow one cycle for the beat that the last piece shares with the next completion, and one for the
+  // short beat 3, which lets a run of 16-DW reads fall a beat behind.
+  localparam int BUBBLE_SLACK = 2;
 
   function automatic void add_miss(ref string misses, input string item);
     if (misses != "")
@@ -2195,22 +2197,55 @@ module pfb_tb;
     misses = {misses, item};
   endfunction
 
+  // read cycles of a completion's pieces, each piece as queued from a beat boundary
+  function automatic int piece_reads(int mps, int rcb, int la, int length, int hdr_dw);
+    int reads;
+    int first;
+    int start;
+    int rest;
+    int size;
+    int lane;
+    if (length <= mps / 4)
+      return (hdr_dw + length + 15) / 16;
+    first = (mps - (la & (rcb - 1) & ~3)) / 4;
+    reads = (hdr_dw + first + 15) / 16;
+    start = hdr_dw + first;
+    rest = length - first;
+    while (rest > 0) begin
+      size = (rest < mps / 4) ? rest : mps / 4;
+      lane = start % 16;
+      reads += (lane + size + 15) / 16;
+      if (lane < hdr_dw)
+        reads++;
+      start += size;
+      rest -= size;
+    end
+    return reads;
+  endfunction
+
   task automatic split_bubbles();
     int mps_list[5];
     int rcb_list[5];
     int la_list[5];
+    bit every_cycle[5];
     int ids[$];
     int high;
     int low_inside;
+    int first_low;
+    bit ran_out;
+    int pieces_dw;
+    int reads;
+    int flit_cycles;
     int span;
     int bound;
     int worst;
-    int worst_bound;
+    int worst_id;
     string label;
     string misses;
     mps_list = '{512, 128, 512, 512, 256};
     rcb_list = '{64, 64, 64, 128, 64};
     la_list = '{0, 0, 'h45, 'h45, 'h21};
+    every_cycle = '{1, 1, 0, 0, 0};
     case_name("split_bubbles");
     set_limits(0, 0, 0, 0, 0);
     set_limits(1, 0, 0, 0, 0);
@@ -2223,40 +2258,60 @@ module pfb_tb;
       for (int i = 0; i < 40; i++)
         ids.push_back(send(tlps.completion(0, 0, 4096 - (la_list[v] & 3), la_list[v], 16'h0200, 16'h0100, i)));
       wait_for(UNTIL_MOVED, model.beats_moved + 1, 400, "split_bubbles: no beat on FDI");
-      high = 1;
-      low_inside = 0;
-      for (int c = 1; c < BUBBLE_WINDOW; c++) begin
-        cycles(1);
-        if (view.fdi_valid)
-          high++;
-        else if (model.in_tlp || model.flit_beat != 0)
-          low_inside++;
-      end
-      if (view.jobs.size() == 0)
-        fail("split_bubbles: the completions ran out inside the window");
-      view.jobs.delete();
-      wait_idle(8000);
 
-      // first beat of the first piece to the last beat of the last piece, against the flit arithmetic
+      // every cycle from the first beat until idle
+      high = 0;
+      low_inside = 0;
+      first_low = -1;
+      ran_out = 1;
+      for (int c = 0; !view.met(UNTIL_IDLE, 0); c++) begin
+        if (c > 8000)
+          fail($sformatf("split_bubbles: not idle 8000 cycles after the first beat at %s", label));
+        if (c < BUBBLE_WINDOW && view.fdi_valid)
+          high++;
+        if (!view.fdi_valid && (model.in_tlp || model.flit_beat != 0)) begin
+          low_inside++;
+          if (first_low < 0)
+            first_low = int'(view.cycle);
+        end
+        if (c == BUBBLE_WINDOW - 1)
+          ran_out = model.job_done.exists(ids[ids.size() - 1]);
+        cycles(1);
+      end
+      if (ran_out)
+        fail($sformatf("split_bubbles: the completions ran out inside the window at %s", label));
+
+      // first beat of the first piece to the last beat of the last piece, against the read supply
+      pieces_dw = 0;
+      foreach (ids[i])
+        if (model.job_out_dw[ids[i]] > pieces_dw)
+          pieces_dw = model.job_out_dw[ids[i]];
+      reads = piece_reads(mps_list[v], rcb_list[v], la_list[v], 1024, 3);
+      flit_cycles = (4 * pieces_dw + 58) / 59;
+      bound = ((reads > flit_cycles) ? reads : flit_cycles) + BUBBLE_SLACK;
       worst = 0;
-      worst_bound = 0;
+      worst_id = -1;
       foreach (ids[i]) begin
         if (!model.job_done.exists(ids[i]))
-          continue;
+          fail($sformatf("split_bubbles: completion %0d not sent at %s", i, label));
         span = int'(model.job_last_cycle[ids[i]] - model.job_out_cycle[ids[i]]) + 1;
-        bound = (4 * model.job_out_dw[ids[i]] + 58) / 59 + 2;
-        if (span - bound > worst - worst_bound) begin
+        if (span > worst) begin
           worst = span;
-          worst_bound = bound;
+          worst_id = i;
         end
       end
-      $display("split_bubbles %s: fdi_lp_valid high %0d of %0d cycles, %0d low inside a flit, a completion over %0d cycles (bound %0d)",
-               label, high, BUBBLE_WINDOW, low_inside, worst, worst_bound);
+      $display("split_bubbles %s: fdi_lp_valid high %0d of the first %0d cycles, low %0d cycles inside a flit or TLP",
+               label, high, BUBBLE_WINDOW, low_inside);
+      $display("split_bubbles %s: longest completion %0d cycles on FDI (number %0d), pieces read in %0d cycles, bound %0d",
+               label, worst, worst_id, reads, bound);
+      if (every_cycle[v] && high < BUBBLE_WINDOW)
+        add_miss(misses, $sformatf("fdi_lp_valid high %0d of %0d cycles at %s", high, BUBBLE_WINDOW, label));
       if (low_inside > 0)
-        add_miss(misses, $sformatf("fdi_lp_valid low %0d cycles inside a flit at %s", low_inside, label));
-      if (worst > worst_bound)
-        add_miss(misses, $sformatf("the pieces of a completion take %0d cycles on FDI, bound %0d, at %s", worst,
-                                   worst_bound, label));
+        add_miss(misses, $sformatf("fdi_lp_valid low %0d cycles inside a flit or TLP at %s, first at cycle %0d",
+                                   low_inside, label, first_low));
+      if (worst > bound)
+        add_miss(misses, $sformatf("completion %0d takes %0d cycles on FDI, bound %0d, at %s", worst_id, worst,
+                                   bound, label));
     end
     if (misses != "")
       fail({"split_bubbles: ", misses});
