@@ -1914,13 +1914,13 @@ module pfb_tb;
         return 1;
       end
       3: begin
-        void'(send(tlps.completion(tc, 16, 128, 0, 16'h0200, 16'h0100, tag)));
-        void'(send(tlps.completion(tc, 16, 64, 64, 16'h0200, 16'h0100, tag)));
+        void'(send(tlps.completion(tc, 29, 128, 0, 16'h0200, 16'h0100, tag)));
+        void'(send(tlps.completion(tc, 3, 12, 116, 16'h0200, 16'h0100, tag)));
         return 1;
       end
       4: begin
-        void'(send(tlps.completion(tc, 16, 132, 0, 16'h0200, 16'h0100, tag)));
-        void'(send(tlps.completion(tc, 17, 68, 64, 16'h0200, 16'h0100, tag)));
+        void'(send(tlps.completion(tc, 29, 132, 0, 16'h0200, 16'h0100, tag)));
+        void'(send(tlps.completion(tc, 4, 16, 116, 16'h0200, 16'h0100, tag)));
         return 0;
       end
       5: begin
@@ -1992,6 +1992,45 @@ module pfb_tb;
     endcase
   endfunction
 
+  // two contiguous completions of one read, C1 at Lower Address 0, returning the job of C1
+  function automatic int send_pair(int vc, int tag, int hdr1, int length1, int hdr2, int length2);
+    int tc;
+    int id;
+    tc = tlps.tc_of(vc, tag);
+    id = send(tlps.completion(tc, length1, 4 * (length1 + length2), 0, 16'h0200, 16'h0100, tag, 1, 0, 0, hdr1));
+    void'(send(tlps.completion(tc, length2, 4 * length2, (4 * length1) % 128, 16'h0200, 16'h0100, tag, 1, 0, 0,
+                               hdr2)));
+    return id;
+  endfunction
+
+  // pairs queued behind held CPLH credits, six at a time over both VCs, so that each C2 finds its C1 still
+  // queued and ungranted. A shape is the header and Length of C1, those of C2, and whether the pair merges.
+  task automatic merge_rounds(ref int shapes[$][5], input int tag_base, string name);
+    int merges_before;
+    int merges_expected;
+    for (int first = 0; first < shapes.size(); first += 6) begin
+      block_class(0, KIND_CPL);
+      block_class(1, KIND_CPL);
+      merges_before = model.merged_count;
+      merges_expected = 0;
+      for (int p = first; p < first + 6 && p < shapes.size(); p++) begin
+        if (model.contiguous_case != "")
+          model.contiguous_job[send_pair(p % 2, (tag_base + p) % 256, shapes[p][0], shapes[p][1], shapes[p][2],
+                                         shapes[p][3])] = 1;
+        else
+          void'(send_pair(p % 2, (tag_base + p) % 256, shapes[p][0], shapes[p][1], shapes[p][2], shapes[p][3]));
+        merges_expected += shapes[p][4];
+      end
+      cycles(60);
+      release_class(0, KIND_CPL);
+      release_class(1, KIND_CPL);
+      wait_idle();
+      if (model.merged_count - merges_before != merges_expected)
+        fail($sformatf("%s: %0d merges of the pairs from %0d, expected %0d", name, model.merged_count - merges_before,
+                       first, merges_expected));
+    end
+  endtask
+
   // completion split and merge
   task automatic test_completions();
     int mps_list[3];
@@ -2003,9 +2042,11 @@ module pfb_tb;
     int length;
     int la;
     int bc;
+    int total;
     int merges_before;
     int merges_expected;
     int limits[8];
+    int fit_shapes[$][5];
     mps_list = '{128, 256, 512};
     rcb_list = '{64, 128};
     start_link(128, 64, 0, 8'hF0);
@@ -2050,12 +2091,17 @@ module pfb_tb;
 
     case_name("pairs that must not merge");
     for (int i = 0; i < 6; i++) begin
+      // 33 DW at MPS 128, with C1 ending on a queue beat boundary
+      if (i == 3) begin
+        void'(send(tlps.completion(0, 29, 132, 0, 16'h0200, 16'h0100, 'h30)));
+        void'(send(tlps.completion(0, 4, 16, 116, 16'h0200, 16'h0100, 'h30)));
+        continue;
+      end
       void'(send(tlps.completion(0, 4, 64, 0, 16'h0200, 16'h0100, 'h30)));
       case (i)
         0: void'(send(tlps.completion(0, 4, 48, 16, 16'h0200, 16'h0100, 'h31)));
         1: void'(send(tlps.completion(0, 4, 48, 20, 16'h0200, 16'h0100, 'h30)));
         2: void'(send(tlps.completion(0, 4, 40, 16, 16'h0200, 16'h0100, 'h30)));
-        3: void'(send(tlps.completion(0, 30, 48, 16, 16'h0200, 16'h0100, 'h30)));
         4: void'(send(tlps.completion(0, 4, 48, 16, 16'h0201, 16'h0100, 'h30)));
         default: begin
           void'(send(tlps.request(8'h40, 0, 1, 16'h0100)));
@@ -2096,7 +2142,8 @@ module pfb_tb;
                        merges_expected));
     end
 
-    // the pair fits while hdr_dw(C1) + L1 + L2 is at most 59
+    // the pair fits while hdr_dw(C1) + L1 + L2 is at most 59: C1 ends on the third queue beat boundary
+    // with a 3-DW or 4-DW header, and C2 of 11 or 12 DW brings the pair to 59 or 60 DW
     case_name("merge fit at MPS 256");
     write_config(256, 64, 1, 8'h0F);
     block_class(0, KIND_CPL);
@@ -2104,8 +2151,9 @@ module pfb_tb;
     merges_before = model.merged_count;
     for (int vc = 0; vc < 2; vc++) begin
       for (int h = 3; h <= 4; h++) begin
-        void'(send(tlps.completion(tlps.tc_of(vc, h), 28, 224, 0, 16'h0200, 16'h0100, 'hB0 + h, 1, 0, 0, h)));
-        void'(send(tlps.completion(tlps.tc_of(vc, h), 28, 112, 112, 16'h0200, 16'h0100, 'hB0 + h)));
+        void'(send(tlps.completion(tlps.tc_of(vc, h), 48 - h, 224, 0, 16'h0200, 16'h0100, 'hB0 + h, 1, 0, 0, h)));
+        void'(send(tlps.completion(tlps.tc_of(vc, h), 8 + h, 4 * (8 + h), (4 * (48 - h)) % 128, 16'h0200, 16'h0100,
+                                   'hB0 + h)));
       end
     end
     cycles(60);
@@ -2114,6 +2162,17 @@ module pfb_tb;
     wait_idle();
     if (model.merged_count - merges_before != 2)
       fail($sformatf("%0d merges at the 59-DW fit, expected 2", model.merged_count - merges_before));
+
+    // pairs that meet every other merge condition at MPS 512, with C1 and C2 (header included) at and
+    // just past the beat fit: C1 of 16, 32 or 48 DW and C2 of 16 DW merge, C1 of 17, 31 or 33 DW or C2
+    // of 17 DW leave with their own headers
+    case_name("merge beat fit");
+    write_config(512, 64, 1, 8'h0F);
+    fit_shapes = '{'{3, 13, 3, 4, 1}, '{8, 8, 3, 4, 1}, '{3, 29, 3, 4, 1}, '{6, 26, 5, 11, 1}, '{3, 4, 3, 13, 1},
+                   '{4, 4, 8, 8, 1}, '{3, 45, 3, 11, 1}, '{3, 14, 3, 4, 0}, '{8, 9, 3, 4, 0}, '{3, 28, 3, 4, 0},
+                   '{3, 30, 3, 4, 0}, '{3, 4, 3, 14, 0}, '{3, 4, 8, 9, 0}, '{3, 13, 3, 14, 0}, '{3, 28, 3, 28, 0},
+                   '{5, 44, 3, 4, 0}};
+    merge_rounds(fit_shapes, 'h60, "merge beat fit");
 
     // a data pool of RP plus one full piece: every full piece, unsplit completion of MPS and merged pair
     // at MPS 128 is eligible only with every credit home, where its need plus RP equals the pool, and
@@ -2128,11 +2187,13 @@ module pfb_tb;
       link_reload();
       merges_before = model.merged_count;
       for (int vc = 0; vc < 2; vc++) begin
-        length = (mps / 8 > 28) ? 28 : mps / 8;
+        // a pair of 32 DW at MPS 128 and 56 DW above, C1 ending on a queue beat boundary
+        length = (mps == 128) ? 29 : 45;
+        total = (mps == 128) ? 32 : 56;
         void'(send(tlps.completion(tlps.tc_of(vc, m), 3 * mps / 4, 3 * mps, 0, 16'h0200, 16'h0100, 'hD0 + vc)));
-        void'(send(tlps.completion(tlps.tc_of(vc, m), length, 8 * length, 0, 16'h0200, 16'h0100, 'hD2 + vc)));
-        void'(send(tlps.completion(tlps.tc_of(vc, m), length, 4 * length, (4 * length) % 128, 16'h0200, 16'h0100,
-                                   'hD2 + vc)));
+        void'(send(tlps.completion(tlps.tc_of(vc, m), length, 4 * total, 0, 16'h0200, 16'h0100, 'hD2 + vc)));
+        void'(send(tlps.completion(tlps.tc_of(vc, m), total - length, 4 * (total - length), (4 * length) % 128,
+                                   16'h0200, 16'h0100, 'hD2 + vc)));
         void'(send(tlps.completion(tlps.tc_of(vc, m), mps / 4, mps, 0, 16'h0200, 16'h0100, 'hD4 + vc)));
         void'(send(tlps.completion(tlps.tc_of(vc, m), (mps - 32) / 4 + mps / 2, 3 * mps - 32, 32, 16'h0200, 16'h0100,
                                    'hD6 + vc)));
@@ -2305,15 +2366,18 @@ module pfb_tb;
   endtask
 
   // merged pairs and NP writes queued behind held header credits, so that each is read from data written
-  // long before: no beat may be missing inside any of them
+  // long before: no beat may be missing inside any of them. The pairs take every shape that merges at MPS
+  // 512, with headers of 3 to 8 DW on either side. With its header C1 has one payload DW, a full queue beat,
+  // 32 or 48 DW, and C2 one payload DW or a full beat (11 DW of payload behind 48).
   task automatic unit_gaps();
-    int lengths[3];
-    int length;
     int id;
-    int merges_before;
-    lengths = '{28, 13, 44};
+    int hdr2;
+    int ends[4];
+    int length2;
+    int shapes[$][5];
     case_name("unit_gaps");
     set_limits(0, 8, 8, 4, 0);
+    set_limits(1, 8, 8, 4, 0);
     link_reload();
     write_config(512, 64, 1, 8'hF0);
     model.contiguous_case = "unit_gaps";
@@ -2325,23 +2389,22 @@ module pfb_tb;
     cycles(80);
     release_class(0, KIND_NP);
     wait_idle();
-    foreach (lengths[r]) begin
-      block_class(0, KIND_CPL);
-      merges_before = model.merged_count;
-      for (int k = 0; k < 2; k++) begin
-        length = lengths[r] + 3 * k;
-        id = send(tlps.completion(0, length, 4 * 56, 0, 16'h0200, 16'h0100, 'h40 + 2 * r + k));
-        model.contiguous_job[id] = 1;
-        void'(send(tlps.completion(0, 56 - length, 4 * (56 - length), 4 * length, 16'h0200, 16'h0100,
-                                   'h40 + 2 * r + k)));
+
+    for (int hdr1 = 3; hdr1 <= 8; hdr1++) begin
+      ends = '{hdr1 + 1, 16, 32, 48};
+      for (int side = 0; side < 2; side++) begin
+        hdr2 = (side == 0) ? hdr1 : 11 - hdr1;
+        foreach (ends[e]) begin
+          for (int full = 0; full < 2; full++) begin
+            length2 = full ? 16 - hdr2 : 1;
+            if (ends[e] + length2 > 59)
+              length2 = 59 - ends[e];
+            shapes.push_back('{hdr1, ends[e] - hdr1, hdr2, length2, 1});
+          end
+        end
       end
-      cycles(60);
-      release_class(0, KIND_CPL);
-      wait_idle();
-      if (model.merged_count - merges_before != 2)
-        fail($sformatf("unit_gaps: %0d merges of two pairs of %0d and %0d DW", model.merged_count - merges_before,
-                       lengths[r], 56 - lengths[r]));
     end
+    merge_rounds(shapes, 'h00, "unit_gaps");
     model.contiguous_case = "";
     write_config(128, 64, 0, 8'hF0);
   endtask
