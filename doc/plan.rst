@@ -436,6 +436,10 @@ time C2's descriptor is built:
 * The addresses are contiguous: ``C1.LA[1:0] = 0``,
   ``C2.BC = C1.BC - 4 * L1`` and ``C2.LA = (C1.LA + 4 * L1) mod 128``.
 * The pair fits: ``L1 + L2 <= M / 4`` and ``hdr_dw(C1) + L1 + L2 <= 59``.
+* C2 fits one queue beat (``hdr_dw(C2) + L2 <= 16``), and C1 fits one or
+  ends on a beat boundary (``hdr_dw(C1) + L1 <= 16`` or a multiple of 16).
+  The pair is read as C1's beats and then C2's payload, so this keeps a
+  short read cycle from falling inside the merged TLP.
 * No P of the VC was enqueued between them.
 
 Only pairs merge. The merged TLP is C1's header with Length ``L1 + L2``,
@@ -470,12 +474,12 @@ FDI transmit and link states
 on it, because a gate sees the clock 150 to 250 ps before its registers. In
 that cycle it acts only on the output register, the skid valid and the flags
 and counts that follow a sent beat (present, flit position, occupancy, the
-hungry flag and the sent-TLP events). The output register sits behind its own
-gate (``u_out_gate``), whose enable is a flop set while a beat is in the skid,
-the output FIFO, the packer or the shape register. Each of its 16 DWs holds by
-multiplexer under a load select of its own, made from ``fdi_pl_trdy`` and the
-slice's own copies of the output valid and present flops (its empty and
-present flags).
+hungry and taken flags and the sent-TLP events). The output register sits
+behind its own gate (``u_out_gate``), whose enable is a flop set while a beat
+is in the skid, the output FIFO, the packer or the shape register. Each of its
+16 DWs holds by multiplexer under a load select of its own, made from
+``fdi_pl_trdy`` and the slice's own copies of the output valid and present
+flops (its empty and present flags).
 
 The two flags of a slice each take ``fdi_pl_trdy`` through exactly one gate
 (``pfb_late_select``), which is placed with the slice at the east pins. The
@@ -504,9 +508,26 @@ free at the write pointer, or at the pointer after it, while the packer holds
 data. It also opens in a cycle that pops the entry into the skid, because a pop
 at a count of 7 or 8 frees the entry that the write of that cycle takes. The
 pop term comes from the count, pointer and skid valid flops.
-The pipeline behind them stops one cycle later from a registered copy, and the
-read engine issues a beat only while the output path reports room for every
-beat already in flight.
+The pipeline behind them stops one cycle later from a registered copy.
+
+The read engine reads a beat two cycles after the output path reports room for
+it. The room counts the beats that the output path may still receive: those in
+the FIFO, skid and output register, the packer's beats of the cycle, one beat
+for each chunk in the select and shape registers and for each read of the next
+three cycles, and two more, because a chunk at beat 2 can complete beats 2
+and 3, and two such chunks are at least three chunks apart. A NOP-filled beat
+comes only while the FIFO and skid are empty, so it needs no room. The count
+must not exceed 10 (8 FIFO entries, the skid and the output register), and it
+governs the first read of a unit. A later read of the unit also goes ahead on a
+second room when FDI took a beat in the cycle before it and, if a beat was read
+in the cycle before, in the cycle before that as well (``out_taken``, a
+registered copy of the transfer). Each such read is matched by a beat gone out,
+so the second room leaves out the reads of the next two cycles, and it is held
+to 9, because the skid is empty while FDI takes beats. Inside a unit the room
+thus allows one beat more than at its start. A unit stops between its reads
+when the adapter holds beats back, and, with ``fdi_pl_trdy`` high, only when
+two chunks within four each complete two beats, while the FIFO still holds
+beats.
 
 The link state and the stall request are registered at the east pins, and
 ``pfb_fdi_tx`` derives four controls from them:
@@ -731,10 +752,10 @@ write ready, the FDI room and the packer's start flag leave their reset values.
    * - FDI output
      - ``u_fdi_tx.u_path_gate``
      - output FIFO and its entry gates, skid, the output register gate, output
-       valid and present, flit position, occupancy and room
+       valid and present, flit position, occupancy, room and the taken flag
      - a beat in the select, shape or packer stages, the FIFO, skid or output
-       register, a beat presented, room or hunger not back at their idle
-       values, a flush to come or just taken
+       register, a beat presented or just taken, room or hunger not back at
+       their idle values, a flush to come or just taken
    * - Registers
      - ``u_regs.u_regs_gate``
      - configuration, limits, counters, error bits, read data
@@ -812,7 +833,7 @@ from logic that no flag sees a cycle ahead:
 * the TLP input register's valid (``in_valid``) and the credit link
   register's valid (``return_valid``), which load from the pins; the input
   data registers keep their gates with enables from the pins;
-* the read engine's copy of the output room, which follows the output path;
+* the read engine's copies of the output room, which follow the output path;
 * the FDI link state, stall request and acknowledge, link-error hold, flush,
   reload, sending, the outstanding count and the output events;
 * the register block's event stage, which loads the units' events every cycle;
@@ -1245,10 +1266,10 @@ DW in ``ceil(D / 16)`` read cycles. When that is below 14.75 a cycle the packer
 NOP-fills at TLP boundaries, FDI still carries a beat every cycle, and the TLP
 throughput equals the read supply.
 
-This holds because every read cycle of a unit (a TLP or a piece) after its
-first and before its last carries 16 DW, and the packer takes at most 16 DW of
-a unit a cycle (11 in beat 3), so it completes a beat in every cycle inside a
-unit and NOP-fills the beat in progress at the unit's end when nothing
+This holds because every read cycle of a unit (a TLP, a piece or a merged pair)
+after its first and before its last carries 16 DW, and the packer takes at most
+16 DW of a unit a cycle (11 in beat 3), so it completes a beat in every cycle
+inside a unit and NOP-fills the beat in progress at the unit's end when nothing
 follows.
 
 .. list-table::
@@ -1266,17 +1287,17 @@ follows.
    * - Later piece, ``s < hdr_dw``
      - front of the header (``hdr_dw - s`` DW), then 16 DW each but the last
    * - Merged pair
-     - C1 from its beat boundary, then C2's payload from its header length,
-       so the last beat of C1 and the first of C2 are short
+     - C1 from its beat boundary, one beat or whole beats, then C2's
+       payload in one read cycle from its header length
 
 A short first cycle of a unit behaves as any TLP start: the packer NOP-fills
 the beat in progress from the boundary, and only in beat 0 can it leave a
-cycle between two flits empty. A merged pair is the exception: its two short
-cycles fall inside the unit, and the packer then stalls inside the TLP when the
-output FIFO is empty. With the queue holding their beats, 40 CplD of 1,024 DW
-at MPS 512 or MPS 128 keep ``fdi_lp_valid`` high in every cycle. NP TLPs read
-in step with their writes, and merged pairs, can still leave cycles without a
-beat.
+cycle between two flits empty. Inside a unit the read engine's room (see FDI
+transmit and link states) allows one beat more than at a unit start while FDI
+takes beats, so it rarely cuts the supply inside a unit. With the queue
+holding their beats, 40 CplD of 1,024 DW at MPS 512 or MPS 128 keep
+``fdi_lp_valid`` high in every cycle. NP TLPs read in step with their writes
+can still leave cycles without a beat.
 
 .. list-table::
    :header-rows: 1

@@ -114,6 +114,8 @@ module pfb
   logic credits_kept;
   logic flush;
   logic out_room;
+  logic out_room_mid;
+  logic out_taken;
   logic out_empty;
   logic flush_next;
 
@@ -530,6 +532,8 @@ module pfb
     .flush(flush),
     .flush_next(flush_next),
     .out_room(out_room),
+    .out_room_mid(out_room_mid),
+    .out_taken(out_taken),
     .avail(avail),
     .rd_data(rd_data),
     .active(active),
@@ -633,6 +637,8 @@ module pfb
     .fdi_pl_stallreq(fdi_pl_stallreq),
     .fdi_pl_state_sts(fdi_pl_state_sts),
     .out_room(out_room),
+    .out_room_mid(out_room_mid),
+    .out_taken(out_taken),
     .link_sending(link_sending),
     .link_enter(link_enter),
     .link_enter_next(link_enter_next),

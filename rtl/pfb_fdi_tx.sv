@@ -27,6 +27,8 @@ module pfb_fdi_tx #(
   input  logic fdi_pl_stallreq,
   input  logic [3:0] fdi_pl_state_sts,
   output logic out_room,
+  output logic out_room_mid,
+  output logic out_taken,
   output logic link_sending,
   output logic link_enter,
   output logic link_enter_next,
@@ -106,10 +108,13 @@ module pfb_fdi_tx #(
   logic idle_boundary;
   logic [7:0] outstanding_sum;
   logic [COUNT_BITS-1:0] occupancy_next;
-  logic room_before;
+  logic mid_before;
+  logic [2:0] chunks_mid;
   logic [2:0] chunks;
   logic [BOUND_BITS-1:0] occupancy_bound;
+  logic [BOUND_BITS-1:0] occupancy_bound_mid;
   logic room_next;
+  logic room_mid_next;
 
   // output FIFO: beat A bypasses it when it and the skid are empty
   assign transfer = present && fdi_pl_trdy;
@@ -491,21 +496,34 @@ module pfb_fdi_tx #(
   // room for every beat the read engine may still start, counted without this cycle's pops
   assign occupancy_next = fifo_count_next + COUNT_BITS'(skid_valid_next) + COUNT_BITS'(out_valid_next);
 
-  // chunks that can still reach the packer: shape and select registers, the reads let through by the room
-  // of the last two cycles, and the read this room lets through
-  assign chunks = 3'(shape_valid) + 3'(stream_valid) + 3'(room_before) + 3'(out_room) + 3'd1;
+  // Chunks that can still reach the packer: shape and select registers and the read of this cycle. A chunk
+  // completes at most one beat, but one at beat 2 can complete beats 2 and 3, and two such chunks are at
+  // least three chunks apart, so five chunks complete at most seven beats. A NOP-filled beat comes only
+  // while the FIFO and skid are empty.
+  assign chunks_mid = 3'(shape_valid) + 3'(stream_valid) + 3'(mid_before);
 
-  // each chunk completes at most one beat, the residue one more, and one NOP-filled beat can come on top
+  // a unit start also counts the read of the next cycle and the one this room lets through
+  assign chunks = chunks_mid + 3'(out_room_mid) + 3'd1;
+
   assign occupancy_bound = BOUND_BITS'(occupancy) + BOUND_BITS'(chunks) + BOUND_BITS'(2);
+
+  // A read inside a unit that the mid-unit room lets through also needs a beat taken by FDI in the cycle
+  // before, and the read before it one taken in the cycle before that, so each such read is matched by a
+  // pop after this cycle and is not counted. It is held one beat lower, because while FDI takes beats the
+  // skid is empty and the path holds one beat less.
+  assign occupancy_bound_mid = BOUND_BITS'(occupancy) + BOUND_BITS'(chunks_mid) + BOUND_BITS'(2);
 
   // the packer's beats of this cycle settle late, so they only select between limits compared from flops
   always_comb begin
     if (pack_second) begin
       room_next = occupancy_bound <= BOUND_BITS'(ROOM_LIMIT - 2);
+      room_mid_next = occupancy_bound_mid <= BOUND_BITS'(ROOM_LIMIT - 3);
     end else if (pack_valid) begin
       room_next = occupancy_bound <= BOUND_BITS'(ROOM_LIMIT - 1);
+      room_mid_next = occupancy_bound_mid <= BOUND_BITS'(ROOM_LIMIT - 2);
     end else begin
       room_next = occupancy_bound <= BOUND_BITS'(ROOM_LIMIT);
+      room_mid_next = occupancy_bound_mid <= BOUND_BITS'(ROOM_LIMIT - 1);
     end
   end
 
@@ -517,20 +535,24 @@ module pfb_fdi_tx #(
     if (!rst_core_n || flush) begin
       occupancy <= '0;
       out_room <= 1'b0;
+      out_room_mid <= 1'b0;
       out_hungry <= 1'b1;
+      out_taken <= 1'b0;
     end else begin
       occupancy <= occupancy_next;
       out_room <= room_next;
+      out_room_mid <= room_mid_next;
       out_hungry <= hungry_next;
+      out_taken <= transfer;
     end
   end
 
-  // the read engine registers out_room once more before it starts a read
+  // the read engine registers the room once more before it starts a read; the mid-unit room covers both
   always_ff @(posedge path_clk) begin
     if (!rst_core_n) begin
-      room_before <= 1'b0;
+      mid_before <= 1'b0;
     end else begin
-      room_before <= out_room;
+      mid_before <= out_room_mid;
     end
   end
 
@@ -539,8 +561,8 @@ module pfb_fdi_tx #(
   // open flag
   always_ff @(posedge clk) begin
     path_open <= !rst_next_n || !rst_core_n || flush_next || flush || stream_valid || upstream || skid_valid
-                 || out_valid || present || !fifo_empty || (occupancy != '0) || !out_room || !room_before
-                 || !out_hungry;
+                 || out_valid || present || !fifo_empty || (occupancy != '0) || !out_room || !out_room_mid
+                 || !mid_before || !out_hungry || out_taken;
   end
 
   // gate checks
@@ -558,7 +580,8 @@ module pfb_fdi_tx #(
                       || (fifo_open_next != fifo_open) || (skid_valid_next != skid_valid) || (push && !out_free)
                       || (out_valid_next != out_valid) || out_open || (out_open_next != out_open)
                       || (present_next != present) || transfer || (occupancy_next != occupancy)
-                      || (room_next != out_room) || (hungry_next != out_hungry) || (out_room != room_before);
+                      || (room_next != out_room) || (room_mid_next != out_room_mid) || (hungry_next != out_hungry)
+                      || (out_room_mid != mid_before) || (transfer != out_taken);
 
   path_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !path_open));
 
@@ -575,6 +598,10 @@ module pfb_fdi_tx #(
 
   fifo_entry_open: assert property (@(posedge clk) disable iff (!reset_seen || !rst_core_n || flush)
                                     (fifo_write & ~(fifo_load & {FIFO_DEPTH{path_open}})) == '0);
+
+  // the room bounds keep every beat the packer delivers within the FIFO
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || !rst_core_n || flush)
+                                     fifo_count_next <= COUNT_BITS'(FIFO_DEPTH));
 
   out_clock_open: assert property (@(posedge clk) disable iff (!reset_seen || !rst_core_n || flush)
                                    !(out_load && !(out_open && path_open)));

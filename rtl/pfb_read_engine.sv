@@ -16,6 +16,8 @@ module pfb_read_engine
   input  logic flush,
   input  logic flush_next,
   input  logic out_room,
+  input  logic out_room_mid,
+  input  logic out_taken,
 
   input  logic [5:0] avail,
   input  logic [5:0][511:0] rd_data,
@@ -170,16 +172,23 @@ module pfb_read_engine
 
   // room is registered once, so a beat reaches shaping two cycles after the room it was judged by
   logic room;
+  logic room_paid;
+  logic select_valid;
 
+  // Inside a unit a read also goes on the mid-unit room when FDI took a beat in the cycle before (out_taken)
+  // and, if a beat was read in the cycle before, in the cycle before that as well, so that each such read is
+  // matched by a beat gone out. The second term is registered with the room.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       room <= 1'b0;
+      room_paid <= 1'b0;
     end else begin
       room <= out_room;
+      room_paid <= out_room_mid & (out_taken | ~(delivered & ~a_dropped));
     end
   end
 
-  assign go = a_dropped | room;
+  assign go = a_dropped | room | (room_paid & out_taken & ~a_state.sop);
 
   assign delivered = a_valid & go & (copy | |(active & avail));
 
@@ -476,7 +485,6 @@ module pfb_read_engine
     .gated_clk(select_clk)
   );
 
-  logic select_valid;
   logic select_capture;
   logic [511:0] select_data;
   stream_t select_fields;
