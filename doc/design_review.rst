@@ -4,8 +4,9 @@ Esashi-PFB design review
 Each row is a fault of the plan, shown by working a concrete case through it.
 DR-01 to DR-22 come from the first review of the plan, DR-23 to DR-28 from a
 second one, DR-29 to DR-40 from a review of the scripts and run records of
-the third pass, DR-41 from run G's clock tree, DR-42 from its ECO stage and DR-43
-from run H's routed layout.
+the third pass, DR-41 from run G's clock tree, DR-42 from its ECO stage, DR-43
+from run H's routed layout and DR-44 to DR-50 from faults seen at the ports of
+commit 335f58e.
 The Esashi-PFB transmit bridge specification carries every fix, and no
 requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
@@ -528,3 +529,80 @@ synthesis only and stays open until a routed run reads it.
        3,550 hold cells, global route overflow 0 and -0.4 ps of setup
        (run H: 245.5 ps, 3,554, -89.5 ps).
      - run_j run record; a routed layout for the routed figure
+   * - DR-44
+     - With ``fdi_pl_trdy`` high and TLPs queued, ``fdi_pl_stallreq`` rises
+       in the cycle in which beat 3 of a flit moves. The flit start saw only
+       the registered request, so beats 0 to 3 of a new flit moved in the
+       next four cycles and the acknowledge came five cycles late.
+     - serious
+     - The pin reaches the present flag and the 16 slice flags through one
+       select each, ahead of the select on ``fdi_pl_trdy``, and stops a flit
+       start at a flit boundary in the cycle in which the request is first
+       high. Synthesis maps those selects in a run of their own.
+     - fdi_link run, cases stall request at the last beat of a flit, stall
+       request between flits, stall requests at random times; the stall
+       start check in every run
+   * - DR-45
+     - 40 CplD of 1,024 DW back to back into CPL VC0 at MPS 512 keep
+       ``fdi_lp_valid`` high in 1,381 of 1,500 cycles. A split completion
+       gave its queue beats back only after its last piece, so the next one
+       was admitted only once the previous one had left, and a later piece
+       spent a read cycle on its header copy. A merged pair has two short
+       read cycles inside the TLP, and the read engine's output throttle
+       could stop a read inside a unit.
+     - serious
+     - A split completion gives its beats back piece by piece. The shaping
+       stage keeps the header and lays it below the payload of the piece's
+       first payload beat. Pairs merge only when no short read cycle falls
+       inside the pair.
+     - completions run, cases split_bubbles and unit_gaps
+   * - DR-46
+     - A one-beat DMWr of 15 DW with ``tlp_end_dw`` 0 left with DW 1 to 14
+       zero, its descriptor built from the unzeroed header, and ``ERROR[0]``
+       set.
+     - serious
+     - The length comes from the header alone. Every accepted beat is
+       written whole, and an early end pads only its missing beats.
+     - malformed run, cases tlp_end_dw that disagrees with the header,
+       early end with tlp_end_dw below 15
+   * - DR-47
+     - A lone DMWr of one data credit at MPS 128 with ``CRD_LIMIT_DATA0`` 16
+       never leaves, because a loss counted only when the other NP or CPL
+       head of the VC was picked with a data need.
+     - serious
+     - An NP head that cannot fit the limit without the reservation also
+       loses in each cycle after one in which it waited on data credits
+       alone, and a head reserves only when the reservation lets it fit.
+     - credits run, cases lone_np_write, lone_np_write_mps_raise, DR-25
+   * - DR-48
+     - Six CAS wait for NP data credits that the receiver frees only after a
+       later posted write, and a ``CTRL`` write holds every start beat until
+       the bridge is empty. The MWr waits behind the drain, the drain waits
+       for the CAS and the link deadlocks.
+     - serious
+     - While a change is pending and an NP is queued, CPL start beats and
+       one queued P at a time are admitted with the old values, and the NP
+       bits of ``tlp_room`` are low.
+     - registers run, cases drain_deadlock (CTRL and TC_VC_MAP, 6 and 9
+       CAS, completions pass, second MWr waits)
+   * - DR-49
+     - After an odd number of register writes ending with an
+       ``ERROR_COUNT`` clear, an ``aresetn`` pulse seen by one ``aclk`` edge
+       clears the count again, and a ``VC_WEIGHT`` write completing at A2
+       takes effect. The access copies in the ``clk`` domain had no reset.
+     - serious
+     - The copies load 0 while the AXI reset is seen, as the slave's
+       toggles do.
+     - reset_axi run, cases one-edge AXI reset after an ERROR_COUNT clear,
+       VC_WEIGHT write at A2 of a one-edge AXI reset, reads around a
+       one-edge AXI reset
+   * - DR-50
+     - A B or R response waits with its ready low, and ``rst_n`` pulses low
+       for 1 to 6 cycles. ``axi_bvalid`` and ``axi_rvalid`` fell before
+       their transfers, against the AXI4-Lite rule that a valid stays until
+       its handshake.
+     - serious
+     - The response valids are gated by the AXI reset alone, and the
+       readies by both resets.
+     - reset_core run, cases AXI responses held through a 1- to 6-cycle
+       core reset
