@@ -100,6 +100,7 @@ module pfb
   logic cfg_merge_en;
   logic [7:0] cfg_tc_vc_map;
   logic cfg_pending;
+  logic cfg_apply;
   logic [15:0] cfg_vc_weight;
   logic [3:0] cfg_loss_limit;
   logic [23:0] cfg_crd_limit_hdr0;
@@ -166,6 +167,7 @@ module pfb
     .cfg_rcb(cfg_rcb),
     .cfg_merge_en(cfg_merge_en),
     .cfg_pending(cfg_pending),
+    .cfg_apply(cfg_apply),
     .wr_data_vc0(wr_data_vc0),
     .wr_data_vc1(wr_data_vc1),
     .wr_addr_vc0(wr_addr_vc0),
@@ -686,6 +688,7 @@ module pfb
     .cfg_merge_en(cfg_merge_en),
     .cfg_tc_vc_map(cfg_tc_vc_map),
     .cfg_pending(cfg_pending),
+    .cfg_apply(cfg_apply),
     .cfg_vc_weight(cfg_vc_weight),
     .cfg_loss_limit(cfg_loss_limit),
     .cfg_crd_limit_hdr0(cfg_crd_limit_hdr0),

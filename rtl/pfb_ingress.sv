@@ -22,6 +22,7 @@ module pfb_ingress
   input  logic cfg_rcb,
   input  logic cfg_merge_en,
   input  logic cfg_pending,
+  input  logic cfg_apply,
 
   output logic [511:0] wr_data_vc0,
   output logic [511:0] wr_data_vc1,
@@ -136,7 +137,9 @@ module pfb_ingress
       in_beat.posted <= pin_posted;
       in_beat.cpl <= pin_cpl;
       in_beat.beats <= pin_beats;
-      in_beat.pending <= cfg_pending;
+      in_beat.pending <= cfg_pending && !cfg_apply;
+    end else if (cfg_apply) begin
+      in_beat.pending <= 1'b0;
     end
   end
 
@@ -230,12 +233,20 @@ module pfb_ingress
   // every beat in the input register is copied into the free slot and counts only if it is pushed, so the slot
   // enables come from flops and not from the admission decision; a beat is accepted only into an empty skid, so
   // the slot at skid_write is always free
+  // a beat held through a drain loses its mark when that drain's values apply, so a later drain does not take
+  // it for one of its own
   always_ff @(posedge ingress_clk) begin
     if (in_valid && !skid_write) begin
       skid[0] <= in_beat;
+      skid[0].pending <= in_beat.pending && !cfg_apply;
+    end else if (cfg_apply) begin
+      skid[0].pending <= 1'b0;
     end
     if (in_valid && skid_write) begin
       skid[1] <= in_beat;
+      skid[1].pending <= in_beat.pending && !cfg_apply;
+    end else if (cfg_apply) begin
+      skid[1].pending <= 1'b0;
     end
   end
 
@@ -836,7 +847,7 @@ module pfb_ingress
                       || (skid_count_next != skid_count) || (slot_next != skid_read) || skid_push
                       || (skid_busy_next == ready) || |space_moves
                       || ({open_next, left_next, pad_next, discard_next, late_next} != {open, left, pad, discard, late})
-                      || (admit != ev_tlp_in) || (error != ev_error);
+                      || (admit != ev_tlp_in) || (error != ev_error) || (cfg_apply && from_skid);
 
   ingress_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !ingress_open));
 

@@ -16,6 +16,7 @@ module pfb_regs (
   output logic cfg_merge_en,
   output logic [7:0] cfg_tc_vc_map,
   output logic cfg_pending,
+  output logic cfg_apply,
   output logic [15:0] cfg_vc_weight,
   output logic [3:0] cfg_loss_limit,
   output logic [23:0] cfg_crd_limit_hdr0,
@@ -146,7 +147,8 @@ module pfb_regs (
   // configuration that waits for an empty bridge
   assign config_write = write_any && ((write_word == ADDR_CTRL) || (write_word == ADDR_TC_VC_MAP));
 
-  assign apply = pending && bridge_empty && !config_write;
+  // a write in the cycle of an apply starts the next drain, and the values written before it apply
+  assign apply = pending && bridge_empty;
 
   always_ff @(posedge regs_clk) begin
     if (!rst_core_n) begin
@@ -187,6 +189,8 @@ module pfb_regs (
   assign cfg_tc_vc_map = map_applied;
 
   assign cfg_pending = pending;
+
+  assign cfg_apply = apply;
 
   // registers that apply at once
   always_ff @(posedge regs_clk) begin
