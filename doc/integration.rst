@@ -145,7 +145,7 @@ Configuration
 The credit limit registers must hold the credits that the link partner
 advertises for each VC (PH, NPH, CPLH and the shared data pool in 16-byte
 units), with 0 for an infinite class. Limits take effect at the next entry into
-Active from Reset, LinkError or Disabled, so they are written before the link
+Active that reloads the credits (after a link loss), so they are written before the link
 first enters Active. A core reset clears them, so they are written again after
 it, before the link enters Active. MPS, RCB, merge enable and the TC-to-VC map
 take effect only after the bridge has drained. While they are pending the
@@ -387,7 +387,7 @@ Esashi-PFB interface specification, section Resets.
        is accepted at R5. AXI transfers can complete again from the first
        ``aclk`` edge from R5 on, and the held one completes. The registers
        hold their reset values. Sending waits for the end of the link-error
-       hold and the next entry into Active from Reset, LinkError or Disabled.
+       hold and the next entry into Active, which reloads the credits.
    * - ``aresetn``
      - Every AXI ready and valid falls after A2 and the slave loads its reset
        at A3. A half-done transfer is abandoned without effect or response.

@@ -416,7 +416,7 @@ The queue of a TLP is ``3 * VC + class``, with P, NP and CPL as 0, 1 and 2.
 Room and admission
 ~~~~~~~~~~~~~~~~~~
 
-``tlp_room[q]`` is registered. It is high when queue ``q`` has room for its
+``tlp_room[q]`` comes from flops through a few gates. It is high when queue ``q`` has room for its
 largest TLP plus one beat, and two free descriptors, counting every TLP
 admitted or in the input register. The beats that the pieces of a split
 completion have already sent are free again, except the one that the next
@@ -779,8 +779,8 @@ Registers
      - ``CRD_LIMIT_DATA0``
      - VC0 [11:0] data, 0 is infinite. An NP or CPL head with ``D`` data
        credits is picked only from a limit of at least ``D + MPS / 16``,
-       because it never takes the posted reserve. Below ``D + 3 * MPS / 16``
-       an NP head first reserves the pool.
+       because it never takes the posted reserve. Below ``D + 2 * MPS / 16``
+       (its need with both reserves) an NP head first reserves the pool.
      - RW, at reload
      - 0x0000_0000
    * - 0x028

@@ -542,6 +542,9 @@ The link state and the stall request are registered at the east pins, and
   handshake or first shows Reset, LinkError or Disabled, drops every grant in
   flight and clears the shaping and packing stages.
 
+The stall request pin also stops a flit start at a flit boundary in the cycle
+in which it is first high, through one stall select ahead of the
+``fdi_pl_trdy`` select of the present flag and of each slice flag.
 On a stall request the flit in progress is completed, and then the acknowledge
 is held until the request falls, with the data in flight kept unless the link
 reaches Reset, LinkError or Disabled first.
@@ -1402,7 +1405,10 @@ the buffers and the wire to the pin, under the 5% derates at SS.
    * - ``tlp_ready``, ``tlp_room``
      - 470
      - 671
-     - flop, AND with the west copy of the core reset, pin
+     - flop, AND with the west copy of the core reset, pin; the NP bits of
+       ``tlp_room`` also AND the drain term (``cfg_pending`` with the NP
+       descriptor counts and the early start beats of the input register
+       and skid)
    * - ``fdi_`` outputs
      - 470
      - 671
@@ -1412,7 +1418,9 @@ the buffers and the wire to the pin, under the 5% derates at SS.
      - 551
      - ``fdi_pl_trdy`` through one select gate to each output slice's flags,
        and through the slice's load select to the hold multiplexers of its 32
-       output flops, the other inputs to their pin registers
+       output flops; ``fdi_pl_stallreq`` through one stall select into the
+       ``fdi_pl_trdy`` select of the present flag and of each slice flag (two
+       gates); the other inputs to their pin registers
    * - ``crd_`` inputs
      - 640
      - 501
