@@ -16,157 +16,38 @@ block and the cells that carry no unit name (buffers, tree and repair cells).
 
 ## Status
 
-Not signed off. The last whole sign-off run is the third pass, `make signoff` from a clean checkout of commit
-7b79f1b (runs/third_pass.rst), with the route capped at two router iterations. Since then each of its findings has
-been taken to its cause (DR-29 to DR-40 of doc/design_review.rst), and run B, on the 26 um channels and the unit
-gates, has been routed to its end and read by the sign-off's layout and timing checks (runs/full_route.rst). Run H
-(runs/run_h.rst) is commit 7b11157's design and stages built by make at 8 threads: the first global route of this
-floorplan without overflow, and a full route to no router marker after eight iterations. Its ECO stage is that of
-7c3b07d, which removes every signal wire after the repairs and routes the whole block again on the guides,
-because run G's route of only the changed nets (runs/run_g_route.rst) stalled at 14,840 markers. That route converged to no marker after nine iterations in 1 h 36 min, so run H
-has the first legal layout after repair: setup -108.0 ps, hold -10.8 ps at SS and -2.6 ps at FF, 16 pins over
-the kit's slew limit; the final stage and the sign-off were not run on it.
-Run J (runs/run_j.rst) takes this commit's RTL, with the late beat count select of the ingress decode (DR-42),
-through commit 8e5c5f5's clock tree, which balances each unit gate on its registers, narrows the memory lead
-window to 70 to 100 ps at FF and puts the registers that launch setup misses on earlier taps (DR-43): register
-skew 140.7 ps at SS after the tree (run H 245.5 ps), global route overflow 0 and -0.4 ps of setup (run H
--89.5 ps). Its full route ends with one router marker after 25 iterations, and the ECO stage's repairs reach
-0.0 ps of setup and +5.0 ps of hold on estimates; the ECO stage's route, the final stage and the sign-off have
-not been run on it (figures below).
+Not signed off. This commit's RTL mends seven faults seen at the ports of commit 335f58e (DR-44 to DR-50 of
+doc/design_review.rst, runs/port_faults.rst): the stall request stops a flit start in the cycle in which it is
+first high; split completions give their queue beats back piece by piece and a later piece's header fills its
+first payload beat, so 40 CplD of 1,024 DW keep `fdi_lp_valid` high in 1,500 of 1,500 cycles (1,381 before);
+pairs merge only when no short read cycle falls inside the pair; `tlp_end_dw` no longer changes what is written;
+an NP head that cannot fit the data limit without the reservation reserves the pool with no competitor; posted
+writes and completions pass queued NP during a configuration drain; a short `aresetn` pulse replays no register
+access; and a core reset leaves a raised AXI response valid. Each fault has a bench case that fails on 335f58e and
+passes now. The bench passes all twelve runs, and run K's placed netlist is proved equal to its synthesis and
+the RTL. The whole sign-off has not been run on this RTL.
 
-- Run J (runs/run_j.rst; synthesis to placement and the route by make at 8 threads, the tree at 6 threads and
-  the global route at 8 as commands): 6_cts -0.7 ps (TNS -1.1 ps) with 3,550 hold cells, port registers -23.8 to
-  +29.9 ps off the `clk` register mean at SS, memory lead 83.6 to 98.7 ps at FF; global route overflow 0 and
-  -0.4 ps (TNS -0.5 ps) after its repair (-129.2 ps before). On the routed parasitics, before the ECO stage,
-  setup reads -82.5 ps at SS (590 endpoints; run H -118.9 ps), from the packer's fill selects through BUFx2
-  repeaters into the FDI output registers, hold -120.1 ps at SS and -79.7 ps at FF, and 94 pins exceed 320 ps
-  of slew; the ECO stage's repairs (293 resized cells, 366 hold buffers, 55 slew buffers) read 0.0 ps of setup,
-  +5.1 ps of hold at SS and +5.0 ps at FF and 14 pins over 320 ps on estimates for the changed nets; its route
-  session was not started. The route took 25 iterations in 2 h 28 min at
-  39.2 GB (65,627 markers after the first, 1,997 after the fourth, 1 after the nineteenth to the last: a short
-  on M2 at x 310.3, y 127.1 um, where the last few hundred had gathered); 2,217,328 um of wire, 1,917,250 vias,
-  antenna check 0. Run I, with the window and the launch step but without the unit step, reads -44.0 ps at
-  global route with 7,738 hold cells and a register skew of 316 ps at SS.
+Run K (runs/run_k.rst) is this RTL's layout, built by make at 8 threads with the stages of 8e5c5f5: RUNK_SUMMARY
+It has not been routed. The routed layouts are of the RTL before the mends: run J (runs/run_j.rst, RTL 60c1cd4)
+ends its full route with one router marker after 25 iterations and reads -82.5 ps of setup at SS on its routed
+parasitics before the ECO stage, whose repairs reach 0.0 ps of setup and +5.0 ps of hold on estimates; run H
+(runs/run_h.rst, RTL 7b11157) is the one legal layout after the ECO stage, at -108.0 ps of setup and -10.8 ps of
+hold at SS. The last whole sign-off run is the third pass (runs/third_pass.rst, a clean checkout of 7b79f1b, route
+capped at two router iterations). Earlier runs and what each decided are in runs/runs.rst and the run records.
 
-- Run H (runs/run_h.rst, 7b11157's stages at 8 threads, ECO stage of 7c3b07d): global route overflow 0 and
-  -89.5 ps (TNS -7.25 ns) after its repair; the full route ends with 0 markers after 8 iterations in 1 h 48 min
-  at 39.6 GB. On the routed parasitics setup reads -118.9 ps at SS (914 endpoints), hold -68.6 ps at SS and
-  -42.6 ps at FF (run G: -148.1 and -76.6 ps), and 70 pins exceed the kit's 320 ps of slew. All twenty worst
-  paths start at `u_read_engine.room`, whose clock arrives near the late end of the tree (797 ps at SS, against
-  a register mean of 701 ps and memories at 474 to 550 ps), and cross the die to the NP VC1 and CPL VC1 memories
-  and gate enables. The repairs (418 hold buffers, 39 resized cells) reach +5.0 ps of hold and -137.7 ps of setup
-  on estimates for the changed nets. The whole route after them converges to 0 markers after 9 iterations (1 h
-  36 min, 39.6 GB) and reads -108.0 ps of setup at SS (1,208 endpoints, still from `room`), hold -10.8 ps at SS
-  (6 endpoints) and -2.6 ps at FF (5), and 16 pins over 320 ps of slew.
-- Run G routed (runs/run_g_route.rst, b891f4a's stages at 8 threads): the full route ends with 0 markers after
-  12 router iterations (63,559 after the first, 1,047 after the fourth) in 1 h 48 min at 40.1 GB. On the routed
-  parasitics, before the ECO stage, setup reads -114.1 ps at SS (1,491 endpoints), hold -148.1 ps at SS and
-  -76.6 ps at FF, and 100 pins exceed the kit's 320 ps of slew at SS. The ECO stage's repairs
-  (38 tie cells, 60 slew buffers, 587 resized cells, 627 hold buffers) read -77.3 ps of setup at SS (101
-  endpoints, from `tlp_data` through the ingress header decode and from `fdi_pl_trdy`) and +5.0 ps of hold at SS
-  and FF before the changed nets are routed again. That route stalls: 43,586 markers after its first iteration,
-  14,840 after the sixth, and the nineteen that follow take up none of them in no time at all. The stage saved
-  the layout so (setup -116.4 ps at SS on its shorted parasitics, hold +0.7 ps at SS and -2.4 ps at FF).
-- Run G (runs/placement_convergence.rst): global placement had diverged at the placer's default step and gone
-  back to a snapshot whose overflow was 0.55 against the 0.10 target, and the read-data regions, which spanned
-  each channel, kept the channel's other cells in two strips on the memory pin edges: legalization packed them
-  at 80 to 120% density there, and that is where runs E and F and the chain trial overflowed. With a smaller step
-  (`-max_phi_coef` 1.02, about 1,100 iterations) and 6 um bands, a global route of the placement overflows by 2
-  (36 before) and the one after the tree by 3 (M2 1, M4 2, M5 1, M6 2). Placement -185.7 ps at 4_gpl and +1.4 ps
-  at 5_place; after the tree -79.4 ps (TNS -12.7 ns), 5,550 hold cells, memory leads 70.3 to 114.5 ps at FF, and
-  272 port registers over the 58.8 ps window at SS behind copies of the ingress input gate; setup on global-route
-  parasitics -149.3 ps (TNS -77.1 ns) before the stage's repair and -86.0 ps (TNS -1.94 ns) after its two rounds
-  (stage 3,801 s), whose worst paths end at the ingress (`room`, `in_beat`).
-
-- Run F (runs/clock_root.rst): placement repeats exactly on a new machine at 8 threads (5_place +2.9 ps); the
-  tree stage ends at -20.5 ps (TNS -0.19 ns) with 5,931 hold cells, memory leads 77.5 to 126.0 ps at FF, and 68
-  port registers over the 58.8 ps window at SS behind copies of the ingress input gate whose enables cannot spare
-  a move. Global route overflows by 434 (M2 141, M4 153, M6 134), in the CPL VC1 channel beside its west column's
-  pin edge (194), in the P VC1 block (about 100) and in the P VC0 channel (72), and reads -282.3 ps before repair.
-  The stage's repair, which had not made a step on runs D and E either, sat in the incremental router's
-  congestion iterations, which `global_route` resets to 50 at each call; the stage now repairs only at an overflow
-  of 50 or less and otherwise leaves setup to the ECO stage. The crowded channels hold chains of repair buffers
-  on long nets that pass through them: 2,633 wire buffers in the P VC1 channel, 1,426 of them on P VC1's write
-  data at 4.4 a net and 25 to 45 ps of slew against the 150 ps limit. Its detailed route took 76 minutes for the
-  first iteration and left 174,894 markers, mostly end-of-line keep-out and shorts on M2 to M4; the overflow has
-  to come down before a route can end.
-- Wire-buffer chains (runs/clock_root.rst): repair_design buffers a weak driver's long net at the driver's own
-  spacing and puts the same chains back when they are removed, so global placement now cuts each chain of
-  single-load wire buffers back to its first buffer and repairs again (9434429). On the same floorplan: 7,424
-  buffers removed and 523 put back, 4_gpl -136.3 ps against -148.9 ps, 131,314 cells placed against 138,213,
-  and 36 overflow on a global route of the placement against 68; after the tree -20.5 ps with 145,554 cells.
-- Run E and three floorplan trials (runs/clock_root.rst): with the read-data regions the tree stage ends at
-  -16.2 ps (TNS -0.15 ns), memory leads 77.6 to 129.7 ps at FF, 9,112 hold buffers, and 272 port registers over
-  the 58.8 ps window at SS behind copies of the ingress input gate whose enables cannot spare a move. Global route
-  overflows by 339 in the gcells just inside the P memory columns' pin edges on M6 and M4: a fifth of P VC0's
-  write data is driven from the gap west of the block and crosses the west column on M6. Holding the write-side
-  gates in the channels (26,303 and 6,968 on a global route of the placed database) and closing the gaps to the
-  placer (840) all did worse than run E's 120 on the same probe, and none is kept: the P channels, not the gaps,
-  are the limit. Before its repair the global route reads -436.8 ps (a register clock in the P VC1 channel at
-  least 110 ps later than the tree's estimate, and long write-data wires), and the repair made no step in 35
-  minutes. The tree stage's port step no longer stops on a register below a unit gate (6e3fb10).
-- Full route (runs/full_route.rst, run B on 7ea58d1): 25 router iterations in 2 h 21 min at 8 threads and 40.3 GB,
-  from 68,376 markers after the first to 1,553 after the fourth and 12 at the end. Eight of the twelve sat at the
-  lowest read-data pin of each upper P and CPL bank, which stood flush on the lower bank; the banks now stand
-  2.16 um apart and the die is 402 by 264.32 um (106,257 um2, within the goal of 113,000 um2). Read by
-  `signoff run --only` on the final database without the ECO stage: DRC and LVS clean (each fails only on its
-  pending row, which is now removed), power, parasitics and corners pass, setup -120.1 ps at SS from
-  `fdi_pl_trdy` into the FDI slice flags, hold -137.3 ps at SS and -111.1 ps at FF, and 112 pins over the kit's
-  320 ps of slew at SS.
-- ECO stage (runs/eco_stage.rst, runs/full_route.rst): on run B's route it repaired slew to the earlier stages'
-  150 ps, rebuffered 3,691 nets and sent 29,005 nets back to the router, whose first pass then took as long as the
-  route's, so it was stopped. It now repairs slew to 260 ps (6afaafe), not yet run.
-- RTL (runs/fdi_trdy_select.rst): each FDI output slice's present and empty flags take `fdi_pl_trdy` through one
-  AO21 or AOI21 from values computed from flops, where before the port reached them through the output stage's
-  central logic 390 um away; synthesis maps those gates in a run of their own and stops if it cannot find them,
-  and `make check-late-select` reads the netlist for one gate on every flag (32 of 32). The change is proved equal
-  to the previous RTL at the unit's outputs and registers, and a separate review found no function error. Bench
-  12 of 12, coverage 99.63% and 99.09%, mutants 28 of 30 and 18 of 20.
-- RTL (runs/ingress_decode.rst): the ingress header decode forms the three possible beat counts beside the carry
-  of the low DWs, and that carry and the payload bit select one just ahead of the input register, because the
-  `tlp_` pins arrive 530 ps into the cycle. In the block's synthesis without wires the worst decode path goes from
-  15 cells and -18.1 ps to 10 cells and +184.9 ps at SS. The change is proved equal to the previous RTL at the
-  unit's outputs and registers and passes the sign-off bench; placement and the tree have not been run on it.
-- Clock tree (runs/clock_root.rst): run B's clock arrived 160 ps later on global-route parasitics than the tree
-  stage estimated, because four memories hung on the `clk` port's repeater and made its net 420 um long; memories
-  now tap the tree below its root, and their leads are held to 70 to 130 ps at FF (72.0 to 116.8 ps in run C,
-  69.3 to 119.5 ps in run D, with no delay cell on a memory input). The port step moves a late gate as far as its
-  enable allows: 0 port registers over the 58.8 ps window at SS after the tree in run D, against 113 in run C.
-  Run C (9ca2fb4) reached global route with overflow 2 and setup -40.0 ps (TNS -0.83 ns).
-- Floorplan (runs/channels.rst): the P and CPL channels were widened to 26 um, sized from the 891 to 1,010 nets
-  that cross each at its bank boundary against about 1,020 usable tracks at 20 um, and the P channels now to
-  30 um (c72c635: a global route of the placed design overflows by 68 against 120 at 26 um, runs/clock_root.rst;
-  not yet taken through the tree); `clk`, `rst_n` and `scan_en`
-  enter in the gap between the P VC1 and CPL VC1 blocks; the M6 straps stop at the memories. The first loads of
-  each queue's read data are held in its block's channel during global placement (runs/clock_root.rst), after
-  run D's placer sent NP VC1's and P VC1's across each other's side.
-- Unit gates (runs/clock_gating.rst): one gate for each unit, enabled by a registered activity flag a cycle ahead
-  of the unit's first load, above the unit's fine gates; 99.6% of the flops are gated (21,723 of 21,820). On run
-  B's route the idle window draws 1.90 mW of standard-cell power against 63.18 mW at full load, 3.0% (17.5% on the
-  third pass), summed from the power check's instance tables (runs/full_route.rst).
-- GDS (runs/gds_stream.rst, runs/full_route.rst): the stream splits wire ends that KLayout's DEF reader would
-  join, and now also reads the patches, default-width marks and design vias that a full route writes.
-- Counter wrap (runs/count_wrap.rst): `make test-count-wrap` sends 16,777,219 TLPs and reads `TLP_OUT_COUNT` past
-  the wrap of its low 24 bits, and fails on a copy with the top byte held, the mutant that the sign-off bench never
-  reaches.
-- Hand-off views (runs/handoff_views.rst): the LEF opens a channel in front of every pin on M4 and M5, `make
-  check-abstract` routes to all 1,233 pins, and `make check-models` compares the models with flat timing at every
-  port and corner. The committed views in views/ are the third pass's.
-
-Each target is given with the latest run that measured it. The sign-off's routed figures are run B's, read on
-its final database without the ECO stage, which lacks the per-slice select on `fdi_pl_trdy`, the memory taps below
-the root and the gap between banks; runs H and J were routed but not read by the sign-off (runs/run_h.rst,
-runs/run_j.rst).
+Each target is given with the latest run that measured it, and a routed figure comes from a run on an earlier RTL
+where no later one exists. The sign-off's routed figures are run B's, read on its final database without the ECO
+stage.
 
 | Target (specification) | Required | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 5c0498a |
-| Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 5c0498a |
-| Every bench run passes | 12 of 12 | 12 of 12, with the start rule and the unit gates' assertions | signoff --only lock,design,bench | 5c0498a |
+| FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 746efa2 |
+| Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 746efa2 |
+| Every bench run passes | 12 of 12 | 12 of 12, with the start rule, the stall start rule and the unit gates' assertions | signoff --only lock,design,bench | 746efa2 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors 10, 23, 91, 107; 23 killed by `make test-count-wrap` outside the check) | signoff --only mutants | 5c0498a |
-| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.63%, 99.09% | signoff --only coverage | 5c0498a |
+| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.79%, 99.27% | signoff --only coverage | 746efa2 |
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
-| Final netlist equal to the synthesized one | proved | proved (scan_en 0); placed netlist equal to synthesis and RTL on 5c0498a | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); 5c0498a |
+| Final netlist equal to the synthesized one | proved | proved (scan_en 0) on the third pass; placed netlist equal to synthesis and RTL in run K | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); c0f43f2 |
 | Setup at SS, `func`, after placement | met | +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run G; chain trial; run F | b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
 | Setup at SS, `func`, after the clock tree | met | -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run J; run H; run G; run F | 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
 | Setup at SS, `func`, after global route | within 5% of the period | -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run J; run H; run G; run C | 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
@@ -174,7 +55,7 @@ runs/run_j.rst).
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run J; run G; run F | 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
 | Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run J; run G; run F; run D | 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
 | Standard cells (planned size) | about 51,000 placed | missed: 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run G; run F; 10_final | b891f4a; c72c635; 7b79f1b (clean checkout) |
-| Synthesized cells | at most 153,000 (1.5 x 102,000) | 116,255 | 1_synth | 5c0498a |
+| Synthesized cells | at most 153,000 (1.5 x 102,000) | 123,472 (117,742 on 335f58e) | 1_synth, run K | c0f43f2 |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
