@@ -22,6 +22,12 @@ package pfb_model_pkg;
   // cycles from a pick to the start of its TLP on FDI that the bench allows on a link that sends
   localparam int PASS_WINDOW = 16;
 
+  // what a pending-field write did when it took effect
+  localparam int WRITE_NONE = 0;
+  localparam int WRITE_REPLACED = 1;
+  localparam int WRITE_AT_APPLY = 2;
+  localparam int WRITE_NEW_DRAIN = 3;
+
   // configuration that ingress applies to a TLP at admission
   class bridge_config;
     int mps = 128;
@@ -64,6 +70,7 @@ package pfb_model_pkg;
     bit relaxed;
     bit ido;
     bit pre_edge;
+    bit from_held;
     bit passing;
     longint pass_cycle;
     int pieces;
@@ -73,6 +80,13 @@ package pfb_model_pkg;
 
   class record_list;
     tlp_record items[$];
+  endclass
+
+  class config_due;
+    bit map_register;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    longint at_edge;
   endclass
 
   class credit_due;
@@ -89,6 +103,9 @@ package pfb_model_pkg;
     bit cfg_pending;
     longint take_edge;
     longint edge_now;
+    config_due writes_due[$];
+    bit empty_before;
+    int write_outcome;
     tlp_record held[$];
     int kind_on_fdi;
     int limit_reg[2][4];
@@ -131,6 +148,7 @@ package pfb_model_pkg;
     bit trace;
     bit job_done[int];
     int job_out_seq[int];
+    int job_vc[int];
     longint job_out_cycle[int];
     longint job_last_cycle[int];
     int job_out_dw[int];
@@ -197,6 +215,9 @@ package pfb_model_pkg;
       cfg_next = null;
       cfg_pending = 0;
       take_edge = 0;
+      writes_due.delete();
+      empty_before = 0;
+      write_outcome = WRITE_NONE;
       held.delete();
       kind_on_fdi = -1;
       kept = 0;
@@ -255,40 +276,71 @@ package pfb_model_pkg;
     // when no P is queued. A pick is seen only when its TLP starts on FDI, so the model counts a TLP as
     // queued until then; start_tlp rejects a pass that this could have decided wrongly.
     function void config_write(bit map_register, logic [31:0] data, logic [3:0] strobe, longint at_edge);
+      config_due w;
+      w = new;
+      w.map_register = map_register;
+      w.data = data;
+      w.strobe = strobe;
+      w.at_edge = at_edge;
+      writes_due.push_back(w);
+    endfunction
+
+    // A write that takes effect while the values are pending replaces them. The values apply at the end of
+    // the first cycle in which the bridge is empty, which begins with the edge at which the last beat of the
+    // last flit moves. A write that takes effect at the edge of an apply starts the next drain after the
+    // earlier values apply, and the start beats held for the first drain are then early starts of the next.
+    function void config_edge(longint at_edge);
+      config_due w;
       bridge_config c;
-      c = cfg_pending ? cfg_next.copy() : cfg.copy();
-      if (map_register) begin
-        if (strobe[0])
-          c.tc_vc_map = data[7:0];
-      end else begin
-        if (strobe[0]) begin
-          c.mps = (data[1:0] == 2'd0) ? 128 : (data[1:0] == 2'd1) ? 256 : 512;
-          c.rcb = data[4] ? 128 : 64;
+      record_list l;
+      bit applied;
+      edge_now = at_edge;
+      applied = 0;
+      if (cfg_pending && at_edge > take_edge && empty_before) begin
+        cfg = cfg_next;
+        cfg_next = null;
+        cfg_pending = 0;
+        epoch++;
+        applied = 1;
+        while (held.size() > 0) begin
+          held[0].from_held = 1;
+          admit(held.pop_front(), cfg, epoch);
         end
-        if (strobe[1])
-          c.merge_en = data[8];
       end
-      if (strobe == 4'h0)
-        return;
-      cfg_next = c;
-      if (!cfg_pending) begin
+      while (writes_due.size() > 0 && writes_due[0].at_edge <= at_edge) begin
+        w = writes_due.pop_front();
+        if (w.strobe == 4'h0)
+          continue;
+        c = cfg_pending ? cfg_next.copy() : cfg.copy();
+        if (w.map_register) begin
+          if (w.strobe[0])
+            c.tc_vc_map = w.data[7:0];
+        end else begin
+          if (w.strobe[0]) begin
+            c.mps = (w.data[1:0] == 2'd0) ? 128 : (w.data[1:0] == 2'd1) ? 256 : 512;
+            c.rcb = w.data[4] ? 128 : 64;
+          end
+          if (w.strobe[1])
+            c.merge_en = w.data[8];
+        end
+        cfg_next = c;
+        write_outcome = cfg_pending ? WRITE_REPLACED : applied ? WRITE_AT_APPLY : WRITE_NEW_DRAIN;
+        if (cfg_pending)
+          continue;
         cfg_pending = 1;
         take_edge = at_edge;
+        for (int q = 0; q < 6; q++) begin
+          l = pending[q];
+          foreach (l.items[i])
+            if (l.items[i].from_held && l.items[i].epoch == epoch)
+              l.items[i].pre_edge = 1;
+        end
       end
     endfunction
 
-    // once every TLP admitted under the old values has left FDI the values apply, and the held start
-    // beats are admitted with them
+    // the emptiness that the apply at the next edge sees
     function void config_tick(longint at_edge);
-      edge_now = at_edge;
-      if (!cfg_pending || at_edge <= take_edge || old_traffic())
-        return;
-      cfg = cfg_next;
-      cfg_next = null;
-      cfg_pending = 0;
-      epoch++;
-      while (held.size() > 0)
-        admit(held.pop_front(), cfg, epoch);
+      empty_before = !old_traffic() && flit_beat == 0;
     endfunction
 
     // admitted under the values in force and not yet sent, so the bridge is not empty
@@ -435,6 +487,7 @@ package pfb_model_pkg;
       r.epoch = e;
       r.vc = int'(c.tc_vc_map[r.tc]);
       r.queue = 3 * r.vc + r.kind;
+      job_vc[r.job] = r.vc;
 
       // posted requests a later request or completion must wait for
       if (r.kind == KIND_P) begin

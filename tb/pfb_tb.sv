@@ -22,6 +22,7 @@ module pfb_tb;
   localparam logic [11:0] REG_CRD_LIMIT_HDR1 = 12'h028;
   localparam logic [11:0] REG_CRD_LIMIT_DATA1 = 12'h02C;
   localparam logic [11:0] REG_CRD_AVAIL_HDR0 = 12'h030;
+  localparam logic [11:0] REG_CRD_AVAIL_HDR1 = 12'h038;
   localparam logic [11:0] REG_TLP_IN_COUNT = 12'h040;
   localparam logic [11:0] REG_TLP_OUT_COUNT = 12'h044;
   localparam logic [11:0] REG_FLIT_COUNT = 12'h048;
@@ -864,6 +865,7 @@ module pfb_tb;
       linkerror_free_until = edge_count - 1;
       west_drop = 1;
     end
+    model.config_edge(edge_count);
     closed = core_closed();
 
     if (checks_on)
@@ -2787,6 +2789,7 @@ module pfb_tb;
     int weight0;
     int weight1;
     string run_error;
+    int outcomes_seen[4];
 
     case_name("reset values");
     expect_register(REG_CTRL, 32'h0, "reset value");
@@ -2984,7 +2987,125 @@ module pfb_tb;
       drain_case(map_change, 6, DRAIN_CPL);
       drain_case(map_change, 6, DRAIN_SECOND_P);
     end
+
+    outcomes_seen = '{0, 0, 0, 0};
+    for (int late = 0; late < 2; late++)
+      for (int delay = 8; delay <= 14; delay++)
+        stale_case(delay, late, outcomes_seen);
+    if (outcomes_seen[WRITE_REPLACED] == 0 || outcomes_seen[WRITE_AT_APPLY] == 0 || outcomes_seen[WRITE_NEW_DRAIN] == 0)
+      fail($sformatf("stale_pending: second writes replaced %0d, met the apply %0d, started a drain %0d, so the sweep misses part of the window around the apply",
+                     outcomes_seen[WRITE_REPLACED], outcomes_seen[WRITE_AT_APPLY], outcomes_seen[WRITE_NEW_DRAIN]));
     finish_run();
+  endtask
+
+  // A first TC_VC_MAP write (TC1 to VC1) waits behind a completion whose header credits are held, and two
+  // CAS and an MWr of TC1 wait for it in the ingress. A second write (TC1 back to VC0) follows the credit
+  // release by `delay` cycles, so it takes effect before, at or after the edge at which the first drain's
+  // values apply. Before, it replaces the pending value and the three take VC0. At or after, they take VC1
+  // and are early starts of a second drain. VC1 header returns are held, so CRD_AVAIL_HDR1 shows the VC of
+  // each TLP. A start beat that kept its drain mark into the second drain stalled the ingress for good.
+  localparam int STALE_BOUND = 600;
+
+  task automatic stale_case(int delay, bit late, ref int outcomes_seen[4]);
+    string name;
+    int cpl_id;
+    int x_id;
+    int y_id;
+    int z_id;
+    int w_id;
+    int ids[4];
+    int ticket;
+    int outcome;
+    int vc1_p;
+    int vc1_np;
+    longint release_cycle;
+    logic [31:0] avail;
+    name = $sformatf("stale_pending (second write %0d cycles after the release)", delay);
+    if (late)
+      name = $sformatf("stale_pending (second write %0d cycles after a release one cycle later)", delay);
+    case_name(name);
+    wait_idle();
+    write_config(128, 64, 0, 8'hF0);
+    set_limits(0, 0, 0, 2, 0);
+    set_limits(1, 8, 8, 8, 0);
+    link_reload();
+    block_class(0, KIND_CPL);
+    hold_credit(1, CRD_PH, 1);
+    hold_credit(1, CRD_NPH, 1);
+    hold_credit(1, CRD_CPLH, 1);
+    cpl_id = send(tlps.completion(1, 4, 16, 0, 16'h0200, 16'h0100, 'h33));
+    cycles(30);
+    wait_for(UNTIL_AXI, axi.write(REG_TC_VC_MAP, 32'hF2), AXI_WAIT, {name, ": first write"});
+    cycles(4);
+    z_id = send(tlps.request(8'h40, 1, 8, 16'h0100));
+    x_id = send(tlps.request(8'h4E, 1, 8, 16'h0100));
+    y_id = send(tlps.request(8'h4E, 1, 8, 16'h0100));
+    cycles(40);
+    expect_not_sent(cpl_id, {name, ": completion sent while its header credits are held"});
+    expect_not_sent(z_id, {name, ": MWr sent before the first drain ended"});
+    if (!model.cfg_pending || model.held.size() == 0 || model.held[0].job != z_id)
+      fail($sformatf("%s: the model does not hold the MWr for the first drain", name));
+    if (late)
+      cycles(1);
+    release_class(0, KIND_CPL);
+    release_cycle = cycle;
+    model.write_outcome = WRITE_NONE;
+    cycles(delay);
+    ticket = axi.write(REG_TC_VC_MAP, 32'hF0);
+    wait_for(UNTIL_AXI, ticket, AXI_WAIT, {name, ": second write"});
+    cycles(2);
+    outcome = model.write_outcome;
+    if (outcome == WRITE_NONE)
+      fail($sformatf("%s: the second write has not taken effect in the model", name));
+    outcomes_seen[outcome]++;
+    if (outcome == WRITE_REPLACED)
+      $display("%s: second write replaced the pending value", name);
+    if (outcome == WRITE_AT_APPLY)
+      $display("%s: second write took effect at the apply", name);
+    if (outcome == WRITE_NEW_DRAIN)
+      $display("%s: second write started a drain after the apply", name);
+
+    ids = '{cpl_id, x_id, y_id, z_id};
+    foreach (ids[i]) begin
+      int id;
+      id = ids[i];
+      while (!model.job_done.exists(id) && cycle - release_cycle < STALE_BOUND)
+        cycles(1);
+      if (!model.job_done.exists(id))
+        fail($sformatf("%s: job %0d (%s) not sent within %0d cycles of the credit release, STATUS[0] %0d in the model",
+                       name, id, (i == 0) ? "completion" : (i == 3) ? "MWr" : "CAS", STALE_BOUND, model.cfg_pending));
+    end
+    if (model.job_out_seq[y_id] < model.job_out_seq[x_id])
+      fail($sformatf("%s: the second CAS left before the first", name));
+    wait_config_applied();
+
+    // the TLPs held for the first drain, by the VC their header credits were taken from
+    ticket = axi.read(REG_CRD_AVAIL_HDR1);
+    wait_for(UNTIL_AXI, ticket, AXI_WAIT, name);
+    avail = axi.result(ticket);
+    if (model.job_vc[z_id] != ((outcome == WRITE_REPLACED) ? 0 : 1) || model.job_vc[x_id] != model.job_vc[z_id])
+      fail($sformatf("bench error: %s: the model put the TLPs held for the first drain in VC%0d and VC%0d", name,
+                     model.job_vc[z_id], model.job_vc[x_id]));
+    vc1_p = model.job_vc[z_id];
+    vc1_np = model.job_vc[x_id] + model.job_vc[y_id];
+    if (avail[7:0] != 8'(8 - vc1_p) || avail[15:8] != 8'(8 - vc1_np) || avail[23:16] != 8'd8)
+      fail($sformatf("%s: CRD_AVAIL_HDR1 reads %06h, expected %0d P, %0d NP and no completion taken in VC1", name,
+                     avail[23:0], vc1_p, vc1_np));
+
+    // both writes have applied, so TC1 is in VC0 again
+    w_id = send(tlps.request(8'h40, 1, 8, 16'h0100));
+    wait_job(w_id, 300, {name, ": MWr after both writes"});
+    expect_register(REG_CRD_AVAIL_HDR1, {8'h00, 8'd8, 8'(8 - vc1_np), 8'(8 - vc1_p)}, {name, ": MWr after both writes"});
+    expect_register(REG_TC_VC_MAP, 32'hF0, name);
+    check_credit_registers(name);
+
+    hold_credit(1, CRD_PH, 0);
+    hold_credit(1, CRD_NPH, 0);
+    hold_credit(1, CRD_CPLH, 0);
+    wait_idle();
+    set_limits(0, 0, 0, 0, 0);
+    set_limits(1, 0, 0, 0, 0);
+    link_reload();
   endtask
 
   // The receive block returns header credits at once and the data credits of an NP only behind a later P
