@@ -848,10 +848,13 @@ until the bridge is empty, except as given below. The bridge is empty when
 every queue, the read engine, the shaping and packing stages and the output
 register are empty (the last flit has moved), no admitted TLP is in the
 ingress and no start beat accepted up to that edge waits there. A start beat
-held for the drain does not count. The pending values then apply,
-``STATUS[0]`` clears and admission resumes. A write to an empty bridge applies
-at once, in any link state. A second write while pending replaces the pending
-value. A TLP admitted before the values apply uses the old values, and one
+held for the drain does not count. The pending values then apply at the end
+of the first cycle in which the bridge is empty (the cycle that begins with the
+edge at which beat 3 of the last flit moves), ``STATUS[0]`` clears and
+admission resumes. A write to an empty bridge applies at once, in any link
+state. A second write that takes effect while a change is pending replaces the
+pending value, and one that takes effect at the edge at which the values apply
+starts the next drain, with the earlier values applied. A TLP admitted before the values apply uses the old values, and one
 admitted later the new values. A start beat accepted up to the edge at which
 the write takes effect, the edge of the write's last transfer included, is
 admitted before the values apply, also when it waits in the skid. The drain
