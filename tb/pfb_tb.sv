@@ -1855,7 +1855,90 @@ module pfb_tb;
     wait_idle();
 
     lone_np_write();
+    idle_pool_no_loss();
+    held_reservation_np_wait();
     finish_run();
+  endtask
+
+  // an NP write and completions blocked together on VC0 data credits count no loss while no head takes
+  // any, so the NP write reserves only after LOSS_LIMIT completions have been picked past it. Returns held,
+  // 40 credits, MPS 128 (RP and RC 8), LOSS_LIMIT 4: four 8-credit posted writes leave 8, each one-credit
+  // completion needs 1 + 8, the NP write 8 + 16, or 8 + 8 once it holds the reservation. Three returned
+  // credits make 11, which lets exactly three completions pass it, with three losses.
+  task automatic idle_pool_no_loss();
+    int np_write;
+    case_name("blocked heads count no loss while no head takes data credits");
+    wait_idle();
+    set_limits(0, 0, 0, 0, 40);
+    link_reload();
+    hold_credit(0, CRD_DATA, 1);
+    view.watched.delete();
+    for (int i = 0; i < 4; i++)
+      view.watched.push_back(send(tlps.request(8'h60, 0, 32, 16'h0100)));
+    wait_for(UNTIL_JOBS_OUT, 4, 300, "posted writes taking 32 of 40 VC0 data credits");
+    view.watched.delete();
+    for (int i = 0; i < 4; i++)
+      view.watched.push_back(send(tlps.completion(0, 4, 16, 0, 16'h0200, 16'h0100, 'hB0 + i)));
+    np_write = send(tlps.request(8'h5B, 0, 32, 16'h0100));
+    cycles(100);
+    if (view.jobs_out() != 0)
+      fail($sformatf("%0d completions of one data credit sent with 8 VC0 data credits left", view.jobs_out()));
+    expect_not_sent(np_write, "NP write of 8 data credits with 8 VC0 data credits left");
+    send_manual_credit(0, 0, 0, 0, 3);
+    cycles(80);
+    if (view.jobs_out() != 3)
+      fail({$sformatf("%0d of 4 completions sent with 11 VC0 data credits, expected 3: ", view.jobs_out()),
+            "the NP write beside them lost only to those picks, fewer than LOSS_LIMIT 4, and counts no loss while ",
+            "no head takes data credits, so it may not yet hold the pool reservation"});
+    expect_not_sent(np_write, "NP write of 8 data credits with 8 VC0 data credits left");
+    hold_credit(0, CRD_DATA, 0);
+    wait_job(np_write, 500, "NP write after the data returns");
+    wait_idle();
+    check_credit_registers("blocked heads count no loss");
+    set_limits(0, 2, 8, 8, 0);
+    link_reload();
+  endtask
+
+  // a completion that holds the VC1 pool reservation keeps back an NP write that can leave only by
+  // reserving. Returns held, 64 credits, MPS 512 (RP and RC 32), LOSS_LIMIT 1. A posted write leaves 62,
+  // where the 128-DW completion (32 + 32) is blocked. The first one-credit DMWr (1 + 64 over the limit)
+  // reserves by waiting and leaves on 1 + 32, the completion loses to it and reserves, and the second DMWr
+  // must then wait for the completion, which waits for the returns.
+  task automatic held_reservation_np_wait();
+    int first_np;
+    int second_np;
+    int completion;
+    case_name("NP write waits while a completion holds the pool reservation");
+    wait_idle();
+    write_config(512, 64, 0, 8'hF0);
+    set_limits(1, 0, 0, 0, 64);
+    axi_write(REG_LOSS_LIMIT, 32'h1);
+    link_reload();
+    hold_credit(1, CRD_DATA, 1);
+    view.watched.delete();
+    view.watched.push_back(send(tlps.request(8'h60, 4, 8, 16'h0300)));
+    wait_for(UNTIL_JOBS_OUT, 1, 300, "posted write taking 2 of 64 VC1 data credits");
+    completion = send(tlps.completion(4, 128, 512, 0, 16'h0200, 16'h0300, 'hC0));
+    cycles(30);
+    expect_not_sent(completion, "completion of 32 data credits with 62 VC1 data credits left");
+    first_np = send(tlps.request(8'h5B, 4, 4, 16'h0300));
+    wait_job(first_np, 200, "first DMWr, reserving the VC1 pool by waiting");
+    second_np = send(tlps.request(8'h5B, 4, 4, 16'h0300));
+    cycles(150);
+    expect_not_sent(completion, "completion of 32 data credits with 61 VC1 data credits left");
+    if (model.job_done.exists(second_np))
+      fail({"second DMWr sent while the completion, which lost to the first DMWr with LOSS_LIMIT 1, held the VC1 ",
+            "pool reservation: a VC holds one reservation at a time"});
+    hold_credit(1, CRD_DATA, 0);
+    wait_job(second_np, 500, "second DMWr after the data returns");
+    if (!model.job_done.exists(completion) || model.job_out_cycle[completion] > model.job_out_cycle[second_np])
+      fail("second DMWr sent before the completion that held the VC1 pool reservation");
+    wait_idle();
+    check_credit_registers("reservation held by a completion");
+    axi_write(REG_LOSS_LIMIT, 32'h4);
+    set_limits(1, 4, 1, 4, 64);
+    write_config(128, 64, 0, 8'hF0);
+    link_reload();
   endtask
 
   // an NP write alone in its VC with a data limit below 3 * MPS / 16 but not below its need plus RP must
@@ -2678,6 +2761,22 @@ module pfb_tb;
       link_up();
       wait_idle();
     end
+
+    // long units read while FDI takes one beat in every 5 to 10 cycles: the output path fills, the reads of a
+    // unit stop and start again on every beat taken, and every TLP must still leave whole, which the model
+    // checks DW by DW
+    for (int n = 5; n <= 10; n++) begin
+      case_name($sformatf("read room with fdi_pl_trdy high one cycle in %0d", n));
+      trdy_period = n;
+      trdy_low = n - 1;
+      for (int i = 0; i < 4; i++)
+        void'(send(tlps.request(8'h60, 0, 128, 16'h0100)));
+      void'(send(tlps.completion(0, 0, 4096 - 1, 'h45, 16'h0200, 16'h0100, 'hD0 + n)));
+      wait_idle(8000);
+    end
+    trdy_period = 0;
+    trdy_low = 0;
+
     // flushes while FDI takes one beat in four, so that grants wait in the read engine, at each offset
     case_name("flushes with grants waiting");
     trdy_period = 4;
