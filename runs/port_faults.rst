@@ -99,5 +99,7 @@ What is left
 - The NP bits of ``tlp_room`` now take the drain term through a few gates; on the probe's global route
   (runs/run_k.rst) ``tlp_room[1]`` was the worst path before repair.
 - ``tlp_end_dw`` stays a port that drives nothing.
-- Four mutants that came with the mends survived the first mutants check (94, 105, 106 and 109); their cases or
-  reasons are in signoff/pending.
+- Four mutants that came with the mends survived the first mutants check (94, 105, 106 and 109). Bench cases
+  now kill 94 and 106 (credits run) and 109 (fdi_link run), each shown first on a copy of the RTL with the mutant
+  applied by hand; the mutants check of the CI trial of 6943fdc reads 28 of 30 and 17 of 20. Mutant 105 only
+  changes when the shaping unit's gate is open, and its reason is in signoff/pending.

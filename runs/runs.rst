@@ -678,3 +678,33 @@ in once the clock tree and routing exist.
      - 1 router marker (M2 short) after 25 iterations, 2 h 28 min, 39.2 GB
      - 145,446 (9_eco_placed)
      - run_j
+   * - port fault mends (DR-44 to DR-50): bench, coverage, mutants, equivalence at placement
+     - 746efa2; c0f43f2
+     - RTL bench; 5_place
+     -
+     -
+     -
+     -
+     -
+     - 123,472 synthesized
+     - port_faults
+   * - probe of the mends before the merge fit and the read room (8 threads)
+     - 336fdcf
+     - 7_grt
+     - -27.8 (6_cts); -40.3 (7_grt), -64.6 before its repair
+     - -0.20 (6_cts); -0.50 (7_grt)
+     - 2,658 hold cells at the tree
+     - 0
+     - not routed
+     - 148,807 (7_grt)
+     - run_k
+   * - run K: the mends through the tree and global route (8 threads, make)
+     - c0f43f2 (stages of 8e5c5f5)
+     - 7_grt
+     - +3.3 (5_place); -0.4 (6_cts); -3.2 (7_grt), -89.2 before its repair
+     - -0.0005 (6_cts); -0.007 (7_grt)
+     - 4,479 hold cells at the tree
+     - 0
+     - not routed
+     - 150,312 (7_grt)
+     - run_k

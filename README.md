@@ -27,7 +27,10 @@ access; and a core reset leaves a raised AXI response valid. Each fault has a be
 passes now. The bench passes all twelve runs, and run K's placed netlist is proved equal to its synthesis and
 the RTL. The whole sign-off has not been run on this RTL.
 
-Run K (runs/run_k.rst) is this RTL's layout, built by make at 8 threads with the stages of 8e5c5f5: RUNK_SUMMARY
+Run K (runs/run_k.rst) is this RTL's layout, built by make at 8 threads with the stages of 8e5c5f5: 138,137 cells placed at +3.3 ps, register skew
+173.3 ps at SS after the tree with 4,479 hold cells, port registers -27.2 to +28.3 ps off the `clk` mean and
+memory leads of 71.9 to 98.8 ps at FF, -0.4 ps after the tree, and a global route with overflow 0 at -3.2 ps (TNS
+-7.0 ps) after the stage's repair.
 It has not been routed. The routed layouts are of the RTL before the mends: run J (runs/run_j.rst, RTL 60c1cd4)
 ends its full route with one router marker after 25 iterations and reads -82.5 ps of setup at SS on its routed
 parasitics before the ECO stage, whose repairs reach 0.0 ps of setup and +5.0 ps of hold on estimates; run H
@@ -44,22 +47,22 @@ stage.
 | FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 746efa2 |
 | Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 746efa2 |
 | Every bench run passes | 12 of 12 | 12 of 12, with the start rule, the stall start rule and the unit gates' assertions | signoff --only lock,design,bench | 746efa2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors 10, 23, 91, 107; 23 killed by `make test-count-wrap` outside the check) | signoff --only mutants | 5c0498a |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20, one control mutant proved equivalent (survivors 11, 25, 91, 105, 108; 25 killed by `make test-count-wrap` outside the check) | signoff --only mutants, CI trial | 6943fdc |
 | RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.79%, 99.27% | signoff --only coverage | 746efa2 |
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0) on the third pass; placed netlist equal to synthesis and RTL in run K | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); c0f43f2 |
-| Setup at SS, `func`, after placement | met | +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run G; chain trial; run F | b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
-| Setup at SS, `func`, after the clock tree | met | -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run J; run H; run G; run F | 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
-| Setup at SS, `func`, after global route | within 5% of the period | -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run J; run H; run G; run C | 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
-| Hold at the 5,280 memory inputs (DR-12) | met | +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run J; run G | 8e5c5f5 (RTL 60c1cd4); b891f4a |
-| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run J; run G; run F | 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
-| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run J; run G; run F; run D | 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
-| Standard cells (planned size) | about 51,000 placed | missed: 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run G; run F; 10_final | b891f4a; c72c635; 7b79f1b (clean checkout) |
+| Setup at SS, `func`, after placement | met | +3.3 ps in run K; +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run K; 5_place, run G; chain trial; run F | c0f43f2; b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
+| Setup at SS, `func`, after the clock tree | met | -0.4 ps (TNS -0.5 ps) in run K; -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run K; 6_cts, run J; run H; run G; run F | c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
+| Setup at SS, `func`, after global route | within 5% of the period | -3.2 ps (TNS -7.0 ps) after the stage's repair in run K (-89.2 ps before it); -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run K; 7_grt, run J; run H; run G; run C | c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
+| Hold at the 5,280 memory inputs (DR-12) | met | +114.7 ps at SS and +31.4 ps at FF after the tree in run K; +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run K; 6_cts, run J; run G | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.9 to 98.8 ps after the tree in run K; 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run K; 6_cts, run J; run G; run F | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
+| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-27.2 to +28.3 ps) and at FF after the tree in run K; 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run K; 6_cts, run J; run G; run F; run D | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
+| Standard cells (planned size) | about 51,000 placed | missed: 138,137 placed and 150,290 after the clock tree in run K; 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run K; run G; run F; 10_final | c0f43f2; b891f4a; c72c635; 7b79f1b (clean checkout) |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 123,472 (117,742 on 335f58e) | 1_synth, run K | c0f43f2 |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
-| Global route overflow | 0 | 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt | 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
+| Global route overflow | 0 | 0 after the tree in run K; 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt, run K; 7_grt | c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
 | Detailed route markers | 0 | 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route, run J; run H; run F; run B | 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
@@ -80,17 +83,20 @@ stage.
 Closed:
 - the specification (doc/plan.rst) with the unit gates, the channel sizes, the gap between banks, the per-slice
   select and the measured cell counts, the interface and integration notes, and the review table
-  (doc/design_review.rst) with DR-01 to DR-43;
+  (doc/design_review.rst) with DR-01 to DR-50;
 - Murphi models of the message rules and the pick pipeline, with their findings (doc/model_findings.rst); the
   data-pool reserves, the credits kept through Retrain and the link-error hold were added later and are not in
   the models;
 - the full RTL of every unit, with `DESC_DEPTH` 6, resets synchronized on both edges, the second review's fixes,
   each VC's read data merged along its half of the die, one clock gate per unit with early enables, the FDI
-  output register's gate with an enable that does not depend on `fdi_pl_trdy`, and each FDI slice flag one gate
-  from `fdi_pl_trdy`;
-- the self-checking bench with twelve runs, all passing, with the start rule of the switch core and the unit
-  gates' assertions checked in every run; mutants pass both bars, coverage reaches 99.63% of the lines and 99.09%
-  of the branches, and all three run in CI, with the FDI FIFO testbench and the counter wrap test;
+  output register's gate with an enable that does not depend on `fdi_pl_trdy`, each FDI slice flag one gate
+  from `fdi_pl_trdy`, and the mends of the seven faults seen at the ports of 335f58e (DR-44 to DR-50,
+  runs/port_faults.rst), reviewed by a reviewer who did not write them, whose one serious finding (a drain mark
+  kept into the next drain) is mended;
+- the self-checking bench with twelve runs, all passing, with the start rule of the switch core, the stall start
+  rule and the unit gates' assertions checked in every run, and a case for each port fault that fails on 335f58e;
+  mutants pass both bars, coverage reaches 99.79% of the lines and 99.27% of the branches, and all three run in
+  CI, with the FDI FIFO testbench and the counter wrap test;
 - the SLVT-free run-time platform, read back by `make check-platform` before synthesis, the constraints for
   `func` and `shift`, and the flow through detailed placement with scan chains stitched by location;
 - a full route of the 26 um channel floorplan to 12 router markers, with DRC and LVS clean on its GDS (run B);
@@ -114,6 +120,14 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
+- run K, this RTL's layout, has reached global route (overflow 0, -3.2 ps after the stage's repair) and has not
+  been routed; the detailed route, the ECO stage, the final stage, the views and a whole `make signoff RECORD=1`
+  are still to run on it, and every routed figure below is of the RTL before the mends;
+- with `fdi_pl_trdy` high, the read room inside a unit can still stop a read 0 to 2 times a run; no such stop left
+  a cycle without a beat in the runs made, but nothing bounds it (runs/port_faults.rst);
+- a stream of posted writes that keeps queued NP short of data credits delays the end of a configuration drain
+  for as long as it lasts; the NP bits of `tlp_room` take the drain term through a few gates and were the worst
+  path before repair on the probe's global route (runs/run_k.rst); `tlp_end_dw` is a port that drives nothing;
 - run H's layout after the ECO stage (runs/run_h.rst) is legal but misses setup (-108.0 ps), hold (-10.8 ps at SS)
   and slew (16 pins), and has not been taken through the final stage, the views or a whole `make signoff
   RECORD=1`; each round of the ECO stage costs a whole route (about 1 h 45 min);
@@ -141,11 +155,12 @@ Open (each miss with a figure also stands in signoff/pending):
 - the idle-to-full power ratio has been read on run B's route without the ECO stage only (3.0%, summed from the power check's instance tables, not yet by `make check-power`); the hand-off figure comes from the closing run;
 - runs/signoff.csv still holds the first pass's figures, so the record check fails until a whole run with
   `RECORD=1` renews it; the committed views are the third pass's and are renewed from the closing run;
-- three mutants survive that no test at the ports can catch (places and reasons in signoff/pending): the test pin
-  of one descriptor entry's clock gate held high and the ingress unit gate's flag held high, which change only
-  power, and a first-slot bit of the CPL VC1 descriptor FIFO, which matters only if MPS changed while that queue
-  held descriptors; a fourth, the top-byte constant of `TLP_OUT_COUNT`, is killed at the ports by `make
-  test-count-wrap` but survives the sign-off's mutants check, whose bench does not include that run;
+- four mutants survive that no test at the ports can catch (places and reasons in signoff/pending): the test pin
+  of one descriptor entry's clock gate held high, the ingress unit gate's flag held high and the shaping unit
+  gate's reset term inverted, which change only power, and a first-slot bit of the CPL VC1 descriptor FIFO, which
+  matters only if MPS changed while that queue held descriptors; a fifth, the top-byte constant of
+  `TLP_OUT_COUNT`, is killed at the ports by `make test-count-wrap` but survives the sign-off's mutants check,
+  whose bench does not include that run;
 - the slice flags of the per-slice select need a reset after power-up to agree with the central flags (the
   earlier copies corrected themselves within a cycle); the shortest path from `fdi_pl_trdy` to a flag is 34.3 ps,
   which the next tree run must watch for hold;
