@@ -91,8 +91,8 @@ Closed:
   each VC's read data merged along its half of the die, one clock gate per unit with early enables, the FDI
   output register's gate with an enable that does not depend on `fdi_pl_trdy`, each FDI slice flag one gate
   from `fdi_pl_trdy`, and the mends of the seven faults seen at the ports of 335f58e (DR-44 to DR-50,
-  runs/port_faults.rst), reviewed by a reviewer who did not write them, whose one serious finding (a drain mark
-  kept into the next drain) is mended;
+  runs/port_faults.rst); a separate review of the mends found one serious fault (a drain mark kept into the
+  next drain), which is mended;
 - the self-checking bench with twelve runs, all passing, with the start rule of the switch core, the stall start
   rule and the unit gates' assertions checked in every run, and a case for each port fault that fails on 335f58e;
   mutants pass both bars, coverage reaches 99.79% of the lines and 99.27% of the branches, and all three run in
