@@ -5,8 +5,8 @@ Each row is a fault of the plan, shown by working a concrete case through it.
 DR-01 to DR-22 come from the first review of the plan, DR-23 to DR-28 from a
 second one, DR-29 to DR-40 from a review of the scripts and run records of
 the third pass, DR-41 from run G's clock tree, DR-42 from its ECO stage, DR-43
-from run H's routed layout and DR-44 to DR-50 from faults seen at the ports of
-commit 335f58e.
+from run H's routed layout, DR-44 to DR-50 from faults seen at the ports of
+commit 335f58e and DR-51 to DR-52 from a review of their mends.
 The Esashi-PFB transmit bridge specification carries every fix, and no
 requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
@@ -606,3 +606,27 @@ synthesis only and stays open until a routed run reads it.
        readies by both resets.
      - reset_core run, cases AXI responses held through a 1- to 6-cycle
        core reset
+   * - DR-51
+     - A ``CTRL`` write drains the bridge while an MWr and two CAS wait in
+       the ingress, and a ``TC_VC_MAP`` write follows about one ``aclk``
+       edge after the drain's values apply. The beats held through the
+       first drain kept their pending mark, so in the second drain they
+       were neither early nor admissible, and the MWr behind them stayed
+       out of the queues that the CAS needed it in to free their credits.
+     - serious
+     - A beat's pending mark clears when the drain's values apply, and a
+       write in the cycle of an apply starts the next drain with the
+       earlier values applied.
+     - registers run, cases stale_pending (second write 8 to 14 cycles
+       after the release)
+   * - DR-52
+     - The NP bits of ``tlp_room`` take the drain term (``cfg_pending``,
+       two descriptor count compares and the early start beats of the
+       input register and skid) through a few gates before the pin, where
+       the plan gave a flop and one AND, and on the probe's global route
+       ``tlp_room[1]`` was the worst path before repair (-64.6 ps).
+     - minor
+     - The port budgets and the interface specification give the path as
+       it is; global route repair closes it in run K. Registering the term
+       from next-state values was not done.
+     - run_k run record; the routed sign-off of run K
