@@ -6,6 +6,10 @@ DESIGN_JSON ?= design.json
 BUILD ?= build/pfb
 PLATFORM_DIR ?= build/platform
 THREADS ?= 8
+# Detailed route sessions (route, eco_route, eco2_route) hold about 40 GB, which leaves no room for a second run
+# beside them, so they take the cores that a second run would have. A route repeats exactly only at the same
+# thread count.
+ROUTE_THREADS ?= 12
 SDC := flow/pfb.sdc
 KIT := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -117,7 +121,7 @@ $(STAMPS)/route.sha: $(BUILD)/7_grt.odb flow/setup.tcl flow/route.tcl $(SDC) $(P
 	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } | cmp -s - $@ \
 	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/8_route.odb: $(STAMPS)/route.sha
-	$(call run,route,$(OPENROAD) flow/route.tcl)
+	$(call run,route,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl)
 route: $(BUILD)/8_route.odb
 
 # parasitics of the routed database, in a session of their own since extraction drops the router's patches
@@ -136,7 +140,7 @@ $(STAMPS)/eco_route.sha: $(BUILD)/9_eco_placed.odb flow/setup.tcl flow/eco_commo
 	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } | cmp -s - $@ \
 	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/9_eco.odb: $(STAMPS)/eco_route.sha
-	$(call run,eco_route,$(OPENROAD) flow/eco_route.tcl)
+	$(call run,eco_route,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
 $(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb ;
 
 # a second round of the same stage on the first round's route and SPEF, for the misses that its new wires left;
@@ -150,7 +154,7 @@ $(STAMPS)/eco2_route.sha: $(BUILD)/9_eco2_placed.odb flow/setup.tcl flow/eco_com
 	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } | cmp -s - $@ \
 	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/9_eco2.odb: $(STAMPS)/eco2_route.sha
-	$(call run,eco2_route,ECO_IN=9_eco ECO_OUT=9_eco2 $(OPENROAD) flow/eco_route.tcl)
+	$(call run,eco2_route,ECO_IN=9_eco ECO_OUT=9_eco2 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
 eco: $(BUILD)/9_eco2.odb
 
 # filler cells, then the final database, DEF and netlist
