@@ -1,10 +1,17 @@
-Run K: the RTL of the port fault mends through the tree and global route
-========================================================================
+Run K: the RTL of the port fault mends through the route and the ECO stage
+==========================================================================
 
 Run K takes commit c0f43f2's RTL, with the mends of DR-44 to DR-50 (runs/port_faults.rst), through the stages
 of 8e5c5f5, unchanged, by ``make groute`` at 8 threads from an empty build on a new machine. A probe before it
 took commit 336fdcf, which had the split-piece supply but not yet the merge fit, the read room inside a unit or
-the drain mark fix, through the same stages. Neither has been routed.
+the drain mark fix, through the same stages; the probe was not routed.
+
+Run K was built twice from an empty build. The figures below come from the first; the second, on another machine
+from commit dfd7be8 (the same RTL and stages) by ``make groute`` at 8 threads, gave the same figures to the last
+digit (123,472 synthesized cells, 5_place +3.3 ps with 138,137 cells, 6_cts -0.4 ps with
+150,290 cells, 7_grt -3.2 ps with 150,312 cells and overflow 0; tree 2,149 s and global route 885 s). The
+second build was then routed by ``make route`` and taken through the ECO stage by ``make eco``, with the
+router at 12 threads (``ROUTE_THREADS``, commit 05dce2c).
 
 Figures
 -------
@@ -79,8 +86,82 @@ What the probe showed
   memories on the tree, where 85 taps moved up a level and 30 delay buffers went in front of memories. Run K
   shows the same step (170.9 to 222.9 ps) and the launch step brings it back to 173.3 ps.
 
-Not run
--------
+Route
+-----
 
-The detailed route, the ECO stage, the final stage and the sign-off were not run on run K: a full route takes
-two to two and a half hours at about 40 GB and could not end before this commit.
+``make route`` at 12 threads on run K's global route ended with 0 router markers after 14 iterations (5,510 s,
+1 h 32 min, peak 42.6 GB; run J took 2 h 28 min at 8 threads at 39.2 GB and ended with one marker after 25)::
+
+   iterations   markers
+   0 to 4       72,375; 22,250; 20,807; 1,999; 560
+   5 to 9       200; 99; 42; 25; 25
+   10 to 13     17; 16; 16; 0
+
+   2,305,335 um of wire, 2,039,813 vias; antenna check 0 nets, 0 pins
+
+The picture is 8_route.odb, cells coloured by unit.
+
+.. image:: img/run_k_route.png
+
+ECO stage, repair session
+-------------------------
+
+``make eco`` (extraction 93 s, repair session 522 s, peak 6.8 GB) read the route before any repair
+(``9_eco_before``) and after the repairs, with the changed nets on placement estimates (``9_eco_repaired``)::
+
+   before  slow  setup -78.1 ps (850 endpoints, TNS -20.6 ns), hold -75.3 ps (244 endpoints),
+                 slew over 320 ps at 74 pins (worst 1,058 ps)
+           fast  setup +249.4 ps, hold -105.4 ps (1,005 endpoints), slew over 320 ps at 47 pins (worst 1,100 ps)
+   repairs       39 tie cells; 49 slew buffers in 96 nets, 31 resized; setup: 417 cells resized (370 of them
+                 RVT to LVT, 47 upsized), 23 pin swaps, 9 buffers; 1,131 hold buffers (1,375 endpoints within the
+                 5 ps margin); in all 1,787 cells added, 430 resized, 1 removed; 6,875 nets changed, every signal
+                 wire removed (154,836 nets)
+   after   slow  setup -32.5 ps (37 endpoints, TNS -0.24 ns), hold +6.8 ps, slew over 320 ps at 8 pins
+                 (worst 407 ps)
+           fast  setup +246.5 ps, hold +5.0 ps, slew over 320 ps at 8 pins (worst 401 ps)
+
+From -3.2 ps at global route, setup fell by 75 ps with the route, about as in run J (82 ps). The worst routed
+path before the repair runs from the CPL VC0 hold register ``u_q_cpl0.hold_addr[0]``, clocked at 787 ps at SS
+behind the queue and hold gates, through a NOR2 select and eight repeaters to the write data of a CPL VC0 memory
+(``wd_in[18]``), whose clock arrives at 465 ps. The setup repair, which works on the worst tenth of the
+endpoints (``-repair_tns 10``), stopped at -32.5 ps (RSZ-0062). Its worst path after repair runs from
+``u_fdi_tx.out_taken``, the read room inside a unit, through the read engine's selects and six repeaters across
+the die to a read address of an NP VC0 memory (``addr_in[5]``); the next ones end at that memory, at the top bits
+of the register block's 32-bit counters (``drop_count[31]`` -19.1 ps, ``flit_count[30]`` -13.2 ps,
+``error_count[30]`` -13.0 ps) and at ``u_ingress.room[3]`` (-12.5 ps). The hold misses at FF before the repair
+start at ``u_regs.limit_hdr1[16]`` (-105.4 ps); 1,131 hold buffers is three times run J's 366.
+
+ECO stage, route session
+------------------------
+
+The stage's route session (``9_eco``) routed the whole block again on the guides at 12 threads: 0 router
+markers after 10 iterations (72,604; 22,346; 21,002; 1,942; 452; 160; 40; 37; 37; 0), 5,548 s with fill and
+extraction, peak 42.3 GB, 2,310,908 um of wire and 2,052,556 vias. On its extracted parasitics (``9_eco_after``)::
+
+   slow  setup -74.7 ps (603 endpoints, TNS -14.3 ns), hold -3.2 ps (1 endpoint),
+         slew over 320 ps at 6 pins (worst 398 ps)
+   fast  setup +253.0 ps, hold -11.4 ps (21 endpoints), slew over 320 ps at 4 pins (worst 392 ps)
+
+The setup repair did not hold through the new route: the stage's own figure went from -32.5 ps on estimates
+back to -74.7 ps. Eighteen of the twenty worst paths now start at one register-block flop, ``u_regs.map_applied[7]``
+(the applied VC map), and end in the ingress unit's room, free-beat, tail and last-completion registers
+(``u_ingress.room[3]`` -74.7 ps, ``free_beats[21]`` -61.0 ps, ``tail[15]`` -60.5 ps); the same path read -63.1 ps
+on the first route and about -12.5 ps after the repair on estimates. Its launch flop is clocked at 832.5 ps at SS,
+behind four delay buffers ahead of the register block's unit gate, two after it and a register-group buffer,
+while the ingress registers are clocked at about 530 ps after the edge: 300 ps of the path's 1,176 ps go to the
+skew between the two. The other two of the twenty are the CPL VC0 write-data path (-68.9 ps) and
+``u_fdi_tx.fdi_lp_data[7]`` from ``u_packer.fill_select[7]`` (-56.0 ps). Why the repaired path lost 62 ps with
+the new route, whether from the changed nets' estimates or from the whole block's new wires, was not read.
+
+ECO stage, second round
+-----------------------
+
+The second round's repair session (``9_eco2_placed``, 342 s, peak 8.1 GB) on the first round's route found 34
+slew misses against its 260 ps target (4 buffers) and 299 hold endpoints within its 5 ps margin (253 hold
+buffers); 257 cells added, 863 nets changed and the wires of 606 nets removed, the rest kept. On estimates for
+the changed nets (``9_eco2_repaired``)::
+
+   slow  setup -74.7 ps (597 endpoints, TNS -14.0 ns), hold +6.8 ps, slew over 320 ps at 6 pins (worst 398 ps)
+   fast  setup +253.2 ps, hold +5.0 ps, slew over 320 ps at 4 pins (worst 392 ps)
+
+The six pins over 320 ps at SS were not repaired by the round; which pins they are was not read.

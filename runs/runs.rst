@@ -708,3 +708,13 @@ in once the clock tree and routing exist.
      - not routed
      - 150,312 (7_grt)
      - run_k
+   * - run K routed, and its ECO stage (make, router at 12 threads)
+     - 05dce2c (RTL c0f43f2, stages of 8e5c5f5)
+     - 8_route; 9_eco; 9_eco2_placed
+     - -78.1 routed before the ECO stage; -32.5 after its repairs on estimates; -74.7 after the first round's route
+     - -20.6 routed; -0.24 after repair; -14.3 after the first round's route
+     - -75.3 ps at SS, -105.4 ps at FF routed; -3.2 and -11.4 ps after the first round's route
+     - 0
+     - 0 router markers after 14 iterations (1 h 32 min, 42.6 GB); 0 after 10 in the first round's route
+     - 152,098 cells (9_eco)
+     - run_k

@@ -6,13 +6,14 @@ channels), picks the next TLP under PCIe ordering rules and flit-mode credits, s
 packs the TLPs into 256-byte flits that leave on a UCIe FDI at 64 bytes a cycle. The block is one flat level, `pfb`,
 on ASAP7 with RVT and LVT cells only (no SLVT), at 850 MHz, with 20 `fakeram7_64x256` macros.
 
-![routed layout of run J](runs/img/run_j_route.png)
+![routed layout of run K](runs/img/run_k_route.png)
 
-The picture is run J's routed database (runs/run_j.rst): commit 8e5c5f5's stages on 60c1cd4's RTL, routed by make
-at 8 threads to one router marker after 25 iterations. Queue macros are framed, NP pairs stand at the west corners, P and CPL blocks in the
-middle of each half, and the east region holds the scheduler, packer and FDI output. Cells are coloured by unit,
-the ingress cells (magenta) fill their region at the west end of the spine, and grey cells are the register
-block and the cells that carry no unit name (buffers, tree and repair cells).
+The picture is run K's routed database before the ECO stage (runs/run_k.rst): commit c0f43f2's RTL with the
+stages of 8e5c5f5, routed by make with the router at 12 threads (commit 05dce2c) to 0 router markers after 14
+iterations. Queue macros are framed, NP pairs stand at the west corners, P and CPL blocks in the middle of each
+half, and the east region holds the scheduler, packer and FDI output. Cells are coloured by unit, the ingress
+cells (magenta) fill their region at the west end of the spine, and grey cells are the register block and the
+cells that carry no unit name (buffers, tree and repair cells).
 
 ## Status
 
@@ -27,16 +28,19 @@ access; and a core reset leaves a raised AXI response valid. Each fault has a be
 passes now. The bench passes all twelve runs, and run K's placed netlist is proved equal to its synthesis and
 the RTL. The whole sign-off has not been run on this RTL.
 
-Run K (runs/run_k.rst) is this RTL's layout, built by make at 8 threads with the stages of 8e5c5f5: 138,137 cells placed at +3.3 ps, register skew
-173.3 ps at SS after the tree with 4,479 hold cells, port registers -27.2 to +28.3 ps off the `clk` mean and
-memory leads of 71.9 to 98.8 ps at FF, -0.4 ps after the tree, and a global route with overflow 0 at -3.2 ps (TNS
--7.0 ps) after the stage's repair.
-It has not been routed. The routed layouts are of the RTL before the mends: run J (runs/run_j.rst, RTL 60c1cd4)
-ends its full route with one router marker after 25 iterations and reads -82.5 ps of setup at SS on its routed
-parasitics before the ECO stage, whose repairs reach 0.0 ps of setup and +5.0 ps of hold on estimates; run H
-(runs/run_h.rst, RTL 7b11157) is the one legal layout after the ECO stage, at -108.0 ps of setup and -10.8 ps of
-hold at SS. The last whole sign-off run is the third pass (runs/third_pass.rst, a clean checkout of 7b79f1b, route
-capped at two router iterations). Earlier runs and what each decided are in runs/runs.rst and the run records.
+Run K (runs/run_k.rst) is this RTL's layout, built by make with the stages of 8e5c5f5 (8 threads, the router at
+12): 138,137 cells placed at +3.3 ps, register skew 173.3 ps at SS after the tree with 4,479 hold cells, port
+registers -27.2 to +28.3 ps off the `clk` mean and memory leads of 71.9 to 98.8 ps at FF, -0.4 ps after the
+tree, a global route with overflow 0 at -3.2 ps after the stage's repair, and a detailed route with 0 router
+markers after 14 iterations. On the route's own extraction setup reads -78.1 ps at SS and hold -75.3 ps at SS and
+-105.4 ps at FF before the ECO stage. The stage's first round (1,787 cells added, the whole block routed again
+to 0 markers) ends at -74.7 ps of setup at SS (603 endpoints), with eighteen of the twenty worst paths from the
+register block's applied VC map into the ingress unit, whose launch clock is 300 ps later than the ingress
+registers'; hold is -3.2 ps at SS and -11.4 ps at FF there. Its second round (253 hold buffers, 606 nets' wires
+removed) was routed only as far as this commit states in runs/run_k.rst. The final stage, the views and a whole
+`make signoff RECORD=1` have not been run on this RTL. The last whole sign-off run is the third pass
+(runs/third_pass.rst, a clean checkout of 7b79f1b, route capped at two router iterations). Earlier runs and what
+each decided are in runs/runs.rst and the run records.
 
 Each target is given with the latest run that measured it, and a routed figure comes from a run on an earlier RTL
 where no later one exists. The sign-off's routed figures are run B's, read on its final database without the ECO
@@ -54,6 +58,7 @@ stage.
 | Setup at SS, `func`, after placement | met | +3.3 ps in run K; +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run K; 5_place, run G; chain trial; run F | c0f43f2; b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
 | Setup at SS, `func`, after the clock tree | met | -0.4 ps (TNS -0.5 ps) in run K; -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run K; 6_cts, run J; run H; run G; run F | c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
 | Setup at SS, `func`, after global route | within 5% of the period | -3.2 ps (TNS -7.0 ps) after the stage's repair in run K (-89.2 ps before it); -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run K; 7_grt, run J; run H; run G; run C | c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
+| Setup and hold on the routed parasitics (the flow's extraction and report), after the ECO stage | met | setup -74.7 ps at SS (603 endpoints, TNS -14.3 ns), hold -3.2 ps at SS and -11.4 ps at FF after the first round of run K; -78.1 ps, -75.3 ps and -105.4 ps on its route before the stage | 9_eco, run K | 05dce2c (RTL c0f43f2) |
 | Hold at the 5,280 memory inputs (DR-12) | met | +114.7 ps at SS and +31.4 ps at FF after the tree in run K; +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run K; 6_cts, run J; run G | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a |
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.9 to 98.8 ps after the tree in run K; 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run K; 6_cts, run J; run G; run F | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
 | Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-27.2 to +28.3 ps) and at FF after the tree in run K; 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run K; 6_cts, run J; run G; run F; run D | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
@@ -63,11 +68,11 @@ stage.
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
 | Global route overflow | 0 | 0 after the tree in run K; 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt, run K; 7_grt | c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
-| Detailed route markers | 0 | 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route, run J; run H; run F; run B | 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
+| Detailed route markers | 0 | 0 after 14 iterations in run K, and 0 after 10 in the route of its ECO stage's first round; 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route and 9_eco, run K; 8_route, run J; run H; run F; run B | 05dce2c (RTL c0f43f2); 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
 | Port registers within 5% of the cycle of the `clk` mean, routed | every corner | not read on run B (its check had not ended at this commit); 111 of 1,151 over at SS on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
-| Slew and capacitance (kit limits) | 320 ps, Liberty's | 112 pins over 320 ps at SS (1.069 ns at worst, on a constant input), 0 over capacitance, no ECO | signoff --only on run B's final database | 7ea58d1 |
+| Slew and capacitance (kit limits) | 320 ps, Liberty's | 6 pins over 320 ps at SS (398 ps at worst), 0 over capacitance in the flow's report after the first round of run K's ECO stage; 112 pins over 320 ps at SS (1.069 ns at worst, on a constant input), 0 over capacitance, no ECO, in the sign-off on run B | 9_eco, run K; signoff --only on run B's final database | 05dce2c (RTL c0f43f2); 7ea58d1 |
 | Static IR drop | 3% per rail | not read on run B (its check had not ended at this commit); 0.93% VDD, 0.83% VSS on the third pass, with each rail's supply on its M9 pin shapes | third pass sign-off | 7b79f1b (clean checkout) |
 | Power, standard cells and macros by Liberty | within the limits | pass | signoff --only on run B's final database | 7ea58d1 |
 | Idle-to-full-load power, standard cells | at most 15% | 3.0% (1.90 of 63.18 mW; idle clock network 1.75 mW), summed from the power check's instance tables of both windows, since the full window's report had not been written at this commit; 17.5% on the third pass | power_ratio.py on the full and idle power runs of run B's final database | 7ea58d1 |
@@ -99,7 +104,8 @@ Closed:
   CI, with the FDI FIFO testbench and the counter wrap test;
 - the SLVT-free run-time platform, read back by `make check-platform` before synthesis, the constraints for
   `func` and `shift`, and the flow through detailed placement with scan chains stitched by location;
-- a full route of the 26 um channel floorplan to 12 router markers, with DRC and LVS clean on its GDS (run B);
+- a full route of the 26 um channel floorplan to 12 router markers, with DRC and LVS clean on its GDS (run B), and
+  this RTL's route to 0 router markers, before the ECO stage and again after its first round (run K);
 - the memory clock lead of DR-12 at the tree stage (69.3 to 119.5 ps at FF in run D), the 160 ps gap between
   the tree stage's latency estimate and global route (memories off the port's repeater), and the port registers
   within the window after the tree (run D);
@@ -120,29 +126,26 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- run K, this RTL's layout, has reached global route (overflow 0, -3.2 ps after the stage's repair) and has not
-  been routed; the detailed route, the ECO stage, the final stage, the views and a whole `make signoff RECORD=1`
-  are still to run on it, and every routed figure below is of the RTL before the mends;
+- run K, this RTL's layout, is routed (0 router markers) and has been through the ECO stage's first round, but
+  misses setup on its routed parasitics by 74.7 ps at SS (603 endpoints), most of it on paths from the register
+  block's applied VC map (`u_regs.map_applied`), clocked 832.5 ps after the edge behind six delay buffers around
+  the register block's unit gate, into the ingress unit, clocked about 530 ps after it; the stage's setup repair
+  reached -32.5 ps on estimates and lost it with the new route, and why was not read (runs/run_k.rst). The tree
+  stage has to bring that launch clock forward, and the ECO stage's setup figures on estimates are not to be
+  trusted until the cause is known. Hold after the first round is -3.2 ps at SS and -11.4 ps at FF, and 6 pins
+  stay over 320 ps of slew, which neither round repaired. The final stage, the views and a whole
+  `make signoff RECORD=1` have not run on it, and every sign-off figure below is of the RTL before the mends;
 - with `fdi_pl_trdy` high, the read room inside a unit can still stop a read 0 to 2 times a run; no such stop left
-  a cycle without a beat in the runs made, but nothing bounds it (runs/port_faults.rst);
+  a cycle without a beat in the runs made, but nothing bounds it (runs/port_faults.rst); the read room flop
+  `u_fdi_tx.out_taken` also starts the worst path after the first round's repair, to an NP VC0 memory's address;
 - a stream of posted writes that keeps queued NP short of data credits delays the end of a configuration drain
   for as long as it lasts; the NP bits of `tlp_room` take the drain term through a few gates and were the worst
   path before repair on the probe's global route (runs/run_k.rst); `tlp_end_dw` is a port that drives nothing;
-- run H's layout after the ECO stage (runs/run_h.rst) is legal but misses setup (-108.0 ps), hold (-10.8 ps at SS)
-  and slew (16 pins), and has not been taken through the final stage, the views or a whole `make signoff
-  RECORD=1`; each round of the ECO stage costs a whole route (about 1 h 45 min);
-- setup on run H's routed parasitics: -118.9 ps at SS before the ECO stage, all twenty worst paths from
-  `u_read_engine.room` across the die to the NP VC1 and CPL VC1 memories and gate enables, with the tree's
-  registers spread over 245 ps at SS and the memories leading by up to 228 ps at SS; run J's tree (DR-43) cuts
-  the spread to 140.7 ps and the lead to 98.7 ps at FF and meets setup at global route (-0.4 ps), but its routed
-  parasitics have not been read yet;
-- run J's route ends with one router marker (a short on M2 at x 310.3, y 127.1 um) after 25 iterations, where run
-  H's ended with none after 8; the ECO stage's route, which routes the whole block again, has to clear it;
-- the ECO stage's second round (slew and hold only, only the changed nets' wires removed up to 1,000 nets) has not
-  run to its end: a trial on run H's result was stopped in the router's first iteration (38 GB at 4 threads,
-  runs/run_j.rst);
-- the port registers lie within the window after run J's tree (-23.8 to +29.9 ps at SS, 0 over 58.8 ps) on
-  estimates, not yet on a routed layout; 97.1% of the flops are gated (21,179 of 21,820) and the idle power of
+- each round of the ECO stage that repairs setup sends the whole block back to the router (about 1 h 30 min at 12
+  threads in run K, 1 h 45 min at 8 in run H); run H (runs/run_h.rst, RTL 7b11157) is the only earlier layout
+  taken through the stage, and it missed setup (-108.0 ps) and hold (-10.8 ps at SS);
+- the port registers lie within the window after run K's tree (-27.2 to +28.3 ps at SS, 0 over 58.8 ps) on
+  estimates, not yet read on a routed layout; 97.1% of the flops are gated (21,179 of 21,820) and the idle power of
   this gating has not been read;
 - run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
   (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
@@ -151,7 +154,7 @@ Open (each miss with a figure also stands in signoff/pending):
   run G and 146,308 routed in the third pass, because synthesis makes 93,625 cells of logic where the specification
   estimated 25,000, and the estimate left out the 512-bit FDI output FIFO and the inverters at the scan flops, whose
   only output is inverting (doc/plan.rst, section Measured cell count);
-- global route overflow: 0 in run H, 3 in run G; the row stays in signoff/pending until the closing run reads 0;
+- global route overflow: 0 in run K; the row stays in signoff/pending until the closing run reads 0;
 - the idle-to-full power ratio has been read on run B's route without the ECO stage only (3.0%, summed from the power check's instance tables, not yet by `make check-power`); the hand-off figure comes from the closing run;
 - runs/signoff.csv still holds the first pass's figures, so the record check fails until a whole run with
   `RECORD=1` renews it; the committed views are the third pass's and are renewed from the closing run;
@@ -168,7 +171,7 @@ Open (each miss with a figure also stands in signoff/pending):
   `make test-fdi-fifo`, not by the top-level bench, so a mutant of that term would survive the bench;
 - the unit gates' assertions name their load terms by hand; for the units other than FDI they were not checked
   register by register against the netlist;
-- hold repair after the tree adds 3,550 cells in run J (3,554 in run H, 7,738 in run I), 5,550 in run G, 5,931 in run F and 6,073 to 9,112 in runs B to E, against
+- hold repair after the tree adds 4,479 cells in run K and 3,550 in run J (3,554 in run H, 7,738 in run I), 5,550 in run G, 5,931 in run F and 6,073 to 9,112 in runs B to E, against
   4,351 in the third pass; on the chain trial's tree (5,923 cells) a probe of the cells' loads found 3,228 loads
   that are another hold cell, 530 data inputs of ingress registers and 292 scan inputs of descriptor entries, so
   most of them stand in chains; the causes were not examined further;
