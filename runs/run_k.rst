@@ -165,3 +165,22 @@ the changed nets (``9_eco2_repaired``)::
    fast  setup +253.2 ps, hold +5.0 ps, slew over 320 ps at 4 pins (worst 392 ps)
 
 The six pins over 320 ps at SS were not repaired by the round; which pins they are was not read.
+
+Its route session (``make eco``, 12 threads) stopped with DRT-1231 six minutes into the router's first iteration
+(493 markers at 30% of the die, peak 41.6 GB): the scan enable pin of ``u_ingress.last_cpl[66]``, whose net had
+kept its wires, had no access point in its work area, although pin access had found one for every pin
+(``#stdCellPinNoAp = 0``). flow/eco_route.tcl now removes the wires of such a pin's net and starts the route
+again, up to five times, as the sign-off tool's notes advise for this stop.
+
+A trial of that change, flow/eco_route.tcl run by hand on ``9_eco2_placed`` at 12 threads, met the same stop at
+the same pin, removed the wires of its net ``scan_enable_173`` and started the route again in the same session;
+the second route passed 40% of the first iteration without a stop and was then ended, to land this commit, so
+whether it converges is not known. The second route's marker count started from the first one's 493 (493, 888,
+988 at 10, 20 and 30%), so the router keeps markers across the two calls in one session; whether that changes
+the result was not examined. Since flow/eco_route.tcl has changed, ``make eco`` will also route the first
+round again (about 1 h 30 min).
+
+Not run
+-------
+
+The second round's route, the final stage, the views and the whole sign-off were not run on run K.

@@ -37,7 +37,8 @@ markers after 14 iterations. On the route's own extraction setup reads -78.1 ps 
 to 0 markers) ends at -74.7 ps of setup at SS (603 endpoints), with eighteen of the twenty worst paths from the
 register block's applied VC map into the ingress unit, whose launch clock is 300 ps later than the ingress
 registers'; hold is -3.2 ps at SS and -11.4 ps at FF there. Its second round (253 hold buffers, 606 nets' wires
-removed) was routed only as far as this commit states in runs/run_k.rst. The final stage, the views and a whole
+removed) has not been routed to its end: its route stopped on a pin without an access point (DRT-1231), on which
+flow/eco_route.tcl now routes again without that pin's net's wires (runs/run_k.rst). The final stage, the views and a whole
 `make signoff RECORD=1` have not been run on this RTL. The last whole sign-off run is the third pass
 (runs/third_pass.rst, a clean checkout of 7b79f1b, route capped at two router iterations). Earlier runs and what
 each decided are in runs/runs.rst and the run records.
