@@ -332,14 +332,13 @@ what is written (a value that disagrees with the header is not flagged).
 loses a beat by presenting it. It is low while the skid holds a beat, which
 happens when a start beat waits for room in its queue, when an NP queue cannot
 take a write in that cycle, while a configuration change is pending, while
-the ingress writes the zero padding of a TLP that ended early, and for one
-cycle after a start beat that ends a discard. It is also low during a core
+the ingress writes the zero padding of a TLP that ended early, and for up to
+two cycles after a start beat that ends a discard. It is also low during a core
 reset, as given under Resets.
 
 The ingress writes the missing beats of a TLP that ended early one a cycle
 from the cycle after the end beat. Beats that arrive meanwhile wait in the
-skid, and a start beat waiting there is held in the ingress for a pending
-write.
+skid.
 
 Header fields
 ~~~~~~~~~~~~~
@@ -863,7 +862,7 @@ queued does not end while the link is not sending.
 
 Posted requests and completions must be able to pass the non-posted requests
 that the drain waits for. While ``STATUS[0]`` is set and an NP TLP is queued
-(admitted and not yet read out of its queue), a CPL start beat accepted after the write is
+(admitted and not yet picked), a CPL start beat accepted after the write is
 admitted, a P start beat too when no P TLP is queued, and the NP bits of
 ``tlp_room`` are low. They are also low while a start beat accepted up to the
 edge at which the write takes effect waits in the ingress. No NP is added, so
