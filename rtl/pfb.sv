@@ -114,9 +114,9 @@ module pfb
   logic link_enter_next;
   logic credits_kept;
   logic flush;
-  logic out_room;
-  logic out_room_mid;
   logic out_taken;
+  logic out_short;
+  logic [1:0] out_extra;
   logic out_empty;
   logic flush_next;
 
@@ -533,9 +533,9 @@ module pfb
     .grant_room(grant_room),
     .flush(flush),
     .flush_next(flush_next),
-    .out_room(out_room),
-    .out_room_mid(out_room_mid),
     .out_taken(out_taken),
+    .out_short(out_short),
+    .out_extra(out_extra),
     .avail(avail),
     .rd_data(rd_data),
     .active(active),
@@ -567,6 +567,7 @@ module pfb
   logic [2:0] pack_second_ends;
   logic pack_empty;
   logic pack_busy;
+  logic pack_chunk;
   logic [2:0] ev_tlp_out;
   logic ev_flit;
   logic [7:0] ev_drop;
@@ -609,7 +610,8 @@ module pfb
     .pack_second_data(pack_second_data),
     .pack_second_ends(pack_second_ends),
     .pack_empty(pack_empty),
-    .pack_busy(pack_busy)
+    .pack_busy(pack_busy),
+    .pack_chunk(pack_chunk)
   );
 
   pfb_fdi_tx u_fdi_tx (
@@ -626,6 +628,7 @@ module pfb
     .pack_second_ends(pack_second_ends),
     .pack_empty(pack_empty),
     .pack_busy(pack_busy),
+    .pack_chunk(pack_chunk),
     .shape_valid(shape_valid),
     .stream_valid(stream.valid),
     .out_hungry(out_hungry),
@@ -638,9 +641,9 @@ module pfb
     .fdi_pl_trdy(fdi_pl_trdy),
     .fdi_pl_stallreq(fdi_pl_stallreq),
     .fdi_pl_state_sts(fdi_pl_state_sts),
-    .out_room(out_room),
-    .out_room_mid(out_room_mid),
     .out_taken(out_taken),
+    .out_short(out_short),
+    .out_extra(out_extra),
     .link_sending(link_sending),
     .link_enter(link_enter),
     .link_enter_next(link_enter_next),

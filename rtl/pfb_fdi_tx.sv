@@ -14,6 +14,7 @@ module pfb_fdi_tx #(
   input  logic [2:0] pack_second_ends,
   input  logic pack_empty,
   input  logic pack_busy,
+  input  logic pack_chunk,
   input  logic shape_valid,
   input  logic stream_valid,
   output logic out_hungry,
@@ -26,9 +27,9 @@ module pfb_fdi_tx #(
   input  logic fdi_pl_trdy,
   input  logic fdi_pl_stallreq,
   input  logic [3:0] fdi_pl_state_sts,
-  output logic out_room,
-  output logic out_room_mid,
   output logic out_taken,
+  output logic out_short,
+  output logic [1:0] out_extra,
   output logic link_sending,
   output logic link_enter,
   output logic link_enter_next,
@@ -43,10 +44,6 @@ module pfb_fdi_tx #(
 
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
   localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 3);
-  localparam int BOUND_BITS = COUNT_BITS + 1;
-
-  // output FIFO, skid and output register
-  localparam int ROOM_LIMIT = FIFO_DEPTH + 2;
 
   localparam logic [3:0] STATE_RESET = 4'h0;
   localparam logic [3:0] STATE_ACTIVE = 4'h1;
@@ -75,7 +72,6 @@ module pfb_fdi_tx #(
   logic stall_ack;
   logic error_hold;
   logic [7:0] outstanding;
-  logic [COUNT_BITS-1:0] occupancy;
 
   logic transfer;
   logic out_free;
@@ -107,14 +103,8 @@ module pfb_fdi_tx #(
   logic flit_boundary;
   logic idle_boundary;
   logic [7:0] outstanding_sum;
-  logic [COUNT_BITS-1:0] occupancy_next;
-  logic mid_before;
-  logic [2:0] chunks_mid;
-  logic [2:0] chunks;
-  logic [BOUND_BITS-1:0] occupancy_bound;
-  logic [BOUND_BITS-1:0] occupancy_bound_mid;
-  logic room_next;
-  logic room_mid_next;
+  logic short_next;
+  logic [1:0] extra_next;
 
   // output FIFO: beat A bypasses it when it and the skid are empty
   assign transfer = present && fdi_pl_trdy;
@@ -493,39 +483,12 @@ module pfb_fdi_tx #(
     end
   end
 
-  // room for every beat the read engine may still start, counted without this cycle's pops
-  assign occupancy_next = fifo_count_next + COUNT_BITS'(skid_valid_next) + COUNT_BITS'(out_valid_next);
+  // What the output path did in this cycle, for the read engine's count of free places: a chunk packed
+  // without a beat, and the beats written beyond one for the chunk. These follow the packer's late beats
+  // into flops only.
+  assign short_next = pack_chunk && !pack_valid;
 
-  // Chunks that can still reach the packer: shape and select registers and the read of this cycle. A chunk
-  // completes at most one beat, but one at beat 2 can complete beats 2 and 3, and two such chunks are at
-  // least three chunks apart, so five chunks complete at most seven beats. A NOP-filled beat comes only
-  // while the FIFO and skid are empty.
-  assign chunks_mid = 3'(shape_valid) + 3'(stream_valid) + 3'(mid_before);
-
-  // a unit start also counts the read of the next cycle and the one this room lets through
-  assign chunks = chunks_mid + 3'(out_room_mid) + 3'd1;
-
-  assign occupancy_bound = BOUND_BITS'(occupancy) + BOUND_BITS'(chunks) + BOUND_BITS'(2);
-
-  // A read inside a unit that the mid-unit room lets through also needs a beat taken by FDI in the cycle
-  // before, and the read before it one taken in the cycle before that, so each such read is matched by a
-  // pop after this cycle and is not counted. It is held one beat lower, because while FDI takes beats the
-  // skid is empty and the path holds one beat less.
-  assign occupancy_bound_mid = BOUND_BITS'(occupancy) + BOUND_BITS'(chunks_mid) + BOUND_BITS'(2);
-
-  // the packer's beats of this cycle settle late, so they only select between limits compared from flops
-  always_comb begin
-    if (pack_second) begin
-      room_next = occupancy_bound <= BOUND_BITS'(ROOM_LIMIT - 2);
-      room_mid_next = occupancy_bound_mid <= BOUND_BITS'(ROOM_LIMIT - 3);
-    end else if (pack_valid) begin
-      room_next = occupancy_bound <= BOUND_BITS'(ROOM_LIMIT - 1);
-      room_mid_next = occupancy_bound_mid <= BOUND_BITS'(ROOM_LIMIT - 2);
-    end else begin
-      room_next = occupancy_bound <= BOUND_BITS'(ROOM_LIMIT);
-      room_mid_next = occupancy_bound_mid <= BOUND_BITS'(ROOM_LIMIT - 1);
-    end
-  end
+  assign extra_next = 2'(pack_valid) + 2'(pack_second) - 2'(pack_chunk && pack_valid);
 
   logic hungry_next;
 
@@ -533,26 +496,15 @@ module pfb_fdi_tx #(
 
   always_ff @(posedge path_clk) begin
     if (!rst_core_n || flush) begin
-      occupancy <= '0;
-      out_room <= 1'b0;
-      out_room_mid <= 1'b0;
       out_hungry <= 1'b1;
       out_taken <= 1'b0;
+      out_short <= 1'b0;
+      out_extra <= 2'd0;
     end else begin
-      occupancy <= occupancy_next;
-      out_room <= room_next;
-      out_room_mid <= room_mid_next;
       out_hungry <= hungry_next;
       out_taken <= transfer;
-    end
-  end
-
-  // the read engine registers the room once more before it starts a read; the mid-unit room covers both
-  always_ff @(posedge path_clk) begin
-    if (!rst_core_n) begin
-      mid_before <= 1'b0;
-    end else begin
-      mid_before <= out_room_mid;
+      out_short <= short_next;
+      out_extra <= extra_next;
     end
   end
 
@@ -561,8 +513,7 @@ module pfb_fdi_tx #(
   // open flag
   always_ff @(posedge clk) begin
     path_open <= !rst_next_n || !rst_core_n || flush_next || flush || stream_valid || upstream || skid_valid
-                 || out_valid || present || !fifo_empty || (occupancy != '0) || !out_room || !out_room_mid
-                 || !mid_before || !out_hungry || out_taken;
+                 || out_valid || present || !fifo_empty || !out_hungry || out_taken || out_short || (out_extra != 2'd0);
   end
 
   // gate checks
@@ -579,9 +530,8 @@ module pfb_fdi_tx #(
   assign would_load = !rst_core_n || flush || push_from_fifo || write_first || write_second || |fifo_open
                       || (fifo_open_next != fifo_open) || (skid_valid_next != skid_valid) || (push && !out_free)
                       || (out_valid_next != out_valid) || out_open || (out_open_next != out_open)
-                      || (present_next != present) || transfer || (occupancy_next != occupancy)
-                      || (room_next != out_room) || (room_mid_next != out_room_mid) || (hungry_next != out_hungry)
-                      || (out_room_mid != mid_before) || (transfer != out_taken);
+                      || (present_next != present) || transfer || (hungry_next != out_hungry)
+                      || (transfer != out_taken) || (short_next != out_short) || (extra_next != out_extra);
 
   path_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !path_open));
 
@@ -599,7 +549,7 @@ module pfb_fdi_tx #(
   fifo_entry_open: assert property (@(posedge clk) disable iff (!reset_seen || !rst_core_n || flush)
                                     (fifo_write & ~(fifo_load & {FIFO_DEPTH{path_open}})) == '0);
 
-  // the room bounds keep every beat the packer delivers within the FIFO
+  // the read engine's count keeps every beat the packer delivers within the FIFO
   fifo_no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || !rst_core_n || flush)
                                      fifo_count_next <= COUNT_BITS'(FIFO_DEPTH));
 

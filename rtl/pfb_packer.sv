@@ -19,7 +19,8 @@ module pfb_packer (
   output logic [511:0] pack_second_data,
   output logic [2:0] pack_second_ends,
   output logic pack_empty,
-  output logic pack_busy
+  output logic pack_busy,
+  output logic pack_chunk
 );
 
   localparam int LAST_BEAT_DW = 11;
@@ -332,6 +333,8 @@ module pfb_packer (
 
   // beats still to leave
   assign pack_busy = align_valid || (fill != 4'd0) || (beat != 2'd0);
+
+  assign pack_chunk = align_valid;
 
   // open flag
   always_ff @(posedge clk) begin

@@ -15,9 +15,9 @@ module pfb_read_engine
   output logic grant_room,
   input  logic flush,
   input  logic flush_next,
-  input  logic out_room,
-  input  logic out_room_mid,
   input  logic out_taken,
+  input  logic out_short,
+  input  logic [1:0] out_extra,
 
   input  logic [5:0] avail,
   input  logic [5:0][511:0] rd_data,
@@ -170,25 +170,44 @@ module pfb_read_engine
   assign job_last = seg_last
                   & ((a_state.phase == PHASE_MERGE) | ((a_state.phase == PHASE_OWN) & ~a_job.merged));
 
-  // room is registered once, so a beat reaches shaping two cycles after the room it was judged by
+  // Free places of the output path (8 FIFO entries, the skid and the output register): one less for every
+  // chunk read, one more for every beat that FDI took and every chunk packed without a beat, and less the beats
+  // packed beyond one a chunk. The output path reports these a cycle late. A read needs three places, its own
+  // and two for the beats beyond one that the five chunks packed from the cycle before it on may write, and
+  // the report of the cycle before counts at once, so that a read follows each beat taken.
+  localparam int PATH_PLACES = 10;
+
+  logic [3:0] places;
+  logic [4:0] places_sum;
+  logic [3:0] places_next;
+  logic chunk_read;
+  logic places_three;
+  logic places_two;
+  logic places_one;
   logic room;
-  logic room_paid;
   logic select_valid;
 
-  // Inside a unit a read also goes on the mid-unit room when FDI took a beat in the cycle before (out_taken)
-  // and, if a beat was read in the cycle before, in the cycle before that as well, so that each such read is
-  // matched by a beat gone out. The second term is registered with the room.
+  assign places_sum = 5'(places) + 5'(out_taken) + 5'(out_short) - 5'(out_extra) - 5'(chunk_read);
+
+  assign places_next = 4'(places_sum);
+
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      room <= 1'b0;
-      room_paid <= 1'b0;
+    if (!rst_sync_n || flush) begin
+      places <= 4'(PATH_PLACES);
+      places_three <= 1'b1;
+      places_two <= 1'b1;
+      places_one <= 1'b1;
     end else begin
-      room <= out_room;
-      room_paid <= out_room_mid & (out_taken | ~(delivered & ~a_dropped));
+      places <= places_next;
+      places_three <= places_next >= 4'd3;
+      places_two <= places_next >= 4'd2;
+      places_one <= places_next >= 4'd1;
     end
   end
 
-  assign go = a_dropped | room | (room_paid & out_taken & ~a_state.sop);
+  assign room = places_three | (places_two & (out_taken | out_short)) | (places_one & out_taken & out_short);
+
+  assign go = a_dropped | room;
 
   assign delivered = a_valid & go & (copy | |(active & avail));
 
@@ -455,8 +474,10 @@ module pfb_read_engine
   assign channel0 = chain_p0 | rd_data[Q_CPL0];
   assign channel1 = chain_p1 | rd_data[Q_CPL1];
 
+  assign chunk_read = delivered & ~a_dropped;
+
   always_comb begin
-    select_next.valid = delivered & ~a_dropped;
+    select_next.valid = chunk_read;
     select_next.data = channel0 | channel1;
     select_next.first_dw = beat_first_dw;
     select_next.last_dw = beat_last_dw;
@@ -551,5 +572,9 @@ module pfb_read_engine
                       || (select_next.capture != select_capture);
 
   engine_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !engine_open));
+
+  // the count of free places never leaves its range
+  places_range: assert property (@(posedge clk) disable iff (!reset_seen || !rst_sync_n || flush)
+                                 places_sum <= 5'(PATH_PLACES));
 
 endmodule

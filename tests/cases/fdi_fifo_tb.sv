@@ -22,7 +22,6 @@ module fdi_fifo_tb;
   logic fdi_lp_stallack;
   logic fdi_lp_linkerror;
   logic out_hungry;
-  logic out_room;
   logic link_sending;
   logic link_enter;
   logic link_enter_next;
@@ -48,6 +47,7 @@ module fdi_fifo_tb;
     .pack_second_ends(3'd0),
     .pack_empty(!pack_busy),
     .pack_busy(pack_busy),
+    .pack_chunk(1'b0),
     .shape_valid(shape_valid),
     .stream_valid(stream_valid),
     .out_hungry(out_hungry),
@@ -60,7 +60,6 @@ module fdi_fifo_tb;
     .fdi_pl_trdy(fdi_pl_trdy),
     .fdi_pl_stallreq(1'b0),
     .fdi_pl_state_sts(state),
-    .out_room(out_room),
     .link_sending(link_sending),
     .link_enter(link_enter),
     .link_enter_next(link_enter_next),
