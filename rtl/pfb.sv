@@ -558,6 +558,12 @@ module pfb
   logic [3:0] shape_first_dw;
   logic [3:0] shape_last_dw;
   logic shape_eop;
+  logic shape_emit;
+  logic shape_pair;
+  logic [1:0] shape_high_source;
+  logic shape_low_source;
+  logic shape_splice;
+  logic [3:0] shape_splice_lane;
   logic out_hungry;
   logic pack_valid;
   logic [511:0] pack_data;
@@ -586,7 +592,13 @@ module pfb
     .shape_data(shape_data),
     .shape_first_dw(shape_first_dw),
     .shape_last_dw(shape_last_dw),
-    .shape_eop(shape_eop)
+    .shape_eop(shape_eop),
+    .shape_emit(shape_emit),
+    .shape_pair(shape_pair),
+    .shape_high_source(shape_high_source),
+    .shape_low_source(shape_low_source),
+    .shape_splice(shape_splice),
+    .shape_splice_lane(shape_splice_lane)
   );
 
   pfb_packer u_packer (
@@ -602,6 +614,12 @@ module pfb
     .shape_first_dw(shape_first_dw),
     .shape_last_dw(shape_last_dw),
     .shape_eop(shape_eop),
+    .shape_emit(shape_emit),
+    .shape_pair(shape_pair),
+    .shape_high_source(shape_high_source),
+    .shape_low_source(shape_low_source),
+    .shape_splice(shape_splice),
+    .shape_splice_lane(shape_splice_lane),
     .out_hungry(out_hungry),
     .pack_valid(pack_valid),
     .pack_data(pack_data),

@@ -14,7 +14,13 @@ module pfb_cpl_shape
   output logic [511:0] shape_data,
   output logic [3:0] shape_first_dw,
   output logic [3:0] shape_last_dw,
-  output logic shape_eop
+  output logic shape_eop,
+  output logic shape_emit,
+  output logic shape_pair,
+  output logic [1:0] shape_high_source,
+  output logic shape_low_source,
+  output logic shape_splice,
+  output logic [3:0] shape_splice_lane
 );
 
   logic is_completion;
@@ -73,18 +79,23 @@ module pfb_cpl_shape
   end
 
   // A later piece's header is turned so that its last DW sits in the lane below the payload's first, and it
-  // fills the lanes below the payload of the piece's first beat, or the whole header beat ahead of it.
+  // fills the lanes below the payload of the piece's first beat, or the whole header beat ahead of it. A
+  // merged pair whose C1 is one short beat lays that beat, still in the shape register, below C2's payload
+  // the same way.
   logic [3:0] header_turn;
+  logic [255:0] header_source;
   logic [15:0][31:0] header_lanes;
 
   assign header_turn = stream.split_lane - stream.hdr_dw;
+
+  assign header_source = stream.pair_overlay ? shape_data[255:0] : header_piece;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       header_lanes[i] = '0;
       for (int k = 0; k < 8; k++) begin
         if (header_turn == 4'(i - k)) begin
-          header_lanes[i] = header_lanes[i] | header_piece[32*k +: 32];
+          header_lanes[i] = header_lanes[i] | header_source[32*k +: 32];
         end
       end
     end
@@ -96,7 +107,7 @@ module pfb_cpl_shape
       data_next[9:0] = first_length;
     end
     for (int i = 0; i < 16; i++) begin
-      if (stream.copy || (stream.overlay && (4'(i) < stream.split_lane))) begin
+      if (stream.copy || ((stream.overlay || stream.pair_overlay) && (4'(i) < stream.split_lane))) begin
         data_next[32*i +: 32] = header_lanes[i];
       end
     end
@@ -132,6 +143,12 @@ module pfb_cpl_shape
       shape_first_dw <= stream.first_dw;
       shape_last_dw <= stream.last_dw;
       shape_eop <= stream.eop;
+      shape_emit <= stream.emit;
+      shape_pair <= stream.merged;
+      shape_high_source <= stream.high_source;
+      shape_low_source <= stream.low_source;
+      shape_splice <= stream.splice;
+      shape_splice_lane <= stream.split_lane;
     end
   end
 

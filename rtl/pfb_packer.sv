@@ -1,4 +1,6 @@
-module pfb_packer (
+module pfb_packer
+  import pfb_pkg::*;
+(
   input  logic clk,
   input  logic rst_sync_n,
   input  logic rst_next_n,
@@ -11,6 +13,12 @@ module pfb_packer (
   input  logic [3:0] shape_first_dw,
   input  logic [3:0] shape_last_dw,
   input  logic shape_eop,
+  input  logic shape_emit,
+  input  logic shape_pair,
+  input  logic [1:0] shape_high_source,
+  input  logic shape_low_source,
+  input  logic shape_splice,
+  input  logic [3:0] shape_splice_lane,
   input  logic out_hungry,
   output logic pack_valid,
   output logic [511:0] pack_data,
@@ -81,13 +89,40 @@ module pfb_packer (
   // align stage: move the chunk's first valid DW to DW 0
   assign shape_dw = shape_data;
 
+  // a merged pair's beats before, for the chunks that join two of them
+  logic [15:0][31:0] pair_before;
+  logic [15:8][31:0] pair_earlier;
+  logic [15:0][31:0] source_dw;
+  logic [15:0][31:0] rotated_source;
+
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      aligned_next[i] = shape_dw[4'(i) + shape_first_dw];
+    for (int j = 0; j < 16; j++) begin
+      if (4'(j) >= shape_first_dw) begin
+        source_dw[j] = (shape_high_source == SOURCE_BEAT) ? shape_dw[j] : pair_before[j];
+        if ((j >= 8) && (shape_high_source == SOURCE_EARLIER)) begin
+          source_dw[j] = pair_earlier[j];
+        end
+      end else begin
+        source_dw[j] = shape_low_source ? pair_before[j] : shape_dw[j];
+      end
     end
   end
 
-  assign count_next = 5'(shape_last_dw) - 5'(shape_first_dw) + 5'd1;
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      rotated_source[i] = source_dw[4'(i) + shape_first_dw];
+    end
+  end
+
+  // the splice keeps the beat's own lanes in place after the rotate
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      aligned_next[i] = (shape_splice && (4'(i) >= shape_splice_lane)) ? shape_dw[i] : rotated_source[i];
+    end
+  end
+
+  // the chunk's lanes wrap at lane 15, so a whole beat cut at lane k runs from k to k - 1
+  assign count_next = 5'(4'(shape_last_dw - shape_first_dw)) + 5'd1;
 
   // chunk length as a thermometer, one bit per DW lane
   always_comb begin
@@ -111,8 +146,22 @@ module pfb_packer (
     if (!rst_sync_n) begin
       align_valid <= 1'b0;
     end else begin
-      align_valid <= shape_valid && !flush;
+      align_valid <= shape_valid && shape_emit && !flush;
     end
+  end
+
+  logic pair_clk;
+
+  pfb_clock_gate u_pair_gate (
+    .clk(pack_clk),
+    .enable(shape_valid && shape_pair),
+    .scan_en(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_before <= shape_dw;
+    pair_earlier <= pair_before[15:8];
   end
 
   always_ff @(posedge pack_clk) begin

@@ -66,9 +66,20 @@ package pfb_pkg;
     logic [10:0] merge_len_dw;  // merged second completion: payload DW
   } grant_t;
 
+  // where the packer's DW rotate takes the lanes of a merged pair's chunk from: the beat in the shape register,
+  // the beat before it, or the upper half of the beat before that
+  localparam logic [1:0] SOURCE_BEAT = 2'd0;
+  localparam logic [1:0] SOURCE_BEFORE = 2'd1;
+  localparam logic [1:0] SOURCE_EARLIER = 2'd2;
+
   // read stream beat from the select register to completion shaping
   typedef struct packed {
     logic valid;
+    logic emit;                 // a chunk leaves the shape register for the packer in this beat's cycle
+    logic [1:0] high_source;    // lanes from first_dw up, before the rotate
+    logic low_source;           // lanes below first_dw: the beat (0) or the beat before (1)
+    logic splice;               // lanes from split_lane up come from the beat itself, after the rotate
+    logic pair_overlay;         // the beat before, a merged pair's C1, fills the lanes below split_lane
     logic [511:0] data;
     logic [3:0] first_dw;       // first valid DW in this beat
     logic [3:0] last_dw;        // last valid DW in this beat

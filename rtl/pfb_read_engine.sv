@@ -62,6 +62,10 @@ module pfb_read_engine
     logic merge_single;
     logic [3:0] merge_first_dw;
     logic [3:0] merge_last_dw;
+    logic pair_back;
+    logic pair_flat;
+    logic [3:0] pair_turn;
+    logic [3:0] pair_end;
   } job_t;
 
   typedef enum logic [1:0] {
@@ -75,6 +79,7 @@ module pfb_read_engine
     logic [6:0] beats_left;
     logic one_left;
     logic seg_first;
+    logic seg_second;
     logic sop;
   } progress_t;
 
@@ -126,6 +131,10 @@ module pfb_read_engine
     arriving.merge_single = grant.merged & (grant.merge_beats == 7'd1);
     arriving.merge_first_dw = grant.merge_hdr_dw;
     arriving.merge_last_dw = merge_end;
+    arriving.pair_back = grant.merged & (own_end != 4'd0) & (own_end <= grant.merge_hdr_dw);
+    arriving.pair_flat = own_end == grant.merge_hdr_dw;
+    arriving.pair_turn = own_end - grant.merge_hdr_dw;
+    arriving.pair_end = own_end;
   end
 
   progress_t fresh;
@@ -134,6 +143,7 @@ module pfb_read_engine
   assign fresh.beats_left = arriving.beats;
   assign fresh.one_left = grant_single;
   assign fresh.seg_first = 1'b1;
+  assign fresh.seg_second = 1'b0;
   assign fresh.sop = 1'b1;
 
   // the grant being read, and two waiting
@@ -162,9 +172,16 @@ module pfb_read_engine
   logic seg_last;
   logic job_last;
   logic delivered;
+  logic [3:0] plain_first_dw;
+  logic [3:0] plain_last_dw;
   logic [3:0] beat_first_dw;
   logic [3:0] beat_last_dw;
   logic [6:0] beat_release;
+  logic beat_emit;
+  logic [1:0] beat_high;
+  logic beat_low;
+  logic beat_splice;
+  logic beat_overlay;
 
   assign seg_last = (a_state.phase == PHASE_COPY) | a_state.one_left;
   assign job_last = seg_last
@@ -207,28 +224,76 @@ module pfb_read_engine
 
   assign room = places_three | (places_two & (out_taken | out_short)) | (places_one & out_taken & out_short);
 
-  assign go = a_dropped | room;
+  assign go = a_dropped | room | ~beat_emit;
 
   assign delivered = a_valid & go & (copy | |(active & avail));
 
   always_comb begin
     unique case (a_state.phase)
       PHASE_COPY: begin
-        beat_first_dw = a_job.copy_first_dw;
-        beat_last_dw = 4'd15;
+        plain_first_dw = a_job.copy_first_dw;
+        plain_last_dw = 4'd15;
         beat_release = 7'd0;
       end
       PHASE_MERGE: begin
-        beat_first_dw = a_state.seg_first ? a_job.merge_first_dw : 4'd0;
-        beat_last_dw = seg_last ? a_job.merge_last_dw : 4'd15;
+        plain_first_dw = a_state.seg_first ? a_job.merge_first_dw : 4'd0;
+        plain_last_dw = seg_last ? a_job.merge_last_dw : 4'd15;
         beat_release = seg_last ? a_job.merge_beats : 7'd0;
       end
       default: begin
-        beat_first_dw = a_state.seg_first ? a_job.first_dw : 4'd0;
-        beat_last_dw = seg_last ? a_job.last_dw : 4'd15;
+        plain_first_dw = a_state.seg_first ? a_job.first_dw : 4'd0;
+        plain_last_dw = seg_last ? a_job.last_dw : 4'd15;
         beat_release = seg_last ? a_job.release_own : 7'd0;
       end
     endcase
+  end
+
+  // A merged pair is cut again into chunks of 16 DW, so that, as in any TLP, only its first and last chunks
+  // are short. C1 is cut at lane pair_turn of each beat, so that its last hdr_dw(C2) DWs fill the lanes of
+  // C2's header in front of C2's payload (the splice). When C1 ends beyond that header, the first chunk is the
+  // front of C1's first beat, and each later one joins the beat before with this one. Otherwise the chunks
+  // run a beat behind, so that the cut joins the upper half of the beat two back with the beat before, and
+  // the shape register holds C1's first beat without passing it on. A C1 of one such beat is laid below C2's
+  // payload by completion shaping instead. Each chunk is first_dw to last_dw, wrapping at lane 15, of the
+  // lanes rotated by first_dw.
+  logic [3:0] splice_last_dw;
+  logic [1:0] back_high;
+
+  assign splice_last_dw = a_job.pair_turn + (a_job.merge_single ? a_job.merge_last_dw : 4'd15);
+  assign back_high = a_job.pair_flat ? SOURCE_BEFORE : SOURCE_EARLIER;
+
+  always_comb begin
+    beat_first_dw = plain_first_dw;
+    beat_last_dw = plain_last_dw;
+    beat_emit = 1'b1;
+    beat_high = SOURCE_BEAT;
+    beat_low = 1'b0;
+    beat_splice = 1'b0;
+    beat_overlay = 1'b0;
+    if (a_job.merged && (a_state.phase == PHASE_OWN)) begin
+      if (!a_job.pair_back) begin
+        beat_first_dw = a_state.seg_first ? 4'd0 : a_job.pair_turn;
+        beat_last_dw = a_job.pair_turn - 4'd1;
+        beat_high = a_state.seg_first ? SOURCE_BEAT : SOURCE_BEFORE;
+      end else begin
+        beat_emit = ~a_state.seg_first;
+        beat_first_dw = a_state.seg_second ? 4'd0 : a_job.pair_turn;
+        beat_last_dw = a_job.pair_turn - 4'd1;
+        beat_high = a_state.seg_second ? SOURCE_BEFORE : back_high;
+        beat_low = 1'b1;
+      end
+    end else if (a_job.merged && (a_state.phase == PHASE_MERGE) && a_state.seg_first) begin
+      if (a_job.pair_back && a_job.single) begin
+        beat_overlay = 1'b1;
+        beat_first_dw = a_job.merge_first_dw - a_job.pair_end;
+      end else begin
+        beat_first_dw = a_job.pair_turn;
+        beat_last_dw = splice_last_dw;
+        beat_high = a_job.pair_back ? back_high : SOURCE_BEFORE;
+        beat_low = a_job.pair_back;
+        beat_splice = 1'b1;
+      end
+    end
   end
 
   // progress after a delivered beat
@@ -238,14 +303,17 @@ module pfb_read_engine
     stepped = a_state;
     stepped.sop = 1'b0;
     stepped.seg_first = 1'b0;
+    stepped.seg_second = a_state.seg_first;
     if (a_state.phase == PHASE_COPY) begin
       stepped.phase = PHASE_OWN;
       stepped.seg_first = 1'b1;
+      stepped.seg_second = 1'b0;
     end else if (seg_last) begin
       stepped.phase = PHASE_MERGE;
       stepped.beats_left = a_job.merge_beats;
       stepped.one_left = a_job.merge_single;
       stepped.seg_first = 1'b1;
+      stepped.seg_second = 1'b0;
     end else begin
       stepped.beats_left = a_state.beats_left - 7'd1;
       stepped.one_left = a_state.beats_left == 7'd2;
@@ -281,6 +349,7 @@ module pfb_read_engine
       progress_next.beats_left = waiting[0].beats;
       progress_next.one_left = waiting[0].single;
       progress_next.seg_first = 1'b1;
+      progress_next.seg_second = 1'b0;
       progress_next.sop = 1'b1;
     end else if (take_arriving) begin
       current_valid_next = 1'b1;
@@ -474,10 +543,15 @@ module pfb_read_engine
   assign channel0 = chain_p0 | rd_data[Q_CPL0];
   assign channel1 = chain_p1 | rd_data[Q_CPL1];
 
-  assign chunk_read = delivered & ~a_dropped;
+  assign chunk_read = delivered & ~a_dropped & beat_emit;
 
   always_comb begin
-    select_next.valid = chunk_read;
+    select_next.valid = delivered & ~a_dropped;
+    select_next.emit = beat_emit;
+    select_next.high_source = beat_high;
+    select_next.low_source = beat_low;
+    select_next.splice = beat_splice;
+    select_next.pair_overlay = beat_overlay;
     select_next.data = channel0 | channel1;
     select_next.first_dw = beat_first_dw;
     select_next.last_dw = beat_last_dw;
@@ -487,14 +561,14 @@ module pfb_read_engine
     select_next.copy = a_state.phase == PHASE_COPY;
     select_next.overlay = (a_state.phase == PHASE_OWN) & a_state.seg_first & ~a_job.first_piece;
     select_next.capture = delivered & (a_state.phase == PHASE_OWN) & a_state.seg_first & a_job.capture;
-    select_next.split_lane = a_job.split_lane;
+    select_next.split_lane = (beat_splice | beat_overlay) ? a_job.merge_first_dw : a_job.split_lane;
     select_next.queue = a_job.queue_number;
     select_next.first_piece = a_job.first_piece;
     select_next.last_piece = a_job.last_piece;
     select_next.merged = a_job.merged;
     select_next.piece = a_job.piece;
     select_next.count_dw = a_job.count_dw;
-    select_next.hdr_dw = a_job.hdr_dw;
+    select_next.hdr_dw = beat_overlay ? a_job.pair_end : a_job.hdr_dw;
     select_next.merge_len_dw = a_job.merge_len_dw;
   end
 
