@@ -491,15 +491,6 @@ module pfb_ingress
   logic [1:0][5:0] merge_incr_vc;
   logic [12:0] next_byte_count;
   logic [6:0] next_lower_address;
-  logic [11:0] own_dw;
-  logic one_beat;
-  logic beat_end;
-
-  // A pair is read as C1's beats and then C2's payload, so C2 must fit one beat with its header and C1 must fit
-  // one or end on a beat boundary, or a short read cycle falls inside the merged TLP.
-  assign own_dw = {8'd0, head.hdr_dw} + {1'b0, length};
-  assign one_beat = (own_dw <= 12'd16);
-  assign beat_end = (own_dw[3:0] == 4'd0);
 
   // only successful, unpoisoned completions merge, so a status or poison is never hidden behind another header
   assign clean = (status == 3'b000) && !poisoned;
@@ -514,7 +505,7 @@ module pfb_ingress
     assign merged_dw = {1'b0, previous.length} + {1'b0, length};
     assign still_queued = (free_desc[Q_CPL0 + 3 * v] != DESC_BITS'(DESC_DEPTH));
     assign merge_vc[v] = cfg_merge_en && is_cpl && has_payload && clean && previous.mergeable && !previous.merged && !p_since_cpl[v]
-                         && still_queued && one_beat
+                         && still_queued
                          && (previous.requester_id == requester_id) && (previous.tag == tag) && (previous.completer_id == src_id)
                          && (previous.tc == tc) && (previous.attributes == attributes)
                          && (previous.next_byte_count == byte_count) && (previous.next_lower_address == lower_address)
@@ -788,8 +779,7 @@ module pfb_ingress
       end
       if (is_cpl) begin
         p_since_cpl[vc] <= 1'b0;
-        last_cpl[vc].mergeable <= has_payload && clean && !split && (lower_address[1:0] == 2'b00) && (byte_count > {length, 2'b00})
-                                  && (one_beat || beat_end);
+        last_cpl[vc].mergeable <= has_payload && clean && !split && (lower_address[1:0] == 2'b00) && (byte_count > {length, 2'b00});
         last_cpl[vc].merged <= merge;
         last_cpl[vc].requester_id <= requester_id;
         last_cpl[vc].tag <= tag;

@@ -2248,16 +2248,16 @@ module pfb_tb;
     if (model.merged_count - merges_before != 2)
       fail($sformatf("%0d merges at the 59-DW fit, expected 2", model.merged_count - merges_before));
 
-    // pairs that meet every other merge condition at MPS 512, with C1 and C2 (header included) at and
-    // just past the beat fit: C1 of 16, 32 or 48 DW and C2 of 16 DW merge, C1 of 17, 31 or 33 DW or C2
-    // of 17 DW leave with their own headers
-    case_name("merge beat fit");
+    // pairs that meet every merge condition at MPS 512, with C1 and C2 (header included) ending on a queue
+    // beat boundary, inside a queue beat or one DW past it: every one merges, wherever the pair falls in
+    // the queue beats
+    case_name("merge across queue beats");
     write_config(512, 64, 1, 8'h0F);
     fit_shapes = '{'{3, 13, 3, 4, 1}, '{8, 8, 3, 4, 1}, '{3, 29, 3, 4, 1}, '{6, 26, 5, 11, 1}, '{3, 4, 3, 13, 1},
-                   '{4, 4, 8, 8, 1}, '{3, 45, 3, 11, 1}, '{3, 14, 3, 4, 0}, '{8, 9, 3, 4, 0}, '{3, 28, 3, 4, 0},
-                   '{3, 30, 3, 4, 0}, '{3, 4, 3, 14, 0}, '{3, 4, 8, 9, 0}, '{3, 13, 3, 14, 0}, '{3, 28, 3, 28, 0},
-                   '{5, 44, 3, 4, 0}};
-    merge_rounds(fit_shapes, 'h60, "merge beat fit");
+                   '{4, 4, 8, 8, 1}, '{3, 45, 3, 11, 1}, '{3, 14, 3, 4, 1}, '{8, 9, 3, 4, 1}, '{3, 28, 3, 4, 1},
+                   '{3, 30, 3, 4, 1}, '{3, 4, 3, 14, 1}, '{3, 4, 8, 9, 1}, '{3, 13, 3, 14, 1}, '{3, 28, 3, 28, 1},
+                   '{5, 44, 3, 4, 1}};
+    merge_rounds(fit_shapes, 'h60, "merge across queue beats");
 
     // a data pool of RP plus one full piece: every full piece, unsplit completion of MPS and merged pair
     // at MPS 128 is eligible only with every credit home, where its need plus RP equals the pool, and
@@ -2506,8 +2506,8 @@ module pfb_tb;
   endtask
 
   // merged pairs and NP writes queued behind held header credits, so that each is read from data written
-  // long before: no beat may be missing inside any of them. The pairs take every shape that merges at MPS
-  // 512, with headers of 3 to 8 DW on either side. With its header C1 has one payload DW, a full queue beat,
+  // long before: no beat may be missing inside any of them. The pairs take these shapes at MPS 512, with
+  // headers of 3 to 8 DW on either side. With its header C1 has one payload DW, a full queue beat,
   // 32 or 48 DW, and C2 one payload DW or a full beat (11 DW of payload behind 48).
   task automatic unit_gaps();
     int id;
