@@ -45,7 +45,8 @@ Units
      - queue channels
    * - Read engine
      - ``pfb_read_engine``
-     - Two-entry grant queue, beat address sequencing, spine select register
+     - Two-entry grant queue, beat address sequencing, count of the output
+       path's free places, spine select register
      - spine, east
    * - Descriptors (6)
      - ``pfb_desc_fifo``
@@ -71,7 +72,8 @@ Units
      - east
    * - Flit packer
      - ``pfb_packer``
-     - DW rotate, residue merge, NOP fill, zero trailer
+     - DW rotate with the cut of a merged pair, residue merge, NOP fill, zero
+       trailer
      - east
    * - FDI transmit
      - ``pfb_fdi_tx``
@@ -436,10 +438,6 @@ time C2's descriptor is built:
 * The addresses are contiguous: ``C1.LA[1:0] = 0``,
   ``C2.BC = C1.BC - 4 * L1`` and ``C2.LA = (C1.LA + 4 * L1) mod 128``.
 * The pair fits: ``L1 + L2 <= M / 4`` and ``hdr_dw(C1) + L1 + L2 <= 59``.
-* C2 fits one queue beat (``hdr_dw(C2) + L2 <= 16``), and C1 fits one or
-  ends on a beat boundary (``hdr_dw(C1) + L1 <= 16`` or a multiple of 16).
-  The pair is read as C1's beats and then C2's payload, so this keeps a
-  short read cycle from falling inside the merged TLP.
 * No P of the VC was enqueued between them.
 
 Only pairs merge. The merged TLP is C1's header with Length ``L1 + L2``,
@@ -459,13 +457,30 @@ DW-aligned and allowed to span flits. Flit DW 59 to 63 (bytes 236 to 255, DW
 the bridge drives them as zero. An all-zero DW is a NOP TLP.
 
 The packer rotates the select stream to the next free DW (cycle 7) and merges
-it with the residue of the previous beat (cycle 8). A flit never starts without
-a TLP, and once it has started a beat leaves every cycle that the adapter takes
-it. A beat that cannot be completed from the data present in that cycle is
-NOP-filled from a TLP boundary, and NOPs never split a TLP. When a TLP's next
-beat is not yet written, ``fdi_lp_valid`` stays low, mid-flit if need be. The
-exact placement rules are in the Esashi-PFB interface specification, section
-Flit layout and packing.
+it with the residue of the previous beat (cycle 8).
+
+A merged pair is read as C1's beats and then C2's beats from its payload, so
+C1's last beat and C2's first carry fewer than 16 DW. The DW rotate cuts the
+pair again into chunks of 16 DW. With ``e`` the DWs of C1 in its last beat (16
+when C1 ends on a beat boundary), C1 is cut at lane ``k = (e - hdr_dw(C2)) mod
+16`` of each beat, so that C1's last ``hdr_dw(C2)`` DWs fill the lanes of C2's
+header in front of C2's payload (the splice). When ``e > hdr_dw(C2)``, the
+first chunk is lanes 0 to ``k - 1`` of C1's first beat and each later chunk of
+C1 joins the beat before with the beat in the shape register. Otherwise C1's
+first beat passes the shape register without a chunk, and each chunk joins
+lanes ``k`` to 15 (``k`` is at least 9) of the beat two back with the beat
+before. A C1 of one such beat is laid below C2's payload by completion shaping,
+with the turn that places a later piece's header. The rotate keeps the beat
+before (512 flops) and the upper half of the one before that (256 flops) for
+this. A pair thus yields a chunk in each of its read cycles, or in all but one
+that lies before the pair, and only its first and last chunks are short.
+
+A flit never starts without a TLP, and once it has started a beat leaves every
+cycle that the adapter takes it. A beat that cannot be completed from the data
+present in that cycle is NOP-filled from a TLP boundary, and NOPs never split a
+TLP. When a TLP's next beat is not yet written, ``fdi_lp_valid`` stays low,
+mid-flit if need be. The exact placement rules are in the Esashi-PFB interface
+specification, section Flit layout and packing.
 
 FDI transmit and link states
 ----------------------------
@@ -473,13 +488,13 @@ FDI transmit and link states
 ``fdi_pl_trdy`` arrives 590 ps into the cycle, so no clock gate enable depends
 on it, because a gate sees the clock 150 to 250 ps before its registers. In
 that cycle it acts only on the output register, the skid valid and the flags
-and counts that follow a sent beat (present, flit position, occupancy, the
-hungry and taken flags and the sent-TLP events). The output register sits
-behind its own gate (``u_out_gate``), whose enable is a flop set while a beat
-is in the skid, the output FIFO, the packer or the shape register. Each of its
-16 DWs holds by multiplexer under a load select of its own, made from
-``fdi_pl_trdy`` and the slice's own copies of the output valid and present
-flops (its empty and present flags).
+and counts that follow a sent beat (present, flit position, the hungry and
+taken flags and the sent-TLP events). The output register sits behind its own
+gate (``u_out_gate``), whose enable is a flop set while a beat is in the skid,
+the output FIFO, the packer or the shape register. Each of its 16 DWs holds by
+multiplexer under a load select of its own, made from ``fdi_pl_trdy`` and the
+slice's own copies of the output valid and present flops (its empty and present
+flags).
 
 The two flags of a slice each take ``fdi_pl_trdy`` through exactly one gate
 (``pfb_late_select``), which is placed with the slice at the east pins. The
@@ -508,26 +523,35 @@ free at the write pointer, or at the pointer after it, while the packer holds
 data. It also opens in a cycle that pops the entry into the skid, because a pop
 at a count of 7 or 8 frees the entry that the write of that cycle takes. The
 pop term comes from the count, pointer and skid valid flops.
-The pipeline behind them stops one cycle later from a registered copy.
 
-The read engine reads a beat two cycles after the output path reports room for
-it. The room counts the beats that the output path may still receive: those in
-the FIFO, skid and output register, the packer's beats of the cycle, one beat
-for each chunk in the select and shape registers and for each read of the next
-three cycles, and two more, because a chunk at beat 2 can complete beats 2
-and 3, and two such chunks are at least three chunks apart. A NOP-filled beat
-comes only while the FIFO and skid are empty, so it needs no room. The count
-must not exceed 10 (8 FIFO entries, the skid and the output register), and it
-governs the first read of a unit. A later read of the unit also goes ahead on a
-second room when FDI took a beat in the cycle before it and, if a beat was read
-in the cycle before, in the cycle before that as well (``out_taken``, a
-registered copy of the transfer). Each such read is matched by a beat gone out,
-so the second room leaves out the reads of the next two cycles, and it is held
-to 9, because the skid is empty while FDI takes beats. Inside a unit the room
-thus allows one beat more than at its start. A unit stops between its reads
-when the adapter holds beats back, and, with ``fdi_pl_trdy`` high, only when
-two chunks within four each complete two beats, while the FIFO still holds
-beats.
+The read engine counts the free places of the output path: 8 FIFO entries, the
+skid and the output register, 10 in all. Every chunk read takes a place. From
+flops, ``pfb_fdi_tx`` reports each cycle a beat taken by FDI (``out_taken``), a
+chunk packed without a beat (``out_short``) and the beats packed beyond one a
+chunk (``out_extra``, 0 to 2). The count gives a place back for each of the
+first two and takes one for each of the last, so it is exact but for the report
+on its way. A beat without a chunk (the first beat of some merged pairs) needs
+no place. A chunk is read when three places are free, counting that report's
+``out_taken`` and ``out_short`` at once. A chunk completes two beats only at
+beat 2, two such chunks are at least three chunks apart, and a NOP-filled beat
+without a chunk comes only while the FIFO and skid are empty, so the five
+chunks packed from the cycle of that report on write at most two beats more
+than one a chunk between them. The path therefore never holds more than 10
+beats, and never more than 9 in the cycle after a beat was taken, when the skid
+is empty, and the FIFO never overflows. Two assertions check this
+(``fifo_no_overflow``, and ``places_range`` for a count within 0 to 10).
+
+A unit stops between its reads only when fewer than three places are free,
+counted as ``q`` (0 to 2). The beats in the path and the chunks in flight then
+number at least ``10 - q``, and only the chunks in flight, three at most, can
+make no beat, so at least ``7 - q`` beats are held. After the first beat that
+FDI takes, the read goes ``3 - q`` cycles later, because ``out_taken`` reaches
+the read engine one cycle after the beat moves, and its beat is in the output
+register 4 cycles after the read. The restart thus needs ``7 - q`` beats: 5 at
+the shallowest stop, which holds at least 5. A stop by ``fdi_pl_trdy`` low or
+by a stall request therefore never leaves ``fdi_lp_valid`` low inside a unit
+whose data is written. While FDI takes every beat, a read follows each beat
+taken, and a read is left out only after a chunk that completed two beats.
 
 The link state and the stall request are registered at the east pins, and
 ``pfb_fdi_tx`` derives four controls from them:
@@ -699,7 +723,7 @@ edge, the OR of the conditions in the table below, and of two reset terms: the
 logic reset of the next cycle (``rst_delay_n``, one stage before the logic
 reset) and the logic reset itself. So the gate is open while the logic loads
 its reset values and in the first cycle after the release, in which the queue
-write ready, the FDI room and the packer's start flag leave their reset values.
+write ready and the packer's start flag leave their reset values.
 
 .. list-table::
    :header-rows: 1
@@ -749,16 +773,17 @@ write ready, the FDI room and the packer's start flag leave their reset values.
      - a job in the read engine, a valid select register
    * - Flit packer
      - ``u_packer.u_pack_gate``
-     - align and merge stages
+     - align and merge stages, the gate of a merged pair's beats
      - a beat in the select or shape register, an aligned chunk, a residue or
        an open flit, a flush to come or just taken
    * - FDI output
      - ``u_fdi_tx.u_path_gate``
      - output FIFO and its entry gates, skid, the output register gate, output
-       valid and present, flit position, occupancy, room and the taken flag
+       valid and present, flit position, the hungry flag and the reports of the
+       beats taken and packed
      - a beat in the select, shape or packer stages, the FIFO, skid or output
-       register, a beat presented or just taken, room or hunger not back at
-       their idle values, a flush to come or just taken
+       register, a beat presented or just taken, a report or hunger not back
+       at its idle value, a flush to come or just taken
    * - Registers
      - ``u_regs.u_regs_gate``
      - configuration, limits, counters, error bits, read data
@@ -836,7 +861,8 @@ from logic that no flag sees a cycle ahead:
 * the TLP input register's valid (``in_valid``) and the credit link
   register's valid (``return_valid``), which load from the pins; the input
   data registers keep their gates with enables from the pins;
-* the read engine's copies of the output room, which follow the output path;
+* the read engine's count of the output path's free places, which follows
+  the output path's reports;
 * the FDI link state, stall request and acknowledge, link-error hold, flush,
   reload, sending, the outstanding count and the output events;
 * the register block's event stage, which loads the units' events every cycle;
@@ -1269,7 +1295,7 @@ DW in ``ceil(D / 16)`` read cycles. When that is below 14.75 a cycle the packer
 NOP-fills at TLP boundaries, FDI still carries a beat every cycle, and the TLP
 throughput equals the read supply.
 
-This holds because every read cycle of a unit (a TLP, a piece or a merged pair)
+This holds because every chunk of a unit (a TLP, a piece or a merged pair)
 after its first and before its last carries 16 DW, and the packer takes at most
 16 DW of a unit a cycle (11 in beat 3), so it completes a beat in every cycle
 inside a unit and NOP-fills the beat in progress at the unit's end when nothing
@@ -1290,14 +1316,15 @@ follows.
    * - Later piece, ``s < hdr_dw``
      - front of the header (``hdr_dw - s`` DW), then 16 DW each but the last
    * - Merged pair
-     - C1 from its beat boundary, one beat or whole beats, then C2's
-       payload in one read cycle from its header length
+     - C1 from its beat boundary, then C2's payload from its header length,
+       cut into chunks of 16 DW each but the first and the last (see Flit
+       format and packing)
 
 A short first cycle of a unit behaves as any TLP start: the packer NOP-fills
 the beat in progress from the boundary, and only in beat 0 can it leave a
-cycle between two flits empty. Inside a unit the read engine's room (see FDI
-transmit and link states) allows one beat more than at a unit start while FDI
-takes beats, so it rarely cuts the supply inside a unit. With the queue
+cycle between two flits empty. The read engine stops a unit only while the
+output path holds the beats that its restart needs (see FDI transmit and link
+states). With the queue
 holding their beats, 40 CplD of 1,024 DW at MPS 512 or MPS 128 keep
 ``fdi_lp_valid`` high in every cycle. NP TLPs read in step with their writes
 can still leave cycles without a beat.
