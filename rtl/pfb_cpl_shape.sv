@@ -80,8 +80,7 @@ module pfb_cpl_shape
 
   // A later piece's header is turned so that its last DW sits in the lane below the payload's first, and it
   // fills the lanes below the payload of the piece's first beat, or the whole header beat ahead of it. A
-  // merged pair whose C1 is one short beat lays that beat, still in the shape register, below C2's payload
-  // the same way.
+  // merged pair's C1 of one short beat, still in the shape register, goes below C2's payload the same way.
   logic [3:0] header_turn;
   logic [255:0] header_source;
   logic [15:0][31:0] header_lanes;

@@ -483,9 +483,7 @@ module pfb_fdi_tx #(
     end
   end
 
-  // What the output path did in this cycle, for the read engine's count of free places: a chunk packed
-  // without a beat, and the beats written beyond one for the chunk. These follow the packer's late beats
-  // into flops only.
+  // report to the read engine's count of free places
   assign short_next = pack_chunk && !pack_valid;
 
   assign extra_next = 2'(pack_valid) + 2'(pack_second) - 2'(pack_chunk && pack_valid);

@@ -187,11 +187,9 @@ module pfb_read_engine
   assign job_last = seg_last
                   & ((a_state.phase == PHASE_MERGE) | ((a_state.phase == PHASE_OWN) & ~a_job.merged));
 
-  // Free places of the output path (8 FIFO entries, the skid and the output register): one less for every
-  // chunk read, one more for every beat that FDI took and every chunk packed without a beat, and less the beats
-  // packed beyond one a chunk. The output path reports these a cycle late. A read needs three places, its own
-  // and two for the beats beyond one that the five chunks packed from the cycle before it on may write, and
-  // the report of the cycle before counts at once, so that a read follows each beat taken.
+  // free places of the output FIFO, skid and output register
+  // A read needs three, its own and two for the beats beyond one a chunk that the chunks packed around it may
+  // write. The report of the cycle before counts at once, so that a read follows each beat taken.
   localparam int PATH_PLACES = 10;
 
   logic [3:0] places;
@@ -248,14 +246,10 @@ module pfb_read_engine
     endcase
   end
 
-  // A merged pair is cut again into chunks of 16 DW, so that, as in any TLP, only its first and last chunks
-  // are short. C1 is cut at lane pair_turn of each beat, so that its last hdr_dw(C2) DWs fill the lanes of
-  // C2's header in front of C2's payload (the splice). When C1 ends beyond that header, the first chunk is the
-  // front of C1's first beat, and each later one joins the beat before with this one. Otherwise the chunks
-  // run a beat behind, so that the cut joins the upper half of the beat two back with the beat before, and
-  // the shape register holds C1's first beat without passing it on. A C1 of one such beat is laid below C2's
-  // payload by completion shaping instead. Each chunk is first_dw to last_dw, wrapping at lane 15, of the
-  // lanes rotated by first_dw.
+  // cut of a merged pair
+  // C1 is cut at lane pair_turn of each beat, so that its last hdr_dw(C2) DWs fill the lanes of C2's header
+  // (the splice) and no chunk inside the pair is short. When C1 ends within C2's header length the chunks run
+  // a beat behind, and a C1 of one such beat is laid below C2's payload by completion shaping instead.
   logic [3:0] splice_last_dw;
   logic [1:0] back_high;
 
