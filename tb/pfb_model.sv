@@ -22,6 +22,9 @@ package pfb_model_pkg;
   // cycles from a pick to the start of its TLP on FDI that the bench allows on a link that sends
   localparam int PASS_WINDOW = 16;
 
+  // acceptance cycle of a beat that the west pins have not taken yet
+  localparam longint NOT_ACCEPTED = 64'h4000_0000_0000_0000;
+
   // what a pending-field write did when it took effect
   localparam int WRITE_NONE = 0;
   localparam int WRITE_REPLACED = 1;
@@ -65,6 +68,7 @@ package pfb_model_pkg;
     bit p_between;
     int epoch;
     longint accept_cycle;
+    longint beat_cycle[$];
     int tc;
     int source;
     bit relaxed;
@@ -160,6 +164,9 @@ package pfb_model_pkg;
     // flit parser
     int flit_beat;
     bit in_tlp;
+    tlp_record source_first[$];
+    tlp_record source_second[$];
+    int source_piece[$];
     dword_t out_dw[$];
     int out_expected_dw;
     longint out_first_cycle;
@@ -249,6 +256,9 @@ package pfb_model_pkg;
     function void parser_reset();
       flit_beat = 0;
       in_tlp = 0;
+      source_first.delete();
+      source_second.delete();
+      source_piece.delete();
       out_dw.delete();
       out_expected_dw = 0;
       out_beats = 0;
@@ -456,13 +466,16 @@ package pfb_model_pkg;
       error_bits[bit_index] = 1'b1;
     endfunction
 
-    function void close_open_padded();
+    // the missing beats are written one a cycle from the cycle after the beat that closed the TLP
+    function void close_open_padded(longint cycle);
       tlp_record r;
       r = open_tlp;
       while (r.filled < r.total_dw) begin
         r.dw[r.filled] = '0;
         r.filled++;
       end
+      for (longint next = cycle + 1; r.beat_cycle.size() < (r.total_dw + 15) / 16; next++)
+        r.beat_cycle.push_back(next);
       r.complete = 1;
       open_tlp = null;
     endfunction
@@ -521,9 +534,11 @@ package pfb_model_pkg;
       logic [7:0] tlp_type;
       int length;
       int kind;
+      bit late_start;
 
       if (!sop) begin
         if (open_tlp != null) begin
+          open_tlp.beat_cycle.push_back(cycle);
           fill_from_beat(open_tlp, data);
           if (open_tlp.filled == open_tlp.total_dw) begin
             open_tlp.complete = 1;
@@ -533,7 +548,7 @@ package pfb_model_pkg;
               error_event(ERR_LATE_END);
           end else if (eop) begin
             error_event(ERR_EARLY_END);
-            close_open_padded();
+            close_open_padded(cycle);
           end
         end else if (discard_to_end) begin
           discard_to_end = !eop;
@@ -546,8 +561,9 @@ package pfb_model_pkg;
 
       if (open_tlp != null) begin
         error_event(ERR_START_IN_TLP);
-        close_open_padded();
+        close_open_padded(cycle);
       end
+      late_start = discard_to_end;
       discard_to_end = 0;
 
       tlp_type = data[31:24];
@@ -573,6 +589,8 @@ package pfb_model_pkg;
       r.dw = new[r.total_dw];
       r.filled = 0;
       r.accept_cycle = cycle;
+      // a start beat that ends a discard starts its TLP one cycle later
+      r.beat_cycle.push_back(late_start ? cycle + 1 : cycle);
       r.next_piece = 0;
       r.droppable = 0;
       // requester ID of a request, completer ID of a completion: both in DW1[31:16]
@@ -596,7 +614,7 @@ package pfb_model_pkg;
       end else if (eop) begin
         open_tlp = r;
         error_event(ERR_EARLY_END);
-        close_open_padded();
+        close_open_padded(cycle);
       end else begin
         open_tlp = r;
       end
@@ -629,8 +647,22 @@ package pfb_model_pkg;
       return 1 + (rest + max_dw - 1) / max_dw;
     endfunction
 
+    // payload DWs of a split completion ahead of a piece, and the piece's Length
+    function int piece_offset(tlp_record r, int piece);
+      if (piece == 0)
+        return 0;
+      return first_piece_dw(r) + (piece - 1) * (r.cfg.mps / 4);
+    endfunction
+
+    function int piece_length(tlp_record r, int piece);
+      int length;
+      if (piece == 0)
+        return first_piece_dw(r);
+      length = r.payload_dw - piece_offset(r, piece);
+      return (length > r.cfg.mps / 4) ? r.cfg.mps / 4 : length;
+    endfunction
+
     function void build_piece(tlp_record r, int piece, ref dword_t o[$]);
-      int max_dw;
       int first_dw;
       int length;
       int offset;
@@ -642,17 +674,9 @@ package pfb_model_pkg;
           o.push_back(r.dw[i]);
         return;
       end
-      max_dw = r.cfg.mps / 4;
       first_dw = first_piece_dw(r);
-      if (piece == 0) begin
-        length = first_dw;
-        offset = 0;
-      end else begin
-        offset = first_dw + (piece - 1) * max_dw;
-        length = r.payload_dw - offset;
-        if (length > max_dw)
-          length = max_dw;
-      end
+      offset = piece_offset(r, piece);
+      length = piece_length(r, piece);
       for (int i = 0; i < r.hdr_dw; i++)
         o.push_back(r.dw[i]);
       o[0][9:0] = 10'(length);
@@ -748,6 +772,84 @@ package pfb_model_pkg;
         if (a[i] !== b[i])
           same = 0;
       return same;
+    endfunction
+
+    // Every piece or merged pair that the TLP starting on FDI with DW0 `w` can be, found by the walk of try_queue.
+    // DW0 alone may leave several open.
+    function void find_sources(dword_t w);
+      record_list l;
+      tlp_record r;
+      dword_t expected;
+      int index;
+      int piece;
+      source_first.delete();
+      source_second.delete();
+      source_piece.delete();
+      for (int q = 0; q < 6; q++) begin
+        l = pending[q];
+        if (l.items.size() == 0)
+          continue;
+        index = 0;
+        r = l.items[0];
+        piece = r.next_piece;
+        forever begin
+          expected = r.dw[0];
+          if (r.pieces > 1)
+            expected[9:0] = 10'(piece_length(r, piece));
+          if (expected === w) begin
+            source_first.push_back(r);
+            source_second.push_back(null);
+            source_piece.push_back(piece);
+          end
+          if (piece == 0 && index + 1 < l.items.size() && can_merge(r, l.items[index + 1])) begin
+            expected = r.dw[0];
+            expected[9:0] = 10'(r.payload_dw + l.items[index + 1].payload_dw);
+            if (expected === w) begin
+              source_first.push_back(r);
+              source_second.push_back(l.items[index + 1]);
+              source_piece.push_back(0);
+            end
+          end
+          if (!r.droppable)
+            break;
+          piece++;
+          if (piece == r.pieces) begin
+            index++;
+            if (index >= l.items.size())
+              break;
+            r = l.items[index];
+            piece = r.next_piece;
+          end
+        end
+      end
+    endfunction
+
+    // cycle in which the west pins accepted the beat that holds DW `d` of a record
+    function longint dw_accept(tlp_record r, int d);
+      if (d / 16 < r.beat_cycle.size())
+        return r.beat_cycle[d / 16];
+      return NOT_ACCEPTED;
+    endfunction
+
+    // Acceptance cycle of DW `d` of the TLP on FDI, the latest over its possible sources, or -1 when none is
+    // known (the TLP then fails when it ends). The header of a later piece is the one kept from the first.
+    function longint output_dw_accept(int d);
+      longint latest;
+      longint t;
+      tlp_record r;
+      latest = -1;
+      foreach (source_first[i]) begin
+        r = source_first[i];
+        if (source_second[i] != null && d >= r.total_dw)
+          t = dw_accept(source_second[i], source_second[i].hdr_dw + d - r.total_dw);
+        else if (r.pieces == 1 || d < r.hdr_dw)
+          t = dw_accept(r, d);
+        else
+          t = dw_accept(r, d + piece_offset(r, source_piece[i]));
+        if (t > latest)
+          latest = t;
+      end
+      return latest;
     endfunction
 
     // matching an output TLP against the queue heads
@@ -1073,6 +1175,7 @@ package pfb_model_pkg;
       out_beats = 1;
       in_tlp = 1;
       kind_on_fdi = kind_of_type(w[31:24]);
+      find_sources(w);
       if (!cfg_pending)
         return;
 

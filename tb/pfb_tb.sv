@@ -581,6 +581,50 @@ module pfb_tb;
     start_beats_before = beats;
   endfunction
 
+  // A beat accepted at the west pins in cycle a is written in cycle a + 3 and can be read from cycle a + 4,
+  // and five stages later it is offered on FDI, in cycle a + 9 as a start beat is into an empty bridge. So a
+  // flit may wait for a DW until cycle a + 8. Later beats of a unit that is read right behind its writes come
+  // two cycles sooner, which this leaves as slack.
+  localparam int FLIT_WAIT_LIMIT = 9;
+
+  // cycles inside a flit with fdi_lp_valid low, and how long before each the DW it waited for was accepted
+  int flit_waits;
+  int flit_wait_least;
+  int flit_wait_most;
+
+  // Once a flit has started a beat is offered in every cycle, unless the next one needs a DW of a TLP being
+  // sent that is not yet written in its queue. The beat that follows is the rest of that TLP, up to 16 DW (11
+  // in beat 3), so its last DW was accepted last. At a TLP boundary the beat is filled with NOPs and never waits.
+  function automatic void check_flit_wait();
+    int moved;
+    int last;
+    longint accepted;
+    string fault;
+    fault = "";
+    if (!model.in_tlp) begin
+      fault = $sformatf("flit rule: fdi_lp_valid low before beat %0d of a flit, at a TLP boundary", model.flit_beat);
+    end else begin
+      moved = model.out_dw.size();
+      last = moved + ((model.flit_beat == 3) ? 11 : 16);
+      if (last > model.out_expected_dw)
+        last = model.out_expected_dw;
+      accepted = model.output_dw_accept(last - 1);
+      if (accepted < 0 || accepted == NOT_ACCEPTED || cycle - accepted < FLIT_WAIT_LIMIT) begin
+        flit_waits++;
+        if (accepted >= 0 && accepted != NOT_ACCEPTED) begin
+          if (flit_waits == 1 || cycle - accepted < flit_wait_least)
+            flit_wait_least = int'(cycle - accepted);
+          if (cycle - accepted > flit_wait_most)
+            flit_wait_most = int'(cycle - accepted);
+        end
+        return;
+      end
+      fault = $sformatf("flit rule: fdi_lp_valid low before beat %0d of a flit, inside a %0d-DW TLP at DW %0d, whose DW %0d was accepted %0d cycles before",
+                        model.flit_beat, model.out_expected_dw, moved, last - 1, cycle - accepted);
+    end
+    fail(fault);
+  endfunction
+
   function automatic void check_ports(bit aclk_edge);
     bit closed;
     closed = core_closed();
@@ -651,8 +695,9 @@ module pfb_tb;
       if (fdi_lp_valid && model.flit_beat == 0 && !(valid_before && !trdy_before) &&
           request_history[1] && request_history[2] && request_history[3])
         fail("a flit started while the stall request was high");
-      if (!fdi_lp_valid && fdi_pl_trdy && model.flit_beat != 0 && !model.in_tlp && active_run >= 3 && !fdi_lp_stallack)
-        fail($sformatf("fdi_lp_valid low inside a flit at a TLP boundary (beat %0d)", model.flit_beat));
+      if (!fdi_lp_valid && model.flit_beat != 0 && state_now == STATE_ACTIVE &&
+          !(rst_low_history[0] || rst_low_history[1] || rst_low_history[2] || rst_low_history[3]))
+        check_flit_wait();
     end
     if (fdi_lp_valid && fdi_pl_trdy) begin
       if (state_now != STATE_ACTIVE)
@@ -1115,6 +1160,8 @@ module pfb_tb;
     if (value[3:0] != model.error_bits[3:0] || (model.dropped_count > 0 && !value[4]))
       fail($sformatf("ERROR reads %02h, expected %02h", value[4:0], model.error_bits));
     check_credit_registers("end of run");
+    $display("flit rule: %0d cycles with fdi_lp_valid low inside a flit, each waiting for a DW accepted %0d to %0d cycles before",
+             flit_waits, flit_wait_least, flit_wait_most);
     $display("run %s: %0d TLPs in, %0d out (%0d merged, %0d split pieces), %0d flits, %0d dropped", test_name,
              model.admitted_count, model.out_count, model.merged_count, model.piece_count, model.flit_count,
              model.dropped_count);
@@ -4012,6 +4059,9 @@ module pfb_tb;
     scan_in = 16'h0;
     link_state = STATE_RESET;
     stall_request = 0;
+    flit_waits = 0;
+    flit_wait_least = 0;
+    flit_wait_most = 0;
     trdy_percent = 100;
     trdy_period = 0;
     trdy_low = 0;
