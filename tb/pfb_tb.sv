@@ -167,13 +167,21 @@ module pfb_tb;
   // the far side draws from its own random stream, so stimulus stays the same when it changes
   int unsigned link_random_state;
 
-  function automatic bit link_chance(int percent);
-    if (percent >= 100)
-      return 1;
+  function automatic int unsigned link_random();
     link_random_state ^= link_random_state << 13;
     link_random_state ^= link_random_state >> 17;
     link_random_state ^= link_random_state << 5;
-    return (link_random_state % 100) < percent;
+    return link_random_state;
+  endfunction
+
+  function automatic bit link_chance(int percent);
+    if (percent >= 100)
+      return 1;
+    return (link_random() % 100) < percent;
+  endfunction
+
+  function automatic int link_range(int low, int high);
+    return low + int'(link_random() % (high - low + 1));
   endfunction
 
   // switch core: a start beat goes only to a queue whose tlp_room bit is set in that cycle
@@ -255,7 +263,25 @@ module pfb_tb;
   int trdy_low;
   bit link_leaving;
 
+  // an adapter that raises the stall request 20 to 60 cycles after it last fell, and drops it in the first
+  // cycle in which fdi_lp_stallack is high, the cycle after the edge at which the acknowledge rose
+  bit stall_cycling;
+  bit stall_raised;
+  int stall_countdown;
+
   always @(negedge clk) begin
+    if (stall_raised && fdi_lp_stallack) begin
+      stall_request = 0;
+      stall_raised = 0;
+      stall_countdown = link_range(20, 60);
+    end else if (stall_cycling && !stall_raised && !stall_request) begin
+      if (stall_countdown > 0) begin
+        stall_countdown--;
+      end else begin
+        stall_request = 1;
+        stall_raised = 1;
+      end
+    end
     fdi_pl_state_sts = link_state;
     fdi_pl_stallreq = stall_request;
     if (trdy_period > 0)
@@ -592,6 +618,11 @@ module pfb_tb;
   int flit_wait_least;
   int flit_wait_most;
 
+  // a case that counts the faults of the flit rule instead of stopping at the first
+  bit flit_faults_counted;
+  int flit_faults;
+  string flit_fault_first;
+
   // Once a flit has started a beat is offered in every cycle, unless the next one needs a DW of a TLP being
   // sent that is not yet written in its queue. The beat that follows is the rest of that TLP, up to 16 DW (11
   // in beat 3), so its last DW was accepted last. At a TLP boundary the beat is filled with NOPs and never waits.
@@ -622,7 +653,11 @@ module pfb_tb;
       fault = $sformatf("flit rule: fdi_lp_valid low before beat %0d of a flit, inside a %0d-DW TLP at DW %0d, whose DW %0d was accepted %0d cycles before",
                         model.flit_beat, model.out_expected_dw, moved, last - 1, cycle - accepted);
     end
-    fail(fault);
+    if (!flit_faults_counted)
+      fail(fault);
+    if (flit_faults == 0)
+      flit_fault_first = $sformatf("%s (cycle %0d, case %s)", fault, cycle, current_case);
+    flit_faults++;
   endfunction
 
   function automatic void check_ports(bit aclk_edge);
@@ -2412,6 +2447,7 @@ module pfb_tb;
 
     split_bubbles();
     unit_gaps();
+    stalls_in_long_completions();
     finish_run();
   endtask
 
@@ -2549,6 +2585,97 @@ module pfb_tb;
     end
     if (misses != "")
       fail({"split_bubbles: ", misses});
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
+  // six CplD of 1,024 DW back to back into CPL VC0, whose pieces are read from data written long before
+  task automatic long_completions(int hdr_dw, int la);
+    for (int i = 0; i < 6; i++)
+      void'(send(tlps.completion(0, 0, 4096 - (la & 3), la, 16'h0200, 16'h0100, 'h80 + i, 1, 0, 0, hdr_dw)));
+    wait_idle(8000);
+  endtask
+
+  task automatic stall_cycling_stop();
+    int n;
+    stall_cycling = 0;
+    for (n = 0; stall_raised || stall_request || view.stallack; n++) begin
+      if (n > 400)
+        fail("stall request not acknowledged");
+      cycles(1);
+    end
+  endtask
+
+  task automatic flit_faults_start();
+    flit_faults_counted = 1;
+    flit_faults = 0;
+    stall_rises_boundary = 0;
+    stall_rises_between = 0;
+    stall_rises_inside = 0;
+  endtask
+
+  // the faults of the flit rule since flit_faults_start, as one failure
+  function automatic void flit_faults_end(string what, int cases_hit, int cases);
+    flit_faults_counted = 0;
+    if (stall_rises_boundary + stall_rises_between + stall_rises_inside > 0)
+      $display("%s: %0d stall requests at the last beat of a flit, %0d with no flit in progress, %0d inside a flit",
+               what, stall_rises_boundary, stall_rises_between, stall_rises_inside);
+    if (flit_faults > 0)
+      fail($sformatf("%s: fdi_lp_valid low in %0d cycles inside flits, in %0d of %0d cases; first: %s", what,
+                     flit_faults, cases_hit, cases, flit_fault_first));
+  endfunction
+
+  // The adapter raises the stall request every 20 to 60 cycles while six long completions leave, at CTRL 0x1
+  // with every credit infinite. After each stall the flit in progress and the next must go on without a gap.
+  task automatic stalls_in_long_completions();
+    case_name("stall requests during six 4-KB completions at CTRL 0x1");
+    set_limits(0, 0, 0, 0, 0);
+    set_limits(1, 0, 0, 0, 0);
+    link_reload();
+    write_config(256, 64, 0, 8'hF0);
+    flit_faults_start();
+    stall_cycling = 1;
+    long_completions(4, 0);
+    stall_cycling_stop();
+    flit_faults_end(current_case, (flit_faults > 0) ? 1 : 0, 1);
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
+  // the same for random MPS, RCB, header length and Lower Address, under stall requests or with
+  // fdi_pl_trdy low in about 15% of the cycles
+  task automatic long_completion_cases(string name, int count, bit stalls);
+    int mps_list[3];
+    int mps;
+    int rcb;
+    int hdr_dw;
+    int la;
+    int faults_before;
+    int hit;
+    mps_list = '{128, 256, 512};
+    set_limits(0, 0, 0, 0, 0);
+    set_limits(1, 0, 0, 0, 0);
+    link_reload();
+    flit_faults_start();
+    hit = 0;
+    for (int i = 0; i < count; i++) begin
+      mps = mps_list[tlps.range(0, 2)];
+      rcb = (tlps.range(0, 1) == 1) ? 128 : 64;
+      hdr_dw = tlps.range(3, 8);
+      la = tlps.range(0, 127);
+      case_name($sformatf("%s, CTRL 0x%0h, %0d-DW headers, LA 0x%02h", name, ctrl_value(mps, rcb, 0), hdr_dw, la));
+      write_config(mps, rcb, 0, 8'hF0);
+      faults_before = flit_faults;
+      if (stalls)
+        stall_cycling = 1;
+      else
+        trdy_percent = 85;
+      long_completions(hdr_dw, la);
+      if (stalls)
+        stall_cycling_stop();
+      trdy_percent = 100;
+      if (flit_faults > faults_before)
+        hit++;
+    end
+    flit_faults_end(name, hit, count);
     write_config(128, 64, 0, 8'hF0);
   endtask
 
@@ -2919,6 +3046,7 @@ module pfb_tb;
     cycles(10);
     link_up();
     wait_job(id, 300, "TLP after the link came back");
+    long_completion_cases("stall requests during long completions", 24, 1);
     finish_run();
   endtask
 
@@ -4014,6 +4142,7 @@ module pfb_tb;
     trdy_percent = 100;
     gap_percent = 0;
     credit_percent = 100;
+    long_completion_cases("fdi_pl_trdy low during long completions", 12, 0);
     finish_run();
   endtask
 
@@ -4021,6 +4150,7 @@ module pfb_tb;
     case (name)
       "workload": return 9000;
       "latency": return 4000;
+      "completions", "fdi_link": return 40000;
       default: return 30000;
     endcase
   endfunction
@@ -4059,6 +4189,10 @@ module pfb_tb;
     scan_in = 16'h0;
     link_state = STATE_RESET;
     stall_request = 0;
+    stall_cycling = 0;
+    stall_raised = 0;
+    stall_countdown = 0;
+    flit_faults_counted = 0;
     flit_waits = 0;
     flit_wait_least = 0;
     flit_wait_most = 0;
