@@ -156,6 +156,7 @@ package pfb_model_pkg;
     longint job_out_cycle[int];
     longint job_last_cycle[int];
     int job_out_dw[int];
+    bit job_merged[int];
     bit measure_job[int];
     bit contiguous_job[int];
     bit record_vcs;
@@ -690,17 +691,7 @@ package pfb_model_pkg;
         o.push_back(r.dw[r.hdr_dw + offset + i]);
     endfunction
 
-    // C2 with its header within one queue beat, and C1 with its header within one or ending on a beat boundary,
-    // so that no read cycle inside the merged TLP carries less than a beat
-    function bit merge_beat_fit(tlp_record c1, tlp_record c2);
-      int c1_dw;
-      c1_dw = c1.hdr_dw + c1.payload_dw;
-      if (c2.hdr_dw + c2.payload_dw > 16)
-        return 0;
-      return c1_dw <= 16 || c1_dw % 16 == 0;
-    endfunction
-
-    function bit can_merge(tlp_record c1, tlp_record c2, bit beat_fit = 1);
+    function bit can_merge(tlp_record c1, tlp_record c2);
       int l1;
       int l2;
       int la1;
@@ -729,31 +720,7 @@ package pfb_model_pkg;
         return 0;
       if (l1 + l2 > c1.cfg.mps / 4 || c1.hdr_dw + l1 + l2 > 59)
         return 0;
-      if (beat_fit && !merge_beat_fit(c1, c2))
-        return 0;
       return 1;
-    endfunction
-
-    // a head pair that meets every merge condition but the beat fit, sent merged
-    function string unfit_merge(ref dword_t o[$]);
-      record_list l;
-      tlp_record c1;
-      tlp_record c2;
-      dword_t expected[$];
-      for (int q = 0; q < 6; q++) begin
-        l = pending[q];
-        if (l.items.size() < 2)
-          continue;
-        c1 = l.items[0];
-        c2 = l.items[1];
-        if (c1.next_piece != 0 || !can_merge(c1, c2, 0) || merge_beat_fit(c1, c2))
-          continue;
-        build_merged(c1, c2, expected);
-        if (same_dw(expected, o))
-          return $sformatf(": jobs %0d and %0d merged, but with their headers C1 has %0d DW and C2 %0d DW (C2 must fit one queue beat, C1 fit one or end on a beat boundary)",
-                           c1.job, c2.job, c1.hdr_dw + c1.payload_dw, c2.hdr_dw + c2.payload_dw);
-      end
-      return "";
     endfunction
 
     function void build_merged(tlp_record c1, tlp_record c2, ref dword_t o[$]);
@@ -995,7 +962,7 @@ package pfb_model_pkg;
           found = q;
       end
       if (found < 0) begin
-        $display("BENCH FAIL TLP on FDI at cycle %0d matches no queue head%s", first_cycle, unfit_merge(o));
+        $display("BENCH FAIL TLP on FDI at cycle %0d matches no queue head", first_cycle);
         report_heads(o);
         $finish;
         return;
@@ -1085,8 +1052,10 @@ package pfb_model_pkg;
       out_count_queue[found]++;
       if (record_vcs)
         vc_sequence.push_back(vc);
-      if (merged)
+      if (merged) begin
         merged_count++;
+        job_merged[r.job] = 1;
+      end
       if (r.pieces > 1)
         piece_count++;
       if (measure_job.exists(r.job) && r.next_piece <= 1) begin

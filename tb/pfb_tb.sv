@@ -2159,43 +2159,53 @@ module pfb_tb;
     endcase
   endfunction
 
-  // two contiguous completions of one read, C1 at Lower Address 0, returning the job of C1
-  function automatic int send_pair(int vc, int tag, int hdr1, int length1, int hdr2, int length2);
+  // two contiguous completions of one read, C1 at Lower Address `la`, returning the job of C1
+  function automatic int send_pair(int vc, int tag, int hdr1, int length1, int hdr2, int length2, int la);
     int tc;
     int id;
     tc = tlps.tc_of(vc, tag);
-    id = send(tlps.completion(tc, length1, 4 * (length1 + length2), 0, 16'h0200, 16'h0100, tag, 1, 0, 0, hdr1));
-    void'(send(tlps.completion(tc, length2, 4 * length2, (4 * length1) % 128, 16'h0200, 16'h0100, tag, 1, 0, 0,
+    id = send(tlps.completion(tc, length1, 4 * (length1 + length2), la, 16'h0200, 16'h0100, tag, 1, 0, 0, hdr1));
+    void'(send(tlps.completion(tc, length2, 4 * length2, (la + 4 * length1) % 128, 16'h0200, 16'h0100, tag, 1, 0, 0,
                                hdr2)));
     return id;
   endfunction
 
   // pairs queued behind held CPLH credits, six at a time over both VCs, so that each C2 finds its C1 still
-  // queued and ungranted. A shape is the header and Length of C1, those of C2, and whether the pair merges.
-  task automatic merge_rounds(ref int shapes[$][5], input int tag_base, string name);
-    int merges_before;
-    int merges_expected;
+  // queued and ungranted. A shape is the header and Length of C1, those of C2, whether the pair merges, and
+  // the Lower Address of C1.
+  task automatic merge_rounds(ref int shapes[$][6], input int tag_base, string name);
+    int first_jobs[$];
+    string misses;
+    int missed;
+    misses = "";
+    missed = 0;
     for (int first = 0; first < shapes.size(); first += 6) begin
       block_class(0, KIND_CPL);
       block_class(1, KIND_CPL);
-      merges_before = model.merged_count;
-      merges_expected = 0;
+      first_jobs.delete();
       for (int p = first; p < first + 6 && p < shapes.size(); p++) begin
+        first_jobs.push_back(send_pair(p % 2, (tag_base + p) % 256, shapes[p][0], shapes[p][1], shapes[p][2],
+                                       shapes[p][3], shapes[p][5]));
         if (model.contiguous_case != "")
-          model.contiguous_job[send_pair(p % 2, (tag_base + p) % 256, shapes[p][0], shapes[p][1], shapes[p][2],
-                                         shapes[p][3])] = 1;
-        else
-          void'(send_pair(p % 2, (tag_base + p) % 256, shapes[p][0], shapes[p][1], shapes[p][2], shapes[p][3]));
-        merges_expected += shapes[p][4];
+          model.contiguous_job[first_jobs[p - first]] = 1;
       end
       cycles(60);
       release_class(0, KIND_CPL);
       release_class(1, KIND_CPL);
       wait_idle();
-      if (model.merged_count - merges_before != merges_expected)
-        fail($sformatf("%s: %0d merges of the pairs from %0d, expected %0d", name, model.merged_count - merges_before,
-                       first, merges_expected));
+      foreach (first_jobs[i]) begin
+        if (model.job_merged.exists(first_jobs[i]) == (shapes[first + i][4] != 0))
+          continue;
+        missed++;
+        if (missed <= 4)
+          add_miss(misses, $sformatf("%0d + %0d DW behind %0d- and %0d-DW headers at LA 0x%02h %s", shapes[first + i][1],
+                                     shapes[first + i][3], shapes[first + i][0], shapes[first + i][2],
+                                     shapes[first + i][5], (shapes[first + i][4] != 0) ? "left unmerged" : "merged"));
+      end
     end
+    if (missed > 0)
+      fail($sformatf("%s: %0d of %0d pairs left against the merge rule: %s%s", name, missed, shapes.size(), misses,
+                     (missed > 4) ? "; ..." : ""));
   endtask
 
   // completion split and merge
@@ -2213,7 +2223,6 @@ module pfb_tb;
     int merges_before;
     int merges_expected;
     int limits[8];
-    int fit_shapes[$][5];
     mps_list = '{128, 256, 512};
     rcb_list = '{64, 128};
     start_link(128, 64, 0, 8'hF0);
@@ -2258,7 +2267,7 @@ module pfb_tb;
 
     case_name("pairs that must not merge");
     for (int i = 0; i < 6; i++) begin
-      // 33 DW at MPS 128, with C1 ending on a queue beat boundary
+      // 33 DW at MPS 128
       if (i == 3) begin
         void'(send(tlps.completion(0, 29, 132, 0, 16'h0200, 16'h0100, 'h30)));
         void'(send(tlps.completion(0, 4, 16, 116, 16'h0200, 16'h0100, 'h30)));
@@ -2309,8 +2318,8 @@ module pfb_tb;
                        merges_expected));
     end
 
-    // the pair fits while hdr_dw(C1) + L1 + L2 is at most 59: C1 ends on the third queue beat boundary
-    // with a 3-DW or 4-DW header, and C2 of 11 or 12 DW brings the pair to 59 or 60 DW
+    // the pair fits while hdr_dw(C1) + L1 + L2 is at most 59: C1 of 45 DW behind a 3-DW header or 44 DW
+    // behind a 4-DW header, and C2 of 11 or 12 DW, bring the pair to 59 or 60 DW
     case_name("merge fit at MPS 256");
     write_config(256, 64, 1, 8'h0F);
     block_class(0, KIND_CPL);
@@ -2330,17 +2339,6 @@ module pfb_tb;
     if (model.merged_count - merges_before != 2)
       fail($sformatf("%0d merges at the 59-DW fit, expected 2", model.merged_count - merges_before));
 
-    // pairs that meet every other merge condition at MPS 512, with C1 and C2 (header included) at and
-    // just past the beat fit: C1 of 16, 32 or 48 DW and C2 of 16 DW merge, C1 of 17, 31 or 33 DW or C2
-    // of 17 DW leave with their own headers
-    case_name("merge beat fit");
-    write_config(512, 64, 1, 8'h0F);
-    fit_shapes = '{'{3, 13, 3, 4, 1}, '{8, 8, 3, 4, 1}, '{3, 29, 3, 4, 1}, '{6, 26, 5, 11, 1}, '{3, 4, 3, 13, 1},
-                   '{4, 4, 8, 8, 1}, '{3, 45, 3, 11, 1}, '{3, 14, 3, 4, 0}, '{8, 9, 3, 4, 0}, '{3, 28, 3, 4, 0},
-                   '{3, 30, 3, 4, 0}, '{3, 4, 3, 14, 0}, '{3, 4, 8, 9, 0}, '{3, 13, 3, 14, 0}, '{3, 28, 3, 28, 0},
-                   '{5, 44, 3, 4, 0}};
-    merge_rounds(fit_shapes, 'h60, "merge beat fit");
-
     // a data pool of RP plus one full piece: every full piece, unsplit completion of MPS and merged pair
     // at MPS 128 is eligible only with every credit home, where its need plus RP equals the pool, and
     // returns of one credit walk the pool through every value below that
@@ -2354,7 +2352,7 @@ module pfb_tb;
       link_reload();
       merges_before = model.merged_count;
       for (int vc = 0; vc < 2; vc++) begin
-        // a pair of 32 DW at MPS 128 and 56 DW above, C1 ending on a queue beat boundary
+        // a pair of 32 DW at MPS 128 and 56 DW above
         length = (mps == 128) ? 29 : 45;
         total = (mps == 128) ? 32 : 56;
         void'(send(tlps.completion(tlps.tc_of(vc, m), 3 * mps / 4, 3 * mps, 0, 16'h0200, 16'h0100, 'hD0 + vc)));
@@ -2447,6 +2445,8 @@ module pfb_tb;
 
     split_bubbles();
     unit_gaps();
+    merge_shapes();
+    merge_two_halves();
     stalls_in_long_completions();
     finish_run();
   endtask
@@ -2588,6 +2588,57 @@ module pfb_tb;
     write_config(128, 64, 0, 8'hF0);
   endtask
 
+  // Pairs at MPS 512 with C1 and C2 (header included) inside one queue beat, ending on a beat boundary or
+  // spanning beats, with headers of 3 to 8 DW, and the two halves of 128-byte reads at RCB 64 (16 + 16,
+  // 16 + 8, 8 + 16 and 24 + 8 DW) at Lower Address 0, 32, 64 and 96. Every one merges.
+  task automatic merge_shapes();
+    int shapes[$][6];
+    case_name("merge shapes at MPS 512");
+    set_limits(0, 8, 8, 16, 256);
+    set_limits(1, 8, 8, 16, 256);
+    link_reload();
+    write_config(512, 64, 1, 8'h0F);
+    shapes = '{'{3, 13, 3, 4, 1, 0}, '{8, 8, 3, 4, 1, 0}, '{3, 29, 3, 4, 1, 0}, '{6, 26, 5, 11, 1, 0},
+               '{3, 4, 3, 13, 1, 0}, '{4, 4, 8, 8, 1, 0}, '{3, 45, 3, 11, 1, 0}, '{3, 14, 3, 4, 1, 0},
+               '{8, 9, 3, 4, 1, 0}, '{3, 28, 3, 4, 1, 0}, '{3, 30, 3, 4, 1, 0}, '{3, 4, 3, 14, 1, 0},
+               '{3, 4, 8, 9, 1, 0}, '{3, 13, 3, 14, 1, 0}, '{3, 28, 3, 28, 1, 0}, '{5, 44, 3, 4, 1, 0}};
+    for (int la = 0; la < 128; la += 32) begin
+      shapes.push_back('{3, 16, 3, 16, 1, la});
+      shapes.push_back('{3, 16, 3, 8, 1, la});
+      shapes.push_back('{3, 8, 3, 16, 1, la});
+      shapes.push_back('{3, 24, 3, 8, 1, la});
+    end
+    merge_rounds(shapes, 'h60, "merge shapes at MPS 512");
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
+  // A Cpl takes the only CPLH credit of VC0, then two CplD of 16 DW that complete one 128-byte read queue
+  // behind it until one credit returns. They must leave as one CplD of 32 DW with the header of the first.
+  task automatic merge_two_halves();
+    int id;
+    int merges_before;
+    int out_before;
+    case_name("two 64-byte completions of one read");
+    set_limits(0, 0, 0, 1, 0);
+    set_limits(1, 0, 0, 0, 0);
+    link_reload();
+    write_config(512, 64, 1, 8'hF0);
+    hold_credit(0, CRD_CPLH, 1);
+    id = send(tlps.completion(0, 1, 4, 0, 16'h0200, 16'h0100, 'h70, 0));
+    wait_job(id, 300, "two 64-byte completions of one read: Cpl");
+    merges_before = model.merged_count;
+    out_before = model.out_count;
+    id = send_pair(0, 'h71, 3, 16, 3, 16, 0);
+    cycles(60);
+    expect_not_sent(id, "two 64-byte completions of one read: CplD sent without a CPLH credit");
+    hold_credit(0, CRD_CPLH, 0);
+    wait_idle();
+    if (model.out_count - out_before != 1 || model.merged_count - merges_before != 1)
+      fail($sformatf("two 64-byte completions of one read: %0d TLPs left FDI (%0d merged), expected one CplD of 32 DW with the first header",
+                     model.out_count - out_before, model.merged_count - merges_before));
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
   // six CplD of 1,024 DW back to back into CPL VC0, whose pieces are read from data written long before
   task automatic long_completions(int hdr_dw, int la);
     for (int i = 0; i < 6; i++)
@@ -2680,15 +2731,15 @@ module pfb_tb;
   endtask
 
   // merged pairs and NP writes queued behind held header credits, so that each is read from data written
-  // long before: no beat may be missing inside any of them. The pairs take every shape that merges at MPS
-  // 512, with headers of 3 to 8 DW on either side. With its header C1 has one payload DW, a full queue beat,
-  // 32 or 48 DW, and C2 one payload DW or a full beat (11 DW of payload behind 48).
+  // long before: no beat may be missing inside any of them. The pairs are at MPS 512, with headers of 3 to 8
+  // DW on either side. With its header C1 has one payload DW, a full queue beat, 32 or 48 DW, and C2 one
+  // payload DW or a full beat (11 DW of payload behind 48).
   task automatic unit_gaps();
     int id;
     int hdr2;
     int ends[4];
     int length2;
-    int shapes[$][5];
+    int shapes[$][6];
     case_name("unit_gaps");
     set_limits(0, 8, 8, 4, 0);
     set_limits(1, 8, 8, 4, 0);
@@ -2713,7 +2764,7 @@ module pfb_tb;
             length2 = full ? 16 - hdr2 : 1;
             if (ends[e] + length2 > 59)
               length2 = 59 - ends[e];
-            shapes.push_back('{hdr1, ends[e] - hdr1, hdr2, length2, 1});
+            shapes.push_back('{hdr1, ends[e] - hdr1, hdr2, length2, 1, 0});
           end
         end
       end
