@@ -167,13 +167,21 @@ module pfb_tb;
   // the far side draws from its own random stream, so stimulus stays the same when it changes
   int unsigned link_random_state;
 
-  function automatic bit link_chance(int percent);
-    if (percent >= 100)
-      return 1;
+  function automatic int unsigned link_random();
     link_random_state ^= link_random_state << 13;
     link_random_state ^= link_random_state >> 17;
     link_random_state ^= link_random_state << 5;
-    return (link_random_state % 100) < percent;
+    return link_random_state;
+  endfunction
+
+  function automatic bit link_chance(int percent);
+    if (percent >= 100)
+      return 1;
+    return (link_random() % 100) < percent;
+  endfunction
+
+  function automatic int link_range(int low, int high);
+    return low + int'(link_random() % (high - low + 1));
   endfunction
 
   // switch core: a start beat goes only to a queue whose tlp_room bit is set in that cycle
@@ -255,7 +263,25 @@ module pfb_tb;
   int trdy_low;
   bit link_leaving;
 
+  // an adapter that raises the stall request 20 to 60 cycles after it last fell, and drops it in the first
+  // cycle in which fdi_lp_stallack is high, the cycle after the edge at which the acknowledge rose
+  bit stall_cycling;
+  bit stall_raised;
+  int stall_countdown;
+
   always @(negedge clk) begin
+    if (stall_raised && fdi_lp_stallack) begin
+      stall_request = 0;
+      stall_raised = 0;
+      stall_countdown = link_range(20, 60);
+    end else if (stall_cycling && !stall_raised && !stall_request) begin
+      if (stall_countdown > 0) begin
+        stall_countdown--;
+      end else begin
+        stall_request = 1;
+        stall_raised = 1;
+      end
+    end
     fdi_pl_state_sts = link_state;
     fdi_pl_stallreq = stall_request;
     if (trdy_period > 0)
@@ -581,6 +607,59 @@ module pfb_tb;
     start_beats_before = beats;
   endfunction
 
+  // A beat accepted at the west pins in cycle a is written in cycle a + 3 and can be read from cycle a + 4,
+  // and five stages later it is offered on FDI, in cycle a + 9 as a start beat is into an empty bridge. So a
+  // flit may wait for a DW until cycle a + 8. Later beats of a unit that is read right behind its writes come
+  // two cycles sooner, which this leaves as slack.
+  localparam int FLIT_WAIT_LIMIT = 9;
+
+  // cycles inside a flit with fdi_lp_valid low, and how long before each the DW it waited for was accepted
+  int flit_waits;
+  int flit_wait_least;
+  int flit_wait_most;
+
+  // a case that counts the faults of the flit rule instead of stopping at the first
+  bit flit_faults_counted;
+  int flit_faults;
+  string flit_fault_first;
+
+  // Once a flit has started a beat is offered in every cycle, unless the next one needs a DW of a TLP being
+  // sent that is not yet written in its queue. The beat that follows is the rest of that TLP, up to 16 DW (11
+  // in beat 3), so its last DW was accepted last. At a TLP boundary the beat is filled with NOPs and never waits.
+  function automatic void check_flit_wait();
+    int moved;
+    int last;
+    longint accepted;
+    string fault;
+    fault = "";
+    if (!model.in_tlp) begin
+      fault = $sformatf("flit rule: fdi_lp_valid low before beat %0d of a flit, at a TLP boundary", model.flit_beat);
+    end else begin
+      moved = model.out_dw.size();
+      last = moved + ((model.flit_beat == 3) ? 11 : 16);
+      if (last > model.out_expected_dw)
+        last = model.out_expected_dw;
+      accepted = model.output_dw_accept(last - 1);
+      if (accepted < 0 || accepted == NOT_ACCEPTED || cycle - accepted < FLIT_WAIT_LIMIT) begin
+        flit_waits++;
+        if (accepted >= 0 && accepted != NOT_ACCEPTED) begin
+          if (flit_waits == 1 || cycle - accepted < flit_wait_least)
+            flit_wait_least = int'(cycle - accepted);
+          if (cycle - accepted > flit_wait_most)
+            flit_wait_most = int'(cycle - accepted);
+        end
+        return;
+      end
+      fault = $sformatf("flit rule: fdi_lp_valid low before beat %0d of a flit, inside a %0d-DW TLP at DW %0d, whose DW %0d was accepted %0d cycles before",
+                        model.flit_beat, model.out_expected_dw, moved, last - 1, cycle - accepted);
+    end
+    if (!flit_faults_counted)
+      fail(fault);
+    if (flit_faults == 0)
+      flit_fault_first = $sformatf("%s (cycle %0d, case %s)", fault, cycle, current_case);
+    flit_faults++;
+  endfunction
+
   function automatic void check_ports(bit aclk_edge);
     bit closed;
     closed = core_closed();
@@ -651,8 +730,9 @@ module pfb_tb;
       if (fdi_lp_valid && model.flit_beat == 0 && !(valid_before && !trdy_before) &&
           request_history[1] && request_history[2] && request_history[3])
         fail("a flit started while the stall request was high");
-      if (!fdi_lp_valid && fdi_pl_trdy && model.flit_beat != 0 && !model.in_tlp && active_run >= 3 && !fdi_lp_stallack)
-        fail($sformatf("fdi_lp_valid low inside a flit at a TLP boundary (beat %0d)", model.flit_beat));
+      if (!fdi_lp_valid && model.flit_beat != 0 && state_now == STATE_ACTIVE &&
+          !(rst_low_history[0] || rst_low_history[1] || rst_low_history[2] || rst_low_history[3]))
+        check_flit_wait();
     end
     if (fdi_lp_valid && fdi_pl_trdy) begin
       if (state_now != STATE_ACTIVE)
@@ -1115,6 +1195,8 @@ module pfb_tb;
     if (value[3:0] != model.error_bits[3:0] || (model.dropped_count > 0 && !value[4]))
       fail($sformatf("ERROR reads %02h, expected %02h", value[4:0], model.error_bits));
     check_credit_registers("end of run");
+    $display("flit rule: %0d cycles with fdi_lp_valid low inside a flit, each waiting for a DW accepted %0d to %0d cycles before",
+             flit_waits, flit_wait_least, flit_wait_most);
     $display("run %s: %0d TLPs in, %0d out (%0d merged, %0d split pieces), %0d flits, %0d dropped", test_name,
              model.admitted_count, model.out_count, model.merged_count, model.piece_count, model.flit_count,
              model.dropped_count);
@@ -2077,43 +2159,53 @@ module pfb_tb;
     endcase
   endfunction
 
-  // two contiguous completions of one read, C1 at Lower Address 0, returning the job of C1
-  function automatic int send_pair(int vc, int tag, int hdr1, int length1, int hdr2, int length2);
+  // two contiguous completions of one read, C1 at Lower Address `la`, returning the job of C1
+  function automatic int send_pair(int vc, int tag, int hdr1, int length1, int hdr2, int length2, int la);
     int tc;
     int id;
     tc = tlps.tc_of(vc, tag);
-    id = send(tlps.completion(tc, length1, 4 * (length1 + length2), 0, 16'h0200, 16'h0100, tag, 1, 0, 0, hdr1));
-    void'(send(tlps.completion(tc, length2, 4 * length2, (4 * length1) % 128, 16'h0200, 16'h0100, tag, 1, 0, 0,
+    id = send(tlps.completion(tc, length1, 4 * (length1 + length2), la, 16'h0200, 16'h0100, tag, 1, 0, 0, hdr1));
+    void'(send(tlps.completion(tc, length2, 4 * length2, (la + 4 * length1) % 128, 16'h0200, 16'h0100, tag, 1, 0, 0,
                                hdr2)));
     return id;
   endfunction
 
   // pairs queued behind held CPLH credits, six at a time over both VCs, so that each C2 finds its C1 still
-  // queued and ungranted. A shape is the header and Length of C1, those of C2, and whether the pair merges.
-  task automatic merge_rounds(ref int shapes[$][5], input int tag_base, string name);
-    int merges_before;
-    int merges_expected;
+  // queued and ungranted. A shape is the header and Length of C1, those of C2, whether the pair merges, and
+  // the Lower Address of C1.
+  task automatic merge_rounds(ref int shapes[$][6], input int tag_base, string name);
+    int first_jobs[$];
+    string misses;
+    int missed;
+    misses = "";
+    missed = 0;
     for (int first = 0; first < shapes.size(); first += 6) begin
       block_class(0, KIND_CPL);
       block_class(1, KIND_CPL);
-      merges_before = model.merged_count;
-      merges_expected = 0;
+      first_jobs.delete();
       for (int p = first; p < first + 6 && p < shapes.size(); p++) begin
+        first_jobs.push_back(send_pair(p % 2, (tag_base + p) % 256, shapes[p][0], shapes[p][1], shapes[p][2],
+                                       shapes[p][3], shapes[p][5]));
         if (model.contiguous_case != "")
-          model.contiguous_job[send_pair(p % 2, (tag_base + p) % 256, shapes[p][0], shapes[p][1], shapes[p][2],
-                                         shapes[p][3])] = 1;
-        else
-          void'(send_pair(p % 2, (tag_base + p) % 256, shapes[p][0], shapes[p][1], shapes[p][2], shapes[p][3]));
-        merges_expected += shapes[p][4];
+          model.contiguous_job[first_jobs[p - first]] = 1;
       end
       cycles(60);
       release_class(0, KIND_CPL);
       release_class(1, KIND_CPL);
       wait_idle();
-      if (model.merged_count - merges_before != merges_expected)
-        fail($sformatf("%s: %0d merges of the pairs from %0d, expected %0d", name, model.merged_count - merges_before,
-                       first, merges_expected));
+      foreach (first_jobs[i]) begin
+        if (model.job_merged.exists(first_jobs[i]) == (shapes[first + i][4] != 0))
+          continue;
+        missed++;
+        if (missed <= 4)
+          add_miss(misses, $sformatf("%0d + %0d DW behind %0d- and %0d-DW headers at LA 0x%02h %s", shapes[first + i][1],
+                                     shapes[first + i][3], shapes[first + i][0], shapes[first + i][2],
+                                     shapes[first + i][5], (shapes[first + i][4] != 0) ? "left unmerged" : "merged"));
+      end
     end
+    if (missed > 0)
+      fail($sformatf("%s: %0d of %0d pairs left against the merge rule: %s%s", name, missed, shapes.size(), misses,
+                     (missed > 4) ? "; ..." : ""));
   endtask
 
   // completion split and merge
@@ -2131,7 +2223,6 @@ module pfb_tb;
     int merges_before;
     int merges_expected;
     int limits[8];
-    int fit_shapes[$][5];
     mps_list = '{128, 256, 512};
     rcb_list = '{64, 128};
     start_link(128, 64, 0, 8'hF0);
@@ -2176,7 +2267,7 @@ module pfb_tb;
 
     case_name("pairs that must not merge");
     for (int i = 0; i < 6; i++) begin
-      // 33 DW at MPS 128, with C1 ending on a queue beat boundary
+      // 33 DW at MPS 128
       if (i == 3) begin
         void'(send(tlps.completion(0, 29, 132, 0, 16'h0200, 16'h0100, 'h30)));
         void'(send(tlps.completion(0, 4, 16, 116, 16'h0200, 16'h0100, 'h30)));
@@ -2227,8 +2318,8 @@ module pfb_tb;
                        merges_expected));
     end
 
-    // the pair fits while hdr_dw(C1) + L1 + L2 is at most 59: C1 ends on the third queue beat boundary
-    // with a 3-DW or 4-DW header, and C2 of 11 or 12 DW brings the pair to 59 or 60 DW
+    // the pair fits while hdr_dw(C1) + L1 + L2 is at most 59: C1 of 45 DW behind a 3-DW header or 44 DW
+    // behind a 4-DW header, and C2 of 11 or 12 DW, bring the pair to 59 or 60 DW
     case_name("merge fit at MPS 256");
     write_config(256, 64, 1, 8'h0F);
     block_class(0, KIND_CPL);
@@ -2248,17 +2339,6 @@ module pfb_tb;
     if (model.merged_count - merges_before != 2)
       fail($sformatf("%0d merges at the 59-DW fit, expected 2", model.merged_count - merges_before));
 
-    // pairs that meet every merge condition at MPS 512, with C1 and C2 (header included) ending on a queue
-    // beat boundary, inside a queue beat or one DW past it: every one merges, wherever the pair falls in
-    // the queue beats
-    case_name("merge across queue beats");
-    write_config(512, 64, 1, 8'h0F);
-    fit_shapes = '{'{3, 13, 3, 4, 1}, '{8, 8, 3, 4, 1}, '{3, 29, 3, 4, 1}, '{6, 26, 5, 11, 1}, '{3, 4, 3, 13, 1},
-                   '{4, 4, 8, 8, 1}, '{3, 45, 3, 11, 1}, '{3, 14, 3, 4, 1}, '{8, 9, 3, 4, 1}, '{3, 28, 3, 4, 1},
-                   '{3, 30, 3, 4, 1}, '{3, 4, 3, 14, 1}, '{3, 4, 8, 9, 1}, '{3, 13, 3, 14, 1}, '{3, 28, 3, 28, 1},
-                   '{5, 44, 3, 4, 1}};
-    merge_rounds(fit_shapes, 'h60, "merge across queue beats");
-
     // a data pool of RP plus one full piece: every full piece, unsplit completion of MPS and merged pair
     // at MPS 128 is eligible only with every credit home, where its need plus RP equals the pool, and
     // returns of one credit walk the pool through every value below that
@@ -2272,7 +2352,7 @@ module pfb_tb;
       link_reload();
       merges_before = model.merged_count;
       for (int vc = 0; vc < 2; vc++) begin
-        // a pair of 32 DW at MPS 128 and 56 DW above, C1 ending on a queue beat boundary
+        // a pair of 32 DW at MPS 128 and 56 DW above
         length = (mps == 128) ? 29 : 45;
         total = (mps == 128) ? 32 : 56;
         void'(send(tlps.completion(tlps.tc_of(vc, m), 3 * mps / 4, 3 * mps, 0, 16'h0200, 16'h0100, 'hD0 + vc)));
@@ -2365,6 +2445,9 @@ module pfb_tb;
 
     split_bubbles();
     unit_gaps();
+    merge_shapes();
+    merge_two_halves();
+    stalls_in_long_completions();
     finish_run();
   endtask
 
@@ -2505,16 +2588,158 @@ module pfb_tb;
     write_config(128, 64, 0, 8'hF0);
   endtask
 
+  // Pairs at MPS 512 with C1 and C2 (header included) inside one queue beat, ending on a beat boundary or
+  // spanning beats, with headers of 3 to 8 DW, and the two halves of 128-byte reads at RCB 64 (16 + 16,
+  // 16 + 8, 8 + 16 and 24 + 8 DW) at Lower Address 0, 32, 64 and 96. Every one merges.
+  task automatic merge_shapes();
+    int shapes[$][6];
+    case_name("merge shapes at MPS 512");
+    set_limits(0, 8, 8, 16, 256);
+    set_limits(1, 8, 8, 16, 256);
+    link_reload();
+    write_config(512, 64, 1, 8'h0F);
+    shapes = '{'{3, 13, 3, 4, 1, 0}, '{8, 8, 3, 4, 1, 0}, '{3, 29, 3, 4, 1, 0}, '{6, 26, 5, 11, 1, 0},
+               '{3, 4, 3, 13, 1, 0}, '{4, 4, 8, 8, 1, 0}, '{3, 45, 3, 11, 1, 0}, '{3, 14, 3, 4, 1, 0},
+               '{8, 9, 3, 4, 1, 0}, '{3, 28, 3, 4, 1, 0}, '{3, 30, 3, 4, 1, 0}, '{3, 4, 3, 14, 1, 0},
+               '{3, 4, 8, 9, 1, 0}, '{3, 13, 3, 14, 1, 0}, '{3, 28, 3, 28, 1, 0}, '{5, 44, 3, 4, 1, 0}};
+    for (int la = 0; la < 128; la += 32) begin
+      shapes.push_back('{3, 16, 3, 16, 1, la});
+      shapes.push_back('{3, 16, 3, 8, 1, la});
+      shapes.push_back('{3, 8, 3, 16, 1, la});
+      shapes.push_back('{3, 24, 3, 8, 1, la});
+    end
+    merge_rounds(shapes, 'h60, "merge shapes at MPS 512");
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
+  // A Cpl takes the only CPLH credit of VC0, then two CplD of 16 DW that complete one 128-byte read queue
+  // behind it until one credit returns. They must leave as one CplD of 32 DW with the header of the first.
+  task automatic merge_two_halves();
+    int id;
+    int merges_before;
+    int out_before;
+    case_name("two 64-byte completions of one read");
+    set_limits(0, 0, 0, 1, 0);
+    set_limits(1, 0, 0, 0, 0);
+    link_reload();
+    write_config(512, 64, 1, 8'hF0);
+    hold_credit(0, CRD_CPLH, 1);
+    id = send(tlps.completion(0, 1, 4, 0, 16'h0200, 16'h0100, 'h70, 0));
+    wait_job(id, 300, "two 64-byte completions of one read: Cpl");
+    merges_before = model.merged_count;
+    out_before = model.out_count;
+    id = send_pair(0, 'h71, 3, 16, 3, 16, 0);
+    cycles(60);
+    expect_not_sent(id, "two 64-byte completions of one read: CplD sent without a CPLH credit");
+    hold_credit(0, CRD_CPLH, 0);
+    wait_idle();
+    if (model.out_count - out_before != 1 || model.merged_count - merges_before != 1)
+      fail($sformatf("two 64-byte completions of one read: %0d TLPs left FDI (%0d merged), expected one CplD of 32 DW with the first header",
+                     model.out_count - out_before, model.merged_count - merges_before));
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
+  // six CplD of 1,024 DW back to back into CPL VC0, whose pieces are read from data written long before
+  task automatic long_completions(int hdr_dw, int la);
+    for (int i = 0; i < 6; i++)
+      void'(send(tlps.completion(0, 0, 4096 - (la & 3), la, 16'h0200, 16'h0100, 'h80 + i, 1, 0, 0, hdr_dw)));
+    wait_idle(8000);
+  endtask
+
+  task automatic stall_cycling_stop();
+    int n;
+    stall_cycling = 0;
+    for (n = 0; stall_raised || stall_request || view.stallack; n++) begin
+      if (n > 400)
+        fail("stall request not acknowledged");
+      cycles(1);
+    end
+  endtask
+
+  task automatic flit_faults_start();
+    flit_faults_counted = 1;
+    flit_faults = 0;
+    stall_rises_boundary = 0;
+    stall_rises_between = 0;
+    stall_rises_inside = 0;
+  endtask
+
+  // the faults of the flit rule since flit_faults_start, as one failure
+  function automatic void flit_faults_end(string what, int cases_hit, int cases);
+    flit_faults_counted = 0;
+    if (stall_rises_boundary + stall_rises_between + stall_rises_inside > 0)
+      $display("%s: %0d stall requests at the last beat of a flit, %0d with no flit in progress, %0d inside a flit",
+               what, stall_rises_boundary, stall_rises_between, stall_rises_inside);
+    if (flit_faults > 0)
+      fail($sformatf("%s: fdi_lp_valid low in %0d cycles inside flits, in %0d of %0d cases; first: %s", what,
+                     flit_faults, cases_hit, cases, flit_fault_first));
+  endfunction
+
+  // The adapter raises the stall request every 20 to 60 cycles while six long completions leave, at CTRL 0x1
+  // with every credit infinite. After each stall the flit in progress and the next must go on without a gap.
+  task automatic stalls_in_long_completions();
+    case_name("stall requests during six 4-KB completions at CTRL 0x1");
+    set_limits(0, 0, 0, 0, 0);
+    set_limits(1, 0, 0, 0, 0);
+    link_reload();
+    write_config(256, 64, 0, 8'hF0);
+    flit_faults_start();
+    stall_cycling = 1;
+    long_completions(4, 0);
+    stall_cycling_stop();
+    flit_faults_end(current_case, (flit_faults > 0) ? 1 : 0, 1);
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
+  // the same for random MPS, RCB, header length and Lower Address, under stall requests or with
+  // fdi_pl_trdy low in about 15% of the cycles
+  task automatic long_completion_cases(string name, int count, bit stalls);
+    int mps_list[3];
+    int mps;
+    int rcb;
+    int hdr_dw;
+    int la;
+    int faults_before;
+    int hit;
+    mps_list = '{128, 256, 512};
+    set_limits(0, 0, 0, 0, 0);
+    set_limits(1, 0, 0, 0, 0);
+    link_reload();
+    flit_faults_start();
+    hit = 0;
+    for (int i = 0; i < count; i++) begin
+      mps = mps_list[tlps.range(0, 2)];
+      rcb = (tlps.range(0, 1) == 1) ? 128 : 64;
+      hdr_dw = tlps.range(3, 8);
+      la = tlps.range(0, 127);
+      case_name($sformatf("%s, CTRL 0x%0h, %0d-DW headers, LA 0x%02h", name, ctrl_value(mps, rcb, 0), hdr_dw, la));
+      write_config(mps, rcb, 0, 8'hF0);
+      faults_before = flit_faults;
+      if (stalls)
+        stall_cycling = 1;
+      else
+        trdy_percent = 85;
+      long_completions(hdr_dw, la);
+      if (stalls)
+        stall_cycling_stop();
+      trdy_percent = 100;
+      if (flit_faults > faults_before)
+        hit++;
+    end
+    flit_faults_end(name, hit, count);
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
   // merged pairs and NP writes queued behind held header credits, so that each is read from data written
-  // long before: no beat may be missing inside any of them. The pairs take these shapes at MPS 512, with
-  // headers of 3 to 8 DW on either side. With its header C1 has one payload DW, a full queue beat,
-  // 32 or 48 DW, and C2 one payload DW or a full beat (11 DW of payload behind 48).
+  // long before: no beat may be missing inside any of them. The pairs are at MPS 512, with headers of 3 to 8
+  // DW on either side. With its header C1 has one payload DW, a full queue beat, 32 or 48 DW, and C2 one
+  // payload DW or a full beat (11 DW of payload behind 48).
   task automatic unit_gaps();
     int id;
     int hdr2;
     int ends[4];
     int length2;
-    int shapes[$][5];
+    int shapes[$][6];
     case_name("unit_gaps");
     set_limits(0, 8, 8, 4, 0);
     set_limits(1, 8, 8, 4, 0);
@@ -2539,7 +2764,7 @@ module pfb_tb;
             length2 = full ? 16 - hdr2 : 1;
             if (ends[e] + length2 > 59)
               length2 = 59 - ends[e];
-            shapes.push_back('{hdr1, ends[e] - hdr1, hdr2, length2, 1});
+            shapes.push_back('{hdr1, ends[e] - hdr1, hdr2, length2, 1, 0});
           end
         end
       end
@@ -2872,6 +3097,7 @@ module pfb_tb;
     cycles(10);
     link_up();
     wait_job(id, 300, "TLP after the link came back");
+    long_completion_cases("stall requests during long completions", 24, 1);
     finish_run();
   endtask
 
@@ -3967,6 +4193,7 @@ module pfb_tb;
     trdy_percent = 100;
     gap_percent = 0;
     credit_percent = 100;
+    long_completion_cases("fdi_pl_trdy low during long completions", 12, 0);
     finish_run();
   endtask
 
@@ -3974,6 +4201,7 @@ module pfb_tb;
     case (name)
       "workload": return 9000;
       "latency": return 4000;
+      "completions", "fdi_link": return 40000;
       default: return 30000;
     endcase
   endfunction
@@ -4012,6 +4240,13 @@ module pfb_tb;
     scan_in = 16'h0;
     link_state = STATE_RESET;
     stall_request = 0;
+    stall_cycling = 0;
+    stall_raised = 0;
+    stall_countdown = 0;
+    flit_faults_counted = 0;
+    flit_waits = 0;
+    flit_wait_least = 0;
+    flit_wait_most = 0;
     trdy_percent = 100;
     trdy_period = 0;
     trdy_low = 0;
