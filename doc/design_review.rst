@@ -6,7 +6,8 @@ DR-01 to DR-22 come from the first review of the plan, DR-23 to DR-28 from a
 second one, DR-29 to DR-40 from a review of the scripts and run records of
 the third pass, DR-41 from run G's clock tree, DR-42 from its ECO stage, DR-43
 from run H's routed layout, DR-44 to DR-50 from faults seen at the ports of
-commit 335f58e and DR-51 to DR-52 from a review of their mends.
+commit 335f58e, DR-51 to DR-52 from a review of their mends, and DR-53 to
+DR-54 from faults seen at the ports of commit 5a72abb.
 The Esashi-PFB transmit bridge specification carries every fix, and no
 requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
@@ -553,8 +554,9 @@ synthesis only and stays open until a routed run reads it.
      - serious
      - A split completion gives its beats back piece by piece. The shaping
        stage keeps the header and lays it below the payload of the piece's
-       first payload beat. Pairs merge only when no short read cycle falls
-       inside the pair.
+       first payload beat. The packer cuts a merged pair into chunks of
+       16 DW (DR-54), and the read engine counts the free places of the
+       output path (DR-53).
      - completions run, cases split_bubbles and unit_gaps
    * - DR-46
      - A one-beat DMWr of 15 DW with ``tlp_end_dw`` 0 left with DW 1 to 14
@@ -630,3 +632,36 @@ synthesis only and stays open until a routed run reads it.
        it is; global route repair closes it in run K. Registering the term
        from next-state values was not done.
      - run_k run record; the routed sign-off of run K
+   * - DR-53
+     - CTRL 0x1, every credit limit 0, six CplD of 1,024 DW with a 4-DW
+       header into CPL VC0, and the adapter raising ``fdi_pl_stallreq``
+       every 20 to 60 cycles. After a stall ``fdi_lp_valid`` fell before
+       beat 3 of a flit although the piece's data had been written 57
+       cycles before. The output path's room turned off at 4 of its 10
+       places and reached the read engine through two registers, so a
+       stopped unit read again 3 cycles after the first beat taken, and the
+       held beats ran out first. ``fdi_pl_trdy`` low in 15% of the cycles
+       did the same.
+     - serious
+     - The read engine keeps the count of free places itself, one less for
+       each chunk read and one more for each beat taken or chunk packed
+       without a beat, from registered reports of the output path, and a
+       read follows each beat taken in the next cycle. At a stop the held
+       beats cover the restart (5 against 5 at the shallowest stop).
+     - flit rule check in every run; completions run, case stall requests
+       during six 4-KB completions at CTRL 0x1; fdi_link run, case stall
+       requests during long completions; backpressure runs, case
+       fdi_pl_trdy low during long completions
+   * - DR-54
+     - CTRL 0x102, a CPLH limit of 1 taken by a Cpl, then two CplD of 16 DW
+       of one 128-byte read (Lower Address 0 and 64). They left as two
+       TLPs: pairs merged only when C2 fitted one queue beat and C1 fitted
+       one or ended on a beat boundary, which rules out the two halves of a
+       read at RCB 64.
+     - serious
+     - The merge rule is the specification's again, without the queue beat
+       condition. The packer cuts a merged pair at the lane where C1's last
+       DWs meet C2's payload, so every chunk inside the pair carries 16 DW,
+       and a gap the cut needs falls before the TLP.
+     - completions run, cases merge shapes at MPS 512 and two 64-byte
+       completions of one read; the flit rule check in every run

@@ -17,18 +17,18 @@ cells that carry no unit name (buffers, tree and repair cells).
 
 ## Status
 
-Not signed off. This commit's RTL mends seven faults seen at the ports of commit 335f58e (DR-44 to DR-50 of
-doc/design_review.rst, runs/port_faults.rst): the stall request stops a flit start in the cycle in which it is
-first high; split completions give their queue beats back piece by piece and a later piece's header fills its
-first payload beat, so 40 CplD of 1,024 DW keep `fdi_lp_valid` high in 1,500 of 1,500 cycles (1,381 before);
-pairs merge only when no short read cycle falls inside the pair; `tlp_end_dw` no longer changes what is written;
-an NP head that cannot fit the data limit without the reservation reserves the pool with no competitor; posted
-writes and completions pass queued NP during a configuration drain; a short `aresetn` pulse replays no register
-access; and a core reset leaves a raised AXI response valid. Each fault has a bench case that fails on 335f58e and
-passes now. The bench passes all twelve runs, and run K's placed netlist is proved equal to its synthesis and
-the RTL. The whole sign-off has not been run on this RTL.
+Not signed off. This commit's RTL mends two faults seen at the ports of 5a72abb (DR-53 and DR-54 of
+doc/design_review.rst, runs/flit_gaps.rst): the read engine counts the free places of the FDI output path from
+registered reports of beats taken, so a unit stopped by `fdi_pl_trdy` low or a stall reads again in the cycle
+after the first beat taken and no longer leaves `fdi_lp_valid` low inside a flit; and completions merge under
+the specification's rule again, with the packer cutting a merged pair into 16-DW chunks so that no short chunk
+falls inside it. The bench checks the flit rule in every cycle of every run and has cases for both faults that
+fail on 940078c. The RTL of 5a72abb had mended seven faults seen at the ports of 335f58e (DR-44 to DR-50,
+runs/port_faults.rst). On this commit's RTL the sign-off's function checks pass (bench 12 of 12, lines 99.79%,
+branches 99.44%, mutants 28 of 30 and 17 of 20), and synthesis gives 128,345 cells. The layout of this RTL
+(run L) has not been routed, and the whole sign-off has not been run on it.
 
-Run K (runs/run_k.rst) is this RTL's layout, built by make with the stages of 8e5c5f5 (8 threads, the router at
+Run K (runs/run_k.rst) is the layout of the RTL of 5a72abb (c0f43f2), built by make with the stages of 8e5c5f5 (8 threads, the router at
 12): 138,137 cells placed at +3.3 ps, register skew 173.3 ps at SS after the tree with 4,479 hold cells, port
 registers -27.2 to +28.3 ps off the `clk` mean and memory leads of 71.9 to 98.8 ps at FF, -0.4 ps after the
 tree, a global route with overflow 0 at -3.2 ps after the stage's repair, and a detailed route with 0 router
@@ -39,7 +39,7 @@ register block's applied VC map into the ingress unit, whose launch clock is 300
 registers'; hold is -3.2 ps at SS and -11.4 ps at FF there. Its second round (253 hold buffers, 606 nets' wires
 removed) has not been routed to its end: its route stopped on a pin without an access point (DRT-1231), on which
 flow/eco_route.tcl now routes again without that pin's net's wires (runs/run_k.rst). The final stage, the views and a whole
-`make signoff RECORD=1` have not been run on this RTL. The last whole sign-off run is the third pass
+`make signoff RECORD=1` have not been run on that RTL. The last whole sign-off run is the third pass
 (runs/third_pass.rst, a clean checkout of 7b79f1b, route capped at two router iterations). Earlier runs and what
 each decided are in runs/runs.rst and the run records.
 
@@ -51,9 +51,9 @@ stage.
 | --- | --- | --- | --- | --- |
 | FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 746efa2 |
 | Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 746efa2 |
-| Every bench run passes | 12 of 12 | 12 of 12, with the start rule, the stall start rule and the unit gates' assertions | signoff --only lock,design,bench | 746efa2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20, one control mutant proved equivalent (survivors 11, 25, 91, 105, 108; 25 killed by `make test-count-wrap` outside the check) | signoff --only mutants, CI trial | 6943fdc |
-| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.79%, 99.27% | signoff --only coverage | 746efa2 |
+| Every bench run passes | 12 of 12 | 12 of 12, with the start rule, the stall start rule, the flit rule and the unit gates' assertions | signoff --only lock,design,bench,coverage,mutants | 53cb459 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20, one control mutant proved equivalent (survivors 11, 25, 91, 105, 108; 25 killed by `make test-count-wrap` outside the check) | signoff --only lock,design,bench,coverage,mutants | 53cb459 |
+| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.79%, 99.44% | signoff --only lock,design,bench,coverage,mutants | 53cb459 |
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0) on the third pass; placed netlist equal to synthesis and RTL in run K | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); c0f43f2 |
 | Setup at SS, `func`, after placement | met | +3.3 ps in run K; +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run K; 5_place, run G; chain trial; run F | c0f43f2; b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
@@ -64,7 +64,7 @@ stage.
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.9 to 98.8 ps after the tree in run K; 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run K; 6_cts, run J; run G; run F | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
 | Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-27.2 to +28.3 ps) and at FF after the tree in run K; 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run K; 6_cts, run J; run G; run F; run D | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
 | Standard cells (planned size) | about 51,000 placed | missed: 138,137 placed and 150,290 after the clock tree in run K; 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run K; run G; run F; 10_final | c0f43f2; b891f4a; c72c635; 7b79f1b (clean checkout) |
-| Synthesized cells | at most 153,000 (1.5 x 102,000) | 123,472 (117,742 on 335f58e) | 1_synth, run K | c0f43f2 |
+| Synthesized cells | at most 153,000 (1.5 x 102,000) | 128,345 (123,472 on c0f43f2, 117,742 on 335f58e) | 1_synth, run L | 53cb459 |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
@@ -136,9 +136,11 @@ Open (each miss with a figure also stands in signoff/pending):
   trusted until the cause is known. Hold after the first round is -3.2 ps at SS and -11.4 ps at FF, and 6 pins
   stay over 320 ps of slew, which neither round repaired. The final stage, the views and a whole
   `make signoff RECORD=1` have not run on it, and every sign-off figure below is of the RTL before the mends;
-- with `fdi_pl_trdy` high, the read room inside a unit can still stop a read 0 to 2 times a run; no such stop left
-  a cycle without a beat in the runs made, but nothing bounds it (runs/port_faults.rst); the read room flop
-  `u_fdi_tx.out_taken` also starts the worst path after the first round's repair, to an NP VC0 memory's address;
+- the read engine's count of free places rests on the specification's argument and the simulation assertions,
+  with no proof, and a count started one place too high (11) passes the bench; the flit rule check's branch at a
+  TLP boundary has not been seen to fail; a merged pair whose C1 ends within C2's header length takes one read
+  cycle more than its reads (runs/flit_gaps.rst); the report flop `u_fdi_tx.out_taken` started the worst path
+  after run K's first ECO round, to an NP VC0 memory's address, and `out_short` now joins it;
 - a stream of posted writes that keeps queued NP short of data credits delays the end of a configuration drain
   for as long as it lasts; the NP bits of `tlp_room` take the drain term through a few gates and were the worst
   path before repair on the probe's global route (runs/run_k.rst); `tlp_end_dw` is a port that drives nothing;
