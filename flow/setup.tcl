@@ -30,11 +30,37 @@ proc load_stage {name} {
     prepare_timing
 }
 
+# signal wire capacitance of the estimates
+# On run K's routed extraction the sampled nets of 10 fF or more carried 15% more wire capacitance than on its
+# global route estimate (433 nets, 7% over all 6,656 sampled), and the worst setup endpoints lost 27 ps at the
+# median and up to 114 ps from the global route stage to the route, so every stage estimates the signal layers
+# with the kit's capacitance raised by that much. Clock nets matched to within 4% and keep the kit's values.
+set estimate_cap_scale 1.15
+
+proc scale_estimates {} {
+    global platform estimate_cap_scale
+    set channel [open $platform(rc)]
+    set text [read $channel]
+    close $channel
+    set scaled 0
+    foreach line [split $text \n] {
+        if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+            set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $estimate_cap_scale}]
+            incr scaled
+        } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> res cap]} {
+            set_wire_rc -signal -resistance $res -capacitance [expr {$cap * $estimate_cap_scale}]
+            incr scaled
+        }
+    }
+    if {$scaled != 7} { error "scale_estimates: $scaled of 7 signal wire values found in $platform(rc)" }
+}
+
 # parasitic estimates, cells kept out and constraints, once a design is linked
 # The SLVT pattern names nothing here, since no SLVT view is read.
 proc prepare_timing {} {
     global platform
     source $platform(rc)
+    scale_estimates
     foreach pattern $platform(dont_use) {
         set cells [get_lib_cells -quiet $pattern]
         if {[llength $cells]} { set_dont_use $cells }
