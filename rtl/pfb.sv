@@ -536,6 +536,7 @@ module pfb
     .out_taken(out_taken),
     .out_short(out_short),
     .out_extra(out_extra),
+    .path_empty(out_empty),
     .avail(avail),
     .rd_data(rd_data),
     .active(active),
