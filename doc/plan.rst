@@ -130,8 +130,9 @@ cycle 9.
        of the queues loaded
      - east, channels
    * - 5
-     - head data or SRAM read data ANDed with the registered select,
-       OR-merged along the spine, select register
+     - read decided on the count of free places, head data or SRAM read
+       data ANDed with the registered select, OR-merged along the spine,
+       select register
      - channel, spine, east
    * - 6
      - completion shaping
@@ -459,28 +460,42 @@ the bridge drives them as zero. An all-zero DW is a NOP TLP.
 The packer rotates the select stream to the next free DW (cycle 7) and merges
 it with the residue of the previous beat (cycle 8).
 
+The packer writes at most two beats a cycle: the beat in progress, and beat 3
+with it when a chunk completes beat 2 (a beat-2 double). DWs past the beats
+written, 15 at most, stay in the residue for the next cycle.
+
 A merged pair is read as C1's beats and then C2's beats from its payload, so
-C1's last beat and C2's first carry fewer than 16 DW. The DW rotate cuts the
-pair again into chunks of 16 DW. With ``e`` the DWs of C1 in its last beat (16
-when C1 ends on a beat boundary), C1 is cut at lane ``k = (e - hdr_dw(C2)) mod
-16`` of each beat, so that C1's last ``hdr_dw(C2)`` DWs fill the lanes of C2's
-header in front of C2's payload (the splice). When ``e > hdr_dw(C2)``, the
-first chunk is lanes 0 to ``k - 1`` of C1's first beat and each later chunk of
-C1 joins the beat before with the beat in the shape register. Otherwise C1's
-first beat passes the shape register without a chunk, and each chunk joins
-lanes ``k`` to 15 (``k`` is at least 9) of the beat two back with the beat
-before. A C1 of one such beat is laid below C2's payload by completion shaping,
-with the turn that places a later piece's header. The rotate keeps the beat
-before (512 flops) and the upper half of the one before that (256 flops) for
-this. A pair thus yields a chunk in each of its read cycles, or in all but one
-that lies before the pair, and only its first and last chunks are short.
+C2's first beat, and C1's last unless C1 ends on a beat boundary, carry fewer
+than 16 DW. The DW rotate cuts the pair again into chunks of 16 DW. With ``e``
+the DWs of C1 in its last beat (16 when C1 ends on a beat boundary) and ``h``
+the header length of C2, C1 is cut at lane ``k`` of each beat, so that C1's
+last ``h`` DWs fill the lanes of C2's header in front of C2's payload (the
+splice):
+
+* When ``e > h``, ``k = e - h``. The first chunk is lanes 0 to ``k - 1`` of
+  C1's first beat, and each later chunk of C1 joins the beat before with the
+  beat in the shape register.
+* When ``e <= h``, ``k = e - h + 16``, from 9 to 16. C1's first beat passes
+  the shape register without a chunk, and each chunk joins lanes ``k`` to 15
+  of the beat two back with the beat before. At ``k = 16`` (``e = h``, as in
+  two 16-DW halves of one read with 3-DW headers) that is the beat before
+  alone, so C1's beats pass uncut, one read late.
+
+A C1 of one such beat is laid below C2's payload by completion shaping, with
+the turn that places a later piece's header. The rotate keeps the beat before
+(512 flops) and the upper half of the one before that (256 flops) for this.
+They load only with the pair's own beats, so they hold while the count of free
+places stops the reads inside the pair. A pair thus yields a chunk in each of
+its read cycles, or in all but its first, and only its first and last chunks
+are short.
 
 A flit never starts without a TLP, and once it has started a beat leaves every
 cycle that the adapter takes it. A beat that cannot be completed from the data
-present in that cycle is NOP-filled from a TLP boundary, and NOPs never split a
-TLP. When a TLP's next beat is not yet written, ``fdi_lp_valid`` stays low,
-mid-flit if need be. The exact placement rules are in the Esashi-PFB interface
-specification, section Flit layout and packing.
+present is NOP-filled from a TLP boundary once the output FIFO and skid are
+empty (``out_hungry``), and NOPs never split a TLP. While they hold a beat, the
+residue waits for the next chunk. When a TLP's next beat is not yet written,
+``fdi_lp_valid`` stays low, mid-flit if need be. The exact placement rules are
+in the Esashi-PFB interface specification, section Flit layout and packing.
 
 FDI transmit and link states
 ----------------------------
@@ -525,33 +540,72 @@ at a count of 7 or 8 frees the entry that the write of that cycle takes. The
 pop term comes from the count, pointer and skid valid flops.
 
 The read engine counts the free places of the output path: 8 FIFO entries, the
-skid and the output register, 10 in all. Every chunk read takes a place. From
-flops, ``pfb_fdi_tx`` reports each cycle a beat taken by FDI (``out_taken``), a
-chunk packed without a beat (``out_short``) and the beats packed beyond one a
-chunk (``out_extra``, 0 to 2). The count gives a place back for each of the
-first two and takes one for each of the last, so it is exact but for the report
-on its way. A beat without a chunk (the first beat of some merged pairs) needs
-no place. A chunk is read when three places are free, counting that report's
-``out_taken`` and ``out_short`` at once. A chunk completes two beats only at
-beat 2, two such chunks are at least three chunks apart, and a NOP-filled beat
-without a chunk comes only while the FIFO and skid are empty, so the five
-chunks packed from the cycle of that report on write at most two beats more
-than one a chunk between them. The path therefore never holds more than 10
-beats, and never more than 9 in the cycle after a beat was taken, when the skid
-is empty, and the FIFO never overflows. Two assertions check this
-(``fifo_no_overflow``, and ``places_range`` for a count within 0 to 10).
+skid and the output register, 10 in all. Every chunk read takes a place in its
+read cycle (cycle 5 of the latency table), and its first beat is in the output
+register 4 cycles later. A read cycle without a chunk (the first of some merged
+pairs) takes none. From flops, ``pfb_fdi_tx`` reports each cycle what the
+output path and the packer did in the cycle before:
 
-A unit stops between its reads only when fewer than three places are free,
-counted as ``q`` (0 to 2). The beats in the path and the chunks in flight then
-number at least ``10 - q``, and only the chunks in flight, three at most, can
-make no beat, so at least ``7 - q`` beats are held. After the first beat that
-FDI takes, the read goes ``3 - q`` cycles later, because ``out_taken`` reaches
-the read engine one cycle after the beat moves, and its beat is in the output
-register 4 cycles after the read. The restart thus needs ``7 - q`` beats: 5 at
-the shallowest stop, which holds at least 5. A stop by ``fdi_pl_trdy`` low or
-by a stall request therefore never leaves ``fdi_lp_valid`` low inside a unit
-whose data is written. While FDI takes every beat, a read follows each beat
-taken, and a read is left out only after a chunk that completed two beats.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Report
+     - Set for
+     - Count
+   * - ``out_taken``
+     - a beat taken by FDI
+     - one more
+   * - ``out_short``
+     - a chunk packed without a beat
+     - one more
+   * - ``out_extra``
+     - every beat written beyond one for the chunk packed, so a beat-2
+       double, and every beat written without a chunk (a NOP-filled residue,
+       an all-NOP beat, or a TLP start moved from beat 2 into beat 3), 0 to 2
+     - that many less
+
+The count of cycle ``t`` is thus 10 less the chunks read in cycles ``t - 4`` to
+``t - 1`` and less the beats in the path at the end of cycle ``t - 2``. It is
+10 after reset, and a flush loads it with 10 at the edge that clears the
+output path, the packer and the report flops, so the report seen in the flush
+cycle is dropped with the beats it describes and the next cycle has none. The
+job being read is dropped in the flush cycle, so no chunk is read then.
+
+A chunk is read in cycle ``t`` when the count plus that cycle's ``out_taken``
+and ``out_short`` is at least 3. The ``out_extra`` of cycle ``t`` is not
+counted. While the FIFO or the skid holds a beat, the packer writes two beats
+only at a beat-2 double and none without a chunk, and two doubles are at least
+three chunks apart, because a chunk moves the packer by at most one beat from
+beat 0 or 1. The five cycles ``t - 1`` to ``t + 3``, which pack the chunks read
+from ``t - 4`` to ``t``, therefore write at most two beats beyond one a chunk,
+and at the end of cycle ``t + 3`` the path holds at most 8 beats plus those
+two, less the beats taken and the chunks packed short from cycle ``t`` on. A
+beat without a chunk is written only after a cycle that ended with the FIFO
+and skid empty, when the path held one beat at most, and then the five cycles
+leave at most 8. The path therefore never holds more than 10 beats, and never
+more than 9 in the cycle after a beat was taken, when the skid is empty, so
+the FIFO never overflows. Three assertions check this: ``fifo_no_overflow``,
+``places_range`` (the next count, with the cycle's reports and read, within 0
+to 10) and ``places_full`` (the next count is 10 whenever the output path,
+the packer and the select register are empty and no chunk is read).
+
+A unit stops between its reads when, in cycle ``c``, the count plus
+``out_taken`` and ``out_short`` is ``q``, from 0 to 2. The beats held, in the
+path after cycle ``c - 1`` and still to be written by the chunks read in
+cycles ``c - 4`` to ``c - 1``, then number ``10 - q``, less the chunks among
+them packed short in cycles ``c`` to ``c + 2``, plus their beats beyond one a
+chunk. That is at least ``7 - q``. When FDI takes a beat in every cycle from
+``c`` on, each take counts a cycle later, so the read goes in cycle
+``c + 3 - q`` at the latest (one cycle later for each beat beyond one a chunk
+reported meanwhile, which also adds a beat held), and its beat is in the output
+register 4 cycles after it. The takes of cycles ``c`` to ``c + 6 - q`` need
+``7 - q`` beats, 5 at the shallowest stop, so the bound holds with no margin
+when three chunks packed short are in flight, and with 3 beats to spare once
+every report has arrived. A stop by ``fdi_pl_trdy`` low or by a stall
+request therefore never leaves ``fdi_lp_valid`` low inside a unit whose data
+is written. While FDI takes every beat, a read follows each beat taken, and a
+read is left out only after a beat written beyond one a chunk.
 
 The link state and the stall request are registered at the east pins, and
 ``pfb_fdi_tx`` derives four controls from them:
@@ -862,7 +916,7 @@ from logic that no flag sees a cycle ahead:
   register's valid (``return_valid``), which load from the pins; the input
   data registers keep their gates with enables from the pins;
 * the read engine's count of the output path's free places, which follows
-  the output path's reports;
+  the output path's reports and reloads at a flush;
 * the FDI link state, stall request and acknowledge, link-error hold, flush,
   reload, sending, the outstanding count and the output events;
 * the register block's event stage, which loads the units' events every cycle;
@@ -1352,7 +1406,7 @@ can still leave cycles without a beat.
      - 68
      - 5
      - 13.6
-     - 46.3
+     - 46.2
    * - 256-byte CplD, 3-DW header
      - 67
      - 5
