@@ -6,8 +6,12 @@ DR-01 to DR-22 come from the first review of the plan, DR-23 to DR-28 from a
 second one, DR-29 to DR-40 from a review of the scripts and run records of
 the third pass, DR-41 from run G's clock tree, DR-42 from its ECO stage, DR-43
 from run H's routed layout, DR-44 to DR-50 from faults seen at the ports of
-commit 335f58e, DR-51 to DR-52 from a review of their mends, and DR-53 to
-DR-54 from faults seen at the ports of commit 5a72abb.
+commit 335f58e, DR-51 to DR-52 from a review of their mends, DR-53 to
+DR-54 from faults seen at the ports of commit 5a72abb, and DR-55 to DR-60 from
+a review of the count of free places and the merged-pair cut as the plan
+stated them at commit 53cb459. DR-55 to DR-60 were faults of the plan's text,
+which the RTL did not share, and were checked on the RTL by directed
+simulation.
 The Esashi-PFB transmit bridge specification carries every fix, and no
 requirement was eased to make one. The last column names the testbench case or
 the run record that shows the fix. The case names are those the bench prints.
@@ -665,3 +669,66 @@ synthesis only and stays open until a routed run reads it.
        and a gap the cut needs falls before the TLP.
      - completions run, cases merge shapes at MPS 512 and two 64-byte
        completions of one read; the flit rule check in every run
+   * - DR-55
+     - Five MWr of 20, 16, 44, 16 and 44 DW queued in P VC0, FDI taking two
+       beats and then holding ``fdi_pl_trdy`` low. Read as the plan stated
+       it, a unit's last chunk that crosses a beat writes its spill beat
+       NOP-filled in the same cycle, so the chunks around the last read
+       write three beats beyond one a chunk and the path gets 11 beats for
+       10 places.
+     - serious
+     - None in the RTL, where the case holds 8 beats at most: DWs past the
+       beats written stay in the residue, and a beat without a chunk is
+       written only after the FIFO and skid were empty. The plan states
+       this and derives the bound from it.
+     - ``fifo_no_overflow``, ``places_range`` and ``places_full`` in every
+       run
+   * - DR-56
+     - A merged pair of CplD 3+12 and 3+13 DW starting at flit beat 2 with
+       no residue and the FIFO not empty. The plan's cut gives a chunk of
+       16 DW that fills beats 2 and 3 and one DW of the next beat, three
+       FIFO writes where entries open at two pointers only.
+     - moderate
+     - None in the RTL: the packer writes at most two beats a cycle, and
+       the DW past beat 3 stays in the residue. The plan states the
+       number of writes.
+     - ``fifo_entry_open`` and ``fifo_no_overflow`` in every run
+   * - DR-57
+     - Two CplD of 3+16 DW of one 128-byte read at RCB 64. The cut lane
+       ``(e - hdr_dw(C2)) mod 16`` is 0, which the plan read as a chunk of
+       0 DW and then one of 32.
+     - moderate
+     - The plan gives ``k = e - h + 16`` when ``e <= h``, so ``k = 16``
+       passes C1's beats uncut one read late, as the RTL does.
+     - completions run, case two 64-byte completions of one read
+   * - DR-58
+     - A stop at ``q = 2`` with FDI taking a beat in every cycle after it.
+       The latency table put the read in cycle 4 with the output register
+       in cycle 9, five cycles, so the plan's restart bound was one beat
+       short.
+     - moderate
+     - The read is decided on the count in cycle 5, when the select
+       register loads, and its beat is in the output register 4 cycles
+       later. The plan derives the bound from the count's own terms: the
+       restart needs ``7 - q`` beats and at least that many are held.
+     - flit rule check in every run; backpressure runs, case fdi_pl_trdy
+       low during long completions
+   * - DR-59
+     - Active left for Retrain without the acknowledge while 8 beats wait
+       with ``fdi_pl_trdy`` low. If the count only followed the reports,
+       the flush would leave it at 2 and sending would never resume.
+     - moderate
+     - None in the RTL: a flush loads the count with 10 and clears the
+       report flops at the edge that clears the path, and no chunk is read
+       in the flush cycle. The plan states this, and ``places_full`` checks
+       that the count is 10 whenever the path and the pipeline are empty.
+     - ``places_full`` in every run; fdi_link run, case flushes with grants
+       waiting
+   * - DR-60
+     - The plan's figure of 46.3 GB/s for 256-byte MWr (13.6 DW a cycle
+       gives 46.2), its claim that C1's last beat is always short, and the
+       gaps it left: which beats count in ``out_extra``, the count at reset,
+       where ``places_range`` samples, and a stop inside a merged pair.
+     - minor
+     - The plan gives 46.2 GB/s and states each of these.
+     - none needed beyond the assertions above
