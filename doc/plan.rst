@@ -461,8 +461,9 @@ The packer rotates the select stream to the next free DW (cycle 7) and merges
 it with the residue of the previous beat (cycle 8).
 
 The packer writes at most two beats a cycle: the beat in progress, and beat 3
-with it when a chunk completes beat 2 (a beat-2 double). DWs past the beats
-written, 15 at most, stay in the residue for the next cycle.
+with it when the beat in progress is beat 2 and the chunk reaches past it (a
+beat-2 double). DWs past the beats written, 15 at most, stay in the residue for
+the next cycle.
 
 A merged pair is read as C1's beats and then C2's beats from its payload, so
 C2's first beat, and C1's last unless C1 ends on a beat boundary, carry fewer
