@@ -154,6 +154,8 @@ package pfb_model_pkg;
     int job_out_seq[int];
     int job_vc[int];
     longint job_out_cycle[int];
+    int job_out_position[int];
+    int out_start_dw;
     longint job_last_cycle[int];
     int job_out_dw[int];
     bit job_merged[int];
@@ -1044,6 +1046,7 @@ package pfb_model_pkg;
       if (!job_out_seq.exists(r.job)) begin
         job_out_seq[r.job] = out_count;
         job_out_cycle[r.job] = first_cycle;
+        job_out_position[r.job] = out_start_dw;
         job_out_dw[r.job] = 0;
       end
       job_last_cycle[r.job] = last_cycle;
@@ -1112,6 +1115,7 @@ package pfb_model_pkg;
         end else begin
           if (nop_seen)
             fail($sformatf("TLP starts after NOP fill inside the beat at cycle %0d", cycle));
+          out_start_dw = 16 * flit_beat + d;
           start_tlp(w, cycle);
           tlp_dw_moved++;
         end
