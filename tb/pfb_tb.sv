@@ -261,6 +261,8 @@ module pfb_tb;
   int trdy_percent;
   int trdy_period;
   int trdy_low;
+  bit trdy_forced;
+  bit trdy_forced_high;
   bit link_leaving;
 
   // an adapter that raises the stall request 20 to 60 cycles after it last fell, and drops it in the first
@@ -284,7 +286,9 @@ module pfb_tb;
     end
     fdi_pl_state_sts = link_state;
     fdi_pl_stallreq = stall_request;
-    if (trdy_period > 0)
+    if (trdy_forced)
+      fdi_pl_trdy = (link_state == STATE_ACTIVE) && trdy_forced_high;
+    else if (trdy_period > 0)
       fdi_pl_trdy = (link_state == STATE_ACTIVE) && cycle % trdy_period >= trdy_low;
     else
       fdi_pl_trdy = (link_state == STATE_ACTIVE) && link_chance(trdy_percent);
@@ -1309,6 +1313,42 @@ module pfb_tb;
     latency_ids.delete();
   endtask
 
+  // A lone header-only read into an idle bridge leaves as one flit whose last three beats carry NOPs only.
+  // A second read then follows the first after 0 to 8 cycles, with fdi_pl_trdy always high, high every
+  // other cycle, or high one cycle in three.
+  task automatic lone_read_cases();
+    int flits;
+    longint moved;
+    int first;
+    int second;
+    case_name("lone read into an idle bridge");
+    wait_idle();
+    flits = model.flit_count;
+    moved = model.beats_moved;
+    first = send(tlps.request(8'h03, 0, 1, 16'h0100));
+    wait_job(first, 100, current_case);
+    wait_idle();
+    if (model.flit_count - flits != 1 || model.beats_moved - moved != 4)
+      fail($sformatf("a lone read left in %0d flits and %0d beats, expected one flit of 4 beats",
+                     model.flit_count - flits, model.beats_moved - moved));
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      trdy_period = (pattern == 0) ? 0 : pattern + 1;
+      trdy_low = pattern;
+      for (int delay = 0; delay <= 8; delay++) begin
+        case_name($sformatf("two reads into an idle bridge %0d cycles apart, fdi_pl_trdy high one cycle in %0d", delay,
+                            pattern + 1));
+        first = send(tlps.request(8'h03, 0, 1, 16'h0100));
+        wait_accept("first read not accepted");
+        cycles(delay);
+        second = send(tlps.request(8'h03, 0, 1, 16'h0100));
+        wait_job(second, 200, current_case);
+        wait_idle();
+      end
+    end
+    trdy_period = 0;
+    trdy_low = 0;
+  endtask
+
   task automatic test_latency();
     start_link(512, 64, 0, 8'hF0);
     latency_worst = 0;
@@ -1343,6 +1383,7 @@ module pfb_tb;
     $display("FIGURE latency_cycles %0d", latency_worst);
     if (latency_worst > 11)
       fail($sformatf("latency of %0d cycles, the limit is 11", latency_worst));
+    lone_read_cases();
     finish_run();
   endtask
 
@@ -2208,6 +2249,85 @@ module pfb_tb;
                      (missed > 4) ? "; ..." : ""));
   endtask
 
+  // A merged pair of CplD with 3 + 12 and 3 + 13 DW at MPS 128, queued behind held CPLH credits together with
+  // completions of other reads ahead of it, which fill a flit and place the first DW of the pair at each DW of
+  // the next. FDI takes nothing for 30 cycles after the credits return, so that the pair is packed while the
+  // output FIFO holds the beats ahead of it. The first of those is 35 DW long, because a TLP boundary meets
+  // NOP fill while the output register or skid is still empty. A pair behind 1 to 3 DW of a beat starts at
+  // the next beat, as a TLP start that cannot complete the beat behind a residue moves on at once.
+  task automatic pair_positions();
+    int ahead;
+    int size;
+    int tag;
+    int id;
+    int position;
+    set_limits(0, 8, 8, 8, 0);
+    link_reload();
+    write_config(128, 64, 1, 8'hF0);
+    for (int start = 0; start < 59; start++) begin
+      case_name($sformatf("merged pair of 3 + 12 and 3 + 13 DW from flit beat %0d DW %0d with fdi_pl_trdy low",
+                          start / 16, start % 16));
+      block_class(0, KIND_CPL);
+      trdy_forced = 1;
+      trdy_forced_high = 0;
+      ahead = start + 59;
+      tag = 'h40;
+      while (ahead > 0) begin
+        size = (ahead > 35) ? 35 : ahead;
+        if (ahead - size > 0 && ahead - size < 4)
+          size = ahead - 4;
+        if (size == 3)
+          void'(send(tlps.completion(0, 1, 4, 0, 16'h0200, 16'h0100, tag, 0)));
+        else
+          void'(send(tlps.completion(0, size - 3, 4 * (size - 3), 0, 16'h0200, 16'h0100, tag)));
+        tag++;
+        ahead -= size;
+      end
+      id = send_pair(0, 'h50 + start, 3, 12, 3, 13, 0);
+      wait_sent(300);
+      cycles(20);
+      release_class(0, KIND_CPL);
+      cycles(30);
+      trdy_forced = 0;
+      wait_idle();
+      if (!model.job_merged.exists(id))
+        fail("the pair of 3 + 12 and 3 + 13 DW left unmerged");
+      position = model.job_out_position[id];
+      if (position != start && !(start % 16 >= 1 && start % 16 <= 3 && position == start - start % 16 + 16))
+        fail($sformatf("the pair started at flit DW %0d", position));
+    end
+    set_limits(0, 8, 8, 16, 256);
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
+  // the two halves of a 128-byte read, and a longer C1 at MPS 512, where C1 with its header ends at DW h2 of
+  // a queue beat (h2 the header length of C2), with fdi_pl_trdy low in 15% of the cycles and under stall requests
+  task automatic halves_under_pressure();
+    int shapes[$][6];
+    set_limits(0, 8, 8, 16, 256);
+    set_limits(1, 8, 8, 16, 256);
+    link_reload();
+    for (int mps = 128; mps <= 512; mps += 384) begin
+      write_config(mps, 64, 1, 8'h0F);
+      shapes.delete();
+      for (int h = 3; h <= 8; h++) begin
+        if (mps == 128)
+          shapes.push_back('{h, 16, h, 16, 1, 0});
+        else
+          shapes.push_back('{3, 13 + h, h, 16, 1, 0});
+      end
+      case_name($sformatf("completions ending at the header length of the next, MPS %0d, fdi_pl_trdy low 15%%", mps));
+      trdy_percent = 85;
+      merge_rounds(shapes, 'h90, current_case);
+      trdy_percent = 100;
+      case_name($sformatf("completions ending at the header length of the next, MPS %0d, stall requests", mps));
+      stall_cycling = 1;
+      merge_rounds(shapes, 'h98, current_case);
+      stall_cycling_stop();
+    end
+    write_config(128, 64, 0, 8'hF0);
+  endtask
+
   // completion split and merge
   task automatic test_completions();
     int mps_list[3];
@@ -2447,6 +2567,8 @@ module pfb_tb;
     unit_gaps();
     merge_shapes();
     merge_two_halves();
+    halves_under_pressure();
+    pair_positions();
     stalls_in_long_completions();
     finish_run();
   endtask
@@ -2783,6 +2905,98 @@ module pfb_tb;
     wait_for(UNTIL_ACCEPT, 0, 200, what);
   endtask
 
+  // Five posted writes wait behind held PH credits with fdi_pl_trdy low. Once the credits return, FDI takes
+  // two beats, `shift` cycles after the first is offered, and then nothing for 40 cycles, so that the reads
+  // behind them run the output path down to its last free place.
+  task automatic path_fill_case(int lengths[5], int shift);
+    int n;
+    block_class(0, KIND_P);
+    trdy_forced = 1;
+    trdy_forced_high = 0;
+    view.watched.delete();
+    for (int i = 0; i < 5; i++)
+      view.watched.push_back(send(tlps.request(8'h60, 0, lengths[i], 16'h0100)));
+    wait_sent(300);
+    cycles(10);
+    release_class(0, KIND_P);
+    for (n = 0; !view.fdi_valid; n++) begin
+      if (n > 200)
+        fail("no beat offered within 200 cycles of the PH returns");
+      cycles(1);
+    end
+    cycles(shift);
+    trdy_forced_high = 1;
+    cycles(2);
+    trdy_forced_high = 0;
+    cycles(40);
+    trdy_forced = 0;
+    wait_for(UNTIL_JOBS_OUT, 5, 400, current_case);
+    wait_idle();
+  endtask
+
+  // writes of 64, 48, 160, 48 and 160 bytes, then units of 1 to 4 beats whose last chunk often spills
+  task automatic path_fill_cases();
+    int lengths[5];
+    int payloads[9];
+    payloads = '{1, 12, 13, 16, 17, 28, 40, 44, 57};
+    write_config(512, 64, 0, 8'hF0);
+    for (int shift = 0; shift <= 6; shift++) begin
+      case_name($sformatf("output path filled behind two beats taken, writes of 20, 16, 44, 16 and 44 DW, delay %0d",
+                          shift));
+      path_fill_case('{16, 12, 40, 12, 40}, shift);
+    end
+    for (int k = 0; k < 14; k++) begin
+      foreach (lengths[i])
+        lengths[i] = payloads[tlps.range(0, 8)];
+      case_name($sformatf("output path filled behind two beats taken, writes of %0d, %0d, %0d, %0d and %0d DW, delay %0d",
+                          lengths[0] + 4, lengths[1] + 4, lengths[2] + 4, lengths[3] + 4, lengths[4] + 4, k % 7));
+      path_fill_case(lengths, k % 7);
+    end
+  endtask
+
+  // Posted writes whose full beats make `held` beats wait with fdi_pl_trdy low, and the state then leaves
+  // Active for Retrain without the stall acknowledge. A beat that the next TLP would complete stays in the
+  // packer, so the writes end on a beat boundary. After LinkError, Reset and the reloading entry into
+  // Active, the TLPs still queued and those admitted afterwards must all leave.
+  task automatic flush_with_path_held(int held);
+    int dw_total;
+    longint moved;
+    case_name($sformatf("Retrain without stall acknowledge with %0d beats held in the output path", held));
+    wait_idle();
+    trdy_forced = 1;
+    trdy_forced_high = 0;
+    moved = model.beats_moved;
+    dw_total = 59 * (held / 4) + 16 * (held % 4);
+    if (dw_total > 132) begin
+      void'(send(tlps.request(8'h60, 0, 100, 16'h0100)));
+      dw_total -= 104;
+    end
+    void'(send(tlps.request(8'h60, 0, dw_total - 4, 16'h0100)));
+    wait_sent(300);
+    cycles(40);
+    if (model.beats_moved != moved || !view.fdi_valid)
+      fail($sformatf("%0d beats taken with fdi_pl_trdy low, fdi_lp_valid %b", model.beats_moved - moved,
+                     view.fdi_valid));
+    link_leaving = 1;
+    cycles(4);
+    link_state = STATE_RETRAIN;
+    cycles(12);
+    if (!fdi_lp_linkerror)
+      fail("fdi_lp_linkerror low after leaving Active without the stall acknowledge");
+    link_state = STATE_LINKERROR;
+    cycles(10);
+    link_state = STATE_RESET;
+    cycles(6);
+    trdy_forced = 0;
+    link_up();
+    view.watched.delete();
+    view.watched.push_back(send(tlps.request(8'h60, 0, 40, 16'h0100)));
+    view.watched.push_back(send(tlps.request(8'h20, 0, 1, 16'h0100)));
+    view.watched.push_back(send(tlps.completion(0, 16, 64, 0, 16'h0200, 16'h0300, 'hE0 + held)));
+    wait_for(UNTIL_JOBS_OUT, 3, 400, "TLPs admitted after the reload");
+    wait_idle();
+  endtask
+
   task automatic test_fdi_link();
     logic [3:0] states[7];
     logic [31:0] value;
@@ -3097,6 +3311,9 @@ module pfb_tb;
     cycles(10);
     link_up();
     wait_job(id, 300, "TLP after the link came back");
+    path_fill_cases();
+    for (int held = 1; held <= 10; held++)
+      flush_with_path_held(held);
     long_completion_cases("stall requests during long completions", 24, 1);
     finish_run();
   endtask
@@ -4200,8 +4417,8 @@ module pfb_tb;
   function automatic int watchdog_cycles(string name);
     case (name)
       "workload": return 9000;
-      "latency": return 4000;
-      "completions", "fdi_link": return 40000;
+      "latency": return 6000;
+      "completions", "fdi_link": return 60000;
       default: return 30000;
     endcase
   endfunction
@@ -4250,6 +4467,8 @@ module pfb_tb;
     trdy_percent = 100;
     trdy_period = 0;
     trdy_low = 0;
+    trdy_forced = 0;
+    trdy_forced_high = 0;
     gap_period = 0;
     gap_low = 0;
     link_leaving = 0;
