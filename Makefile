@@ -424,6 +424,26 @@ test-fdi-fifo:
 	 elif ! grep -q "fifo_entry_open" $(TESTS)/fdi_fifo_old.log; then echo "FAIL fdi_fifo_old: fifo_entry_open held"; exit 1; \
 	 else echo "PASS fdi_fifo_old: refused with '$$message', beat 22 lost and fifo_entry_open failed"; fi
 
+# the flit rule at a TLP boundary, seen to fail on a copy of the packer that never sends a beat of NOPs alone,
+# so that the flit of a lone read stops after its first beat
+.PHONY: test-flit-wait
+FLIT_WAIT := $(TESTS)/flit_wait
+FLIT_WAIT_MUTATION = s/(below_total\[0\] || (beat != 2'd0))/below_total[0]/
+
+test-flit-wait:
+	@rm -rf $(FLIT_WAIT) && mkdir -p $(FLIT_WAIT)
+	sed "$(FLIT_WAIT_MUTATION)" rtl/pfb_packer.sv > $(FLIT_WAIT)/pfb_packer.sv
+	@if cmp -s rtl/pfb_packer.sv $(FLIT_WAIT)/pfb_packer.sv; then echo "FAIL flit_wait: the sed changed nothing"; exit 1; fi
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module pfb_tb -o bench \
+	  --Mdir $(FLIT_WAIT)/obj -j $(THREADS) tests/cases/clock_gate_cell.sv rtl/sim/fakeram7_64x256.sv \
+	  $(patsubst rtl/pfb_packer.sv,$(FLIT_WAIT)/pfb_packer.sv,$(RTL_FILES)) $(BENCH_FILES) \
+	  > $(FLIT_WAIT)/build.log 2>&1 || { tail -20 $(FLIT_WAIT)/build.log; exit 1; }
+	@$(FLIT_WAIT)/obj/bench +test=latency > $(FLIT_WAIT)/latency.log 2>&1; \
+	 if grep -q "^BENCH PASS" $(FLIT_WAIT)/latency.log; then echo "FAIL flit_wait: passed on a bad input"; exit 1; \
+	 elif message=$$(grep -m1 "^BENCH FAIL flit rule: fdi_lp_valid low before beat 1 of a flit, at a TLP boundary" $(FLIT_WAIT)/latency.log); then \
+	   echo "PASS flit_wait: refused with '$$message'"; \
+	 else tail -5 $(FLIT_WAIT)/latency.log; echo "FAIL flit_wait: no 'BENCH FAIL flit rule' at a TLP boundary"; exit 1; fi
+
 # TLP_OUT_COUNT past the wrap of its low 24 bits, on the design and on a copy whose top byte never counts up,
 # as with the increment constant of that byte at 0; the two builds and runs go side by side, one job each
 .PHONY: test-count-wrap
