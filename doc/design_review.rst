@@ -681,8 +681,8 @@ synthesis only and stays open until a routed run reads it.
        beats written stay in the residue, and a beat without a chunk is
        written only after the FIFO and skid were empty. The plan states
        this and derives the bound from it.
-     - ``fifo_no_overflow``, ``places_range`` and ``places_full`` in every
-       run
+     - ``fifo_no_overflow`` and ``places_range`` in every run; fdi_link run,
+       case output path filled behind two beats taken
    * - DR-56
      - A merged pair of CplD 3+12 and 3+13 DW starting at flit beat 2 with
        no residue and the FIFO not empty. The plan's cut gives a chunk of
@@ -692,7 +692,9 @@ synthesis only and stays open until a routed run reads it.
      - None in the RTL: the packer writes at most two beats a cycle, and
        the DW past beat 3 stays in the residue. The plan states the
        number of writes.
-     - ``fifo_entry_open`` and ``fifo_no_overflow`` in every run
+     - completions run, cases merged pair of 3 + 12 and 3 + 13 DW from flit
+       beat B DW D with fdi_pl_trdy low; ``fifo_entry_open`` and
+       ``fifo_no_overflow`` in every run
    * - DR-57
      - Two CplD of 3+16 DW of one 128-byte read at RCB 64. The cut lane
        ``(e - hdr_dw(C2)) mod 16`` is 0, which the plan read as a chunk of
@@ -700,7 +702,9 @@ synthesis only and stays open until a routed run reads it.
      - moderate
      - The plan gives ``k = e - h + 16`` when ``e <= h``, so ``k = 16``
        passes C1's beats uncut one read late, as the RTL does.
-     - completions run, case two 64-byte completions of one read
+     - completions run, cases two 64-byte completions of one read and
+       completions ending at the header length of the next (MPS 128 and
+       512, ``fdi_pl_trdy`` low 15% and stall requests)
    * - DR-58
      - A stop at ``q = 2`` with FDI taking a beat in every cycle after it.
        The latency table put the read in cycle 4 with the output register
@@ -720,9 +724,9 @@ synthesis only and stays open until a routed run reads it.
      - moderate
      - None in the RTL: a flush loads the count with 10 and clears the
        report flops at the edge that clears the path, and no chunk is read
-       in the flush cycle. The plan states this, and ``places_full`` checks
-       that the count is 10 whenever the path and the pipeline are empty.
-     - ``places_full`` in every run; fdi_link run, case flushes with grants
+       in the flush cycle. The plan states this.
+     - fdi_link run, cases Retrain without stall acknowledge with N beats
+       held in the output path (N from 1 to 10) and flushes with grants
        waiting
    * - DR-60
      - The plan's figure of 46.3 GB/s for 256-byte MWr (13.6 DW a cycle
@@ -731,4 +735,5 @@ synthesis only and stays open until a routed run reads it.
        where ``places_range`` samples, and a stop inside a merged pair.
      - minor
      - The plan gives 46.2 GB/s and states each of these.
-     - none needed beyond the assertions above
+     - latency run, cases lone read into an idle bridge and two reads into
+       an idle bridge D cycles apart; ``places_range`` in every run

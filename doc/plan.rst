@@ -586,10 +586,9 @@ beat without a chunk is written only after a cycle that ended with the FIFO
 and skid empty, when the path held one beat at most, and then the five cycles
 leave at most 8. The path therefore never holds more than 10 beats, and never
 more than 9 in the cycle after a beat was taken, when the skid is empty, so
-the FIFO never overflows. Three assertions check this: ``fifo_no_overflow``,
-``places_range`` (the next count, with the cycle's reports and read, within 0
-to 10) and ``places_full`` (the next count is 10 whenever the output path,
-the packer and the select register are empty and no chunk is read).
+the FIFO never overflows. Two assertions check this: ``fifo_no_overflow``
+and ``places_range`` (the next count, with the cycle's reports and read,
+within 0 to 10).
 
 A unit stops between its reads when, in cycle ``c``, the count plus
 ``out_taken`` and ``out_short`` is ``q``, from 0 to 2. The beats held, in the

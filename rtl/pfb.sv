@@ -536,7 +536,6 @@ module pfb
     .out_taken(out_taken),
     .out_short(out_short),
     .out_extra(out_extra),
-    .path_empty(out_empty),
     .avail(avail),
     .rd_data(rd_data),
     .active(active),

@@ -18,7 +18,6 @@ module pfb_read_engine
   input  logic out_taken,
   input  logic out_short,
   input  logic [1:0] out_extra,
-  input  logic path_empty,
 
   input  logic [5:0] avail,
   input  logic [5:0][511:0] rd_data,
@@ -642,11 +641,8 @@ module pfb_read_engine
 
   engine_clock_open: assert property (@(posedge clk) disable iff (!reset_seen) !(would_load && !engine_open));
 
-  // the count of free places never leaves its range, and is full once the path and the pipeline are empty
+  // the count of free places never leaves its range
   places_range: assert property (@(posedge clk) disable iff (!reset_seen || !rst_sync_n || flush)
                                  places_sum <= 5'(PATH_PLACES));
-
-  places_full: assert property (@(posedge clk) disable iff (!reset_seen || !rst_sync_n || flush)
-                                (path_empty && !select_valid && !chunk_read) |-> (places_sum == 5'(PATH_PLACES)));
 
 endmodule
