@@ -38,6 +38,9 @@ record "four-state reset check, and its failure on an unreset output" $? "$logs/
 make test-bench THREADS=4 > "$logs/test_bench.log" 2>&1
 record "bench start rule, and its failure on a stimulus that breaks it" $? "$logs/test_bench.log"
 
+make test-flit-wait THREADS=4 > "$logs/flit_wait.log" 2>&1
+record "flit rule at a TLP boundary, and its failure on a packer that sends no beat of NOPs alone" $? "$logs/flit_wait.log"
+
 make test-fdi-fifo THREADS=2 > "$logs/fdi_fifo.log" 2>&1
 record "FDI output FIFO testbench, and its failure without the popped-entry load" $? "$logs/fdi_fifo.log"
 
