@@ -1,0 +1,63 @@
+Run L: the count of free places and the merged-pair cut, with the scaled estimates
+==================================================================================
+
+Run L takes the RTL of commit 53cb459 (DR-53 and DR-54, runs/flit_gaps.rst), which later commits leave
+unchanged, through the stages of b20a181, whose only change from run K's is the estimate of the signal wire
+capacitance at 1.15 times the kit's values (runs/estimates.rst). It was built by ``make place`` and
+``make groute`` at 8 threads over run K's build folder, every stage redone since the RTL and flow/setup.tcl
+changed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Run K (c0f43f2, kit's estimates)
+     - Run L (53cb459, scaled estimates)
+   * - Synthesized cells
+     - 123,472
+     - 128,345
+   * - 4_gpl setup at SS (before placement repair)
+     -
+     - -454.3 ps
+   * - 5_place setup at SS, cells
+     - +3.3 ps, 138,137
+     - +0.8 ps, 146,371
+   * - Register skew after the tree, SS and FF
+     - 173.3 ps, 105.5 ps
+     - 169.8 ps, 84.3 ps
+   * - Memory lead at FF
+     - 71.9 to 98.8 ps
+     - 71.5 to 99.1 ps
+   * - Port registers off the ``clk`` mean at SS
+     - -27.2 to +28.3 ps, 0 over
+     - -29.2 to +28.7 ps, 0 over (113 over before the port step)
+   * - Hold cells at the tree
+     - 4,479
+     - 3,117
+   * - 6_cts setup at SS, cells
+     - -0.4 ps (TNS -0.5 ps), 150,290
+     - -4.0 ps (TNS -26.8 ps), 157,767
+   * - Global route overflow
+     - 0
+     - 0
+   * - 7_grt setup at SS before and after the stage's repair
+     - -89.2 ps, -3.2 ps (TNS -7.0 ps)
+     - -140.9 ps, -5.6 ps (TNS -11.1 ps)
+   * - Cells at 7_grt
+     - 150,312
+     - 157,842
+
+The tree stage took 2,375 s and the global route 1,160 s. On the scaled estimates the global route stage's
+repair starts from -140.9 ps (829 endpoints, led by ``u_sched.data_check[10]``) and ends at -5.6 ps with 3
+endpoints under zero: ``u_ingress.room[2]`` (-5.6 ps), ``u_regs.tlp_in_count[30]`` (-5.3 ps) and a CPL VC0
+memory's address (-0.2 ps). The launch step of the tree stage moved ``u_regs.map_applied[7]`` from 765.9 to
+726.8 ps at SS, 3 levels up, and ``map_applied[6]`` from 766.0 to 755.1 ps. The cells grow by 7,530 over run K
+at global route, 4,873 of them from synthesis and the rest from the repairs that the scaled estimates ask for.
+
+The picture is 7_grt.odb, cells coloured by unit as in run K's pictures.
+
+.. image:: img/run_l_grt.png
