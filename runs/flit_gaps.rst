@@ -80,3 +80,7 @@ Not checked
   it. Its bound of 9 cycles leaves two cycles of slack on this RTL, and a beat held in the ingress skid counts
   from its acceptance, not its write.
 - A pair whose C1 ends within C2's header length takes one read cycle more than its reads.
+- The interface specification (section Flit layout and packing) says a beat that cannot be completed from the
+  data present in that cycle is filled with NOPs. The packer keeps such a residue while the output FIFO or skid
+  holds a beat, so a later TLP can still fill it, and writes it NOP-filled once the path is empty. The bench
+  accepts both forms, and the specification's text was left as it is.

@@ -56,19 +56,19 @@ stage.
 | RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.79%, 99.44% | signoff --only lock,design,bench,coverage,mutants | 53cb459 |
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0) on the third pass; placed netlist equal to synthesis and RTL in run K | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); c0f43f2 |
-| Setup at SS, `func`, after placement | met | +3.3 ps in run K; +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run K; 5_place, run G; chain trial; run F | c0f43f2; b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
-| Setup at SS, `func`, after the clock tree | met | -0.4 ps (TNS -0.5 ps) in run K; -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run K; 6_cts, run J; run H; run G; run F | c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
-| Setup at SS, `func`, after global route | within 5% of the period | -3.2 ps (TNS -7.0 ps) after the stage's repair in run K (-89.2 ps before it); -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run K; 7_grt, run J; run H; run G; run C | c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
+| Setup at SS, `func`, after placement | met | +0.8 ps in run L (scaled estimates); +3.3 ps in run K; +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run L; 5_place, run K; 5_place, run G; chain trial; run F | 53cb459; c0f43f2; b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
+| Setup at SS, `func`, after the clock tree | met | -4.0 ps (TNS -26.8 ps) in run L (scaled estimates); -0.4 ps (TNS -0.5 ps) in run K; -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run L; 6_cts, run K; 6_cts, run J; run H; run G; run F | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
+| Setup at SS, `func`, after global route | within 5% of the period | -5.6 ps (TNS -11.1 ps) after the stage's repair in run L on the scaled estimates (-140.9 ps before it); -3.2 ps (TNS -7.0 ps) after the stage's repair in run K (-89.2 ps before it); -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run L; 7_grt, run K; 7_grt, run J; run H; run G; run C | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
 | Setup and hold on the routed parasitics (the flow's extraction and report), after the ECO stage | met | setup -74.7 ps at SS (603 endpoints, TNS -14.3 ns), hold -3.2 ps at SS and -11.4 ps at FF after the first round of run K; -78.1 ps, -75.3 ps and -105.4 ps on its route before the stage | 9_eco, run K | 05dce2c (RTL c0f43f2) |
-| Hold at the 5,280 memory inputs (DR-12) | met | +114.7 ps at SS and +31.4 ps at FF after the tree in run K; +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run K; 6_cts, run J; run G | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a |
-| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.9 to 98.8 ps after the tree in run K; 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run K; 6_cts, run J; run G; run F | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
-| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-27.2 to +28.3 ps) and at FF after the tree in run K; 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run K; 6_cts, run J; run G; run F; run D | c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
-| Standard cells (planned size) | about 51,000 placed | missed: 138,137 placed and 150,290 after the clock tree in run K; 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run K; run G; run F; 10_final | c0f43f2; b891f4a; c72c635; 7b79f1b (clean checkout) |
+| Hold at the 5,280 memory inputs (DR-12) | met | +135.8 ps at SS and +35.3 ps at FF after the tree in run L; +114.7 ps at SS and +31.4 ps at FF after the tree in run K; +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.5 to 99.1 ps after the tree in run L; 71.9 to 98.8 ps after the tree in run K; 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G; run F | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
+| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-29.2 to +28.7 ps) and at FF after the tree in run L; 0 over at SS (-27.2 to +28.3 ps) and at FF after the tree in run K; 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G; run F; run D | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
+| Standard cells (planned size) | about 51,000 placed | missed: 146,371 placed and 157,767 after the clock tree in run L; 138,137 and 150,290 in run K; 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run L; run K; run G; run F; 10_final | 53cb459; c0f43f2; b891f4a; c72c635; 7b79f1b (clean checkout) |
 | Synthesized cells | at most 153,000 (1.5 x 102,000) | 128,345 (123,472 on c0f43f2, 117,742 on 335f58e) | 1_synth, run L | 53cb459 |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
-| Global route overflow | 0 | 0 after the tree in run K; 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt, run K; 7_grt | c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
+| Global route overflow | 0 | 0 after the tree in run L; 0 after the tree in run K; 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt, run L; 7_grt, run K; 7_grt | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
 | Detailed route markers | 0 | 0 after 14 iterations in run K, and 0 after 10 in the route of its ECO stage's first round; 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route and 9_eco, run K; 8_route, run J; run H; run F; run B | 05dce2c (RTL c0f43f2); 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
@@ -110,6 +110,8 @@ Closed:
 - the memory clock lead of DR-12 at the tree stage (69.3 to 119.5 ps at FF in run D), the 160 ps gap between
   the tree stage's latency estimate and global route (memories off the port's repeater), and the port registers
   within the window after the tree (run D);
+- parasitic estimates calibrated to run K's routed extraction (signal wire capacitance at 1.15 times the
+  kit's, runs/estimates.rst);
 - the stages after placement as scripts: clock tree (unit gates kept whole, copies and register groups, memory
   taps below the root with a lead window, unit gates balanced on their registers, the `aclk` chain, port
   registers moved as far as their enables allow, registers that launch setup misses on earlier taps,
@@ -141,6 +143,10 @@ Open (each miss with a figure also stands in signoff/pending):
   TLP boundary has not been seen to fail; a merged pair whose C1 ends within C2's header length takes one read
   cycle more than its reads (runs/flit_gaps.rst); the report flop `u_fdi_tx.out_taken` started the worst path
   after run K's first ECO round, to an NP VC0 memory's address, and `out_short` now joins it;
+- the interface specification (Flit layout and packing) says a beat that cannot be completed from the data
+  present in that cycle is NOP-filled and never held for a later TLP; the packer keeps such a residue while the
+  output FIFO or skid holds a beat, so a later TLP can still fill it, and NOP-fills it once the path runs empty
+  (runs/flit_gaps.rst). The bench accepts both, and the text has not been brought to what the RTL does;
 - a stream of posted writes that keeps queued NP short of data credits delays the end of a configuration drain
   for as long as it lasts; the NP bits of `tlp_room` take the drain term through a few gates and were the worst
   path before repair on the probe's global route (runs/run_k.rst); `tlp_end_dw` is a port that drives nothing;
