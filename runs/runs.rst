@@ -718,3 +718,23 @@ in once the clock tree and routing exist.
      - 0 router markers after 14 iterations (1 h 32 min, 42.6 GB); 0 after 10 in the first round's route
      - 152,098 cells (9_eco)
      - run_k
+   * - global route stage with the scaled estimates on run K's tree (trial, 8 threads)
+     - b20a181 (on run K's 6_cts)
+     - 7_grt
+     - -241.4 before its repair; -30.3 after
+     - -0.53
+     -
+     - 1
+     - not routed
+     - 150,360 (7_grt)
+     - estimates
+   * - run L: count of free places and merged-pair cut, scaled estimates (8 threads, make)
+     - 53cb459 (stages of b20a181)
+     - 7_grt
+     - +0.8 (5_place); -4.0 (6_cts); -5.6 (7_grt), -140.9 before its repair
+     - -0.027 (6_cts); -0.011 (7_grt)
+     - 3,117 hold cells at the tree
+     - 0
+     - not routed
+     - 157,842 (7_grt)
+     - run_l
