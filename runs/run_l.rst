@@ -61,3 +61,43 @@ at global route, 4,873 of them from synthesis and the rest from the repairs that
 The picture is 7_grt.odb, cells coloured by unit as in run K's pictures.
 
 .. image:: img/run_l_grt.png
+
+Route
+-----
+
+``make route`` at 12 threads ended after 26 router iterations with one marker, a metal spacing on M3 between
+``net13994`` and VSS at (331.9, 119.9) um (7,407 s, 2 h 3 min, peak 43.0 GB; run K: 0 markers after 14
+iterations in 1 h 32 min)::
+
+   iterations   markers
+   0 to 4       77,825; 25,869; 23,964; 3,076; 1,273
+   5 to 9       651; 564; 504; 339; 212
+   10 to 14     152; 107; 39; 16; 16
+   15 to 25     16; 3; 3; 3; 2; 2; 1; 1; 1; 1; 1
+
+   2,372,877 um of wire, 2,157,351 vias; antenna check 0 nets, 0 pins
+
+The ECO stage routes the whole block again, so the marker is judged on its route. The routed database's picture
+is the global route one, since the route moves no cell.
+
+Routed parasitics
+-----------------
+
+The ECO stage's repair session (``make build/pfb/9_eco_placed.odb``, extraction 112 s) read the route before
+any repair (``9_eco_before``)::
+
+   slow  setup -35.5 ps (158 endpoints, TNS -1.86 ns), hold -108.2 ps (202 endpoints),
+         slew over 320 ps at 87 pins (worst 1,172 ps), 0 pins over capacitance
+   fast  setup +219.5 ps, hold -85.3 ps (798 endpoints), slew over 320 ps at 42 pins (worst 1,211 ps)
+
+From -5.6 ps at global route, setup fell by 30 ps with the route, against 75 ps in run K on the kit's
+estimates (-3.2 to -78.1 ps), and the failing endpoints fell from 850 to 158. The worst paths now run from the
+packer's fill select (``u_packer.fill_select[7]``) into the FDI output FIFO entries (``fifo_data[3140]``
+-35.5 ps, ``fifo_data[2116]`` -35.1 ps) and the output register (``fdi_lp_data[416]`` -32.2 ps). The register
+block's applied VC map, run K's worst launcher, is no longer among them.
+
+Not run
+-------
+
+The ECO stage's route session, the second round, the final stage, the views and the whole sign-off were not run
+on run L.

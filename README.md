@@ -25,8 +25,13 @@ the specification's rule again, with the packer cutting a merged pair into 16-DW
 falls inside it. The bench checks the flit rule in every cycle of every run and has cases for both faults that
 fail on 940078c. The RTL of 5a72abb had mended seven faults seen at the ports of 335f58e (DR-44 to DR-50,
 runs/port_faults.rst). On this commit's RTL the sign-off's function checks pass (bench 12 of 12, lines 99.79%,
-branches 99.44%, mutants 28 of 30 and 17 of 20), and synthesis gives 128,345 cells. The layout of this RTL
-(run L) has not been routed, and the whole sign-off has not been run on it.
+branches 99.44%, mutants 28 of 30 and 17 of 20), and synthesis gives 128,345 cells. Run L (runs/run_l.rst) lays
+this RTL out with the parasitic estimates calibrated to run K's routed extraction (runs/estimates.rst): 146,371
+cells placed at +0.8 ps, -4.0 ps after the tree, global route overflow 0 at -5.6 ps after the stage's repair,
+and a detailed route with one router marker (an M3 spacing to VSS) after 26 iterations. On the route's own
+extraction setup reads -35.5 ps at SS (158 endpoints, TNS -1.86 ns; run K -78.1 ps, 850 endpoints), from the
+packer's fill select into the FDI output FIFO, and hold -108.2 ps at SS and -85.3 ps at FF before the ECO stage.
+The ECO stage's route, the final stage, the views and the whole sign-off have not been run on run L.
 
 Run K (runs/run_k.rst) is the layout of the RTL of 5a72abb (c0f43f2), built by make with the stages of 8e5c5f5 (8 threads, the router at
 12): 138,137 cells placed at +3.3 ps, register skew 173.3 ps at SS after the tree with 4,479 hold cells, port
@@ -59,7 +64,7 @@ stage.
 | Setup at SS, `func`, after placement | met | +0.8 ps in run L (scaled estimates); +3.3 ps in run K; +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run L; 5_place, run K; 5_place, run G; chain trial; run F | 53cb459; c0f43f2; b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
 | Setup at SS, `func`, after the clock tree | met | -4.0 ps (TNS -26.8 ps) in run L (scaled estimates); -0.4 ps (TNS -0.5 ps) in run K; -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run L; 6_cts, run K; 6_cts, run J; run H; run G; run F | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
 | Setup at SS, `func`, after global route | within 5% of the period | -5.6 ps (TNS -11.1 ps) after the stage's repair in run L on the scaled estimates (-140.9 ps before it); -3.2 ps (TNS -7.0 ps) after the stage's repair in run K (-89.2 ps before it); -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run L; 7_grt, run K; 7_grt, run J; run H; run G; run C | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
-| Setup and hold on the routed parasitics (the flow's extraction and report), after the ECO stage | met | setup -74.7 ps at SS (603 endpoints, TNS -14.3 ns), hold -3.2 ps at SS and -11.4 ps at FF after the first round of run K; -78.1 ps, -75.3 ps and -105.4 ps on its route before the stage | 9_eco, run K | 05dce2c (RTL c0f43f2) |
+| Setup and hold on the routed parasitics (the flow's extraction and report), after the ECO stage | met | setup -35.5 ps at SS (158 endpoints, TNS -1.86 ns), hold -108.2 ps at SS and -85.3 ps at FF on run L's route before the ECO stage; setup -74.7 ps at SS (603 endpoints, TNS -14.3 ns), hold -3.2 ps at SS and -11.4 ps at FF after the first round of run K; -78.1 ps, -75.3 ps and -105.4 ps on its route before the stage | 8_route, run L (9_eco_before); 9_eco, run K | 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2) |
 | Hold at the 5,280 memory inputs (DR-12) | met | +135.8 ps at SS and +35.3 ps at FF after the tree in run L; +114.7 ps at SS and +31.4 ps at FF after the tree in run K; +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a |
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.5 to 99.1 ps after the tree in run L; 71.9 to 98.8 ps after the tree in run K; 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G; run F | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
 | Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-29.2 to +28.7 ps) and at FF after the tree in run L; 0 over at SS (-27.2 to +28.3 ps) and at FF after the tree in run K; 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G; run F; run D | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
@@ -69,11 +74,11 @@ stage.
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
 | Global route overflow | 0 | 0 after the tree in run L; 0 after the tree in run K; 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt, run L; 7_grt, run K; 7_grt | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
-| Detailed route markers | 0 | 0 after 14 iterations in run K, and 0 after 10 in the route of its ECO stage's first round; 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route and 9_eco, run K; 8_route, run J; run H; run F; run B | 05dce2c (RTL c0f43f2); 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
+| Detailed route markers | 0 | 1 after 26 iterations in run L (an M3 spacing to VSS); 0 after 14 iterations in run K, and 0 after 10 in the route of its ECO stage's first round; 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 8_route, run L; 8_route and 9_eco, run K; 8_route, run J; run H; run F; run B | 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
 | Port registers within 5% of the cycle of the `clk` mean, routed | every corner | not read on run B (its check had not ended at this commit); 111 of 1,151 over at SS on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
-| Slew and capacitance (kit limits) | 320 ps, Liberty's | 6 pins over 320 ps at SS (398 ps at worst), 0 over capacitance in the flow's report after the first round of run K's ECO stage; 112 pins over 320 ps at SS (1.069 ns at worst, on a constant input), 0 over capacitance, no ECO, in the sign-off on run B | 9_eco, run K; signoff --only on run B's final database | 05dce2c (RTL c0f43f2); 7ea58d1 |
+| Slew and capacitance (kit limits) | 320 ps, Liberty's | 87 pins over 320 ps at SS (1,172 ps at worst), 0 over capacitance on run L's route before the ECO stage; 6 pins over 320 ps at SS (398 ps at worst), 0 over capacitance in the flow's report after the first round of run K's ECO stage; 112 pins over 320 ps at SS (1.069 ns at worst, on a constant input), 0 over capacitance, no ECO, in the sign-off on run B | 8_route, run L (9_eco_before); 9_eco, run K; signoff --only on run B's final database | 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 7ea58d1 |
 | Static IR drop | 3% per rail | not read on run B (its check had not ended at this commit); 0.93% VDD, 0.83% VSS on the third pass, with each rail's supply on its M9 pin shapes | third pass sign-off | 7b79f1b (clean checkout) |
 | Power, standard cells and macros by Liberty | within the limits | pass | signoff --only on run B's final database | 7ea58d1 |
 | Idle-to-full-load power, standard cells | at most 15% | 3.0% (1.90 of 63.18 mW; idle clock network 1.75 mW), summed from the power check's instance tables of both windows, since the full window's report had not been written at this commit; 17.5% on the third pass | power_ratio.py on the full and idle power runs of run B's final database | 7ea58d1 |
@@ -129,15 +134,14 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- run K, this RTL's layout, is routed (0 router markers) and has been through the ECO stage's first round, but
-  misses setup on its routed parasitics by 74.7 ps at SS (603 endpoints), most of it on paths from the register
-  block's applied VC map (`u_regs.map_applied`), clocked 832.5 ps after the edge behind six delay buffers around
-  the register block's unit gate, into the ingress unit, clocked about 530 ps after it; the stage's setup repair
-  reached -32.5 ps on estimates and lost it with the new route, and why was not read (runs/run_k.rst). The tree
-  stage has to bring that launch clock forward, and the ECO stage's setup figures on estimates are not to be
-  trusted until the cause is known. Hold after the first round is -3.2 ps at SS and -11.4 ps at FF, and 6 pins
-  stay over 320 ps of slew, which neither round repaired. The final stage, the views and a whole
-  `make signoff RECORD=1` have not run on it, and every sign-off figure below is of the RTL before the mends;
+- run L, this RTL's layout, is routed with one router marker left (an M3 spacing to VSS) and misses setup on its
+  routed parasitics by 35.5 ps at SS (158 endpoints), from `u_packer.fill_select` into the FDI output FIFO, and
+  hold by 108.2 ps at SS and 85.3 ps at FF, with 87 pins over 320 ps of slew, all before the ECO stage
+  (runs/run_l.rst). With the calibrated estimates the loss from global route to the route fell from 75 ps (run
+  K) to 30 ps, and the register block's applied VC map no longer leads the worst paths. The ECO stage's route,
+  the final stage, the views and a whole `make signoff RECORD=1` have not run on it, and every sign-off figure
+  below is of an earlier RTL. Run K (RTL c0f43f2) reached -74.7 ps after its ECO stage's first round, whose
+  setup repair on estimates (-32.5 ps) did not hold through the new route (runs/run_k.rst);
 - the read engine's count of free places rests on the specification's argument and the simulation assertions,
   with no proof, and a count started one place too high (11) passes the bench; the flit rule check's branch at a
   TLP boundary has not been seen to fail; a merged pair whose C1 ends within C2's header length takes one read
