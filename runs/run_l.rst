@@ -96,6 +96,19 @@ packer's fill select (``u_packer.fill_select[7]``) into the FDI output FIFO entr
 -35.5 ps, ``fifo_data[2116]`` -35.1 ps) and the output register (``fdi_lp_data[416]`` -32.2 ps). The register
 block's applied VC map, run K's worst launcher, is no longer among them.
 
+Its repairs (548 s, peak 7.2 GB), with the changed nets on placement estimates (``9_eco_repaired``)::
+
+   repairs       61 slew buffers in 64 nets, 28 resized; setup: 60 cells resized (37 of them RVT to LVT,
+                 23 upsized), 5 pin swaps; 676 hold buffers; in all 1,855 cells added, 82 resized, 2 removed;
+                 5,702 nets changed, every signal wire removed (162,245 nets)
+   after   slow  setup -13.0 ps (11 endpoints, TNS -50.3 ps), hold +5.2 ps, slew over 320 ps at 12 pins
+                 (worst 346 ps)
+           fast  setup +228.9 ps, hold +5.0 ps, slew over 320 ps at 4 pins (worst 335 ps)
+
+Run K's repair reached -32.5 ps on estimates and lost it with its new route (-74.7 ps). Whether run L's figure
+holds through its new route is read on the stage's route session, which ``make eco`` runs from this database
+(9_eco_placed.odb, 159,695 cells).
+
 Not run
 -------
 

@@ -738,3 +738,13 @@ in once the clock tree and routing exist.
      - not routed
      - 157,842 (7_grt)
      - run_l
+   * - run L routed (make, router at 12 threads), ECO stage's repair session
+     - f7bf53a (RTL 53cb459, stages of b20a181)
+     - 8_route; 9_eco_placed
+     - -35.5 routed before the ECO stage
+     - -1.86 routed
+     - -108.2 ps at SS, -85.3 ps at FF routed
+     - 0
+     - 1 router marker after 26 iterations (2 h 3 min, 43.0 GB)
+     - 157,842 cells (8_route)
+     - run_l
