@@ -98,7 +98,7 @@ block's applied VC map, run K's worst launcher, is no longer among them.
 
 Its repairs (548 s, peak 7.2 GB), with the changed nets on placement estimates (``9_eco_repaired``)::
 
-   repairs       61 slew buffers in 64 nets, 28 resized; setup: 60 cells resized (37 of them RVT to LVT,
+   repairs       39 tie cells; 61 slew buffers in 64 nets, 28 resized; setup: 60 cells resized (37 of them RVT to LVT,
                  23 upsized), 5 pin swaps; 676 hold buffers; in all 1,855 cells added, 82 resized, 2 removed;
                  5,702 nets changed, every signal wire removed (162,245 nets)
    after   slow  setup -13.0 ps (11 endpoints, TNS -50.3 ps), hold +5.2 ps, slew over 320 ps at 12 pins
