@@ -490,10 +490,11 @@ ci:
 
 # layout picture of a placed or routed stage, with the global router's overflow where it has one
 PICTURE ?= 5_place
+# MARKS=REPORT draws a detailed route's markers in place of the global route's overflow
+MARKS ?= $(wildcard $(BUILD)/reports/$(PICTURE)_congestion.rpt)
 picture: $(BUILD)/$(PICTURE).odb
 	ODB=$< BOXES=$(BUILD)/$(PICTURE).boxes $(OPENROAD) scripts/layout_boxes.tcl > /dev/null
-	$(PYTHON) scripts/layout_picture.py $(BUILD)/$(PICTURE).boxes $(BUILD)/$(PICTURE).png \
-	  $(wildcard $(BUILD)/reports/$(PICTURE)_congestion.rpt)
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/$(PICTURE).boxes $(BUILD)/$(PICTURE).png $(MARKS)
 
 # scan shift simulation of a stitched netlist, and the four-state reset check of the RTL
 .PHONY: scan-sim four-state test-four-state test-own

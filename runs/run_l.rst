@@ -109,8 +109,93 @@ Run K's repair reached -32.5 ps on estimates and lost it with its new route (-74
 holds through its new route is read on the stage's route session, which ``make eco`` runs from this database
 (9_eco_placed.odb, 159,695 cells).
 
+ECO stage, first round: route
+-----------------------------
+
+``make eco`` (from 9_eco_placed.odb, flow/eco_route.tcl at 12 threads) routed the whole repaired block again on
+the guides: 26 router iterations to one marker, an M2 short between ``_085790_`` and ``_092717_`` at
+(348.8, 124.3) um, in 8,567 s in all (the router 8,269 s, peak 42.2 GB)::
+
+   iterations   markers
+   0 to 4       78,590; 25,428; 24,036; 3,349; 1,128
+   5 to 9       602; 386; 254; 219; 149
+   10 to 14     92; 45; 17; 15; 15
+   15 to 25     15; 7; 7; 7; 7; 7; 4; 1; 1; 1; 1
+
+   2,379,450 um of wire, 2,172,170 vias
+
+On its own extraction (``9_eco_after``)::
+
+   slow  setup -55.3 ps (92 endpoints, TNS -0.95 ns), hold +4.5 ps, slew over 320 ps at 17 pins (worst 350 ps),
+         0 pins over capacitance
+   fast  setup +223.9 ps, hold -24.3 ps (14 endpoints), slew over 320 ps at 5 pins (worst 338 ps)
+
+Setup lost 42 ps from the repair's estimate (-13.0 ps) to the route, and the worst paths are new ones:
+
+- ``u_regs.count_tlp_out[0]`` into ``u_regs.tlp_out_count[27]`` to ``[31]`` (-55.3 to -24.4 ps), the carry of
+  the 32-bit TLP counter. Its launch register is clocked 132 ps after the capture registers (the tree stage's
+  launch step), and the path holds two hold buffers (``hold25774``, 39 ps, and ``hold27367``,
+  59 ps) and a wire buffer whose net loads it with 14.9 fF (52 ps). The repair's estimate read this endpoint at -8.1 ps.
+- ``u_credit.limit_data[1]`` into ``u_sched.g_pool[0].g_head[2].holds`` (-48.8 ps), a long logic path with
+  three wire buffers.
+- ``u_packer.fill_select`` into the FDI output FIFO and output register (-32.8 ps and less), as before the ECO
+  stage (-35.5 ps there).
+
+The ECO stage's second round repairs slew and hold only, so these setup misses go through it unchanged.
+
+ECO stage, second round
+-----------------------
+
+The same ``make eco`` went on to the second round. Its repair session (387 s) read the first round's route as
+above, and repaired slew and hold: 4 slew buffers in 18 nets, 2 cells resized, 70 hold buffers for 96 endpoints,
+96 cells added in all and 348 nets changed, so only the wires of 252 routed nets were removed. On estimates for
+the changed nets::
+
+   slow  setup -55.3 ps (92 endpoints), hold +5.9 ps, slew over 320 ps at 14 pins (worst 350 ps)
+   fast  setup +223.9 ps, hold +5.0 ps, slew over 320 ps at 5 pins (worst 338 ps)
+
+Its route session (4,288 s, peak 43.7 GB) stopped twice on a scan enable pin without an access point (DRT-1231, at
+``u_q_p1.hold_data[403]`` and ``u_packer.residue[142]``), each time some 20 minutes in, and routed again without
+the wires of that scan enable net (``scan_enable_382``, ``scan_enable_733``). The third start kept the routed
+wires of every other net and stalled::
+
+   iterations   markers
+   0 to 4       1,583; 632; 587; 527; 527
+   5 to 25      527 through iteration 11, then 526 to the end
+
+   526 markers: 231 shorts, 200 end-of-line keep-outs, 49 metal spacings, 24 end-of-line spacings,
+   15 cut spacing tables, 7 cut shorts
+
+From the fourth iteration (527) to the last (526) the router cleared one marker, as run G's partial route stalled
+(runs/run_g_route.rst); where the markers stand against the new cells was not examined. The picture is the final
+database, each 5 um tile holding markers drawn over the faded cells (yellow for one, red for more); they lie
+along the spine, most of them at its west end in the ingress region and beside the memory columns::
+
+   make picture PICTURE=10_final MARKS=build/pfb/reports/9_eco2_drc.rpt
+
+.. image:: img/run_l_eco2_markers.png
+
+On its own extraction (``9_eco2_after``)::
+
+   slow  setup -55.1 ps (93 endpoints, TNS -0.95 ns), hold +5.9 ps, slew over 320 ps at 14 pins (worst 350 ps)
+   fast  setup +223.8 ps, hold -1.9 ps (3 endpoints), slew over 320 ps at 5 pins (worst 338 ps)
+
+``make final`` then filled and wrote 10_final.odb and streamed the GDS (73 s and 37 s). That database has 526
+router markers, so its routing, DRC and LVS would fail, and it is not a hand-off.
+
+What this decides
+-----------------
+
+- Routing only the changed nets of a round does not converge on this block: a second round has to route the
+  whole block again (about 2 h 20 min at 12 threads), or remove more than the changed nets' wires. The second
+  round's two DRT-1231 stops came on scan enable pins, as run K's did.
+- The first round's setup repair on placement estimates does not hold through the route (-13.0 ps estimated,
+  -55.3 ps routed), as in run K; the worst endpoint read -8.1 ps on the estimates and -55.3 ps routed, on a path
+  that holds two hold buffers (98 ps together) and a wire buffer
+  (``wire21709``, 52 ps). Setup needs a repair on routed parasitics whose changes the route keeps, and a
+  hold repair that stays off paths within reach of their setup limit on the routed figures.
+
 Not run
 -------
 
-The ECO stage's route session, the second round, the final stage, the views and the whole sign-off were not run
-on run L.
+The views and the whole sign-off were not run on run L, since its final database has 526 router markers.

@@ -748,3 +748,13 @@ in once the clock tree and routing exist.
      - 1 router marker after 26 iterations (2 h 3 min, 43.0 GB)
      - 157,842 cells (8_route)
      - run_l
+   * - run L's ECO stage, both rounds, and the final stage (make, router at 12 threads)
+     - 093f456 (RTL 53cb459, stages of b20a181)
+     - 9_eco; 9_eco2; 10_final
+     - -55.3 after the first round's whole route (-13.0 on its repair's estimates); -55.1 after the second round's route
+     - -0.95 after either route
+     - +4.5 ps at SS, -24.3 ps at FF after the first round's route; +5.9 and -1.9 ps after the second's
+     - 0
+     - 1 router marker after 26 iterations in the first round (2 h 18 min, 42.2 GB); 526 after 26 in the second round's route of its changed nets, stalled from the fourth iteration
+     - 159,791 cells (9_eco2)
+     - run_l

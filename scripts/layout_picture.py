@@ -1,4 +1,5 @@
-"""Draws a placed database's macros and cells, coloured by unit, as a PNG, with the global router's overflow on top."""
+"""Draws a placed database's macros and cells, coloured by unit, as a PNG, with the global router's overflow or the
+detailed router's markers on top."""
 import re
 import struct
 import sys
@@ -44,9 +45,14 @@ def write_png(path, image):
 
 
 def read_overflow(report_path):
-    """Overflowed routing cells of a global_route -congestion_report_file: (x0, y0, x1, y1, overflow)."""
+    """Overflowed routing cells of a global_route -congestion_report_file, or the markers of a detailed_route
+    -output_drc report, each counted as an overflow of 1: (x0, y0, x1, y1, overflow)."""
     text = open(report_path).read()
-    found = re.findall(r"overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+    if "overflow:" in text:
+        found = re.findall(r"overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+    else:
+        found = [("1",) + box for box in
+                 re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer \S+", text)]
     if text.count("violation type") != len(found):
         raise SystemExit(f"{report_path}: {text.count('violation type')} entries, {len(found)} parsed")
     return [(float(x0), float(y0), float(x1), float(y1), int(overflow)) for overflow, x0, y0, x1, y1 in found]
