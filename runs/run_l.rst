@@ -134,8 +134,8 @@ Setup lost 42 ps from the repair's estimate (-13.0 ps) to the route, and the wor
 
 - ``u_regs.count_tlp_out[0]`` into ``u_regs.tlp_out_count[27]`` to ``[31]`` (-55.3 to -24.4 ps), the carry of
   the 32-bit TLP counter. Its launch register is clocked 132 ps after the capture registers (the tree stage's
-  launch step), and the path holds two hold buffers (``hold25774``, 39 ps, and ``hold27367``,
-  59 ps) and a wire buffer whose net loads it with 14.9 fF (52 ps). The repair's estimate read this endpoint at -8.1 ps.
+  launch step), and the path holds two hold buffers, ``hold25774`` (39 ps, already in the route)
+  and ``hold27367`` (59 ps, from the ECO stage's first round), and a wire buffer whose net loads it with 14.9 fF (52 ps). The repair's estimate read this endpoint at -8.1 ps.
 - ``u_credit.limit_data[1]`` into ``u_sched.g_pool[0].g_head[2].holds`` (-48.8 ps), a long logic path with
   three wire buffers.
 - ``u_packer.fill_select`` into the FDI output FIFO and output register (-32.8 ps and less), as before the ECO
@@ -179,6 +179,27 @@ On its own extraction (``9_eco2_after``)::
 
    slow  setup -55.1 ps (93 endpoints, TNS -0.95 ns), hold +5.9 ps, slew over 320 ps at 14 pins (worst 350 ps)
    fast  setup +223.8 ps, hold -1.9 ps (3 endpoints), slew over 320 ps at 5 pins (worst 338 ps)
+
+The failing paths after the second round, read by scripts/eco_paths.tcl on 9_eco2 with its SPEF and grouped by
+scripts/eco_paths.py against the instance names of 8_route and 9_eco_placed::
+
+   36  u_packer.fill_select -> u_fdi_tx.fifo_data           wire buffers 94 to 177 ps a path
+   26  u_packer.fill_select -> u_fdi_tx.fdi_lp_data
+   12  g_desc[].u_desc_fifo.head_last_need -> u_sched.grant  wire buffers up to 200 ps
+    9  u_regs counters (count_tlp_out, count_tlp_in, count_drop) into their 32-bit counts
+    1  u_credit.limit_data -> u_sched.g_pool[0].g_head[2].holds (-48.9 ps, wire buffers 221 ps)
+    9  others, one each
+   93  paths
+
+   hold buffers of the first round on 11 of them: the 9 counter paths, a CPL VC0 clock gate's enable and an
+   ingress input; hold buffers from before the ECO stage on 6; none of the second round
+
+Hold at FF misses at 3 endpoints, the worst ``u_ingress.wr_data_vc0[198]`` into ``u_q_np0.hold_data[198]``
+(-1.9 ps), then ``scan_in[0]`` and ``u_q_np1.hold_data[115]`` into ``u_ingress.in_beat`` (-1.2 and -1.0 ps).
+
+So two thirds of the setup misses are the packer's fill select driving the 512-bit FIFO entries across the
+east region through long buffered wires, which no ECO round has repaired, and the counters lose to hold
+buffers of the first round.
 
 ``make final`` then filled and wrote 10_final.odb and streamed the GDS (73 s and 37 s). That database has 526
 router markers, so its routing, DRC and LVS would fail, and it is not a hand-off.
