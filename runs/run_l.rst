@@ -204,6 +204,22 @@ buffers of the first round.
 ``make final`` then filled and wrote 10_final.odb and streamed the GDS (73 s and 37 s). That database has 526
 router markers, so its routing, DRC and LVS would fail, and it is not a hand-off.
 
+Sign-off's timing reading
+-------------------------
+
+``signoff run signoff/pfb.toml --only parasitics,slack,clocks,electrical -j 12``, run from the checkout of
+093f456 on this final database (its own extraction of the routed wires, both modes, SS, TT and FF)::
+
+   PASS  parasitics   3 of 3 items
+   OPEN  slack        33 of 36 items: setup -55.1 ps at SS in func (95 of 51,561 endpoints, -0.958 ns in all,
+                      u_regs.count_tlp_out[0] into u_regs.tlp_out_count[27]); hold -1.9 ps at FF in func and
+                      shift (2 endpoints, u_ingress.wr_data_vc0[198] into u_q_np0.hold_data[198])
+   OPEN  electrical   7 of 13 items: slew over 320 ps at 14 pins at SS, 7 at TT and 5 at FF in both modes
+                      (worst 349.5 ps at load_slew14689/A); the other 7 items pass
+
+The sign-off's figures match the flow's report on the stage's own extraction to 0.1 ps. The 526 router markers
+are not part of these checks.
+
 What this decides
 -----------------
 
