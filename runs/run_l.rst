@@ -218,7 +218,8 @@ Sign-off's timing reading
                       (worst 349.5 ps at load_slew14689/A); the other 7 items pass
 
 The sign-off's figures match the flow's report on the stage's own extraction to 0.1 ps. The 526 router markers
-are not part of these checks.
+are not part of these checks. The clocks check had not ended after 1 h 30 min and was stopped, so the routed port
+register skew of run L was not read.
 
 What this decides
 -----------------
