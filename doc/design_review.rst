@@ -36,8 +36,8 @@ synthesis only and stays open until a routed run reads it.
        in cycle 12, over the limit of 11.
      - serious
      - Once a flit has started, a beat leaves every cycle, and a beat that
-       cannot be completed is NOP-filled from a TLP boundary, never held for
-       a later TLP.
+       cannot be completed is NOP-filled from a TLP boundary as soon as no
+       beat packed before it waits in the output path.
      - latency run, case DR-01 (short burst)
    * - DR-02
      - A 4 KB completion at MPS 128 charged in one pick needs 32 CPLH and 256

@@ -554,9 +554,10 @@ The packing rules are these:
   offered every cycle until its four beats have moved, except while the next
   beat of a TLP being sent is not yet written in its queue, when
   ``fdi_lp_valid`` is low, mid-flit if need be.
-* A beat that cannot be completed from the data present in that cycle is
-  filled with NOPs from the last TLP boundary in it. A partly filled beat is
-  never held for a later TLP.
+* While beats packed before it wait in the output FIFO, a partly filled beat
+  waits too, and a later TLP may complete it. Once they have gone, a beat that
+  cannot be completed from the data present is filled with NOPs from the last
+  TLP boundary in it.
 * When no TLP follows, the flit in progress is completed with NOPs.
 
 Every TLP appears with the DWs it was accepted with, with these exceptions: a

@@ -153,8 +153,9 @@ was added when placement showed the pick and the read selects could not share
 one cycle. The remaining two cycles are kept for registers that the clock tree
 and routing may show to be needed.
 
-The packer never holds a partly filled beat for a later TLP, so every TLP of a
-burst into an empty bridge also takes 9 cycles. A P in cycle 0 and an NP of the
+A partly filled beat waits for a later TLP only while beats packed before it
+wait in the output FIFO or skid, so every TLP of a burst into an empty bridge
+also takes 9 cycles. A P in cycle 0 and an NP of the
 same VC in cycle 1 reach FDI in cycles 9 and 10, because the P grant that
 releases the NP makes it eligible at the same edge. An NP write with data that
 enters an empty NP queue passes through the head data register in step with

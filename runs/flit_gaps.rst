@@ -83,4 +83,7 @@ Not checked
 - The interface specification (section Flit layout and packing) says a beat that cannot be completed from the
   data present in that cycle is filled with NOPs. The packer keeps such a residue while the output FIFO or skid
   holds a beat, so a later TLP can still fill it, and writes it NOP-filled once the path is empty. The bench
-  accepts both forms, and the specification's text was left as it is.
+  accepts both forms, and the specification's text was left as it is in this run. Its rule has since been
+  changed to what the packer does: a partly filled beat waits while beats packed before it wait in the output
+  FIFO, and is NOP-filled from its last TLP boundary once they have gone. Nothing is delayed so, since the beat
+  cannot move before the beats ahead of it, and NOPs still stand only at TLP boundaries.

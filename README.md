@@ -152,10 +152,6 @@ Open (each miss with a figure also stands in signoff/pending):
   TLP boundary has not been seen to fail; a merged pair whose C1 ends within C2's header length takes one read
   cycle more than its reads (runs/flit_gaps.rst); the report flop `u_fdi_tx.out_taken` started the worst path
   after run K's first ECO round, to an NP VC0 memory's address, and `out_short` now joins it;
-- the interface specification (Flit layout and packing) says a beat that cannot be completed from the data
-  present in that cycle is NOP-filled and never held for a later TLP; the packer keeps such a residue while the
-  output FIFO or skid holds a beat, so a later TLP can still fill it, and NOP-fills it once the path runs empty
-  (runs/flit_gaps.rst). The bench accepts both, and the text has not been brought to what the RTL does;
 - a stream of posted writes that keeps queued NP short of data credits delays the end of a configuration drain
   for as long as it lasts; the NP bits of `tlp_room` take the drain term through a few gates and were the worst
   path before repair on the probe's global route (runs/run_k.rst); `tlp_end_dw` is a port that drives nothing;
