@@ -32,6 +32,12 @@ define stamp
 	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
 endef
 
+# A SPEF's header holds the date of its extraction, which would change its content, and so every stage's stamp
+# after it, at each extraction: the header's date is replaced by a fixed text.
+define spef_date
+	sed -i '1,10s/^\*DATE .*/*DATE "not recorded"/' $(1)
+endef
+
 # one tool run, logged and timed
 define run
 	@mkdir -p $(LOGS)
@@ -127,6 +133,7 @@ route: $(BUILD)/8_route.odb
 # parasitics of the routed database, in a session of their own since extraction drops the router's patches
 $(BUILD)/8_route.spef: $(BUILD)/8_route.odb flow/setup.tcl flow/extract.tcl
 	$(call run,extract,STAGE=8_route $(OPENROAD) flow/extract.tcl)
+	$(call spef_date,$(BUILD)/8_route.spef)
 
 # engineering change on the routed database: slew, setup and hold repair on the routed SPEF, the hand edits of
 # flow/eco_fixes.tcl and the incremental global route of the changed nets (9_eco_placed, without signal wires),
@@ -141,10 +148,11 @@ $(STAMPS)/eco_route.sha: $(BUILD)/9_eco_placed.odb flow/setup.tcl flow/eco_commo
 	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/9_eco.odb: $(STAMPS)/eco_route.sha
 	$(call run,eco_route,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+	$(call spef_date,$(BUILD)/9_eco.spef)
 $(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb ;
 
-# a second round of the same stage on the first round's route and SPEF, for the misses that its new wires left;
-# up to 1,000 changed nets it removes only their wires (9_eco2_placed, 9_eco2)
+# a second round of the same stage on the first round's route and SPEF, for the misses that its new wires left,
+# again with the whole block routed (9_eco2_placed, 9_eco2)
 $(STAMPS)/eco2.sha: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef flow/setup.tcl flow/eco_common.tcl flow/eco.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
 	$(stamp)
 $(BUILD)/9_eco2_placed.odb: $(STAMPS)/eco2.sha
@@ -155,6 +163,7 @@ $(STAMPS)/eco2_route.sha: $(BUILD)/9_eco2_placed.odb flow/setup.tcl flow/eco_com
 	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/9_eco2.odb: $(STAMPS)/eco2_route.sha
 	$(call run,eco2_route,ECO_IN=9_eco ECO_OUT=9_eco2 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+	$(call spef_date,$(BUILD)/9_eco2.spef)
 eco: $(BUILD)/9_eco2.odb
 
 # filler cells, then the final database, DEF and netlist

@@ -62,6 +62,79 @@ if {$eco_in eq "8_route"} {
     step_done "tie cells"
 }
 
+# slow loads on long routed wires
+# repair_design judges a net on its placement estimate, so a routed wire that detours far beyond it keeps its slew:
+# on run L's first-round route 14 load pins at SS read 321 to 350 ps on five nets, four of them memory read data
+# behind a BUFx12f wire buffer with 45 fF of routed wire for 80 um of bounding box, and one an ICGx1 that drives a
+# clock buffer 38 um away. repair_design in run L's second round left all 14, as run K's rounds left theirs, and it
+# skips clock nets. In a later round, on the routed parasitics, each net whose loads read over $slow_load_limit ps
+# at SS gets a buffer halfway between its driver and those loads, which then hang on the buffer, and a clock gate
+# that drives such a load is sized up (ICGx1 to ICGx3; a larger one stops the stage).
+set slow_load_limit 290
+proc split_slow_loads {limit} {
+    set block [ord::get_db_block]
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner slow
+    set text [sta::redirect_string_end]
+    set loads [dict create]
+    set seen [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} continue
+        # the report names the worst pin once more ahead of the list
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} { error "eco: slew report pin $name not found" }
+        if {[get_property $pin direction] ne "input"} continue
+        set net [get_nets -of_objects $pin]
+        dict lappend loads [get_full_name $net] $pin
+    }
+    set split 0
+    set sized 0
+    dict for {name pins} $loads {
+        set net [get_nets [string map {[ \\[ ] \\]} $name]]
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} { puts "eco: slow loads on $name, which has no single driver pin: left"; continue }
+        set cell [get_property [get_cells -of_objects $driver] ref_name]
+        if {[string match ICGx* $cell]} {
+            set bigger [dict get {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R \
+                ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R} $cell]
+            replace_cell [get_cells -of_objects $driver] $bigger
+            puts "eco: clock gate [get_full_name [get_cells -of_objects $driver]] $cell -> $bigger for [llength $pins] slow loads"
+            incr sized
+            continue
+        }
+        # the database keeps the netlist's escaped brackets in instance names
+        set dterm [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $driver]]]
+        if {$dterm eq "NULL"} { error "eco: no database pin for [get_full_name $driver]" }
+        lassign [$dterm getAvgXY] - dx dy
+        set sx 0
+        set sy 0
+        foreach pin $pins {
+            set term [$block findITerm [string map {[ \\[ ] \\]} [get_full_name $pin]]]
+            if {$term eq "NULL"} { error "eco: no database pin for [get_full_name $pin]" }
+            lassign [$term getAvgXY] - x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set n [llength $pins]
+        set unit [$block getDbUnitsPerMicron]
+        set x [expr {($dx + $sx / $n) / 2.0 / $unit}]
+        set y [expr {($dy + $sy / $n) / 2.0 / $unit}]
+        # without -buffer_name and -net_name the command crashes (signal 11 in makeNewInstName)
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -load_pins $pins -location [list $x $y] \
+            -buffer_name slow_load -net_name slow_load
+        puts [format "eco: %d slow loads of %s split off behind a buffer at (%.1f, %.1f)" $n $name $x $y]
+        incr split
+    }
+    puts "eco: $split nets split, $sized clock gates sized up for slow loads"
+}
+if {$eco_in ne "8_route"} {
+    split_slow_loads $slow_load_limit
+    step_done "slow loads"
+}
+
 # slew and capacitance
 # Each net that repair changes takes parasitics estimated from its placement, and every other net keeps its
 # extracted ones. Estimates from the router's incremental mode would see detours, but repair_design stops on
@@ -74,20 +147,30 @@ set_max_transition 260 [current_design]
 repair_design
 step_done repair_design
 
-# setup at SS, in the first round only
-# Setup repair takes the nets that it changes from extracted parasitics to placement estimates, which read the
-# long nets slower: on run H it moved the stage's own setup figure from -118.9 to -137.7 ps in the first round,
-# and in a trial second round on its routed result from -108.0 to -132.6 ps while changing 1,541 nets, which
-# would send the whole block back to the router. A second round repairs slew and hold only.
+# setup at SS
+# Setup repair takes the nets that it changes from extracted parasitics to placement estimates, which can read
+# either way: on run H a trial second round moved the stage's own figure from -108.0 to -132.6 ps while changing
+# 1,541 nets, and run L's first round read -13.0 ps after repair and -55.3 ps once routed.
+# The first round repairs the worst tenth of the endpoints and keeps every buffer.
+# A later round routes the whole block again (see below), so it repairs every endpoint to a margin of 10 ps.
+# Buffer removal stays off: on run L's first-round route it stopped the repair in its first move with GRT-0703 (no
+# routing segment at a pin), since the incremental global route holds the removed buffer's guides.
 if {$eco_in eq "8_route"} {
     repair_timing -setup -skip_buffer_removal -repair_tns 10 -max_passes 100
-    step_done "setup repair"
+} else {
+    repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 100 -max_passes 200
 }
+step_done "setup repair"
 
 # hold at SS and FF
 # scan_en is free in the flow, so that shift paths are timed and repaired with capture paths. The setup margin
-# keeps hold buffers off paths within 10 ps of their setup limit.
-repair_timing -hold -setup_margin 10 -hold_margin 5 -max_buffer_percent 30
+# keeps hold buffers off paths within that much of their setup limit: 10 ps in the first round, 20 ps later, for
+# the spread between the estimates and the routed wires that run L's first round showed. For the same spread a
+# later round repairs hold to 10 ps, not 5: run L's first round read +5.0 ps at FF on its estimates and -24.3 ps
+# once routed, and its second round, which kept most wires, -1.9 ps.
+set hold_setup_margin [expr {$eco_in eq "8_route" ? 10 : 20}]
+set hold_margin [expr {$eco_in eq "8_route" ? 5 : 10}]
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin -max_buffer_percent 30
 step_done "hold repair"
 
 # legalize new and resized cells only
@@ -130,9 +213,8 @@ dict for {name state} $routed {
     incr removed
     foreach {term net} [lrange $state 3 end] { dict set touched $net 1 }
 }
-# Up to $eco_partial_limit changed nets, only their wires go and the router keeps the rest; above it, every
-# signal wire goes (see below).
-set eco_partial_limit 1000
+# Every signal wire goes, so that the router takes the whole block again (see below).
+set eco_partial_limit 0
 set signal_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -151,16 +233,11 @@ report_corners ${eco_out}_repaired
 step_done "report after repair"
 
 # The detailed route is flow/eco_route.tcl, in a session of its own.
-# Every signal wire is removed above, so that the router takes the whole block again on the guides: the changed
-# nets on the incremental global route and the rest on the global route stage's. Routed again with only the wires
-# of the changed nets removed, run G's route (runs/run_g_route.rst) stalled at 14,840 markers from the sixth
-# iteration, half of them on the edges of the router's first work areas: the router keeps the wires that it is
-# given through its first three iterations and routes the changed nets round them. The whole route takes about
-# as long as the route stage and converged there. A second round, after the first one's route, has only the few
-# misses left that the new wires made (run H: 6 hold endpoints and 16 slew pins at SS), and the sign-off tool's
-# notes report 40 hold buffers routed clean in 15 minutes with only their nets' wires removed, so up to
-# $eco_partial_limit changed nets only those nets' wires are removed. A trial second round on run H's result
-# (155 hold buffers for the 5 ps margin, 4 slew buffers, 675 nets changed, 507 wires removed) ran the router's
-# first iteration over the whole die at 38 GB with 4 threads, 60% through after 20 minutes, and was stopped to
-# keep the memory for another run, so how the partial route converges is not known.
+# Every signal wire is removed above, in every round, so that the router takes the whole block again on the
+# guides: the changed nets on the incremental global route and the rest on the global route stage's. The whole
+# route takes about as long as the route stage and converged there (run L's first round: 1 marker after 26
+# iterations). With only the changed nets' wires removed the router keeps the wires that it is given through its
+# first three iterations and routes the changed nets round them: run G's first round stalled so at 14,840 markers
+# from the sixth iteration, and run L's second round (252 nets) at 526 markers from the fourth
+# (runs/run_g_route.rst, runs/run_l.rst).
 save_stage ${eco_out}_placed
