@@ -137,7 +137,8 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb flow/setup.tcl flow/extract.tcl
 
 # engineering change on the routed database: slew, setup and hold repair on the routed SPEF, the hand edits of
 # flow/eco_fixes.tcl and the incremental global route of the changed nets (9_eco_placed, without signal wires),
-# then in a session of its own the detailed route of the whole block on those guides, fill and extraction (9_eco)
+# then in a session of its own the detailed route of the whole block on those guides and fill (9_eco), and in a
+# third its extraction and report (9_eco.spef)
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/setup.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_fixes.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
 	$(stamp)
 $(BUILD)/9_eco_placed.odb: $(STAMPS)/eco.sha
@@ -148,8 +149,10 @@ $(STAMPS)/eco_route.sha: $(BUILD)/9_eco_placed.odb flow/setup.tcl flow/eco_commo
 	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/9_eco.odb: $(STAMPS)/eco_route.sha
 	$(call run,eco_route,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+# the route's extraction and report, in a session of their own, so that a failure there keeps the routed database
+$(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb flow/setup.tcl flow/eco_common.tcl flow/eco_extract.tcl
+	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call spef_date,$(BUILD)/9_eco.spef)
-$(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb ;
 
 # a second round of the same stage on the first round's route and SPEF, for the misses that its new wires left,
 # again with the whole block routed (9_eco2_placed, 9_eco2)
@@ -163,11 +166,29 @@ $(STAMPS)/eco2_route.sha: $(BUILD)/9_eco2_placed.odb flow/setup.tcl flow/eco_com
 	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
 $(BUILD)/9_eco2.odb: $(STAMPS)/eco2_route.sha
 	$(call run,eco2_route,ECO_IN=9_eco ECO_OUT=9_eco2 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+$(BUILD)/9_eco2.spef: $(BUILD)/9_eco2.odb flow/setup.tcl flow/eco_common.tcl flow/eco_extract.tcl
+	$(call run,eco2_extract,ECO_IN=9_eco ECO_OUT=9_eco2 $(OPENROAD) flow/eco_extract.tcl)
 	$(call spef_date,$(BUILD)/9_eco2.spef)
-eco: $(BUILD)/9_eco2.odb
+
+# a third round on the second round's route and SPEF (9_eco3_placed, 9_eco3); a round that changes nothing keeps
+# every wire and does not start the router
+$(STAMPS)/eco3.sha: $(BUILD)/9_eco2.odb $(BUILD)/9_eco2.spef flow/setup.tcl flow/eco_common.tcl flow/eco.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(BUILD)/9_eco3_placed.odb: $(STAMPS)/eco3.sha
+	$(call run,eco3,ECO_IN=9_eco2 ECO_OUT=9_eco3 $(OPENROAD) flow/eco.tcl)
+$(STAMPS)/eco3_route.sha: $(BUILD)/9_eco3_placed.odb flow/setup.tcl flow/eco_common.tcl flow/eco_route.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } | cmp -s - $@ \
+	  || { sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } > $@
+$(BUILD)/9_eco3.odb: $(STAMPS)/eco3_route.sha
+	$(call run,eco3_route,ECO_IN=9_eco2 ECO_OUT=9_eco3 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+$(BUILD)/9_eco3.spef: $(BUILD)/9_eco3.odb flow/setup.tcl flow/eco_common.tcl flow/eco_extract.tcl
+	$(call run,eco3_extract,ECO_IN=9_eco2 ECO_OUT=9_eco3 $(OPENROAD) flow/eco_extract.tcl)
+	$(call spef_date,$(BUILD)/9_eco3.spef)
+eco: $(BUILD)/9_eco3.odb $(BUILD)/9_eco3.spef
 
 # filler cells, then the final database, DEF and netlist
-$(STAMPS)/final.sha: $(BUILD)/9_eco2.odb flow/setup.tcl flow/final.tcl $(PLATFORM_DIR).sha FORCE
+$(STAMPS)/final.sha: $(BUILD)/9_eco3.odb flow/setup.tcl flow/final.tcl $(PLATFORM_DIR).sha FORCE
 	$(stamp)
 $(BUILD)/10_final.odb: $(STAMPS)/final.sha
 	$(call run,final,$(OPENROAD) flow/final.tcl)

@@ -122,9 +122,11 @@ proc split_slow_loads {limit} {
         set unit [$block getDbUnitsPerMicron]
         set x [expr {($dx + $sx / $n) / 2.0 / $unit}]
         set y [expr {($dy + $sy / $n) / 2.0 / $unit}]
-        # without -buffer_name and -net_name the command crashes (signal 11 in makeNewInstName)
+        # Without -buffer_name and -net_name the command crashes (signal 11 in makeNewInstName). The two names
+        # differ: a net named as an instance (slow_load28449) makes the SPEF reader take the net's nodes for that
+        # instance's pins, and 32 loads went unannotated after run L's second-round route.
         insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -load_pins $pins -location [list $x $y] \
-            -buffer_name slow_load -net_name slow_load
+            -buffer_name slow_load -net_name slow_load_net
         puts [format "eco: %d slow loads of %s split off behind a buffer at (%.1f, %.1f)" $n $name $x $y]
         incr split
     }

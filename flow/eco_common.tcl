@@ -1,8 +1,9 @@
-# procedures of the ECO stage's two sessions: flow/eco.tcl (repairs) and flow/eco_route.tcl (route)
+# procedures of the ECO stage's sessions: flow/eco.tcl (repairs), flow/eco_route.tcl (route) and flow/eco_extract.tcl
+# (extraction and report)
 set eco_start [clock seconds]
 
 # A round reads the routed database ECO_IN with its SPEF and writes ECO_OUT: the first round 8_route into 9_eco,
-# the second 9_eco into 9_eco2.
+# the second 9_eco into 9_eco2, the third 9_eco2 into 9_eco3.
 set eco_in [expr {[info exists ::env(ECO_IN)] && $::env(ECO_IN) ne "" ? $::env(ECO_IN) : "8_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] && $::env(ECO_OUT) ne "" ? $::env(ECO_OUT) : "9_eco"}]
 

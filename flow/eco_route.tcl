@@ -56,13 +56,5 @@ check_placement -verbose
 global_connect
 save_stage $eco_out
 
-# parasitics of the new route
-# The database is saved before the extraction, which drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $design(dir)/$eco_out.spef
-read_spef -corner slow $design(dir)/$eco_out.spef
-read_spef -corner fast $design(dir)/$eco_out.spef
-check_annotation
-report_corners ${eco_out}_after
-step_done "report after route"
+# The extraction and the report after the route are flow/eco_extract.tcl, in a session of their own, so that a
+# failure there leaves the routed database in place (make deletes the target of a failed recipe).

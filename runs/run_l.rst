@@ -233,7 +233,91 @@ What this decides
   (``wire21709``, 52 ps). Setup needs a repair on routed parasitics whose changes the route keeps, and a
   hold repair that stays off paths within reach of their setup limit on the routed figures.
 
+ECO stage, second round again, on the whole block
+-------------------------------------------------
+
+The second round was run again on the first round's route (9_eco) with the stage's changes of 47b7700 (the
+repair session) and a route of the whole block: every signal wire removed, setup repaired at every endpoint to a
+margin of 10 ps on the routed SPEF, hold to 10 ps with a setup margin of 20 ps, and the slow loads split off.
+``make eco`` at 8 threads, the router at 12. The stage's new check of slow loads found, at SS on the routed
+parasitics, nine nets with loads over 290 ps and one clock gate::
+
+   net14690   4 loads   memory read data behind wire14690 (BUFx12f), 45 fF of routed wire
+   net17602, net17486, net17462, net22516, _017139_, net16125, net16064, net16067   1 to 8 loads each
+   u_q_cpl0.u_hold_gate.u_icg_copy3   ICGx1 to ICGx2 (its clock buffer 38 um away)
+
+Its repair session (651 s, peak 8.4 GB)::
+
+   repair_design    13 nets, 4 buffers, 2 cells resized
+   setup            -55.3 ps (217 endpoints under the 10 ps margin) to +1.8 ps: 104 cells resized (42 up,
+                    62 Vt), 13 buffers, 27 pin swaps
+   hold             -24.3 ps (1,153 endpoints under the 10 ps margin) to +10.0 ps; the tool reports 197 hold
+                    buffers, and 1,087 cells named hold* were added (counted in the name maps of the two SPEFs)
+   1,113 cells added, 94 resized, 4,976 nets changed; the wires of all 164,100 routed signal nets removed
+
+   9_eco2_repaired, changed nets on placement estimates:
+   slow  setup +1.8 ps, hold +10.8 ps, slew over 320 ps at 0 pins (worst 284 ps)
+   fast  setup +235.3 ps, hold +10.0 ps, slew over 320 ps at 0 pins (worst 270 ps)
+
+Its route session routed the whole block in 20 iterations to 0 markers (router 2 h 8 min, peak 43.6 GB)::
+
+   iterations   markers
+   0 to 4       79,884; 25,957; 23,949; 2,723; 1,194
+   5 to 9       679; 561; 383; 286; 153
+   10 to 14     99; 67; 63; 62; 24
+   15 to 19     24; 2; 2; 1; 0
+
+   2,380,583 um of wire, 2,177,629 vias
+
+The session saved 9_eco2.odb, extracted and wrote 9_eco2.spef, and then stopped in its annotation check: 32 loads
+of 8 drivers had no parasitics. The buffers of the split had been named ``slow_load<n>`` and their output nets
+``slow_load<n>`` as well, with the numbers shifted by one, so eight nets carried the names of instances, and the
+SPEF reader took each such net's nodes (``slow_load28449:343``) for pins of the instance of that name. Because the
+recipe failed, make deleted 9_eco2.odb (``.DELETE_ON_ERROR``), so the routed database of this round is lost and no
+final stage, picture of the route or sign-off check was run on it. The split's nets are now named
+``slow_load_net<n>``, and the extraction and report after a route run in a session of their own
+(flow/eco_extract.tcl), so that a failure there keeps the routed database.
+
+The written SPEF was read against the repair session's database, which holds the same netlist, with the eight
+nets renamed in both (``slow_load<n>`` to ``slow_load_net<n>``, by sed in the SPEF's name map and ``dbNet rename``),
+and the same report as the stage's (``9_eco2_spef``)::
+
+   slow  setup -41.6 ps (31 endpoints, TNS -0.149 ns), hold +8.2 ps, slew over 320 ps at 0 pins (worst 282 ps),
+         0 pins over capacitance
+   fast  setup +233.8 ps, hold -3.4 ps (2 endpoints), slew over 320 ps at 0 pins (worst 273 ps)
+
+   setup   u_sched.g_pool[0].g_head[2].holds       -41.6 ps (from the credit limits, -48.9 ps before)
+           u_fdi_tx.fifo_data[2115], [3163], ...    -7.2 ps and less, 19 FIFO entries and output register bits
+           u_q_p0.g_bank1.u_bank1_hi.u_ram/wd_in    -6.3 ps and less, 7 write data pins of one P VC0 memory
+           u_sched.data_check[1]                    -5.5 ps
+           u_regs.tlp_in_count[30]                  -4.8 ps
+           u_sched.grant[17]                        -0.2 ps
+   hold    u_ingress.in_beat[58] (scan input)       -3.4 ps at FF
+           u_q_p0.hold_data[21]                     -1.1 ps at FF
+
+The picture is the repair session's database (9_eco2_placed, the route's placement without its wires and fill),
+cells coloured by unit as in run K's pictures:
+
+.. image:: img/run_l_eco2_whole_placed.png
+
+What the whole second round decides
+-----------------------------------
+
+- A repair on the routed parasitics holds through a whole route far better than the first round's: setup went
+  from -55.3 ps to -41.6 ps with one path below -7.2 ps; of the counters' carries only ``tlp_in_count[30]``
+  (-4.8 ps) misses, the packer's fill-select paths are within 7.2 ps, and the misses fell from 92 endpoints to 31. The repair's own figure (+1.8 ps) was still 43 ps too
+  good on the one path from the credit limits into the pool head, whose changed nets it read on estimates.
+- Splitting the slow loads on the routed parasitics cleared every pin over 320 ps (worst 282 ps at SS), which
+  repair_design had left in every round of runs K and L.
+- Hold repaired to 10 ps reads -3.4 ps at FF after the route, 13.4 ps lost, against 29.3 ps lost with the
+  first round's 5 ps margin.
+- The whole route converges as the first round's did (0 markers in 20 iterations, 2 h 8 min).
+- What is left for a third round (``make eco`` now runs it, 9_eco3): one setup path of -41.6 ps, about 30
+  endpoints within 7.2 ps, and two hold endpoints within 3.4 ps. The second round has to be routed again first,
+  since its database was lost.
+
 Not run
 -------
 
-The views and the whole sign-off were not run on run L, since its final database has 526 router markers.
+The views and the whole sign-off were not run on run L: the final database of the partial second round has 526
+router markers, and the whole second round's routed database was lost before its final stage.

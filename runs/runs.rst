@@ -758,3 +758,13 @@ in once the clock tree and routing exist.
      - 1 router marker after 26 iterations in the first round (2 h 18 min, 42.2 GB); 526 after 26 in the second round's route of its changed nets, stalled from the fourth iteration
      - 159,791 cells (9_eco2)
      - run_l
+   * - run L's second ECO round again, on the whole block, with setup repair and the slow-load split (make, router at 12 threads)
+     - 47b7700 (RTL 53cb459, stages of b20a181)
+     - 9_eco2 routed; its database lost before the final stage
+     - -41.6 on its route's extraction (+1.8 on its repair's estimates)
+     - -0.149
+     - +8.2 ps at SS, -3.4 ps at FF (2 endpoints)
+     - 0
+     - 0 router markers after 20 iterations (2 h 8 min, 43.6 GB)
+     - 160,808 cells (9_eco2_placed)
+     - run_l

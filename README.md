@@ -34,9 +34,15 @@ packer's fill select into the FDI output FIFO, and hold -108.2 ps at SS and -85.
 The ECO stage's first round (1,855 cells added, the whole block routed again to one marker, an M2 short) reads
 -55.3 ps of setup at SS (92 endpoints, TNS -0.95 ns), led by the carry of the TLP counter in the register block,
 whose path took hold and wire buffers, and by the credit limits into the scheduler's pool heads; hold reads
-+4.5 ps at SS and -24.3 ps at FF. Its second round (70 hold buffers, only the changed nets' wires removed)
-stalled at 526 router markers from the fourth router iteration, with setup -55.1 ps and hold -1.9 ps at FF, and
-the final database made from it is no hand-off. The views and the whole sign-off have not been run on run L.
++4.5 ps at SS and -24.3 ps at FF. A second round that routed only its changed nets stalled at 526 router
+markers. The second round was then run on the whole block (47b7700): setup repaired on the routed parasitics to
+a 10 ps margin, hold to 10 ps, and loads that detoured wires slow split off behind buffers. Its route reached 0
+router markers after 20 iterations, and on that route's own extraction setup reads -41.6 ps at SS (31 endpoints,
+TNS -0.149 ns, one path below -7.2 ps), hold +8.2 ps at SS and -3.4 ps at FF (2 endpoints), and no pin over
+320 ps of slew (worst 282 ps). Its routed database was lost: the route session's annotation check failed on net
+names that the split had given, and make deleted the database. So run L has no final database to hand off, and
+the views and the whole sign-off have not been run on it. `make eco` now routes that round again and runs a
+third round (9_eco3).
 
 Run K (runs/run_k.rst) is the layout of the RTL of 5a72abb (c0f43f2), built by make with the stages of 8e5c5f5 (8 threads, the router at
 12): 138,137 cells placed at +3.3 ps, register skew 173.3 ps at SS after the tree with 4,479 hold cells, port
@@ -69,7 +75,7 @@ stage.
 | Setup at SS, `func`, after placement | met | +0.8 ps in run L (scaled estimates); +3.3 ps in run K; +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run L; 5_place, run K; 5_place, run G; chain trial; run F | 53cb459; c0f43f2; b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
 | Setup at SS, `func`, after the clock tree | met | -4.0 ps (TNS -26.8 ps) in run L (scaled estimates); -0.4 ps (TNS -0.5 ps) in run K; -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run L; 6_cts, run K; 6_cts, run J; run H; run G; run F | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
 | Setup at SS, `func`, after global route | within 5% of the period | -5.6 ps (TNS -11.1 ps) after the stage's repair in run L on the scaled estimates (-140.9 ps before it); -3.2 ps (TNS -7.0 ps) after the stage's repair in run K (-89.2 ps before it); -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run L; 7_grt, run K; 7_grt, run J; run H; run G; run C | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
-| Setup and hold on the routed parasitics (the flow's extraction and report), after the ECO stage | met | setup -55.3 ps at SS (92 endpoints, TNS -0.95 ns), hold +4.5 ps at SS and -24.3 ps at FF after the first round of run L's ECO stage, and -55.1 ps, +5.9 ps and -1.9 ps after its second round's route (526 router markers); -35.5 ps, -108.2 ps and -85.3 ps on run L's route before the stage; setup -74.7 ps at SS (603 endpoints, TNS -14.3 ns), hold -3.2 ps at SS and -11.4 ps at FF after the first round of run K; -78.1 ps, -75.3 ps and -105.4 ps on its route before the stage | 9_eco, 9_eco2 and 8_route (9_eco_before), run L; 9_eco, run K | 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2) |
+| Setup and hold on the routed parasitics (the flow's extraction and report), after the ECO stage | met | setup -41.6 ps at SS (31 endpoints, TNS -0.149 ns), hold +8.2 ps at SS and -3.4 ps at FF (2 endpoints) after run L's second round on the whole block (its routed database lost); setup -55.3 ps at SS (92 endpoints, TNS -0.95 ns), hold +4.5 ps at SS and -24.3 ps at FF after the first round of run L's ECO stage, and -55.1 ps, +5.9 ps and -1.9 ps after its second round's route (526 router markers); -35.5 ps, -108.2 ps and -85.3 ps on run L's route before the stage; setup -74.7 ps at SS (603 endpoints, TNS -14.3 ns), hold -3.2 ps at SS and -11.4 ps at FF after the first round of run K; -78.1 ps, -75.3 ps and -105.4 ps on its route before the stage | 9_eco2 of 47b7700 (its route's SPEF read with 9_eco2_placed), run L; 9_eco, 9_eco2 and 8_route (9_eco_before), run L; 9_eco, run K | 47b7700 (RTL 53cb459); 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2) |
 | Hold at the 5,280 memory inputs (DR-12) | met | +135.8 ps at SS and +35.3 ps at FF after the tree in run L; +114.7 ps at SS and +31.4 ps at FF after the tree in run K; +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a |
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.5 to 99.1 ps after the tree in run L; 71.9 to 98.8 ps after the tree in run K; 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G; run F | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
 | Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-29.2 to +28.7 ps) and at FF after the tree in run L; 0 over at SS (-27.2 to +28.3 ps) and at FF after the tree in run K; 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G; run F; run D | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
@@ -79,11 +85,11 @@ stage.
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
 | Global route overflow | 0 | 0 after the tree in run L; 0 after the tree in run K; 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt, run L; 7_grt, run K; 7_grt | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
-| Detailed route markers | 0 | 1 after 26 iterations in the whole route of run L's first ECO round (an M2 short), and 526 after 26 in its second round's route of the changed nets, stalled from the fourth; 1 after 26 iterations in run L's route (an M3 spacing to VSS); 0 after 14 iterations in run K, and 0 after 10 in the route of its ECO stage's first round; 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 9_eco and 9_eco2, run L; 8_route, run L; 8_route and 9_eco, run K; 8_route, run J; run H; run F; run B | 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
+| Detailed route markers | 0 | 0 after 20 iterations in the whole route of run L's second ECO round (its database then lost); 1 after 26 iterations in the whole route of run L's first ECO round (an M2 short), and 526 after 26 in its second round's route of the changed nets, stalled from the fourth; 1 after 26 iterations in run L's route (an M3 spacing to VSS); 0 after 14 iterations in run K, and 0 after 10 in the route of its ECO stage's first round; 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 9_eco2 of 47b7700, run L; 9_eco and 9_eco2, run L; 8_route, run L; 8_route and 9_eco, run K; 8_route, run J; run H; run F; run B | 47b7700 (RTL 53cb459); 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
 | Port registers within 5% of the cycle of the `clk` mean, routed | every corner | not read on run B (its check had not ended at this commit); 111 of 1,151 over at SS on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
-| Slew and capacitance (kit limits) | 320 ps, Liberty's | 14 pins over 320 ps at SS (350 ps at worst) and 5 at FF, 0 over capacitance after run L's second ECO round, whose slew repair to 260 ps left them; 87 pins over 320 ps at SS (1,172 ps at worst) on run L's route before the ECO stage; 6 pins over 320 ps at SS (398 ps at worst), 0 over capacitance in the flow's report after the first round of run K's ECO stage; 112 pins over 320 ps at SS (1.069 ns at worst, on a constant input), 0 over capacitance, no ECO, in the sign-off on run B | 9_eco2, run L; 8_route, run L (9_eco_before); 9_eco, run K; signoff --only on run B's final database | 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 7ea58d1 |
+| Slew and capacitance (kit limits) | 320 ps, Liberty's | 0 pins over 320 ps at SS (282 ps at worst) and at FF (273 ps), 0 over capacitance, by the flow's report after run L's second ECO round on the whole block, which splits slow loads on the routed parasitics (its routed database lost); 14 pins over 320 ps at SS (350 ps at worst) and 5 at FF, 0 over capacitance after the partial second round, whose slew repair to 260 ps left them; 87 pins over 320 ps at SS (1,172 ps at worst) on run L's route before the ECO stage; 6 pins over 320 ps at SS (398 ps at worst), 0 over capacitance in the flow's report after the first round of run K's ECO stage; 112 pins over 320 ps at SS (1.069 ns at worst, on a constant input), 0 over capacitance, no ECO, in the sign-off on run B | 9_eco2 of 47b7700, run L; 9_eco2, run L; 8_route, run L (9_eco_before); 9_eco, run K; signoff --only on run B's final database | 47b7700 (RTL 53cb459); 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 7ea58d1 |
 | Static IR drop | 3% per rail | not read on run B (its check had not ended at this commit); 0.93% VDD, 0.83% VSS on the third pass, with each rail's supply on its M9 pin shapes | third pass sign-off | 7b79f1b (clean checkout) |
 | Power, standard cells and macros by Liberty | within the limits | pass | signoff --only on run B's final database | 7ea58d1 |
 | Idle-to-full-load power, standard cells | at most 15% | 3.0% (1.90 of 63.18 mW; idle clock network 1.75 mW), summed from the power check's instance tables of both windows, since the full window's report had not been written at this commit; 17.5% on the third pass | power_ratio.py on the full and idle power runs of run B's final database | 7ea58d1 |
@@ -127,7 +133,7 @@ Closed:
   registers moved as far as their enables allow, registers that launch setup misses on earlier taps,
   scan chains in clock order, setup and hold repair), global route with setup repair on its own parasitics
   where it overflows by 50 or less,
-  detailed route, an ECO stage that repairs slew, setup and hold on the routed SPEF and routes the changed nets
+  detailed route, an ECO stage that repairs slew, setup and hold on the routed SPEF and routes the whole block
   again, fill and final views, the GDS, and `make signoff` running the whole sign-off and the own scripts;
 - the hand-off views (`make views`) with pin openings in the LEF, models checked against flat timing at every port
   (`make check-abstract`, `make check-models`, `make test-views`), committed in views/ from the third pass with
@@ -139,14 +145,14 @@ Closed:
   timing, the stream's wire-end split), each seen to fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- run L, this RTL's layout, misses setup on its routed parasitics by 55.3 ps at SS (92 endpoints) after the ECO
-  stage's first round, whose setup repair read -13.0 ps on placement estimates and did not hold through the new
-  route, as in run K (-32.5 to -74.7 ps); the worst path, the carry of the TLP counter, holds two hold buffers
-  and a wire buffer. The second round's route of only its changed nets stalled at 526 router markers, as run
-  G's did, so a round has to route the whole block again (about 2 h 20 min at 12 threads) or remove more wires
-  than those of the changed nets. The final database of run L therefore has 526 markers, and the views and a
-  whole `make signoff RECORD=1` have not run on it; every sign-off figure below is of an earlier RTL
-  (runs/run_l.rst);
+- run L, this RTL's layout, misses setup on its routed parasitics by 41.6 ps at SS (31 endpoints; one path, from
+  the credit limits into a scheduler pool head, below -7.2 ps) and hold by 3.4 ps at FF (2 endpoints) after the
+  ECO stage's second round on the whole block, whose repair read +1.8 ps on placement estimates for the changed
+  nets. That round's route reached 0 router markers, but its database was deleted by make when the route
+  session's annotation check failed on the split buffers' net names (now named apart, and the extraction now a
+  session of its own), so the round has to be routed again (about 2 h 10 min at 12 threads) before the third
+  round that `make eco` now runs. Run L has no final database to hand off, and the views and a whole
+  `make signoff RECORD=1` have not run on it; every sign-off figure below is of an earlier RTL (runs/run_l.rst);
 - the read engine's count of free places rests on the specification's argument and the simulation assertions,
   with no proof, and a count started one place too high (11) passes the bench; the flit rule check's branch at a
   TLP boundary has not been seen to fail; a merged pair whose C1 ends within C2's header length takes one read
@@ -155,8 +161,8 @@ Open (each miss with a figure also stands in signoff/pending):
 - a stream of posted writes that keeps queued NP short of data credits delays the end of a configuration drain
   for as long as it lasts; the NP bits of `tlp_room` take the drain term through a few gates and were the worst
   path before repair on the probe's global route (runs/run_k.rst); `tlp_end_dw` is a port that drives nothing;
-- each round of the ECO stage that repairs setup sends the whole block back to the router (about 1 h 30 min at 12
-  threads in run K, 1 h 45 min at 8 in run H); run H (runs/run_h.rst, RTL 7b11157) is the only earlier layout
+- each round of the ECO stage sends the whole block back to the router (about 2 h 10 min at 12 threads in run L,
+  1 h 30 min in run K, 1 h 45 min at 8 in run H), since routes of only the changed nets stalled (runs G and L); run H (runs/run_h.rst, RTL 7b11157) is the only earlier layout
   taken through the stage, and it missed setup (-108.0 ps) and hold (-10.8 ps at SS);
 - the port registers lie within the window after run K's tree (-27.2 to +28.3 ps at SS, 0 over 58.8 ps) on
   estimates, not yet read on a routed layout; 97.1% of the flops are gated (21,179 of 21,820) and the idle power of
@@ -205,7 +211,7 @@ measure.
 | `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, the early sign-off and the own checks |
 | `make place` | run-time platform, synthesis, floorplan, power grid, global and detailed placement, scan, under build/pfb |
 | `make cts`, `make groute` | clock tree (unit gates whole, other gates copied and registers grouped by place, memory taps, the `aclk` chain, port registers, setup and hold repair); global route with its congestion report and setup repair |
-| `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), extraction of the route in a session of its own, the ECO stage (tie cells, slew, setup and hold repair on the routed SPEF, the hand edits of flow/eco_fixes.tcl and a global route of the changed nets, then in a session of its own the whole block routed again on those guides and extracted; a second round on that route repairs slew and hold only, and up to 1,000 changed nets sends only their wires back to the router), fill and the final database, netlist, DEF and GDS |
+| `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), extraction of the route in a session of its own, the ECO stage (tie cells, slew, setup and hold repair on the routed SPEF, the hand edits of flow/eco_fixes.tcl and a global route of the changed nets, then in a session of its own the whole block routed again on those guides, and in a third its extraction and report; a second and a third round, each on the round before, split loads that detoured wires slow, repair setup to 10 ps and hold to 10 ps, and route the whole block again), fill and the final database, netlist, DEF and GDS |
 | `make views` | hand-off views of the final database under build/pfb/views: LEF abstract, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of `func` and `shift`, and copies of the GDS and netlist; outside CI |
 | `make signoff` | the layout to GDS, then `signoff run signoff/pfb.toml` with every check in both modes and the own scripts, each to a verdict (`RECORD=1` renews runs/signoff.csv; `ROUTE_ITERATIONS=1` caps the route as in the third pass, about 4.6 hours at 8 threads in all) |
 | `make check-slvt-layout`, `make check-power` | SLVT count in the GDS; the idle-window power run and the idle-to-full ratio |
