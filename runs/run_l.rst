@@ -295,6 +295,16 @@ and the same report as the stage's (``9_eco2_spef``)::
    hold    u_ingress.in_beat[58] (scan input)       -3.4 ps at FF
            u_q_p0.hold_data[21]                     -1.1 ps at FF
 
+The worst path, read on the same SPEF: ``u_credit.limit_data[1]`` (clocked at 789.8 ps) through a BUFx3, two
+wire buffers and an INVx3 that drives 19.8 fF (36 ps of wire and 129 ps of slew at the next buffer), then nine
+RVT MAJx2 in a chain (45 to 48 ps each, 414 ps in all) and six gates into the pool head's ``holds`` (clocked at
+720.9 ps, so the clock takes 68.9 ps from the path), arriving at 1,914.9 ps against 1,873.3 ps required.
+The repair on estimates had read this path as met, so it swapped none of the chain's cells to LVT; a third
+round reads it on the routed SPEF.
+The next path, ``u_packer.fill_select[13]`` into ``u_fdi_tx.fifo_data[2115]``, misses by 7.2 ps. The hold
+misses are ``u_q_np1.hold_data[115]`` into the scan input of ``u_ingress.in_beat[58]`` (-3.4 ps) and
+``u_ingress.wr_data_vc0[21]`` into ``u_q_p0.hold_data[21]`` (-1.1 ps).
+
 The picture is the repair session's database (9_eco2_placed, the route's placement without its wires and fill),
 cells coloured by unit as in run K's pictures:
 
