@@ -276,7 +276,9 @@ SPEF reader took each such net's nodes (``slow_load28449:343``) for pins of the 
 recipe failed, make deleted 9_eco2.odb (``.DELETE_ON_ERROR``), so the routed database of this round is lost and no
 final stage, picture of the route or sign-off check was run on it. The split's nets are now named
 ``slow_load_net<n>``, and the extraction and report after a route run in a session of their own
-(flow/eco_extract.tcl), so that a failure there keeps the routed database.
+(flow/eco_extract.tcl), so that a failure there keeps the routed database. That session, run by
+``make build/pfb/9_eco.spef`` on the first round's route (361 s), wrote a SPEF equal byte for byte to the one
+that the first round's route session had written (its date line fixed in both), and the same report.
 
 The written SPEF was read against the repair session's database, which holds the same netlist, with the eight
 nets renamed in both (``slow_load<n>`` to ``slow_load_net<n>``, by sed in the SPEF's name map and ``dbNet rename``),
