@@ -47,7 +47,7 @@ define run
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all platform check-platform synth floorplan pdn gpl place cts groute route eco final views check-abstract check-models check-slvt-views commit-views test-views check-grid check-slvt check-gating check-late-select check-slvt-layout power-idle check-power check-floorplan early ci-flow test-checks test-bench clean FORCE
+.PHONY: all platform check-platform synth floorplan pdn gpl place cts groute route eco final views check-abstract check-models check-slvt-views commit-views test-views check-grid check-slvt check-gating check-late-select check-slvt-layout power-idle check-power check-floorplan early close ci-flow test-checks test-bench clean FORCE
 all: place
 
 # run-time platform without SLVT
@@ -186,6 +186,9 @@ $(BUILD)/9_eco3.spef: $(BUILD)/9_eco3.odb flow/setup.tcl flow/eco_common.tcl flo
 	$(call run,eco3_extract,ECO_IN=9_eco2 ECO_OUT=9_eco3 $(OPENROAD) flow/eco_extract.tcl)
 	$(call spef_date,$(BUILD)/9_eco3.spef)
 
+# the routed round that the closing stages start from (see below): the third, or the fourth
+CLOSE_IN ?= 9_eco3
+
 # a fourth round on the third round's route and SPEF (9_eco4_placed, 9_eco4), which first repairs setup by sizing
 # alone on the routed parasitics (ECO_SIZE_FIRST, flow/eco.tcl)
 $(STAMPS)/eco4.sha: $(BUILD)/9_eco3.odb $(BUILD)/9_eco3.spef flow/setup.tcl flow/eco_common.tcl flow/eco.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
@@ -201,10 +204,31 @@ $(BUILD)/9_eco4.odb: $(STAMPS)/eco4_route.sha
 $(BUILD)/9_eco4.spef: $(BUILD)/9_eco4.odb flow/setup.tcl flow/eco_common.tcl flow/eco_extract.tcl
 	$(call run,eco4_extract,ECO_IN=9_eco3 ECO_OUT=9_eco4 $(OPENROAD) flow/eco_extract.tcl)
 	$(call spef_date,$(BUILD)/9_eco4.spef)
-eco: $(BUILD)/9_eco4.odb $(BUILD)/9_eco4.spef
+eco: $(BUILD)/$(CLOSE_IN).odb $(BUILD)/$(CLOSE_IN).spef
+
+# closing on a routed database without a new route of the block: the signal nets that the router's last markers
+# name are routed again with every other wire kept (flow/eco_metal.tcl, 9_metal), then cells on setup paths at SS
+# swap threshold, which moves no cell and changes no wire (flow/eco_vt.tcl, 9_vt); each is read on an extraction of
+# its own. CLOSE_IN names the routed round that they start from.
+$(STAMPS)/metal.sha: $(BUILD)/$(CLOSE_IN).odb $(BUILD)/reports/$(CLOSE_IN)_drc.rpt flow/setup.tcl flow/eco_common.tcl flow/eco_metal.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(BUILD)/9_metal.odb: $(STAMPS)/metal.sha
+	$(call run,eco_metal,ECO_IN=$(CLOSE_IN) ECO_OUT=9_metal METAL_DRC=$(BUILD)/reports/$(CLOSE_IN)_drc.rpt \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_metal.tcl)
+$(BUILD)/9_metal.spef: $(BUILD)/9_metal.odb flow/setup.tcl flow/eco_common.tcl flow/eco_extract.tcl
+	$(call run,metal_extract,ECO_IN=$(CLOSE_IN) ECO_OUT=9_metal $(OPENROAD) flow/eco_extract.tcl)
+	$(call spef_date,$(BUILD)/9_metal.spef)
+$(STAMPS)/vt.sha: $(BUILD)/9_metal.odb $(BUILD)/9_metal.spef flow/setup.tcl flow/eco_common.tcl flow/eco_vt.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+	$(stamp)
+$(BUILD)/9_vt.odb: $(STAMPS)/vt.sha
+	$(call run,eco_vt,ECO_IN=9_metal ECO_OUT=9_vt $(OPENROAD) flow/eco_vt.tcl)
+$(BUILD)/9_vt.spef: $(BUILD)/9_vt.odb flow/setup.tcl flow/eco_common.tcl flow/eco_extract.tcl
+	$(call run,vt_extract,ECO_IN=9_metal ECO_OUT=9_vt $(OPENROAD) flow/eco_extract.tcl)
+	$(call spef_date,$(BUILD)/9_vt.spef)
+close: $(BUILD)/9_vt.odb $(BUILD)/9_vt.spef
 
 # filler cells, then the final database, DEF and netlist
-$(STAMPS)/final.sha: $(BUILD)/9_eco4.odb flow/setup.tcl flow/final.tcl $(PLATFORM_DIR).sha FORCE
+$(STAMPS)/final.sha: $(BUILD)/9_vt.odb flow/setup.tcl flow/final.tcl $(PLATFORM_DIR).sha FORCE
 	$(stamp)
 $(BUILD)/10_final.odb: $(STAMPS)/final.sha
 	$(call run,final,$(OPENROAD) flow/final.tcl)

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 9_eco4
+load_stage 9_vt
 set_propagated_clock [all_clocks]
 
 # nets named like an instance
