@@ -21,10 +21,11 @@ set names [dict create]
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*violation type:} $line]} { incr markers }
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach name $sources {
-        # a source can be a net, or an instance's blockage (net names carry no slash)
+    # each source is written as net:<name>, inst:<name> or the like; only nets are routed again
+    foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^net:(.+)$} $source -> name]} { puts "eco_metal: marker source $source is not a net: left"; continue }
         set net [$block findNet $name]
-        if {$net eq "NULL"} { puts "eco_metal: marker source $name is not a net: left"; continue }
+        if {$net eq "NULL"} { error "eco_metal: marker net $name is not in $eco_in" }
         if {[$net isSpecial]} continue
         dict set names $name 1
     }
