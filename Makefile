@@ -8,7 +8,8 @@ PLATFORM_DIR ?= build/platform
 THREADS ?= 8
 # Detailed route sessions (route, eco_route, eco2_route) hold about 40 GB, which leaves no room for a second run
 # beside them, so they take the cores that a second run would have. A route repeats exactly only at the same
-# thread count.
+# thread count, and on the same machine: run L's stages rebuilt on another machine repeated every figure up to the
+# global route, and the router's markers differed from its first iteration (runs/run_l.rst).
 ROUTE_THREADS ?= 12
 SDC := flow/pfb.sdc
 KIT := $(FLOW_HOME)/platforms/asap7

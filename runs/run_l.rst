@@ -468,11 +468,61 @@ repairs slew, repairs the rest of setup on estimates to 10 ps and hold to 10 ps.
    slow  setup +10.6 ps, hold +12.0 ps, slew over 320 ps at 0 pins (worst 283 ps)
    fast  setup +229.8 ps, hold +10.0 ps
 
-Its route (about 2 h 10 min at 12 threads) has not been run, and ``make final`` now reads this round.
+Its route (about 2 h 10 min at 12 threads) has not been run. Since 7caeaa5 ``make final`` reads the closing stages
+below, and this round runs only with ``CLOSE_IN=9_eco4``.
+
+Closing stages
+--------------
+
+``make close`` (7caeaa5) follows the round that ``CLOSE_IN`` names, the third by default, without routing the block
+again:
+
+- flow/eco_metal.tcl (9_metal) reads the router's marker report of that round, removes the wires of each signal
+  net that a marker names, and lets the router take those nets again with every other wire and cell kept; a round
+  without markers goes through unchanged.
+- flow/eco_vt.tcl (9_vt) swaps cells from RVT to LVT for setup at SS on the routed parasitics, to a margin of 2 ps.
+  An RVT cell and its LVT twin differ in the kit's LEF only in the threshold layers of their blockages, so a swap
+  moves no cell and no wire, the routed parasitics stay valid, and the spread of a whole route does not apply. The
+  stage stops unless every change is such a swap, and takes a swap back to RVT where a hold miss at SS or FF runs
+  through it.
+- Each is read on an extraction of its own (flow/eco_extract.tcl), and ``make final`` reads 9_vt.
+
+A probe of the swap alone on run L's placed database (5_place, placement estimates, OpenROAD at 4 threads, margin
+40 ps) moved setup at SS from +0.8 to +9.7 ps with 450 swaps and no other change, and stopped there. With the
+resizer's last gasp phase left on, the same command also sized 74 cells up and 6 to cells of the same footprint
+beside its 1,421 swaps (that first probe timed the unbuilt tree as propagated, so its slacks are not read), so the
+stage skips that phase. Neither stage has run on a routed database yet.
+
+Rebuild on a new machine
+------------------------
+
+Run L's build folder, with every database named above, was lost with the machine that held it. ``make route`` at
+7caeaa5, whose RTL and stages up to the route equal 9334697's, rebuilt it from the committed files on a new machine
+of the same kind (15 cores, 47 GB), at 8 threads and the router at 12::
+
+   stage      run L                                         rebuild
+   1_synth    128,345 cells                                 the same (249 s)
+   4_gpl      -454.3 ps                                     the same (649 s)
+   5_place    +0.8 ps, 146,371 cells                        the same (181 s)
+   6_cts      -4.0 ps (TNS -26.8 ps), 157,767 cells,        the same (3,803 s, against 2,375 s)
+              3,117 hold cells, memory hold +135.8 and
+              +35.3 ps at SS and FF
+   7_grt      -5.6 ps (TNS -11.1 ps), 157,842 cells         the same (2,089 s, against 1,160 s; a CI run shared
+                                                            the machine for 30 minutes of it)
+   8_route    markers after iterations 0 to 10:             77,525; 26,152; 24,319; 3,428; 1,075; 539; 396;
+              77,825; 25,869; 23,964; 3,076; 1,273; 651;    329; 247; 225; 143, after 3 h 35 min; stopped
+              564; 504; 339; 212; 152, and 1 after 26       with the session that ran it
+
+Every stage up to the global route repeats run L exactly, on a machine that took 1.6 times as long for the tree
+stage. The router at the same thread count does not: its first iteration ends with 300 markers fewer than run L's,
+so the route and every ECO round after it are new, and run L's figures after the global route (the route, the
+three ECO rounds and their sign-off reading) stand as the record of the earlier machine's build, not of one that
+exists. The first eleven iterations took 3 h 35 min here, against 2 h 3 min for run L's whole route of 26, so a whole
+route on this machine takes over 3 h 35 min, and the ECO stage's three rounds would take about three such routes.
 
 Not run
 -------
 
-The views and the whole sign-off were not run on run L. The final database of the partial second round has 526
-router markers, and the third round's final database holds one marker and misses setup by 9.2 ps at SS. The
-probes' scripts are not part of the flow.
+The views and the whole sign-off were not run on run L. The final database of the partial second round had 526
+router markers, and the third round's final database held one marker and missed setup by 9.2 ps at SS; neither
+exists any more. The probes' scripts are not part of the flow.

@@ -788,3 +788,13 @@ in once the clock tree and routing exist.
      - not routed
      - 161,069 cells (9_eco4_placed)
      - run_l
+   * - run L's stages rebuilt from the committed files on a new machine (make route, 8 threads, router at 12)
+     - 7caeaa5 (RTL 53cb459, stages of b20a181)
+     - 7_grt; the route stopped at its twelfth iteration (143 markers after the eleventh)
+     - -5.6 at 7_grt (the same as run L through the global route)
+     - -0.011 at 7_grt
+     -
+     - 0
+     - route not ended
+     - 157,842 cells (7_grt)
+     - run_l

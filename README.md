@@ -17,56 +17,43 @@ cells that carry no unit name (buffers, tree and repair cells).
 
 ## Status
 
-Not signed off. This commit's RTL mends two faults seen at the ports of 5a72abb (DR-53 and DR-54 of
-doc/design_review.rst, runs/flit_gaps.rst): the read engine counts the free places of the FDI output path from
-registered reports of beats taken, so a unit stopped by `fdi_pl_trdy` low or a stall reads again in the cycle
-after the first beat taken and no longer leaves `fdi_lp_valid` low inside a flit; and completions merge under
-the specification's rule again, with the packer cutting a merged pair into 16-DW chunks so that no short chunk
-falls inside it. The bench checks the flit rule in every cycle of every run and has cases for both faults that
-fail on 940078c. The RTL of 5a72abb had mended seven faults seen at the ports of 335f58e (DR-44 to DR-50,
-runs/port_faults.rst). On this commit's RTL the sign-off's function checks pass (bench 12 of 12, lines 99.79%,
-branches 99.44%, mutants 28 of 30 and 17 of 20), and synthesis gives 128,345 cells. Run L (runs/run_l.rst) lays
-this RTL out with the parasitic estimates calibrated to run K's routed extraction (runs/estimates.rst): 146,371
-cells placed at +0.8 ps, -4.0 ps after the tree, global route overflow 0 at -5.6 ps after the stage's repair,
-and a detailed route with one router marker (an M3 spacing to VSS) after 26 iterations. On the route's own
-extraction setup reads -35.5 ps at SS (158 endpoints, TNS -1.86 ns; run K -78.1 ps, 850 endpoints), from the
-packer's fill select into the FDI output FIFO, and hold -108.2 ps at SS and -85.3 ps at FF before the ECO stage.
-The ECO stage's first round (1,855 cells added, the whole block routed again to one marker, an M2 short) reads
--55.3 ps of setup at SS (92 endpoints, TNS -0.95 ns), led by the carry of the TLP counter in the register block,
-whose path took hold and wire buffers, and by the credit limits into the scheduler's pool heads; hold reads
-+4.5 ps at SS and -24.3 ps at FF. A second round that routed only its changed nets stalled at 526 router
-markers. The second round was then run on the whole block (47b7700): setup repaired on the routed parasitics to
-a 10 ps margin, hold to 10 ps, and loads that detoured wires slow split off behind buffers; routed again at
-9334697, it reached 0 router markers after 20 iterations and reads -41.6 ps of setup at SS (31 endpoints) and
--3.4 ps of hold at FF on its route's own extraction. The third round (`make eco` at 9334697, flow's extraction
-and report, not the sign-off's) repaired that route to +5.5 ps on its estimates (42 cells resized, 6 buffers,
-170 hold buffers) and routed the whole block again to one router marker after 26 iterations (an M4 spacing from
-net13615 to VSS). On its route's extraction setup reads -9.2 ps at SS (4 endpoints, TNS -11.9 ps; the worst from
-the NP VC1 queue's select register into the read engine's select data), hold +12.0 ps at SS and +5.3 ps at FF,
-and no pin is over 320 ps of slew (worst 283 ps). `make final` with the flow of 9334697 wrote its final database
-(10_final) and GDS. On it the sign-off's parasitics, slack and electrical checks read the same: setup -9.2 ps at
-SS in func (4 endpoints), every hold item met (+5.3 ps at worst), and every electrical item met in both modes at
-SS, TT and FF, so that pending row is gone. The views, the other checks and a whole `make signoff RECORD=1` have
-not been run on it. `make eco` now adds a fourth round
-(9_eco4), which first resizes cells for setup on the routed parasitics, so that the nets of a resized cell keep
-their routed wires, and `make final` reads that round. Its repair session reads +10.6 ps of setup at SS and
-+10.0 ps of hold at FF on its estimates (158 cells resized on the routed parasitics, 56 hold buffers); its route
-has not been run.
+Not signed off.
 
-Run K (runs/run_k.rst) is the layout of the RTL of 5a72abb (c0f43f2), built by make with the stages of 8e5c5f5 (8 threads, the router at
-12): 138,137 cells placed at +3.3 ps, register skew 173.3 ps at SS after the tree with 4,479 hold cells, port
-registers -27.2 to +28.3 ps off the `clk` mean and memory leads of 71.9 to 98.8 ps at FF, -0.4 ps after the
-tree, a global route with overflow 0 at -3.2 ps after the stage's repair, and a detailed route with 0 router
-markers after 14 iterations. On the route's own extraction setup reads -78.1 ps at SS and hold -75.3 ps at SS and
--105.4 ps at FF before the ECO stage. The stage's first round (1,787 cells added, the whole block routed again
-to 0 markers) ends at -74.7 ps of setup at SS (603 endpoints), with eighteen of the twenty worst paths from the
-register block's applied VC map into the ingress unit, whose launch clock is 300 ps later than the ingress
-registers'; hold is -3.2 ps at SS and -11.4 ps at FF there. Its second round (253 hold buffers, 606 nets' wires
-removed) has not been routed to its end: its route stopped on a pin without an access point (DRT-1231), on which
-flow/eco_route.tcl now routes again without that pin's net's wires (runs/run_k.rst). The final stage, the views and a whole
-`make signoff RECORD=1` have not been run on that RTL. The last whole sign-off run is the third pass
-(runs/third_pass.rst, a clean checkout of 7b79f1b, route capped at two router iterations). Earlier runs and what
-each decided are in runs/runs.rst and the run records.
+The RTL, unchanged since 53cb459, mends the faults DR-44 to DR-54 of doc/design_review.rst (runs/port_faults.rst,
+runs/flit_gaps.rst): two link deadlocks around a configuration write in mid-traffic (DR-48, DR-51), a lone NP
+request with data that never left under a data limit below 3*MPS/16 (DR-47), a flit started in the cycle after
+`fdi_pl_stallreq` rose (DR-44), `fdi_lp_valid` falling inside a flit after backpressure (DR-45, DR-53), DWs past
+`tlp_end_dw` written as zero (DR-46), a register write replayed or applied across an `aresetn` pulse (DR-49),
+AXI4-Lite valids dropped by a core reset (DR-50) and 64-byte completions of one request no longer merged (DR-54).
+The bench has a case for each that fails before its mend. On this RTL the sign-off's function checks pass (bench
+12 of 12, lines 99.79%, branches 99.44%, mutants 28 of 30 and 17 of 20), and synthesis gives 128,345 cells.
+
+No finished layout carries these mends. The last layout taken through a whole `make signoff` is the third pass
+(runs/third_pass.rst, a clean checkout of 7b79f1b, route capped at two router iterations); its RTL has none of
+the mends DR-44 to DR-54, and the committed views and runs/signoff.csv are of it or of earlier runs.
+
+This RTL's layout is run L (runs/run_l.rst): the stages of b20a181, whose parasitic estimates are calibrated to run
+K's routed extraction (runs/estimates.rst), and an ECO stage whose rounds repair the routed parasitics and route
+the whole block again. After its third round (`make eco` at 9334697) the route holds one router marker (an M4
+spacing between net13615 and VSS), and the sign-off's parasitics, slack and electrical checks on its final database
+read setup 9.2 ps short at SS in `func` (4 of 51,561 endpoints, -11.9 ps in all), every hold item met (+5.3 ps at
+worst) and every electrical item met; routing, DRC, LVS, the port register window, IR drop, power and the idle
+ratio, equivalence and the netlist bench were not run on it. `make close` now follows that round without routing
+the block again: the nets at the router's markers are routed again with every other wire kept, and cells on setup
+paths swap from RVT to LVT, which moves no cell and no wire; `make final` reads its result. It has not yet run on
+run L's route.
+
+Run L's build was lost with the machine that held it, so none of the databases above exists today. `make route`
+at 7caeaa5 rebuilt it from the committed files on a new machine of the same kind (runs/run_l.rst): every stage
+through the global route repeated run L's figures exactly (128,345 synthesized cells, +0.8 ps placed, -4.0 ps
+after the tree, -5.6 ps after the global route's repair), but the router at the same 12 threads did not (77,525
+markers after its first iteration against run L's 77,825), so the route and the ECO rounds after it are new and
+their figures are not yet known. The rebuilt route had not ended when this commit was
+made: after 3 h 35 min of routing, at its twelfth iteration, it held 143 markers (run L: 152 after as many), and it
+was stopped with the session that ran it, so the build holds the stages through the global route only.
+
+Earlier layouts, each of an earlier RTL, and what each decided are in runs/runs.rst and the run records; the
+picture above is run K's route (runs/run_k.rst).
 
 Each target is given with the latest run that measured it, and a routed figure comes from a run on an earlier RTL
 where no later one exists. The sign-off's routed figures are run B's, read on its final database without the ECO
@@ -155,13 +142,15 @@ Closed:
 
 Open (each miss with a figure also stands in signoff/pending):
 - run L, this RTL's layout, misses setup on its routed parasitics by 9.2 ps at SS (4 endpoints, TNS -11.9 ps)
-  after the ECO stage's third round, by the flow's extraction and report; hold and slew are met there, and the sign-off's slack and electrical checks read the same. Its route
-  ends with one router marker (an M4 spacing from net13615 to VSS), which a metal-only repair on the routed
-  database or the fourth round that `make eco` now runs has to clear. That round resizes first on the routed
-  parasitics, before any estimate source is set: the second round's resize of a buffer behind a detoured wire put
-  that wire on placement estimates and hid a 41.6 ps miss (runs/run_l.rst); its route has not been run. The sign-off has not read run L's final database,
-  and the views and a whole `make signoff RECORD=1` have not run on it; every sign-off figure below is of an
-  earlier RTL (runs/run_l.rst);
+  after the ECO stage's third round, by the flow's report and the sign-off's slack check alike, and its route ends
+  with one router marker (an M4 spacing from net13615 to VSS); hold and every electrical item are met there. The
+  closing stages of `make close` (a route of the marker's nets alone, then threshold swaps for setup) are to clear
+  both and have not run on it. On run L's placed database (placement estimates) swaps alone raised the worst setup
+  slack at SS from +0.8 to +9.7 ps and stopped there, short of a 40 ps goal, so whether they make up 9.2 ps on the
+  routed round is open; the fourth round (`CLOSE_IN=9_eco4`) stays for that case. Routing, DRC,
+  LVS, the port register window, IR drop, power, equivalence and the netlist bench have not been read on run L, the
+  views and a whole `make signoff RECORD=1` have not run on it, and its build has to be made again from the route
+  on (runs/run_l.rst); every sign-off figure below is of an earlier RTL;
 - the read engine's count of free places rests on the specification's argument and the simulation assertions,
   with no proof, and a count started one place too high (11) passes the bench; the flit rule check's branch at a
   TLP boundary has not been seen to fail; a merged pair whose C1 ends within C2's header length takes one read
@@ -220,7 +209,7 @@ measure.
 | `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, the early sign-off and the own checks |
 | `make place` | run-time platform, synthesis, floorplan, power grid, global and detailed placement, scan, under build/pfb |
 | `make cts`, `make groute` | clock tree (unit gates whole, other gates copied and registers grouped by place, memory taps, the `aclk` chain, port registers, setup and hold repair); global route with its congestion report and setup repair |
-| `make route`, `make eco`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), extraction of the route in a session of its own, the ECO stage (tie cells, slew, setup and hold repair on the routed SPEF, the hand edits of flow/eco_fixes.tcl and a global route of the changed nets, then in a session of its own the whole block routed again on those guides, and in a third its extraction and report; a second, a third and a fourth round, each on the round before, split loads that detoured wires slow, repair setup to 10 ps and hold to 10 ps, and route the whole block again, and the fourth first resizes cells for setup to 25 ps on the routed parasitics, before any net is estimated), fill and the final database, netlist, DEF and GDS |
+| `make route`, `make eco`, `make close`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), extraction of the route in a session of its own, the ECO stage (tie cells, slew, setup and hold repair on the routed SPEF, the hand edits of flow/eco_fixes.tcl and a global route of the changed nets, then in a session of its own the whole block routed again on those guides, and in a third its extraction and report; a second and a third round, each on the round before, split loads that detoured wires slow, repair setup to 10 ps and hold to 10 ps, and route the whole block again; `make eco` stops at the round that `CLOSE_IN` names, the third by default), the closing stages on that round without a new route of the block (the nets at the router's markers routed again with every other wire kept, then threshold swaps for setup at SS, each read on its own extraction), fill and the final database, netlist, DEF and GDS; a fourth round, which first resizes cells for setup to 25 ps on the routed parasitics and routes the whole block again, runs when `CLOSE_IN=9_eco4` |
 | `make views` | hand-off views of the final database under build/pfb/views: LEF abstract, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of `func` and `shift`, and copies of the GDS and netlist; outside CI |
 | `make signoff` | the layout to GDS, then `signoff run signoff/pfb.toml` with every check in both modes and the own scripts, each to a verdict (`RECORD=1` renews runs/signoff.csv; `ROUTE_ITERATIONS=1` caps the route as in the third pass, about 4.6 hours at 8 threads in all) |
 | `make check-slvt-layout`, `make check-power` | SLVT count in the GDS; the idle-window power run and the idle-to-full ratio |
