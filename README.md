@@ -81,7 +81,7 @@ stage.
 | SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
 | Global route overflow | 0 | 0 after the tree in run L; 0 after the tree in run K; 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt, run L; 7_grt, run K; 7_grt | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
-| Detailed route markers | 0 | 0 after 20 iterations in the whole route of run L's second ECO round (its database then lost); 1 after 26 iterations in the whole route of run L's first ECO round (an M2 short), and 526 after 26 in its second round's route of the changed nets, stalled from the fourth; 1 after 26 iterations in run L's route (an M3 spacing to VSS); 0 after 14 iterations in run K, and 0 after 10 in the route of its ECO stage's first round; 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 9_eco2 of 47b7700, run L; 9_eco and 9_eco2, run L; 8_route, run L; 8_route and 9_eco, run K; 8_route, run J; run H; run F; run B | 47b7700 (RTL 53cb459); 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
+| Detailed route markers | 0 | 1 after 26 iterations in the whole route of run L's third ECO round (an M4 spacing from net13615 to VSS); 0 after 20 iterations in the whole route of run L's second ECO round, at 47b7700 (its database then lost) and again at 9334697; 1 after 26 iterations in the whole route of run L's first ECO round (an M2 short), and 526 after 26 in its second round's route of the changed nets, stalled from the fourth; 1 after 26 iterations in run L's route (an M3 spacing to VSS); 0 after 14 iterations in run K, and 0 after 10 in the route of its ECO stage's first round; 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 9_eco3, run L; 9_eco2 of 47b7700 and of 9334697, run L; 9_eco and 9_eco2, run L; 8_route, run L; 8_route and 9_eco, run K; 8_route, run J; run H; run F; run B | 9334697 (RTL 53cb459); 47b7700 and 9334697 (RTL 53cb459); 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
 | Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
 | Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
 | Port registers within 5% of the cycle of the `clk` mean, routed | every corner | not read on run B (its check had not ended at this commit); 111 of 1,151 over at SS on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
