@@ -515,6 +515,35 @@ test-flit-wait:
 	   echo "PASS flit_wait: refused with '$$message'"; \
 	 else tail -5 $(FLIT_WAIT)/latency.log; echo "FAIL flit_wait: no 'BENCH FAIL flit rule' at a TLP boundary"; exit 1; fi
 
+# the flush, seen to fail on two copies of the transmit path: one that flushes only when both of its terms hold
+# (a change out of Active without the stall acknowledge, and the first cycle at Reset, LinkError or Disabled),
+# and one without the second term; the two builds and runs go side by side, two jobs each
+.PHONY: test-flush
+FLUSH := $(TESTS)/flush
+FLUSH_LINE = assign flush_next = left_unacked || (link_loss && !link_down_before);
+FLUSH_MUTATION_both = s/$(FLUSH_LINE)/assign flush_next = left_unacked \&\& (link_loss \&\& !link_down_before);/
+FLUSH_MUTATION_unacked = s/$(FLUSH_LINE)/assign flush_next = left_unacked;/
+FLUSH_EXPECT_both = BENCH FAIL DROP_COUNT in Retrain after leaving Active without the stall acknowledge with 1 beats held
+FLUSH_EXPECT_unacked = BENCH FAIL stall acknowledge, then Retrain and state 0: DROP_COUNT at the state
+
+$(FLUSH)/%.ok: FORCE
+	@mkdir -p $(FLUSH)/$*
+	sed "$(FLUSH_MUTATION_$*)" rtl/pfb_fdi_tx.sv > $(FLUSH)/$*/pfb_fdi_tx.sv
+	@if cmp -s rtl/pfb_fdi_tx.sv $(FLUSH)/$*/pfb_fdi_tx.sv; then echo "FAIL flush_$*: the sed changed nothing"; exit 1; fi
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module pfb_tb -o bench \
+	  --Mdir $(FLUSH)/$*/obj -j 2 tests/cases/clock_gate_cell.sv rtl/sim/fakeram7_64x256.sv \
+	  $(patsubst rtl/pfb_fdi_tx.sv,$(FLUSH)/$*/pfb_fdi_tx.sv,$(RTL_FILES)) $(BENCH_FILES) \
+	  > $(FLUSH)/$*/build.log 2>&1 || { tail -20 $(FLUSH)/$*/build.log; exit 1; }
+	@$(FLUSH)/$*/obj/bench +test=fdi_link > $(FLUSH)/$*/fdi_link.log 2>&1; \
+	 if grep -q "^BENCH PASS" $(FLUSH)/$*/fdi_link.log; then echo "FAIL flush_$*: passed on a bad input"; exit 1; \
+	 elif message=$$(grep -m1 -F "$(FLUSH_EXPECT_$*)" $(FLUSH)/$*/fdi_link.log); then \
+	   echo "PASS flush_$*: refused with '$${message%% (cycle*}'"; touch $@; \
+	 else tail -5 $(FLUSH)/$*/fdi_link.log; echo "FAIL flush_$*: no '$(FLUSH_EXPECT_$*)'"; exit 1; fi
+
+test-flush:
+	@rm -rf $(FLUSH) && mkdir -p $(FLUSH)
+	@$(MAKE) --no-print-directory -j 2 $(FLUSH)/both.ok $(FLUSH)/unacked.ok
+
 # TLP_OUT_COUNT past the wrap of its low 24 bits, on the design and on a copy whose top byte never counts up,
 # as with the increment constant of that byte at 0; the two builds and runs go side by side, one job each
 .PHONY: test-count-wrap

@@ -41,6 +41,9 @@ record "bench start rule, and its failure on a stimulus that breaks it" $? "$log
 make test-flit-wait THREADS=4 > "$logs/flit_wait.log" 2>&1
 record "flit rule at a TLP boundary, and its failure on a packer that sends no beat of NOPs alone" $? "$logs/flit_wait.log"
 
+make test-flush > "$logs/flush.log" 2>&1
+record "flush on a change out of Active without the stall acknowledge and at the first loss state, and its failure on two transmit paths that lack one of them" $? "$logs/flush.log"
+
 make test-fdi-fifo THREADS=2 > "$logs/fdi_fifo.log" 2>&1
 record "FDI output FIFO testbench, and its failure without the popped-entry load" $? "$logs/fdi_fifo.log"
 

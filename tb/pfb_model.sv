@@ -151,6 +151,8 @@ package pfb_model_pkg;
     // jobs seen at the output
     bit trace;
     bit job_done[int];
+    // jobs retired without leaving FDI whole, taken by a drop
+    bit job_dropped[int];
     int job_out_seq[int];
     int job_vc[int];
     longint job_out_cycle[int];
@@ -856,6 +858,8 @@ package pfb_model_pkg;
         build_piece(r, piece, expected);
         if (same_dw(expected, o)) begin
           dropped_count += skipped;
+          for (int i = 0; i < index; i++)
+            job_dropped[l.items[i].job] = 1;
           retire_record(q, index);
           r.next_piece = piece + 1;
           if (r.next_piece == r.pieces)
@@ -869,6 +873,8 @@ package pfb_model_pkg;
             build_merged(r, r2, expected);
             if (same_dw(expected, o)) begin
               dropped_count += skipped;
+              for (int i = 0; i < index; i++)
+                job_dropped[l.items[i].job] = 1;
               retire_record(q, index + 2);
               first = r;
               merged = 1;
@@ -978,6 +984,7 @@ package pfb_model_pkg;
         l = pending[3 * vc + KIND_P];
         while (p_issued[vc] < r.p_required && l.items.size() > 0 && l.items[0].droppable) begin
           dropped_count++;
+          job_dropped[l.items[0].job] = 1;
           retire_record(3 * vc + KIND_P, 1);
         end
       end
@@ -1257,6 +1264,7 @@ package pfb_model_pkg;
           if (!r.droppable)
             fail($sformatf("job %0d (queue %0d) never left FDI", r.job, q));
           dropped_count += r.pieces - r.next_piece;
+          job_dropped[r.job] = 1;
           retire_record(q, 1);
         end
       end

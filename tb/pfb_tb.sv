@@ -820,6 +820,14 @@ module pfb_tb;
       view.clear_owed();
       need_entry = 0;
     end
+    // the first cycle at Reset, LinkError or Disabled after any other state drops what was picked, also after
+    // the stall acknowledge; a change straight from Active without it is the flush below
+    if (loss_state(state_now) && !loss_state(state_before) && !(state_before == STATE_ACTIVE && !fdi_lp_stallack) &&
+        !closed_before) begin
+      drop_events++;
+      model.link_drop();
+      view.clear_owed();
+    end
     if (state_now != STATE_ACTIVE && state_before == STATE_ACTIVE && !fdi_lp_stallack && !closed_before) begin
       drop_events++;
       model.link_drop();
@@ -1035,6 +1043,14 @@ module pfb_tb;
   function automatic void expect_not_sent(int id, string what);
     if (model.job_done.exists(id))
       fail($sformatf("%s: job %0d was sent", what, id));
+  endfunction
+
+  // once the model has retired the job, which wait_idle ensures
+  function automatic void expect_dropped(int id, string what);
+    if (!model.job_done.exists(id))
+      fail($sformatf("%s: job %0d still queued in the model", what, id));
+    else if (!model.job_dropped.exists(id))
+      fail($sformatf("%s: job %0d left FDI, expected dropped", what, id));
   endfunction
 
   // register access
@@ -2958,20 +2974,28 @@ module pfb_tb;
   // Active for Retrain without the stall acknowledge. A beat that the next TLP would complete stays in the
   // packer, so the writes end on a beat boundary. After LinkError, Reset and the reloading entry into
   // Active, the TLPs still queued and those admitted afterwards must all leave.
+  // Every TLP of the case is picked and none is completely sent when the state leaves Active, so each is
+  // dropped then: DROP_COUNT adds them and ERROR[4] is set while the state is still Retrain, and none of them
+  // leaves FDI after the reload.
   task automatic flush_with_path_held(int held);
     int dw_total;
     longint moved;
+    int ids[$];
+    logic [31:0] drops_before;
+    logic [31:0] value;
     case_name($sformatf("Retrain without stall acknowledge with %0d beats held in the output path", held));
     wait_idle();
+    axi_write(REG_ERROR, 32'h10);
+    axi_read(REG_DROP_COUNT, drops_before);
     trdy_forced = 1;
     trdy_forced_high = 0;
     moved = model.beats_moved;
     dw_total = 59 * (held / 4) + 16 * (held % 4);
     if (dw_total > 132) begin
-      void'(send(tlps.request(8'h60, 0, 100, 16'h0100)));
+      ids.push_back(send(tlps.request(8'h60, 0, 100, 16'h0100)));
       dw_total -= 104;
     end
-    void'(send(tlps.request(8'h60, 0, dw_total - 4, 16'h0100)));
+    ids.push_back(send(tlps.request(8'h60, 0, dw_total - 4, 16'h0100)));
     wait_sent(300);
     cycles(40);
     if (model.beats_moved != moved || !view.fdi_valid)
@@ -2983,6 +3007,13 @@ module pfb_tb;
     cycles(12);
     if (!fdi_lp_linkerror)
       fail("fdi_lp_linkerror low after leaving Active without the stall acknowledge");
+    expect_register(REG_DROP_COUNT, drops_before + 32'(ids.size()),
+                    $sformatf("DROP_COUNT in Retrain after leaving Active without the stall acknowledge with %0d beats held",
+                              held));
+    axi_read(REG_ERROR, value);
+    if (!value[4])
+      fail($sformatf("ERROR flit_dropped not set in Retrain after leaving Active without the stall acknowledge with %0d beats held",
+                     held));
     link_state = STATE_LINKERROR;
     cycles(10);
     link_state = STATE_RESET;
@@ -2995,6 +3026,51 @@ module pfb_tb;
     view.watched.push_back(send(tlps.completion(0, 16, 64, 0, 16'h0200, 16'h0300, 'hE0 + held)));
     wait_for(UNTIL_JOBS_OUT, 3, 400, "TLPs admitted after the reload");
     wait_idle();
+    foreach (ids[i])
+      expect_dropped(ids[i], $sformatf("TLP held in the output path at the change out of Active (%0d beats held)", held));
+  endtask
+
+  // The stall handshake stops a long posted write after its first flit, so that it is picked and not
+  // completely sent while fdi_lp_stallack is high. Through Retrain, or straight from Active, the state then
+  // shows Reset, LinkError or Disabled: nothing is dropped before that state, the write is dropped in its
+  // first cycle (DROP_COUNT adds one and ERROR[4] is set), fdi_lp_linkerror stays low, and after the reload
+  // the write never leaves FDI while the next TLP starts a new flit.
+  task automatic stall_then_loss(logic [3:0] loss, bit through_retrain);
+    int id;
+    logic [31:0] drops_before;
+    logic [31:0] value;
+    string what;
+    what = $sformatf("stall acknowledge, then %s state %h", through_retrain ? "Retrain and" : "straight to", loss);
+    case_name(what);
+    wait_idle();
+    axi_write(REG_ERROR, 32'h10);
+    axi_read(REG_DROP_COUNT, drops_before);
+    id = send(tlps.request(8'h40, 0, 100, 16'h0100));
+    wait_for(UNTIL_MOVED, model.beats_moved + 1, 200, {what, ": no beat on FDI"});
+    stall_on();
+    expect_not_sent(id, {what, ": the write ended before the stall acknowledge"});
+    link_leaving = 1;
+    cycles(4);
+    if (through_retrain) begin
+      link_state = STATE_RETRAIN;
+      cycles(8);
+      expect_register(REG_DROP_COUNT, drops_before, {what, ": DROP_COUNT in Retrain after the stall acknowledge"});
+    end
+    link_state = loss;
+    cycles(8);
+    expect_register(REG_DROP_COUNT, drops_before + 32'd1, {what, ": DROP_COUNT at the state"});
+    axi_read(REG_ERROR, value);
+    if (!value[4])
+      fail({what, ": ERROR flit_dropped not set"});
+    if (fdi_lp_linkerror)
+      fail({what, ": fdi_lp_linkerror high"});
+    stall_off();
+    link_up();
+    view.watched.delete();
+    view.watched.push_back(send(tlps.request(8'h40, 0, 8, 16'h0100)));
+    wait_for(UNTIL_JOBS_OUT, 1, 300, {what, ": posted write after the reload"});
+    wait_idle();
+    expect_dropped(id, {what, ": the write picked before the state"});
   endtask
 
   task automatic test_fdi_link();
@@ -3314,6 +3390,8 @@ module pfb_tb;
     path_fill_cases();
     for (int held = 1; held <= 10; held++)
       flush_with_path_held(held);
+    for (int i = 0; i < 6; i++)
+      stall_then_loss((i % 3 == 0) ? STATE_RESET : (i % 3 == 1) ? STATE_LINKERROR : STATE_DISABLED, i < 3);
     long_completion_cases("stall requests during long completions", 24, 1);
     finish_run();
   endtask

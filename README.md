@@ -112,9 +112,11 @@ Closed:
   runs/port_faults.rst); a separate review of the mends found one serious fault (a drain mark kept into the
   next drain), which is mended;
 - the self-checking bench with twelve runs, all passing, with the start rule of the switch core, the stall start
-  rule and the unit gates' assertions checked in every run, and a case for each port fault that fails on 335f58e;
-  mutants pass both bars, coverage reaches 99.79% of the lines and 99.27% of the branches, and all three run in
-  CI, with the FDI FIFO testbench and the counter wrap test;
+  rule and the unit gates' assertions checked in every run, a case for each port fault that fails on 335f58e, and
+  the flush read at the ports (`DROP_COUNT`, `ERROR[4]` and the TLPs that never leave FDI) on a change out of
+  Active without the stall acknowledge and at the first cycle at Reset, LinkError or Disabled after the
+  acknowledge; mutants pass both bars, coverage reaches 99.79% of the lines and 99.44% of the branches, and all
+  three run in CI, with the flush test, the FDI FIFO testbench and the counter wrap test;
 - the SLVT-free run-time platform, read back by `make check-platform` before synthesis, the constraints for
   `func` and `shift`, and the flow through detailed placement with scan chains stitched by location;
 - a full route of the 26 um channel floorplan to 12 router markers, with DRC and LVS clean on its GDS (run B), and
@@ -220,7 +222,7 @@ measure.
 | `make model` | the Murphi models (needs the Debian package rumur, `make -C model tools`), outside CI |
 | `make picture` | the layout picture of a stage (`PICTURE=7_grt` adds the overflow; `MARKS=REPORT` draws a detailed route's markers instead) |
 | `make check-platform` | the SLVT check of the run-time set-up (also run by `make platform`) |
-| `make test-bench`, `make test-flit-wait`, `make test-fdi-fifo`, `make test-count-wrap` | the bench's start rule seen to fail on a stimulus that breaks it; the flit rule at a TLP boundary seen to fail on a copy of the packer that sends no beat of NOPs alone; the FDI output FIFO testbench, and its failure on the RTL without the popped-entry load; 16,777,219 TLPs through the block and `TLP_OUT_COUNT` read past the wrap of its low 24 bits, and the failure of a copy with the top byte held |
+| `make test-bench`, `make test-flit-wait`, `make test-flush`, `make test-fdi-fifo`, `make test-count-wrap` | the bench's start rule seen to fail on a stimulus that breaks it; the flit rule at a TLP boundary seen to fail on a copy of the packer that sends no beat of NOPs alone; the flush seen to fail on a copy of the transmit path that flushes only when the state goes straight from Active to Reset, LinkError or Disabled without the stall acknowledge, and on one that does not flush at the first cycle at one of those states after the stall acknowledge; the FDI output FIFO testbench, and its failure on the RTL without the popped-entry load; 16,777,219 TLPs through the block and `TLP_OUT_COUNT` read past the wrap of its low 24 bits, and the failure of a copy with the top byte held |
 | `make check-abstract`, `make check-models`, `make test-views`, `make check-slvt-views`, `make commit-views` | pin access of the LEF abstract, the Liberty models against flat timing, both seen to fail on bad views, SLVT in the views, and the copy of the built views into views/ |
 | `make cell-count` | cell counts by kind, origin and unit of the netlist and the placed, clock-tree and final databases |
 
