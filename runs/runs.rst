@@ -488,6 +488,16 @@ in once the clock tree and routing exist.
      -
      -
      - count_wrap
+   * - the flush read at the ports on both of its causes, and the two copies of the transmit path that fail it
+     - d529a5e
+     - RTL test
+     -
+     -
+     -
+     -
+     -
+     -
+     - flush_test
    * - run B's full route, 25 router iterations
      - 7ea58d1 with the tree of 719c4df, route stage of caa5c80
      - 8_route

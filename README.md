@@ -25,8 +25,9 @@ request with data that never left under a data limit below 3*MPS/16 (DR-47), a f
 `fdi_pl_stallreq` rose (DR-44), `fdi_lp_valid` falling inside a flit after backpressure (DR-45, DR-53), DWs past
 `tlp_end_dw` written as zero (DR-46), a register write replayed or applied across an `aresetn` pulse (DR-49),
 AXI4-Lite valids dropped by a core reset (DR-50) and 64-byte completions of one request no longer merged (DR-54).
-The bench has a case for each that fails before its mend. On this RTL the sign-off's function checks pass (bench
-12 of 12, lines 99.79%, branches 99.44%, mutants 28 of 30 and 17 of 20), and synthesis gives 128,345 cells.
+The bench has a case for each that fails before its mend, and reads the flush at the ports on both of its causes
+(runs/flush_test.rst). On this RTL, with the bench of d529a5e, the sign-off's function checks pass (bench 12 of
+12, lines 99.79%, branches 99.44%, mutants 28 of 30 and 17 of 20), and synthesis gives 128,345 cells.
 
 No finished layout carries these mends. The last layout taken through a whole `make signoff` is the third pass
 (runs/third_pass.rst, a clean checkout of 7b79f1b, route capped at two router iterations); its RTL has none of
@@ -50,7 +51,7 @@ after the tree, -5.6 ps after the global route's repair), but the router at the 
 markers after its first iteration against run L's 77,825), so the route and the ECO rounds after it are new and
 their figures are not yet known. The rebuilt route had not ended when this commit was
 made: after 3 h 35 min of routing, at its twelfth iteration, it held 143 markers (run L: 152 after as many), and it
-was stopped with the session that ran it, so the build holds the stages through the global route only.
+was stopped with the session that ran it; that build is gone with its machine.
 
 Earlier layouts, each of an earlier RTL, and what each decided are in runs/runs.rst and the run records; the
 picture above is run K's route (runs/run_k.rst).
@@ -63,9 +64,9 @@ stage.
 | --- | --- | --- | --- | --- |
 | FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 746efa2 |
 | Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 746efa2 |
-| Every bench run passes | 12 of 12 | 12 of 12, with the start rule, the stall start rule, the flit rule and the unit gates' assertions | signoff --only lock,design,bench,coverage,mutants | 53cb459 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20, one control mutant proved equivalent (survivors 11, 25, 91, 105, 108; 25 killed by `make test-count-wrap` outside the check) | signoff --only lock,design,bench,coverage,mutants | 53cb459 |
-| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.79%, 99.44% | signoff --only lock,design,bench,coverage,mutants | 53cb459 |
+| Every bench run passes | 12 of 12 | 12 of 12, with the start rule, the stall start rule, the flit rule, the unit gates' assertions and the flush read at the ports (runs/flush_test.rst) | signoff --only lock,design,bench,coverage,mutants | d529a5e |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20, one control mutant proved equivalent (survivors 11, 25, 91, 105, 108; 25 killed by `make test-count-wrap` outside the check) | signoff --only lock,design,bench,coverage,mutants | d529a5e |
+| RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.79%, 99.44% | signoff --only lock,design,bench,coverage,mutants | d529a5e |
 | Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
 | Final netlist equal to the synthesized one | proved | proved (scan_en 0) on the third pass; placed netlist equal to synthesis and RTL in run K | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); c0f43f2 |
 | Setup at SS, `func`, after placement | met | +0.8 ps in run L (scaled estimates); +3.3 ps in run K; +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run L; 5_place, run K; 5_place, run G; chain trial; run F | 53cb459; c0f43f2; b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
@@ -229,9 +230,10 @@ measure.
 `signoff run signoff/pfb.toml --only lock,design,bench` runs the bench alone (about 40 s with its build). The tools
 are those installed on the machine (OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, the ASAP7 platform
 of the flow scripts); .ci/run installs nothing else. A run of .ci/run from a clean checkout of commit
-ccf7d84 passed in about 40 minutes beside the global route of run F (7 passed, 0 failed), with the flow through global placement, the floorplan
-rules, the early sign-off and the own checks' bad inputs on the serial path, the bench's start rule, the FDI FIFO
-testbench and the counter wrap test after them, and the bench, coverage and mutants beside them.
+d529a5e, with an empty HOME and nothing else running, passed in about 19 minutes (9 passed, 0 failed), with the
+flow through global placement, the floorplan rules, the early sign-off and the own checks' bad inputs on the serial
+path, the bench's start rule, the flit rule test, the flush test, the FDI FIFO testbench and the counter wrap test
+after them, and the bench, coverage and mutants beside them.
 
 ## Layout of the repository
 
