@@ -68,3 +68,9 @@ On commit d529a5e's tree, ``signoff run signoff/pfb.toml --only lock,design,benc
 
 The RTL is unchanged. Not run: the bench on the synthesized and final netlists (gate-level runs), since no
 layout of this RTL is on hand, and the whole sign-off.
+
+Left as it is: in the other cases with a link change (DR-07 state mid flit, flushes with grants waiting, DR-28)
+the model still accepts each TLP queued at the change as sent or as dropped, since the ports do not show which
+were picked, and checks only ``DROP_COUNT`` against its own count; a flush that took too few of them is seen only
+in the directed cases above. ``model.job_done`` also holds the jobs retired as dropped, so a wait for a job in
+other runs ends on a drop as on a send.
