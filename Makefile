@@ -136,14 +136,15 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb flow/setup.tcl flow/extract.tcl
 	$(call run,extract,STAGE=8_route $(OPENROAD) flow/extract.tcl)
 	$(call spef_date,$(BUILD)/8_route.spef)
 
-# engineering change on the routed database: slew, setup and hold repair on the routed SPEF, the hand edits of
-# flow/eco_fixes.tcl and the incremental global route of the changed nets (9_eco_placed, without signal wires),
+# engineering change on the routed database: tie cells, setup repair by sizing alone on the routed SPEF
+# (ECO_SIZE_FIRST), slow loads split, slew, setup and hold repair, the hand edits of flow/eco_fixes.tcl and the
+# incremental global route of the changed nets (9_eco_placed, without signal wires),
 # then in a session of its own the detailed route of the whole block on those guides and fill (9_eco), and in a
 # third its extraction and report (9_eco.spef)
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb $(BUILD)/8_route.spef flow/setup.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_fixes.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
 	$(stamp)
 $(BUILD)/9_eco_placed.odb: $(STAMPS)/eco.sha
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco,ECO_SIZE_FIRST=1 $(OPENROAD) flow/eco.tcl)
 $(STAMPS)/eco_route.sha: $(BUILD)/9_eco_placed.odb flow/setup.tcl flow/eco_common.tcl flow/eco_route.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)"; } | cmp -s - $@ \
@@ -187,8 +188,8 @@ $(BUILD)/9_eco3.spef: $(BUILD)/9_eco3.odb flow/setup.tcl flow/eco_common.tcl flo
 	$(call run,eco3_extract,ECO_IN=9_eco2 ECO_OUT=9_eco3 $(OPENROAD) flow/eco_extract.tcl)
 	$(call spef_date,$(BUILD)/9_eco3.spef)
 
-# the routed round that the closing stages start from (see below): the third, or the fourth
-CLOSE_IN ?= 9_eco3
+# the routed round that the closing stages start from (see below): the first, or a later one
+CLOSE_IN ?= 9_eco
 
 # a fourth round on the third round's route and SPEF (9_eco4_placed, 9_eco4), which first repairs setup by sizing
 # alone on the routed parasitics (ECO_SIZE_FIRST, flow/eco.tcl)

@@ -67,8 +67,8 @@ if {$eco_in eq "8_route"} {
 # on run L's first-round route 14 load pins at SS read 321 to 350 ps on five nets, four of them memory read data
 # behind a BUFx12f wire buffer with 45 fF of routed wire for 80 um of bounding box, and one an ICGx1 that drives a
 # clock buffer 38 um away. repair_design in run L's second round left all 14, as run K's rounds left theirs, and it
-# skips clock nets. In a later round, on the routed parasitics, each net whose loads read over $slow_load_limit ps
-# at SS gets a buffer halfway between its driver and those loads, which then hang on the buffer, and a clock gate
+# skips clock nets. In every round, on the routed parasitics and after the tie cells, each net whose loads read
+# over $slow_load_limit ps at SS gets a buffer halfway between its driver and those loads, which then hang on the buffer, and a clock gate
 # that drives such a load is sized up (ICGx1 to ICGx3; a larger one stops the stage).
 set slow_load_limit 290
 proc split_slow_loads {limit} {
@@ -97,6 +97,8 @@ proc split_slow_loads {limit} {
         set driver [get_pins -of_objects $net -filter "direction==output"]
         if {[llength $driver] != 1} { puts "eco: slow loads on $name, which has no single driver pin: left"; continue }
         set cell [get_property [get_cells -of_objects $driver] ref_name]
+        # a constant's slew times nothing, and the tie cells above give each load its own driver
+        if {[string match TIE* $cell]} { puts "eco: slow loads on $name, driven by the tie cell $cell: left"; continue }
         if {[string match ICGx* $cell]} {
             set bigger [dict get {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R \
                 ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R} $cell]
@@ -132,17 +134,16 @@ proc split_slow_loads {limit} {
     }
     puts "eco: $split nets split, $sized clock gates sized up for slow loads"
 }
-# setup at SS by sizing alone, on the routed parasitics, in a round that make runs with ECO_SIZE_FIRST=1
+# setup at SS by sizing alone, on the routed parasitics, in every round that make runs with ECO_SIZE_FIRST=1 (the
+# first and the fourth)
 # A resized cell keeps its pins, so its nets keep their routed wires, up to the legalizer's small moves. With no
 # estimate source set yet, repair_timing keeps those nets' extracted parasitics; once one is set, each net that it
-# touches goes to placement estimates, which miss a detoured wire. Run L's second round upsized wire14179 (BUFx3 to
-# BUFx4f), which an INVx3 with 19.4 fF of routed wire drives: the path from the credit limits into a scheduler pool
-# head read +14.0 ps on the estimates and -41.6 ps once routed. On that route's SPEF, sizing alone with the
-# parasitics kept took setup from -41.6 to -4.2 ps (61 cells resized, 37 of them to LVT), and every driver that
-# had parasitics kept them. It needs the incremental global route started above (without it, the first resize
-# crashed in GlobalRouter::addDirtyNet). Buffering, cloning and pin swaps change nets' pins, so they are left to
-# the repair on estimates below. The margin is 25 ps, for the spread of a whole route: the third round's worst
-# endpoint lost 23.6 ps from the repair's figure to its route, on a path that the round had not changed.
+# touches goes to placement estimates, which miss a detoured wire: in run L a path whose buffer the repair had
+# upsized read +14.0 ps on the estimates and -41.6 ps once routed, and on that route's SPEF sizing alone with the
+# parasitics kept took setup from -41.6 to -4.2 ps. It needs the incremental global route started above (without
+# it, the first resize crashed in GlobalRouter::addDirtyNet). Buffering, cloning and pin swaps change nets' pins, so
+# they are left to the repair on estimates below. The margin is 25 ps, for the spread of a whole route (23.6 ps on
+# an unchanged path of run L's third round).
 set size_first [expr {[info exists ::env(ECO_SIZE_FIRST)] && $::env(ECO_SIZE_FIRST) eq "1"}]
 if {$size_first} {
     repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -setup_margin 25 \
@@ -152,10 +153,8 @@ if {$size_first} {
     step_done "report after sizing"
 }
 
-if {$eco_in ne "8_route"} {
-    split_slow_loads $slow_load_limit
-    step_done "slow loads"
-}
+split_slow_loads $slow_load_limit
+step_done "slow loads"
 
 # slew and capacitance
 # Each net that repair changes takes parasitics estimated from its placement, and every other net keeps its
@@ -171,28 +170,18 @@ step_done repair_design
 
 # setup at SS
 # Setup repair takes the nets that it changes from extracted parasitics to placement estimates, which can read
-# either way: on run H a trial second round moved the stage's own figure from -108.0 to -132.6 ps while changing
-# 1,541 nets, and run L's first round read -13.0 ps after repair and -55.3 ps once routed.
-# The first round repairs the worst tenth of the endpoints and keeps every buffer.
-# A later round routes the whole block again (see below), so it repairs every endpoint to a margin of 10 ps.
-# Buffer removal stays off: on run L's first-round route it stopped the repair in its first move with GRT-0703 (no
-# routing segment at a pin), since the incremental global route holds the removed buffer's guides.
-if {$eco_in eq "8_route"} {
-    repair_timing -setup -skip_buffer_removal -repair_tns 10 -max_passes 100
-} else {
-    repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 100 -max_passes 200
-}
+# either way (run L's first round read -13.0 ps after repair and -55.3 ps once routed). Every round routes the whole
+# block again (see below), so each repairs every endpoint to a margin of 10 ps. Buffer removal stays off: it stopped
+# the repair in its first move with GRT-0703 (no routing segment at a pin), since the incremental global route holds
+# the removed buffer's guides.
+repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 100 -max_passes 200
 step_done "setup repair"
 
 # hold at SS and FF
-# scan_en is free in the flow, so that shift paths are timed and repaired with capture paths. The setup margin
-# keeps hold buffers off paths within that much of their setup limit: 10 ps in the first round, 20 ps later, for
-# the spread between the estimates and the routed wires that run L's first round showed. For the same spread a
-# later round repairs hold to 10 ps, not 5: run L's first round read +5.0 ps at FF on its estimates and -24.3 ps
-# once routed, and its second round, which kept most wires, -1.9 ps.
-set hold_setup_margin [expr {$eco_in eq "8_route" ? 10 : 20}]
-set hold_margin [expr {$eco_in eq "8_route" ? 5 : 10}]
-repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin -max_buffer_percent 30
+# scan_en is free in the flow, so that shift paths are timed and repaired with capture paths. Hold is repaired to
+# 10 ps and kept off paths within 20 ps of their setup limit, for the spread between the estimates and the routed
+# wires: in run L a round repaired to 5 ps read -24.3 ps at FF once routed, one repaired to 10 ps -3.4 ps.
+repair_timing -hold -setup_margin 20 -hold_margin 10 -max_buffer_percent 30
 step_done "hold repair"
 
 # legalize new and resized cells only
