@@ -229,6 +229,24 @@ $(BUILD)/9_vt.spef: $(BUILD)/9_vt.odb flow/setup.tcl flow/eco_common.tcl flow/ec
 	$(call spef_date,$(BUILD)/9_vt.spef)
 close: $(BUILD)/9_vt.odb $(BUILD)/9_vt.spef
 
+# the threshold swap stage's check, seen to stop on a change that is not a swap: a copy of flow/eco_vt.tcl sizes
+# one BUFx2 up to a BUFx3 after its swaps, on a routed round with its SPEF (VT_TEST_IN, 8_route unless given)
+.PHONY: test-vt-check
+VT_TEST_IN ?= 8_route
+VT_TEST := $(BUILD)/tests/vt_check
+test-vt-check: $(BUILD)/$(VT_TEST_IN).odb $(BUILD)/$(VT_TEST_IN).spef
+	@rm -rf $(VT_TEST) && mkdir -p $(VT_TEST)
+	sed '/swaps taken back for hold"$$/a set bad [lindex [get_cells -hierarchical -filter "ref_name == BUFx2_ASAP7_75t_R"] 0]\nputs "bad input: [get_full_name $$bad] BUFx2 to BUFx3"\nreplace_cell $$bad BUFx3_ASAP7_75t_R' \
+	  flow/eco_vt.tcl > $(VT_TEST)/eco_vt_bad.tcl
+	@grep -q '^replace_cell $$bad BUFx3_ASAP7_75t_R$$' $(VT_TEST)/eco_vt_bad.tcl || { echo "test-vt-check: the bad line was not inserted"; exit 1; }
+	@if ECO_IN=$(VT_TEST_IN) ECO_OUT=test_vt_bad $(OPENROAD) $(VT_TEST)/eco_vt_bad.tcl > $(VT_TEST)/eco_vt_bad.log 2>&1; then \
+	   echo "FAIL test-vt-check: the stage passed a resized cell"; exit 1; fi
+	@grep -q '^bad input: ' $(VT_TEST)/eco_vt_bad.log || { tail -20 $(VT_TEST)/eco_vt_bad.log; echo "FAIL test-vt-check: the stage stopped before the bad change"; exit 1; }
+	@grep -q 'changed from BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R, not a threshold swap' $(VT_TEST)/eco_vt_bad.log \
+	  || { tail -20 $(VT_TEST)/eco_vt_bad.log; echo "FAIL test-vt-check: the stage stopped for another reason"; exit 1; }
+	@grep -h 'bad input:\|not a threshold swap' $(VT_TEST)/eco_vt_bad.log
+	@echo "PASS test-vt-check: the swap check stops on a resized cell"
+
 # filler cells, then the final database, DEF and netlist
 $(STAMPS)/final.sha: $(BUILD)/9_vt.odb flow/setup.tcl flow/final.tcl $(PLATFORM_DIR).sha FORCE
 	$(stamp)

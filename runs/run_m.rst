@@ -1,0 +1,25 @@
+Run M: the RTL of 53cb459 laid out again from the committed files, with one ECO round on the routed parasitics
+==============================================================================================================
+
+Run M takes the RTL of 53cb459 (every mend up to DR-54, unchanged since) through the stages of run L
+(runs/run_l.rst) on a new machine of the same kind (15 cores, 47 GB), from an empty build folder. Only the ECO
+stage differs from run L's: its first round repairs on the routed parasitics as run L's later rounds did (setup by
+sizing alone to 25 ps before any estimate is set, slow loads split off, every endpoint to 10 ps, hold to 10 ps
+clear of 20 ps of setup), and ``make close`` starts from that round (0cfbe73). ``make route`` at 8 threads, the
+router at 12. Each stage's figures are written here as it ends.
+
+Stages up to the global route
+-----------------------------
+
+::
+
+   stage      figure                                        time
+   1_synth    128,345 cells (run L: the same)               102 s
+   4_gpl      -454.3 ps (run L: the same)                   301 s
+   5_place    +0.8 ps, 146,371 cells (run L: the same)     102 s
+
+The sign-off's netlist bench on this RTL and the bench of d529a5e (the flush cases included), on the synthesized
+netlist and the placed one (``signoff run signoff/pfb.toml --only lock,design,gatesim -D stage=5_place -j 4``,
+beside the tree stage)::
+
+   PASS  gatesim      24 of 24 items passed, 399 s
