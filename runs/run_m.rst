@@ -17,9 +17,23 @@ Stages up to the global route
    1_synth    128,345 cells (run L: the same)               102 s
    4_gpl      -454.3 ps (run L: the same)                   301 s
    5_place    +0.8 ps, 146,371 cells (run L: the same)     102 s
+   6_cts      -4.0 ps (TNS -26.8 ps), 157,767 cells,        1,853 s
+              3,117 hold cells, register skew 169.8 ps at
+              SS and 84.3 ps at FF, memory lead 71.5 to
+              99.1 ps at FF, port registers -29.2 to
+              +28.7 ps off the clk mean at SS, memory hold
+              +135.8 and +35.3 ps (run L: the same)
+   7_grt      overflow 0; -5.6 ps (TNS -11.1 ps) after      1,193 s
+              the stage's repair, 157,842 cells
+              (run L: the same)
 
 The sign-off's netlist bench on this RTL and the bench of d529a5e (the flush cases included), on the synthesized
 netlist and the placed one (``signoff run signoff/pfb.toml --only lock,design,gatesim -D stage=5_place -j 4``,
 beside the tree stage)::
 
    PASS  gatesim      24 of 24 items passed, 399 s
+
+The tree stage's hold repair ends with RSZ-0064 (unable to repair every hold check within its margin): its second
+pass starts at -115.8 ps over 1,690 endpoints and ends at -38.5 ps (``u_read_engine.engine_open`` scan input),
+as in run L, whose route read -108.2 ps of hold at SS before the ECO stage. Hold is left to the ECO stage, which
+repairs it on the routed parasitics.
