@@ -208,11 +208,12 @@ $(BUILD)/9_eco4.spef: $(BUILD)/9_eco4.odb flow/setup.tcl flow/eco_common.tcl flo
 	$(call spef_date,$(BUILD)/9_eco4.spef)
 eco: $(BUILD)/$(CLOSE_IN).odb $(BUILD)/$(CLOSE_IN).spef
 
-# closing on a routed database without a new route of the block: the signal nets that the router's last markers
-# name are routed again with every other wire kept (flow/eco_metal.tcl, 9_metal), then cells on setup paths at SS
+# closing on a routed database without a new route of the block: hold misses on the routed parasitics get hold
+# buffers, and the signal nets that the router's last markers name or that the buffers change are routed again with
+# every other wire kept (flow/eco_metal.tcl, 9_metal), then cells on setup paths at SS
 # swap threshold, which moves no cell and changes no wire (flow/eco_vt.tcl, 9_vt); each is read on an extraction of
 # its own. CLOSE_IN names the routed round that they start from.
-$(STAMPS)/metal.sha: $(BUILD)/$(CLOSE_IN).odb $(BUILD)/reports/$(CLOSE_IN)_drc.rpt flow/setup.tcl flow/eco_common.tcl flow/eco_metal.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
+$(STAMPS)/metal.sha: $(BUILD)/$(CLOSE_IN).odb $(BUILD)/$(CLOSE_IN).spef $(BUILD)/reports/$(CLOSE_IN)_drc.rpt flow/setup.tcl flow/eco_common.tcl flow/eco_metal.tcl $(SDC) $(PLATFORM_DIR).sha FORCE
 	$(stamp)
 $(BUILD)/9_metal.odb: $(STAMPS)/metal.sha
 	$(call run,eco_metal,ECO_IN=$(CLOSE_IN) ECO_OUT=9_metal METAL_DRC=$(BUILD)/reports/$(CLOSE_IN)_drc.rpt \

@@ -212,7 +212,7 @@ measure.
 | `make ci` | the test command: the bench, coverage and mutants beside the flow through global placement, the early sign-off and the own checks |
 | `make place` | run-time platform, synthesis, floorplan, power grid, global and detailed placement, scan, under build/pfb |
 | `make cts`, `make groute` | clock tree (unit gates whole, other gates copied and registers grouped by place, memory taps, the `aclk` chain, port registers, setup and hold repair); global route with its congestion report and setup repair |
-| `make route`, `make eco`, `make close`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), extraction of the route in a session of its own, the ECO stage on the routed SPEF (tie cells in the first round, setup by sizing alone to 25 ps before any estimate is set, loads that detoured wires slow split off, slew, setup to 10 ps and hold to 10 ps, the hand edits of flow/eco_fixes.tcl and a global route of the changed nets, then in a session of its own the whole block routed again on those guides, and in a third its extraction and report; `make eco` stops at the round that `CLOSE_IN` names, the first by default, and a second, third and fourth round on the round before stay for `CLOSE_IN=9_eco2`, `9_eco3` or `9_eco4`), the closing stages on that round without a new route of the block (the nets at the router's markers routed again with every other wire kept, then threshold swaps for setup at SS, each read on its own extraction), fill and the final database, netlist, DEF and GDS |
+| `make route`, `make eco`, `make close`, `make final` | detailed route (`ROUTE_ITERATIONS` caps the router), extraction of the route in a session of its own, the ECO stage on the routed SPEF (tie cells in the first round, setup by sizing alone to 25 ps before any estimate is set, loads that detoured wires slow split off, slew, setup to 10 ps and hold to 10 ps, the hand edits of flow/eco_fixes.tcl and a global route of the changed nets, then in a session of its own the whole block routed again on those guides, and in a third its extraction and report; `make eco` stops at the round that `CLOSE_IN` names, the first by default, and a second, third and fourth round on the round before stay for `CLOSE_IN=9_eco2`, `9_eco3` or `9_eco4`), the closing stages on that round without a new route of the block (hold buffers for the hold misses on the routed parasitics, and the nets at the router's markers or changed by the buffers routed again with every other wire kept, then threshold swaps for setup at SS, each read on its own extraction), fill and the final database, netlist, DEF and GDS |
 | `make views` | hand-off views of the final database under build/pfb/views: LEF abstract, Liberty and SPEF at SS, TT and FF (one session a corner), SDC of `func` and `shift`, and copies of the GDS and netlist; outside CI |
 | `make signoff` | the layout to GDS, then `signoff run signoff/pfb.toml` with every check in both modes and the own scripts, each to a verdict (`RECORD=1` renews runs/signoff.csv; `ROUTE_ITERATIONS=1` caps the route as in the third pass, about 4.6 hours at 8 threads in all) |
 | `make check-slvt-layout`, `make check-power` | SLVT count in the GDS; the idle-window power run and the idle-to-full ratio |
