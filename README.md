@@ -224,6 +224,7 @@ measure.
 | `make picture` | the layout picture of a stage (`PICTURE=7_grt` adds the overflow; `MARKS=REPORT` draws a detailed route's markers instead) |
 | `make check-platform` | the SLVT check of the run-time set-up (also run by `make platform`) |
 | `make test-bench`, `make test-flit-wait`, `make test-flush`, `make test-fdi-fifo`, `make test-count-wrap` | the bench's start rule seen to fail on a stimulus that breaks it; the flit rule at a TLP boundary seen to fail on a copy of the packer that sends no beat of NOPs alone; the flush seen to fail on a copy of the transmit path that flushes only when the state goes straight from Active to Reset, LinkError or Disabled without the stall acknowledge, and on one that does not flush at the first cycle at one of those states after the stall acknowledge; the FDI output FIFO testbench, and its failure on the RTL without the popped-entry load; 16,777,219 TLPs through the block and `TLP_OUT_COUNT` read past the wrap of its low 24 bits, and the failure of a copy with the top byte held |
+| `make test-vt-check` | the threshold swap stage's check seen to stop on a copy of flow/eco_vt.tcl that sizes one buffer up, on a routed round with its SPEF (`VT_TEST_IN`, 8_route unless given); outside CI, which has no routed database |
 | `make check-abstract`, `make check-models`, `make test-views`, `make check-slvt-views`, `make commit-views` | pin access of the LEF abstract, the Liberty models against flat timing, both seen to fail on bad views, SLVT in the views, and the copy of the built views into views/ |
 | `make cell-count` | cell counts by kind, origin and unit of the netlist and the placed, clock-tree and final databases |
 
