@@ -37,3 +37,21 @@ The tree stage's hold repair ends with RSZ-0064 (unable to repair every hold che
 pass starts at -115.8 ps over 1,690 endpoints and ends at -38.5 ps (``u_read_engine.engine_open`` scan input),
 as in run L, whose route read -108.2 ps of hold at SS before the ECO stage. Hold is left to the ECO stage, which
 repairs it on the routed parasitics.
+
+Route
+-----
+
+``make route`` at 12 threads ended after 26 router iterations with 4 markers at one place, between ``_092173_``
+and ``net13741`` on M2 at (348.07, 126.77) um (an end-of-line spacing and three end-of-line keep-outs), in
+7,283 s for the stage (the router 1 h 54 min, peak 42.8 GB)::
+
+   iterations   markers
+   0 to 4       77,567; 26,300; 23,444; 2,918; 1,209
+   5 to 9       635; 492; 421; 252; 208
+   10 to 14     122; 62; 22; 20; 19
+   15 to 25     19; 7; 7; 7; 5; 5; 4; 4; 4; 4; 4
+
+   2,370,868 um of wire, 2,156,909 vias; antenna check 0 nets
+
+Run L's route, on another machine, began at 77,825 and ended at one marker; the rebuild of 7caeaa5 on a third
+began at 77,525. The route is run M's own. Its extraction (``make build/pfb/8_route.spef``) took 83 s.
