@@ -54,30 +54,26 @@ step_done "threshold swap"
 
 # A swap to LVT shortens every path through the cell, hold paths too. Each hold miss at SS or FF that has a cell
 # swapped here on its worst path gets that cell back to RVT, until no such miss is left.
-proc hold_misses {} {
-    set paths {}
-    foreach corner {slow fast} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -slack_max 0] {
-            lappend paths $path
-        }
-    }
-    return $paths
-}
+# The paths of one find_timing_paths call are freed by the next one, so each corner's paths are read before the
+# next corner's are found (reading the slow corner's paths after finding the fast corner's aborted in
+# sta::Path::prevArc on run M's route).
 set reverted 0
 for {set round 0} {$round < 20} {incr round} {
     set undo [dict create]
-    foreach path [hold_misses] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port]} continue
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
-            # the database keeps the netlist's escaped brackets in instance names
-            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-            if {$inst eq "NULL"} { error "eco_vt: no database instance for $name" }
-            set master [[$inst getMaster] getName]
-            if {[lindex [dict get $before [$inst getName]] 0] ne $master && [string match *_L $master]} {
-                dict set undo [$inst getName] [list $cell [string range $master 0 end-1]R]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -slack_max 0] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                # the database keeps the netlist's escaped brackets in instance names
+                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+                if {$inst eq "NULL"} { error "eco_vt: no database instance for $name" }
+                set master [[$inst getMaster] getName]
+                if {[lindex [dict get $before [$inst getName]] 0] ne $master && [string match *_L $master]} {
+                    dict set undo [$inst getName] [list $cell [string range $master 0 end-1]R]
+                }
             }
         }
     }

@@ -55,3 +55,51 @@ and ``net13741`` on M2 at (348.07, 126.77) um (an end-of-line spacing and three 
 
 Run L's route, on another machine, began at 77,825 and ended at one marker; the rebuild of 7caeaa5 on a third
 began at 77,525. The route is run M's own. Its extraction (``make build/pfb/8_route.spef``) took 83 s.
+
+ECO stage: repair session
+-------------------------
+
+``make build/pfb/9_eco_placed.odb`` (flow/eco.tcl of 0cfbe73 at 8 threads, ``ECO_SIZE_FIRST=1``, 636 s, peak
+7.3 GB) read the route on its SPEF (``9_eco_before``; run L's route read -35.5, -108.2 and -85.3 ps)::
+
+   slow  setup -44.5 ps (145 endpoints, TNS -1.73 ns), hold -106.7 ps (184 endpoints),
+         slew over 320 ps at 89 pins (worst 1,214 ps), 0 pins over capacitance
+   fast  setup +217.7 ps, hold -83.1 ps (754 endpoints), slew over 320 ps at 46 pins (worst 1,255 ps)
+
+and repaired::
+
+   tie cells          38 TIELO and 1 TIEHI, one for each load
+   sizing on the      725 endpoints under the 25 ps margin; 430 cells resized (193 up, 237 Vt), setup at SS
+   routed SPEF        from -44.5 to -10.7 ps (16 endpoints), slew over 320 ps from 89 to 51 pins (worst 538 ps)
+   slow loads         33 nets split, one clock gate sized up (u_q_cpl0.u_hold_gate.u_icg_copy3, ICGx1 to ICGx2)
+   repair_design      57 slew misses: 41 buffers, 20 cells resized
+   setup              20 endpoints under the 10 ps margin: 7 buffers, 1 resize, 11 pin swaps
+   hold               2,147 endpoints under the 10 ps margin; the tool reports 682 hold buffers
+   in all             2,989 cells added, 372 resized, 2 removed, 10,664 nets changed; the wires of all 162,245
+                      routed signal nets removed
+
+   9_eco_repaired, changed nets on placement estimates:
+   slow  setup +10.6 ps, hold +10.1 ps, slew over 320 ps at 0 pins (worst 283 ps)
+   fast  setup +225.2 ps, hold +10.0 ps, slew over 320 ps at 0 pins (worst 274 ps)
+
+The whole block then goes back to the router (``make final``, which runs the ECO route, the closing stages and the
+final stage in turn).
+
+The threshold swap stage's check
+--------------------------------
+
+``make test-vt-check THREADS=4`` runs a copy of flow/eco_vt.tcl on the route (8_route with its SPEF) that sizes one
+BUFx2 up to a BUFx3 after its swaps. Its first two runs aborted before the bad change, in the stage's own hold
+check: the stage found the hold paths of SS, then those of FF, and then read the points of the SS paths, which the
+second find_timing_paths call had freed (signal 6 in ``sta::Path::prevArc``, then signal 11 in
+``sta::PathExpanded::expand``). The stage now reads each corner's paths before it finds the next corner's. The
+third run::
+
+   swaps              125 cells resized, all Vt; setup at SS from -44.5 to -15.4 ps on the route's SPEF
+   hold check         0 swaps taken back for hold
+   bad input: _112148_ BUFx2 to BUFx3
+   Error: eco_vt_bad.tcl, 108 eco_vt: _112148_ changed from BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R, not a
+   threshold swap
+   PASS test-vt-check: the swap check stops on a resized cell
+
+So swaps alone, with no wire changed, moved the route's worst setup slack by 29 ps.
