@@ -103,3 +103,27 @@ third run::
    PASS test-vt-check: the swap check stops on a resized cell
 
 So swaps alone, with no wire changed, moved the route's worst setup slack by 29 ps.
+
+ECO stage: route of the whole block
+-----------------------------------
+
+flow/eco_route.tcl at 12 threads on 9_eco_placed (started at 08:19 by ``make final``; peak 43.5 GB). Markers
+after each iteration::
+
+   iterations   markers
+   0 to 4       78,001; 25,086; 23,894; 3,281; 1,389
+   5 to 9       735; 482; 324; 259; 170
+   10 to 15     68; 45; 34; 33; 33; 33
+
+The first twelve iterations took about 1 h 45 min; from the thirteenth on, with some 33 markers left, each took
+about 4 min, on about one core. The session had to end before the router's 25 iterations could, so ``make`` was
+stopped after the sixteenth iteration (its wrapper with it) and the router was left to run on by itself, to save
+9_eco.odb if it ended before the session did. «ECO_ROUTE_END»
+
+Not run
+-------
+
+The ECO route's extraction, the closing stages (flow/eco_metal.tcl, flow/eco_vt.tcl), the final stage, the GDS,
+the views and every sign-off check after the netlist bench were not run on run M in this session.
+``make final`` resumes from the last database that was saved, since each stage is redone only when its inputs'
+content changes.

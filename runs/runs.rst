@@ -808,3 +808,13 @@ in once the clock tree and routing exist.
      - route not ended
      - 157,842 cells (7_grt)
      - run_l
+   * - run M: this RTL laid out again from the committed files, the ECO stage's first round on the routed parasitics (make route and make final, 8 threads, router at 12)
+     - 0cfbe73 (RTL 53cb459, stages of b20a181)
+     - 9_eco_placed; the ECO route stopped with the session (33 markers after 16 iterations)
+     - +0.8 at 5_place, -4.0 at 6_cts, -5.6 at 7_grt (as run L); -44.5 on the route's extraction; +10.6 on the ECO repair's estimates
+     - -1.73 on the route's extraction
+     - -106.7 ps at SS, -83.1 ps at FF on the route; +10.1 ps at SS, +10.0 ps at FF on the repair's estimates
+     - 0
+     - 4 router markers after 26 iterations (1 h 54 min, 42.8 GB)
+     - 160,829 cells (9_eco_placed)
+     - run_m

@@ -26,176 +26,134 @@ request with data that never left under a data limit below 3*MPS/16 (DR-47), a f
 `tlp_end_dw` written as zero (DR-46), a register write replayed or applied across an `aresetn` pulse (DR-49),
 AXI4-Lite valids dropped by a core reset (DR-50) and 64-byte completions of one request no longer merged (DR-54).
 The bench has a case for each that fails before its mend, and reads the flush at the ports on both of its causes
-(runs/flush_test.rst). On this RTL, with the bench of d529a5e, the sign-off's function checks pass (bench 12 of
-12, lines 99.79%, branches 99.44%, mutants 28 of 30 and 17 of 20), and synthesis gives 128,345 cells.
+(runs/flush_test.rst). With the bench of d529a5e the sign-off's function checks pass on this RTL, and its netlist
+bench passes on run M's synthesized and placed netlists.
 
-No finished layout carries these mends. The last layout taken through a whole `make signoff` is the third pass
-(runs/third_pass.rst, a clean checkout of 7b79f1b, route capped at two router iterations); its RTL has none of
-the mends DR-44 to DR-54, and the committed views and runs/signoff.csv are of it or of earlier runs.
+Run M (runs/run_m.rst) lays this RTL out again from the committed files. Every stage through the global route
+repeats the figures of run L, this RTL's earlier layout, whose databases were lost with their machine: 128,345
+synthesized cells, setup at SS of +0.8 ps placed, -4.0 ps after the tree and -5.6 ps after the global route's
+repair, and no overflow. Its route ended after 26 iterations with 4 router markers at one place. On the route's
+extraction setup at SS read -44.5 ps, hold -106.7 ps at SS and -83.1 ps at FF, and 89 pins were over 320 ps of
+slew; the ECO stage's repair on those parasitics reached +10.6 ps of setup and +10.0 ps of hold on its estimates
+(2,989 cells added), and the whole block was being routed again when this commit was made (33 markers after 16
+of its 25 iterations). The closing stages, the final database, the GDS, the views and the whole
+`make signoff RECORD=1` have not run on run M, so no layout of this RTL is finished yet.
 
-This RTL's layout is run L (runs/run_l.rst): the stages of b20a181, whose parasitic estimates are calibrated to run
-K's routed extraction (runs/estimates.rst), and an ECO stage whose rounds repair the routed parasitics and route
-the whole block again. After its third round (`make eco` at 9334697) the route holds one router marker (an M4
-spacing between net13615 and VSS), and the sign-off's parasitics, slack and electrical checks on its final database
-read setup 9.2 ps short at SS in `func` (4 of 51,561 endpoints, -11.9 ps in all), every hold item met (+5.3 ps at
-worst) and every electrical item met; routing, DRC, LVS, the port register window, IR drop, power and the idle
-ratio, equivalence and the netlist bench were not run on it. `make close` now follows that round without routing
-the block again: the nets at the router's markers are routed again with every other wire kept, and cells on setup
-paths swap from RVT to LVT, which moves no cell and no wire; `make final` reads its result. It has not yet run on
-run L's route.
+The last layout taken through a whole `make signoff` is the third pass (runs/third_pass.rst, a clean checkout of
+7b79f1b, route capped at two router iterations). Its RTL has none of the mends DR-44 to DR-54, and the committed
+views (views/) and runs/signoff.csv are of it or of earlier runs.
 
-Run L's build was lost with the machine that held it, so none of the databases above exists today. `make route`
-at 7caeaa5 rebuilt it from the committed files on a new machine of the same kind (runs/run_l.rst): every stage
-through the global route repeated run L's figures exactly (128,345 synthesized cells, +0.8 ps placed, -4.0 ps
-after the tree, -5.6 ps after the global route's repair), but the router at the same 12 threads did not (77,525
-markers after its first iteration against run L's 77,825), so the route and the ECO rounds after it are new and
-their figures are not yet known. The rebuilt route had not ended when this commit was
-made: after 3 h 35 min of routing, at its twelfth iteration, it held 143 markers (run L: 152 after as many), and it
-was stopped with the session that ran it; that build is gone with its machine.
-
-Earlier layouts, each of an earlier RTL, and what each decided are in runs/runs.rst and the run records; the
-picture above is run K's route (runs/run_k.rst).
-
-Each target is given with the latest run that measured it, and a routed figure comes from a run on an earlier RTL
-where no later one exists. The sign-off's routed figures are run B's, read on its final database without the ECO
-stage.
+Each target below is given with the latest run that measured it: run M (this RTL) where it has, an earlier
+layout of an earlier RTL where it has not, with that run's commit.
 
 | Target (specification) | Required | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run | 746efa2 |
-| Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | 746efa2 |
+| FDI throughput, sustained workload | 54.4 GB/s | 54.42 GB/s (TLP 44.01 GB/s) | bench, workload run (signoff --only lock,design,bench,coverage,mutants) | d529a5e |
+| Latency, first TLP beat west to first beat on FDI | 11 cycles or fewer | 9 cycles | bench, latency run | d529a5e |
 | Every bench run passes | 12 of 12 | 12 of 12, with the start rule, the stall start rule, the flit rule, the unit gates' assertions and the flush read at the ports (runs/flush_test.rst) | signoff --only lock,design,bench,coverage,mutants | d529a5e |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20, one control mutant proved equivalent (survivors 11, 25, 91, 105, 108; 25 killed by `make test-count-wrap` outside the check) | signoff --only lock,design,bench,coverage,mutants | d529a5e |
 | RTL coverage of the bench runs (lines, branches) | 90%, 90% | 99.79%, 99.44% | signoff --only lock,design,bench,coverage,mutants | d529a5e |
-| Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | third pass sign-off | 7b79f1b (clean checkout) |
-| Final netlist equal to the synthesized one | proved | proved (scan_en 0) on the third pass; placed netlist equal to synthesis and RTL in run K | third pass sign-off; signoff --only design,equiv,rtl -D stage=5_place | 7b79f1b (clean checkout); c0f43f2 |
-| Setup at SS, `func`, after placement | met | +0.8 ps in run L (scaled estimates); +3.3 ps in run K; +1.4 ps in run G; -0.0 ps with the repair-buffer chains cut back (trial at 7 threads); +2.9 ps in run F | 5_place, run L; 5_place, run K; 5_place, run G; chain trial; run F | 53cb459; c0f43f2; b891f4a; 9434429 (the trial's change on c72c635); c72c635 |
-| Setup at SS, `func`, after the clock tree | met | -4.0 ps (TNS -26.8 ps) in run L (scaled estimates); -0.4 ps (TNS -0.5 ps) in run K; -0.7 ps (TNS -1.1 ps) in run J; -67.5 ps (TNS -8.51 ns) in run H; -79.4 ps (TNS -12.70 ns) in run G; -20.5 ps (TNS -0.19 ns) in run F | 6_cts, run L; 6_cts, run K; 6_cts, run J; run H; run G; run F | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635 |
-| Setup at SS, `func`, after global route | within 5% of the period | -5.6 ps (TNS -11.1 ps) after the stage's repair in run L on the scaled estimates (-140.9 ps before it); -3.2 ps (TNS -7.0 ps) after the stage's repair in run K (-89.2 ps before it); -0.4 ps (TNS -0.5 ps) after the stage's repair in run J (-129.2 ps before it); -89.5 ps in run H; -86.0 ps (TNS -1.94 ns) after the stage's two repair rounds in run G (-149.3 ps, TNS -77.1 ns before them), 7.3% of the period; -40.0 ps (TNS -0.83 ns) in run C | 7_grt, run L; 7_grt, run K; 7_grt, run J; run H; run G; run C | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; 9ca2fb4 |
-| Setup and hold on the routed parasitics (the flow's extraction and report), after the ECO stage | met | setup -9.2 ps at SS (4 endpoints, TNS -11.9 ps), hold +12.0 ps at SS and +5.3 ps at FF after run L's third round (one router marker); setup -41.6 ps at SS (31 endpoints, TNS -0.149 ns), hold +8.2 ps at SS and -3.4 ps at FF (2 endpoints) after its second round on the whole block; setup -55.3 ps at SS (92 endpoints, TNS -0.95 ns), hold +4.5 ps at SS and -24.3 ps at FF after the first round of run L's ECO stage, and -55.1 ps, +5.9 ps and -1.9 ps after its second round's route (526 router markers); -35.5 ps, -108.2 ps and -85.3 ps on run L's route before the stage; setup -74.7 ps at SS (603 endpoints, TNS -14.3 ns), hold -3.2 ps at SS and -11.4 ps at FF after the first round of run K; -78.1 ps, -75.3 ps and -105.4 ps on its route before the stage | 9_eco3 (9_eco3_after), run L; 9_eco2 (9_eco2_after), run L; 9_eco, 9_eco2 and 8_route (9_eco_before), run L; 9_eco, run K | 9334697 (RTL 53cb459); 9334697 (RTL 53cb459); 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2) |
-| Hold at the 5,280 memory inputs (DR-12) | met | +135.8 ps at SS and +35.3 ps at FF after the tree in run L; +114.7 ps at SS and +31.4 ps at FF after the tree in run K; +119.9 ps at SS and +40.8 ps at FF after the tree in run J, no hold cell on a memory input; +109.3 ps and +17.9 ps in run G | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a |
-| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.5 to 99.1 ps after the tree in run L; 71.9 to 98.8 ps after the tree in run K; 83.6 to 98.7 ps after the tree in run J (window 70 to 100 ps); 70.3 to 114.5 ps in run G; 77.5 to 126.0 ps in run F | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G; run F | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635 |
-| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-29.2 to +28.7 ps) and at FF after the tree in run L; 0 over at SS (-27.2 to +28.3 ps) and at FF after the tree in run K; 0 over at SS (-23.8 to +29.9 ps) and 0 at FF after the tree in run J; 272 over at SS (479 before the port step; copies of the ingress input gate whose enables spare -28.8 to +25.8 ps), 0 at FF after the tree in run G; 68 and 0 in run F; 0 and 0 in run D | 6_cts, run L; 6_cts, run K; 6_cts, run J; run G; run F; run D | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); b891f4a; c72c635; e2626ba |
-| Standard cells (planned size) | about 51,000 placed | missed: 146,371 placed and 157,767 after the clock tree in run L; 138,137 and 150,290 in run K; 131,859 placed and 145,326 after the clock tree in run G; 138,213 and 152,395 in run F; 146,308 routed (third pass) | 5_place, 6_cts, run L; run K; run G; run F; 10_final | 53cb459; c0f43f2; b891f4a; c72c635; 7b79f1b (clean checkout) |
-| Synthesized cells | at most 153,000 (1.5 x 102,000) | 128,345 (123,472 on c0f43f2, 117,742 on 335f58e) | 1_synth, run L | 53cb459 |
+| Bench runs on the synthesized and final netlists | 24 of 24 | 24 of 24 on run M's synthesized and placed netlists (the final netlist not yet built); 24 of 24 on the synthesized and final netlists of the third pass (earlier RTL) | signoff --only lock,design,gatesim -D stage=5_place, run M; third pass sign-off | 0cfbe73 (RTL 53cb459); 7b79f1b (clean checkout) |
+| Final netlist equal to the synthesized one | proved | not run on run M; proved (scan_en 0) on the third pass (earlier RTL) | third pass sign-off | 7b79f1b (clean checkout) |
+| Setup at SS, `func`, after placement | met | +0.8 ps | 5_place, run M | 0cfbe73 (RTL 53cb459) |
+| Setup at SS, `func`, after the clock tree | met | -4.0 ps (TNS -26.8 ps) | 6_cts, run M | 0cfbe73 (RTL 53cb459) |
+| Setup at SS, `func`, after global route | within 5% of the period | -5.6 ps (TNS -11.1 ps) after the stage's repair (0.5% of the period) | 7_grt, run M | 0cfbe73 (RTL 53cb459) |
+| Setup and hold on the routed parasitics, by the flow's extraction and report | met | setup -44.5 ps at SS (145 endpoints, TNS -1.73 ns), hold -106.7 ps at SS and -83.1 ps at FF on the route before the ECO stage; +10.6 ps of setup and +10.0 ps of hold after the ECO stage's repair, on placement estimates for the changed nets; the ECO route's extraction not yet read | 8_route (9_eco_before) and 9_eco_placed (9_eco_repaired), run M | 0cfbe73 (RTL 53cb459) |
+| Hold at the 5,280 memory inputs (DR-12) | met | +135.8 ps at SS and +35.3 ps at FF after the tree | 6_cts, run M | 0cfbe73 (RTL 53cb459) |
+| Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.5 to 99.1 ps after the tree | 6_cts, run M | 0cfbe73 (RTL 53cb459) |
+| Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-29.2 to +28.7 ps) and at FF after the tree | 6_cts, run M | 0cfbe73 (RTL 53cb459) |
+| Standard cells (planned size) | about 51,000 placed | missed: 146,371 placed, 157,767 after the clock tree, 160,829 after the ECO stage's repair | 5_place, 6_cts, 9_eco_placed, run M | 0cfbe73 (RTL 53cb459) |
+| Synthesized cells | at most 153,000 (1.5 x 102,000) | 128,345 | 1_synth, run M | 0cfbe73 (RTL 53cb459) |
 | Die area (goal) | at most 113,000 um2 | 106,257 um2 (402 by 264.32 um) | floorplan | e2626ba |
-| SLVT instances in the netlists and the GDS | 0 | 0 (synthesized, final netlist and GDS) | check_slvt.py | 7b79f1b (clean checkout) |
-| Flops behind clock gates (own count) | at least 90% | 97.1% (21,179 of 21,820) on the synthesized netlist with the ingress input register ungated (probe of runs/run_g_route.rst); 99.6% (21,723) before | gated_share.py | 4a5a0f0's synthesis; 5c0498a |
-| Global route overflow | 0 | 0 after the tree in run L; 0 after the tree in run K; 0 after the tree in runs J and H; 3 in run G (layer table M2 1, M4 2, M5 1, M6 2; three gcells beside the P VC1 west column); 434 in run F; 2 in run C | 7_grt, run L; 7_grt, run K; 7_grt | 53cb459; c0f43f2; 8e5c5f5 (RTL 60c1cd4); 7b11157; b891f4a; c72c635; 9ca2fb4 |
-| Detailed route markers | 0 | 1 after 26 iterations in the whole route of run L's third ECO round (an M4 spacing from net13615 to VSS); 0 after 20 iterations in the whole route of run L's second ECO round, at 47b7700 (its database then lost) and again at 9334697; 1 after 26 iterations in the whole route of run L's first ECO round (an M2 short), and 526 after 26 in its second round's route of the changed nets, stalled from the fourth; 1 after 26 iterations in run L's route (an M3 spacing to VSS); 0 after 14 iterations in run K, and 0 after 10 in the route of its ECO stage's first round; 1 after 25 iterations in run J (a short on M2); 0 after 8 in run H, and 0 after 9 in run H's ECO stage; 174,894 after the first of 25 router iterations in run F (global route overflow 434), stopped in the second; 12 after 25 iterations in run B | 9_eco3, run L; 9_eco2 of 47b7700 and of 9334697, run L; 9_eco and 9_eco2, run L; 8_route, run L; 8_route and 9_eco, run K; 8_route, run J; run H; run F; run B | 9334697 (RTL 53cb459); 47b7700 and 9334697 (RTL 53cb459); 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 8e5c5f5 (RTL 60c1cd4); 7b11157 (ECO stage 7c3b07d); c72c635; 7ea58d1 |
-| Setup, routed, sign-off (`func`) | met | -120.1 ps at SS (1,467 endpoints, TNS -37.6 ns), `fdi_pl_trdy` into the slice flags, without the per-slice select | signoff --only on run B's final database | 7ea58d1 |
-| Hold, routed, sign-off (`func`, `shift`) | met | -137.3 ps at SS, -115.8 ps at TT, -111.1 ps at FF (188, 286 and 793 endpoints), no ECO | signoff --only on run B's final database | 7ea58d1 |
-| Port registers within 5% of the cycle of the `clk` mean, routed | every corner | not read on run B (its check had not ended at this commit); 111 of 1,151 over at SS on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
-| Slew and capacitance (kit limits) | 320 ps, Liberty's | every electrical item passes in both modes at SS, TT and FF in the sign-off on run L's final database after the third ECO round; 0 pins over 320 ps at SS (283 ps at worst) and at FF (274 ps) by the flow's report there; 0 pins over 320 ps at SS (282 ps at worst) and at FF (273 ps), 0 over capacitance, by the flow's report after run L's second ECO round on the whole block, which splits slow loads on the routed parasitics; 14 pins over 320 ps at SS (350 ps at worst) and 5 at FF, 0 over capacitance after the partial second round, whose slew repair to 260 ps left them; 87 pins over 320 ps at SS (1,172 ps at worst) on run L's route before the ECO stage; 6 pins over 320 ps at SS (398 ps at worst), 0 over capacitance in the flow's report after the first round of run K's ECO stage; 112 pins over 320 ps at SS (1.069 ns at worst, on a constant input), 0 over capacitance, no ECO, in the sign-off on run B | signoff --only parasitics,slack,electrical on 10_final, run L; 9_eco2 of 47b7700, run L; 9_eco2, run L; 8_route, run L (9_eco_before); 9_eco, run K; signoff --only on run B's final database | 9334697 (RTL 53cb459); 47b7700 (RTL 53cb459); 093f456 (RTL 53cb459); 78942a2 (RTL 53cb459); 05dce2c (RTL c0f43f2); 7ea58d1 |
-| Static IR drop | 3% per rail | not read on run B (its check had not ended at this commit); 0.93% VDD, 0.83% VSS on the third pass, with each rail's supply on its M9 pin shapes | third pass sign-off | 7b79f1b (clean checkout) |
-| Power, standard cells and macros by Liberty | within the limits | pass | signoff --only on run B's final database | 7ea58d1 |
-| Idle-to-full-load power, standard cells | at most 15% | 3.0% (1.90 of 63.18 mW; idle clock network 1.75 mW), summed from the power check's instance tables of both windows, since the full window's report had not been written at this commit; 17.5% on the third pass | power_ratio.py on the full and idle power runs of run B's final database | 7ea58d1 |
-| Scan shift through the 16 chains of the final netlist | every chain | 16 of 16 | scan_shift.py on 10_final.v | 7b79f1b (clean checkout) |
+| SLVT instances in the netlists and the GDS | 0 | 0 in run M's synthesized netlist; 0 in the synthesized and final netlists and the GDS of the third pass | check_slvt.py | 0cfbe73 (RTL 53cb459); 7b79f1b (clean checkout) |
+| Flops behind clock gates (own count) | at least 90% | 97.2% (21,872 of 22,512) on the synthesized netlist | gated_share.py, run M | 0cfbe73 (RTL 53cb459) |
+| Global route overflow | 0 | 0 | 7_grt, run M | 0cfbe73 (RTL 53cb459) |
+| Detailed route markers | 0 | 4 after 26 iterations of run M's route (one place on M2, between `_092173_` and `net13741`); 33 after 16 of the 25 iterations of its ECO stage's whole route, not ended at this commit | 8_route; 9_eco (unfinished), run M | 0cfbe73 (RTL 53cb459) |
+| Setup and hold, routed, sign-off (`func`, `shift`, SS, TT, FF) | met | not read on run M; on run L (this RTL, a database since lost) after its third ECO round: setup -9.2 ps at SS in `func` (4 of 51,561 endpoints), hold +5.3 ps at worst | signoff --only parasitics,slack,electrical on run L's 10_final | 9334697 (RTL 53cb459) |
+| Port registers within 5% of the cycle of the `clk` mean, routed | every corner | not read on run M; 111 of 1,151 over at SS on the third pass (earlier RTL and tree) | third pass sign-off | 7b79f1b (clean checkout) |
+| Slew and capacitance (kit limits) | 320 ps, Liberty's | 89 pins over 320 ps at SS (1,214 ps at worst) on run M's route before the ECO stage, 0 (283 ps at worst) after its repair on estimates; every electrical item passed in the sign-off on run L's final database (this RTL, since lost) | 8_route (9_eco_before) and 9_eco_placed, run M; signoff --only on run L's 10_final | 0cfbe73 (RTL 53cb459); 9334697 (RTL 53cb459) |
+| Static IR drop | 3% per rail | not read on run M; 0.93% VDD, 0.83% VSS on the third pass, with each rail's supply on its M9 pin shapes | third pass sign-off | 7b79f1b (clean checkout) |
+| Power, standard cells and macros by Liberty | within the limits | not read on run M; 167.4 mW, within the limits, on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
+| Idle-to-full-load power, standard cells | at most 15% | not read on run M; 3.0% (1.90 of 63.18 mW) on run B's route, summed from the power check's instance tables of both windows; 17.5% on the third pass | power check on run B's final database; power_ratio.py, third pass | 7ea58d1; 7b79f1b (clean checkout) |
+| Scan shift through the 16 chains of the final netlist | every chain | not run on run M; 16 of 16 on the third pass | scan_shift.py on 10_final.v | 7b79f1b (clean checkout) |
 | Four-state control outputs after reset | known | 16 control output bits known 110 cycles after reset | four_state.py | 5c0498a |
-| Utilization of the placed database (floorplan rules) | 40 to 52% | 49.0% on run G's 4_gpl (all 13 floorplan rules pass, as CI runs them); 49.5% on run F's 5_place; on the final database the figure is reported, not judged (52.4% on run B without the ECO stage) | check_floorplan.tcl on run G's 4_gpl; run F's 5_place | b891f4a; c72c635 |
-| Routing (sign-off's own check) | clean | not read on run B (its check had not ended at this commit; the router's own count is 12 markers); 4 of 50 items on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
-| DRC | clean | clean on 214 of 1,066 windows (3 of 4 items; the fourth was the stale pending row) | signoff --only on run B's final database | 7ea58d1 |
-| LVS | clean | clean (7 of 8 items; the eighth was the stale pending row) | signoff --only on run B's final database | 7ea58d1 |
+| Utilization of the placed database (floorplan rules) | 40 to 52% | 50.7% on run M's 5_place, with every one of the 13 floorplan rules passing; on the final database the figure is reported, not judged | check_floorplan.tcl on 5_place, run M | 0cfbe73 (RTL 53cb459) |
+| Routing, DRC, LVS (sign-off) | clean | not read on run M; on the third pass (route capped at two iterations) routing 4 of 50 items, DRC 2 of 23, LVS 1,307 shorts; on run B (12 router markers) DRC 3 of 4 items on 214 of 1,066 windows, LVS clean | third pass sign-off; signoff --only on run B | 7b79f1b (clean checkout); 7ea58d1 |
 
 ## What is closed and what is open
 
 Closed:
 - the specification (doc/plan.rst) with the unit gates, the channel sizes, the gap between banks, the per-slice
   select and the measured cell counts, the interface and integration notes, and the review table
-  (doc/design_review.rst) with DR-01 to DR-52;
+  (doc/design_review.rst) with DR-01 to DR-60;
 - Murphi models of the message rules and the pick pipeline, with their findings (doc/model_findings.rst); the
   data-pool reserves, the credits kept through Retrain and the link-error hold were added later and are not in
   the models;
-- the full RTL of every unit, with `DESC_DEPTH` 6, resets synchronized on both edges, the second review's fixes,
-  each VC's read data merged along its half of the die, one clock gate per unit with early enables, the FDI
-  output register's gate with an enable that does not depend on `fdi_pl_trdy`, each FDI slice flag one gate
-  from `fdi_pl_trdy`, and the mends of the seven faults seen at the ports of 335f58e (DR-44 to DR-50,
-  runs/port_faults.rst); a separate review of the mends found one serious fault (a drain mark kept into the
-  next drain), which is mended;
+- the full RTL of every unit, with the mends of DR-44 to DR-54;
 - the self-checking bench with twelve runs, all passing, with the start rule of the switch core, the stall start
-  rule and the unit gates' assertions checked in every run, a case for each port fault that fails on 335f58e, and
-  the flush read at the ports (`DROP_COUNT`, `ERROR[4]` and the TLPs that never leave FDI) on a change out of
-  Active without the stall acknowledge and at the first cycle at Reset, LinkError or Disabled after the
-  acknowledge; mutants pass both bars, coverage reaches 99.79% of the lines and 99.44% of the branches, and all
+  rule, the flit rule and the unit gates' assertions checked in every run, a case for each port fault that fails
+  before its mend, and the flush read at the ports (`DROP_COUNT`, `ERROR[4]` and the TLPs that never leave FDI) on a
+  change out of Active without the stall acknowledge and at the first cycle at Reset, LinkError or Disabled after
+  the acknowledge; mutants pass both bars, coverage reaches 99.79% of the lines and 99.44% of the branches, and all
   three run in CI, with the flush test, the FDI FIFO testbench and the counter wrap test;
 - the SLVT-free run-time platform, read back by `make check-platform` before synthesis, the constraints for
-  `func` and `shift`, and the flow through detailed placement with scan chains stitched by location;
-- a full route of the 26 um channel floorplan to 12 router markers, with DRC and LVS clean on its GDS (run B), and
-  this RTL's route to 0 router markers, before the ECO stage and again after its first round (run K);
-- the memory clock lead of DR-12 at the tree stage (69.3 to 119.5 ps at FF in run D), the 160 ps gap between
-  the tree stage's latency estimate and global route (memories off the port's repeater), and the port registers
-  within the window after the tree (run D);
-- parasitic estimates calibrated to run K's routed extraction (signal wire capacitance at 1.15 times the
-  kit's, runs/estimates.rst);
-- the stages after placement as scripts: clock tree (unit gates kept whole, copies and register groups, memory
-  taps below the root with a lead window, unit gates balanced on their registers, the `aclk` chain, port
-  registers moved as far as their enables allow, registers that launch setup misses on earlier taps,
-  scan chains in clock order, setup and hold repair), global route with setup repair on its own parasitics
-  where it overflows by 50 or less,
-  detailed route, an ECO stage that repairs slew, setup and hold on the routed SPEF and routes the whole block
-  again, fill and final views, the GDS, and `make signoff` running the whole sign-off and the own scripts;
+  `func` and `shift`, and the flow as scripts from synthesis to GDS: scan chains stitched by location, the clock
+  tree (unit gates kept whole, copies and register groups, memory taps with a lead window, the `aclk` chain, port
+  registers moved into their window), global route with setup repair on its own parasitics, detailed route, the
+  ECO stage on the routed SPEF with a whole route of the block, the closing stages (hold buffers and the marker
+  nets routed with every other wire kept, threshold swaps that move no wire), fill, final views and the GDS, and
+  `make signoff` running the whole sign-off and the own scripts;
+- parasitic estimates calibrated to a routed extraction (signal wire capacitance at 1.15 times the kit's,
+  runs/estimates.rst);
 - the hand-off views (`make views`) with pin openings in the LEF, models checked against flat timing at every port
   (`make check-abstract`, `make check-models`, `make test-views`), committed in views/ from the third pass with
   `[[rebuilt]]` entries; no shift model, because a shift model has no scan arc and the func models' scan arcs
   match the flat shift timing (doc/integration.rst);
 - the own checks (SLVT count in netlists, GDS and set-up, share of gated flops, one gate on `fdi_pl_trdy` for each
   slice flag, idle-to-full power ratio, floorplan and scan rules, four-state reset check, scan shift simulation,
-  the bench's start rule, the FDI FIFO testbench, the counter wrap test, the abstract's pin access and the models'
-  timing, the stream's wire-end split), each seen to fail on a bad input.
+  the bench's start rule, the flit rule, the flush, the FDI FIFO testbench, the counter wrap test, the abstract's
+  pin access and the models' timing, the stream's wire-end split, the threshold swap stage's check), each seen to
+  fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- run L, this RTL's layout, misses setup on its routed parasitics by 9.2 ps at SS (4 endpoints, TNS -11.9 ps)
-  after the ECO stage's third round, by the flow's report and the sign-off's slack check alike, and its route ends
-  with one router marker (an M4 spacing from net13615 to VSS); hold and every electrical item are met there. The
-  closing stages of `make close` (a route of the marker's nets alone, then threshold swaps for setup) are to clear
-  both and have not run on it. On run L's placed database (placement estimates) swaps alone raised the worst setup
-  slack at SS from +0.8 to +9.7 ps and stopped there, short of a 40 ps goal, so whether they make up 9.2 ps on the
-  routed round is open; the fourth round (`CLOSE_IN=9_eco4`) stays for that case. Routing, DRC,
-  LVS, the port register window, IR drop, power, equivalence and the netlist bench have not been read on run L, the
-  views and a whole `make signoff RECORD=1` have not run on it, and its build has to be made again from the route
-  on (runs/run_l.rst); every sign-off figure below is of an earlier RTL;
+- no layout of this RTL is finished: run M's ECO route had not ended at this commit (33 markers after 16
+  iterations), and its closing stages, final database, GDS, views and the whole sign-off (setup and hold, routing,
+  DRC, LVS, the port register window, IR drop, power and the idle ratio, equivalence and the netlist bench on the
+  final netlist) have not run on it; every routed sign-off figure in the table is of an earlier layout;
+- the closing stages have run on a routed database only in the threshold swap check's test (run M's route, where
+  the swaps alone moved setup at SS from -44.5 to -15.4 ps); the hold buffers and the route of the changed nets in
+  flow/eco_metal.tcl have never run, and on run L a route of 252 changed nets with every other wire kept stalled at
+  526 markers;
+- the planned size of about 51,000 placed cells is missed (146,371 placed in run M), because synthesis makes
+  about 94,000 cells of logic where the specification estimated 25,000, and the estimate left out the 512-bit FDI
+  output FIFO and the inverters at the scan flops, whose only output is inverting (doc/plan.rst, section Measured
+  cell count);
+- the idle-to-full power ratio has been read on run B's route only (3.0%, summed from the power check's instance
+  tables, not by `make check-power`), and not on this RTL's layout;
+- runs/signoff.csv holds the first pass's figures, so the record check fails until a whole run with `RECORD=1`
+  renews it, and the committed views are the third pass's until `make commit-views` renews them from a closing run;
 - the read engine's count of free places rests on the specification's argument and the simulation assertions,
   with no proof, and a count started one place too high (11) passes the bench; the flit rule check's branch at a
-  TLP boundary has not been seen to fail; a merged pair whose C1 ends within C2's header length takes one read
-  cycle more than its reads (runs/flit_gaps.rst); the report flop `u_fdi_tx.out_taken` started the worst path
-  after run K's first ECO round, to an NP VC0 memory's address, and `out_short` now joins it;
+  TLP boundary is seen to fail only by `make test-flit-wait`; a merged pair whose C1 ends within C2's header length
+  takes one read cycle more than its reads (runs/flit_gaps.rst);
 - a stream of posted writes that keeps queued NP short of data credits delays the end of a configuration drain
-  for as long as it lasts; the NP bits of `tlp_room` take the drain term through a few gates and were the worst
-  path before repair on the probe's global route (runs/run_k.rst); `tlp_end_dw` is a port that drives nothing;
-- each round of the ECO stage sends the whole block back to the router (about 2 h 10 min at 12 threads in run L,
-  1 h 30 min in run K, 1 h 45 min at 8 in run H), since routes of only the changed nets stalled (runs G and L); run H (runs/run_h.rst, RTL 7b11157) is the only earlier layout
-  taken through the stage, and it missed setup (-108.0 ps) and hold (-10.8 ps at SS);
-- the port registers lie within the window after run K's tree (-27.2 to +28.3 ps at SS, 0 over 58.8 ps) on
-  estimates, not yet read on a routed layout; 97.1% of the flops are gated (21,179 of 21,820) and the idle power of
-  this gating has not been read;
-- run B's routed figures miss setup (-120.1 ps at SS, from `fdi_pl_trdy`, before the per-slice select), hold
-  (-137.3 ps at SS, -111.1 ps at FF) and slew (112 pins over 320 ps at SS), all read without the ECO stage; the
-  ECO stage was stopped on run B because its 150 ps slew target sent 29,005 nets back to the router;
-- the planned size of about 51,000 placed cells is missed, with 131,859 placed and 145,326 after the clock tree in
-  run G and 146,308 routed in the third pass, because synthesis makes 93,625 cells of logic where the specification
-  estimated 25,000, and the estimate left out the 512-bit FDI output FIFO and the inverters at the scan flops, whose
-  only output is inverting (doc/plan.rst, section Measured cell count);
-- global route overflow: 0 in run K; the row stays in signoff/pending until the closing run reads 0;
-- the idle-to-full power ratio has been read on run B's route without the ECO stage only (3.0%, summed from the power check's instance tables, not yet by `make check-power`); the hand-off figure comes from the closing run;
-- runs/signoff.csv still holds the first pass's figures, so the record check fails until a whole run with
-  `RECORD=1` renews it; the committed views are the third pass's and are renewed from the closing run;
+  for as long as it lasts; `tlp_end_dw` is a port that drives nothing;
 - four mutants survive that no test at the ports can catch (places and reasons in signoff/pending): the test pin
   of one descriptor entry's clock gate held high, the ingress unit gate's flag held high and the shaping unit
   gate's reset term inverted, which change only power, and a first-slot bit of the CPL VC1 descriptor FIFO, which
   matters only if MPS changed while that queue held descriptors; a fifth, the top-byte constant of
   `TLP_OUT_COUNT`, is killed at the ports by `make test-count-wrap` but survives the sign-off's mutants check,
   whose bench does not include that run;
-- the slice flags of the per-slice select need a reset after power-up to agree with the central flags (the
-  earlier copies corrected themselves within a cycle); the shortest path from `fdi_pl_trdy` to a flag is 34.3 ps,
-  which the next tree run must watch for hold;
+- the bench model accepts each queued TLP as sent or dropped at the link changes other than the two flush causes
+  (a state change in mid flit, flushes with grants waiting), and checks only `DROP_COUNT` there
+  (runs/flush_test.rst);
+- the slice flags of the per-slice select need a reset after power-up to agree with the central flags;
 - the FDI output FIFO case that the review found (a pop in the cycle of a write at count 7 or 8) is reached only by
   `make test-fdi-fifo`, not by the top-level bench, so a mutant of that term would survive the bench;
 - the unit gates' assertions name their load terms by hand; for the units other than FDI they were not checked
   register by register against the netlist;
-- hold repair after the tree adds 4,479 cells in run K and 3,550 in run J (3,554 in run H, 7,738 in run I), 5,550 in run G, 5,931 in run F and 6,073 to 9,112 in runs B to E, against
-  4,351 in the third pass; on the chain trial's tree (5,923 cells) a probe of the cells' loads found 3,228 loads
-  that are another hold cell, 530 data inputs of ingress registers and 292 scan inputs of descriptor entries, so
-  most of them stand in chains; the causes were not examined further;
+- the tree stage's hold repair ends short of its margin (RSZ-0064, -38.5 ps left in run M), and hold is repaired
+  on the routed parasitics by the ECO stage;
 - the static drop is judged with each rail's supply taken on its pin shapes on M9, not on the die's bumps, which
   the integration has not given;
 - the routing-layer rule reads neither special wiring on signal nets nor the `-bottom_routing_layer` and
