@@ -113,17 +113,32 @@ after each iteration::
    iterations   markers
    0 to 4       78,001; 25,086; 23,894; 3,281; 1,389
    5 to 9       735; 482; 324; 259; 170
-   10 to 15     68; 45; 34; 33; 33; 33
+   10 to 14     68; 45; 34; 33; 33
+   15 to 19     33; 19; 19; 19; 6
+   20 to 25     6; 1; 1; 1; 1; 1
 
-The first twelve iterations took about 1 h 45 min; from the thirteenth on, with some 33 markers left, each took
-about 4 min, on about one core. The session had to end before the router's 25 iterations could, so ``make`` was
-stopped after the sixteenth iteration (its wrapper with it) and the router was left to run on by itself, to save
-9_eco.odb if it ended before the session did. «ECO_ROUTE_END»
+   left: a short on M2 between ``_081825_`` and ``_086552_`` at (333.03, 120.46) um
+
+The session took 7,712 s to the end of the router (peak 43.5 GB) and saved 9_eco.odb after filling the rows. From
+the thirteenth iteration on, with some 33 markers left, each took about 4 min on about one core. ``make`` had been
+stopped after the sixteenth iteration, so that the session could land without starting the extraction, and the
+router ran on by itself to its end. ``make build/pfb/9_eco.spef`` then extracted the route and read it (246 s,
+``9_eco_after``)::
+
+   slow  setup -104.8 ps (6 endpoints, TNS -0.153 ns), hold -7.7 ps (1 endpoint), slew over 320 ps at 8 pins
+         (worst 629 ps), 0 pins over capacitance
+   fast  setup +234.8 ps, hold -19.0 ps (7 endpoints), slew over 320 ps at 2 pins (worst 609 ps)
+
+The worst setup path runs from the input port ``rst_n`` into the first stage of the ``clk`` reset synchronizer
+(``u_rst_sync_clk.stage``); the other five endpoints, the hold misses and the slow pins were not examined before
+the session had to land. Against run L's first round on estimates (-55.3 ps over 92 endpoints once routed), the
+misses are few, but the worst is larger than the closing stages can take: threshold swaps do not move a path by
+100 ps, so the ``rst_n`` path needs its own repair before ``make close``.
 
 Not run
 -------
 
-The ECO route's extraction, the closing stages (flow/eco_metal.tcl, flow/eco_vt.tcl), the final stage, the GDS,
-the views and every sign-off check after the netlist bench were not run on run M in this session.
+The closing stages (flow/eco_metal.tcl, flow/eco_vt.tcl), the final stage, the GDS, the views and every sign-off
+check after the netlist bench were not run on run M in this session.
 ``make final`` resumes from the last database that was saved, since each stage is redone only when its inputs'
 content changes.

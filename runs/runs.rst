@@ -810,11 +810,11 @@ in once the clock tree and routing exist.
      - run_l
    * - run M: this RTL laid out again from the committed files, the ECO stage's first round on the routed parasitics (make route and make final, 8 threads, router at 12)
      - 0cfbe73 (RTL 53cb459, stages of b20a181)
-     - 9_eco_placed; the ECO route stopped with the session (33 markers after 16 iterations)
-     - +0.8 at 5_place, -4.0 at 6_cts, -5.6 at 7_grt (as run L); -44.5 on the route's extraction; +10.6 on the ECO repair's estimates
+     - 9_eco (the ECO stage's first round, routed)
+     - +0.8 at 5_place, -4.0 at 6_cts, -5.6 at 7_grt (as run L); -44.5 on the route's extraction; +10.6 on the ECO repair's estimates; -104.8 on the ECO route's extraction (6 endpoints)
      - -1.73 on the route's extraction
-     - -106.7 ps at SS, -83.1 ps at FF on the route; +10.1 ps at SS, +10.0 ps at FF on the repair's estimates
+     - -106.7 ps at SS, -83.1 ps at FF on the route; -7.7 ps at SS, -19.0 ps at FF after the ECO route
      - 0
-     - 4 router markers after 26 iterations (1 h 54 min, 42.8 GB)
+     - 4 router markers after 26 iterations of the route (1 h 54 min, 42.8 GB), 1 after 26 of the ECO route (2 h 8 min, 43.5 GB)
      - 160,829 cells (9_eco_placed)
      - run_m

@@ -35,8 +35,10 @@ synthesized cells, setup at SS of +0.8 ps placed, -4.0 ps after the tree and -5.
 repair, and no overflow. Its route ended after 26 iterations with 4 router markers at one place. On the route's
 extraction setup at SS read -44.5 ps, hold -106.7 ps at SS and -83.1 ps at FF, and 89 pins were over 320 ps of
 slew; the ECO stage's repair on those parasitics reached +10.6 ps of setup and +10.0 ps of hold on its estimates
-(2,989 cells added), and the whole block was being routed again when this commit was made (33 markers after 16
-of its 25 iterations). The closing stages, the final database, the GDS, the views and the whole
+(2,989 cells added). Its whole route of the block ended with 1 router marker (an M2 short), and on that route's
+extraction setup at SS reads -104.8 ps over 6 endpoints (the worst from the port `rst_n` into the `clk` reset
+synchronizer), hold -7.7 ps at SS and -19.0 ps at FF (8 endpoints), with 8 pins over 320 ps of slew. The closing
+stages, the final database, the GDS, the views and the whole
 `make signoff RECORD=1` have not run on run M, so no layout of this RTL is finished yet.
 
 The last layout taken through a whole `make signoff` is the third pass (runs/third_pass.rst, a clean checkout of
@@ -58,7 +60,7 @@ layout of an earlier RTL where it has not, with that run's commit.
 | Setup at SS, `func`, after placement | met | +0.8 ps | 5_place, run M | 0cfbe73 (RTL 53cb459) |
 | Setup at SS, `func`, after the clock tree | met | -4.0 ps (TNS -26.8 ps) | 6_cts, run M | 0cfbe73 (RTL 53cb459) |
 | Setup at SS, `func`, after global route | within 5% of the period | -5.6 ps (TNS -11.1 ps) after the stage's repair (0.5% of the period) | 7_grt, run M | 0cfbe73 (RTL 53cb459) |
-| Setup and hold on the routed parasitics, by the flow's extraction and report | met | setup -44.5 ps at SS (145 endpoints, TNS -1.73 ns), hold -106.7 ps at SS and -83.1 ps at FF on the route before the ECO stage; +10.6 ps of setup and +10.0 ps of hold after the ECO stage's repair, on placement estimates for the changed nets; the ECO route's extraction not yet read | 8_route (9_eco_before) and 9_eco_placed (9_eco_repaired), run M | 0cfbe73 (RTL 53cb459) |
+| Setup and hold on the routed parasitics, by the flow's extraction and report | met | setup -44.5 ps at SS (145 endpoints, TNS -1.73 ns), hold -106.7 ps at SS and -83.1 ps at FF on the route before the ECO stage; +10.6 ps of setup and +10.0 ps of hold after the ECO stage's repair, on placement estimates for the changed nets; after the ECO stage's whole route, setup -104.8 ps at SS (6 endpoints, TNS -0.153 ns, the worst from `rst_n` into the `clk` reset synchronizer), hold -7.7 ps at SS and -19.0 ps at FF (1 and 7 endpoints) | 8_route (9_eco_before), 9_eco_placed (9_eco_repaired) and 9_eco (9_eco_after), run M | 0cfbe73 (RTL 53cb459) |
 | Hold at the 5,280 memory inputs (DR-12) | met | +135.8 ps at SS and +35.3 ps at FF after the tree | 6_cts, run M | 0cfbe73 (RTL 53cb459) |
 | Memory clock lead on the registers at FF (DR-12) | at least 60 ps | 71.5 to 99.1 ps after the tree | 6_cts, run M | 0cfbe73 (RTL 53cb459) |
 | Port registers within 58.8 ps of the `clk` mean, placement estimates | every register | 0 over at SS (-29.2 to +28.7 ps) and at FF after the tree | 6_cts, run M | 0cfbe73 (RTL 53cb459) |
@@ -68,10 +70,10 @@ layout of an earlier RTL where it has not, with that run's commit.
 | SLVT instances in the netlists and the GDS | 0 | 0 in run M's synthesized netlist; 0 in the synthesized and final netlists and the GDS of the third pass | check_slvt.py | 0cfbe73 (RTL 53cb459); 7b79f1b (clean checkout) |
 | Flops behind clock gates (own count) | at least 90% | 97.2% (21,872 of 22,512) on the synthesized netlist | gated_share.py, run M | 0cfbe73 (RTL 53cb459) |
 | Global route overflow | 0 | 0 | 7_grt, run M | 0cfbe73 (RTL 53cb459) |
-| Detailed route markers | 0 | 4 after 26 iterations of run M's route (one place on M2, between `_092173_` and `net13741`); 33 after 16 of the 25 iterations of its ECO stage's whole route, not ended at this commit | 8_route; 9_eco (unfinished), run M | 0cfbe73 (RTL 53cb459) |
+| Detailed route markers | 0 | 4 after 26 iterations of run M's route (one place on M2, between `_092173_` and `net13741`); 1 after the 26 iterations of its ECO stage's whole route (an M2 short between `_081825_` and `_086552_`) | 8_route; 9_eco, run M | 0cfbe73 (RTL 53cb459) |
 | Setup and hold, routed, sign-off (`func`, `shift`, SS, TT, FF) | met | not read on run M; on run L (this RTL, a database since lost) after its third ECO round: setup -9.2 ps at SS in `func` (4 of 51,561 endpoints), hold +5.3 ps at worst | signoff --only parasitics,slack,electrical on run L's 10_final | 9334697 (RTL 53cb459) |
 | Port registers within 5% of the cycle of the `clk` mean, routed | every corner | not read on run M; 111 of 1,151 over at SS on the third pass (earlier RTL and tree) | third pass sign-off | 7b79f1b (clean checkout) |
-| Slew and capacitance (kit limits) | 320 ps, Liberty's | 89 pins over 320 ps at SS (1,214 ps at worst) on run M's route before the ECO stage, 0 (283 ps at worst) after its repair on estimates; every electrical item passed in the sign-off on run L's final database (this RTL, since lost) | 8_route (9_eco_before) and 9_eco_placed, run M; signoff --only on run L's 10_final | 0cfbe73 (RTL 53cb459); 9334697 (RTL 53cb459) |
+| Slew and capacitance (kit limits) | 320 ps, Liberty's | 89 pins over 320 ps at SS (1,214 ps at worst) on run M's route before the ECO stage, 0 (283 ps at worst) after its repair on estimates, and 8 at SS (629 ps at worst) and 2 at FF on the ECO route's extraction; every electrical item passed in the sign-off on run L's final database (this RTL, since lost) | 8_route (9_eco_before), 9_eco_placed and 9_eco (9_eco_after), run M; signoff --only on run L's 10_final | 0cfbe73 (RTL 53cb459); 9334697 (RTL 53cb459) |
 | Static IR drop | 3% per rail | not read on run M; 0.93% VDD, 0.83% VSS on the third pass, with each rail's supply on its M9 pin shapes | third pass sign-off | 7b79f1b (clean checkout) |
 | Power, standard cells and macros by Liberty | within the limits | not read on run M; 167.4 mW, within the limits, on the third pass | third pass sign-off | 7b79f1b (clean checkout) |
 | Idle-to-full-load power, standard cells | at most 15% | not read on run M; 3.0% (1.90 of 63.18 mW) on run B's route, summed from the power check's instance tables of both windows; 17.5% on the third pass | power check on run B's final database; power_ratio.py, third pass | 7ea58d1; 7b79f1b (clean checkout) |
@@ -116,8 +118,9 @@ Closed:
   fail on a bad input.
 
 Open (each miss with a figure also stands in signoff/pending):
-- no layout of this RTL is finished: run M's ECO route had not ended at this commit (33 markers after 16
-  iterations), and its closing stages, final database, GDS, views and the whole sign-off (setup and hold, routing,
+- no layout of this RTL is finished: after run M's ECO round the route holds 1 marker and misses setup by
+  104.8 ps at SS on 6 endpoints (the worst from `rst_n`, which the threshold swaps cannot make up), hold by 19.0 ps
+  at FF, and the slew limit at 8 pins; its closing stages, final database, GDS, views and the whole sign-off (setup and hold, routing,
   DRC, LVS, the port register window, IR drop, power and the idle ratio, equivalence and the netlist bench on the
   final netlist) have not run on it; every routed sign-off figure in the table is of an earlier layout;
 - the closing stages have run on a routed database only in the threshold swap check's test (run M's route, where
