@@ -127,8 +127,8 @@ Open (each miss with a figure also stands in signoff/pending):
   the swaps alone moved setup at SS from -44.5 to -15.4 ps); the hold buffers and the route of the changed nets in
   flow/eco_metal.tcl have never run, and on run L a route of 252 changed nets with every other wire kept stalled at
   526 markers;
-- the planned size of about 51,000 placed cells is missed (146,371 placed in run M), because synthesis makes
-  about 94,000 cells of logic where the specification estimated 25,000, and the estimate left out the 512-bit FDI
+- the planned size of about 51,000 placed cells is missed (146,371 placed in run M), because synthesis made
+  93,625 cells of logic in the third pass (an earlier RTL) where the specification estimated 25,000, and the estimate left out the 512-bit FDI
   output FIFO and the inverters at the scan flops, whose only output is inverting (doc/plan.rst, section Measured
   cell count);
 - the idle-to-full power ratio has been read on run B's route only (3.0%, summed from the power check's instance
